@@ -1,0 +1,216 @@
+.. ----------------------------------------------------------------------
+.. interface.rst
+.. Ports, registers and ordering rules of bintan
+.. ----------------------------------------------------------------------
+
+==============
+Interface
+==============
+
+1. Ports
+========
+
+All ports are synchronous to the clock named in the table, except
+``rst_n``. Inputs are sampled on the rising edge. Every output of a
+stream or bus holds zero when its valid or data phase is not active.
+
+1.1 Sample stream
+-----------------
+
+The sample stream is an AXI4-Stream slave on ``clk`` on the west edge.
+
+==================  ===  =====  ==============================================
+Port                Dir  Width  Meaning
+==================  ===  =====  ==============================================
+s_axis_tvalid       in   1      beat valid
+s_axis_tready       out  1      beat accepted when both are high
+s_axis_tdata        in   16     ``[7:0]`` I, ``[15:8]`` Q, signed
+s_axis_tdest        in   5      channel 0 to 31
+==================  ===  =====  ==============================================
+
+``s_axis_tready`` is low while the core reset is asserted and for the
+two cycles of the reset synchronizer, and high from the following cycle.
+It is never lowered otherwise. A channel's samples are counted from the
+release of the core reset, in halves of 64.
+
+1.2 Symbol stream
+-----------------
+
+The symbol stream is a valid/ready master on ``clk`` on the east edge.
+A beat is transferred when ``m_sym_valid`` and ``m_sym_ready`` are both
+high. ``m_sym_valid`` is not lowered and the data do not change until
+the beat is transferred.
+
+==================  ===  =====  ==============================================
+Port                Dir  Width  Meaning
+==================  ===  =====  ==============================================
+m_sym_valid         out  1      beat valid
+m_sym_ready         in   1      MAC buffer ready
+m_sym_symbol        out  4      decided symbol (PHR low, PHR high, PSDU ...)
+m_sym_channel       out  5      channel
+m_sym_metric        out  10     peak metric 0 to 256, or 1023 for an abort beat
+==================  ===  =====  ==============================================
+
+The beats of one channel are its frames, each sent whole (two PHR
+symbols, then twice the PHR length in PSDU symbols), or cut short by an
+abort beat. After every release of the core reset the first 32 beats are
+abort beats for channels 0 to 31 in order.
+
+1.3 AHB-Lite slave
+------------------
+
+The AHB-Lite slave runs on ``hclk`` on the north edge, with ``hresetn``
+applied directly.
+
+==================  ===  =====  ==============================================
+Port                Dir  Width  Meaning
+==================  ===  =====  ==============================================
+ahb_hsel            in   1      slave select
+ahb_haddr           in   12     byte address, bits [1:0] ignored
+ahb_htrans          in   2      NONSEQ and SEQ start a transfer
+ahb_hwrite          in   1
+ahb_hsize           in   3      ignored, every access is 32 bits
+ahb_hwdata          in   32     write data, in the data phase
+ahb_hready          in   1      previous transfer complete
+ahb_hreadyout       out  1      always 1, no wait states
+ahb_hresp           out  1      always 0 (OKAY)
+ahb_hrdata          out  32     read data, zero outside a read data phase
+==================  ===  =====  ==============================================
+
+1.4 Clocks, resets and test
+---------------------------
+
+==================  ===  =====  ==============================================
+Port                Dir  Width  Meaning
+==================  ===  =====  ==============================================
+clk                 in   1      core clock, 120 MHz, south edge
+rst_n               in   1      core reset, asynchronous, active low
+hclk                in   1      fabric clock, 50 MHz, north edge
+hresetn             in   1      fabric reset, active low, released
+                                synchronously to ``hclk``
+test_mode           in   1      1 in scan shift, 0 in function
+scan_en             in   1      scan shift enable, clock gate test enable
+scan_in             in   8      chain inputs
+scan_out            out  8      chain outputs (0 in the RTL)
+==================  ===  =====  ==============================================
+
+2. Registers
+============
+
+Registers are 32 bits wide. Fields not listed read as zero and ignore
+writes. Addresses not listed read as zero and ignore writes.
+
+==========  ============  ====  ===========  ==================================
+Offset      Name          Type  Reset        Fields
+==========  ============  ====  ===========  ==================================
+0x000       ID            RO    0x42530100   block identity and version
+0x004       CH_ENABLE     RW    0x00000000   [31:0] channel enables
+0x008       TH_PRE        RW    0x00000060   [9:0] preamble threshold
+0x00C       TH_SFD        RW    0x00000080   [9:0] delimiter threshold
+0x010       LOOP          RW    0x000F040C   [3:0] FREQ_GAIN, [11:8] TL_LIMIT,
+                                             [19:16] PRE_MAX
+0x014       STATUS        RO    0x00000000   [0] core_ready, [1] config_busy
+0x018       WINDOWS       RO    0x00000000   [31:0] windows searched
+0x01C       OVERRUNS      RO    0x00000000   [15:0] overruns
+0x020       FRAMES        RO    0x00000000   [15:0] frames started
+0x024       ABORTS        RO    0x00000000   [15:0] abort beats sent
+0x028       OVERRUN_MAP   RO    0x00000000   [31:0] channels that overran
+==========  ============  ====  ===========  ==================================
+
+The configuration registers (0x004 to 0x010) are copied to the core as
+one snapshot after every write. ``config_busy`` is high while a snapshot
+is in flight. The status registers (0x014 to 0x028) are a snapshot of
+the core's counters, renewed continuously, a few ``hclk`` cycles old.
+Counters wrap. ``core_ready`` is the core's reset state seen through a
+synchronizer. The status counters and ``OVERRUN_MAP`` clear with the
+core reset.
+
+3. Ordering and Collisions
+==========================
+
+The outcome where requests meet on one address or resource is given in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Register-file write and read of one word in one cycle
+     - The read returns the old word.
+   * - Register-file write, then read of that word in the next cycle
+     - The read returns the new word.
+   * - Both register-file write ports on one chip
+     - Cannot occur: write port ``p`` reaches only pipe ``p``'s slots.
+   * - Sample writer and a pipe on one SRAM bank in one cycle
+     - The writer wins, the pipe's read is retried in a later cycle.
+       No sample is lost and the pipe reads the same data.
+   * - Two pipes on one context bank
+     - Served one after the other. The order is free and does not
+       change any result.
+   * - Two lane results for different pipes in one cycle
+     - Both are processed. If both give a beat, pipe 0's goes first.
+   * - Configuration write during a visit
+     - The visit keeps the thresholds and loop settings it latched at
+       its start. The next visit of every channel uses the new values.
+   * - Channel enable falls
+     - The channel is no longer queued. If it is in a frame an abort
+       beat is sent. A visit in progress is marked stale and sends no
+       further beat.
+   * - Channel enable rises
+     - The channel's context is invalid, so its next visit starts from
+       the defaults. A visit in progress is marked stale.
+   * - Enable falls and rises again within one visit
+     - The visit is stale, sends no beat after the first change, and
+       its save leaves the context invalid. The next visit starts in
+       SEARCH.
+   * - Overrun (a half completes while the previous visit of the
+       channel is queued or in progress)
+     - Counted in OVERRUNS and OVERRUN_MAP. Abort beat if in a frame.
+       Context invalid, a visit in progress is stale, no second visit
+       is queued.
+   * - Output FIFO full
+     - No window is dispatched while 12 or more beats are held. The
+       search slows, and a long stop of ``m_sym_ready`` causes
+       overruns.
+   * - AHB write, then read of the same register in the next transfer
+     - The read returns the written value.
+   * - AHB write while a snapshot is in flight
+     - A new snapshot follows with the newest values.
+
+4. Resets
+=========
+
+The two resets are independent. The outcome of each alone is given in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Outcome
+   * - ``rst_n`` asserted alone
+     - The core stops at once. ``s_axis_tready`` and ``m_sym_valid`` go
+       low, beats in the output FIFO are lost, queues, counters,
+       context-valid and in-frame flags clear, the core configuration
+       returns to its reset values. SRAM contents are kept but are
+       invalid. AHB transfers complete with zero wait states and OKAY.
+       Configuration registers keep their values, status registers hold
+       the last snapshot and ``core_ready`` reads 0 after the
+       synchronizer delay.
+   * - ``rst_n`` released
+     - Two cycles later ``s_axis_tready`` rises and a beat in that cycle
+       is accepted. The 32 abort beats are sent first. The AHB side sees
+       ``core_ready`` rise and sends a full configuration snapshot, so
+       the core runs with exactly the register values. Until that
+       snapshot arrives all channels are disabled.
+   * - ``hresetn`` asserted alone
+     - Registers return to their reset values. The core keeps running
+       on its last configuration until the next snapshot.
+   * - ``hresetn`` released
+     - A transfer in the first cycle is served. A full snapshot of the
+       reset values is sent to the core, which then disables all
+       channels (abort beats for channels in a frame), exactly as the
+       registers read.

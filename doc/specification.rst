@@ -1,0 +1,386 @@
+.. ----------------------------------------------------------------------
+.. specification.rst
+.. Bintan-DSSS block specification
+.. ----------------------------------------------------------------------
+
+==========================================
+Bintan-DSSS Despreader and Correlator Pool
+==========================================
+
+1. Design
+=========
+
+Bintan-DSSS despreads and correlates all 32 hopping channels of the
+Wi-SUN field-area-network concentrator at once. The channelizer delivers
+every channel interleaved on one sample stream. The block buffers the
+samples in SRAM, derotates and differentially detects them in two
+despreader pipes, keeps the soft chips in a flop register file, matches
+every 32-chip window on both sample phases of every channel against the
+16 IEEE 802.15.4 O-QPSK chip sequences, and runs preamble and delimiter
+acquisition, symbol decisions and tracking for each channel. Decided
+symbols leave on a valid/ready stream to the MAC buffer. Control and
+status are reached over AHB-Lite on the fabric clock.
+
+The block is one flat hardened level, ``bintan``, in IHP SG13G2. It is
+closed at 120 MHz at the slow corner (1.08 V, 125 C). The ports, registers
+and the outcome of every collision are given in the interface document
+(``doc/interface.rst``). The unit boundaries inside the block are given
+in the microarchitecture document (``doc/microarchitecture.rst``).
+
+1.1 Main figures
+----------------
+
+The main figures are given in the following table.
+
+=============================  ==========================================
+Item                           Value
+=============================  ==========================================
+Channels                       32, 1 Mchip/s each, 2 samples per chip
+Sample stream                  64 Msample/s, 53.3% of 120 MHz beats
+Despreader pipes               2 (pipe 0 even channels, pipe 1 odd)
+Correlator lanes               ``NUM_LANES`` = 4 (3 to 6 allowed)
+Window rate                    one window per lane every 5 cycles
+Windows needed                 64 M/s (every window, both phases)
+Decision latency               at most 12 cycles from last chip written
+Core clock ``clk``             120 MHz (8.333 ns)
+Fabric clock ``hclk``          50 MHz (20 ns), asynchronous to ``clk``
+SRAMs                          4 x 512x32, 2 x 256x64
+=============================  ==========================================
+
+2. Data Flow
+============
+
+2.1 Sample buffering
+--------------------
+
+Each accepted beat carries one complex sample of the channel in TDEST.
+The sample writer keeps a 7-bit sample count for every channel. Bit 6 of
+the count is the half, bits 5:0 the sample index within the half. The
+sample is written to bank ``{channel[0], half}`` at word
+``{channel[4:1], index[5:1]}``, in the low 16 bits for an even index and
+the high 16 bits for an odd index, under the bit mask. When index 63 is
+written the half is complete and the channel is offered to its pipe
+(pipe ``channel[0]``).
+
+The writer never stalls. It has priority on a sample buffer bank, and a
+pipe read that meets a write on the same bank in the same cycle is
+retried in a later cycle.
+
+2.2 Visits
+----------
+
+A pipe serves its 16 channels one visit at a time, in the order in which
+their halves completed. A visit reads the half that the writer completed
+last (the half opposite to the one the writer is filling) and processes
+its 64 samples in index order. Sample ``i`` of the visit belongs to
+sample phase ``i mod 2`` and gives chip ``32 + floor(i/2)`` of that
+phase. The visit begins by loading the channel's context and ends by
+saving it. A visit is started only for an enabled channel.
+
+Every pipe and sample phase owns two register-file slots used by
+alternate visits (ping-pong). A slot is a circular buffer of 40 soft
+chips. Chip ``m`` of a visit (``m`` = 0 to 63) is held at slot position
+``m mod 40``. Chips 0 to 31 are the 32 history chips of the phase, reloaded
+from the context at the start of the visit. Chips 32 to 63 are the new
+chips of the visit.
+
+2.3 Windows
+-----------
+
+A window is 32 consecutive chips of one phase. The window at sample
+position ``i`` (``i`` = 0 to 63) ends at chip ``m = 32 + floor(i/2)`` of
+phase ``i mod 2`` and holds chips ``m - 31`` to ``m``. Every visit
+searches its 64 windows, in order of ``i``. The two history windows at
+positions -2 (phase 0, chip 31) and -1 (phase 1, chip 31) are read only by
+tracking.
+
+2.4 Write limit
+---------------
+
+Chip ``m`` overwrites chip ``m - 40``, which is used by the windows ending
+at chips ``m - 40`` to ``m - 9`` of its phase. A pipe may therefore write
+sample ``j`` only when every window at positions ``j - 18`` and below is
+complete, that is ``j <= F + 17`` where ``F`` is the number of windows of
+the visit already read. Until the visit's search begins, ``F`` is taken
+as -2, so that the history windows stay intact for a tracking read
+carried over from the previous visit. While a tracking read for a
+decision at position ``b`` is outstanding, ``F`` is taken as
+``min(F, b - 1)``. Right after
+sample ``j`` is written, up to nine windows of its phase (ending at
+chips ``m - 8`` to ``m``) can be outstanding.
+
+3. Number Formats
+=================
+
+All arithmetic is two's complement. ``sat_n(x)`` clamps ``x`` to the
+``n``-bit signed range. ``x >>> k`` is an arithmetic right shift (floor).
+
+3.1 Input sample
+----------------
+
+``I = tdata[7:0]`` and ``Q = tdata[15:8]``, both signed 8-bit.
+
+3.2 Derotation
+--------------
+
+The NCO holds a 24-bit phase ``phi`` and a 24-bit signed frequency ``f``.
+Sample ``i`` of a visit is derotated with ``phi_i``, and
+``phi_(i+1) = (phi_i + f) mod 2^24``. The sine table is indexed by
+``p = phi[23:16]``:
+
+* ``C(p) = floor(127 cos(2 pi p / 256) + 0.5)``
+* ``S(p) = floor(127 sin(2 pi p / 256) + 0.5)``
+
+The products are ``X = I C + Q S`` and ``Y = Q C - I S``. Each is rounded
+to nearest with ties away from zero by 8 bits and saturated to 7 bits:
+``r(x) = sign(x) floor((|x| + 128) / 256)``, ``I' = sat_7(r(X))`` and
+``Q' = sat_7(r(Y))``.
+
+3.3 Soft chip
+-------------
+
+The one-chip differential product of sample ``i`` is
+``D_i = z'_i conj(z'_(i-2))`` with ``z' = I' + j Q'``. For ``i`` = 0 and 1
+the older sample is the last derotated sample of that phase from the
+previous visit (samples 62 and 63), which the carrier context holds.
+
+* ``Im(D_i) = Q'_i I'_(i-2) - I'_i Q'_(i-2)``
+* ``Re(D_i) = I'_i I'_(i-2) + Q'_i Q'_(i-2)``
+* soft chip ``c_i = sat_4((Im(D_i) + 32) >>> 6)``, range -8 to 7
+
+3.4 Correlation
+---------------
+
+The chip sequences ``c_k`` (``k`` = 0 to 31, chip value 1 taken as +1 and
+0 as -1) are those of the IEEE 802.15.4 2.4 GHz O-QPSK PHY. Their
+MSK-equivalent form follows the O-QPSK/MSK equivalence in
+*SDR Implementation of IEEE 802.15.4 PHY on Transport Triggered
+Architecture Processor*, Sections 2.6 and 3.2.2 (Table 4):
+
+* ``M_s[k] = (-1)^(k+1) c_(k-1) c_k`` for ``k`` = 1 to 31
+* ``M_s[0] = -c_31 c_0``, taking the symbol's own last chip as the chip
+  before the first, because the chip of the previous symbol is not known
+
+For ``k`` = 1 to 31 this is the reference's encoded sequence. The sum of a
+window holding soft chips ``w_0`` to ``w_31`` (oldest first) against
+symbol ``s`` is ``S_s = sum_k w_k M_s[k]``. It is exact and lies in
+-256 to 256, so it is carried in 10 bits.
+
+3.5 Symbol metric
+-----------------
+
+The argmax ``s*`` of a window is the symbol with the largest ``S_s``; on a
+tie the lowest symbol wins. The peak metric sent with a symbol is
+``max(S_s*, 0)``, an unsigned 10-bit value of at most 256. The value 1023
+is reserved for the abort beat (section 5.6).
+
+4. Loops
+========
+
+4.1 Frequency loop
+------------------
+
+The pipe accumulates the discriminator over the 64 samples of a visit:
+``E = sum_i -Re(D_i) sgn(Im(D_i))`` with ``sgn(0) = 0``. ``E`` fits in 21
+bits. When the visit ends with the channel in a tracking state
+(section 5.2), the saved frequency is
+``f = sat_24(f + ((E * 2^FREQ_GAIN) >>> 8))``. Otherwise ``f`` is saved
+unchanged. The phase saved is ``phi_64``. A frequency correction
+therefore takes effect at the first sample of the channel's next visit,
+whatever the traffic of the other channels.
+
+4.2 Timing loop
+---------------
+
+Both sample phases are searched at every position, so symbol timing is a
+position ``b`` within the 64-sample visit. The tracking unit re-reads the
+two windows next to every decided symbol on the other phase, at
+positions ``b - 1`` (early) and ``b + 1`` (late), and correlates each
+against the decided symbol: ``Ce`` and ``Cl``. The timing integrator
+``T`` (signed 5 bits) takes ``T + sgn(Cl - Ce)``. When ``T`` reaches
+``+TL_LIMIT`` the next boundary moves one sample later (``d = +1``) and
+``T`` clears, when it reaches ``-TL_LIMIT`` one sample earlier
+(``d = -1``) and ``T`` clears, else ``d = 0``. The next boundary is
+``b + 64 + d``.
+
+For a decision at position 63 the late window belongs to the next visit.
+That tracking read is then done in the next visit, as position
+``b = -1`` with the early window at -2 and the late window at 0, after
+the first phase-0 chip is written. No window is a decision point while
+a tracking read is outstanding, and the write limit of section 2.4 keeps
+the next boundary (at least 63 positions later) from being searched
+before the read completes, so the outcome does not depend on contention.
+
+5. Acquisition and Decisions
+============================
+
+The acquisition follows the two-threshold scheme of *An Ultra-Low-Power
+Baseband Transceiver IC for Wireless Body Area Network*, Section II.A:
+two preamble correlation peaks above a preamble threshold at the expected
+spacing confirm the preamble, and a delimiter peak above a second
+threshold confirms frame start. Here the preamble symbol is symbol 0 and
+the delimiter (0xA7) is symbol 7 followed by symbol 10.
+
+5.1 Channel state
+-----------------
+
+Each channel has a decision state saved in the sync context. Positions
+are relative to the visit (sample index). When the state is saved every
+stored position is rebased by -64, so that it is relative to the next
+visit.
+
+============  ===========================================================
+State         Meaning
+============  ===========================================================
+SEARCH        looking for preamble peaks on every window
+SFD1          preamble confirmed, expecting symbol 0 or the first SFD
+SFD2          expecting the second SFD symbol
+PHR_LO        next decision is the PHR low nibble
+PHR_HI        next decision is the PHR high nibble
+PSDU          next decision is a PSDU symbol
+============  ===========================================================
+
+SFD1 to PSDU are the tracking states. The defaults of a channel whose
+context is not valid are all zero: SEARCH, no candidate, NCO phase and
+frequency zero, last samples zero and history chips zero.
+
+5.2 Search
+----------
+
+In SEARCH every window at position ``i`` with ``S_0 >= TH_PRE`` is a
+preamble peak:
+
+* with a candidate at ``a`` and ``62 <= i - a <= 66``, the preamble is
+  confirmed: the state becomes SFD1, the next boundary is ``i + 64``,
+  ``T`` and the preamble count clear and the candidate is dropped
+* with no candidate, or ``i - a > 66``, ``i`` becomes the candidate
+* otherwise nothing changes
+
+A candidate older than -67 after rebasing is dropped.
+
+5.3 Decisions
+-------------
+
+In a tracking state, the window at the next boundary ``b`` is a decision
+point, provided no tracking read is outstanding. Its argmax ``s*`` and
+peak ``S_s*`` give:
+
+===========  ===============================================  ============
+State        Rule                                             Output
+===========  ===============================================  ============
+SFD1         ``s* = 0``: count; after ``PRE_MAX`` such        none
+             symbols go to SEARCH. ``s* = 7`` and peak
+             ``>= TH_SFD``: SFD2. Otherwise SEARCH.
+SFD2         ``s* = 10`` and peak ``>= TH_SFD``: PHR_LO.      none
+             Otherwise SEARCH.
+PHR_LO       keep ``s*`` as the low nibble, go to PHR_HI      symbol
+PHR_HI       length ``L = {s*[2:0], low nibble}``; ``L = 0``: symbol
+             SEARCH, else PSDU with ``2L`` symbols to send
+PSDU         count down; after the last, SEARCH               symbol
+===========  ===============================================  ============
+
+After a decision that leaves the channel in a tracking state, a tracking
+read is made for position ``b`` (section 4.2). A channel that returns to
+SEARCH starts with no candidate.
+
+5.4 Frames
+----------
+
+A frame is sent whole: its two PHR symbols and then exactly ``2L`` PSDU
+symbols, each beat carrying the symbol, the channel and the metric. The
+MAC buffer delimits frames from the PHR. A frame that cannot be finished
+is closed by an abort beat (section 5.6).
+
+5.5 Output order
+----------------
+
+Beats of one channel leave in decision order. Beats of different
+channels leave in the order in which they were decided. When both pipes
+decide in one cycle, pipe 0's beat goes first. An output FIFO of 16
+beats absorbs backpressure. While it holds 12 or more beats no new window
+is dispatched, so sustained backpressure slows the search and can cause
+overruns.
+
+5.6 Abort beat
+--------------
+
+An abort beat has symbol 0 and metric 1023. It is sent for a channel in a
+frame (after its PHR low nibble and before its last PSDU symbol) when the
+channel overruns or is disabled. After every release of the core reset,
+one abort beat is sent for each channel 0 to 31, in channel order, before
+any other beat, because the frame state of every channel was lost.
+
+6. Context
+==========
+
+6.1 Context banks
+-----------------
+
+Both banks are addressed ``{channel, word[2:0]}``.
+
+=============  ======  ======================================================
+Bank           Word    Contents
+=============  ======  ======================================================
+carrier        0       ``[23:0]`` NCO phase, ``[47:24]`` NCO frequency
+carrier        1       ``[6:0]`` I' and ``[13:7]`` Q' of sample 62,
+                       ``[20:14]`` I' and ``[27:21]`` Q' of sample 63
+sync           0, 1    32 history chips of phase 0, oldest first, chip
+                       ``h`` at bits ``[4h+3:4h]`` of word ``h/16``
+sync           2, 3    32 history chips of phase 1, as words 0 and 1
+sync           4       decision state (section 5)
+=============  ======  ======================================================
+
+Unused bits and words are written as zero.
+
+6.2 Context-valid flops
+-----------------------
+
+A context-valid flop per channel is cleared by the core reset, by a
+rising channel enable and by an overrun. A visit whose bit is clear does
+not read the banks and starts from the defaults. The save at the end of a
+visit sets the bit, unless the visit was marked stale. A visit is marked
+stale when its channel's enable changes (rises or falls) while it is in
+progress, or when its channel overruns. A stale visit sends no beat.
+
+6.3 Overrun
+-----------
+
+When a channel completes a half while its previous visit is still queued
+or in progress, the channel overruns. The overrun is counted, an abort
+beat is sent if the channel is in a frame, the context-valid bit is
+cleared, a visit in progress is marked stale, and no second visit is
+queued. A queued visit that has not started reads the newest half.
+
+7. Throughput and Latency
+=========================
+
+A visit carries 64 windows. A pipe serves 16 channels in the 3,840 cycles
+(32 us) before a half is rewritten, so a visit may take 240 cycles. With
+four lanes the two pipes receive two lanes each on average, or 0.4
+windows a cycle, and the 64 windows take 160 cycles. The context load,
+history reload and the first window's fill overlap the previous visit's
+last windows through the ping-pong slots.
+
+The decision latency budget, from the last chip written to the state
+update, is one cycle to dispatch, five reads, one for the last partial
+sum, one to the decision unit, two for the argmax and one for the state
+update: 11 cycles against the limit of 12.
+
+8. Clocks, Resets and Modes
+===========================
+
+See the interface document for the port-level rules. The core reset
+``rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer. The fabric reset ``hresetn`` resets the AHB slave directly.
+
+========  ============  ==============  ==========================
+Clock     Functional    Scan shift      Setup / hold uncertainty
+========  ============  ==============  ==========================
+``clk``   8.333 ns      50 ns           250 / 50 ps
+``hclk``  20 ns         50 ns           600 / 50 ps
+========  ============  ==============  ==========================
+
+The sign-off modes are ``func`` and ``shift``. In ``shift``,
+``test_mode`` and ``scan_en`` are 1, both clocks run at 50 ns, the resets
+are held inactive, the clock gates are forced on and the reset
+synchronizer passes the raw pin through.
