@@ -234,11 +234,14 @@ lane_result_tag        in   7N
 lane_result_sums       in   160N
 state_load             in   2           pulse per pipe: a visit's state arrives
 state_channel          in   10          5 bits per pipe
+state_pp               in   2           ping-pong bit of the visit, per pipe
 state_in               in   128         sync word 4 per pipe, as saved
 state_config           in   152         ``cfg`` bits [75:0] per pipe, latched
 visit_stale            in   2           level per pipe: suppress beats and updates
                                         of in-frame flags
 windows_done           in   2           from window_dispatch
+written_count          in   14          samples of the searched visit written,
+                                        7 bits per pipe
 state_done             out  2           pulse: all windows and tracking reads done
 state_out              out  128         sync word 4 per pipe, positions
                                         rebased by -64 for the next visit
@@ -266,6 +269,35 @@ frame_pulse            out  1           a PHR low nibble was sent
 abort_pulse            out  1           an abort beat was queued
 =====================  ===  ==========  ==========================================
 
+The tracking read of a decision at ``b`` starts once ``written_count``
+reaches ``b + 2``, and ``written_count`` must describe the new visit from
+the cycle after ``state_load``. ``tracking_busy`` is raised from ``state_load`` while a
+decision or a tracking read of the visit is still due, so the early window
+survives the decision latency. Both windows of a tracking read lie in one
+slot with oldest chips one position apart, so one five-word read serves
+both.
+
+The decision state word is laid out as in the following table. The
+position field holds the candidate in SEARCH and the next boundary in the
+tracking states, and the count field holds whichever count the state uses.
+
+=========  ======================================================================
+Bits       Field
+=========  ======================================================================
+[2:0]      state: 0 SEARCH, 1 SFD1, 2 SFD2, 3 PHR_LO, 4 PHR_HI, 5 PSDU
+[3]        candidate valid
+[11:4]     position, signed: candidate, or next boundary (decision position while
+           a tracking read is pending)
+[19:12]    count: preamble count (SFD1), PHR low nibble (PHR_HI), PSDU symbols
+           remaining (PSDU)
+[24:20]    timing integrator ``T``, signed
+[25]       tracking read pending (decision at 63, read as ``b = -1``)
+[29:26]    decided symbol of the pending read
+[30]       in frame (PHR_HI or PSDU)
+[63:31]    zero
+=========  ======================================================================
+
+
 3.8 context_scheduler
 ---------------------
 
@@ -276,30 +308,82 @@ the banks, starts the pipe, the dispatcher and the decision unit for
 each visit, computes the saved frequency, and reads the history chips
 for the save through the decision unit's ``save_*`` service.
 
-=====================  ===  ======  ===============================================
-Port                   Dir  Width   Meaning
-=====================  ===  ======  ===============================================
-half_done              in   1       from sample_writer
-half_done_channel      in   5
-writing_half           in   32
-config                 in   76      ``cfg`` bus, live
-pipe_start             out  2       to the pipes, with the ``start_*`` fields
-pipe_*                 out          ``start_channel``, ``start_half`` ... per pipe
-history_*              out          per pipe
-pipe_done              in   2       with the ``end_*`` fields per pipe
-pipe_busy              in   2
-write_start            out  2       to window_dispatch, with ``write_pp``
-search_start           out  2       with ``search_pp``
-state_load             out  2       to decision_unit, with channel, state, config
-visit_stale            out  2
-state_done             in   2       with ``state_out`` and ``state_tracking``
-save_*                 out/in       history save reads
-carrier_*, sync_*      out/in       context bank ports (enable, write, address,
-                                    write data; read valid and data)
-abort_check            out  1       with ``abort_channel``
-overrun_pulse          out  1
-overrun_channel        out  5
-=====================  ===  ======  ===============================================
+The pipe ports carry the ``despread_pipe`` port name behind ``pipe_``
+(``history_*`` keeps its own name), packed per pipe. The configuration
+input is named ``cfg`` because ``config`` is a reserved word in Verilog.
+The ports are listed in the following table.
+
+======================  ===  ======  ===============================================
+Port                    Dir  Width   Meaning
+======================  ===  ======  ===============================================
+half_done               in   1       from sample_writer
+half_done_channel       in   5
+writing_half            in   32
+cfg                     in   76      ``cfg`` bus, live
+pipe_start              out  2       to the pipes' ``start``
+pipe_start_channel      out  10      5 bits per pipe
+pipe_start_half         out  2
+pipe_start_pp           out  2
+pipe_start_phase        out  48      24 bits per pipe
+pipe_start_freq         out  48      24 bits per pipe
+pipe_start_last0        out  28      14 bits per pipe
+pipe_start_last1        out  28      14 bits per pipe
+history_valid           out  2       to the pipes' ``history_*``
+history_index           out  4       2 bits per pipe
+history_data            out  128     64 bits per pipe
+pipe_done               in   2       from the pipes' ``done``
+pipe_busy               in   2       from the pipes' ``busy``
+pipe_end_phase          in   48      24 bits per pipe
+pipe_end_last0          in   28      14 bits per pipe
+pipe_end_last1          in   28      14 bits per pipe
+pipe_end_error          in   42      21 bits per pipe
+write_start             out  2       to window_dispatch, with ``pipe_start``
+write_pp                out  2
+search_start            out  2       the cycle after ``state_load``
+search_pp               out  2
+state_load              out  2       to decision_unit
+state_channel           out  10      5 bits per pipe
+state_pp                out  2       ping-pong bit of the visit
+state_in                out  128     64 bits per pipe
+state_config            out  152     76 bits per pipe, level for the visit
+visit_stale             out  2       level per pipe while its visit is searched
+state_done              in   2       from decision_unit
+state_out               in   128
+state_tracking          in   2
+save_request            out  1       to decision_unit
+save_slot               out  3
+save_word               out  3
+save_grant              in   1
+save_data               in   32
+save_valid              in   1
+carrier_request         out  1       to context_banks
+carrier_write           out  1
+carrier_address         out  8
+carrier_write_data      out  64
+carrier_read_valid      in   1
+carrier_read_data       in   64
+sync_request            out  1       to context_banks
+sync_write              out  1
+sync_address            out  8
+sync_write_data         out  64
+sync_read_valid         in   1
+sync_read_data          in   64
+abort_check             out  1       registered pulse
+abort_channel           out  5
+overrun_pulse           out  1       registered pulse
+overrun_channel         out  5
+======================  ===  ======  ===============================================
+
+A load reads carrier words 1 and 0, starts the pipe when word 0 arrives
+and then passes sync words 0 to 3 as history words two cycles apart. A
+visit whose context-valid bit is clear makes no bank reads, so the
+fields and history words are zero. The decision state (sync word 4) is
+read only when the decision unit is free for the pipe, and
+``state_config`` carries the fields ``cfg[63:32]`` latched at that
+point (bits 31:0 and 75:64 are zero). The save writes carrier word 1,
+sync word 4, carrier word 0 and then sync words 0 to 3, and a stale
+visit is not saved. Overruns and falling enables are queued and given
+to ``abort_check`` one channel a cycle, lowest channel first.
 
 3.9 context_banks
 -----------------
