@@ -1,0 +1,31 @@
+# ----------------------------------------------------------------------
+# views.tcl
+# Abstract, timing model and netlist views of the block
+# ----------------------------------------------------------------------
+# One corner a session, so no view takes delays from another corner
+source [file join [file dirname [info script]] common.tcl]
+
+set corner   $::env(VIEW_CORNER)
+set source   [expr {[info exists ::env(VIEW_CHECKPOINT)] ? $::env(VIEW_CHECKPOINT) : "6_finish"}]
+set view_dir $build_dir/views
+file mkdir $view_dir
+
+load_libraries $corner
+read_db $build_dir/$source.odb
+set ::clock_tree_built 1
+load_constraints
+set_propagated_clock [all_clocks]
+
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $view_dir/${design}_$corner.spef
+read_spef $view_dir/${design}_$corner.spef
+
+write_timing_model -corner $corner -library_name ${design}_$corner $view_dir/${design}_$corner.lib
+
+if {$corner eq [lindex $flow_corners 0]} {
+    write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+    write_verilog $view_dir/$design.v
+    write_verilog -include_pwr_gnd $view_dir/${design}_power.v
+    write_sdc $view_dir/$design.sdc
+    write_def $view_dir/$design.def
+}
