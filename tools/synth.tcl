@@ -57,6 +57,10 @@ set_keep_registers
 # Modules stay as groups of cells for the report, optimised across
 set_keep_hierarchy -all -across
 
+# The register file keeps its border, so its read multiplexers stay in it
+# and its read-port nets are the ones that run to the lanes
+set_keep_hierarchy softchip_rf
+
 read_rtl -top $top {*}$rtl
 read_sdc -read_dir /opt/signoff $sdc
 
@@ -66,7 +70,8 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 # ----------------------------------------------------------------------
 # Build and write
 # ----------------------------------------------------------------------
-synthesize -effort medium
+# The inner stages guide the equivalence proof and leave the netlist as it is
+synthesize -effort medium -stages $out_dir/stages
 
 report_results                > $out_dir/synth_results.rpt
 report_cell_usage             > $out_dir/synth_cells_by_module.rpt

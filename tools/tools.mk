@@ -17,3 +17,22 @@ KLAYOUT      := klayout -zz
 
 # Router-only additions, sourced by the flow scripts when present
 FLOW_HOOKS   := tools/hooks
+
+# Equivalence of the placed netlist with the RTL; only exit 0 passes
+EQUIV_WALL   := 900
+EQUIV_JOB    := python3 tools/eqcheck_job.py --ref "$(SYNTH) ref"
+EQUIV        := eqcheck --config
+
+# Simulation in four states; cell models run without their timing
+SIM          = poppy sim --threads $(THREADS) -nospecify
+SIM_TOP      := --top
+
+# The four tools come with the machine image; CI stops early without them
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
+
+.PHONY: tools-check
+tools-check:
+	@for tool in $(TOOL_COMMANDS); do \
+	    command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "tools present: $(TOOL_COMMANDS)"
