@@ -367,10 +367,10 @@ module context_scheduler (
 
     wire [3:0]  save_gain = config_latch[job_pipe][23:20];
     wire [35:0] error_scaled = {{15{end_error[job_pipe][20]}}, end_error[job_pipe]} << save_gain;
-    wire [28:0] freq_sum = {{5{end_freq[job_pipe][23]}}, end_freq[job_pipe]} + {freq_delta[27], freq_delta};
-
     reg  [27:0] freq_delta;
     reg  [23:0] freq_new;
+
+    wire [28:0] freq_sum = {{5{end_freq[job_pipe][23]}}, end_freq[job_pipe]} + {freq_delta[27], freq_delta};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
