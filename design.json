@@ -26,14 +26,14 @@
     {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
   "bench": {
     "top": "bintan_tb",
     "files": ["tb/bintan_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
-    "seconds": 10,
+    "seconds": 15,
     "plusargs": [
       "+test=smoke",
       "+test=workload",
@@ -43,7 +43,9 @@
       "+test=offsets",
       "+test=enables",
       "+test=core_reset",
-      "+test=fabric_reset"
+      "+test=fabric_reset",
+      "+test=overrun",
+      "+test=config_latch"
     ]
   },
   "spec": "doc/specification.rst",

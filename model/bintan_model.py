@@ -122,24 +122,24 @@ class Context:
 
 @dataclass
 class Beat:
-    channel:  int
-    symbol:   int
-    metric:   int
-    visit:    int = -1
-    position: int = -1
-    abort:    bool = False
+    channel:     int
+    symbol:      int
+    metric:      int
+    visit:       int = -1
+    position:    int = -1
+    abort:       bool = False
     frame_start: bool = False
-    in_frame: bool = False
-    optional: bool = False
+    in_frame:    bool = False
+    optional:    bool = False
 
 
 @dataclass
 class Cut:
-    """Marks a disable (abort follows when in a frame) or a core reset."""
-    channel: int
-    kind:    str
-    visit:   int = -1
-    abort:   bool = False
+    """Marks a disable or an overrun (abort follows in a frame) or a core reset."""
+    channel:       int
+    kind:          str
+    visit:         int = -1
+    abort:         bool = False
     deterministic: bool = True
 
 
@@ -304,12 +304,17 @@ class Channel:
         self.items += beats
         return beats
 
-    def disable(self, index):
-        self.items.append(Cut(self.number, "enable", index, self.in_frame))
+    def disable(self, index, kind="enable", deterministic=True):
+        self.items.append(Cut(self.number, kind, index, self.in_frame, deterministic))
         aborted = self.in_frame
         if aborted:
             self.items.append(Beat(self.number, 0, ABORT_METRIC, index, abort=True))
         self.in_frame = False
+        return aborted
+
+    def overrun(self, index, deterministic=True):
+        aborted = self.disable(index, "overrun", deterministic)
+        self.invalidate()
         return aborted
 
     def invalidate(self):
@@ -354,12 +359,39 @@ class Block:
                 channel.invalidate()
         self.config = config
 
-    def half(self, samples, optional=False):
-        """samples[channel][n] = (I, Q) for n = 0 to 63 of this half."""
+    def half(self, samples, optional=False, latched=None):
+        """samples[channel][n] = (I, Q) for n = 0 to 63 of this half.
+
+        latched[channel] is the configuration a visit latched, where it is not
+        the current one.
+        """
         for channel in self.channels:
             if self.config.enabled(channel.number):
-                beats = channel.visit(samples[channel.number], self.config,
+                config = self.config if latched is None else latched[channel.number]
+                beats = channel.visit(samples[channel.number], config,
                                       self.half_index, optional, self.log)
                 self.windows += HALF
                 self.frames += sum(beat.frame_start for beat in beats)
         self.half_index += 1
+
+
+# ----------------------------------------------------------------------
+# Whole stream
+# ----------------------------------------------------------------------
+def expected_beats(stream, config):
+    """Beats each channel must send for a round-robin stream after a core reset.
+
+    stream holds (I, Q) per accepted beat, channel = beat index mod 32, and
+    config is the snapshot in force for every visit. Returns, per channel, the
+    ordered (symbol, metric) pairs, the reset abort beat first.
+    """
+    block = Block()
+    block.core_reset()
+    block.configure(config)
+    halves = len(stream) // (CHANNELS * HALF)
+    for half in range(halves):
+        first = half * CHANNELS * HALF
+        block.half([[stream[first + CHANNELS * n + c] for n in range(HALF)]
+                    for c in range(CHANNELS)])
+    return [[(beat.symbol, beat.metric) for beat in channel.beats()]
+            for channel in block.channels]

@@ -50,6 +50,7 @@ EVENT_COUNTERS       = 10
 EVENT_FIGURE         = 11
 EVENT_REGISTER_SUITE = 12
 EVENT_WAIT_READY     = 13
+EVENT_READ_AT_LEAST  = 14
 
 READY_ALWAYS = 0
 READY_RANDOM = 1
@@ -215,6 +216,41 @@ class Scenario:
                              for c in range(model.CHANNELS)])
             self.halves_done += 1
 
+    def write_during_visits(self, address, value, early, late):
+        """Writes a configuration register while the visits of the next half run.
+
+        Visits of the channels in early have latched the old values, those of
+        the channels in late have not started yet. Every other channel must
+        come out the same either way, which is checked here.
+        """
+        old = self.config()
+        self.registers[address] = value & REGISTER_MASKS[address]
+        new = self.config()
+        first = self.base // model.CHANNELS + model.HALF * self.halves_done
+        latched = []
+        for channel in self.block.channels:
+            samples = self.samples[channel.number][first:first + model.HALF]
+            context = channel.context if channel.context is not None else model.Context()
+            outcomes = [model.visit(context, samples, config, channel.number)
+                        for config in (old, new)]
+            if (early >> channel.number) & 1:
+                latched.append(old)
+            elif (late >> channel.number) & 1:
+                latched.append(new)
+            else:
+                assert outcomes[0] == outcomes[1], (self.name, channel.number, "depends on "
+                                                    "the configuration in an undecided visit")
+                latched.append(new)
+        # the last channel has just completed the half: the first visit of each
+        # pipe is under way and decides its last windows after the write lands
+        trigger = self.base + PERIOD * (self.halves_done + 1)
+        self.event(trigger, EVENT_WRITE, address, value)
+        first = self.base // model.CHANNELS + model.HALF * self.halves_done
+        self.block.half([self.samples[c][first:first + model.HALF]
+                         for c in range(model.CHANNELS)], latched=latched)
+        self.halves_done += 1
+        self.block.configure(new)
+
     def mark_last_visit_optional(self, mask):
         last = self.block.half_index - 1
         for channel in self.block.channels:
@@ -291,13 +327,39 @@ class Scenario:
         trigger = self.quiet() if trigger is None else trigger
         self.event(trigger, EVENT_READY_MODE, mode, parameter)
 
-    def finish(self, figure=False):
+    def overrun_storm(self, halves_stopped):
+        """Stops the symbol stream long enough for every channel to overrun.
+
+        The stop starts when the visits of the last half are over. Beats of
+        later visits may be cut off, and each channel then aborts a frame in
+        progress. Every channel restarts from the defaults within a half of
+        the end of the stop, and in noise its state no longer depends on when,
+        so visits from the second half after the stop are exact again.
+        """
+        self.ready(READY_STOP, halves_stopped * PERIOD * 15 // 8)
+        self.exact_windows = False
+        first = self.block.half_index
+        self.advance(halves_stopped)
+        for channel in self.block.channels:
+            for item in channel.items:
+                if isinstance(item, model.Beat) and item.visit >= first and not item.abort:
+                    item.optional = True
+            channel.overrun(self.block.half_index, deterministic=False)
+        self.halves_done += 1
+        self.block.half_index += 1
+        for channel in self.block.channels:
+            channel.invalidate()
+
+    def finish(self, figure=False, overrun_map=0):
         end = self.base + PERIOD * self.halves_done
         self.event(end, EVENT_WAIT_CYCLES, 4500)
         if self.exact_windows:
             self.event(end, EVENT_READ_CHECK, REG_WINDOWS, self.block.windows)
-        self.event(end, EVENT_READ_CHECK, REG_OVERRUNS, 0)
-        self.event(end, EVENT_READ_CHECK, REG_OVERRUN_MAP, 0)
+        if overrun_map:
+            self.event(end, EVENT_READ_AT_LEAST, REG_OVERRUNS, bin(overrun_map).count("1"))
+        else:
+            self.event(end, EVENT_READ_CHECK, REG_OVERRUNS, 0)
+        self.event(end, EVENT_READ_CHECK, REG_OVERRUN_MAP, overrun_map)
         for address, value in self.registers.items():
             self.event(end, EVENT_READ_CHECK, address, value)
         self.event(end, EVENT_COUNTERS)
@@ -313,10 +375,10 @@ class Scenario:
             skip_abort = False
             for item in channel.items:
                 if isinstance(item, model.Cut):
-                    kind = ENTRY_CUT_ENABLE if item.kind == "enable" else ENTRY_CUT_RESET
+                    kind = ENTRY_CUT_RESET if item.kind == "reset" else ENTRY_CUT_ENABLE
                     words.append(kind << 17 | item.deterministic << 15 | item.abort << 14
                                  | (item.visit & 0x3F) << 19)
-                    skip_abort = item.kind == "enable" and item.abort
+                    skip_abort = item.kind != "reset" and item.abort
                     continue
                 if skip_abort and item.abort:
                     skip_abort = False
@@ -474,6 +536,8 @@ def run_workload(streams, name="workload"):
     rng = sc.rng
     for number in range(model.CHANNELS):
         amplitude = rng.uniform(55, 110) if number not in (6, 23) else rng.uniform(25, 35)
+        if number == 11:
+            amplitude = 170.0
         signal = sc.channel(number, amplitude=amplitude, noise=rng.uniform(1, 5),
                             carrier_hz=rng.uniform(-20e3, 20e3), drift_ppm=rng.uniform(-100, 100))
         signal.add(rng.uniform(0.3, 2.5) * model.HALF, int(rng.choice([1, 2])), rng)
@@ -503,7 +567,8 @@ def run_registers(streams):
                   "register suite, configuration changes latched per visit")
     rng = sc.rng
     for number in range(model.CHANNELS):
-        sc.channel(number, amplitude=rng.uniform(55, 90), noise=rng.uniform(1, 4))
+        sc.channel(number, amplitude=rng.uniform(55, 90), noise=rng.uniform(1, 4),
+                   carrier_hz=(1 if number % 2 else -1) * rng.uniform(10e3, 35e3))
     # frames whose acquisition meets the configuration changes below
     for number, half in {3: 2.2, 9: 2.4, 12: 5.1, 17: 1.6, 25: 2.1, 28: 4.2, 30: 1.3}.items():
         sc.signals[number].add(half * model.HALF, 1, rng, "configuration changed during it")
@@ -564,13 +629,20 @@ def run_offsets(streams):
         drift = float(rng.choice([-1, 1]) * rng.uniform(300, 3000))
         signal = sc.channel(number, amplitude=rng.uniform(50, 100), noise=rng.uniform(1, 5),
                             carrier_hz=carrier, drift_ppm=drift)
-        signal.add(rng.uniform(0.5, 2.5) * model.HALF, int(rng.choice([2, 3])), rng)
-    halves = 22
+        if number < 30:
+            signal.add(rng.uniform(0.5, 2.5) * model.HALF, int(rng.choice([2, 3])), rng)
+    # clipped input and the highest loop gain drive the frequency into saturation
+    for number, carrier in ((30, -40e3), (31, 45e3)):
+        signal = sc.channel(number, amplitude=170.0, carrier_hz=carrier, drift_ppm=0.0)
+        signal.add(19.5 * model.HALF, 1, rng, "loop gain raised until the frequency saturates")
+    halves = 24
     sc.render(halves)
     sc.write(REG_LOOP, 0x000F030C, 0)
     sc.write(REG_CH_ENABLE, 0xFFFFFFFF, 0)
     sc.start()
-    sc.advance(halves)
+    sc.advance(21)
+    sc.write(REG_LOOP, 0x000F030F)
+    sc.advance(halves - 21)
     sc.finish()
     steps = Counter(entry[7] for entry in sc.block.log if entry[0] == "track")
     deferred = decision_positions(sc)[1]
@@ -593,12 +665,14 @@ def run_enables(streams):
     frame(5, 1.0, 3, "enable toggled in the frame")
     for number in range(12, 20):
         frame(number, 1.0, 3, "enable toggled while its visit may run")
+    for number in (24, 25, 27, 28):
+        frame(number, 1.0, 3, "disabled while its visit may run")
     frame(8, 3.0, 1, "enable toggled in the preamble")
     frame(11, 5.0, 1, "disabled in the preamble")
     frame(22, 2.5, 2, "enabled in the frame")
     for number in (20, 21):
         frame(number, 5.0, 1)
-    for number in (0, 1, 3, 9, 24, 27, 30, 31):
+    for number in (0, 1, 3, 9, 30, 31):
         frame(number, rng.uniform(0.5, 5.0), int(rng.choice([1, 2])))
     halves = 22
     sc.render(halves)
@@ -616,9 +690,10 @@ def run_enables(streams):
     sc.enables(clear=1 << 2 | 1 << 26 | 1 << 5 | 1 << 29, set_=1 << 22,
                restore=1 << 5 | 1 << 29)
     sc.advance(1)
-    sc.enables(clear=0xFF << 12, restore=0xFF << 12, busy=True)
+    stopped = 1 << 24 | 1 << 25 | 1 << 27 | 1 << 28
+    sc.enables(clear=0xFF << 12 | stopped, restore=0xFF << 12, busy=True)
     sc.advance(2)
-    sc.enables(set_=1 << 2)
+    sc.enables(set_=1 << 2 | stopped)
     sc.advance(halves - 17)
     sc.finish()
     return sc
@@ -671,9 +746,67 @@ def run_fabric_reset(streams):
     return sc
 
 
+def run_config_latch(streams):
+    sc = Scenario("config_latch", streams[9], 1010,
+                  "configuration written while visits run, latched per visit")
+    rng = sc.rng
+    # channels 0 and 1 are visited first after a half completes, 24 to 31 last
+    early, late_sfd, late_loop = 0x00000003, 0xF0000000, 0x0F000000
+    for number in range(model.CHANNELS):
+        # opposite carrier offsets, so that the highest loop gain saturates both ways
+        carrier = (1 if number % 2 else -1) * rng.uniform(15e3, 30e3)
+        signal = sc.channel(number, amplitude=rng.uniform(55, 90), noise=rng.uniform(1, 3),
+                            carrier_hz=carrier)
+        if early >> number & 1:
+            # decisions late in the visit, after the write has landed
+            signal.add(model.HALF + rng.uniform(52, 60), 1, rng)
+        elif late_sfd >> number & 1:
+            signal.add(rng.uniform(1.05, 1.85) * model.HALF, 1, rng, "delimiter refused on purpose")
+        elif late_loop >> number & 1:
+            signal.add(rng.uniform(2.1, 2.6) * model.HALF, 1, rng)
+        elif number % 3 == 0:
+            signal.add(rng.uniform(2.1, 2.6) * model.HALF, 0, rng)
+    halves = 18
+    sc.render(halves)
+    sc.write(REG_CH_ENABLE, 0xFFFFFFFF, 0)
+    sc.start()
+    sc.advance(10)
+    # first delimiter symbol of the early and late frames
+    sc.write_during_visits(REG_TH_SFD, 0x3FF, early, late_sfd)
+    sc.write(REG_TH_SFD, 0x080)
+    sc.advance(3)
+    # early frames in their PSDU, late ones at their PHR, the others idle
+    sc.write_during_visits(REG_LOOP, 0x000F040F, early, late_sfd | late_loop)
+    sc.advance(halves - sc.halves_done)
+    sc.finish()
+    return sc
+
+
+def run_overrun(streams):
+    sc = Scenario("overrun", streams[8], 909,
+                  "symbol stream stopped until every channel overruns")
+    rng = sc.rng
+    for pair in range(0, model.CHANNELS, 2):
+        # the two pipes decide within a few positions of each other
+        first, second = rng.uniform(0.2, 0.6) * model.HALF, rng.uniform(18.2, 18.8) * model.HALF
+        for number, offset in ((pair, 0), (pair + 1, pair // 2 % 7 - 3)):
+            signal = sc.channel(number, amplitude=rng.uniform(55, 90), noise=rng.uniform(1, 3))
+            signal.add(first + offset, 1, rng, "overrun in the frame")
+            signal.add(second + offset, 1, rng)
+    halves = 34
+    sc.render(halves)
+    sc.write(REG_CH_ENABLE, 0xFFFFFFFF, 0)
+    sc.start()
+    sc.advance(13)
+    sc.overrun_storm(3)
+    sc.advance(halves - sc.halves_done)
+    sc.finish(overrun_map=0xFFFFFFFF)
+    return sc
+
+
 RUNS = [run_smoke, run_workload, lambda s: run_workload(s, "backpressure"),
         run_registers, run_boundaries, run_offsets, run_enables, run_core_reset,
-        run_fabric_reset]
+        run_fabric_reset, run_overrun, run_config_latch]
 
 
 def main():
@@ -689,7 +822,9 @@ def main():
                Stream(4, "carrier offset and sample clock drift"),
                Stream(5, "frames around channel enable changes"),
                Stream(6, "frames before and after a core reset"),
-               Stream(7, "frames before and after a fabric reset")]
+               Stream(7, "frames before and after a fabric reset"),
+               Stream(8, "frames before and after overruns"),
+               Stream(9, "frames meeting configuration writes")]
     failed = False
     for run in RUNS:
         scenario = run(streams)

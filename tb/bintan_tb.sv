@@ -9,7 +9,7 @@ module bintan_tb;
     // ------------------------------------------------------------------
     // Case file layout, as written by model/gen_cases.py
     // ------------------------------------------------------------------
-    localparam int STREAM_WORDS  = 65536;
+    localparam int STREAM_WORDS  = 131072;
     localparam int CONTROL_WORDS = 16384;
     localparam int CHANNELS      = 32;
     localparam int HALF_CYCLES   = 3840;
@@ -30,6 +30,7 @@ module bintan_tb;
     localparam int EVENT_FIGURE         = 11;
     localparam int EVENT_REGISTER_SUITE = 12;
     localparam int EVENT_WAIT_READY     = 13;
+    localparam int EVENT_READ_AT_LEAST  = 14;
 
     localparam int READY_ALWAYS = 0;
     localparam int READY_RANDOM = 1;
@@ -304,12 +305,12 @@ module bintan_tb;
                     ENTRY_CUT_ENABLE: begin
                         pointer[channel]++;
                         if (entry[15] && entry[14] != in_frame[channel])
-                            fail($sformatf("channel %0d in-frame state %0d at the disable of half %0d, the model has %0d",
+                            fail($sformatf("channel %0d in-frame state %0d at the cut after half %0d, the model has %0d",
                                            channel, in_frame[channel], entry[24:19], entry[14]));
                         if (in_frame[channel]) begin
                             in_frame[channel] = 1'b0;
                             if (metric != ABORT_METRIC)
-                                fail($sformatf("channel %0d disabled in a frame: got symbol %0d metric %0d, expected an abort beat",
+                                fail($sformatf("channel %0d cut off in a frame: got symbol %0d metric %0d, expected an abort beat",
                                                channel, symbol, metric));
                             done = 1'b1;
                         end
@@ -369,7 +370,8 @@ module bintan_tb;
                     pointer[channel]++;
                 end else begin
                     if (kind_of(entry) == ENTRY_CUT_ENABLE)
-                        fail($sformatf("channel %0d abort beat missing after disable", channel));
+                        fail($sformatf("channel %0d abort beat missing after a cut in a frame",
+                                       channel));
                     else
                         fail($sformatf("channel %0d beat %0d missing: %s", channel,
                                        pointer[channel], describe(entry)));
@@ -747,6 +749,12 @@ module bintan_tb;
                 end
                 EVENT_WAIT_CYCLES:    repeat (first) @(posedge clk);
                 EVENT_WAIT_READY:     wait_status(0, first[0], "core_ready");
+                EVENT_READ_AT_LEAST: begin
+                    ahb_read(first[11:0], value);
+                    if (value < second)
+                        fail($sformatf("AHB read %03h: got %0d, expected at least %0d",
+                                       first[11:0], value, second));
+                end
                 EVENT_COUNTERS: begin
                     ahb_check(REG_FRAMES, frames_seen & 32'hFFFF);
                     ahb_check(REG_ABORTS, aborts_seen & 32'hFFFF);
@@ -802,8 +810,9 @@ module bintan_tb;
         watchdog_cycles = control[7];
         $readmemh($sformatf("tests/cases/stream_%0d.hex", control[1]), stream);
         for (int channel = 0; channel < CHANNELS; channel++) begin
-            pointer[channel] = control[expect_base + channel];
-            limit[channel]   = pointer[channel] + control[expect_base + CHANNELS + channel];
+            pointer[channel]  = control[expect_base + channel];
+            limit[channel]    = pointer[channel] + control[expect_base + CHANNELS + channel];
+            in_frame[channel] = 1'b0;
         end
         stream_gate = stream_total;
         $display("bintan_tb: test %s, %0d beats, %0d events, clk %0.3f ns", test_name,
