@@ -3,6 +3,7 @@
 # Synthesis, layout, views and checks of the block
 # ----------------------------------------------------------------------
 include tools/tools.mk
+.DEFAULT_GOAL := all
 
 DESIGN   := bintan
 BUILD    ?= build/$(DESIGN)
@@ -30,13 +31,15 @@ RUN      := scripts/run_stage.sh $(LOGS)
 export BUILD_DIR  := $(BUILD)
 export THREADS
 export FLOW_HOOKS
+ECO_EDITS ?= flow/eco_edits.tcl
 export ECO_EDITS
 
 .PHONY: all synth floorplan place cts route finish eco views pictures \
-        ci-flow ci-checks check-floorplan check-floorplan-bad check-ci-bad ir-sources clean FORCE
+        ci-flow ci-checks check-floorplan check-floorplan-bad check-ci-bad equiv early test \
+        ir-sources clean FORCE
 .DELETE_ON_ERROR:
 
-all: finish views
+all: eco views
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -93,30 +96,36 @@ place:     $(BUILD)/3_3_place_repair.odb
 cts:       $(BUILD)/4_cts.odb
 route:     $(BUILD)/5_2_route_detail.odb
 finish:    $(BUILD)/6_finish.gds
-eco:       $(BUILD)/7_eco.odb
+eco:       $(BUILD)/7_eco.gds
 
 # ----------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------
-$(STAMPS)/6_finish_gds.sha: $(BUILD)/6_finish.odb FORCE
-	$(call stamp,$(BUILD)/6_finish.def scripts/def2gds.py)
+# gds: checkpoint
+define gds
+$(STAMPS)/$(1)_gds.sha: $(BUILD)/$(1).odb FORCE
+	$$(call stamp,$(BUILD)/$(1).def scripts/def2gds.py)
 
-$(BUILD)/6_finish.gds: $(STAMPS)/6_finish_gds.sha
-	$(RUN) 6_finish_gds $(KLAYOUT) -r scripts/def2gds.py \
-	    -rd def_file=$(BUILD)/6_finish.def -rd out=$@ -rd top=$(DESIGN) \
+$(BUILD)/$(1).gds: $(STAMPS)/$(1)_gds.sha
+	$(RUN) $(1)_gds $(KLAYOUT) -r scripts/def2gds.py \
+	    -rd def_file=$(BUILD)/$(1).def -rd out=$$@ -rd top=$(DESIGN) \
 	    -rd lyt=$(PLATFORM)/sg13g2.lyt \
 	    -rd lefs="$(LEFS)" -rd gds="$(CELL_GDS)"
+endef
+
+$(eval $(call gds,6_finish))
+$(eval $(call gds,7_eco))
 
 # ----------------------------------------------------------------------
 # Views and supply sources
 # ----------------------------------------------------------------------
 views: $(foreach corner,$(CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib)
 
-$(STAMPS)/views.sha: $(BUILD)/6_finish.odb FORCE
-	$(call stamp,$(BUILD)/6_finish.odb flow/views.tcl $(COMMON))
+$(STAMPS)/views.sha: $(BUILD)/7_eco.odb FORCE
+	$(call stamp,$(BUILD)/7_eco.odb flow/views.tcl $(COMMON))
 
 $(BUILD)/views/$(DESIGN)_%.lib: $(STAMPS)/views.sha
-	VIEW_CORNER=$* $(RUN) 8_views_$* $(PNR) flow/views.tcl
+	VIEW_CORNER=$* VIEW_CHECKPOINT=7_eco $(RUN) 8_views_$* $(PNR) flow/views.tcl
 
 ir-sources: $(BUILD)/ir_sources.toml
 
@@ -171,6 +180,126 @@ check-ci-bad: $(BUILD)/3_3_place_repair.odb
 	    grep -A3 '^FAIL' $(BUILD)/reports/ci_checks_bad_constraints.rpt; \
 	    echo "bad constraints failed the checks, as they should"; \
 	fi
+
+# ----------------------------------------------------------------------
+# Equivalence and early sign-off of the placed block
+# ----------------------------------------------------------------------
+PLACED       := $(BUILD)/3_3_place_repair
+EQUIV_DIR    := $(BUILD)/equiv
+EQUIV_LIBS   := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(foreach macro,$(MACROS),$(call view,$(macro)_slow_1p08V_125C,lib))
+EQUIV_CLOCKS := clk hclk
+EQUIV_HOLD   := scan_en=0 test_mode=0
+EQUIV_DROP   := scan_out
+EARLY_OUT    := build/signoff-early
+
+# The checker refuses inputs reached through a link or lying in its own
+# folder, so it runs in the real folder with its inputs one level below
+equiv: $(PLACED).odb
+	$(RUN) 10_equiv_job $(EQUIV_JOB) --work $(EQUIV_DIR) --top $(DESIGN) \
+	    --netlist $(PLACED).v --stages $(BUILD)/synth/stages \
+	    $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --clock ,$(EQUIV_CLOCKS)) \
+	    $(addprefix --hold ,$(EQUIV_HOLD)) $(addprefix --drop ,$(EQUIV_DROP)) \
+	    --wall $(EQUIV_WALL) --threads $(THREADS) $(RTL)
+	cd $$(realpath $(EQUIV_DIR)) && \
+	    $(CURDIR)/scripts/run_stage.sh $(abspath $(LOGS)) 10_equiv $(EQUIV) job.yaml
+	@grep -h 'Verdict' $(LOGS)/10_equiv.log
+
+early: $(PLACED).odb
+	$(RUN) 10_early signoff run signoff/$(DESIGN).toml --early $(PLACED).def --out $(EARLY_OUT)
+	@tail -n 1 $(LOGS)/10_early.log
+
+test:
+	MAKE="$(MAKE)" scripts/run_tests.sh
+
+# ----------------------------------------------------------------------
+# Scan shift, reset state and register file metrics
+# ----------------------------------------------------------------------
+.PHONY: scan-shift scan-shift-bad reset-state reset-state-bad rf-metrics
+
+ROUTED        := $(BUILD)/7_eco
+SIM_DIR       := $(BUILD)/sim
+# The SRAMs' timed view reads its inputs through the timing checks, which
+# are off, so the functional view is taken
+SIM_MODELS    := $(addprefix -v ,$(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                   $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                   $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v) \
+                   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v) \
+                 +define+FUNCTIONAL
+SCAN_MAP      := $(SIM_DIR)/scan_chain_map.svh
+SCAN_BENCH    := $(SIM_TOP) scan_shift_tb tb/scan_shift_tb.sv +incdir+$(SIM_DIR) $(SIM_MODELS)
+RESET_BENCH   := $(SIM_TOP) reset_state_tb tb/reset_state_tb.sv $(SIM_MODELS)
+RESET_NETLIST ?= $(NETLIST)
+RESET_FAULT   := --file decision_unit.v --register fill
+FAULT_RTL     := $(SIM_DIR)/reset_fault
+
+# simulate: log name, simulator arguments
+define simulate
+	@mkdir -p $(SIM_DIR)
+	@$(SIM) $(2) > $(SIM_DIR)/$(1).log 2>&1; status=$$?; \
+	    grep -v ': warning:' $(SIM_DIR)/$(1).log | sed 's/^/$(1): /'; exit $$status
+endef
+
+# must_fail: log name, simulator arguments; it passes only on a failing verdict
+define must_fail
+	@mkdir -p $(SIM_DIR)
+	@if $(SIM) $(2) > $(SIM_DIR)/$(1).log 2>&1; then \
+	    echo "$(1) passed the bench"; exit 1; \
+	elif grep -q -E '^(SCAN SHIFT|RESET STATE) FAIL' $(SIM_DIR)/$(1).log; then \
+	    grep -E 'FAIL|unknown in' $(SIM_DIR)/$(1).log; echo "$(1) failed the bench, as it should"; \
+	else \
+	    tail -n 5 $(SIM_DIR)/$(1).log; echo "$(1) did not run to a verdict"; exit 1; \
+	fi
+endef
+
+$(SCAN_MAP): $(ROUTED).odb scripts/scan_map.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_map.py $(BUILD)/scan_chains.txt --netlist $(ROUTED).v --out $@
+
+scan-shift: $(SCAN_MAP)
+	$(call simulate,scan_shift,$(SCAN_BENCH) $(ROUTED).v)
+
+# Copies of the routed netlist with one flop left out of chain 3 and two
+# neighbours swapped in chain 6
+scan-shift-bad: $(SCAN_MAP)
+	python3 scripts/scan_faults.py $(BUILD)/scan_chains.txt --netlist $(ROUTED).v --out-dir $(SIM_DIR)/faults
+	$(call must_fail,scan_bypass,$(SCAN_BENCH) $(SIM_DIR)/faults/scan_bypass.v)
+	$(call must_fail,scan_swap,$(SCAN_BENCH) $(SIM_DIR)/faults/scan_swap.v)
+
+reset-state: $(RESET_NETLIST)
+	$(call simulate,reset_rtl,$(RESET_BENCH) $(RTL))
+	$(call simulate,reset_netlist,$(RESET_BENCH) $(RESET_NETLIST))
+
+# A copy of the RTL whose output FIFO count has no reset
+reset-state-bad:
+	python3 scripts/drop_reset.py --rtl rtl --out $(FAULT_RTL) $(RESET_FAULT)
+	$(call must_fail,reset_fault,$(RESET_BENCH) $(patsubst rtl/%,$(FAULT_RTL)/%,$(RTL)))
+
+rf-metrics: $(ROUTED).odb
+	python3 scripts/rf_metrics.py $(ROUTED).def --lef $(LEFS) --json $(BUILD)/reports/rf_metrics.json
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+.PHONY: signoff own-checks
+
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+SOURCES     := signoff/$(DESIGN)_sources.toml
+
+# The feed points follow the grid, so the committed list is written anew
+# from the layout before every run
+$(SOURCES): $(BUILD)/ir_sources.toml
+	{ echo "# ----------------------------------------------------------------------"; \
+	  echo "# $(DESIGN)_sources.toml"; \
+	  echo "# Supply feed points, generated by flow/ir_sources.tcl"; \
+	  echo "# ----------------------------------------------------------------------"; \
+	  cat $<; } > $@
+
+own-checks: check-floorplan check-floorplan-bad scan-shift scan-shift-bad reset-state reset-state-bad rf-metrics
+
+signoff: all pictures $(SOURCES)
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)
+	$(MAKE) own-checks
 
 clean:
 	rm -rf $(BUILD)/*

@@ -72,6 +72,7 @@ foreach inst $touched {
 close $report
 
 save_checkpoint 7_eco
+write_verilog $build_dir/7_eco.v
 
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/7_eco.spef

@@ -32,3 +32,4 @@ report_checks -path_delay max -corner slow -group_path_count 10 -format end > $f
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew capacitance input_pin fanout} -digits 3 >> $file
 
 save_checkpoint 3_3_place_repair
+write_verilog $build_dir/3_3_place_repair.v
