@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------
+# run_tests.sh
+# CI test steps in order, stopping at the first failure
+# ----------------------------------------------------------------------
+set -u
+cd "$(dirname "$0")/.."
+make=${MAKE:-make}
+passed=0
+failed=0
+
+# A sign-off run fails on its exit code and also on its last verdict line
+signoff_ci() {
+    local log=build/signoff-ci.log
+    signoff run signoff/bintan.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci 2>&1 | tee "$log"
+    local status=${PIPESTATUS[0]}
+    [ "$status" -eq 0 ] || return "$status"
+    ! grep '^SIGNOFF' "$log" | tail -n 1 | grep -Eq 'SIGNOFF (FAIL|ERROR)'
+}
+
+steps=(
+    "unit benches|tests/run_unit.sh"
+    "unit faults|tests/run_unit.sh --faults"
+    "sign-off lock design bench coverage mutants|signoff_ci"
+    "flow to placement|$make ci-flow"
+    "four-state reset|$make reset-state"
+    "four-state reset fault caught|$make reset-state-bad"
+    "bad floorplan caught|$make check-floorplan-bad"
+    "bad constraints caught|$make check-ci-bad"
+    "equivalence of placed netlist|$make equiv"
+    "early sign-off|$make early"
+)
+
+timings=()
+for step in "${steps[@]}"; do
+    name=${step%%|*}
+    command=${step#*|}
+    echo "=== $name: $command"
+    start=$(date +%s)
+    $command
+    status=$?
+    seconds=$(( $(date +%s) - start ))
+    if [ "$status" -eq 0 ]; then
+        result=PASS
+        passed=$(( passed + 1 ))
+    else
+        result="FAIL (exit $status)"
+        failed=$(( failed + 1 ))
+    fi
+    timings+=("$(printf '%-36s %6d s  %s' "$name" "$seconds" "$result")")
+    echo "=== $name: $result after $seconds s"
+    [ "$status" -eq 0 ] || break
+done
+
+echo
+printf '%s\n' "${timings[@]}"
+skipped=$(( ${#steps[@]} - passed - failed ))
+[ "$skipped" -eq 0 ] || echo "$skipped step(s) not run after the failure"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
