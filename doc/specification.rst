@@ -180,9 +180,13 @@ is reserved for the abort beat (section 5.6).
 4.1 Frequency loop
 ------------------
 
-The pipe accumulates the discriminator over the 64 samples of a visit:
-``E = sum_i -Re(D_i) sgn(Im(D_i))`` with ``sgn(0) = 0``. ``E`` fits in 21
-bits. When the visit ends with the channel in a tracking state
+The pipe accumulates the discriminator over the samples of a visit whose
+differential product is nearer a quarter turn than a half turn or none:
+``E = sum -Re(D_i) sgn(Im(D_i))`` over the samples with
+``|Im(D_i)| > |Re(D_i)|``. ``E`` fits in 21 bits. On the phase between
+chip boundaries a change of chip gives a product with no turn, whose
+``sgn(Im)`` would push the loop away from zero offset, and the condition
+leaves those samples out. When the visit ends with the channel in a tracking state
 (section 5.2), the saved frequency is
 ``f = sat_24(f + ((E * 2^FREQ_GAIN) >>> 8))``. Otherwise ``f`` is saved
 unchanged. The phase saved is ``phi_64``. A frequency correction
@@ -384,3 +388,99 @@ The sign-off modes are ``func`` and ``shift``. In ``shift``,
 ``test_mode`` and ``scan_en`` are 1, both clocks run at 50 ns, the resets
 are held inactive, the clock gates are forced on and the reset
 synchronizer passes the raw pin through.
+
+9. Floorplan
+============
+
+9.1 Outline
+-----------
+
+The starting utilization is the standard-cell area of the synthesized
+netlist, with every flop counted as its scan equivalent, plus the macro
+area, over the core area. The floorplan script computes the outline from
+the netlist at 56% and an aspect ratio of 1.4:1. The first layout run on
+the four-lane RTL (run record ``runs/002_first_layout.rst``) gave the
+following figures.
+
+=============================  ================================
+Item                           Value
+=============================  ================================
+Standard cells (synthesis)     646,823 um2
+Scan allowance                 90,241 um2 (14.5 um2 a flop)
+Macros                         505,241 um2
+Core                           1,762.56 x 1,258.74 um
+Die                            1,790.40 x 1,281.42 um
+Starting utilization           55.99%
+=============================  ================================
+
+9.2 Macros
+----------
+
+Every SRAM has its pins on one long edge, and each is placed against a
+core edge with that edge facing the logic.
+
+=====================  ===========================  ===========  =========
+Macro                  Place                        Orientation  Pins face
+=====================  ===========================  ===========  =========
+``u_sbuf0``            west edge, bottom            MX           up
+``u_sbuf1``            west edge, above u_sbuf0     R0           down
+``u_sbuf2``            west edge, below u_sbuf3     MX           up
+``u_sbuf3``            west edge, top               R0           down
+``u_ctx_carrier``      south edge, east of buffers  MX           up
+``u_ctx_sync``         north edge, east of buffers  R0           down
+=====================  ===========================  ===========  =========
+
+The two buffers of a pair face each other across an 80 um pin channel,
+which stays open to placement so that the capture flops and the write
+drivers stand at the pins. The west column is four buffers of 191.34 um
+and two channels of 80 um, 925.36 um in all, which leaves a gap of
+333 um between the pairs for the sample writer and the stream pins.
+
+9.3 Pins
+--------
+
+The sample stream enters on the west edge in the gap between the buffer
+pairs, the symbol stream leaves on the east edge, the AHB-Lite port with
+``hclk`` and ``hresetn`` is on the north edge east of ``u_ctx_sync``, and
+the scan, ``test_mode``, ``clk`` and ``rst_n`` pins are on the south edge
+east of ``u_ctx_carrier``. Signal pins are on Metal2 and Metal3.
+
+10. Power Grid
+==============
+
+Metal1 carries the cell rails. Metal5 straps of 2.2 um on a 37.8 um
+pitch run horizontally and TopMetal1 straps of 5.0 um on a 75 um pitch
+run vertically. Over each SRAM, Metal5 straps of 2.2 um on a 20 um pitch
+cross the macro's Metal4 supply pins. TopMetal2 belongs to the chip and
+no signal uses a layer above Metal5. The static drop limit is 3% of the
+supply on each rail. For the drop analysis each net is fed where the
+chip's TopMetal2 straps, taken as 10 um wide on a 150 um pitch, cross
+the block's TopMetal1 straps (``signoff/bintan_sources.toml``, written by
+``flow/ir_sources.tcl``). The chip owner's own drop above the block adds
+to this figure.
+
+11. Test
+========
+
+Every flop is a scan flop, in eight chains of nearly equal length,
+stitched by location after global placement. The flops of ``hclk`` form
+one segment of chain 7, entered and left through lockup latches
+(``sg13g2_dllrq_1``), so that every chain starts and ends on ``clk``. No
+chain ends on a synchronizer's first stage. The 40 word clock gates of
+the register file are ``sg13g2_slgcp_1``, with the test enable driven by
+``scan_en``. ``scan_en`` has its own buffer tree. In ``shift``,
+``test_mode`` makes the reset synchronizer pass ``rst_n`` through.
+
+12. Verification
+================
+
+The reference model (``model/bintan_model.py``) follows sections 3 to 6
+bit for bit and generates the stimulus and the expected beats of every
+bench run (``model/gen_cases.py``, into ``tests/cases/``). The top-level
+testbench (``tb/bintan_tb.sv``) compares every channel's beats in order
+with the model. Unit benches cover the register file (every write port
+against every read port in consecutive cycles) and the dispatcher at its
+limit. The project's own scripts cover the scan shift through every
+chain, a four-state reset simulation, the starting utilization and the
+register file's placed area and longest read-port net. Everything else is
+judged by the sign-off command.

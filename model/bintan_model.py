@@ -172,7 +172,8 @@ def visit(context, samples, config, channel=0, index=0, log=None):
         imaginary = q_now * i_old - i_now * q_old
         real = i_now * i_old + q_now * q_old
         chips[n % 2].append(saturate((imaginary + 32) >> 6, 4))
-        error -= real * sign(imaginary)
+        if abs(imaginary) > abs(real):
+            error -= real * sign(imaginary)
 
     # correlation sums for positions -2 to 63
     def window(position):

@@ -453,9 +453,14 @@ module despread_pipe #(
     wire [4:0]  chip_pair = s4_index[5:1];
     wire [5:0]  chip_position = (chip_pair < 5'd8) ? {3'b100, chip_pair[2:0]} : {1'b0, chip_pair} - 6'd8;
 
-    wire        imaginary_zero = (s4_imaginary == 15'd0);
-    wire [20:0] real_extended = {{6{s4_real[14]}}, s4_real};
-    wire [20:0] error_term = imaginary_zero ? 21'd0 : s4_imaginary[14] ? real_extended : 21'd0 - real_extended;
+    // Only products nearer a quarter turn than a half or none count, since
+    // on the other phase a chip change gives no turn at all and its sign
+    // of Im would pull the loop away from zero offset
+    wire [14:0] imaginary_magnitude = s4_imaginary[14] ? 15'd0 - s4_imaginary : s4_imaginary;
+    wire [14:0] real_magnitude      = s4_real[14] ? 15'd0 - s4_real : s4_real;
+    wire        quarter_turn        = imaginary_magnitude > real_magnitude;
+    wire [20:0] real_extended       = {{6{s4_real[14]}}, s4_real};
+    wire [20:0] error_term          = !quarter_turn ? 21'd0 : s4_imaginary[14] ? real_extended : 21'd0 - real_extended;
 
     reg  [20:0] error_sum;
 
