@@ -144,6 +144,11 @@ $(BUILD)/pictures/%.png: $(BUILD)/%.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$*.def PICTURE_PNG=$@ \
 	    $(RUN) 9_picture_$* $(VIEWER) flow/picture.tcl
 
+# The README's picture, at 3.5 um a pixel, from the final layout
+doc/$(DESIGN)_layout.png: $(BUILD)/7_eco.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/7_eco.def PICTURE_PNG=$@ PICTURE_RESOLUTION=3.5 \
+	    $(RUN) 9_picture_readme $(VIEWER) flow/picture.tcl
+
 # ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
@@ -277,6 +282,15 @@ reset-state-bad:
 
 rf-metrics: $(ROUTED).odb
 	python3 scripts/rf_metrics.py $(ROUTED).def --lef $(LEFS) --json $(BUILD)/reports/rf_metrics.json
+
+# ----------------------------------------------------------------------
+# Bench cases
+# ----------------------------------------------------------------------
+# The stimulus and expected beats of every run come from the reference
+# model; the files are committed with it
+.PHONY: cases
+cases:
+	python3 model/gen_cases.py
 
 # ----------------------------------------------------------------------
 # Sign-off

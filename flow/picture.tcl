@@ -20,4 +20,5 @@ read_def $def_file
 gui::set_display_controls "*" visible true
 gui::set_display_controls "Misc/Instances/*" visible true
 gui::set_display_controls "Layers/*" visible true
-save_image -resolution 1.0 $image_file
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 1.0}]
+save_image -resolution $resolution $image_file

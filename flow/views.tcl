@@ -13,7 +13,22 @@ file mkdir $view_dir
 load_libraries $corner
 read_db $build_dir/$source.odb
 set ::clock_tree_built 1
-load_constraints
+
+# The timing model would count the input driving cell into every arc,
+# which the chip's own drivers replace, so the view's constraints are the
+# functional ones without it
+set view_sdc $view_dir/${design}_$corner.sdc
+set sdc_in  [open constraints/bintan_func.sdc]
+set sdc_out [open $view_sdc w]
+foreach line [split [read $sdc_in] "\n"] {
+    if {![string match "set_driving_cell*" [string trim $line]]} {
+        puts $sdc_out $line
+    }
+}
+close $sdc_in
+close $sdc_out
+read_sdc $view_sdc
+source $rc_script
 set_propagated_clock [all_clocks]
 
 extract_parasitics -ext_model_file $rcx_rules
