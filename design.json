@@ -45,7 +45,8 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=overrun",
-      "+test=config_latch"
+      "+test=config_latch",
+      "+test=collisions"
     ]
   },
   "spec": "doc/specification.rst",

@@ -273,9 +273,9 @@ class Scenario:
         trigger = self.quiet() if trigger is None else trigger
         self.event(trigger, EVENT_READ_CHECK, address, value)
 
-    def enables(self, clear=0, set_=0, restore=0, busy=False):
+    def enables(self, clear=0, set_=0, restore=0, busy=False, delay=0):
         """One CH_ENABLE write, and a second one that sets the restore mask again."""
-        trigger = self.busy() if busy else self.quiet()
+        trigger = (self.busy() + delay) if busy else self.quiet()
         value = (self.registers[REG_CH_ENABLE] & ~clear) | set_
         if busy:
             self.mark_last_visit_optional(clear)
@@ -804,9 +804,35 @@ def run_overrun(streams):
     return sc
 
 
+def run_collisions(streams):
+    sc = Scenario("collisions", streams[10], 1111,
+                  "decision beats meeting abort beats in the output FIFO")
+    rng = sc.rng
+    for number in range(model.CHANNELS):
+        signal = sc.channel(number, amplitude=rng.uniform(60, 90), noise=rng.uniform(1, 2))
+        signal.add(rng.uniform(0.2, 0.5) * model.HALF, 6, rng,
+                   "disabled in the frame" if number >= 16 else None)
+    halves = 26
+    sc.render(halves)
+    sc.write(REG_CH_ENABLE, 0xFFFFFFFF, 0)
+    sc.ready(READY_RANDOM, 128, 0)
+    sc.start()
+    sc.advance(14)
+    # Eight channels are cut off in their frames. Beats are held in the FIFO by
+    # a stop of the symbol stream, and the write is placed so that the abort
+    # beats enter the FIFO in the cycle of a decision beat of channel 13.
+    sc.ready(READY_STOP, 600, sc.busy() - 220)
+    sc.enables(clear=0x00FF0000, busy=True, delay=-7)
+    sc.advance(3)
+    sc.ready(READY_STOP, 600, sc.busy() - 220)
+    sc.enables(clear=0xFF000000, busy=True, delay=-5)
+    sc.advance(halves - 17)
+    sc.finish()
+    return sc
+
 RUNS = [run_smoke, run_workload, lambda s: run_workload(s, "backpressure"),
         run_registers, run_boundaries, run_offsets, run_enables, run_core_reset,
-        run_fabric_reset, run_overrun, run_config_latch]
+        run_fabric_reset, run_overrun, run_config_latch, run_collisions]
 
 
 def main():
@@ -824,7 +850,8 @@ def main():
                Stream(6, "frames before and after a core reset"),
                Stream(7, "frames before and after a fabric reset"),
                Stream(8, "frames before and after overruns"),
-               Stream(9, "frames meeting configuration writes")]
+               Stream(9, "frames meeting configuration writes"),
+               Stream(10, "frames cut off while others decide")]
     failed = False
     for run in RUNS:
         scenario = run(streams)
