@@ -119,7 +119,13 @@ $(eval $(call gds,7_eco))
 # ----------------------------------------------------------------------
 # Views and supply sources
 # ----------------------------------------------------------------------
-views: $(foreach corner,$(CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib)
+views: $(foreach corner,$(CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib) \
+       $(foreach mode,func shift,$(BUILD)/views/$(DESIGN)_$(mode).sdc)
+
+# The constraints of each mode go with the views as they are
+$(BUILD)/views/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(STAMPS)/views.sha: $(BUILD)/7_eco.odb FORCE
 	$(call stamp,$(BUILD)/7_eco.odb flow/views.tcl $(COMMON))
@@ -284,6 +290,40 @@ rf-metrics: $(ROUTED).odb
 	python3 scripts/rf_metrics.py $(ROUTED).def --lef $(LEFS) --json $(BUILD)/reports/rf_metrics.json
 
 # ----------------------------------------------------------------------
+# Decision latency
+# ----------------------------------------------------------------------
+.PHONY: latency latency-bad
+
+VERILATOR     := verilator
+LATENCY_DIR   := $(SIM_DIR)/latency
+LATENCY_BENCH := $(LATENCY_DIR)/latency_tb
+LATENCY_LOG   := $(LATENCY_DIR)/latency
+LATENCY_SRAMS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v) \
+                 $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+LATENCY_FLAGS := --binary --timing --timescale 1ns/1ps -j $(THREADS) -DFUNCTIONAL -DUNIT_DELAY= \
+                 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY
+
+$(LATENCY_BENCH): tb/latency_tb.sv $(RTL)
+	@mkdir -p $(@D)
+	$(VERILATOR) $(LATENCY_FLAGS) --Mdir $(@D)/obj --top-module latency_tb -o ../latency_tb \
+	    $(LATENCY_SRAMS) $(RTL) tb/latency_tb.sv > $(@D)/build.log 2>&1 || { tail -n 20 $(@D)/build.log; exit 1; }
+
+latency: $(LATENCY_BENCH)
+	@$(LATENCY_BENCH) > $(LATENCY_LOG).log 2>&1; status=$$?; \
+	    grep -v '^- ' $(LATENCY_LOG).log | sed 's/^/latency: /'; exit $$status
+
+# With a limit below the planned 11 cycles the bench must fail; this target
+# passes only if it does
+latency-bad: $(LATENCY_BENCH)
+	@if $(LATENCY_BENCH) +limit=9 > $(LATENCY_LOG)_bad.log 2>&1; then \
+	    echo "latency_bad passed the bench"; exit 1; \
+	elif grep -q '^LATENCY FAIL' $(LATENCY_LOG)_bad.log; then \
+	    grep -E '^(no contention|LATENCY)' $(LATENCY_LOG)_bad.log; echo "latency_bad failed the bench, as it should"; \
+	else \
+	    tail -n 5 $(LATENCY_LOG)_bad.log; echo "latency_bad did not run to a verdict"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------
 # Bench cases
 # ----------------------------------------------------------------------
 # The stimulus and expected beats of every run come from the reference
@@ -309,7 +349,8 @@ $(SOURCES): $(BUILD)/ir_sources.toml
 	  echo "# ----------------------------------------------------------------------"; \
 	  cat $<; } > $@
 
-own-checks: check-floorplan check-floorplan-bad scan-shift scan-shift-bad reset-state reset-state-bad rf-metrics
+own-checks: check-floorplan check-floorplan-bad scan-shift scan-shift-bad reset-state reset-state-bad rf-metrics \
+            latency latency-bad
 
 signoff: all pictures $(SOURCES)
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)
