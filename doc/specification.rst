@@ -398,19 +398,19 @@ synchronizer passes the raw pin through.
 The starting utilization is the standard-cell area of the synthesized
 netlist, with every flop counted as its scan equivalent, plus the macro
 area, over the core area. The floorplan script computes the outline from
-the netlist at 56% and an aspect ratio of 1.4:1. The first layout run on
-the four-lane RTL (run record ``runs/002_first_layout.rst``) gave the
-following figures.
+the netlist at 56% and an aspect ratio of 1.4:1. The layout of the
+frozen RTL (run record ``runs/006_signoff_final.rst``) gave the following
+figures.
 
 =============================  ================================
 Item                           Value
 =============================  ================================
-Standard cells (synthesis)     646,823 um2
+Standard cells (synthesis)     649,056 um2
 Scan allowance                 90,241 um2 (14.5 um2 a flop)
 Macros                         505,241 um2
-Core                           1,762.56 x 1,258.74 um
-Die                            1,790.40 x 1,281.42 um
-Starting utilization           55.99%
+Core                           1,765.44 x 1,258.74 um
+Die                            1,793.28 x 1,281.42 um
+Starting utilization           56.00%
 =============================  ================================
 
 9.2 Macros
@@ -484,3 +484,25 @@ limit. The project's own scripts cover the scan shift through every
 chain, a four-state reset simulation, the starting utilization and the
 register file's placed area and longest read-port net. Everything else is
 judged by the sign-off command.
+
+13. RTL Freeze
+==============
+
+The RTL is frozen at commit ``85e1150`` with the figures below, from the
+whole sign-off of run 006. After the freeze an RTL change needs a reason
+from a report, a review finding or a failing test, and goes through the
+same review.
+
+=============================  ================================
+Item                           Frozen value
+=============================  ================================
+``NUM_LANES``                  4
+Synthesized cells              42,440
+Die                            1,793.28 x 1,281.42 um
+Core                           1,765.44 x 1,258.74 um
+Starting utilization           56.0%
+=============================  ================================
+
+The block is flat, so its sign-off timing is already flat timing: every
+path from port to port and register to register is timed in one
+netlist with one set of parasitics.

@@ -1,0 +1,172 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst
+.. Plan review findings and their coverage
+.. ----------------------------------------------------------------------
+
+=============
+Design Review
+=============
+
+1. Scope
+========
+
+The plan was reviewed against the requirements before design work, and
+the later cases below were worked through the plan and the specification
+in the same way. Each row gives the failing case, its severity, the fix
+and the test or run that covers it. The bench runs are those of
+``tb/bintan_tb.sv`` (``+test=NAME``). A row whose coverage has not run yet
+says so.
+
+2. Findings
+===========
+
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-1
+     - In scan shift the reset synchronizer's flops are in the chains, so
+       shifting a 0 into its second stage resets every other chain.
+     - high
+     - ``reset_sync`` passes the raw pin through when ``test_mode`` is 1,
+       set by case analysis in ``shift``.
+     - Scan shift simulation through all eight chains on the netlist.
+   * - DR-2
+     - The first chip of each visit on each phase needs the derotated
+       sample two back, which belongs to the previous visit.
+     - high
+     - The last derotated sample of each phase is saved in the carrier
+       context and reloaded with the NCO (specification 3.3, 6.1).
+     - Bit-exact comparison with the model over many visits:
+       ``smoke``, ``workload``.
+   * - DR-3
+     - A synchronized ``hresetn`` keeps the AHB slave in reset for two
+       cycles after release, so a transfer in the first cycle is lost.
+     - high
+     - The AHB slave is reset directly by ``hresetn``. Its recovery and
+       removal are timed at the port with the AHB budget.
+     - ``fabric_reset`` run, access in the first cycle after release.
+   * - DR-4
+     - Sample-buffer outputs run along an 80 um channel, 70 to 80 fF
+       against a 64 fF limit, on a path with about 1 ns of slack.
+     - medium
+     - Pin channels are open to placement, and each SRAM output is
+       captured by a flop with no logic in front.
+     - Placed timing and electrical checks; sign-off ``electrical`` and
+       ``slack``.
+   * - DR-5
+     - The context banks hold unknown or stale state at power-up, after a
+       core reset and after a channel is enabled again.
+     - medium
+     - 32 context-valid flops, cleared by ``rst_n``, a rising enable and
+       an overrun. A visit with its bit clear starts from the defaults.
+     - Four-state reset simulation; ``core_reset`` and ``enable`` runs.
+   * - DR-6
+     - ``set_max_delay -datapath_only`` is not an option of the timer,
+       so the constraints stop with an error.
+     - medium
+     - Crossings use ``set_max_delay -ignore_clock_latency`` with
+       ``set_false_path -hold``, each with its comment.
+     - ``signoff run --early`` in CI; the full run's ``sdc``,
+       ``constrained`` and ``crossings``.
+   * - DR-7
+     - The tracking read after a decision can find the oldest chips of
+       its windows already overwritten.
+     - medium
+     - A tracking read counts as an outstanding window at ``b - 1`` on
+       both phases until it completes (specification 2.4).
+     - ``window_dispatch`` unit bench at the limit; bit-exact runs.
+   * - DR-8
+     - Right after chip ``n`` is written nine windows can be outstanding,
+       so a counter sized for eight overflows.
+     - low
+     - The rule is written as sample ``j <= F + 17``, and the dispatcher
+       is sized for nine windows a phase.
+     - ``window_dispatch`` unit bench at the limit.
+   * - DR-9
+     - Utilization defined after scan insertion reads 58 to 60% once
+       placed, and the west column overran the core height.
+     - low
+     - Starting utilization counts every flop as its scan equivalent.
+     - Floorplan check script in CI, on the synthesized netlist and the
+       placed floorplan.
+   * - DR-10
+     - ``m_sym_ready`` was held to 3.3 ns, below the 4.2 ns of the
+       symbol stream under the other reading.
+     - low
+     - Both ready ports are held to 4.2 ns.
+     - Sign-off ``sdc`` check of the port budgets.
+   * - DR-11
+     - An extra ``m_sym_first`` port was not in the requirements.
+     - low
+     - Port removed. Frames are sent whole and delimited by the PHR.
+     - Bench checks of frame length and order on every channel.
+   * - DR-12
+     - A frame cut short by an overrun, a disable or a core reset leaves
+       the MAC buffer reading the next frame as the missing payload.
+     - high
+     - Abort beat with metric 1023 for a channel in a frame on overrun
+       and disable, and for every channel after a core reset
+       (specification 5.6).
+     - ``enable`` and ``core_reset`` runs.
+   * - DR-13
+     - The late window of a symbol that ends at sample 63 belongs to the
+       next half, so the tracking read either hangs the slot or reads
+       chips 40 positions old.
+     - medium
+     - The tracking read is carried to the next visit as position -1,
+       with the history windows kept intact until the search of that
+       visit begins (specification 2.4, 4.2).
+     - ``boundary`` run with symbols ending at positions 62, 63, 0 and
+       -1.
+   * - DR-14
+     - After a reset of one clock domain alone, a toggle handshake
+       reloads the configuration only for one parity of earlier
+       transfers.
+     - medium
+     - Four-phase request and acknowledge, and a full snapshot after
+       either reset and whenever the core leaves reset.
+     - ``core_reset`` and ``fabric_reset`` runs after an odd and an even
+       number of writes.
+   * - DR-15
+     - The sample at which a loop correction takes effect depends on the
+       other pipe's traffic, so no untimed model can match.
+     - medium
+     - Frequency corrections take effect at the next visit. Timing
+       corrections are applied at least 63 positions after the decision
+       that caused them, which the write limit guarantees.
+     - ``drift`` run bit-exact with the model; ``backpressure`` run with
+       other contention and the same beats.
+   * - DR-16
+     - A channel disabled and enabled again during its own visit is
+       saved with its old context and continues the abandoned frame.
+     - medium
+     - A visit is marked stale when its channel's enable changes; a
+       stale visit sends no beat and leaves the context invalid.
+     - ``enable`` run with an enable pulse inside one visit.
+   * - DR-17
+     - On the sample phase between chip boundaries a change of chip gives
+       a differential product with no turn, and ``sgn(Im)`` of its small
+       residual adds a term against the offset. The frequency loop could
+       settle on an offset of the wrong sign (channels 0, 3 and 12 of the
+       workload).
+     - medium
+     - Only products nearer a quarter turn than a half turn or none
+       enter the discriminator (specification 4.1).
+     - Model study in run 005; ``offsets`` run bit-exact with the model.
+   * - DR-18
+     - The timing loop's ``sgn(Cl - Ce)`` averages zero at the right
+       alignment, so the integrator wanders and can step the boundary
+       half a chip off for a few symbols before it steps back.
+     - low
+     - None yet: frames with up to 500 ppm drift and 40 kHz offset are
+       recovered in the bench. A dead band on ``Cl - Ce`` would need a
+       new register field.
+     - ``offsets`` run; listed as open in the README.

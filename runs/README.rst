@@ -1,0 +1,90 @@
+.. ----------------------------------------------------------------------
+.. README.rst
+.. Table of the runs of bintan
+.. ----------------------------------------------------------------------
+
+====
+Runs
+====
+
+Every run that decided something has a record in this folder. The
+table gives the stage each run reached and its main figures, at the
+slow corner for setup and at the worst corner and mode for hold. Area
+is the placed standard-cell area; overflow is global-route overflow
+after the router's iterations, in gcell edges; the global-route log of
+run 004 was overwritten before its overflow was read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 14 8 6 8 9 6 10 17
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Outcome
+   * - 001
+     - ``080c579``
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 646,823 (synthesis)
+     - four lanes chosen
+   * - 002
+     - ``ce63572``
+     - GDS
+     - +0.69
+     - 0
+     - +0.10
+     - 8
+     - 0
+     - 799,392
+     - flow complete
+   * - 003
+     - ``ce63572``
+     - whole sign-off
+     - +0.673
+     - 0
+     - -0.009
+     - 8
+     - 0
+     - 799,392
+     - SIGNOFF FAIL, 4 checks
+   * - 004
+     - ``5574480``
+     - whole sign-off
+     - +0.558
+     - 0
+     - +0.069
+     - not kept
+     - 0
+     - 807,308
+     - SIGNOFF PASS
+   * - 005
+     - model only
+     - bench, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - loop bias fixed
+   * - 006
+     - ``85e1150``
+     - whole sign-off
+     - +0.827
+     - 0
+     - +0.082
+     - 11 (free tracks)
+     - 0
+     - 807,426
+     - SIGNOFF PASS

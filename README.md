@@ -1,0 +1,111 @@
+<!-- ---------------------------------------------------------------------
+  README.md
+  Bintan-DSSS despreader and correlator pool
+---------------------------------------------------------------------- -->
+# Bintan-DSSS
+
+Bintan-DSSS is the 32-channel O-QPSK DSSS despreader and correlator pool
+of a Wi-SUN field-area-network concentrator. It takes every hopping
+channel from the channelizer on one AXI4-Stream, derotates and
+differentially detects the samples in two despreader pipes, searches
+every 32-chip window of both sample phases of every channel against the
+16 IEEE 802.15.4 chip sequences in four correlator lanes, and sends the
+decided symbols of each acquired frame to the MAC buffer. It is one flat
+IHP SG13G2 block, `bintan`, of 42,440 cells and six SRAMs, closed at
+120 MHz and signed off (SIGNOFF PASS) in both modes at the slow and fast
+corners.
+
+![Routed layout of bintan](doc/bintan_layout.png)
+
+## Targets and results
+
+The figures come from the whole sign-off run 006 on commit `85e1150`
+(run record `runs/006_signoff_final.rst`, table of runs in
+`runs/README.rst`). Sign-off's own figures are in `runs/signoff.csv`.
+
+| Target | Specification | Measured |
+|---|---|---|
+| Core clock `clk` | 120 MHz at slow, 1.08 V, 125 C, 5% OCV, 250 ps | setup slack +0.827 ns (func, slow) |
+| Hold, both corners | 50 ps uncertainty | +0.082 ns worst (shift, fast); +0.084 ns (func, fast) |
+| Fabric clock `hclk` | 50 MHz, asynchronous, 600 ps | met; crossings bounded and listed |
+| Scan shift | 20 MHz, eight chains, clock gating | met; chains of 777 and 778 flops flushed on the netlist |
+| Port budgets | streams 3.3 / 4.2 ns, AHB 9 ns | met from the mean clock arrival; port skew 68 ps |
+| Throughput | 64 windows/us, no overrun | 64.00 windows/us, 0 overruns (workload run) |
+| Decision latency | at most 12 cycles without contention | 11 cycles on every contention-free window (`make latency`, RTL) |
+| Outline | 1.4:1, 56% starting utilization | 1,793.28 x 1,281.42 um die, 56.00% (59.1% placed) |
+| Cells | about 32,000 (limit 1.5 x 64,000) | 42,440 synthesized, four lanes |
+| SRAMs | 4 x 512x32, 2 x 256x64 | 505,241 um2 of macros |
+| Static IR drop | 3% per rail | 0.048% (0.58 mV), static, at the chip's strap crossings |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met (routing check) |
+| DRC, LVS, antennas | clean | clean (kit's extra DRC rules not run, see below) |
+| Coverage | 90% lines and branches | 99.7% lines, 99.1% branches |
+| Mutants | 26 of 30, 14 of 20 in control | 90%, 75% |
+| Power | recorded | 47.7 mW on the workload run |
+| Register file | placed area and longest read-port net | 151,486 um2 of cells; 710 um (tracking port) |
+
+## Status
+
+The block is signed off: the whole sign-off run 006 ended in SIGNOFF
+PASS at both corners in the modes `func` and `shift`, with four lanes and
+56% starting utilization as frozen, and the project's own checks passed on
+the same layout (scan shift, four-state reset, utilization and floorplan,
+register-file metrics) and on the RTL (decision latency). The RTL is frozen (specification section 13).
+The block is flat, so its sign-off timing is flat timing. `signoff/pending`
+is empty.
+
+Skipped or open, with reasons:
+
+- The kit's extra DRC rules and the density rules were not run
+  (`decks.extra_rules = false`, which the sign-off command allows over
+  10,000 cells and applies at a release too).
+- The drop analysis is static, with the chip's TopMetal2 straps taken as
+  10 um wide on a 150 um pitch. The chip owner's share of the 3% adds.
+- The timing loop's early-late sign averages zero at the right alignment,
+  so the boundary can wander half a chip for a few symbols (design review
+  DR-18). The bench recovers frames up to 500 ppm drift and 40 kHz offset;
+  larger offsets are not claimed.
+- The frequency loop's gain grows with signal power; at high amplitude and
+  the default gain exponent the estimate stands 10 to 35% off the true
+  offset (run 005).
+- Surviving mutants with no port-visible effect: the sync-word address of
+  the decision state (both save and load move), the dispatcher's
+  windows-done pulse of pipe 1, and two unused state codes. Two survive
+  that a port could see but no bench run reaches yet: the configuration
+  latch step of pipe 1 (visible only when a snapshot lands in a two-cycle
+  window) and pipe 1's queue write enable (visible only when all 16 odd
+  channels queue at once).
+- The register file's tracking read-port net is 710 um long, across the
+  block to the decision unit and the scheduler; it meets timing.
+- The planned 32,000 cells were an estimate: the frozen design has 42,440,
+  within the specification's limit, and three lanes (38,853 cells) overran
+  (run 001).
+
+## Building and testing
+
+The project needs the machine's sign-off command `signoff`, its
+synthesis, layout, simulation and equivalence tools (named, with their
+versions and the step each runs, in [tools/README.rst](tools/README.rst)),
+OpenROAD, KLayout, Verilator, Python 3 with NumPy, and the IHP SG13G2 kit
+in `$PDK_ROOT`. `build/` may be a link to a folder elsewhere.
+
+| Command | What it does |
+|---|---|
+| `make test` | the CI test command: unit benches and their fault cases, sign-off of the design, bench, coverage and mutants, the flow through placement with its checks, the four-state reset simulation, the equivalence proof of the placed netlist and the early sign-off |
+| `make all` | synthesis to the routed ECO database, GDS and hand-off views |
+| `make signoff` | everything from a clean checkout, the whole sign-off run and the project's own checks |
+| `make cases` | regenerates the bench cases from the reference model |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | Verilog, one module per file |
+| `tb/`, `tests/` | testbenches, generated cases, fault patches |
+| `model/` | bit-exact reference model and case generator |
+| `constraints/` | SDC for the modes `func` and `shift`, and the layout's |
+| `flow/` | one Tcl script per layout stage, settings by stage |
+| `scripts/` | the project's own checks and helpers of the flow |
+| `tools/` | tool commands, synthesis script and tool notes |
+| `signoff/` | sign-off configuration, locked limits, open items |
+| `doc/` | specification, interface, microarchitecture, integration, review |
+| `runs/` | the table of runs and a record of each run that decided something |
