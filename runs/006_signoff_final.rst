@@ -50,6 +50,19 @@ Lines, branches covered     99.7, 99.1%  99.7, 99.1%
 Mutants (all, control)      93%, 85%     90%, 75%
 ==========================  ===========  ===========
 
+The slack of every mode and corner is given in the following table.
+
+======  ==================  ==========  ==========
+Mode    Corner              Setup (ns)  Hold (ns)
+======  ==================  ==========  ==========
+func    slow_1p08V_125C         +0.827     +0.268
+func    typ_1p20V_25C           +2.169     +0.155
+func    fast_1p32V_m40C         +2.769     +0.084
+shift   slow_1p08V_125C        +23.609     +0.268
+shift   typ_1p20V_25C          +24.192     +0.155
+shift   fast_1p32V_m40C        +24.252     +0.082
+======  ==================  ==========  ==========
+
 The own checks passed on this layout: starting utilization 56.00%, the
 scan shift through eight chains of 777 and 778 flops, the four-state
 reset simulation on the RTL and the synthesized netlist, and each shown

@@ -49,9 +49,11 @@ The block is signed off: the whole sign-off run 006 ended in SIGNOFF
 PASS at both corners in the modes `func` and `shift`, with four lanes and
 56% starting utilization as frozen, and the project's own checks passed on
 the same layout (scan shift, four-state reset, utilization and floorplan,
-register-file metrics) and on the RTL (decision latency). The RTL is frozen (specification section 13).
-The block is flat, so its sign-off timing is flat timing. `signoff/pending`
-is empty.
+register-file metrics) and on the RTL (decision latency). The RTL is
+frozen (specification section 13).
+The block is flat, so its sign-off timing is flat timing. No check is
+pending; `signoff/pending` holds one row of the project's own, on the
+locked cell figure (last item below).
 
 Skipped or open, with reasons:
 
@@ -77,8 +79,10 @@ Skipped or open, with reasons:
 - The register file's tracking read-port net is 710 um long, across the
   block to the decision unit and the scheduler; it meets timing.
 - The planned 32,000 cells were an estimate: the frozen design has 42,440,
-  within the specification's limit, and three lanes (38,853 cells) overran
-  (run 001).
+  and three lanes (38,853 cells) overran (run 001). The locked limit
+  `cells = 64000` is read by the size check as the planned size, so the
+  ceiling it enforces is 96,000 cells rather than the 64,000 its comment
+  gives; the design is within 1.5 x 32,000 = 48,000 either way.
 
 ## Building and testing
 
@@ -104,7 +108,7 @@ in `$PDK_ROOT`. `build/` may be a link to a folder elsewhere.
 | `model/` | bit-exact reference model and case generator |
 | `constraints/` | SDC for the modes `func` and `shift`, and the layout's |
 | `flow/` | one Tcl script per layout stage, settings by stage |
-| `scripts/` | the project's own checks and helpers of the flow |
+| `scripts/` | the project's own checks and the flow's scripts in Python and shell |
 | `tools/` | tool commands, synthesis script and tool notes |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, microarchitecture, integration, review |
