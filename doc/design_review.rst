@@ -67,7 +67,8 @@ The findings are listed in the following table.
      - medium
      - 32 context-valid flops, cleared by ``rst_n``, a rising enable and
        an overrun. A visit with its bit clear starts from the defaults.
-     - Four-state reset simulation; ``core_reset`` and ``enable`` runs.
+     - Four-state reset simulation; ``core_reset`` and ``enables``
+       runs.
    * - DR-6
      - ``set_max_delay -datapath_only`` is not an option of the timer,
        so the constraints stop with an error.
@@ -115,7 +116,8 @@ The findings are listed in the following table.
      - Abort beat with metric 1023 for a channel in a frame on overrun
        and disable, and for every channel after a core reset
        (specification 5.6).
-     - ``enable`` and ``core_reset`` runs.
+     - ``enables``, ``overrun``, ``collisions`` and ``core_reset``
+       runs.
    * - DR-13
      - The late window of a symbol that ends at sample 63 belongs to the
        next half, so the tracking read either hangs the slot or reads
@@ -124,8 +126,8 @@ The findings are listed in the following table.
      - The tracking read is carried to the next visit as position -1,
        with the history windows kept intact until the search of that
        visit begins (specification 2.4, 4.2).
-     - ``boundary`` run with symbols ending at positions 62, 63, 0 and
-       -1.
+     - ``boundaries`` run with decisions at positions 60 to 3 of a
+       visit, 93 of them carried over.
    * - DR-14
      - After a reset of one clock domain alone, a toggle handshake
        reloads the configuration only for one parity of earlier
@@ -133,8 +135,9 @@ The findings are listed in the following table.
      - medium
      - Four-phase request and acknowledge, and a full snapshot after
        either reset and whenever the core leaves reset.
-     - ``core_reset`` and ``fabric_reset`` runs after an odd and an even
-       number of writes.
+     - ``core_reset`` run after two configuration writes, the parity at
+       which a toggle handshake would not reload, with a non-default
+       threshold checked after the reset; ``fabric_reset`` run.
    * - DR-15
      - The sample at which a loop correction takes effect depends on the
        other pipe's traffic, so no untimed model can match.
@@ -150,7 +153,9 @@ The findings are listed in the following table.
      - medium
      - A visit is marked stale when its channel's enable changes; a
        stale visit sends no beat and leaves the context invalid.
-     - ``enable`` run with an enable pulse inside one visit.
+     - ``enables`` run with short enable pulses during frames, which
+       can land inside a visit; the next visit must start in SEARCH.
+       No run places a pulse inside a visit by construction.
    * - DR-17
      - On the sample phase between chip boundaries a change of chip gives
        a differential product with no turn, and ``sgn(Im)`` of its small
