@@ -88,3 +88,13 @@ run 004 was overwritten before its overflow was read.
      - 0
      - 807,426
      - SIGNOFF PASS
+   * - 007
+     - ``8a55a21``
+     - clean ``make signoff``
+     - +0.827
+     - 0
+     - +0.082
+     - 11 (free tracks)
+     - 0
+     - 807,426
+     - SIGNOFF PASS, own checks pass

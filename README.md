@@ -20,8 +20,10 @@ corners.
 ## Targets and results
 
 The figures come from the whole sign-off run 006 on commit `85e1150`
-(run record `runs/006_signoff_final.rst`, table of runs in
-`runs/README.rst`). Sign-off's own figures are in `runs/signoff.csv`.
+(run record `runs/006_signoff_final.rst`), repeated to the same figures
+by `make signoff` from a clean checkout of commit `8a55a21` (run 007).
+The table of runs is `runs/README.rst`; sign-off's own figures are in
+`runs/signoff.csv`.
 
 | Target | Specification | Measured |
 |---|---|---|
