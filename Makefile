@@ -223,6 +223,14 @@ early: $(PLACED).odb
 test:
 	MAKE="$(MAKE)" scripts/run_tests.sh
 
+# Unit benches of the register file and the dispatcher, and their faults
+.PHONY: unit unit-faults
+unit:
+	SIM="$(SIM)" SIM_TOP="$(SIM_TOP)" tests/run_unit.sh
+
+unit-faults:
+	SIM="$(SIM)" SIM_TOP="$(SIM_TOP)" tests/run_unit.sh --faults
+
 # ----------------------------------------------------------------------
 # Scan shift, reset state and register file metrics
 # ----------------------------------------------------------------------
@@ -294,33 +302,21 @@ rf-metrics: $(ROUTED).odb
 # ----------------------------------------------------------------------
 .PHONY: latency latency-bad
 
-VERILATOR     := verilator
-LATENCY_DIR   := $(SIM_DIR)/latency
-LATENCY_BENCH := $(LATENCY_DIR)/latency_tb
-LATENCY_LOG   := $(LATENCY_DIR)/latency
-LATENCY_SRAMS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v) \
-                 $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-LATENCY_FLAGS := --binary --timing --timescale 1ns/1ps -j $(THREADS) -DFUNCTIONAL -DUNIT_DELAY= \
-                 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY
+LATENCY_BENCH := $(SIM_TOP) latency_tb tb/latency_tb.sv $(RTL) $(SIM_MODELS)
 
-$(LATENCY_BENCH): tb/latency_tb.sv $(RTL)
-	@mkdir -p $(@D)
-	$(VERILATOR) $(LATENCY_FLAGS) --Mdir $(@D)/obj --top-module latency_tb -o ../latency_tb \
-	    $(LATENCY_SRAMS) $(RTL) tb/latency_tb.sv > $(@D)/build.log 2>&1 || { tail -n 20 $(@D)/build.log; exit 1; }
-
-latency: $(LATENCY_BENCH)
-	@$(LATENCY_BENCH) > $(LATENCY_LOG).log 2>&1; status=$$?; \
-	    grep -v '^- ' $(LATENCY_LOG).log | sed 's/^/latency: /'; exit $$status
+latency:
+	$(call simulate,latency,$(LATENCY_BENCH))
 
 # With a limit below the planned 11 cycles the bench must fail; this target
 # passes only if it does
-latency-bad: $(LATENCY_BENCH)
-	@if $(LATENCY_BENCH) +limit=9 > $(LATENCY_LOG)_bad.log 2>&1; then \
+latency-bad:
+	@mkdir -p $(SIM_DIR)
+	@if $(SIM) $(LATENCY_BENCH) +limit=9 > $(SIM_DIR)/latency_bad.log 2>&1; then \
 	    echo "latency_bad passed the bench"; exit 1; \
-	elif grep -q '^LATENCY FAIL' $(LATENCY_LOG)_bad.log; then \
-	    grep -E '^(no contention|LATENCY)' $(LATENCY_LOG)_bad.log; echo "latency_bad failed the bench, as it should"; \
+	elif grep -q '^LATENCY FAIL' $(SIM_DIR)/latency_bad.log; then \
+	    grep -E '^(no contention|LATENCY)' $(SIM_DIR)/latency_bad.log; echo "latency_bad failed the bench, as it should"; \
 	else \
-	    tail -n 5 $(LATENCY_LOG)_bad.log; echo "latency_bad did not run to a verdict"; exit 1; \
+	    tail -n 5 $(SIM_DIR)/latency_bad.log; echo "latency_bad did not run to a verdict"; exit 1; \
 	fi
 
 # ----------------------------------------------------------------------

@@ -19,8 +19,8 @@ signoff_ci() {
 }
 
 steps=(
-    "unit benches|tests/run_unit.sh"
-    "unit faults|tests/run_unit.sh --faults"
+    "unit benches|$make unit"
+    "unit faults|$make unit-faults"
     "sign-off lock design bench coverage mutants|signoff_ci"
     "flow to placement|$make ci-flow"
     "four-state reset|$make reset-state"

@@ -354,25 +354,3 @@ module latency_tb;
     end
 
 endmodule
-
-// ----------------------------------------------------------------------
-// Clock gate cell, latch and AND
-// ----------------------------------------------------------------------
-// The kit's cell model takes its inputs through the timing checks, which
-// this simulator does not run, so a plain model stands in for it.
-module sg13g2_slgcp_1 (
-    output wire GCLK,
-    input  wire GATE,
-    input  wire CLK,
-    input  wire SCE
-);
-
-    logic enable;
-
-    always_latch
-        if (!CLK)
-            enable = GATE | SCE;
-
-    assign GCLK = CLK & enable;
-
-endmodule

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------
 # run_unit.sh
-# Unit benches in Verilator, with deliberate faults
+# Unit benches in the simulator, with deliberate faults
 # ----------------------------------------------------------------------
 
 set -u
@@ -43,6 +43,8 @@ while [ $# -gt 0 ]; do
 done
 [ ${#benches[@]} -eq 0 ] && benches=(softchip_rf window_dispatch)
 : "${PDK_ROOT:?PDK_ROOT must point at the process kits}"
+: "${SIM:?SIM must give the simulator command, as make unit does}"
+: "${SIM_TOP:?SIM_TOP must give the simulator option for the top module}"
 cd "$root"
 
 build=$root/build/unit
@@ -81,42 +83,35 @@ build_and_run() {
 
     rm -rf "$work"
     mkdir -p "$work"
-    # Loop unrolling and C++ optimisation are cut back, because the build
-    # takes far longer than the run.
-    if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-            -j 4 --unroll-count 1 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-            --top-module "${bench}_tb" -Mdir "$work/obj" \
-            "$root/tb/${bench}_tb.sv" "${files[@]}" \
-            -v "$cells/sg13g2_stdcell.v" -v "$cells/sg13g2_udp.v" \
-            > "$work/build.log" 2>&1; then
-        echo "  build failed, see $work/build.log"
-        return 2
-    fi
 
+    # The simulator compiles and runs in one call, once for each run
     local result=0 run=0 plusargs
     while read -r plusargs; do
         run=$((run + 1))
         local log=$work/run$run.log
         local start=$(date +%s%N)
-        "$work/obj/V${bench}_tb" $plusargs +verilator+error+limit+1000000 > "$log" 2>&1
+        $SIM $SIM_TOP "${bench}_tb" "$root/tb/${bench}_tb.sv" "${files[@]}" \
+            -v "$cells/sg13g2_stdcell.v" -v "$cells/sg13g2_udp.v" $plusargs > "$log" 2>&1
         local status=$?
         local milliseconds=$((($(date +%s%N) - start) / 1000000))
         local verdict=$(grep -E '^BENCH (PASS|FAIL)$' "$log" | tail -n 1)
         if [ $status -eq 0 ] && [ "$verdict" = "BENCH PASS" ] \
-                && ! grep -q -E "BENCH FAIL|%Error" "$log"; then
+                && ! grep -q -E "BENCH FAIL" "$log"; then
             printf "  %-16s %-28s PASS  (%d ms)\n" "$bench" "$plusargs" "$milliseconds"
         else
             printf "  %-16s %-28s FAIL  (%d ms, see %s)\n" "$bench" "$plusargs" "$milliseconds" "$log"
-            grep -m 3 -E "Error|BENCH" "$log" | sed 's/^/    /'
-            result=1
+            grep -m 3 -E "rror|BENCH" "$log" | sed 's/^/    /'
+            # A run without a verdict crashed, which is never a catch
+            if [ -z "$verdict" ]; then
+                result=2
+            elif [ $result -eq 0 ]; then
+                result=1
+            fi
         fi
     done < <(unit_runs "$bench")
     return $result
 }
 
-# ----------------------------------------------------------------------
-# Benches on the RTL
-# ----------------------------------------------------------------------
 failures=0
 echo "unit benches on $rtl_dir"
 for bench in "${benches[@]}"; do
