@@ -294,7 +294,8 @@ Bits       Field
 [25]       tracking read pending (decision at 63, read as ``b = -1``)
 [29:26]    decided symbol of the pending read
 [30]       in frame (PHR_HI or PSDU)
-[63:31]    zero
+[40:31]    peak of the decided window, for the pending read
+[63:41]    zero
 =========  ======================================================================
 
 

@@ -200,8 +200,13 @@ Both sample phases are searched at every position, so symbol timing is a
 position ``b`` within the 64-sample visit. The tracking unit re-reads the
 two windows next to every decided symbol on the other phase, at
 positions ``b - 1`` (early) and ``b + 1`` (late), and correlates each
-against the decided symbol: ``Ce`` and ``Cl``. The timing integrator
-``T`` (signed 5 bits) takes ``T + sgn(Cl - Ce)``. When ``T`` reaches
+against the decided symbol: ``Ce`` and ``Cl``. With ``C`` the decided
+window's own sum (the peak), the timing integrator ``T`` (signed 5 bits)
+takes ``T + 1`` when ``Cl > C`` and ``Cl >= Ce``, ``T - 1`` when
+``Ce > C`` and ``Ce > Cl``, and is kept otherwise. Comparing the early
+and late windows with each other alone would step the boundary off the
+better sample whenever the true boundary lies between two samples, so a
+neighbour must beat the decided window to count. When ``T`` reaches
 ``+TL_LIMIT`` the next boundary moves one sample later (``d = +1``) and
 ``T`` clears, when it reaches ``-TL_LIMIT`` one sample earlier
 (``d = -1``) and ``T`` clears, else ``d = 0``. The next boundary is
@@ -209,7 +214,8 @@ against the decided symbol: ``Ce`` and ``Cl``. The timing integrator
 
 For a decision at position 63 the late window belongs to the next visit.
 That tracking read is then done in the next visit, as position
-``b = -1`` with the early window at -2 and the late window at 0, after
+``b = -1`` with the early window at -2 and the late window at 0 and the
+peak saved with the state, after
 the first phase-0 chip is written. No window is a decision point while
 a tracking read is outstanding, and the write limit of section 2.4 keeps
 the next boundary (at least 63 positions later) from being searched

@@ -183,10 +183,13 @@ def visit(context, samples, config, channel=0, index=0, log=None):
     sums = {position: MSK @ np.array(window(position), dtype=np.int64)
             for position in range(-2, HALF)}
 
-    def track(position, symbol):
+    def track(position, symbol, peak):
         early = int(sums[position - 1][symbol])
         late = int(sums[position + 1][symbol])
-        ctx.timing += sign(late - early)
+        if late > peak and late >= early:
+            ctx.timing += 1
+        elif early > peak and early > late:
+            ctx.timing -= 1
         step = 0
         if ctx.timing >= config.tl_limit:
             step, ctx.timing = 1, 0
@@ -202,9 +205,9 @@ def visit(context, samples, config, channel=0, index=0, log=None):
 
     # tracking read carried over from a decision at 63
     if ctx.deferred is not None:
-        symbol = ctx.deferred
+        symbol, peak = ctx.deferred
         ctx.deferred = None
-        track(-1, symbol)
+        track(-1, symbol, peak)
 
     # search and decisions
     for position in range(HALF):
@@ -266,9 +269,9 @@ def visit(context, samples, config, channel=0, index=0, log=None):
         if ctx.state == SEARCH:
             ctx.candidate = None
         elif position == HALF - 1:
-            ctx.deferred = symbol
+            ctx.deferred = (symbol, peak)
         else:
-            track(position, symbol)
+            track(position, symbol, peak)
 
     # save
     if ctx.state in TRACKING:

@@ -66,6 +66,7 @@ module decision_unit #(
     wire [1:0]  track_request;
     wire [15:0] pipe_position;
     wire [7:0]  pipe_symbol;
+    wire [19:0] pipe_peak;
     wire [1:0]  pipe_pp;
     wire [1:0]  track_finish;
     wire        finish_up;
@@ -216,6 +217,7 @@ module decision_unit #(
             reg [4:0]  timing;
             reg        pending;
             reg [3:0]  symbol;
+            reg [9:0]  peak;
             reg [6:0]  processed;
             reg        windows_seen;
             reg        done_pulse;
@@ -337,6 +339,7 @@ module decision_unit #(
                     timing       <= 5'd0;
                     pending      <= 1'b0;
                     symbol       <= 4'd0;
+                    peak         <= 10'd0;
                     processed    <= 7'd0;
                     windows_seen <= 1'b0;
                     done_pulse   <= 1'b0;
@@ -351,6 +354,7 @@ module decision_unit #(
                     timing       <= state_in[64*pipe+24:64*pipe+20];
                     pending      <= state_in[64*pipe+25];
                     symbol       <= state_in[64*pipe+29:64*pipe+26];
+                    peak         <= state_in[64*pipe+40:64*pipe+31];
                     processed    <= 7'd0;
                     windows_seen <= 1'b0;
                     done_pulse   <= 1'b0;
@@ -377,6 +381,7 @@ module decision_unit #(
                         count   <= next_count;
                         pending <= stays_tracking;
                         symbol  <= best_symbol;
+                        peak    <= best_peak;
                         if (!stays_tracking) begin
                             position <= 8'd0;
                             timing   <= 5'd0;
@@ -403,7 +408,7 @@ module decision_unit #(
             wire       keep_position  = tracking | keep_candidate;
             wire [7:0] saved_position = keep_position ? position - 8'd64 : 8'd0;
             wire       in_frame       = (mode == PHR_HI) | (mode == PSDU);
-            wire [63:0] saved = {33'd0, in_frame, symbol, pending, timing, count, saved_position, keep_candidate, mode};
+            wire [63:0] saved = {23'd0, peak, in_frame, symbol, pending, timing, count, saved_position, keep_candidate, mode};
 
             assign state_done[pipe]                 = done_pulse;
             assign state_out[64*pipe+63:64*pipe]    = saved & {64{done_pulse}};
@@ -431,6 +436,7 @@ module decision_unit #(
             assign track_request[pipe]                = active & pending & ($signed({2'd0, written_count[7*pipe+6:7*pipe]}) >= $signed(needed));
             assign pipe_position[8*pipe+7:8*pipe]     = position;
             assign pipe_symbol[4*pipe+3:4*pipe]       = symbol;
+            assign pipe_peak[10*pipe+9:10*pipe]       = peak;
             assign pipe_pp[pipe]                      = pp;
         end
     endgenerate
@@ -442,6 +448,7 @@ module decision_unit #(
     // chips one position apart, so one five-word read serves both.
     reg        engine_pipe;
     reg  [3:0] engine_symbol;
+    reg  [9:0] engine_peak;
     reg  [2:0] engine_offset;
     reg  [2:0] read_step;
     reg  [2:0] data_step;
@@ -464,6 +471,7 @@ module decision_unit #(
         if (!rst_n) begin
             engine_pipe     <= 1'b0;
             engine_symbol   <= 4'd0;
+            engine_peak     <= 10'd0;
             engine_offset   <= 3'd0;
             read_step       <= 3'd0;
             track_read_slot <= 3'd0;
@@ -474,6 +482,7 @@ module decision_unit #(
             if (engine_start) begin
                 engine_pipe     <= start_pipe;
                 engine_symbol   <= start_pipe ? pipe_symbol[7:4] : pipe_symbol[3:0];
+                engine_peak     <= start_pipe ? pipe_peak[19:10] : pipe_peak[9:0];
                 engine_offset   <= early_oldest[2:0];
                 read_step       <= 3'd1;
                 track_read_slot <= {start_pipe, early_index[0], pipe_pp[start_pipe]};
@@ -549,8 +558,14 @@ module decision_unit #(
         end
     end
 
-    assign finish_up       = finish_step & ($signed(late_sum) > $signed(early_sum));
-    assign finish_down     = finish_step & ($signed(late_sum) < $signed(early_sum));
+    // The boundary moves only towards a neighbour that correlates better
+    // than the decided window; comparing early with late alone stepped off
+    // the right sample whenever the true boundary lay between two samples
+    wire   late_better     = $signed(late_sum) > $signed(engine_peak);
+    wire   early_better    = $signed(early_sum) > $signed(engine_peak);
+    wire   late_ahead      = $signed(late_sum) >= $signed(early_sum);
+    assign finish_up       = finish_step & late_better & late_ahead;
+    assign finish_down     = finish_step & early_better & ~late_ahead;
     assign track_finish[0] = finish_step & ~engine_pipe;
     assign track_finish[1] = finish_step & engine_pipe;
 
