@@ -167,11 +167,12 @@ The findings are listed in the following table.
        enter the discriminator (specification 4.1).
      - Model study in run 005; ``offsets`` run bit-exact with the model.
    * - DR-18
-     - The timing loop's ``sgn(Cl - Ce)`` averages zero at the right
-       alignment, so the integrator wanders and can step the boundary
-       half a chip off for a few symbols before it steps back.
-     - low
-     - None yet: frames with up to 500 ppm drift and 40 kHz offset are
-       recovered in the bench. A dead band on ``Cl - Ce`` would need a
-       new register field.
-     - ``offsets`` run; listed as open in the README.
+     - The timing loop's ``sgn(Cl - Ce)`` stepped the boundary off the
+       better sample whenever the true boundary lay between two samples.
+       A 100-byte frame at +200 ppm was lost when the step to the worse
+       sample made the delimiter miss its threshold.
+     - medium
+     - A step counts only when the early or late window correlates
+       better than the decided window itself (specification 4.2).
+     - Model study in run 008; ``offsets`` and ``boundaries`` runs
+       bit-exact with the model.

@@ -405,18 +405,18 @@ The starting utilization is the standard-cell area of the synthesized
 netlist, with every flop counted as its scan equivalent, plus the macro
 area, over the core area. The floorplan script computes the outline from
 the netlist at 56% and an aspect ratio of 1.4:1. The layout of the
-frozen RTL (run record ``runs/006_signoff_final.rst``) gave the following
-figures.
+frozen RTL (run record ``runs/009_signoff_timing_loop.rst``) gave the
+following figures.
 
 =============================  ================================
 Item                           Value
 =============================  ================================
-Standard cells (synthesis)     649,056 um2
-Scan allowance                 90,241 um2 (14.5 um2 a flop)
+Standard cells (synthesis)     651,711 um2
+Scan allowance                 90,677 um2 (14.5 um2 a flop)
 Macros                         505,241 um2
-Core                           1,765.44 x 1,258.74 um
-Die                            1,793.28 x 1,281.42 um
-Starting utilization           56.00%
+Core                           1,764.48 x 1,262.52 um
+Die                            1,792.32 x 1,285.20 um
+Starting utilization           56.01%
 =============================  ================================
 
 9.2 Macros
@@ -440,7 +440,7 @@ The two buffers of a pair face each other across an 80 um pin channel,
 which stays open to placement so that the capture flops and the write
 drivers stand at the pins. The west column is four buffers of 191.34 um
 and two channels of 80 um, 925.36 um in all, which leaves a gap of
-333 um between the pairs for the sample writer and the stream pins.
+337 um between the pairs for the sample writer and the stream pins.
 
 9.3 Pins
 --------
@@ -494,18 +494,20 @@ judged by the sign-off command.
 13. RTL Freeze
 ==============
 
-The RTL is frozen at commit ``85e1150`` with the figures below, from the
-whole sign-off of run 006. After the freeze an RTL change needs a reason
-from a report, a review finding or a failing test, and goes through the
-same review.
+The RTL was frozen at commit ``85e1150`` (run 006). The timing-loop fix
+of design review DR-18 changed the decision unit after the freeze, and
+the RTL is frozen again at commit ``f0f1e3b`` with the figures below,
+from the whole sign-off of run 009. After the freeze an RTL change needs
+a reason from a report, a review finding or a failing test, and goes
+through the same review.
 
 =============================  ================================
 Item                           Frozen value
 =============================  ================================
 ``NUM_LANES``                  4
-Synthesized cells              42,440
-Die                            1,793.28 x 1,281.42 um
-Core                           1,765.44 x 1,258.74 um
+Synthesized cells              42,431
+Die                            1,792.32 x 1,285.20 um
+Core                           1,764.48 x 1,262.52 um
 Starting utilization           56.0%
 =============================  ================================
 

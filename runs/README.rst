@@ -98,3 +98,23 @@ run 004 was overwritten before its overflow was read.
      - 0
      - 807,426
      - SIGNOFF PASS, own checks pass
+   * - 008
+     - model only
+     - model study
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - timing loop fixed
+   * - 009
+     - ``f0f1e3b``
+     - whole sign-off
+     - +0.814
+     - 0
+     - +0.061
+     - 69 (free tracks)
+     - 0
+     - 811,507
+     - SIGNOFF PASS

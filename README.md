@@ -11,7 +11,7 @@ differentially detects the samples in two despreader pipes, searches
 every 32-chip window of both sample phases of every channel against the
 16 IEEE 802.15.4 chip sequences in four correlator lanes, and sends the
 decided symbols of each acquired frame to the MAC buffer. It is one flat
-IHP SG13G2 block, `bintan`, of 42,440 cells and six SRAMs, closed at
+IHP SG13G2 block, `bintan`, of 42,431 cells and six SRAMs, closed at
 120 MHz and signed off (SIGNOFF PASS) in both modes at the slow and fast
 corners.
 
@@ -19,35 +19,36 @@ corners.
 
 ## Targets and results
 
-The figures come from the whole sign-off run 006 on commit `85e1150`
-(run record `runs/006_signoff_final.rst`), repeated to the same figures
-by `make signoff` from a clean checkout of commit `8a55a21` (run 007).
+The figures come from the whole sign-off run 009 on commit `f0f1e3b`
+(run record `runs/009_signoff_timing_loop.rst`). The design before the
+timing-loop fix was also rebuilt by `make signoff` from a clean checkout
+to the same figures (run 007).
 The table of runs is `runs/README.rst`; sign-off's own figures are in
 `runs/signoff.csv`.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock `clk` | 120 MHz at slow, 1.08 V, 125 C, 5% OCV, 250 ps | setup slack +0.827 ns (func, slow) |
-| Hold, both corners | 50 ps uncertainty | +0.082 ns worst (shift, fast); +0.084 ns (func, fast) |
+| Core clock `clk` | 120 MHz at slow, 1.08 V, 125 C, 5% OCV, 250 ps | setup slack +0.814 ns (func, slow) |
+| Hold, both corners | 50 ps uncertainty | +0.061 ns worst (shift, fast); +0.092 ns (func, fast) |
 | Fabric clock `hclk` | 50 MHz, asynchronous, 600 ps | met; crossings bounded and listed |
-| Scan shift | 20 MHz, eight chains, clock gating | met; chains of 777 and 778 flops flushed on the netlist |
-| Port budgets | streams 3.3 / 4.2 ns, AHB 9 ns | met from the mean clock arrival; port skew 68 ps |
+| Scan shift | 20 MHz, eight chains, clock gating | met; chains of 780 and 781 flops flushed on the netlist |
+| Port budgets | streams 3.3 / 4.2 ns, AHB 9 ns | met from the mean clock arrival; port skew 69 ps |
 | Throughput | 64 windows/us, no overrun | 64.00 windows/us, 0 overruns (workload run) |
 | Decision latency | at most 12 cycles without contention | 11 cycles on every contention-free window (`make latency`, RTL) |
-| Outline | 1.4:1, 56% starting utilization | 1,793.28 x 1,281.42 um die, 56.00% (59.1% placed) |
-| Cells | about 32,000 (limit 1.5 x 64,000) | 42,440 synthesized, four lanes |
+| Outline | 1.4:1, 56% starting utilization | 1,792.32 x 1,285.20 um die, 56.01% (59.1% placed) |
+| Cells | about 32,000 (limit 1.5 x 64,000) | 42,431 synthesized, four lanes |
 | SRAMs | 4 x 512x32, 2 x 256x64 | 505,241 um2 of macros |
-| Static IR drop | 3% per rail | 0.048% (0.58 mV), static, at the chip's strap crossings |
+| Static IR drop | 3% per rail | 0.055% (0.66 mV), static, at the chip's strap crossings |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met (routing check) |
 | DRC, LVS, antennas | clean | clean (kit's extra DRC rules not run, see below) |
-| Coverage | 90% lines and branches | 99.7% lines, 99.1% branches |
-| Mutants | 26 of 30, 14 of 20 in control | 90%, 75% |
-| Power | recorded | 47.7 mW on the workload run |
-| Register file | placed area and longest read-port net | 151,486 um2 of cells; 710 um (tracking port) |
+| Coverage | 90% lines and branches | 99.9% lines, 99.3% branches |
+| Mutants | 26 of 30, 14 of 20 in control | 90%, 85% |
+| Power | recorded | 47.8 mW on the workload run |
+| Register file | placed area and longest read-port net | 151,617 um2 of cells; 1,175 um (tracking port) |
 
 ## Status
 
-The block is signed off: the whole sign-off run 006 ended in SIGNOFF
+The block is signed off: the whole sign-off run 009 ended in SIGNOFF
 PASS at both corners in the modes `func` and `shift`, with four lanes and
 56% starting utilization as frozen, and the project's own checks passed on
 the same layout (scan shift, four-state reset, utilization and floorplan,
@@ -64,10 +65,6 @@ Skipped or open, with reasons:
   10,000 cells and applies at a release too).
 - The drop analysis is static, with the chip's TopMetal2 straps taken as
   10 um wide on a 150 um pitch. The chip owner's share of the 3% adds.
-- The timing loop's early-late sign averages zero at the right alignment,
-  so the boundary can wander half a chip for a few symbols (design review
-  DR-18). The bench recovers frames up to 500 ppm drift and 40 kHz offset;
-  larger offsets are not claimed.
 - The frequency loop's gain grows with signal power; at high amplitude and
   the default gain exponent the estimate stands 10 to 35% off the true
   offset (run 005).
@@ -78,9 +75,9 @@ Skipped or open, with reasons:
   latch step of pipe 1 (visible only when a snapshot lands in a two-cycle
   window) and pipe 1's queue write enable (visible only when all 16 odd
   channels queue at once).
-- The register file's tracking read-port net is 710 um long, across the
-  block to the decision unit and the scheduler; it meets timing.
-- The planned 32,000 cells were an estimate: the frozen design has 42,440,
+- The register file's tracking read-port net is 1,175 um long, across
+  the block to the decision unit and the scheduler; it meets timing.
+- The planned 32,000 cells were an estimate: the frozen design has 42,431,
   and three lanes (38,853 cells) overran (run 001). The locked limit
   `cells = 64000` is read by the size check as the planned size, so the
   ceiling it enforces is 96,000 cells rather than the 64,000 its comment
