@@ -118,3 +118,13 @@ run 004 was overwritten before its overflow was read.
      - 0
      - 811,507
      - SIGNOFF PASS
+   * - 010
+     - ``3b97a1e``
+     - clean ``make signoff``
+     - +0.814
+     - 0
+     - +0.061
+     - 69 (free tracks)
+     - 0
+     - 811,507
+     - SIGNOFF PASS, own checks pass

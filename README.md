@@ -20,9 +20,9 @@ corners.
 ## Targets and results
 
 The figures come from the whole sign-off run 009 on commit `f0f1e3b`
-(run record `runs/009_signoff_timing_loop.rst`). The design before the
-timing-loop fix was also rebuilt by `make signoff` from a clean checkout
-to the same figures (run 007).
+(run record `runs/009_signoff_timing_loop.rst`), repeated to the same
+figures by `make signoff` from a clean checkout of commit `3b97a1e`
+(run 010).
 The table of runs is `runs/README.rst`; sign-off's own figures are in
 `runs/signoff.csv`.
 
