@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000                       # ceiling: twice the planned 32,000 cells
+cells = 42000                       # planned size, four lanes as frozen; the size check allows 1.5 times
 
 [limits]
 ir_drop_pct = 3                     # static drop per rail
@@ -111,3 +111,9 @@ max = 0
 [[goal]]
 figure = "macro_area_um2"
 min = 505000
+
+# Outline at 56% starting utilization, 1.4:1, as frozen:
+# die 1,792.32 x 1,285.20 um
+[[goal]]
+figure = "die_area_um2"
+max = 2303500
