@@ -35,7 +35,7 @@ ECO_EDITS ?= flow/eco_edits.tcl
 export ECO_EDITS
 
 .PHONY: all synth floorplan place cts route finish eco views pictures \
-        ci-flow ci-checks check-floorplan check-floorplan-bad check-ci-bad equiv early test \
+        ci-flow ci-checks check-floorplan check-floorplan-bad check-outline-bad check-ci-bad equiv early test \
         ir-sources clean FORCE
 .DELETE_ON_ERROR:
 
@@ -180,6 +180,25 @@ check-floorplan-bad:
 	    echo "bad floorplan failed the check, as it should"; \
 	else \
 	    echo "bad floorplan was not caught"; exit 1; \
+	fi
+
+# The outline is frozen, so a netlist that has grown must fail the
+# starting-utilization check; this target passes only if it does
+OUTLINE_BAD := $(BUILD)/outline_bad
+
+check-outline-bad: $(NETLIST)
+	@mkdir -p $(OUTLINE_BAD)/synth $(BUILD)/reports
+	python3 scripts/grow_netlist.py $(NETLIST) --top $(DESIGN) --cell sg13g2_dfrbpq_1 --count 800 \
+	    --out $(OUTLINE_BAD)/synth/$(DESIGN).v
+	cp $(SYNC) $(OUTLINE_BAD)/synth/
+	BUILD_DIR=$(OUTLINE_BAD) $(RUN) outline_bad $(PNR) flow/floorplan.tcl
+	@python3 scripts/check_floorplan.py $(OUTLINE_BAD)/2_1_floorplan.def --outline-only \
+	    > $(BUILD)/reports/check_outline_bad.txt; status=$$?; \
+	cat $(BUILD)/reports/check_outline_bad.txt; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL starting utilization' $(BUILD)/reports/check_outline_bad.txt; then \
+	    echo "grown netlist failed the outline check, as it should"; \
+	else \
+	    echo "grown netlist was not caught"; exit 1; \
 	fi
 
 # A constraint that matches nothing must stop CI; this target passes only
@@ -345,7 +364,7 @@ $(SOURCES): $(BUILD)/ir_sources.toml
 	  echo "# ----------------------------------------------------------------------"; \
 	  cat $<; } > $@
 
-own-checks: check-floorplan check-floorplan-bad scan-shift scan-shift-bad reset-state reset-state-bad rf-metrics \
+own-checks: check-floorplan check-floorplan-bad check-outline-bad scan-shift scan-shift-bad reset-state reset-state-bad rf-metrics \
             latency latency-bad
 
 signoff: all pictures $(SOURCES)

@@ -88,6 +88,3 @@ proc micron {value} {
     return [expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 }
 
-proc snap {value grid} {
-    return [expr {round($value / $grid) * $grid}]
-}

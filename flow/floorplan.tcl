@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # floorplan.tcl
-# Outline from the netlist, macros, pins and blockages
+# Fixed outline, macros, pins and blockages
 # ----------------------------------------------------------------------
 source [file join [file dirname [info script]] common.tcl]
 
@@ -12,11 +12,6 @@ load_constraints
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$tech getDbUnitsPerMicron]
-foreach lib [[ord::get_db] getLibs] {
-    if {[set site [$lib findSite $fp_site]] ne "NULL"} break
-}
-set site_width  [expr {[$site getWidth] / double($dbu)}]
-set row_height  [expr {[$site getHeight] / double($dbu)}]
 
 # ----------------------------------------------------------------------
 # Outline
@@ -43,19 +38,13 @@ foreach inst [$block getInsts] {
     }
 }
 
-set core_area   [expr {($cell_area + $scan_extra + $macro_area) / $fp_utilization}]
-set core_height [snap [expr {sqrt($core_area / $fp_aspect)}] $row_height]
-set core_width  [snap [expr {$core_area / $core_height}] $site_width]
+lassign $fp_die  - - die_width die_height
+lassign $fp_core core_x0 core_y0 core_x1 core_y1
+set core_width  [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set utilization [expr {($cell_area + $scan_extra + $macro_area) / ($core_width * $core_height)}]
 
-# Margins in the aspect ratio keep the die itself at 1.4:1
-set margin_y    [expr {ceil($fp_margin_y / $row_height) * $row_height}]
-set margin_x    [snap [expr {$fp_margin_y * $fp_aspect}] $site_width]
-set die_width   [expr {$core_width + 2 * $margin_x}]
-set die_height  [expr {$core_height + 2 * $margin_y}]
-
-initialize_floorplan -site $fp_site \
-    -die_area  [list 0 0 $die_width $die_height] \
-    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+initialize_floorplan -site $fp_site -die_area $fp_die -core_area $fp_core
 
 foreach layer $fp_track_layers {
     make_tracks $layer -x_offset 0 -x_pitch $fp_track_x -y_offset 0 -y_pitch $fp_track_y
@@ -63,17 +52,13 @@ foreach layer $fp_track_layers {
 make_tracks TopMetal1
 make_tracks TopMetal2
 
-set core_x0 $margin_x
-set core_y0 $margin_y
-set core_x1 [expr {$margin_x + $core_width}]
-set core_y1 [expr {$margin_y + $core_height}]
-
 set report [open $build_dir/reports/floorplan.rpt w]
 puts $report [format "%-22s %12.1f um2" "standard cells"     $cell_area]
 puts $report [format "%-22s %12.1f um2" "scan swap allowance" $scan_extra]
 puts $report [format "%-22s %12.1f um2" "macros"             $macro_area]
 puts $report [format "%-22s %12.1f um2" "core"               [expr {$core_width * $core_height}]]
-puts $report [format "%-22s %12.4f"     "utilization"        [expr {($cell_area + $scan_extra + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "%-22s %12.4f"     "utilization"        $utilization]
+puts $report [format "%-22s %12.4f"     "target"             $fp_utilization]
 puts $report [format "%-22s %8.2f x %8.2f um" "core" $core_width $core_height]
 puts $report [format "%-22s %8.2f x %8.2f um" "die"  $die_width  $die_height]
 

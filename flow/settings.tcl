@@ -40,9 +40,13 @@ set dont_use_cells       {sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2}
 # ----------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------
+# Outline frozen with the RTL (specification section 9.1); the starting
+# utilization of each new netlist in this core is reported and checked
+set fp_die               {0.0 0.0 1792.32 1285.20}
+set fp_core              {13.92 11.34 1778.40 1273.86}
 set fp_utilization       0.56
+set fp_util_tolerance    0.01
 set fp_aspect            1.4
-set fp_margin_y          10.0
 set fp_site              CoreSite
 set fp_pin_channel       80.0
 set fp_macro_gap         2.0

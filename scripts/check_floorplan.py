@@ -107,6 +107,20 @@ def pin_side(component, master):
     return "unknown"
 
 
+def report(figures, failures, json_path):
+    figures["failures"] = failures
+    if json_path:
+        with open(json_path, "w") as out:
+            json.dump(figures, out, indent=2)
+    for key, value in figures.items():
+        if key != "failures":
+            print(f"{key:<22} {value}")
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print(f"{'floorplan check failed' if failures else 'floorplan check passed'}: {len(failures)} failure(s)")
+    return 1 if failures else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
@@ -114,7 +128,8 @@ def main():
     parser.add_argument("--start", help="DEF of the floorplan, whose cells make the starting area; default the placed DEF")
     parser.add_argument("--sync-list", help="synchronizer first stages, which may end no chain")
     parser.add_argument("--lef", nargs="*", help="LEF files in place of those the settings name")
-    parser.add_argument("--tolerance", type=float, default=0.01)
+    parser.add_argument("--tolerance", type=float, help="utilization tolerance; default the settings' fp_util_tolerance")
+    parser.add_argument("--outline-only", action="store_true", help="check the outline and the starting utilization alone")
     parser.add_argument("--json", help="write the figures and items here")
     args = parser.parse_args()
 
@@ -153,11 +168,21 @@ def main():
             cell_area += twin["width"] * twin["height"]
     utilization = (cell_area + macro_area) / core_area
     target = float(settings["fp_utilization"])
+    tolerance = args.tolerance if args.tolerance is not None else float(settings["fp_util_tolerance"])
     figures.update(core_um=[round(x1 - x0, 2), round(y1 - y0, 2)], die_um=design["die"][2:],
                    utilization=round(utilization, 4), cell_area_um2=round(cell_area, 1), macro_area_um2=round(macro_area, 1))
-    check(abs(utilization - target) <= args.tolerance, "starting utilization", f"{utilization:.4f} against {target}")
+    check(abs(utilization - target) <= tolerance, "starting utilization",
+          f"{utilization:.4f} against {target} +/- {tolerance}")
+    fixed_die = [float(value) for value in settings["fp_die"].split()]
+    fixed_core = [float(value) for value in settings["fp_core"].split()]
+    check(all(abs(a - b) < 0.005 for a, b in zip(design["die"], fixed_die)), "die as frozen",
+          f"{design['die']} against {fixed_die}")
+    check(all(abs(a - b) < 0.005 for a, b in zip((x0, y0, x1, y1), fixed_core)), "core as frozen",
+          f"{[round(v, 2) for v in (x0, y0, x1, y1)]} against {fixed_core}")
     aspect = (design["die"][2] - design["die"][0]) / (design["die"][3] - design["die"][1])
-    check(abs(aspect - float(settings["fp_aspect"])) <= args.tolerance * 2, "die aspect", f"{aspect:.3f}")
+    check(abs(aspect - float(settings["fp_aspect"])) <= 0.02, "die aspect", f"{aspect:.3f}")
+    if args.outline_only:
+        return report(figures, failures, args.json)
 
     # Macros: edge, orientation, pins towards the logic
     blocks = {name: component for name, component in design["components"].items()
@@ -306,18 +331,7 @@ def main():
     else:
         check(False, "scan chains stitched", "no chain found from the scan inputs")
 
-    figures["failures"] = failures
-    if args.json:
-        with open(args.json, "w") as out:
-            json.dump(figures, out, indent=2)
-    for key, value in figures.items():
-        if key != "failures":
-            print(f"{key:<22} {value}")
-    for failure in failures:
-        print(f"FAIL {failure}")
-    print(f"{'floorplan check failed' if failures else 'floorplan check passed'}: {len(failures)} failure(s)")
-    return 1 if failures else 0
-
+    return report(figures, failures, args.json)
 
 if __name__ == "__main__":
     sys.exit(main())

@@ -26,6 +26,7 @@ steps=(
     "four-state reset|$make reset-state"
     "four-state reset fault caught|$make reset-state-bad"
     "bad floorplan caught|$make check-floorplan-bad"
+    "grown netlist caught|$make check-outline-bad"
     "bad constraints caught|$make check-ci-bad"
     "equivalence of placed netlist|$make equiv"
     "early sign-off|$make early"
