@@ -143,12 +143,24 @@ $(BUILD)/ir_sources.toml: $(BUILD)/6_finish.odb flow/ir_sources.tcl
 # ----------------------------------------------------------------------
 PICTURES := 2_3_pdn 3_3_place_repair 6_finish
 
-pictures: $(foreach stage,$(PICTURES),$(BUILD)/pictures/$(stage).png)
+pictures: $(foreach stage,$(PICTURES),$(BUILD)/pictures/$(stage).png) $(BUILD)/pictures/congestion.png
 
 $(BUILD)/pictures/%.png: $(BUILD)/%.odb flow/picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$*.def PICTURE_PNG=$@ \
 	    $(RUN) 9_picture_$* $(VIEWER) flow/picture.tcl
+
+# Route demand over capacity in the register file at global route; a
+# route without overflow leaves no report, and no boxes are drawn
+CONGESTION_REGION := 800 800 1100 1000
+CONGESTION_REPORT := $(BUILD)/reports/5_1_congestion_incremental.rpt
+
+$(BUILD)/pictures/congestion.png: $(BUILD)/5_1_route_global.odb scripts/congestion_map.py
+	@mkdir -p $(@D)
+	python3 scripts/congestion_map.py --def $(BUILD)/5_1_route_global.def \
+	    --guide $(BUILD)/5_1_route_global.guide --report $(CONGESTION_REPORT) --lef $(LEFS) \
+	    --adjustment $$(sed -n 's/^set route_adjustment *//p' flow/settings.tcl) \
+	    --region $(CONGESTION_REGION) --title "GLOBAL ROUTE, REGISTER FILE" --out $@
 
 # The README's picture, at 3.5 um a pixel, from the final layout
 doc/$(DESIGN)_layout.png: $(BUILD)/7_eco.odb flow/picture.tcl

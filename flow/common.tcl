@@ -62,6 +62,14 @@ proc load_checkpoint {name {tree_built 0}} {
     set ::clock_tree_built $tree_built
     load_constraints
     if {$tree_built} { set_propagated_clock [all_clocks] }
+    pad_register_file
+}
+
+# Padding is not kept in the database, so every stage sets it again
+proc pad_register_file {} {
+    global place_rf_cells place_rf_padding
+    set cells [get_cells -filter "is_sequential == false" $place_rf_cells]
+    set_placement_padding -instances $cells -right $place_rf_padding
 }
 
 proc save_checkpoint {name} {

@@ -26,7 +26,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1    -width $pdn_rail_width -followpins
 add_pdn_stripe -grid core -layer Metal5    -width $pdn_m5_width  -pitch $pdn_m5_pitch  -offset $pdn_m5_offset
 add_pdn_stripe -grid core -layer TopMetal1 -width $pdn_tm1_width -pitch $pdn_tm1_pitch -offset $pdn_tm1_offset
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $pdn_rail_via_columns
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # ----------------------------------------------------------------------

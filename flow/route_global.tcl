@@ -10,6 +10,8 @@ run_hook route_global
 set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_bottom_layer-$route_top_layer
 set_global_routing_layer_adjustment $route_bottom_layer-$route_top_layer $route_adjustment
 
+# A route without overflow writes no report, so an old one must not stand
+file delete -force $build_dir/reports/5_1_congestion.rpt $build_dir/reports/5_1_congestion_incremental.rpt
 global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $build_dir/reports/5_1_congestion.rpt
 

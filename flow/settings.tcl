@@ -91,6 +91,9 @@ set pdn_m5_offset        9.45
 set pdn_tm1_width        5.0
 set pdn_tm1_pitch        75.0
 set pdn_tm1_offset       20.0
+# Rail vias up to TopMetal1 two cuts wide: a stack as wide as the strap
+# closes Metal2 and Metal4 under it to vertical routing
+set pdn_rail_via_columns 2
 set pdn_macro_m5_width   2.2
 set pdn_macro_m5_pitch   20.0
 set pdn_macro_m5_offset  10.0
@@ -106,6 +109,10 @@ set pdn_chip_offset      40.0
 # ----------------------------------------------------------------------
 set place_density        0.62
 set place_seed           1
+# Register-file read logic keeps a free site on its right, since its
+# five read ports crowd the routes above it
+set place_rf_cells       u_softchip_rf.*
+set place_rf_padding     1
 set repair_slew_margin   10
 set repair_cap_margin    10
 set port_buffer          sg13g2_buf_4
