@@ -12,6 +12,9 @@ PNR          := laypnr -exit
 # Pictures from DEF, as the router's database is not OpenROAD's
 VIEWER       := openroad -no_splash -exit
 
+# Static timing of the written views, as the chip owner's timer reads them
+TIMER        := sta -no_splash -exit
+
 # GDS merge
 KLAYOUT      := klayout -zz
 
