@@ -34,7 +34,7 @@ export FLOW_HOOKS
 ECO_EDITS ?= flow/eco_edits.tcl
 export ECO_EDITS
 
-.PHONY: all synth floorplan place cts route finish eco views pictures \
+.PHONY: all synth floorplan place cts route finish eco views pictures doc-pictures \
         ci-flow ci-checks check-floorplan check-floorplan-bad check-outline-bad check-ci-bad equiv early test \
         ir-sources clean FORCE
 .DELETE_ON_ERROR:
@@ -119,19 +119,33 @@ $(eval $(call gds,7_eco))
 # ----------------------------------------------------------------------
 # Views and supply sources
 # ----------------------------------------------------------------------
-views: $(foreach corner,$(CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib) \
-       $(foreach mode,func shift,$(BUILD)/views/$(DESIGN)_$(mode).sdc)
+MODES       := func shift
+FIRST_VIEW  := $(BUILD)/views/$(DESIGN)_$(firstword $(CORNERS)).lib
+HANDOFF_SDC := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(BUILD)/views/$(DESIGN)_$(mode)_$(corner).sdc))
 
-# The constraints of each mode go with the views as they are
-$(BUILD)/views/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+views: $(foreach corner,$(CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib) $(HANDOFF_SDC)
 
 $(STAMPS)/views.sha: $(BUILD)/7_eco.odb FORCE
-	$(call stamp,$(BUILD)/7_eco.odb flow/views.tcl $(COMMON))
+	$(call stamp,$(BUILD)/7_eco.odb flow/views.tcl scripts/abstract_lef.py $(COMMON))
 
 $(BUILD)/views/$(DESIGN)_%.lib: $(STAMPS)/views.sha
 	VIEW_CORNER=$* VIEW_CHECKPOINT=7_eco $(RUN) 8_views_$* $(PNR) flow/views.tcl
+
+# The sign-off constraints source procedures of the sign-off command and
+# count port budgets from an inner register, so the chip gets plain SDC of
+# each mode at each corner, written in the timer from the netlist and the
+# corner's SPEF
+# handoff_sdc: mode, corner
+define handoff_sdc
+$(STAMPS)/sdc_$(1)_$(2).sha: $(FIRST_VIEW) $(BUILD)/views/$(DESIGN)_$(2).lib FORCE
+	$$(call stamp,$(BUILD)/views/$(DESIGN).v $(BUILD)/views/$(DESIGN)_$(2).spef constraints/$(DESIGN)_$(1).sdc \
+	    flow/handoff_sdc.tcl flow/timer.tcl flow/settings.tcl)
+
+$(BUILD)/views/$(DESIGN)_$(1)_$(2).sdc: $(STAMPS)/sdc_$(1)_$(2).sha
+	VIEW_MODE=$(1) VIEW_CORNER=$(2) $(RUN) 8_sdc_$(1)_$(2) $(TIMER) flow/handoff_sdc.tcl
+endef
+
+$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
 
 ir-sources: $(BUILD)/ir_sources.toml
 
@@ -162,10 +176,48 @@ $(BUILD)/pictures/congestion.png: $(BUILD)/5_1_route_global.odb scripts/congesti
 	    --adjustment $$(sed -n 's/^set route_adjustment *//p' flow/settings.tcl) \
 	    --region $(CONGESTION_REGION) --title "GLOBAL ROUTE, REGISTER FILE" --out $@
 
-# The README's picture, at 3.5 um a pixel, from the final layout
-doc/$(DESIGN)_layout.png: $(BUILD)/7_eco.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/7_eco.def PICTURE_PNG=$@ PICTURE_RESOLUTION=3.5 \
-	    $(RUN) 9_picture_readme $(VIEWER) flow/picture.tcl
+# The README's layout and the map of the units, from the final layout at
+# 1 um a pixel, with full instance names
+doc-pictures: doc/$(DESIGN)_layout.png doc/$(DESIGN)_units.png
+
+doc/$(DESIGN)_layout.png: $(BUILD)/7_eco.gds scripts/layout_pictures.py
+	$(RUN) 9_picture_layout $(KLAYOUT) -r scripts/layout_pictures.py -rd kind=layout \
+	    -rd def_file=$(BUILD)/7_eco.def -rd gds=$(BUILD)/7_eco.gds -rd lefs="$(LEFS)" -rd out=$@
+
+doc/$(DESIGN)_units.png: $(BUILD)/7_eco.odb scripts/layout_pictures.py
+	$(RUN) 9_picture_units $(KLAYOUT) -r scripts/layout_pictures.py -rd kind=units \
+	    -rd def_file=$(BUILD)/7_eco.def -rd lefs="$(LEFS)" -rd out=$@
+
+# ----------------------------------------------------------------------
+# Integration tables
+# ----------------------------------------------------------------------
+# Generated includes of the integration notes, from the final layout and
+# its Liberty views; the commit they name is the one checked out
+.PHONY: doc-tables
+DOC_TABLES  := doc/$(DESIGN)_pins.inc doc/$(DESIGN)_scan.inc doc/$(DESIGN)_clocks.inc \
+               doc/$(DESIGN)_port_timing.inc
+DOC_COMMIT   = $(shell git rev-parse --short HEAD)
+PORT_TIMING := $(foreach corner,$(CORNERS),$(BUILD)/reports/port_timing_$(corner).tsv)
+VIEW_LIBS   := $(foreach corner,$(CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib)
+TABLE_ARGS   = $(PORT_TIMING) $(foreach corner,$(CORNERS),--lib $(corner)=$(BUILD)/views/$(DESIGN)_$(corner).lib) \
+               --sdc constraints/$(DESIGN)_func.sdc --commit $(DOC_COMMIT)
+
+doc-tables: $(DOC_TABLES)
+
+doc/$(DESIGN)_pins.inc: $(BUILD)/7_eco.odb scripts/pin_table.py
+	python3 scripts/pin_table.py $(BUILD)/7_eco.def --out $@ --commit $(DOC_COMMIT)
+
+doc/$(DESIGN)_scan.inc: $(BUILD)/7_eco.odb scripts/scan_table.py
+	python3 scripts/scan_table.py $(BUILD)/scan_chains.txt --out $@ --commit $(DOC_COMMIT)
+
+$(BUILD)/reports/port_timing_%.tsv: $(BUILD)/7_eco.odb flow/port_timing.tcl constraints/$(DESIGN)_func.sdc
+	TIMING_CORNER=$* $(RUN) 9_port_timing_$* $(PNR) flow/port_timing.tcl
+
+doc/$(DESIGN)_clocks.inc: $(PORT_TIMING) $(VIEW_LIBS) scripts/port_timing.py
+	python3 scripts/port_timing.py $(TABLE_ARGS) --clocks-out $@
+
+doc/$(DESIGN)_port_timing.inc: $(PORT_TIMING) $(VIEW_LIBS) scripts/port_timing.py
+	python3 scripts/port_timing.py $(TABLE_ARGS) --ports-out $@
 
 # ----------------------------------------------------------------------
 # Checks
@@ -360,6 +412,95 @@ cases:
 	python3 model/gen_cases.py
 
 # ----------------------------------------------------------------------
+# Model studies
+# ----------------------------------------------------------------------
+# Frame loss of the frequency loop against amplitude and carrier offset,
+# about 35 minutes on eight workers
+.PHONY: floop-study
+floop-study:
+	python3 model/floop_gain_study.py --out build/floop-study --workers 8
+
+# ----------------------------------------------------------------------
+# Timing reports of the views
+# ----------------------------------------------------------------------
+# One session of the timer a mode and corner, from the written netlist,
+# the corner's SPEF and the plain constraints that the chip gets; with
+# several corners in one session a fast view would take slow delays
+.PHONY: timing
+
+TIMING_DIR     := $(BUILD)/timing
+TIMING_REPORTS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(TIMING_DIR)/$(DESIGN)_$(mode)_$(corner).rpt))
+
+timing: $(TIMING_DIR)/excerpt.rst
+
+$(TIMING_DIR)/excerpt.rst: $(TIMING_REPORTS) scripts/timing_excerpt.py
+	python3 scripts/timing_excerpt.py $(TIMING_REPORTS) --out $@
+
+# timing_report: mode, corner
+define timing_report
+$(STAMPS)/timing_$(1)_$(2).sha: $(BUILD)/views/$(DESIGN)_$(1)_$(2).sdc FORCE
+	$$(call stamp,$(BUILD)/views/$(DESIGN)_$(1)_$(2).sdc $(BUILD)/views/$(DESIGN).v $(BUILD)/views/$(DESIGN)_$(2).spef \
+	    flow/timing.tcl flow/timer.tcl flow/settings.tcl)
+
+$(TIMING_DIR)/$(DESIGN)_$(1)_$(2).rpt: $(STAMPS)/timing_$(1)_$(2).sha
+	VIEW_MODE=$(1) VIEW_CORNER=$(2) $(RUN) 11_timing_$(1)_$(2) $(TIMER) flow/timing.tcl
+endef
+
+$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call timing_report,$(mode),$(corner)))))
+
+# ----------------------------------------------------------------------
+# Hand-off constraints and abstract checks
+# ----------------------------------------------------------------------
+.PHONY: check-sdc check-sdc-bad check-abstract check-abstract-bad
+
+# sdc_check: constraints, corner, log name; a bare session of the timer
+# with the kit's Liberty and the netlist, judged on its log
+sdc_check = CHECK_SDC=$(1) VIEW_CORNER=$(2) $(TIMER) flow/check_sdc.tcl > $(LOGS)/$(3).log 2>&1; \
+            python3 scripts/sdc_log.py $(LOGS)/$(3).log
+
+check-sdc: $(HANDOFF_SDC)
+	@mkdir -p $(LOGS)
+	@$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
+	    $(call sdc_check,$(BUILD)/views/$(DESIGN)_$(mode)_$(corner).sdc,$(corner),check_sdc_$(mode)_$(corner)) || exit 1;))
+
+# The sign-off constraints as they stand source procedures that the chip
+# lacks, so the same check must fail on them; this target passes only if
+# it does
+check-sdc-bad: $(FIRST_VIEW)
+	@mkdir -p $(LOGS)
+	@for mode in $(MODES); do \
+	    sdc=constraints/$(DESIGN)_$$mode.sdc; result=$(LOGS)/check_sdc_bad_$$mode.txt; \
+	    $(call sdc_check,$$sdc,$(firstword $(CORNERS)),check_sdc_bad_$$mode) > $$result; status=$$?; \
+	    grep -m 4 '^FAIL' $$result; \
+	    if [ $$status -eq 1 ] && grep -q 'unknown command' $$result; then \
+	        echo "$$sdc failed the check, as it should"; \
+	    else \
+	        tail -n 3 $$result; echo "$$sdc was not caught"; exit 1; \
+	    fi; \
+	done
+
+ABSTRACT   := $(BUILD)/views/$(DESIGN).lef
+MACRO_LEFS := $(foreach macro,$(MACROS),$(call view,$(macro),lef))
+BAD_LEF    := $(BUILD)/faults/$(DESIGN)_moved_pin.lef
+
+check-abstract: $(FIRST_VIEW)
+	python3 scripts/check_abstract.py $(ABSTRACT) --def $(ROUTED).def --lef-macros $(MACRO_LEFS)
+
+# A copy of the abstract with one sample stream pin mirrored to the east
+# edge; this target passes only if the check fails on that pin
+check-abstract-bad: $(FIRST_VIEW)
+	@mkdir -p $(dir $(BAD_LEF)) $(BUILD)/reports
+	@python3 scripts/move_pin.py $(ABSTRACT) $(BAD_LEF) --pin s_axis_tvalid
+	@python3 scripts/check_abstract.py $(BAD_LEF) --def $(ROUTED).def --lef-macros $(MACRO_LEFS) \
+	    > $(BUILD)/reports/check_abstract_bad.txt; status=$$?; \
+	grep '^FAIL' $(BUILD)/reports/check_abstract_bad.txt; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL pin s_axis_tvalid on the west edge' $(BUILD)/reports/check_abstract_bad.txt; then \
+	    echo "moved pin failed the check, as it should"; \
+	else \
+	    tail -n 3 $(BUILD)/reports/check_abstract_bad.txt; echo "moved pin was not caught"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
 .PHONY: signoff own-checks
@@ -377,11 +518,42 @@ $(SOURCES): $(BUILD)/ir_sources.toml
 	  cat $<; } > $@
 
 own-checks: check-floorplan check-floorplan-bad check-outline-bad scan-shift scan-shift-bad reset-state reset-state-bad rf-metrics \
-            latency latency-bad
+            latency latency-bad check-abstract check-abstract-bad check-sdc check-sdc-bad
 
 signoff: all pictures $(SOURCES)
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)
 	$(MAKE) own-checks
+
+# ----------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------
+.PHONY: handoff views-commit
+
+HANDOFF_DIR     := build/handoff
+COMMITTED_VIEWS := $(DESIGN).lef $(foreach corner,$(CORNERS),$(DESIGN)_$(corner).lib)
+
+# The hand-off runs no sign-off; it stops when the report is missing
+$(SIGNOFF_OUT)/report.json:
+	@echo "no sign-off report $@: run make signoff first" >&2; exit 1
+
+# Copied afresh each time, so the manifest names the present commit; the
+# abstract and the plain constraints are checked first
+handoff: $(SIGNOFF_OUT)/report.json check-abstract check-sdc $(BUILD)/7_eco.gds views timing
+	python3 scripts/handoff.py --out $(HANDOFF_DIR) --design $(DESIGN) --signoff $(SIGNOFF_OUT)/report.json \
+	    --item eco:$(BUILD)/7_eco.gds:$(DESIGN).gds \
+	    --item eco:$(BUILD)/7_eco.def:$(DESIGN).def \
+	    --item views:$(BUILD)/views/$(DESIGN).v \
+	    --item views:$(BUILD)/views/$(DESIGN)_power.v \
+	    $(foreach view,$(COMMITTED_VIEWS),--item views:$(BUILD)/views/$(view)) \
+	    $(foreach corner,$(CORNERS),--item views:$(BUILD)/views/$(DESIGN)_$(corner).spef) \
+	    $(foreach sdc,$(HANDOFF_SDC),--item views:$(sdc)) \
+	    $(foreach report,$(TIMING_REPORTS) $(TIMING_DIR)/excerpt.rst,--item timing:$(report):timing/$(notdir $(report)))
+
+# After the final layout the abstract and timing views are copied here
+# and committed with it; sign-off holds them equal to the build
+views-commit: $(foreach corner,$(CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib)
+	@mkdir -p views
+	cp $(addprefix $(BUILD)/views/,$(COMMITTED_VIEWS)) views/
 
 clean:
 	rm -rf $(BUILD)/*

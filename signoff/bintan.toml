@@ -94,6 +94,25 @@ from   = ["u_cdc_status.snapshot"]
 reason = "snapshot held while the request is high; captured on the synchronized request"
 
 # ----------------------------------------------------------------------
+# Committed views, written by flow/views.tcl
+# ----------------------------------------------------------------------
+[[rebuilt]]
+committed = "views/bintan.lef"
+built     = "build/bintan/views/bintan.lef"
+
+[[rebuilt]]
+committed = "views/bintan_slow.lib"
+built     = "build/bintan/views/bintan_slow.lib"
+
+[[rebuilt]]
+committed = "views/bintan_typ.lib"
+built     = "build/bintan/views/bintan_typ.lib"
+
+[[rebuilt]]
+committed = "views/bintan_fast.lib"
+built     = "build/bintan/views/bintan_fast.lib"
+
+# ----------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------
 [power]
