@@ -7,65 +7,310 @@
 Integration Notes
 =================
 
+The block ``bintan`` is delivered as one hardened macro of
+1,792.32 x 1,285.20 um in IHP SG13G2. It runs on the core clock ``clk``
+(120 MHz) and the fabric clock ``hclk`` (50 MHz), which are asynchronous
+to each other, and it has two sign-off modes, ``func`` and ``shift``.
+Ports, registers and reset behaviour in full are given in the Interface
+document.
+
 1. Hand-off Views
 =================
 
-The block is delivered as one hardened macro, ``bintan``. ``make all``
-builds every view from a clean checkout into ``build/bintan/``.
+``make handoff`` builds every view from the final layout into
+``build/handoff/``, together with a manifest that gives the SHA-256 of
+each file. The abstract and the three Liberty views are also committed
+in ``views/``, so that the chip can be assembled without running the
+flow. The views are listed in the following table.
 
-=====================  =================================================
-View                   File
-=====================  =================================================
-Layout                 ``7_eco.gds`` (after the scripted ECO round)
-Abstract               ``views/bintan.lef``
-Timing                 ``views/bintan_slow.lib``, ``_typ.lib``,
-                       ``_fast.lib``, each written in a session with one
-                       corner loaded and without the input driving cell
-Placed design          ``views/bintan.def``
-Netlist                ``views/bintan.v`` (``views/bintan_power.v`` with
-                       supplies)
-Parasitics             ``views/bintan_slow.spef``, ``_typ.spef``,
-                       ``_fast.spef``
-Constraints            ``views/bintan_func.sdc``,
-                       ``views/bintan_shift.sdc`` (copies of the modes'
-                       constraints)
-=====================  =================================================
+===============  ==============================================================
+View             Contents
+===============  ==============================================================
+Layout           GDSII of the routed block, with the cells and SRAMs merged
+Abstract         LEF macro with the signal pins, the supply straps and the
+                 obstructions
+Timing models    Liberty at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
+                 fast (1.32 V, -40 C)
+Netlist          Verilog, once without and once with supply pins
+Parasitics       SPEF at the three corners
+Constraints      Plain SDC of ``func`` and ``shift`` at each corner, with
+                 figures in place of procedures and no inner pins
+Placed design    DEF of the routed block
+Timing reports   Setup and hold of every mode and corner
+Sign-off report  Verdict and figures of the sign-off of the same layout
+Manifest         SHA-256 of every file above
+===============  ==============================================================
 
-2. Placement in the Chip
-========================
+1.1 Abstract
+------------
 
-The block abuts the channelizer on its west edge and the MAC buffer
-interface on its east edge. The AHB-Lite port and ``hclk`` enter on the
-north edge, the scan port, ``clk`` and ``rst_n`` on the south edge. The
-block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its
-grid. TopMetal2 is free for the chip's straps over the whole block.
+The size of the abstract is the die. Its obstructions cover the die on
+Metal1 to TopMetal1 less the pin shapes, which are cut out, so that the
+signal pins at the die edge and the ``VDD`` and ``VSS`` straps on
+TopMetal1 stay open to the chip's router. The abstract holds nothing
+above TopMetal1. ``make check-abstract`` holds it to the routed DEF: the
+size, the edge and layer of every signal pin (section 2), the supply
+pins against the straps, and the obstructions.
 
-3. Power
-========
+1.2 Timing reports
+------------------
 
-The supply nets are ``VDD`` and ``VSS``. The chip feeds them from its
-TopMetal2 straps through vias to the block's vertical TopMetal1 straps
-(5 um wide, 75 um pitch). The block's own static drop is judged with feed
-points at the crossings of 10 um chip straps on a 150 um pitch. The
-drop limit of 3% per rail is shared between the chip's grid and the
-block's, since the drops add.
+``make timing`` writes one report for each mode and corner from the
+hand-off files themselves, the netlist, the SPEF of the corner and the
+plain SDC of the mode and corner (section 4.4), in one timing session
+each, so that no corner takes the delays of another. A report gives the
+worst slack, the total negative slack and the failing endpoints of every
+path group for setup and hold, the worst endpoints and the worst path of
+each group, the worst slew, capacitance and fanout against their limits,
+and the skew and insertion delay of each clock. ``timing/excerpt.rst``
+sums up the six reports for a run record.
 
-4. Clocks and Resets
-====================
+The three SPEF files hold one extraction with the flow's rules, while the
+sign-off scales its extraction at the slow and fast corners. The reports
+therefore differ from the sign-off figures where wires dominate a path,
+the most on long nets at the slow corner (0.14 ns on the reset recovery
+paths of ``shift`` on the present layout).
 
-``clk`` (120 MHz) and ``hclk`` (50 MHz) are asynchronous. The chip must
-deliver ``hresetn`` released synchronously to ``hclk`` within the 9 ns
-input budget. ``rst_n`` may be asserted and released at any time. The
-block's timing views give the clock insertion delay of each clock; the
-port budgets of the requirements are met from the mean clock arrival at
-the port registers. In scan shift both clocks come from the tester at
-50 ns, ``test_mode`` and ``scan_en`` are 1 and both resets are held
-inactive.
+2. Pins
+=======
 
-5. Interfaces
-=============
+The sample stream enters on the west edge, between the two pairs of
+sample buffers, and the symbol stream leaves on the east edge. The
+AHB-Lite port with ``hclk`` and ``hresetn`` is on the north edge, and
+``clk``, ``rst_n``, the test pins and the scan ports are on the south
+edge. Signal pins are on Metal3 on the west and east edges and on Metal2
+on the north and south edges, at the die boundary.
 
-The ports and registers are given in the interface document. The sample
-stream input delay of 3.3 ns and the output delays of 4.2 ns (symbol
-stream and both ready signals) assume that the neighbours register their
-side of each interface.
+The pins of the routed layout are given in the following table,
+generated from the routed DEF. A bus takes one row, with the position of
+bit 0 first and that of its highest bit last, and the pitch where its
+bits are evenly spaced. Positions are pin centres from the lower left
+corner of the die: y on the west and east edges, x on the north and south
+edges.
+
+.. include:: bintan_pins.inc
+
+3. Clocks
+=========
+
+``clk`` and ``hclk`` are asynchronous. Every crossing between them passes
+a two-stage synchronizer or a word held stable under a four-phase
+handshake, so the chip needs no phase relation between the two. Each
+clock enters at one pin and drives its own tree. The six SRAMs hang on
+leaves of the ``clk`` tree.
+
+3.1 Insertion delay
+-------------------
+
+The insertion delay from each clock pin to the clock pins of the
+edge-triggered registers it drives, macros aside, is given in the
+following table at every corner. The figures come from the routed
+netlist with its extracted parasitics, one corner a session, with the
+clock pin driven by an ``sg13g2_buf_4`` as in the functional constraints
+and without derating. The mean is the reference of the port budgets
+(section 4). The Liberty columns give the minimum and maximum clock tree
+path of the timing views at the same clock slew, which is what the
+chip's timer reads.
+
+The figures of this section and of section 4.3 are preliminary. They
+were measured on the layout of commit ``9616744`` and will be measured
+again on the final layout.
+
+.. include:: bintan_clocks.inc
+
+The Liberty's clock tree path lies 14 to 36 ps below the flat figures,
+the most at the slow corner.
+
+4. Port Budgets
+===============
+
+4.1 Budgets
+-----------
+
+The input and output delays of the functional mode are given in the
+following table. Every minimum delay is 0 ns. The stream budgets assume
+that the neighbours register their side of each interface.
+
+=======================================  =====  ==========  ===========
+Ports                                    Clock  Input (ns)  Output (ns)
+=======================================  =====  ==========  ===========
+Sample stream inputs                     clk    3.3
+``s_axis_tready``                        clk                4.2
+``m_sym_ready``                          clk    4.2
+Symbol stream outputs                    clk                4.2
+AHB-Lite inputs and ``hresetn``          hclk   9.0
+AHB-Lite outputs                         hclk               9.0
+``scan_en``, ``test_mode``, ``scan_in``  clk    4.2
+``scan_out``                             clk                4.2
+=======================================  =====  ==========  ===========
+
+``rst_n`` is asynchronous. Its wire from the pin to the reset
+synchronizer is bounded to one ``clk`` period (8.333 ns) and it has no
+hold check. In ``shift`` every port has 20 ns in each direction.
+
+4.2 Reference of the budgets
+----------------------------
+
+The budgets count from the mean clock arrival at the block's registers,
+not from the clock pin. The constraints give each port delay against the
+clock pin of the register whose arrival is nearest the mean of its clock,
+at every corner. An input delay of 3.3 ns therefore means that the data
+arrive at the pin at most 3.3 ns after the clock edge reaches the average
+register of the block, which is the edge at the ``clk`` pin plus the mean
+insertion delay of section 3.1. An output delay of 4.2 ns means that the
+outputs are valid 4.2 ns before the next edge at the same point.
+
+A chip whose clock tree delivers the edge to the block's clock pin early
+by the block's insertion delay, as a tree builder does from the Liberty's
+clock tree path, clocks its own registers at the same time as the
+block's average register, and then sees the budgets exactly as written.
+The plain SDC of the hand-off gives the same budgets against the clock
+pins, moved by the arrival at the reference register at each corner, so
+the chip's timer needs no sourced procedure and no inner pin.
+
+4.3 Liberty against flat timing
+-------------------------------
+
+The timing views are compared with flat timing of the routed netlist in
+the following table, for a few ports of each interface at the slow and
+fast corners, one corner a session (``make doc-tables``). Setup and hold
+are requirements at the pin and clock to output is the arrival at the
+pin, each counted from the clock edge at the clock pin, in ns. The
+Liberty figures are read from the tables at the clock and data slews and
+at the output loads of the functional constraints. The flat figures are
+given once without clock uncertainty or derating and once with the
+margins of the functional constraints (setup uncertainty 250 ps on
+``clk`` and 600 ps on ``hclk``, hold uncertainty 50 ps, 5% derating).
+
+.. include:: bintan_port_timing.inc
+
+The setup and hold arcs of the Liberty views carry the block's 5%
+derating but no clock uncertainty. With the uncertainty taken off the
+flat figures with margins, the setup arcs are 10 to 30 ps larger and the
+hold arcs 12 to 34 ps smaller, so the chip's hold margin at these inputs
+must cover 34 ps. The clock-to-output arcs carry no derating, and the
+chip's own derating applies to them as to any cell. The maximum arcs are
+15 to 40 ps below the flat figures without margins, so the chip's setup
+margin at these outputs must cover 40 ps. The minimum arcs are 16 to
+42 ps below them, which is on the safe side for hold. The scan inputs
+keep setup and hold arcs in ``func``, because the scan data pins of the
+flops are timed whatever ``scan_en`` holds.
+
+4.4 Plain constraints
+---------------------
+
+The plain SDC is written for each mode at each corner
+(``bintan_func_slow.sdc`` and so on), because the insertion delay that
+moves the budgets differs widely between the corners (section 3.1). Each
+file holds the sign-off constraints of its mode with every variable and
+procedure turned into a figure, the exceptions with their comments, and
+propagated clocks. Every port delay counts from the clock pin and is
+derived from the budget as given in the following table.
+
+========  ===================================  ===================================
+Delay     ``-max``                             ``-min``
+========  ===================================  ===================================
+Input     budget plus the late arrival         budget plus the early arrival
+Output    budget less the late arrival         budget less the early arrival
+========  ===================================  ===================================
+
+The arrival is that of the rising clock edge at the reference register of
+section 4.2, early or late with the 5% derating of the constraints, and
+each file names the register and gives both arrivals in its header.
+Every figure is rounded outwards to 1 ps. With the netlist and the SPEF
+of the corner, every port path then has the slack that it has under the
+sign-off constraints, to within 1 ps. Read at another corner, a file
+would misplace every budget by the difference of the insertion delays,
+so the chip's timer must read the file of the corner that it analyses.
+``make check-sdc`` reads every file in a bare timing session with the
+kit's Liberty and the netlist, and fails on any command outside SDC 2.1
+and on any object that matches nothing.
+
+5. Resets
+=========
+
+The two resets are independent and may be asserted and released in
+either order. ``rst_n`` is asserted asynchronously and released through
+a two-stage synchronizer on ``clk``. ``hresetn`` resets the AHB-Lite
+slave directly and must be released synchronously to ``hclk``, within the
+9 ns input budget. Both clocks must run while a reset is released.
+
+Whichever reset is released last, the core ends with the register
+values, because the fabric side sends a full configuration snapshot
+after its own release and again when it sees the core leave reset. Until
+the first snapshot arrives every channel is disabled. The effect of each
+reset alone is given in the following table.
+
+=================  ===========================================================
+Event              Effect
+=================  ===========================================================
+``rst_n`` low      The core stops at once: ``s_axis_tready`` and
+                   ``m_sym_valid`` go low, the output FIFO is emptied and the
+                   queues, counters and context-valid flags clear. The
+                   AHB-Lite slave keeps answering, the configuration
+                   registers keep their values and ``STATUS.core_ready``
+                   reads 0.
+``rst_n`` high     Two ``clk`` cycles later ``s_axis_tready`` rises. The
+                   first 32 beats are abort beats for channels 0 to 31, and
+                   the core takes the next configuration snapshot.
+``hresetn`` low    The registers return to their reset values. The core
+                   keeps running on its last configuration.
+``hresetn`` high   A transfer in the first cycle is served, and a snapshot of
+                   the reset values disables every channel in the core, with
+                   abort beats for the channels in a frame.
+=================  ===========================================================
+
+6. Scan
+=======
+
+Every flop is a scan flop, in eight chains from ``scan_in[n]`` to
+``scan_out[n]``. Every chain starts and ends on ``clk``, and the scan
+ports are timed to ``clk``. The flops of ``hclk`` form one segment in the
+middle of the last chain, entered and left through a lockup latch
+(``sg13g2_dllrq_1``, open while its launching clock is low), so that the
+next flop captures half a period later at the least. The chains of the
+routed layout are given in the following table, generated from the
+listing of the scan stitch.
+
+.. include:: bintan_scan.inc
+
+In shift the chip must hold ``test_mode`` and ``scan_en`` at 1 and
+``rst_n`` and ``hresetn`` high, and pulse ``clk`` and ``hclk`` from the
+tester with a period of 50 ns, best from one source. ``test_mode`` makes
+the reset synchronizer pass ``rst_n`` through, and ``scan_en``, the test
+enable of the 40 clock gates of the register file, holds them open.
+``scan_en`` has its own buffer tree inside the block. In function both
+test pins must be held at 0.
+
+7. Supplies and Layers
+======================
+
+7.1 Supply straps
+-----------------
+
+The supply pins ``VDD`` and ``VSS`` are the block's vertical TopMetal1
+straps, 5 um wide on a 75 um pitch for each net, the two nets 37.5 um
+apart (pin table, section 2). The chip must run its own TopMetal2 straps
+horizontally across the block and drop vias onto every TopMetal1 strap
+of the same net where they cross. The block's drop was analysed with
+the chip's straps taken as 10 um wide on a 150 um pitch for each net,
+``VDD`` at y = 40 + 150k um and ``VSS`` at y = 115 + 150k um from the
+block's lower edge, fed at every crossing. A chip grid that is coarser
+than this must be analysed again with the block.
+
+7.2 Drop
+--------
+
+The static drop limit is 3% of the supply on each rail, shared by the
+block and the chip because the drops add. The block's own static drop
+from the crossings was 0.055% (0.66 mV) in the last sign-off (run 009),
+which leaves 2.945% of the supply for the chip's grid from its supply to
+the crossings.
+
+7.3 Layers
+----------
+
+Signals use Metal1 to Metal5, with pins on Metal2 and Metal3. The grid
+uses Metal1 for the cell rails, Metal5 and TopMetal1 for straps, and no
+signal is routed above Metal5. TopMetal2 is free for the chip over the
+whole block.
