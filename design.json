@@ -41,11 +41,11 @@
       "+test=registers",
       "+test=boundaries",
       "+test=offsets",
-      "+test=enables",
+      "+test=enables,stale_visit,dropped_visit",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=overrun",
-      "+test=config_latch",
+      "+test=config_latch,latch_window",
       "+test=collisions"
     ]
   },

@@ -14,8 +14,8 @@ The plan was reviewed against the requirements before design work, and
 the later cases below were worked through the plan and the specification
 in the same way. Each row gives the failing case, its severity, the fix
 and the test or run that covers it. The bench runs are those of
-``tb/bintan_tb.sv`` (``+test=NAME``). A row whose coverage has not run yet
-says so.
+``tb/bintan_tb.sv`` (``+test=NAME``, where a run may list several cases).
+A row whose coverage has not run yet says so.
 
 2. Findings
 ===========
@@ -153,9 +153,18 @@ The findings are listed in the following table.
      - medium
      - A visit is marked stale when its channel's enable changes; a
        stale visit sends no beat and leaves the context invalid.
-     - ``enables`` run with short enable pulses during frames, which
-       can land inside a visit; the next visit must start in SEARCH.
-       No run places a pulse inside a visit by construction.
+     - ``stale_visit`` case: the enable of channel 13 is cleared and set
+       inside its visit, in a frame and before the visit's first PSDU
+       decision. The visit sends no beat after the abort beat, and the
+       channel finds its next frame from the default state.
+       ``dropped_visit`` case: a rising edge alone cannot land inside a
+       visit, because a visit starts only for an enabled channel. The
+       enable of channel 29 is cleared while its visit is queued, so the
+       visit is dropped, and set where the visit would have run. Its next
+       visit starts in SEARCH from the defaults, with no overrun and the
+       exact window count. Both cases run after ``enables``
+       (``+test=enables,stale_visit,dropped_visit``), whose short pulses
+       during frames may also land inside a visit.
    * - DR-17
      - On the sample phase between chip boundaries a change of chip gives
        a differential product with no turn, and ``sgn(Im)`` of its small

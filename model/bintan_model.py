@@ -363,14 +363,19 @@ class Block:
                 channel.invalidate()
         self.config = config
 
-    def half(self, samples, optional=False, latched=None):
+    def half(self, samples, optional=False, latched=None, stale=0):
         """samples[channel][n] = (I, Q) for n = 0 to 63 of this half.
 
         latched[channel] is the configuration a visit latched, where it is not
-        the current one.
+        the current one. The visits of the channels in the mask stale were
+        marked stale before their first decision: they send no beat and
+        leave the context invalid.
         """
         for channel in self.channels:
-            if self.config.enabled(channel.number):
+            if (stale >> channel.number) & 1:
+                channel.invalidate()
+                self.windows += HALF
+            elif self.config.enabled(channel.number):
                 config = self.config if latched is None else latched[channel.number]
                 beats = channel.visit(samples[channel.number], config,
                                       self.half_index, optional, self.log)

@@ -31,6 +31,27 @@ SAMPLE_US = 0.5
 QUIET = 1792
 BUSY  = 576
 
+# The directed runs below place a snapshot at a chosen cycle of one visit.
+# Their offsets were read from the scheduler in simulation and hold only
+# for the present RTL and bench timing, so they must be measured again
+# after a change to either. The bench starts every case with the clocks in
+# the same phase, so a case keeps its timing in any place of a run.
+#
+# latch_window: cycles from the completion of channel 0 to the write, so
+# that the new values reach the core one cycle after pipe 1 latched the
+# configuration for channel 1, where a latch one or two cycles late would
+# take them
+LATCH_WAIT = 18
+# stale_visit: beats into the period; the clear lands 69 cycles after the
+# load of channel 13 and the set 39 cycles later, 90 cycles before the
+# end of its search
+STALE_OFFSET = 550
+# dropped_visit: the clear lands while channel 29 waits in the queue, 1,800
+# cycles before it reaches the head; the set lands 106 cycles after the
+# load that took its place
+DROP_OFFSET = 200
+DROP_RISE = 1308
+
 # ----------------------------------------------------------------------
 # Bench file format
 # ----------------------------------------------------------------------
@@ -209,19 +230,20 @@ class Scenario:
         self.block.core_reset()
         self.block.configure(self.config())
 
-    def advance(self, halves):
+    def advance(self, halves, stale=0):
         for _ in range(halves):
             first = self.base // model.CHANNELS + model.HALF * self.halves_done
             self.block.half([self.samples[c][first:first + model.HALF]
-                             for c in range(model.CHANNELS)])
+                             for c in range(model.CHANNELS)], stale=stale)
             self.halves_done += 1
 
-    def write_during_visits(self, address, value, early, late):
+    def write_during_visits(self, address, value, early, late, trigger=None, wait=0):
         """Writes a configuration register while the visits of the next half run.
 
         Visits of the channels in early have latched the old values, those of
         the channels in late have not started yet. Every other channel must
-        come out the same either way, which is checked here.
+        come out the same either way, which is checked here. The write is made
+        wait cycles after trigger, by default when the half is complete.
         """
         old = self.config()
         self.registers[address] = value & REGISTER_MASKS[address]
@@ -243,7 +265,10 @@ class Scenario:
                 latched.append(new)
         # the last channel has just completed the half: the first visit of each
         # pipe is under way and decides its last windows after the write lands
-        trigger = self.base + PERIOD * (self.halves_done + 1)
+        if trigger is None:
+            trigger = self.base + PERIOD * (self.halves_done + 1)
+        if wait:
+            self.event(trigger, EVENT_WAIT_CYCLES, wait)
         self.event(trigger, EVENT_WRITE, address, value)
         first = self.base // model.CHANNELS + model.HALF * self.halves_done
         self.block.half([self.samples[c][first:first + model.HALF]
@@ -782,6 +807,80 @@ def run_config_latch(streams):
     return sc
 
 
+def run_latch_window(streams, wait=LATCH_WAIT):
+    sc = Scenario("latch_window", streams[11], 1212,
+                  "snapshot landing between the latch of pipe 1 and its end")
+    rng = sc.rng
+    for number in range(model.CHANNELS):
+        sc.channel(number, amplitude=rng.uniform(55, 90), noise=rng.uniform(1, 3))
+    # the first delimiter symbol of channel 1 is decided in the visit of half 9
+    signal = sc.channel(1, amplitude=70.0)
+    signal.add(0.45 * model.HALF, 1, rng)
+    halves = 16
+    sc.render(halves)
+    sc.write(REG_CH_ENABLE, 0xFFFFFFFF, 0)
+    sc.start()
+    sc.advance(9)
+    # channels 0 and 1 have latched the old threshold when the write lands
+    complete = sc.base + PERIOD * (sc.halves_done + 1) - model.CHANNELS
+    sc.write_during_visits(REG_TH_SFD, 0x3FF, 0x00000003, 0, complete, wait)
+    sc.write(REG_TH_SFD, 0x080)
+    sc.advance(halves - sc.halves_done)
+    sc.finish()
+    return sc
+
+
+def run_stale_visit(streams, offset=STALE_OFFSET):
+    sc = Scenario("stale_visit", streams[12], 1313,
+                  "enable cleared and set inside the visit of a channel in a frame")
+    rng = sc.rng
+    for number in range(model.CHANNELS):
+        sc.channel(number, amplitude=rng.uniform(55, 90), noise=rng.uniform(1, 3))
+    # decisions near position 56, late in the visit, and a second frame that
+    # must be found from the default state
+    signal = sc.channel(13, amplitude=75.0)
+    signal.add(56, 1, rng, "enable pulse inside a visit")
+    signal.add(15.0 * model.HALF + 40, 1, rng)
+    halves = 31
+    sc.render(halves)
+    sc.write(REG_CH_ENABLE, 0xFFFFFFFF, 0)
+    sc.start()
+    sc.advance(13)
+    # both edges land in the visit of half 13, before its first PSDU decision
+    trigger = sc.base + PERIOD * (sc.halves_done + 1) + offset
+    sc.write(REG_CH_ENABLE, 0xFFFFFFFF & ~(1 << 13), trigger)
+    sc.write(REG_CH_ENABLE, 0xFFFFFFFF, trigger)
+    sc.advance(1, stale=1 << 13)
+    sc.advance(halves - sc.halves_done)
+    sc.finish()
+    return sc
+
+
+def run_dropped_visit(streams, offset=DROP_OFFSET, rise=DROP_RISE):
+    sc = Scenario("dropped_visit", streams[13], 1414,
+                  "enable cleared while queued and set while its visit would run")
+    rng = sc.rng
+    for number in range(model.CHANNELS):
+        sc.channel(number, amplitude=rng.uniform(55, 90), noise=rng.uniform(1, 3))
+    signal = sc.channel(29, amplitude=75.0)
+    signal.add(0.3 * model.HALF + 40, 1, rng, "disabled while its visit was queued")
+    signal.add(15.0 * model.HALF + 20, 1, rng)
+    halves = 30
+    sc.render(halves)
+    sc.write(REG_CH_ENABLE, 0xFFFFFFFF, 0)
+    sc.start()
+    sc.advance(12)
+    # the clear lands while the visit of half 12 waits in the queue, in the
+    # frame, and the set once the queue has passed it
+    period = sc.base + PERIOD * (sc.halves_done + 1)
+    sc.write(REG_CH_ENABLE, 0xFFFFFFFF & ~(1 << 29), period + offset)
+    sc.advance(1)
+    sc.write(REG_CH_ENABLE, 0xFFFFFFFF, period + rise)
+    sc.advance(halves - sc.halves_done)
+    sc.finish()
+    return sc
+
+
 def run_overrun(streams):
     sc = Scenario("overrun", streams[8], 909,
                   "symbol stream stopped until every channel overruns")
@@ -832,7 +931,8 @@ def run_collisions(streams):
 
 RUNS = [run_smoke, run_workload, lambda s: run_workload(s, "backpressure"),
         run_registers, run_boundaries, run_offsets, run_enables, run_core_reset,
-        run_fabric_reset, run_overrun, run_config_latch, run_collisions]
+        run_fabric_reset, run_overrun, run_config_latch, run_collisions,
+        run_latch_window, run_stale_visit, run_dropped_visit]
 
 
 def main():
@@ -851,7 +951,10 @@ def main():
                Stream(7, "frames before and after a fabric reset"),
                Stream(8, "frames before and after overruns"),
                Stream(9, "frames meeting configuration writes"),
-               Stream(10, "frames cut off while others decide")]
+               Stream(10, "frames cut off while others decide"),
+               Stream(11, "a delimiter decided as the threshold changes"),
+               Stream(12, "a frame whose visit turns stale"),
+               Stream(13, "a frame whose queued visit is dropped")]
     failed = False
     for run in RUNS:
         scenario = run(streams)

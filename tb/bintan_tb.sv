@@ -36,6 +36,8 @@ module bintan_tb;
     localparam int READY_RANDOM = 1;
     localparam int READY_STOP   = 2;
 
+    localparam logic [31:0] READY_SEED = 32'h1D5A_0F3B;
+
     localparam int ENTRY_BEAT       = 0;
     localparam int ENTRY_CUT_ENABLE = 1;
     localparam int ENTRY_CUT_RESET  = 2;
@@ -72,10 +74,23 @@ module bintan_tb;
         forever #(clk_period / 2.0) clk = ~clk;
     end
 
-    // fabric clock starts at an odd phase to keep the two clocks apart
-    initial begin
-        #3.7;
-        forever #(hclk_period / 2.0) hclk = ~hclk;
+    // The fabric clock starts at an odd phase to keep the two clocks apart.
+    // Every case of a run restarts it on a falling edge of clk, so that the
+    // two clocks stand as they did at time 0 and the case keeps its timing.
+    event hclk_restart;
+
+    initial begin : hclk_driver
+        forever begin
+            hclk = 1'b0;
+            fork
+                begin
+                    #3.7;
+                    forever #(hclk_period / 2.0) hclk = ~hclk;
+                end
+                @(hclk_restart);
+            join_any
+            disable fork;
+        end
     end
 
     // ------------------------------------------------------------------
@@ -211,7 +226,7 @@ module bintan_tb;
     int          ready_after     = READY_ALWAYS;
     int          ready_chance    = 256;
     int          ready_hold      = 0;
-    logic [31:0] ready_lfsr      = 32'h1D5A_0F3B;
+    logic [31:0] ready_lfsr      = READY_SEED;
 
     initial begin : ready_driver
         forever begin
@@ -773,13 +788,14 @@ module bintan_tb;
     endtask
 
     // ------------------------------------------------------------------
-    // Watchdog
+    // Watchdog, renewed for every case
     // ------------------------------------------------------------------
-    bit watchdog_armed = 1'b0;
+    real watchdog_end = 0.0;
 
     initial begin : watchdog
-        wait (watchdog_armed);
-        #(real'(watchdog_cycles) * clk_period);
+        wait (watchdog_end > 0.0);
+        while ($realtime < watchdog_end)
+            #(watchdog_end - $realtime);
         fail($sformatf("watchdog: %0d of %0d beats accepted, %0d beats received",
                        beats_accepted, stream_total, beats_received));
         $display("BENCH FAIL");
@@ -787,15 +803,13 @@ module bintan_tb;
     end
 
     // ------------------------------------------------------------------
-    // Main sequence
+    // Cases
     // ------------------------------------------------------------------
-    initial begin : main
+    task automatic read_case(input string name);
         string path;
 
-        void'($value$plusargs("test=%s", test_name));
-        void'($value$plusargs("verbose=%d", verbose));
-
-        path = $sformatf("tests/cases/%s.hex", test_name);
+        test_name = name;
+        path = $sformatf("tests/cases/%s.hex", name);
         $readmemh(path, control);
         if (control[0] !== MAGIC) begin
             $display("ERROR cannot read %s", path);
@@ -815,15 +829,43 @@ module bintan_tb;
             in_frame[channel] = 1'b0;
         end
         stream_gate = stream_total;
-        $display("bintan_tb: test %s, %0d beats, %0d events, clk %0.3f ns", test_name,
+        $display("bintan_tb: test %s, %0d beats, %0d events, clk %0.3f ns", name,
                  stream_total, event_count, clk_period);
+    endtask
 
+    // The bench returns to its state at time 0, on a falling edge of clk
+    task automatic restart_bench();
+        @(negedge clk);
+        -> hclk_restart;
+        s_axis_tvalid   = 1'b0;
+        s_axis_tdata    = '0;
+        s_axis_tdest    = '0;
+        beats_presented = 0;
+        beats_accepted  = 0;
+        beats_received  = 0;
+        stream_cycle    = 0;
+        m_sym_ready     = 1'b1;
+        ready_mode      = READY_ALWAYS;
+        ready_after     = READY_ALWAYS;
+        ready_chance    = 256;
+        ready_hold      = 0;
+        ready_lfsr      = READY_SEED;
+        monitor_on      = 1'b0;
+        core_in_reset   = 1'b1;
+        tready_armed    = 1'b0;
+        held_valid      = 1'b0;
+        held_beat       = '0;
+        ahb_monitor_on  = 1'b0;
+        read_data_phase = 1'b0;
+    endtask
+
+    task automatic run_case();
         // both resets from the start, fabric released first
         #1;
         rst_n   = 1'b0;
         hresetn = 1'b0;
         cut_at_reset();
-        watchdog_armed = 1'b1;
+        watchdog_end = $realtime + real'(watchdog_cycles) * clk_period;
         repeat (3) @(posedge clk);
         monitor_on = 1'b1;
         repeat (4) @(posedge hclk);
@@ -835,8 +877,36 @@ module bintan_tb;
         run_events();
         check_complete();
 
-        $display("bintan_tb: %0d beats accepted, %0d beats received, %0d errors",
-                 beats_accepted, beats_received, errors);
+        $display("bintan_tb: %s, %0d beats accepted, %0d beats received, %0d errors so far",
+                 test_name, beats_accepted, beats_received, errors);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Main sequence
+    // ------------------------------------------------------------------
+    // +test takes one case or a comma-separated list, run one after the
+    // other from reset
+    initial begin : main
+        string tests = "smoke";
+        string names[$];
+        int    first = 0;
+
+        void'($value$plusargs("test=%s", tests));
+        void'($value$plusargs("verbose=%d", verbose));
+        for (int k = 0; k <= tests.len(); k++) begin
+            if (k == tests.len() || tests[k] == ",") begin
+                names.push_back(tests.substr(first, k - 1));
+                first = k + 1;
+            end
+        end
+
+        foreach (names[k]) begin
+            if (k > 0)
+                restart_bench();
+            read_case(names[k]);
+            run_case();
+        end
+
         if (errors == 0)
             $display("BENCH PASS");
         else
