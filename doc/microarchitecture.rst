@@ -40,7 +40,8 @@ reset_sync          u_reset_sync            core reset synchronizer with scan by
 sync_2ff            (inside CDC units)      two-stage synchronizer
 clock_gate          (inside softchip_rf)    integrated clock gate ``sg13g2_slgcp_1``
 sram_512x32         u_sbuf0..3              sample buffer macro wrapper
-sram_256x64         u_ctx_carrier, u_ctx_sync  context bank macro wrapper
+sram_256x64         u_ctx_carrier,          context bank macro wrapper
+                    u_ctx_sync
 ==================  ======================  =============================================
 
 2. Shared Definitions
@@ -84,7 +85,7 @@ s_axis_tready          out  1       low in reset, high from the cycle after rele
 s_axis_tdata           in   16      ``{Q, I}``
 s_axis_tdest           in   5       channel
 write_valid            out  1       SRAM write request (registered)
-write_bank             out  2      ``{channel[0], half}``
+write_bank             out  2       ``{channel[0], half}``
 write_address          out  9       ``{channel[4:1], index[5:1]}``
 write_data             out  32      sample in both halves
 write_mask             out  32      ``0x0000FFFF`` even index, ``0xFFFF0000`` odd
@@ -129,7 +130,7 @@ start_last1            in   14      derotated sample 63 of the previous visit
 history_valid          in   1       pulse: one sync history word
 history_index          in   2       sync word 0 to 3
 history_data           in   64      four history words arrive after ``start``
-read_*                 out/in       to sample_buffers, own pipe's port
+read_*                 i/o          to sample_buffers, own pipe's port
 write_limit            in   7       signed: highest sample index allowed
 rf_write_enable        out  1       to softchip_rf write port ``PIPE``
 rf_write_word          out  1       1: word write, 0: chip write
@@ -140,7 +141,7 @@ rf_write_data          out  32
 chip_written           out  1       pulse: sample ``chip_index`` written to the RF
 chip_index             out  6       sample index ``j``
 done                   out  1       pulse: sample 63 written
-end_phase              out  24     ``phi_64``
+end_phase              out  24      ``phi_64``
 end_last0              out  14      derotated sample 62
 end_last1              out  14      derotated sample 63
 end_error              out  21      frequency discriminator sum ``E``

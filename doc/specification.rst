@@ -193,6 +193,14 @@ unchanged. The phase saved is ``phi_64``. A frequency correction
 therefore takes effect at the first sample of the channel's next visit,
 whatever the traffic of the other channels.
 
+The loops must receive every frame without a symbol error for carrier
+offsets up to 40 kHz and sample clock drift up to 500 ppm of either
+sign, at amplitudes from 50 LSB to full scale (127 LSB) and noise up to
+a sigma of 6 LSB on each component. The bench fails a frame lost inside
+these bounds. The correction per visit grows with the square of the
+amplitude, and from amplitude 124 the loop can overshoot and lose a
+frame (run 013), which is an open defect of this version.
+
 4.2 Timing loop
 ---------------
 
@@ -284,8 +292,9 @@ SFD1         ``s* = 0``: count; after ``PRE_MAX`` such        none
 SFD2         ``s* = 10`` and peak ``>= TH_SFD``: PHR_LO.      none
              Otherwise SEARCH.
 PHR_LO       keep ``s*`` as the low nibble, go to PHR_HI      symbol
-PHR_HI       length ``L = {s*[2:0], low nibble}``; ``L = 0``: symbol
-             SEARCH, else PSDU with ``2L`` symbols to send
+PHR_HI       length ``L = {s*[2:0], low nibble}``; with       symbol
+             ``L = 0`` SEARCH, else PSDU with ``2L`` symbols
+             to send
 PSDU         count down; after the last, SEARCH               symbol
 ===========  ===============================================  ============
 
@@ -403,20 +412,31 @@ synchronizer passes the raw pin through.
 
 The starting utilization is the standard-cell area of the synthesized
 netlist, with every flop counted as its scan equivalent, plus the macro
-area, over the core area. The floorplan script computes the outline from
-the netlist at 56% and an aspect ratio of 1.4:1. The layout of the
-frozen RTL (run record ``runs/009_signoff_timing_loop.rst``) gave the
-following figures.
+area, over the core area. The outline was computed from the netlist of
+the frozen RTL at 56% and an aspect ratio of 1.4:1 (run record
+``runs/009_signoff_timing_loop.rst``), and the chip reserves exactly that
+rectangle for the block. Die and core are therefore fixed figures of the
+floorplan settings, and no netlist change or ECO moves them.
+
+The floorplan script reports the starting utilization of each new
+netlist in the fixed core. The floorplan check fails when it leaves 56%
+by more than 1.0 percentage point, that is outside 55.0% to 57.0%. One
+point is 22,277 um2, about 3% of the standard-cell area with scan. A
+change of that size is a change of plan that needs a new outline, while
+RTL fixes after the freeze stay well inside it. The check is shown to
+fail on the netlist with 800 flops added (58.3%).
+The outline and the starting utilization of the netlist of commit
+``dc2696f`` have the following figures.
 
 =============================  ================================
 Item                           Value
 =============================  ================================
-Standard cells (synthesis)     651,711 um2
+Standard cells (synthesis)     652,495 um2
 Scan allowance                 90,677 um2 (14.5 um2 a flop)
 Macros                         505,241 um2
 Core                           1,764.48 x 1,262.52 um
 Die                            1,792.32 x 1,285.20 um
-Starting utilization           56.01%
+Starting utilization           56.04%
 =============================  ================================
 
 9.2 Macros
@@ -451,6 +471,30 @@ pairs, the symbol stream leaves on the east edge, the AHB-Lite port with
 the scan, ``test_mode``, ``clk`` and ``rst_n`` pins are on the south edge
 east of ``u_ctx_carrier``. Signal pins are on Metal2 and Metal3.
 
+9.4 Placement of the units
+--------------------------
+
+The placed standard cells of the routed layout, coloured by unit, are
+shown in the following figure. Repair buffers and top-level cells take
+the colour of the unit whose cells share their nets.
+
+.. figure:: bintan_units.png
+
+   Standard cells of the routed layout by unit
+
+The data flow west to east as the floorplan intends. The sample writer
+stands in the gap between the two buffer pairs, beside the sample stream
+pins, and the capture flops of the sample buffers line both pin
+channels. Despreader pipe 1 follows directly east of the writer, and
+pipe 0 lies in the south-west above the carrier bank, with a part of
+pipe 1 between its halves. The register file fills the centre of the
+western logic, between the pipes and the correlator lanes, which lie
+east of it. The decision unit takes the east of the block beside the
+symbol stream pins, with a smaller part in the north next to the window
+dispatcher. The context scheduler lies along the pin faces of both
+context banks, and the AHB registers and crossings sit in the
+north-east under the AHB-Lite pins.
+
 10. Power Grid
 ==============
 
@@ -480,6 +524,9 @@ the register file are ``sg13g2_slgcp_1``, with the test enable driven by
 12. Verification
 ================
 
+12.1 Benches
+------------
+
 The reference model (``model/bintan_model.py``) follows sections 3 to 6
 bit for bit and generates the stimulus and the expected beats of every
 bench run (``model/gen_cases.py``, into ``tests/cases/``). The top-level
@@ -491,13 +538,67 @@ chain, a four-state reset simulation, the starting utilization and the
 register file's placed area and longest read-port net. Everything else is
 judged by the sign-off command.
 
+A run of the testbench takes one case or a comma-separated list of cases
+(``+test=enables,stale_visit``). Every case starts from both resets with
+the two clocks in their phase of time 0, so it keeps its cycle timing
+wherever it stands in a list. The cases ``latch_window``, ``stale_visit``
+and ``dropped_visit`` place a configuration snapshot or an enable edge on
+a chosen cycle of one visit. Their offsets were measured on the scheduler
+in simulation and must be measured again after any change to its timing.
+
+12.2 Mutation check
+-------------------
+
+The mutants in the following table change no port in any reachable
+state, so no bench can catch them. Each was judged from the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Place
+     - Change
+     - Why no port sees it
+   * - ``decision_unit``, ``next_count`` of pipe 1, case item ``PHR_LO``
+     - bit 2 of ``mode`` stuck at 0 in the compare
+     - The item then also matches code 7. ``mode`` is only set to a state
+       constant or loaded from a saved state word, which holds one of the
+       six codes 0 to 5, so codes 6 and 7 never occur.
+   * - ``context_scheduler``, ``sync_word``
+     - bit 1 of the constant 4 inverted
+     - The state read and the state save of a visit take the same arm of
+       the address multiplexer, so the decision state moves to word 6 of
+       the channel, which nothing else uses, and reads back unchanged.
+   * - ``window_dispatch``, ``done_pulse`` of pipe 1
+     - inverted
+     - ``windows_done`` only sets ``windows_seen`` in the decision unit,
+       and a visit ends when its 64th window result has been processed.
+       A result follows its read by a fixed latency, so ``windows_seen``
+       is set three cycles before that count completes and never decides
+       the end of a visit.
+   * - ``context_scheduler``, entry write of the pipe 1 queue
+     - write enable stuck at 1
+     - A write without a push lands in the free slot at the tail, which
+       is a counted entry only when the queue holds 16. A channel in a
+       visit is pending and cannot be queued, so 16 entries need an idle
+       pipe whose loads the job engine refuses while all 16 channels
+       complete a half (56 cycles). The other pipe's jobs hold the engine
+       for a load, a save and a state read in a row at most (28 cycles).
+       A write between completions would also carry code 0, which is
+       channel 1 at the head of the queue.
+
+The entries of the visit queues have no reset, because an entry is read
+only while the queue count covers it, after its push has written it.
+
 13. RTL Freeze
 ==============
 
 The RTL was frozen at commit ``85e1150`` (run 006). The timing-loop fix
 of design review DR-18 changed the decision unit after the freeze, and
-the RTL is frozen again at commit ``f0f1e3b`` with the figures below,
-from the whole sign-off of run 009. After the freeze an RTL change needs
+the RTL was frozen again at commit ``f0f1e3b`` (run 009). The mutant
+report of run 012 showed that the reset of the visit-queue entries
+reaches no port, so it was removed, and the RTL is frozen at commit
+``dc2696f`` with the figures below. After the freeze an RTL change needs
 a reason from a report, a review finding or a failing test, and goes
 through the same review.
 
@@ -505,7 +606,7 @@ through the same review.
 Item                           Frozen value
 =============================  ================================
 ``NUM_LANES``                  4
-Synthesized cells              42,431
+Synthesized cells              42,540
 Die                            1,792.32 x 1,285.20 um
 Core                           1,764.48 x 1,262.52 um
 Starting utilization           56.0%

@@ -36,23 +36,23 @@ is therefore set to 4, the smallest count that meets the throughput
 target in every run. The unit counts with four lanes are below
 (``build/bintan/synth/cells_by_module.rpt``).
 
-=====================  ======  =====
-Unit                   Cells   Flops
-=====================  ======  =====
-decision_unit          7,886   1,102
-despread_pipe (each)   4,595   493
-context_scheduler      4,250   941
-softchip_rf            3,284   1,280
-correlator_lane (each) 2,760   179
-top-level buffers      2,527   0
-cdc_status             1,111   345
-sample_writer          1,052   307
-context_banks          538     116
-cdc_config             384     136
-sample_buffers         300     136
-window_dispatch        271     73
-ahb_regs               249     77
-=====================  ======  =====
+=======================  ======  =====
+Unit                     Cells   Flops
+=======================  ======  =====
+decision_unit            7,886   1,102
+despread_pipe (each)     4,595   493
+context_scheduler        4,250   941
+softchip_rf              3,284   1,280
+correlator_lane (each)   2,760   179
+top-level buffers        2,527   0
+cdc_status               1,111   345
+sample_writer            1,052   307
+context_banks            538     116
+cdc_config               384     136
+sample_buffers           300     136
+window_dispatch          271     73
+ahb_regs                 249     77
+=======================  ======  =====
 
 The register file's read multiplexers were pulled into the lanes by
 cross-boundary optimization in this run, so ``softchip_rf`` shows only
