@@ -415,7 +415,7 @@ cases:
 # Model studies
 # ----------------------------------------------------------------------
 # Frame loss of the frequency loop against amplitude and carrier offset,
-# about 35 minutes on eight workers
+# about 45 minutes on eight workers
 .PHONY: floop-study
 floop-study:
 	python3 model/floop_gain_study.py --out build/floop-study --workers 8
@@ -523,6 +523,14 @@ own-checks: check-floorplan check-floorplan-bad check-outline-bad scan-shift sca
 signoff: all pictures $(SOURCES)
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)
 	$(MAKE) own-checks
+
+# The release run holds the release bars, with nothing open, and ends
+# with the hand-off package of the same layout
+.PHONY: release
+release: all pictures $(SOURCES)
+	signoff run signoff/$(DESIGN).toml --release --out $(SIGNOFF_OUT)
+	$(MAKE) own-checks
+	$(MAKE) handoff
 
 # ----------------------------------------------------------------------
 # Hand-off
