@@ -126,7 +126,7 @@ HANDOFF_SDC := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(BUILD)/view
 views: $(foreach corner,$(CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib) $(HANDOFF_SDC)
 
 $(STAMPS)/views.sha: $(BUILD)/7_eco.odb FORCE
-	$(call stamp,$(BUILD)/7_eco.odb flow/views.tcl scripts/abstract_lef.py $(COMMON))
+	$(call stamp,$(BUILD)/7_eco.odb flow/views.tcl scripts/abstract_lef.py scripts/scale_spef.py $(COMMON))
 
 $(BUILD)/views/$(DESIGN)_%.lib: $(STAMPS)/views.sha
 	VIEW_CORNER=$* VIEW_CHECKPOINT=7_eco $(RUN) 8_views_$* $(PNR) flow/views.tcl
@@ -210,7 +210,7 @@ doc/$(DESIGN)_pins.inc: $(BUILD)/7_eco.odb scripts/pin_table.py
 doc/$(DESIGN)_scan.inc: $(BUILD)/7_eco.odb scripts/scan_table.py
 	python3 scripts/scan_table.py $(BUILD)/scan_chains.txt --out $@ --commit $(DOC_COMMIT)
 
-$(BUILD)/reports/port_timing_%.tsv: $(BUILD)/7_eco.odb flow/port_timing.tcl constraints/$(DESIGN)_func.sdc
+$(BUILD)/reports/port_timing_%.tsv: $(BUILD)/views/$(DESIGN)_%.lib flow/port_timing.tcl constraints/$(DESIGN)_func.sdc
 	TIMING_CORNER=$* $(RUN) 9_port_timing_$* $(PNR) flow/port_timing.tcl
 
 doc/$(DESIGN)_clocks.inc: $(PORT_TIMING) $(VIEW_LIBS) scripts/port_timing.py

@@ -22,7 +22,7 @@ link_design $design
 set ::clock_tree_built 1
 read_sdc constraints/bintan_func.sdc
 set_propagated_clock [all_clocks]
-read_spef $build_dir/7_eco.spef
+read_spef $build_dir/views/${design}_$corner.spef
 
 set out [open $out_file w]
 puts $out [join {record corner name kind rise fall} \t]

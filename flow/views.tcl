@@ -31,8 +31,15 @@ read_sdc $view_sdc
 source $rc_script
 set_propagated_clock [all_clocks]
 
+# The kit's extraction rules are nominal, so the slow and fast views take
+# the capacitance of the sign-off corners, 1.12 and 0.88 times nominal
+set cap_scale [dict create slow 1.12 typ 1.0 fast 0.88]
+
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $view_dir/${design}_$corner.spef
+write_spef $view_dir/${design}_nominal.spef
+exec python3 scripts/scale_spef.py $view_dir/${design}_nominal.spef \
+    --factor [dict get $cap_scale $corner] --out $view_dir/${design}_$corner.spef
+file delete $view_dir/${design}_nominal.spef
 read_spef $view_dir/${design}_$corner.spef
 
 # The committed copies of the abstract and the timing models must equal
