@@ -181,14 +181,18 @@ module context_scheduler (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (p = 0; p < 2; p = p + 1) begin
+                for (c = 0; c < 16; c = c + 1)
+                    queue[p][c] <= 4'd0;
                 queue_head[p]  <= 4'd0;
                 queue_tail[p]  <= 4'd0;
                 queue_count[p] <= 5'd0;
             end
         end else begin
             for (p = 0; p < 2; p = p + 1) begin
-                if (queue_push[p])
+                if (queue_push[p]) begin
+                    queue[p][queue_tail[p]] <= half_done_channel[4:1];
                     queue_tail[p] <= queue_tail[p] + 4'd1;
+                end
                 if (queue_pop[p])
                     queue_head[p] <= queue_head[p] + 4'd1;
                 if (queue_push[p] && !queue_pop[p])
@@ -197,13 +201,6 @@ module context_scheduler (
                     queue_count[p] <= queue_count[p] - 5'd1;
             end
         end
-    end
-
-    // An entry is read only while it is counted, so it needs no reset
-    always @(posedge clk) begin
-        for (p = 0; p < 2; p = p + 1)
-            if (queue_push[p])
-                queue[p][queue_tail[p]] <= half_done_channel[4:1];
     end
 
     // ------------------------------------------------------------------
