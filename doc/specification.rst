@@ -425,18 +425,18 @@ point is 22,277 um2, about 3% of the standard-cell area with scan. A
 change of that size is a change of plan that needs a new outline, while
 RTL fixes after the freeze stay well inside it. The check is shown to
 fail on the netlist with 800 flops added (58.3%).
-The outline and the starting utilization of the netlist of commit
-``dc2696f`` have the following figures.
+The outline and the starting utilization of the netlist of the frozen
+RTL have the following figures.
 
 =============================  ================================
 Item                           Value
 =============================  ================================
-Standard cells (synthesis)     652,495 um2
+Standard cells (synthesis)     651,711 um2
 Scan allowance                 90,677 um2 (14.5 um2 a flop)
 Macros                         505,241 um2
 Core                           1,764.48 x 1,262.52 um
 Die                            1,792.32 x 1,285.20 um
-Starting utilization           56.04%
+Starting utilization           56.01%
 =============================  ================================
 
 9.2 Macros
@@ -576,6 +576,12 @@ state, so no bench can catch them. Each was judged from the RTL.
        A result follows its read by a fixed latency, so ``windows_seen``
        is set three cycles before that count completes and never decides
        the end of a visit.
+   * - ``context_scheduler``, entries of the visit queues
+     - never reset
+     - An entry is read only while the queue count covers it, after its
+       push has written it, so its value after reset is never used. The
+       reset stays, because every flop of the kit has a reset pin, and an
+       entry without it would take a tie cell instead.
    * - ``context_scheduler``, entry write of the pipe 1 queue
      - write enable stuck at 1
      - A write without a push lands in the free slot at the tail, which
@@ -587,26 +593,22 @@ state, so no bench can catch them. Each was judged from the RTL.
        A write between completions would also carry code 0, which is
        channel 1 at the head of the queue.
 
-The entries of the visit queues have no reset, because an entry is read
-only while the queue count covers it, after its push has written it.
-
 13. RTL Freeze
 ==============
 
 The RTL was frozen at commit ``85e1150`` (run 006). The timing-loop fix
 of design review DR-18 changed the decision unit after the freeze, and
-the RTL was frozen again at commit ``f0f1e3b`` (run 009). The mutant
-report of run 012 showed that the reset of the visit-queue entries
-reaches no port, so it was removed, and the RTL is frozen at commit
-``dc2696f`` with the figures below. After the freeze an RTL change needs
-a reason from a report, a review finding or a failing test, and goes
-through the same review.
+the RTL is frozen again at commit ``f0f1e3b`` with the figures below,
+from the whole sign-off of run 014. The removal of the visit-queue
+reset, tried in run 012, was reverted. After the freeze an RTL change
+needs a reason from a report, a review finding or a failing test, and
+goes through the same review.
 
 =============================  ================================
 Item                           Frozen value
 =============================  ================================
 ``NUM_LANES``                  4
-Synthesized cells              42,540
+Synthesized cells              42,431
 Die                            1,792.32 x 1,285.20 um
 Core                           1,764.48 x 1,262.52 um
 Starting utilization           56.0%
