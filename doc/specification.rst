@@ -491,9 +491,10 @@ pipe 1 between its halves. The register file fills the centre of the
 western logic, between the pipes and the correlator lanes, which lie
 east of it. The decision unit takes the east of the block beside the
 symbol stream pins, with a smaller part in the north next to the window
-dispatcher. The context scheduler lies along the pin faces of both
-context banks, and the AHB registers and crossings sit in the
-north-east under the AHB-Lite pins.
+dispatcher. The context scheduler lies along the pin face of the carrier
+bank and, north-east of the lanes, between the two parts of the decision
+unit, and the AHB registers and crossings sit in the north-east under
+the AHB-Lite pins.
 
 10. Power Grid
 ==============
