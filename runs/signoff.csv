@@ -1,16 +1,16 @@
 name,figure,value
 bintan,bench_overruns,0
 bintan,bench_windows_per_us,64
-bintan,cell_area_um2,811507
+bintan,cell_area_um2,809466
 bintan,core_area_um2,2.22769e+06
 bintan,die_area_um2,2.30349e+06
 bintan,excepted_endpoints,738
 bintan,exceptions,14
-bintan,hold_slack_ns,0.060934
+bintan,hold_slack_ns,0.071657
 bintan,max_delays_ns,58.333
 bintan,period_ns,8.333
-bintan,power_mw,47.7954
-bintan,setup_slack_ns,0.8139
+bintan,power_mw,47.11
+bintan,setup_slack_ns,0.815827
 bintan,synth_cells,42431
 bintan,timed_endpoints,38549
-bintan,wire_length_um,2.60435e+06
+bintan,wire_length_um,2.59993e+06
