@@ -65,11 +65,14 @@ each group, the worst slew, capacitance and fanout against their limits,
 and the skew and insertion delay of each clock. ``timing/excerpt.rst``
 sums up the six reports for a run record.
 
-The three SPEF files hold one extraction with the flow's rules, while the
-sign-off scales its extraction at the slow and fast corners. The reports
-therefore differ from the sign-off figures where wires dominate a path,
-the most on long nets at the slow corner (0.14 ns on the reset recovery
-paths of ``shift`` on the present layout).
+The kit's extraction rules are nominal. The SPEF of the typical corner
+is that extraction, and those of the slow and fast corners have every
+capacitance scaled by 1.12 and 0.88, the maximum and minimum RC that the
+sign-off takes. The Liberty views are written from the same files. The
+reports agree with the sign-off within 14 ps at the typical and fast
+corners, and are up to 117 ps more pessimistic on setup at the slow
+corner, because the sign-off extracts the wires with its own via
+resistances (run 015).
 
 2. Pins
 =======
@@ -112,13 +115,12 @@ and without derating. The mean is the reference of the port budgets
 path of the timing views at the same clock slew, which is what the
 chip's timer reads.
 
-The figures of this section and of section 4.3 are preliminary. They
-were measured on the layout of commit ``9616744`` and will be measured
-again on the final layout.
+The figures of this section and of section 4.3 come from the final
+layout, of commit ``723a65f`` (run 014).
 
 .. include:: bintan_clocks.inc
 
-The Liberty's clock tree path lies 14 to 36 ps below the flat figures,
+The Liberty's clock tree path lies 10 to 46 ps below the flat figures,
 the most at the slow corner.
 
 4. Port Budgets
@@ -186,13 +188,13 @@ margins of the functional constraints (setup uncertainty 250 ps on
 
 The setup and hold arcs of the Liberty views carry the block's 5%
 derating but no clock uncertainty. With the uncertainty taken off the
-flat figures with margins, the setup arcs are 10 to 30 ps larger and the
-hold arcs 12 to 34 ps smaller, so the chip's hold margin at these inputs
-must cover 34 ps. The clock-to-output arcs carry no derating, and the
+flat figures with margins, the setup arcs are 13 to 40 ps larger and the
+hold arcs 15 to 45 ps smaller, so the chip's hold margin at these inputs
+must cover 45 ps. The clock-to-output arcs carry no derating, and the
 chip's own derating applies to them as to any cell. The maximum arcs are
-15 to 40 ps below the flat figures without margins, so the chip's setup
-margin at these outputs must cover 40 ps. The minimum arcs are 16 to
-42 ps below them, which is on the safe side for hold. The scan inputs
+17 to 53 ps below the flat figures without margins, so the chip's setup
+margin at these outputs must cover 53 ps. The minimum arcs are 18 to
+54 ps below them, which is on the safe side for hold. The scan inputs
 keep setup and hold arcs in ``func``, because the scan data pins of the
 flops are timed whatever ``scan_en`` holds.
 
@@ -303,8 +305,8 @@ than this must be analysed again with the block.
 
 The static drop limit is 3% of the supply on each rail, shared by the
 block and the chip because the drops add. The block's own static drop
-from the crossings was 0.055% (0.66 mV) in the last sign-off (run 009),
-which leaves 2.945% of the supply for the chip's grid from its supply to
+from the crossings was 0.138% (1.66 mV) in the sign-off of run 014,
+which leaves 2.862% of the supply for the chip's grid from its supply to
 the crossings.
 
 7.3 Layers

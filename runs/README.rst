@@ -128,3 +128,53 @@ run 004 was overwritten before its overflow was read.
      - 0
      - 811,507
      - SIGNOFF PASS, own checks pass
+   * - 011
+     - ``f0f1e3b``
+     - global route, partial sign-off
+     - +0.816
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - not read
+     - congestion fixed
+   * - 012
+     - working tree
+     - bench, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutant 95 caught
+   * - 013
+     - model only
+     - model study
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - loss at full scale
+   * - 014
+     - ``ad978a9``
+     - whole sign-off
+     - +0.816
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 809,466
+     - SIGNOFF PASS
+   * - 015
+     - ``ad978a9``
+     - release run
+     - +0.816
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 809,466
+     - SIGNOFF PASS, release bars, own checks pass
