@@ -178,3 +178,13 @@ run 004 was overwritten before its overflow was read.
      - 0
      - 809,466
      - SIGNOFF PASS, release bars, own checks pass
+   * - 016
+     - ``e41f59d`` (``v1.0``)
+     - clean ``make signoff``, ``make handoff``
+     - +0.816
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 809,466
+     - SIGNOFF PASS, same figures and package

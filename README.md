@@ -22,8 +22,9 @@ design files of commit `ad978a9`, through the whole sign-off of run 014
 and the release run 015 on the same layout, both SIGNOFF PASS with
 nothing pending. The release commit adds only documents and the
 recorded sign-off figures to that commit.
-What the release contains and every open item are in
-[doc/release_notes.rst](doc/release_notes.rst).
+`make signoff` and `make handoff` from a clean checkout of the tag gave
+the same figures and package (run 016). What the release contains and
+every open item are in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Targets and results
 
