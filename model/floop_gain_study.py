@@ -15,7 +15,13 @@ from multiprocessing import Pool
 
 import numpy as np
 
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+# The model under study comes from --model-dir, so that the version of a
+# patched copy can be measured with the same script
+MODEL_DIR = os.path.dirname(os.path.abspath(__file__))
+for position, argument in enumerate(sys.argv):
+    if argument == "--model-dir" and position + 1 < len(sys.argv):
+        MODEL_DIR = os.path.abspath(sys.argv[position + 1])
+sys.path.insert(0, MODEL_DIR)
 import bintan_model as model  # noqa: E402
 import gen_cases as cases     # noqa: E402
 
@@ -29,7 +35,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 COVERED_HZ        = 40e3
 OFFSETS_HZ        = [-60e3, -50e3, -40e3, -30e3, -20e3, -10e3, 0.0,
                      10e3, 20e3, 30e3, 40e3, 50e3, 60e3]
-AMPLITUDES        = [37, 40, 48, 64, 80, 96, 104, 112, 116, 120, 122, 124, 127]
+AMPLITUDES        = [37, 40, 48, 50, 64, 80, 96, 104, 112, 116, 120, 122, 124, 127]
 FULL_SCALE        = 127
 NOISE             = 2.0
 FRAME_BYTES       = 100
@@ -40,8 +46,16 @@ CONFIDENCE        = 0.95
 TIMING_AMPLITUDES = [40, 64, 100]
 TIMING_FRACTIONS  = [0.0, 0.1, 0.2, 0.3, 0.4, 0.44, 0.48, 0.5]
 
+# Pull-in: visits from the first loop update until the error first falls
+# within this bound, on frames that start 40 kHz off
+PULL_IN_BOUND_HZ = 5e3
+
 SAMPLE_RATE = 2e6
 NCO_HZ      = SAMPLE_RATE / (1 << model.PHASE_BITS)
+
+STUDY_GAIN = DEFAULT_GAIN
+SEED_KEY   = 12
+
 
 def nco_units(hz):
     return hz / NCO_HZ
@@ -64,7 +78,8 @@ def channel_run(signal, frame, gain, rng, extra_halves=3):
 
 def frame_trial(task):
     gain, amplitude, offset, index = task
-    seed = np.random.SeedSequence([gain, int(amplitude * 10), int(offset) + 10**6, index])
+    # Seeds of run 013, whatever the gain, so that every run sees the same frames
+    seed = np.random.SeedSequence([SEED_KEY, int(amplitude * 10), int(offset) + 10**6, index])
     rng = np.random.default_rng(seed)
     signal = cases.ChannelSignal(amplitude=amplitude, noise=NOISE, carrier_hz=offset,
                                  phase=rng.uniform(0, 2 * np.pi))
@@ -78,7 +93,22 @@ def frame_trial(task):
     errors = sum(a != b for a, b in zip(received, sent)) + max(len(sent) - len(received), 0)
     lost = received != sent or any(beat.abort for beat in beats)
 
-    return task, lost, not received, errors, len(sent), settled_error(signal, frame, frequencies)
+    return (task, lost, not received, errors, len(sent), settled_error(signal, frame, frequencies),
+            pull_in(signal, frequencies))
+
+
+def pull_in(signal, frequencies):
+    """Visits from the first update until the error is within the bound, or None."""
+    if abs(signal.carrier_hz) != COVERED_HZ:
+        return None
+    target = nco_units(signal.carrier_hz)
+    first = next((n for n, f in enumerate(frequencies) if f != 0), None)
+    if first is None:
+        return None
+    for n in range(first, len(frequencies)):
+        if abs(frequencies[n] - target) * NCO_HZ < PULL_IN_BOUND_HZ:
+            return n - first + 1
+    return None
 
 
 def settled_error(signal, frame, frequencies):
@@ -90,13 +120,66 @@ def settled_error(signal, frame, frequencies):
 
 
 # ----------------------------------------------------------------------
+# Dead frame
+# ----------------------------------------------------------------------
+# A frame whose PHR announces 127 bytes but whose sender stops after 10
+# holds the channel in PSDU on noise alone for about 234 visits. The
+# next frame of the same sender must still be received.
+DEAD_AMPLITUDE  = 50
+DEAD_NOISE      = 6.0
+DEAD_ANNOUNCED  = 127
+DEAD_SENT_BYTES = 10
+
+
+class CutSignal(cases.ChannelSignal):
+    """A transmitter whose frames may stop after their first symbols."""
+
+    def render(self, count, rng):
+        n = np.arange(count, dtype=float)
+        z = np.zeros(count, dtype=complex)
+        for frame in self.frames:
+            t = (n - frame.start) * (1 + self.drift_ppm * 1e-6) * 0.5
+            chips = cases.frame_chips(frame.psdu)[:32 * getattr(frame, "sent", 10**6)]
+            z += cases.half_sine(chips, t)
+        z *= self.amplitude * np.exp(1j * (2 * np.pi * self.carrier_hz * n * cases.SAMPLE_US * 1e-6
+                                           + self.phase))
+        z += rng.normal(0, self.noise, count) + 1j * rng.normal(0, self.noise, count)
+        i = np.clip(np.round(z.real), -128, 127).astype(int)
+        q = np.clip(np.round(z.imag), -128, 127).astype(int)
+        return list(zip(i.tolist(), q.tolist()))
+
+
+def dead_frame_trial(task):
+    offset, index = task
+    seed = np.random.SeedSequence([SEED_KEY, 7, int(offset) + 10**6, index])
+    rng = np.random.default_rng(seed)
+    signal = CutSignal(amplitude=DEAD_AMPLITUDE, noise=DEAD_NOISE, carrier_hz=offset,
+                       phase=rng.uniform(0, 2 * np.pi))
+    dead = signal.add(rng.uniform(1, 2) * model.HALF, DEAD_ANNOUNCED, rng)
+    dead.sent = 12 + 2 * DEAD_SENT_BYTES
+    frame = signal.add(signal.end(dead) + rng.uniform(2, 3) * model.HALF, FRAME_BYTES, rng)
+    channel, frequencies = channel_run(signal, frame, STUDY_GAIN, rng)
+
+    # the next frame's beats follow the dead frame's 2 + 254 beats
+    sent = cases.frame_symbols(frame.psdu)[10:]
+    beats = [beat for beat in channel.beats() if not beat.abort]
+    received = [beat.symbol for beat in beats[2 + 2 * DEAD_ANNOUNCED:]]
+    lost = received != sent
+
+    stop = int((dead.start + 32 * model.HALF) // model.HALF)
+    last = int(signal.end(dead) // model.HALF)
+    drift = (frequencies[last] - frequencies[stop]) * NCO_HZ / 1e3
+    return task, lost, drift
+
+
+# ----------------------------------------------------------------------
 # Weakest accepted level
 # ----------------------------------------------------------------------
 def accepted(amplitude, offset, fraction, phase):
     rng = np.random.default_rng(1)
     signal = cases.ChannelSignal(amplitude=amplitude, noise=0.0, carrier_hz=offset, phase=phase)
     frame = signal.add(2 * model.HALF + fraction, 2, rng)
-    channel, _ = channel_run(signal, frame, DEFAULT_GAIN, rng)
+    channel, _ = channel_run(signal, frame, STUDY_GAIN, rng)
     received = [beat.symbol for beat in channel.beats() if not beat.abort]
     return received == cases.frame_symbols(frame.psdu)[10:]
 
@@ -122,7 +205,7 @@ def loop_gain(task):
     rng = np.random.default_rng(1)
     signal = cases.ChannelSignal(amplitude=amplitude, noise=0.0, carrier_hz=offset, phase=phase)
     frame = signal.add(2 * model.HALF + fraction, 2, rng)
-    _, frequencies = channel_run(signal, frame, DEFAULT_GAIN, rng)
+    _, frequencies = channel_run(signal, frame, STUDY_GAIN, rng)
     first = next(f for f in frequencies if f != 0)
     return task, first / nco_units(offset)
 
@@ -132,7 +215,7 @@ def timing_error(task):
     rng = np.random.default_rng(seed)
     signal = cases.ChannelSignal(amplitude=amplitude, noise=NOISE, phase=rng.uniform(0, 2 * np.pi))
     frame = signal.add(2 * model.HALF + fraction, 40, rng)
-    _, frequencies = channel_run(signal, frame, DEFAULT_GAIN, rng)
+    _, frequencies = channel_run(signal, frame, STUDY_GAIN, rng)
     return task, settled_error(signal, frame, frequencies)
 
 
@@ -197,7 +280,19 @@ def main():
     parser.add_argument("--frames", type=int, default=400)
     parser.add_argument("--side-frames", type=int, default=200)
     parser.add_argument("--workers", type=int, default=8)
+    parser.add_argument("--model-dir", default=MODEL_DIR, help="folder of the model under study")
+    parser.add_argument("--gain", type=int, default=DEFAULT_GAIN, help="LOOP gain field of the sweep")
+    parser.add_argument("--noise", type=float, default=2.0, help="noise sigma per component")
+    parser.add_argument("--amplitudes", help="comma list in place of the weakest level and the standard list")
+    parser.add_argument("--offsets", help="comma list of carrier offsets in kHz")
+    parser.add_argument("--dead-frames", type=int, default=0, help="trials of the dead frame")
     args = parser.parse_args()
+    global NOISE, OFFSETS_HZ, STUDY_GAIN
+    NOISE = args.noise
+    if args.offsets:
+        OFFSETS_HZ = [float(offset) * 1e3 for offset in args.offsets.split(",")]
+    gain = args.gain
+    STUDY_GAIN = gain
     os.makedirs(args.out, exist_ok=True)
 
     start = time.time()
@@ -206,9 +301,10 @@ def main():
     changed = subprocess.run(["git", "-C", ROOT, "status", "--porcelain", "model/bintan_model.py",
                               "model/gen_cases.py"],
                              capture_output=True, text=True).stdout.strip()
-    report = [f"model of commit {commit}" + (" with local changes" if changed else ""),
+    where = os.path.relpath(MODEL_DIR, ROOT)
+    report = [f"model in {where} of commit {commit}" + (" with local changes" if changed else ""),
               f"{FRAME_BYTES}-byte frames, noise sigma {NOISE} per component, no drift, "
-              f"default gain exponent {DEFAULT_GAIN}", ""]
+              f"gain field {gain}", ""]
 
     phases = np.linspace(0, 2 * np.pi, 8, endpoint=False)
     with Pool(args.workers) as pool:
@@ -226,6 +322,8 @@ def main():
         report += ["Weakest amplitude of a noiseless frame that is received, over 8 carrier phases",
                    "", rst_table(["Offset kHz", "Sample timing", "Lowest", "Highest"], rows), ""]
         amplitudes = [weakest] + [a for a in AMPLITUDES if a > weakest]
+        if args.amplitudes:
+            amplitudes = [int(a) for a in args.amplitudes.split(",")]
 
         # loop gain per visit, noiseless
         tasks = [(amplitude, fraction, phase) for amplitude in amplitudes
@@ -249,14 +347,16 @@ def main():
                    rst_table(["Timing"] + [f"Amplitude {a}" for a in TIMING_AMPLITUDES], rows), ""]
 
         # frame sweep, then the other gain exponents
-        tasks = [(DEFAULT_GAIN, amplitude, offset, index) for amplitude in amplitudes
+        tasks = [(gain, amplitude, offset, index) for amplitude in amplitudes
                  for offset in OFFSETS_HZ for index in range(args.frames)]
         tasks += [(gain, amplitude, offset, index) for gain in SIDE_GAINS
                   for amplitude in (weakest, 64, 120, FULL_SCALE)
-                  for offset in SIDE_OFFSETS for index in range(args.side_frames)]
+                  for offset in SIDE_OFFSETS for index in range(args.side_frames)
+                  if gain != args.gain]
         sweep_start = time.time()
-        points = defaultdict(lambda: [0, 0, 0, 0, 0, []])
-        for done, (task, lost, missed, errors, symbols, rms) in enumerate(
+        sweep_frames = len(tasks)
+        points = defaultdict(lambda: [0, 0, 0, 0, 0, [], []])
+        for done, (task, lost, missed, errors, symbols, rms, visits) in enumerate(
                 pool.imap_unordered(frame_trial, tasks, chunksize=8), 1):
             point = points[task[:3]]
             point[0] += 1
@@ -265,8 +365,16 @@ def main():
             point[3] += errors
             point[4] += symbols
             point[5].append(rms)
+            if abs(task[2]) == COVERED_HZ:
+                point[6].append(visits)
             if done % 5000 == 0:
                 print(f"{done} of {len(tasks)} frames, {time.time() - sweep_start:.0f} s", flush=True)
+        dead = defaultdict(lambda: [0, 0, []])
+        tasks = [(offset, index) for offset in (-COVERED_HZ, COVERED_HZ) for index in range(args.dead_frames)]
+        for (offset, _), lost, drift in pool.imap_unordered(dead_frame_trial, tasks, chunksize=4):
+            dead[offset][0] += 1
+            dead[offset][1] += lost
+            dead[offset][2].append(drift)
     sweep_seconds = time.time() - sweep_start
 
     # per point
@@ -275,17 +383,17 @@ def main():
         writer.writerow(["gain", "amplitude", "offset_hz", "frames", "lost", "not_acquired",
                          "symbol_errors", "symbols", "loss_rate", "loss_upper95", "symbol_error_rate",
                          "rms_error_khz_median"])
-        for (gain, amplitude, offset), (n, lost, missed, errors, symbols, rms) in sorted(points.items()):
-            writer.writerow([gain, amplitude, int(offset), n, lost, missed, errors, symbols,
+        for (point_gain, amplitude, offset), (n, lost, missed, errors, symbols, rms, _) in sorted(points.items()):
+            writer.writerow([point_gain, amplitude, int(offset), n, lost, missed, errors, symbols,
                              f"{lost / n:.4f}", f"{upper_bound(lost, n):.4f}",
                              f"{errors / symbols:.5f}", f"{np.median(rms):.2f}"])
 
     # loss grid at the default gain
     frames = args.frames
-    report += [f"Frame loss in % at gain exponent {DEFAULT_GAIN}, {frames} frames a point "
+    report += [f"Frame loss in % at gain field {gain}, {frames} frames a point "
                f"(0 means below {100 * upper_bound(0, frames):.2f}% at {CONFIDENCE:.0%} confidence)", ""]
     header = ["Amplitude"] + [khz(offset) for offset in OFFSETS_HZ]
-    rows = [[amplitude] + [percent(points[DEFAULT_GAIN, amplitude, offset][1], frames)
+    rows = [[amplitude] + [percent(points[gain, amplitude, offset][1], frames)
                            for offset in OFFSETS_HZ] for amplitude in amplitudes]
     report += [rst_table(header, rows), ""]
 
@@ -293,39 +401,58 @@ def main():
     covered = [offset for offset in OFFSETS_HZ if abs(offset) <= COVERED_HZ]
     rows = []
     for amplitude in amplitudes:
-        pooled = [points[DEFAULT_GAIN, amplitude, offset] for offset in covered]
+        pooled = [points[gain, amplitude, offset] for offset in covered]
         n = sum(p[0] for p in pooled)
         lost = sum(p[1] for p in pooled)
         missed = sum(p[2] for p in pooled)
         errors = sum(p[3] for p in pooled)
         symbols = sum(p[4] for p in pooled)
         rms = np.concatenate([p[5] for p in pooled])
+        visits = [v for p in pooled for v in p[6]]
+        settled = [v for v in visits if v is not None]
         rows.append([amplitude, f"{np.mean(gains[amplitude]):.2f}", n, lost, missed,
                      f"{100 * lost / n:.2f}", f"{100 * upper_bound(lost, n):.2f}",
                      f"{errors / symbols:.2e}" if errors else "0",
-                     f"{np.median(rms):.1f}", f"{100 * np.mean(rms > 20):.1f}"])
+                     f"{np.median(rms):.1f}", f"{100 * np.mean(rms > 20):.1f}",
+                     f"{np.median(settled):.0f}" if settled else "-",
+                     f"{np.percentile(settled, 90):.0f}" if settled else "-",
+                     len(visits) - len(settled)])
     report += [f"Pooled over offsets within {COVERED_HZ / 1e3:.0f} kHz (gain per visit noiseless, "
                f"settled error median in kHz and share of frames over 20 kHz in %)",
+               f"and pull-in from 40 kHz in visits to {PULL_IN_BOUND_HZ / 1e3:.0f} kHz, median, 90th "
+               f"percentile and frames that never got there)",
                "", rst_table(["Amplitude", "Gain/visit", "Frames", "Lost", "Not acq.", "Loss %",
-                              "Upper %", "SER", "Error", "Over 20"], rows), ""]
+                              "Upper %", "SER", "Error", "Over 20", "Pull-in", "P90", "Never"], rows), ""]
 
     # other gain exponents
+    side_gains = [g for g in SIDE_GAINS + [DEFAULT_GAIN] if g != gain] if args.side_frames else []
     rows = []
-    for amplitude in (weakest, 64, 120, FULL_SCALE):
+    for amplitude in (weakest, 64, 120, FULL_SCALE) if side_gains else ():
         row = [amplitude]
-        for gain in SIDE_GAINS + [DEFAULT_GAIN]:
-            pooled = [points[gain, amplitude, offset] for offset in SIDE_OFFSETS]
+        for side in side_gains + [gain]:
+            pooled = [points[side, amplitude, offset] for offset in SIDE_OFFSETS]
             n = sum(p[0] for p in pooled)
             lost = sum(p[1] for p in pooled)
             rms = np.concatenate([p[5] for p in pooled])
             row += [f"{lost}/{n}", f"{np.median(rms):.1f}"]
         rows.append(row)
     header = ["Amplitude"]
-    for gain in SIDE_GAINS + [DEFAULT_GAIN]:
-        header += [f"Lost, {gain}", f"RMS kHz, {gain}"]
-    report += ["Gain exponents at -40, 0 and +40 kHz", "", rst_table(header, rows), ""]
+    for side in side_gains + [gain]:
+        header += [f"Lost, {side}", f"RMS kHz, {side}"]
+    if side_gains:
+        report += ["Gain fields at -40, 0 and +40 kHz", "", rst_table(header, rows), ""]
 
-    report += [f"{len(tasks)} frames in {sweep_seconds:.0f} s on {args.workers} workers, "
+    if args.dead_frames:
+        rows = [[khz(offset), n, lost, f"{np.median(np.abs(drifts)):.1f}",
+                 f"{np.percentile(np.abs(drifts), 95):.1f}", f"{np.max(np.abs(drifts)):.1f}"]
+                for offset, (n, lost, drifts) in sorted(dead.items())]
+        report += [f"Dead frame: PHR of {DEAD_ANNOUNCED} bytes, sender stops after {DEAD_SENT_BYTES}, "
+                   f"amplitude {DEAD_AMPLITUDE}, sigma {DEAD_NOISE}; next frame of {FRAME_BYTES} bytes "
+                   f"lost, and the frequency drift over the dead part in kHz (median, 95th percentile "
+                   f"and largest of its magnitude)", "",
+                   rst_table(["Offset kHz", "Trials", "Next lost", "Drift", "P95", "Largest"], rows), ""]
+
+    report += [f"{sweep_frames} frames and {2 * args.dead_frames} dead-frame trials in {sweep_seconds:.0f} s on {args.workers} workers, "
                f"{time.time() - start:.0f} s in all"]
     text = "\n".join(report) + "\n"
     with open(os.path.join(args.out, "summary.rst"), "w") as handle:
