@@ -39,25 +39,95 @@ diff --git a/model/bintan_model.py b/model/bintan_model.py
      tl_limit:  int = 4
      pre_max:   int = 15
  
-@@ -166,14 +181,16 @@ def visit(context, samples, config, channel=0, index=0, log=None):
-     older = list(ctx.last) + rotated
-     chips = [list(ctx.history[0]), list(ctx.history[1])]
-     error = 0
-+    power = 0
-     for n in range(HALF):
-         i_now, q_now = rotated[n]
-         i_old, q_old = older[n]
-         imaginary = q_now * i_old - i_now * q_old
-         real = i_now * i_old + q_now * q_old
-         chips[n % 2].append(saturate((imaginary + 32) >> 6, 4))
+@@ -143,6 +158,48 @@ class Cut:
+     deterministic: bool = True
+ 
+ 
++# ----------------------------------------------------------------------
++# Derotation and differential detection of a visit
++# ----------------------------------------------------------------------
++COSINE_TABLE = np.array(COSINE, dtype=np.int64)
++SINE_TABLE   = np.array(SINE, dtype=np.int64)
++
++# Window at position p: phase p mod 2, chips 32 + p // 2 - 31 to 32 + p // 2
++WINDOW_PHASE = np.array([[position % 2] for position in range(-2, HALF)])
++WINDOW_INDEX = np.array([[1 + position // 2 + k for k in range(32)] for position in range(-2, HALF)])
++
++
++def derotate_visit(samples, phase, frequency):
++    """Derotated samples of a visit as (I', Q') pairs, and the phase after it."""
++    iq = np.array(samples, dtype=np.int64)
++    phases = (phase + np.arange(HALF + 1, dtype=np.int64) * frequency) % (1 << PHASE_BITS)
++    index = phases[:HALF] >> 16
++    c, s = COSINE_TABLE[index], SINE_TABLE[index]
++    x = iq[:, 0] * c + iq[:, 1] * s
++    y = iq[:, 1] * c - iq[:, 0] * s
++
++    def rounded(value):
++        magnitude = (np.abs(value) + 128) >> 8
++        return np.clip(np.where(value < 0, -magnitude, magnitude), -64, 63)
++
++    rotated = list(zip(rounded(x).tolist(), rounded(y).tolist()))
++    return rotated, int(phases[HALF])
++
++
++def differentiate(rotated, last, history):
++    """Chips of both phases (history first), and the sums E and P."""
++    now = np.array(rotated, dtype=np.int64)
++    old = np.array(list(last) + rotated[:HALF - 2], dtype=np.int64)
++    imaginary = now[:, 1] * old[:, 0] - now[:, 0] * old[:, 1]
++    real = now[:, 0] * old[:, 0] + now[:, 1] * old[:, 1]
++    soft = np.clip((imaginary + 32) >> 6, -8, 7).tolist()
++    chips = [list(history[0]) + soft[0::2], list(history[1]) + soft[1::2]]
++    counted = np.abs(imaginary) > 2 * np.abs(real)
++    error = -int(np.sum(real[counted] * np.sign(imaginary[counted])))
++    power = int(np.sum(np.abs(imaginary[counted])))
++    return chips, error, power
++
++
+ # ----------------------------------------------------------------------
+ # One visit
+ # ----------------------------------------------------------------------
+@@ -155,33 +212,13 @@ def visit(context, samples, config, channel=0, index=0, log=None):
+                   context.deferred)
+     beats = []
+ 
+-    # derotation
+-    phase = ctx.phase
+-    rotated = []
+-    for sample in samples:
+-        rotated.append(derotate(sample, phase))
+-        phase = (phase + ctx.frequency) % (1 << PHASE_BITS)
+-
+-    # soft chips and discriminator
+-    older = list(ctx.last) + rotated
+-    chips = [list(ctx.history[0]), list(ctx.history[1])]
+-    error = 0
+-    for n in range(HALF):
+-        i_now, q_now = rotated[n]
+-        i_old, q_old = older[n]
+-        imaginary = q_now * i_old - i_now * q_old
+-        real = i_now * i_old + q_now * q_old
+-        chips[n % 2].append(saturate((imaginary + 32) >> 6, 4))
 -        if abs(imaginary) > abs(real):
-+        if abs(imaginary) > 2 * abs(real):
-             error -= real * sign(imaginary)
-+            power += abs(imaginary)
+-            error -= real * sign(imaginary)
++    # derotation, soft chips and discriminator over the whole visit
++    rotated, phase = derotate_visit(samples, ctx.phase, ctx.frequency)
++    chips, error, power = differentiate(rotated, ctx.last, ctx.history)
  
      # correlation sums for positions -2 to 63
-     def window(position):
-@@ -275,7 +292,8 @@ def visit(context, samples, config, channel=0, index=0, log=None):
+-    def window(position):
+-        end = 32 + position // 2
+-        return chips[position % 2][end - 31:end + 1]
+-
+-    sums = {position: MSK @ np.array(window(position), dtype=np.int64)
+-            for position in range(-2, HALF)}
++    table = np.asarray(chips, dtype=np.int64)[WINDOW_PHASE, WINDOW_INDEX] @ MSK.T
++    sums = {position: table[position + 2] for position in range(-2, HALF)}
+ 
+     def track(position, symbol, peak):
+         early = int(sums[position - 1][symbol])
+@@ -275,7 +312,8 @@ def visit(context, samples, config, channel=0, index=0, log=None):
  
      # save
      if ctx.state in TRACKING:
