@@ -39,3 +39,8 @@ tools-check:
 	    command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 	@echo "tools present: $(TOOL_COMMANDS)"
+
+# Points at which two netlists differ; exit 2 of eqcheck with a complete
+# list of differing points is an answer, any other end is not
+ECO_DIFF        := python3 tools/eqcheck_diff.py --eqcheck "$(EQUIV)"
+ECO_DIFF_INPUTS := tools/eqcheck_diff.py tools/eqcheck_job.py
