@@ -8,7 +8,7 @@ diff --git a/model/bintan_model.py b/model/bintan_model.py
 +# Frequency discriminator: normalizing power floor and the factors that
 +# divide by the power's two bits after its leading one
 +POWER_FLOOR_BITS = 14
-+POWER_FACTORS    = (9, 7, 6, 5)
++POWER_FACTORS    = (13, 11, 9, 8)
 +
  COSINE = [math.floor(127 * math.cos(2 * math.pi * p / 256) + 0.5) for p in range(256)]
  SINE   = [math.floor(127 * math.sin(2 * math.pi * p / 256) + 0.5) for p in range(256)]
@@ -18,7 +18,7 @@ diff --git a/model/bintan_model.py b/model/bintan_model.py
  
  
 +def normalized_error(error, power):
-+    """E scaled by about 1.25 * 2^14 / P, with P taken as at least 2^14."""
++    """E scaled by about 1.875 * 2^14 / P, with P taken as at least 2^14."""
 +    if power < (1 << POWER_FLOOR_BITS):
 +        top, mantissa = POWER_FLOOR_BITS, 0
 +    else:
@@ -39,7 +39,7 @@ diff --git a/model/bintan_model.py b/model/bintan_model.py
      tl_limit:  int = 4
      pre_max:   int = 15
  
-@@ -143,6 +158,48 @@ class Cut:
+@@ -143,6 +158,49 @@ class Cut:
      deterministic: bool = True
  
  
@@ -80,7 +80,8 @@ diff --git a/model/bintan_model.py b/model/bintan_model.py
 +    soft = np.clip((imaginary + 32) >> 6, -8, 7).tolist()
 +    chips = [list(history[0]) + soft[0::2], list(history[1]) + soft[1::2]]
 +    counted = np.abs(imaginary) > 2 * np.abs(real)
-+    error = -int(np.sum(real[counted] * np.sign(imaginary[counted])))
++    weight = np.minimum(np.abs(real), (np.abs(imaginary) >> 1) - np.abs(real))
++    error = -int(np.sum((weight * np.sign(real) * np.sign(imaginary))[counted]))
 +    power = int(np.sum(np.abs(imaginary[counted])))
 +    return chips, error, power
 +
@@ -88,7 +89,7 @@ diff --git a/model/bintan_model.py b/model/bintan_model.py
  # ----------------------------------------------------------------------
  # One visit
  # ----------------------------------------------------------------------
-@@ -155,33 +212,13 @@ def visit(context, samples, config, channel=0, index=0, log=None):
+@@ -155,33 +213,13 @@ def visit(context, samples, config, channel=0, index=0, log=None):
                    context.deferred)
      beats = []
  
@@ -127,7 +128,7 @@ diff --git a/model/bintan_model.py b/model/bintan_model.py
  
      def track(position, symbol, peak):
          early = int(sums[position - 1][symbol])
-@@ -275,7 +312,8 @@ def visit(context, samples, config, channel=0, index=0, log=None):
+@@ -275,7 +313,8 @@ def visit(context, samples, config, channel=0, index=0, log=None):
  
      # save
      if ctx.state in TRACKING:
@@ -214,7 +215,7 @@ diff --git a/rtl/context_scheduler.v b/rtl/context_scheduler.v
      reg  [23:0] end_freq [0:1];
      reg  [23:0] visit_freq [0:1];
      reg  [63:0] saved_state [0:1];
-@@ -366,7 +368,54 @@ module context_scheduler (
+@@ -366,7 +368,62 @@ module context_scheduler (
      reg  [31:0] config_latch [0:1];
  
      wire [3:0]  save_gain = config_latch[job_pipe][23:20];
@@ -223,7 +224,7 @@ diff --git a/rtl/context_scheduler.v b/rtl/context_scheduler.v
 +
 +    // The power is taken as at least 2^14, so that noise alone moves the
 +    // loop little. Its leading one and the two bits after it select a
-+    // factor of about 1.25 * 2^(top + 3) / power.
++    // factor of about 1.875 * 2^(top + 3) / power.
 +    reg  [2:0]  power_top;
 +    reg  [1:0]  power_mantissa;
 +
@@ -256,21 +257,64 @@ diff --git a/rtl/context_scheduler.v b/rtl/context_scheduler.v
 +
 +    always @(*) begin
 +        case (power_mantissa)
-+            2'd0:    power_factor = 4'd9;
-+            2'd1:    power_factor = 4'd7;
-+            2'd2:    power_factor = 4'd6;
-+            default: power_factor = 4'd5;
++            2'd0:    power_factor = 4'd13;
++            2'd1:    power_factor = 4'd11;
++            2'd2:    power_factor = 4'd9;
++            default: power_factor = 4'd8;
 +        endcase
 +    end
 +
-+    // |E| < P, so the normalized value lies within +/-2^14 * 9 / 8
-+    wire signed [25:0] error_weighted   = $signed(end_error[job_pipe]) * $signed({1'b0, power_factor});
-+    wire signed [25:0] error_normalized = error_weighted >>> ({1'b0, power_top} + 4'd3);
++    // The update takes steps 0 to 3 of the save job: factor, product,
++    // scaled correction and sum. The carrier word is written in step 4,
++    // and no save job ends before step 9, since its eight history reads
++    // are issued one a cycle at most and the last pair is written after
++    // its data returns.
++    reg  [2:0]  save_top;
++    reg  [3:0]  save_factor;
++    reg  [25:0] error_weighted;
++
++    // |E| <= P / 4, so the normalized value lies within +/-13 * 2^10
++    wire signed [25:0] error_normalized = $signed(error_weighted) >>> ({1'b0, save_top} + 4'd3);
 +    wire [35:0] error_scaled = {{15{error_normalized[20]}}, error_normalized[20:0]} << save_gain;
      reg  [27:0] freq_delta;
      reg  [23:0] freq_new;
  
-@@ -492,6 +541,7 @@ module context_scheduler (
+@@ -374,12 +431,21 @@ module context_scheduler (
+ 
+     always @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
+-            freq_delta <= 28'd0;
+-            freq_new   <= 24'd0;
++            save_top       <= 3'd0;
++            save_factor    <= 4'd0;
++            error_weighted <= 26'd0;
++            freq_delta     <= 28'd0;
++            freq_new       <= 24'd0;
+         end else if (save_step) begin
+-            if (step == 5'd0)
++            if (step == 5'd0) begin
++                save_top    <= power_top;
++                save_factor <= power_factor;
++            end
++            if (step == 5'd1)
++                error_weighted <= $signed(end_error[job_pipe]) * $signed({1'b0, save_factor});
++            if (step == 5'd2)
+                 freq_delta <= saved_tracking[job_pipe] ? error_scaled[35:8] : 28'd0;
+-            if (step == 5'd1) begin
++            if (step == 5'd3) begin
+                 if (!freq_sum[28] && freq_sum[27:23] != 5'd0)
+                     freq_new <= 24'h7fffff;
+                 else if (freq_sum[28] && freq_sum[27:23] != 5'h1f)
+@@ -397,7 +463,7 @@ module context_scheduler (
+     wire load_sync_read = load_step & job_context & (step == 5'd2 || step == 5'd4 || step == 5'd6 || step == 5'd8);
+     wire state_sync_read = state_step & job_context & (step == 5'd0);
+     wire save_carrier_last = save_step & (step == 5'd0);
+-    wire save_carrier_phase = save_step & (step == 5'd2);
++    wire save_carrier_phase = save_step & (step == 5'd4);
+     wire save_sync_state = save_step & (step == 5'd0);
+     wire save_sync_history = save_step & save_pair_ready;
+ 
+@@ -492,6 +558,7 @@ module context_scheduler (
                  end_last0[p]        <= 14'd0;
                  end_last1[p]        <= 14'd0;
                  end_error[p]        <= 21'd0;
@@ -278,7 +322,7 @@ diff --git a/rtl/context_scheduler.v b/rtl/context_scheduler.v
                  end_freq[p]         <= 24'd0;
                  visit_freq[p]       <= 24'd0;
                  saved_state[p]      <= 64'd0;
-@@ -529,6 +579,7 @@ module context_scheduler (
+@@ -529,6 +596,7 @@ module context_scheduler (
                      end_last0[p] <= pipe_end_last0[14*p +: 14];
                      end_last1[p] <= pipe_end_last1[14*p +: 14];
                      end_error[p] <= pipe_end_error[21*p +: 21];
@@ -336,7 +380,7 @@ diff --git a/rtl/despread_pipe.v b/rtl/despread_pipe.v
              end
          end
      end
-@@ -453,24 +466,28 @@ module despread_pipe #(
+@@ -453,24 +466,54 @@ module despread_pipe #(
      wire [4:0]  chip_pair = s4_index[5:1];
      wire [5:0]  chip_position = (chip_pair < 5'd8) ? {3'b100, chip_pair[2:0]} : {1'b0, chip_pair} - 6'd8;
  
@@ -348,17 +392,44 @@ diff --git a/rtl/despread_pipe.v b/rtl/despread_pipe.v
 -    wire        quarter_turn        = imaginary_magnitude > real_magnitude;
 -    wire [20:0] real_extended       = {{6{s4_real[14]}}, s4_real};
 -    wire [20:0] error_term          = !quarter_turn ? 21'd0 : s4_imaginary[14] ? real_extended : 21'd0 - real_extended;
+-
 +    // Only products within about 27 degrees of a quarter turn count. On the
 +    // other phase a chip change gives no turn at all, and with the samples
 +    // a quarter chip from the boundary it gives an eighth turn; either
 +    // would pull the loop away from zero offset.
 +    wire        quarter_turn  = {1'b0, s4_imaginary_magnitude} > {s4_real_magnitude, 1'b0};
-+    wire [20:0] real_extended = {{6{s4_real[14]}}, s4_real};
-+    wire [20:0] error_term    = !quarter_turn ? 21'd0 : s4_imaginary[14] ? real_extended : 21'd0 - real_extended;
-+    wire [19:0] power_term    = !quarter_turn ? 20'd0 : {6'd0, s4_imaginary_magnitude};
- 
++    wire [13:0] power_term    = !quarter_turn ? 14'd0 : s4_imaginary_magnitude;
++
++    // A counted product weighs |Re| up to a quarter of |Im|, and then less
++    // down to nothing at the limit. A product that crosses the limit as the
++    // offset moves then adds nothing abruptly, which would otherwise pull
++    // the loop off zero at sample timings about 0.15 chip from a boundary.
++    wire [13:0] falling       = {1'b0, s4_imaginary_magnitude[13:1]} - s4_real_magnitude;
++    wire [13:0] weight        = (s4_real_magnitude < falling) ? s4_real_magnitude : falling;
++    wire        same_sign     = s4_real[14] == s4_imaginary[14];
++    wire [20:0] error_term    = !quarter_turn ? 21'd0 : same_sign ? 21'd0 - {7'd0, weight} : {7'd0, weight};
++
++    // Terms are registered before they are summed, so the last term is
++    // still outside the sums when done rises and is added at the outputs
++    reg         term_valid;
++    reg  [20:0] error_last;
++    reg  [13:0] power_last;
      reg  [20:0] error_sum;
 +    reg  [19:0] power_sum;
++
++    always @(posedge clk or negedge rst_n) begin
++        if (!rst_n) begin
++            term_valid <= 1'b0;
++            error_last <= 21'd0;
++            power_last <= 14'd0;
++        end else begin
++            term_valid <= s4_valid;
++            if (s4_valid) begin
++                error_last <= error_term;
++                power_last <= power_term;
++            end
++        end
++    end
  
      always @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
@@ -366,18 +437,22 @@ diff --git a/rtl/despread_pipe.v b/rtl/despread_pipe.v
 +            power_sum <= 20'd0;
          end else if (start) begin
              error_sum <= 21'd0;
+-        end else if (s4_valid) begin
+-            error_sum <= error_sum + error_term;
 +            power_sum <= 20'd0;
-         end else if (s4_valid) begin
-             error_sum <= error_sum + error_term;
-+            power_sum <= power_sum + power_term;
++        end else if (term_valid) begin
++            error_sum <= error_sum + error_last;
++            power_sum <= power_sum + {6'd0, power_last};
          end
      end
  
-@@ -539,5 +556,6 @@ module despread_pipe #(
+@@ -538,6 +581,7 @@ module despread_pipe #(
+     assign end_phase = done ? phase : 24'd0;
      assign end_last0 = done ? older : 14'd0;
      assign end_last1 = done ? newer : 14'd0;
-     assign end_error = done ? error_sum : 21'd0;
-+    assign end_power = done ? power_sum : 20'd0;
+-    assign end_error = done ? error_sum : 21'd0;
++    assign end_error = done ? error_sum + error_last : 21'd0;
++    assign end_power = done ? power_sum + {6'd0, power_last} : 20'd0;
  
  endmodule
 diff --git a/tb/bintan_tb.sv b/tb/bintan_tb.sv
