@@ -565,3 +565,10 @@ views-commit: $(foreach corner,$(CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib
 
 clean:
 	rm -rf $(BUILD)/*
+
+# ----------------------------------------------------------------------
+# Release 1.1
+# ----------------------------------------------------------------------
+include eco/eco.mk
+include eco/views.mk
+include eco/bench.mk

@@ -62,7 +62,7 @@
       "+test=backpressure",
       "+test=registers",
       "+test=boundaries",
-      "+test=offsets",
+      "+test=offsets,frequency_loop",
       "+test=enables,stale_visit,dropped_visit",
       "+test=core_reset",
       "+test=fabric_reset",
