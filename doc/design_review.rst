@@ -185,3 +185,61 @@ The findings are listed in the following table.
        better than the decided window itself (specification 4.2).
      - Model study in run 008; ``offsets`` and ``boundaries`` runs
        bit-exact with the model.
+   * - DR-19
+     - Release 1.1 divides the frequency discriminator by the power of
+       the same products, so a visit of noise alone would correct at full
+       gain. A channel held in PSDU by a frame whose PHR announces 127
+       bytes while its sender stops after 10 would integrate about 234
+       visits of noise and could wander off before the next frame.
+     - high
+     - The power is taken as at least 2^14, which a signal reaches from
+       amplitude 37 to 44 and noise of sigma 6 (about 200) never does, so
+       a visit of noise moves the frequency by about 1.3% of a division
+       by its own power (specification 3.6 and 4.1).
+     - Dead-frame trials of the loop study, 400 at amplitude 50, sigma 6
+       and 40 kHz of either sign, with the drift beside 1.0's (run 017);
+       a shortened dead frame in the 1.1 bench (run 018).
+   * - DR-20
+     - The carrier bank's address, enables and write data are
+       combinational from the context scheduler. An ECO that brings in
+       only the fan-in cones of changed registers would leave the SRAM's
+       write data on the 1.0 logic.
+     - high
+     - The equivalence run of 1.0's final netlist against the 1.1
+       netlist lists every compare point that differs, macro input pins
+       and output ports as well as registers, and the ECO takes the
+       fan-in cone of each.
+     - ``make eco-diff`` point list; the ECO sign-off's ``equiv`` and
+       ``rtl`` checks of the 1.1 layout against the 1.1 netlist and RTL
+       (run 018).
+   * - DR-21
+     - Writing 1.1's views with 1.0's view script into ``views/`` would
+       change the files that 1.0's configuration holds equal to a
+       rebuild, so 1.0 could no longer be rebuilt and signed off as
+       released.
+     - medium
+     - 1.0's view script and ``views/`` stay as they are. The ECO's own
+       view script writes 1.1's views from the ECO's build, and they are
+       committed in ``eco/views/``, held by the ECO configuration's
+       ``[[rebuilt]]`` entries.
+     - ``rebuilt`` check of both configurations (runs 018 and 019).
+   * - DR-22
+     - Each release's RTL is checked bit-exact against the model of its
+       own version, so a 1.1 directed case whose frame 1.0 loses would
+       still pass on 1.0: the 1.0 model predicts the same loss.
+     - medium
+     - The loss on 1.0 is shown by the case generator's own frame check
+       run with the 1.0 model (it must report the frames lost), together
+       with a bench run in which the 1.0 RTL equals the 1.0 model on the
+       same cases.
+     - ``make eco-cases-1.0`` (run 018).
+   * - DR-23
+     - With the ID register left at 0x42530100, firmware could not tell
+       a 1.1 block from a 1.0 block, and so could not tell whether
+       erratum 1 of 1.0 (``FREQ_GAIN`` of 11) or the 1.1 meaning of
+       ``FREQ_GAIN`` applies.
+     - medium
+     - ``ID`` reads 0x42530101 in 1.1, and the interface document gives
+       both meanings of ``FREQ_GAIN`` by release.
+     - ``smoke`` run reads ``ID`` in the 1.1 bench; ``registers`` run
+       checks the 1.1 reset value of ``LOOP``.

@@ -103,11 +103,11 @@ writes. Addresses not listed read as zero and ignore writes.
 ==========  ============  ====  ===========  ==================================
 Offset      Name          Type  Reset        Fields
 ==========  ============  ====  ===========  ==================================
-0x000       ID            RO    0x42530100   block identity and version
+0x000       ID            RO    0x42530101   block identity and version
 0x004       CH_ENABLE     RW    0x00000000   [31:0] channel enables
 0x008       TH_PRE        RW    0x00000060   [9:0] preamble threshold
 0x00C       TH_SFD        RW    0x00000080   [9:0] delimiter threshold
-0x010       LOOP          RW    0x000F040C   [3:0] FREQ_GAIN, [11:8] TL_LIMIT,
+0x010       LOOP          RW    0x000F040D   [3:0] FREQ_GAIN, [11:8] TL_LIMIT,
                                              [19:16] PRE_MAX
 0x014       STATUS        RO    0x00000000   [0] core_ready, [1] config_busy
 0x018       WINDOWS       RO    0x00000000   [31:0] windows searched
@@ -116,6 +116,24 @@ Offset      Name          Type  Reset        Fields
 0x024       ABORTS        RO    0x00000000   [15:0] abort beats sent
 0x028       OVERRUN_MAP   RO    0x00000000   [31:0] channels that overran
 ==========  ============  ====  ===========  ==================================
+
+The low byte of ``ID`` gives the release: 0x00 for 1.0 and 0x01 for
+1.1. ``FREQ_GAIN`` sets the gain of the frequency loop (specification
+section 4.1), and its meaning changed in 1.1, as the following table
+shows. Firmware reads ``ID`` to tell which meaning and which erratum
+apply.
+
+=======  ==========  ===============================================  =====
+Release  ``ID``      ``FREQ_GAIN``                                    Reset
+=======  ==========  ===============================================  =====
+1.0      0x42530100  scales the discriminator sum, so the correction  12
+                     per visit grows with the square of the
+                     amplitude; erratum 1 of 1.0 sets 11
+1.1      0x42530101  correction per visit of ``0.74 * 2^(FREQ_GAIN``  13
+                     ``- 13)`` of the residual offset at any
+                     amplitude from about 40, with the samples on
+                     the chip boundary; 14 and 15 overshoot
+=======  ==========  ===============================================  =====
 
 The configuration registers (0x004 to 0x010) are copied to the core as
 one snapshot after every write. ``config_busy`` is high while a snapshot

@@ -174,32 +174,100 @@ tie the lowest symbol wins. The peak metric sent with a symbol is
 ``max(S_s*, 0)``, an unsigned 10-bit value of at most 256. The value 1023
 is reserved for the abort beat (section 5.6).
 
+3.6 Frequency discriminator
+---------------------------
+
+This section and section 4.1 describe version 1.1. Version 1.0 is given
+at the end of section 4.1.
+
+A product counts for the frequency loop when ``|Im(D_i)| > 2 |Re(D_i)|``,
+that is within about 27 degrees of a quarter turn. Its weight is
+``w_i = min(|Re(D_i)|, floor(|Im(D_i)| / 2) - |Re(D_i)|)``, which follows
+``|Re(D_i)|`` up to a quarter of ``|Im(D_i)|`` and falls to zero at the
+limit. Over the counted products of a visit:
+
+* ``E = sum -w_i sgn(Re(D_i)) sgn(Im(D_i))``, signed, ``|E| <= P / 4``,
+  21 bits
+* ``P = sum |Im(D_i)|``, unsigned, at most 64 * 8,128, below 2^19
+
+The normalized discriminator ``N`` divides ``E`` by ``P`` with a factor
+chosen by the leading one of ``P`` and the two bits after it. When
+``P < 2^14``, ``t = 14`` and ``m = 0``. Otherwise ``t`` is the position
+of the leading one of ``P`` (14 to 18) and ``m = P[t-1:t-2]``.
+
+* ``K = 13, 11, 9, 8`` for ``m = 0, 1, 2, 3``
+* ``N = (E K) >>> (t - 11)``, ``|N| <= 13 * 2^10``
+
+For ``P >= 2^14``, ``N`` lies within 13.3% of ``1.875 * 2^14 * E / P``.
+
 4. Loops
 ========
 
 4.1 Frequency loop
 ------------------
 
-The pipe accumulates the discriminator over the samples of a visit whose
-differential product is nearer a quarter turn than a half turn or none:
-``E = sum -Re(D_i) sgn(Im(D_i))`` over the samples with
-``|Im(D_i)| > |Re(D_i)|``. ``E`` fits in 21 bits. On the phase between
-chip boundaries a change of chip gives a product with no turn, whose
-``sgn(Im)`` would push the loop away from zero offset, and the condition
-leaves those samples out. When the visit ends with the channel in a tracking state
-(section 5.2), the saved frequency is
-``f = sat_24(f + ((E * 2^FREQ_GAIN) >>> 8))``. Otherwise ``f`` is saved
-unchanged. The phase saved is ``phi_64``. A frequency correction
-therefore takes effect at the first sample of the channel's next visit,
-whatever the traffic of the other channels.
+When the visit ends with the channel in a tracking state (section 5.2),
+the saved frequency is ``f = sat_24(f + ((N * 2^FREQ_GAIN) >>> 8))``,
+with ``N`` from section 3.6. Otherwise ``f`` is saved unchanged. The
+phase saved is ``phi_64``. A frequency correction therefore takes effect
+at the first sample of the channel's next visit, whatever the traffic of
+the other channels.
+
+The update takes steps 0 to 3 of the save job (factor, product, scaled
+correction, sum), and the carrier word is written in step 4, two steps
+later than in version 1.0. A save job ends with the write of its fourth
+pair of history words, which needs eight read requests of one cycle each
+and their data after them, so no save job ends before step 9. Jobs run
+one at a time, so the new frequency is in the carrier bank before any
+later load of the channel. The visit's end values stay in place until
+the job has used them, because the pipe's next visit cannot end before
+its own search has begun, which follows this job.
+
+A product near a quarter turn turns by a quarter turn plus the residual
+turn per chip ``d``, so for those products ``E / P = tan d``. With
+``d = 4 pi f_r / 2^24`` for a residual frequency ``f_r`` in NCO units,
+the share of the residual that one visit corrects is
+
+``G = 1.875 * 2^(FREQ_GAIN + 6) * 4 pi / 2^24 = 0.74 * 2^(FREQ_GAIN - 13)``
+
+within 13.3%, whatever the amplitude, once ``P >= 2^14``, with the
+samples on the chip boundary. At other sample timings a chip change turns
+the product by less than a quarter turn, such products fall where their
+weight decreases, and the gain is lower, down to about a quarter of
+``G`` near 0.1 chip (run 017). A counted product gives ``|Im(D)|`` of
+about the square of the derotated magnitude ``127 A / 256``, and a visit
+has 32 to 48 of them, so ``P`` reaches 2^14 from amplitude ``A`` = 37 to
+44, depending on the sample timing. Below that the gain falls with the
+square of the amplitude. The floor keeps noise alone from moving the loop
+at full gain. With no signal and noise of sigma 6, ``P`` is about 200,
+so a visit of noise moves the frequency by about 1.3% of what a division
+by ``P`` itself would give. The default ``FREQ_GAIN`` of 13 gives ``G``
+of 0.64 to 0.81 on the chip boundary. ``FREQ_GAIN`` must not exceed 13,
+because a gain of 1 or more overshoots.
+
+The 2|Re| limit leaves out the products of an eighth turn that a chip
+change gives on both phases when the samples lie a quarter chip from the
+chip boundary. Taken in, they pull the loop away from zero offset. A
+product that crosses the limit as the residual moves would also pull the
+loop off zero if it counted fully, and did so at sample timings near 0.15
+chip in a first form of 1.1 (run 017), so its weight falls to zero at the
+limit. Products within the limit are lost once the residual exceeds 27
+degrees a chip (73 kHz), which bounds the pull-in range.
 
 The loops must receive every frame without a symbol error for carrier
 offsets up to 40 kHz and sample clock drift up to 500 ppm of either
 sign, at amplitudes from 50 LSB to full scale (127 LSB) and noise up to
 a sigma of 6 LSB on each component. The bench fails a frame lost inside
-these bounds. The correction per visit grows with the square of the
-amplitude, and from amplitude 124 the loop can overshoot and lose a
-frame (run 013), which is an open defect of this version.
+these bounds.
+
+Version 1.0 counted the products with ``|Im(D_i)| > |Re(D_i)|``, had no
+``P``, and saved ``f = sat_24(f + ((E * 2^FREQ_GAIN) >>> 8))`` with a
+default ``FREQ_GAIN`` of 12. Its correction per visit grows with the
+square of the amplitude, from 0.22 at amplitude 40 to 2.33 at 127, and
+from amplitude 124 the loop can overshoot into a false lock a quarter
+turn per chip away and lose the frame. With the samples a quarter chip
+from the chip boundary, the eighth-turn products made it settle 33 to
+35 kHz off (run 013).
 
 4.2 Timing loop
 ---------------
@@ -547,6 +615,18 @@ and ``dropped_visit`` place a configuration snapshot or an enable edge on
 a chosen cycle of one visit. Their offsets were measured on the scheduler
 in simulation and must be measured again after any change to its timing.
 
+Release 1.1 keeps its model, case generator and testbench as patches in
+``eco/``, applied to a copy in ``build/bintan_eco/src/`` whose cases are
+written again by the patched generator. Its run ``offsets`` also takes
+the case ``frequency_loop``: full-scale frames from seeds that lose the
+frame on 1.0, frames with the samples a quarter chip from the chip
+boundary, a dead frame (PHR of 15 bytes, two sent, then the next frame)
+and two clipped channels that reach the top of the power range. The
+generator fails any frame whose channel ends more than 20 kHz off its
+carrier. ``make eco-cases-1.0`` writes the same cases with the 1.0
+model, whose frame check must fail every directed frame, and runs the
+1.0 RTL on them, which must equal that model.
+
 12.2 Mutation check
 -------------------
 
@@ -614,6 +694,16 @@ Die                            1,792.32 x 1,285.20 um
 Core                           1,764.48 x 1,262.52 um
 Starting utilization           56.0%
 =============================  ================================
+
+Release 1.1 is an exception to the freeze, made for run 013, which
+found frames lost inside the specified range at high amplitude and a
+settled frequency error at quarter-chip sample timing. Its RTL change
+(the frequency discriminator of sections 3.6 and 4.1, the default
+``FREQ_GAIN`` and the version in ``ID``) stands as patches in ``eco/`` on
+the frozen RTL, which ``make`` applies to a copy, and is laid out as an
+ECO of the routed 1.0 database that keeps the outline, the pins and the
+placement of every unchanged cell (runs 017 and 018). The frozen RTL and
+scripts stay as they are, so ``make`` still rebuilds the 1.0 database.
 
 The block is flat, so its sign-off timing is already flat timing: every
 path from port to port and register to register is timed in one
