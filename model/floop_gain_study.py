@@ -139,7 +139,9 @@ class CutSignal(cases.ChannelSignal):
         z = np.zeros(count, dtype=complex)
         for frame in self.frames:
             t = (n - frame.start) * (1 + self.drift_ppm * 1e-6) * 0.5
-            chips = cases.frame_chips(frame.psdu)[:32 * getattr(frame, "sent", 10**6)]
+            chips = cases.frame_chips(frame.psdu)
+            if getattr(frame, "sent", None) is not None:
+                chips = chips[:32 * frame.sent]
             z += cases.half_sine(chips, t)
         z *= self.amplitude * np.exp(1j * (2 * np.pi * self.carrier_hz * n * cases.SAMPLE_US * 1e-6
                                            + self.phase))
@@ -388,41 +390,43 @@ def main():
                              f"{lost / n:.4f}", f"{upper_bound(lost, n):.4f}",
                              f"{errors / symbols:.5f}", f"{np.median(rms):.2f}"])
 
-    # loss grid at the default gain
-    frames = args.frames
-    report += [f"Frame loss in % at gain field {gain}, {frames} frames a point "
-               f"(0 means below {100 * upper_bound(0, frames):.2f}% at {CONFIDENCE:.0%} confidence)", ""]
-    header = ["Amplitude"] + [khz(offset) for offset in OFFSETS_HZ]
-    rows = [[amplitude] + [percent(points[gain, amplitude, offset][1], frames)
-                           for offset in OFFSETS_HZ] for amplitude in amplitudes]
-    report += [rst_table(header, rows), ""]
+    # loss grid and pooled table, when the sweep ran
+    if args.frames:
+        # loss grid at the default gain
+        frames = args.frames
+        report += [f"Frame loss in % at gain field {gain}, {frames} frames a point "
+                   f"(0 means below {100 * upper_bound(0, frames):.2f}% at {CONFIDENCE:.0%} confidence)", ""]
+        header = ["Amplitude"] + [khz(offset) for offset in OFFSETS_HZ]
+        rows = [[amplitude] + [percent(points[gain, amplitude, offset][1], frames)
+                               for offset in OFFSETS_HZ] for amplitude in amplitudes]
+        report += [rst_table(header, rows), ""]
 
-    # pooled over the covered range
-    covered = [offset for offset in OFFSETS_HZ if abs(offset) <= COVERED_HZ]
-    rows = []
-    for amplitude in amplitudes:
-        pooled = [points[gain, amplitude, offset] for offset in covered]
-        n = sum(p[0] for p in pooled)
-        lost = sum(p[1] for p in pooled)
-        missed = sum(p[2] for p in pooled)
-        errors = sum(p[3] for p in pooled)
-        symbols = sum(p[4] for p in pooled)
-        rms = np.concatenate([p[5] for p in pooled])
-        visits = [v for p in pooled for v in p[6]]
-        settled = [v for v in visits if v is not None]
-        rows.append([amplitude, f"{np.mean(gains[amplitude]):.2f}", n, lost, missed,
-                     f"{100 * lost / n:.2f}", f"{100 * upper_bound(lost, n):.2f}",
-                     f"{errors / symbols:.2e}" if errors else "0",
-                     f"{np.median(rms):.1f}", f"{100 * np.mean(rms > 20):.1f}",
-                     f"{np.median(settled):.0f}" if settled else "-",
-                     f"{np.percentile(settled, 90):.0f}" if settled else "-",
-                     len(visits) - len(settled)])
-    report += [f"Pooled over offsets within {COVERED_HZ / 1e3:.0f} kHz (gain per visit noiseless, "
-               f"settled error median in kHz and share of frames over 20 kHz in %)",
-               f"and pull-in from 40 kHz in visits to {PULL_IN_BOUND_HZ / 1e3:.0f} kHz, median, 90th "
-               f"percentile and frames that never got there)",
-               "", rst_table(["Amplitude", "Gain/visit", "Frames", "Lost", "Not acq.", "Loss %",
-                              "Upper %", "SER", "Error", "Over 20", "Pull-in", "P90", "Never"], rows), ""]
+        # pooled over the covered range
+        covered = [offset for offset in OFFSETS_HZ if abs(offset) <= COVERED_HZ]
+        rows = []
+        for amplitude in amplitudes:
+            pooled = [points[gain, amplitude, offset] for offset in covered]
+            n = sum(p[0] for p in pooled)
+            lost = sum(p[1] for p in pooled)
+            missed = sum(p[2] for p in pooled)
+            errors = sum(p[3] for p in pooled)
+            symbols = sum(p[4] for p in pooled)
+            rms = np.concatenate([p[5] for p in pooled])
+            visits = [v for p in pooled for v in p[6]]
+            settled = [v for v in visits if v is not None]
+            rows.append([amplitude, f"{np.mean(gains[amplitude]):.2f}", n, lost, missed,
+                         f"{100 * lost / n:.2f}", f"{100 * upper_bound(lost, n):.2f}",
+                         f"{errors / symbols:.2e}" if errors else "0",
+                         f"{np.median(rms):.1f}", f"{100 * np.mean(rms > 20):.1f}",
+                         f"{np.median(settled):.0f}" if settled else "-",
+                         f"{np.percentile(settled, 90):.0f}" if settled else "-",
+                         len(visits) - len(settled)])
+        report += [f"Pooled over offsets within {COVERED_HZ / 1e3:.0f} kHz (gain per visit noiseless, "
+                   f"settled error median in kHz and share of frames over 20 kHz in %)",
+                   f"and pull-in from 40 kHz in visits to {PULL_IN_BOUND_HZ / 1e3:.0f} kHz, median, 90th "
+                   f"percentile and frames that never got there)",
+                   "", rst_table(["Amplitude", "Gain/visit", "Frames", "Lost", "Not acq.", "Loss %",
+                                  "Upper %", "SER", "Error", "Over 20", "Pull-in", "P90", "Never"], rows), ""]
 
     # other gain exponents
     side_gains = [g for g in SIDE_GAINS + [DEFAULT_GAIN] if g != gain] if args.side_frames else []
