@@ -520,17 +520,22 @@ $(SOURCES): $(BUILD)/ir_sources.toml
 own-checks: check-floorplan check-floorplan-bad check-outline-bad scan-shift scan-shift-bad reset-state reset-state-bad rf-metrics \
             latency latency-bad check-abstract check-abstract-bad check-sdc check-sdc-bad
 
+# Release 1.0 and its ECO, release 1.1, each with its own configuration
 signoff: all pictures $(SOURCES)
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)
 	$(MAKE) own-checks
+	$(MAKE) eco-signoff
 
 # The release run holds the release bars, with nothing open, and ends
-# with the hand-off package of the same layout
-.PHONY: release
-release: all pictures $(SOURCES)
+# with the hand-off package of the same layout; release 1.0 was made by
+# release-1.0, and make release now releases 1.1
+.PHONY: release release-1.0
+release-1.0: all pictures $(SOURCES)
 	signoff run signoff/$(DESIGN).toml --release --out $(SIGNOFF_OUT)
 	$(MAKE) own-checks
 	$(MAKE) handoff
+
+release: eco-release
 
 # ----------------------------------------------------------------------
 # Hand-off
@@ -556,6 +561,7 @@ handoff: $(SIGNOFF_OUT)/report.json check-abstract check-sdc $(BUILD)/7_eco.gds 
 	    $(foreach corner,$(CORNERS),--item views:$(BUILD)/views/$(DESIGN)_$(corner).spef) \
 	    $(foreach sdc,$(HANDOFF_SDC),--item views:$(sdc)) \
 	    $(foreach report,$(TIMING_REPORTS) $(TIMING_DIR)/excerpt.rst,--item timing:$(report):timing/$(notdir $(report)))
+	$(MAKE) eco-handoff
 
 # After the final layout the abstract and timing views are copied here
 # and committed with it; sign-off holds them equal to the build
@@ -572,3 +578,4 @@ clean:
 include eco/eco.mk
 include eco/views.mk
 include eco/bench.mk
+include eco/signoff.mk

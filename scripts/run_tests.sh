@@ -11,17 +11,25 @@ failed=0
 
 # A sign-off run fails on its exit code and also on its last verdict line
 signoff_ci() {
-    local log=build/signoff-ci.log
-    signoff run signoff/bintan.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci 2>&1 | tee "$log"
+    local config=${1:-signoff/bintan.toml} out=${2:-build/signoff-ci}
+    local log=$out.log
+    signoff run "$config" --only lock,design,bench,coverage,mutants --out "$out" 2>&1 | tee "$log"
     local status=${PIPESTATUS[0]}
     [ "$status" -eq 0 ] || return "$status"
     ! grep '^SIGNOFF' "$log" | tail -n 1 | grep -Eq 'SIGNOFF (FAIL|ERROR)'
+}
+
+# Release 1.1: the patched copy and its cases, then the same checks
+signoff_ci_eco() {
+    $make eco-src || return $?
+    signoff_ci signoff/bintan_eco.toml build/signoff-ci-eco
 }
 
 steps=(
     "unit benches|$make unit"
     "unit faults|$make unit-faults"
     "sign-off lock design bench coverage mutants|signoff_ci"
+    "1.1 sign-off lock design bench coverage mutants|signoff_ci_eco"
     "flow to placement|$make ci-flow"
     "four-state reset|$make reset-state"
     "four-state reset fault caught|$make reset-state-bad"
