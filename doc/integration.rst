@@ -14,6 +14,12 @@ to each other, and it has two sign-off modes, ``func`` and ``shift``.
 Ports, registers and reset behaviour in full are given in the Interface
 document.
 
+Release 1.1 is an ECO of the 1.0 layout that keeps its outline, pins
+and placement (section 8), so a chip that has integrated 1.0 takes 1.1
+with the same floorplan. Sections 1 to 7 describe the views of 1.0 where
+they name ``views/`` and ``make handoff``. Section 8 gives what changed
+for 1.1, and section 9 the errata of 1.0.
+
 1. Hand-off Views
 =================
 
@@ -316,3 +322,117 @@ Signals use Metal1 to Metal5, with pins on Metal2 and Metal3. The grid
 uses Metal1 for the cell rails, Metal5 and TopMetal1 for straps, and no
 signal is routed above Metal5. TopMetal2 is free for the chip over the
 whole block.
+
+8. Release 1.1
+==============
+
+8.1 Views
+---------
+
+``make eco-handoff`` builds the views of 1.1 from the ECO's final layout
+into ``build/handoff_eco/``, with the same manifest, and the abstract and
+Liberty views are committed in ``eco/views/``. What changed in each view
+is given in the following table.
+
+===============  ==============================================================
+View             Change in 1.1
+===============  ==============================================================
+Layout           new cells of the frequency loop, routed among 1.0's cells,
+                 which keep their places
+Abstract         none: equal to 1.0's ``views/bintan.lef`` but for its banner
+Timing models    written from the sign-off's own extraction of each corner,
+                 with a 10 ps model margin (section 8.2)
+Netlist          the patched logic, new scan flops in the chains
+Parasitics       the sign-off's own extraction of each corner, in place of
+                 a scaled nominal extraction
+Constraints      written from the 1.1 netlist and its parasitics, so the
+                 port delays follow the 1.1 insertion delays
+Placed design    DEF of the ECO layout
+===============  ==============================================================
+
+8.2 Timing models
+-----------------
+
+The Liberty views and SPEF files of 1.1 are written from the sign-off's
+own extraction of each corner, the parasitics with which the sign-off
+times the block. The chip's timer drives the model's clock pin as a
+lumped load and so places the block's clock up to 6.5 ps later than
+flat timing does. Every setup and hold arc and every late clock-to-output
+arc is therefore 10 ps larger than the model as written, and every early
+clock-to-output arc 10 ps smaller. The setup arc of ``rst_n`` is raised by
+the largest clock insertion delay at the late derate, because its bound
+leaves the clock latency out while a Liberty check counts from the clock
+pin. Each model is compared port by port with flat timing of the netlist
+on the sign-off's parasitics at every corner, with the drivers, loads,
+derates and uncertainty of the functional constraints on both sides
+(``make eco-views-check``), and the check fails on any arc tighter than
+flat timing. It was seen to fail on 1.0's fast view (278 arcs).
+
+9. Errata of Release 1.0
+========================
+
+9.1 Erratum 1: frequency loop gain
+----------------------------------
+
+Release 1.0 loses frames at high amplitude inside the specified range
+(9.0% of 100-byte frames at full scale, run 013), because its loop gain
+grows with the square of the amplitude. With ``FREQ_GAIN`` set to 11 in
+the ``LOOP`` register (0x000F040B) it loses no frame from amplitude 40 to
+127 within 60 kHz of either sign, 400 frames at each of 13 offsets and
+15 amplitudes (run 017). The weak end pays for it, as the following
+table shows for ``FREQ_GAIN`` of 12 and 11: frames lost of 3,600 within
+40 kHz, the median settled error in kHz and the median pull-in from
+40 kHz to within 5 kHz in visits. The losses and settled errors at 12
+are those of run 013, on the same frames, and the pull-in at 12 comes
+from a run of the same method at 40 kHz of either sign (run 017).
+
+=========  ========  ========  ===========  ===========  ===========  ===========
+Amplitude  Lost, 12  Lost, 11  Settled, 12  Settled, 11  Pull-in, 12  Pull-in, 11
+=========  ========  ========  ===========  ===========  ===========  ===========
+34         1,727     1,798     0.4          0.3          12           24
+37         12        11        0.3          0.2          10           21
+40         0         0         0.3          0.2          9            18
+=========  ========  ========  ===========  ===========  ===========  ===========
+
+At amplitude 50 the pull-in takes 11 visits in place of 5. The erratum
+leaves the settled error of 33 to 35 kHz with the samples a quarter chip
+from the chip boundary, which loses no frame. Release 1.1
+(``ID`` 0x42530101) fixes both, and its ``FREQ_GAIN`` has another meaning
+(Interface document, section 2).
+
+9.2 Erratum 2: timing views
+---------------------------
+
+The Liberty views and SPEF files of 1.0 were written from the layout
+tool's own extraction, which took the flow's estimate of 2 ohm a via cut
+where the technology gives 20 ohm, and so a fifth of the net resistance
+that the sign-off extracts. The clock trees came out about 45 ps early
+at the slow and fast corners, which makes hold and clock-to-output arcs
+optimistic. Against flat timing on the sign-off's parasitics, the 1.0
+arcs are optimistic by the amounts in the following table, in ps (run
+017).
+
+====================  ===============================  =====  =======  ====
+Arc                   Ports                            Slow   Typical  Fast
+====================  ===============================  =====  =======  ====
+Hold                  ``scan_in``                      52     57       58
+Hold                  sample and symbol stream inputs  39     40       41
+Hold                  AHB-Lite inputs, ``hresetn``     19     19       20
+Clock to output, max  ``scan_out``                     63     66       73
+Clock to output, max  stream outputs                   25     37       43
+Clock to output, max  ``ahb_hrdata``                   21     24       26
+Clock to output, min  ``ahb_hrdata[15]``, ``[20]``     4      0        0
+Setup                 ``rst_n``                        2,297  1,413    933
+====================  ===============================  =====  =======  ====
+
+A chip that times with the 1.0 views must add 60 ps of hold margin at
+every input of the block, 75 ps of setup margin on every path from an
+output, 5 ps of hold margin on paths from ``ahb_hrdata`` at the slow
+corner, and a ``rst_n`` bound tightened by 2.3 ns at slow, 1.5 ns at
+typical and 1.0 ns at fast. Flat timing with the 1.0 netlist and SPEF
+files is optimistic by the same amounts. The 45 and 53 ps of section 4.3
+measured mostly the delay of the driving cell at the clock pin (about
+50 ps at slow and 21 ps at fast), which the chip adds itself, and not
+this error. The plain SDC of 1.0 shares the fault: its port delays were
+moved by insertion delays taken on the same extraction, about 44 ps low
+at slow and 50 ps low at fast for ``clk``.
