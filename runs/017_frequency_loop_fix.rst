@@ -128,7 +128,31 @@ Timing  Amplitude 40  Amplitude 64  Amplitude 100
 Sweep at noise sigma 6
 ----------------------
 
-SIGMA6_TEXT
+The specification's noise bound, sigma 6, was run on 1.1 from amplitude
+50, its weakest specified amplitude, to 127 at the nine offsets within
+40 kHz (39,600 frames in 1,430 s on five workers). No frame was lost, as
+the following table shows (3,600 frames an amplitude, settled error
+median in kHz, pull-in median in visits).
+
+=========  ====  =======  ===========  =======
+Amplitude  Lost  Settled  Over 20 kHz  Pull-in
+=========  ====  =======  ===========  =======
+50         0     2.4      0.0%         5
+64         0     1.9      0.0%         4
+80         0     1.6      0.0%         3
+96         0     1.3      0.0%         3
+104        0     1.2      0.0%         3
+112        0     1.1      0.0%         3
+116        0     1.1      0.0%         3
+120        0     1.0      0.0%         3
+122        0     1.0      0.0%         3
+124        0     1.0      0.0%         3
+127        0     1.0      0.0%         3
+=========  ====  =======  ===========  =======
+
+The settled error at amplitude 50 is 2.4 kHz at this noise. The 2 kHz
+bound on the settled error applies at run 013's noise of sigma 2, where
+it is 0.9 kHz.
 
 Dead frame
 ----------
