@@ -34,8 +34,8 @@ ECO_RUN  := scripts/run_stage.sh $(ECO_LOGS)
 # ----------------------------------------------------------------------
 # Synthesis of the patched RTL
 # ----------------------------------------------------------------------
-# Same script and settings as 1.0; the file list is read once the copy
-# is written, so a patch may add a source file
+# Same script as 1.0; the file list is read once the copy is written,
+# so a patch may add a source file
 ECO_SYNTH   := $(ECO_BUILD)/synth
 ECO_NETLIST := $(ECO_SYNTH)/$(DESIGN).v
 ECO_RTL      = $(sort $(wildcard $(ECO_SRC)/rtl/*.v))
@@ -43,12 +43,27 @@ ECO_RTL      = $(sort $(wildcard $(ECO_SRC)/rtl/*.v))
 .PHONY: eco-synth
 eco-synth: $(ECO_NETLIST)
 
-$(ECO_STAMPS)/synth.sha: $(ECO_SRC)/tests/cases/smoke.hex FORCE
-	$(call stamp,$(ECO_RTL) $(SYNTH_SCRIPT) $(SDC) scripts/netlist_modules.py)
+# The new cones go into gaps of the routed layout, where their wires are
+# slower than in a fresh placement, so synthesis takes 2 ns of setup
+# uncertainty on the core clock in place of 0.25 (routed, 0.3 ns more
+# slack through the new cells). Synthesis reads an SDC only from its own
+# folder, so the flow constraints are written out whole beside the
+# netlist, with their source line left out.
+ECO_SYNTH_SDC := $(ECO_BUILD)/$(DESIGN)_eco_synth.sdc
+ECO_SYNTH_UNCERTAINTY := 2.0
+
+$(ECO_SYNTH_SDC): constraints/bintan_func.sdc $(FLOW_SDC) eco/eco.mk
+	@mkdir -p $(@D)
+	cat constraints/bintan_func.sdc > $@
+	grep -v '^source ' $(FLOW_SDC) >> $@
+	echo 'set_clock_uncertainty -setup $(ECO_SYNTH_UNCERTAINTY) [get_clocks clk]' >> $@
+
+$(ECO_STAMPS)/synth.sha: $(ECO_SRC)/tests/cases/smoke.hex $(ECO_SYNTH_SDC) FORCE
+	$(call stamp,$(ECO_RTL) $(SYNTH_SCRIPT) $(SDC) $(ECO_SYNTH_SDC) scripts/netlist_modules.py)
 
 $(ECO_NETLIST): $(ECO_STAMPS)/synth.sha
 	@mkdir -p $(@D)
-	SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(ECO_RTL)" SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT=$(@D) \
+	SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(ECO_RTL)" SYNTH_SDC=$(ECO_SYNTH_SDC) SYNTH_OUT=$(@D) \
 	    $(ECO_RUN) 1_synth $(SYNTH) $(SYNTH_SCRIPT)
 	python3 scripts/netlist_modules.py $(@D)/$(DESIGN)_hier.v --top $(DESIGN) --lef $(LEFS) \
 	    --counts $(@D)/cells_by_module.rpt --sync-list $(@D)/sync_first_stages.txt

@@ -8,6 +8,28 @@ source [file join [file dirname [info script]] .. .. flow common.tcl]
 # 1.0's worst path at the slow corner, and hold keeps its own margin
 set setup_bar $::env(ECO_SETUP_BAR)
 set hold_bar  $::env(ECO_HOLD_BAR)
+
+# The router's timing read 1.0's worst setup path 0.08 ns better than
+# sign-off did, so repairs keep guards above both bars
+set setup_guard 0.15
+set hold_guard  0.03
+
+# At the fast corner the router's timing read the SRAMs' input hold
+# 0.05 ns better than sign-off did (0.12 against 0.070 at an address
+# pin), while reset and flop ends agreed. The SRAM clock pins therefore
+# take that much more hold uncertainty in the stages that repair, on
+# top of the constraints' 0.05 ns, and the stage reports include it.
+set sram_hold_uncertainty 0.11
+
+proc guard_sram_hold {} {
+    global macros sram_hold_uncertainty
+    foreach macro $macros {
+        set cells [get_cells -quiet -filter "ref_name == $macro" *]
+        if {![llength $cells]} continue
+        set_clock_uncertainty -hold $sram_hold_uncertainty [get_pins -of_objects $cells -filter "lib_pin_name == A_CLK"]
+    }
+}
+
 set new_cell_list $build_dir/1_patch_cells.txt
 
 proc read_new_cells {} {
@@ -44,9 +66,11 @@ proc through_new {delay} {
 
 # Repair with the start's cells held, then legal places for what it
 # added or resized with the start's cells locked at their places; returns the changed
-# cells, which join the list of new cells
-proc repair_new_logic {} {
-    global setup_bar hold_bar repair_slew_margin repair_cap_margin new_cell_list
+# cells, which join the list of new cells. Setup is repaired up to the
+# target given, and hold buffers may not take a path below the bar and
+# its guard, as every path through them counts as a path of the patch.
+proc repair_new_logic {setup_target} {
+    global setup_bar setup_guard hold_bar hold_guard repair_slew_margin repair_cap_margin new_cell_list
     set block [ord::get_db_block]
     set cells [read_new_cells]
     set held {}
@@ -65,13 +89,17 @@ proc repair_new_logic {} {
     repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
     # Repair can shift a held cell by a site or two while it sizes its
     # neighbours, so every start cell is put back before legalizing
-    if {[through_new max] < $setup_bar} {
-        repair_timing -setup -setup_margin $setup_bar -remap
+    if {[through_new max] < $setup_target} {
+        repair_timing -setup -setup_margin $setup_target -remap
     }
     # A chain link that the patch moved holds no new cell, so hold is
-    # judged on every end; the start's own cells stay held either way
-    if {[through_new min] < $hold_bar || [worst_slack -min] < $hold_bar} {
-        repair_timing -hold -hold_margin $hold_bar
+    # judged on every end; the start's own cells stay held either way.
+    # Only ends under the margin get buffers: padding the others took
+    # 180 buffers for one end and cost the new paths 0.2 ns of setup.
+    set hold_target [expr {$hold_bar + $hold_guard}]
+    if {[through_new min] < $hold_target || [worst_slack -min] < $hold_target} {
+        repair_timing -hold -hold_margin $hold_target -hold_missed_only \
+            -setup_margin [expr {$setup_bar + $setup_guard}]
     }
 
     set changed {}

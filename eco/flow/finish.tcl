@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] eco_common.tcl]
 
 load_checkpoint 3_route 1
+guard_sram_hold
 
 set block [ord::get_db_block]
 
@@ -31,10 +32,10 @@ puts "paths through new cells: setup [format %.3f $setup_before], hold [format %
 # the new cells and the nets they drive or read; its cells then get legal
 # places with the start's cells locked, and their nets are routed anew
 set repaired 0
-if {$setup_before < $setup_bar || $hold_before < $hold_bar} {
+if {$setup_before < $setup_bar + $setup_guard || $hold_before < $hold_bar + $hold_guard} {
     set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_bottom_layer-$route_top_layer
     global_route -start_incremental
-    set changed [repair_new_logic]
+    set changed [repair_new_logic [expr {$setup_bar + $setup_guard}]]
     foreach inst $changed {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
