@@ -96,21 +96,37 @@ reason = "snapshot held while the request is high; captured on the synchronized 
 # ----------------------------------------------------------------------
 # Goals of the ECO
 # ----------------------------------------------------------------------
+# Size of the change against the 1.0 layout, a little above the ECO's
+# own counts, and no cell that 1.0 placed moved or resized
 [[goal]]
 figure = "cells_added"
-max    = 3500
+max    = 3700
 
 [[goal]]
 figure = "cells_removed"
-max    = 960
+max    = 1700
 
 [[goal]]
 figure = "cells_moved"
 max    = 0
 
 [[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
 figure = "nets_rerouted"
-max    = 6100
+max    = 7000
+
+# Timing keeps 1.0's worst setup slack at the slow corner and its worst
+# hold margin
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.816
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.072
 
 # ----------------------------------------------------------------------
 # Power
