@@ -112,3 +112,14 @@ eco-handoff: $(ECO_SIGNOFF_DIR)/report.json eco-views-check eco-check-sdc $(ECO_
 	    $(foreach corner,$(CORNERS),--item eco-views:$(ECO_VIEWS)/$(DESIGN)_$(corner).spef) \
 	    $(foreach sdc,$(ECO_HANDOFF_SDC),--item eco-views:$(sdc)) \
 	    $(foreach report,$(ECO_TIMING) $(ECO_TIMING_DIR)/excerpt.rst,--item eco-timing:$(report):timing/$(notdir $(report)))
+
+# ----------------------------------------------------------------------
+# Picture of the ECO
+# ----------------------------------------------------------------------
+# The cells that the ECO added, over those of 1.0 that kept their places
+.PHONY: eco-picture
+eco-picture: doc/$(DESIGN)_eco_cells.png
+
+doc/$(DESIGN)_eco_cells.png: $(ECO_FINAL).odb scripts/layout_pictures.py
+	$(ECO_RUN) 9_picture_eco $(KLAYOUT) -r scripts/layout_pictures.py -rd kind=eco \
+	    -rd def_file=$(ECO_FINAL).def -rd start=$(ECO_START).def -rd lefs="$(LEFS)" -rd out=$@

@@ -2,9 +2,10 @@
 # layout_pictures.py
 # Annotated layout and unit pictures of the routed block
 # ----------------------------------------------------------------------
-# Run as: klayout -zz -r scripts/layout_pictures.py -rd kind=layout|units
+# Run as: klayout -zz -r scripts/layout_pictures.py -rd kind=layout|units|eco
 #         -rd def_file=D -rd lefs="L1 L2" -rd out=PNG
 #         [-rd gds=G]                       for kind=layout
+#         [-rd start=D]                     for kind=eco, the layout before it
 #         [-rd scale=UM_PER_PIXEL]
 import re
 import sys
@@ -410,10 +411,62 @@ def units_picture():
     print(f"{'other cells':30s} {counts[None]:7d} cells")
 
 
+# ----------------------------------------------------------------------
+# Cells of an ECO
+# ----------------------------------------------------------------------
+def eco_picture():
+    sizes = read_sizes(lefs.split())
+    design = read_def(def_file, with_nets=False)
+    before = read_def(start, with_nets=False)["components"]
+
+    layout = pya.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("eco")
+    picture = Picture(layout, top)
+    die = design["die"]
+
+    outline = picture.layer(1, 0x202020, frame=0x909090)
+    outline.insert(pya.DBox(*die))
+    kept = picture.layer(2, 0x3a3a3a)
+    added = picture.layer(3, 0xffb000)
+    counts = Counter()
+    for name, component in design["components"].items():
+        if SKIPPED_MASTERS.match(component[0]) or sizes.get(component[0], (0, 0))[0] > MACRO_WIDTH:
+            continue
+        new = name not in before
+        (added if new else kept).insert(box_of(component, sizes))
+        counts[new] += 1
+
+    macros = macros_of(design, sizes)
+    macro_fill = picture.layer(70, 0x4a4a4a)
+    for _, box in macros:
+        macro_fill.insert(box)
+    draw_macros(picture, macros, backed=True)
+    draw_pin_groups(picture, design)
+
+    legend_x = die[2] + MARGIN + 40
+    swatch = 24.0
+    texts = picture.layer(95, 0xffffff)
+    y = die[3] - 40
+    picture.text(texts, "Standard cells of the ECO", legend_x, y, height=16)
+    for label, target in (("Added by the ECO", added), ("Kept in place", kept), ("SRAM macro", macro_fill)):
+        y -= 40.0
+        target.insert(pya.DBox(legend_x, y - swatch / 2, legend_x + swatch, y + swatch / 2))
+        picture.text(texts, label, legend_x + swatch + 12, y)
+
+    view = pya.LayoutView()
+    view.show_layout(layout, False)
+    window = pya.DBox(die[0] - MARGIN, die[1] - MARGIN, legend_x + 480, die[3] + MARGIN)
+    picture.render(view, out, window)
+    print(f"{counts[True]} cells added, {counts[False]} kept")
+
+
 if kind == "layout":
     layout_picture()
 elif kind == "units":
     units_picture()
+elif kind == "eco":
+    eco_picture()
 else:
     print(f"unknown picture kind {kind}")
     sys.exit(1)
