@@ -427,38 +427,69 @@ while {[llength $work]} {
     }
 }
 
+# The chain is closed over each removed register first, so that the scan
+# path that led into it, inverters and buffers too, is read by the next
+# flop when liveness is found. Repair and stitching left buffers and
+# inverter pairs between some flops and the next scan data pin, so a
+# buffer or inverter that reads the removed register is moved over too;
+# its other readers belong to the removed logic.
+proc scan_path_cell {inst} {
+    set master [[$inst getMaster] getName]
+    expr {[string match {sg13g2_buf_*} $master] || [string match {sg13g2_inv_*} $master]
+          || [string match {sg13g2_dlygate*} $master]}
+}
+dict for {inst _} $removed_registers {
+    set scan_in_net [[$inst findITerm SCD] getNet]
+    set q_net [[$inst findITerm Q] getNet]
+    if {$q_net ne "NULL"} {
+        foreach other [$q_net getITerms] {
+            if {[$other isInputSignal] && ([scan_reader $other] || [scan_path_cell [$other getInst]])} {
+                $other disconnect
+                $other connect $scan_in_net
+            }
+        }
+    }
+    touch $scan_in_net
+}
+
 # Live is what a port, a macro, a kept register or a new cell reads, so a
-# removed register that only feeds itself goes too; scan links do not count
+# removed register that only feeds itself goes too. A scan link keeps the
+# buffers on it, such as those of the scan inputs, but a removed register
+# that it reaches is closed over below, so only a functional read of one
+# is an error.
 set live {}
+set live_from {}
 set seen_nets {}
 set stack {}
 foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} { lappend stack [$bterm getNet] }
+    if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} { lappend stack [list [$bterm getNet] 0] }
 }
 foreach inst [$block getInsts] {
     if {!([dict exists $is_new $inst] || ([holds_state $inst] && ![dict exists $removed_registers $inst]))} continue
     foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && ![scan_reader $iterm] && [$iterm getNet] ne "NULL"} {
-            lappend stack [$iterm getNet]
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend stack [list [$iterm getNet] [scan_reader $iterm]]
         }
     }
 }
 while {[llength $stack]} {
-    set net [lindex $stack end]
+    lassign [lindex $stack end] net scan
     set stack [lrange $stack 0 end-1]
-    if {[dict exists $seen_nets $net] || [$net isSpecial]} continue
-    dict set seen_nets $net 1
+    if {[dict exists $seen_nets $net,$scan] || [$net isSpecial]} continue
+    dict set seen_nets $net,$scan 1
     set source [driver $net]
     if {$source eq ""} continue
     set inst [$source getInst]
     if {[dict exists $removed_registers $inst]} {
+        if {$scan} continue
         error "removed register [$inst getName] is still read through [$net getName]"
     }
-    if {[dict exists $live $inst] || [holds_state $inst] || [dict exists $is_new $inst]} continue
+    if {[holds_state $inst] || [dict exists $is_new $inst] || [dict exists $live_from $inst,$scan]} continue
+    dict set live_from $inst,$scan 1
     dict set live $inst 1
     foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && ![scan_reader $iterm] && [$iterm getNet] ne "NULL"} {
-            lappend stack [$iterm getNet]
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend stack [list [$iterm getNet] [expr {$scan || [scan_reader $iterm]}]]
         }
     }
 }
@@ -470,17 +501,6 @@ dict for {inst _} $candidates {
     set name [$inst getName]
     if {[dict exists $removed_registers $inst]} {
         set reason "register removed from the RTL"
-        set scan_in_net [[$inst findITerm SCD] getNet]
-        set q_net [[$inst findITerm Q] getNet]
-        if {$q_net ne "NULL"} {
-            foreach other [$q_net getITerms] {
-                if {[$other isInputSignal] && [scan_reader $other]} {
-                    $other disconnect
-                    $other connect $scan_in_net
-                }
-            }
-        }
-        touch $scan_in_net
         dict set chain_removed [plain_name $name] 1
     } elseif {[string match clkbuf* $name] || [string match clkload* $name]} {
         set reason "clock tree buffer left without sinks"
