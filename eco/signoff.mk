@@ -3,7 +3,7 @@
 # Sign-off, own checks and hand-off of release 1.1
 # ----------------------------------------------------------------------
 ECO_CONFIG      := signoff/$(DESIGN)_eco.toml
-ECO_SIGNOFF_RC  := build/signoff/$(DESIGN)_eco_rc
+ECO_SIGNOFF_RC  := $(ECO_SIGNOFF_OUT)
 ECO_SIGNOFF_DIR := build/signoff/$(DESIGN)_eco
 ECO_SIM_DIR     := $(ECO_BUILD)/sim
 ECO_RTL          = $(sort $(wildcard $(ECO_SRC)/rtl/*.v))
@@ -20,7 +20,7 @@ ECO_HANDOFF_SDC := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(ECO_VIE
 # views equal to them
 eco-parasitics: eco-all $(SOURCES)
 	signoff run $(ECO_CONFIG) --only parasitics --out $(ECO_SIGNOFF_RC)
-	$(MAKE) eco-views eco-views-check eco-views-check-bad ECO_SIGNOFF_OUT=$(ECO_SIGNOFF_RC)
+	$(MAKE) eco-views eco-views-check eco-views-check-bad
 
 eco-signoff: eco-parasitics
 	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_DIR)
