@@ -1,16 +1,167 @@
 .. ----------------------------------------------------------------------
 .. release_notes.rst
-.. Release notes of bintan 1.0
+.. Release notes of bintan
 .. ----------------------------------------------------------------------
 
-=========================
-Release Notes, bintan 1.0
-=========================
+=====================
+Release Notes, bintan
+=====================
+
+1. Release 1.1
+==============
+
+Release 1.1 of ``bintan`` fixes the frequency loop of 1.0, which lost
+frames at high amplitude inside the specified range and settled 33 to
+35 kHz off with the samples a quarter chip from the chip boundary (run
+013). It is an ECO of the routed 1.0 database: the outline, the pins and
+the place of every cell that 1.0 kept are unchanged, so a chip that has
+integrated 1.0 keeps its floorplan. Its design files are those of
+commit ``396f308``, signed off by the whole sign-off of run 018 with
+nothing pending. The release run and the reproduction from a clean
+checkout of the release commit are runs 019 and 020. ``ID`` reads
+0x42530101.
+
+1.1 Changes
+-----------
+
+The changes and their reasons are the following.
+
+* The frequency discriminator is divided by the power of the same
+  products, floored at 2^14, so the correction per visit no longer grows
+  with the square of the amplitude (specification sections 3.6 and 4.1).
+  Noise alone, whose power stays far below the floor, moves the loop
+  little.
+* Only products within 27 degrees of a quarter turn count, and their
+  weight falls to zero at that limit, so neither the eighth-turn products
+  of quarter-chip timing nor products crossing the limit bias the loop.
+* ``FREQ_GAIN`` now sets the gain of the normalized loop, 0.74 * 2^(
+  FREQ_GAIN - 13) on the chip boundary, with a default of 13, and ``ID``
+  reads 0x42530101 (Interface document, section 2).
+* The save job computes the correction in steps 0 to 3 and writes the
+  carrier word in step 4. No save job ends before step 9, so the new
+  frequency is written before any later load.
+* The bench adds the ``frequency_loop`` case to the run ``offsets``, and
+  the case generator fails any frame that ends more than 20 kHz off its
+  carrier. The same cases on the 1.0 model fail all 24 directed frames
+  (``make eco-cases-1.0``).
+* The timing views are written from the sign-off's own extraction of each
+  corner and checked against flat timing (integration notes, section 8).
+
+The RTL, model and bench changes stand as patches in ``eco/`` on the
+frozen 1.0 sources, and ``make eco-all`` lays them out on the 1.0
+database (run 018).
+
+1.2 Figures
+-----------
+
+The sign-off figures of 1.1 beside those of 1.0 are given in the
+following table (runs 014 and 018).
+
+============================  ===================  =============
+Figure                        1.0 (runs 014, 015)  1.1 (run 018)
+============================  ===================  =============
+Setup slack, func slow (ns)   +0.816               +0.819
+Setup slack, shift slow (ns)  +23.582              +23.162
+Hold slack, worst (ns)        +0.072               +0.073
+Clock insertion, slow (ns)    2.558                2.582
+Clock skew (ns)               0.226                0.990
+Port skew, func / shift (ns)  0.148 / 0.148        0.143 / 0.847
+Clock slew, typical (ps)      53.7                 94.6
+Synthesized cells             42,431               44,773
+Placed cells                  49,709               51,707
+Registers                     6,247                6,423
+Cell area (um2)               809,466              837,841
+Utilization (%)               59.02                60.29
+Die area (um2)                2,303,490            2,303,490
+Power, workload (mW)          47.1                 48.5
+Static drop (%)               0.138                0.138
+DRC violations                0                    0
+Router violations             0                    0
+Lines covered (%)             99.9                 99.3
+Branches covered (%)          99.3                 98.8
+Mutants, all and control (%)  90, 90               90, 90
+Windows per us, overruns      64, 0                64, 0
+Vias                          392,266              411,406
+Cells added, removed          --                   3,632, 1,634
+Cells moved, resized          --                   0, 0
+Nets rerouted                 --                   6,730
+============================  ===================  =============
+
+The loop figures of the model, with run 013's method, are given in the
+following table (run 017; 3,600 frames an amplitude within 40 kHz,
+noise sigma 2 unless stated).
+
+======================================  ===================  ===================
+Loop figure                             1.0, run 013         1.1, run 017
+======================================  ===================  ===================
+Frames lost, amplitude 40 to 127        374 at 124 and 127   none
+Frames lost at sigma 6, 50 to 127       not run              none
+Gain per visit, amplitude 40 to 127     0.22 to 2.33         0.40 to 0.48
+Settled error, median                   up to 40.7 kHz       at most 0.9 kHz
+Frames settled over 20 kHz off          10 to 82%            none
+Pull-in from 40 kHz at amplitude 50     5 visits             3 visits
+Frames lost at amplitude 34 and 37      1,727 and 12         1,653 and 1
+Drift over a dead frame, largest        3.2 kHz              4.0 kHz
+======================================  ===================  ===================
+
+1.3 Errata of 1.0
+-----------------
+
+Two errata of 1.0 are published in the integration notes, section 9.
+Erratum 1: with ``FREQ_GAIN`` set to 11, 1.0 loses no frame from
+amplitude 40 to 127 within 60 kHz, and its pull-in at the weak end takes
+twice as long (run 017). Erratum 2: 1.0's Liberty views and SPEF came
+from the layout tool's extraction with a tenth of the via resistance,
+and its hold and clock-to-output arcs are up to 58 and 73 ps optimistic
+against flat timing; a chip that times with them must add 60 ps of hold
+margin at the inputs and 75 ps of setup margin from the outputs.
+
+1.4 Open and Weak Items
+-----------------------
+
+The following items are open or weak in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Item
+     - Figure
+     - Source
+   * - Clock skew from the new flops' clock leaves
+     - 0.990 ns against 0.226 in 1.0; port skew 0.847 ns in ``shift``
+       (limit 1.5), 0.143 ns in ``func``; clock slew 94.6 ps (limit 150)
+     - run 018
+   * - Size of the patch
+     - the whole fan-in cone of each of 447 differing points, 3,279 cells
+       and 214 new registers
+     - run 018
+   * - Dead frame in the bench
+     - shortened to a PHR of 15 bytes with two sent; the full frame was
+       run on the model only (400 trials)
+     - run 017, specification 12.1
+   * - Mutants with no port-visible effect
+     - 19, 20, 28 and 92 of 1.1's draw survive; 101 cannot be reached;
+       the frequency saturation and the top power range are not covered
+     - specification 12.2, run 018
+   * - Kit's density rules
+     - not run; the extra DRC rules were clean on 1.0 and run on 1.1 in
+       run 019
+     - runs 018, 019
+   * - Static drop only, with assumed chip straps
+     - 0.138% on the block; the chip's share of the 3% adds
+     - run 018
+   * - Cells above the requirements' estimate
+     - about 44,800 synthesized against about 32,000; three lanes overran
+     - run 001
+
+2. Release 1.0
+==============
 
 Release 1.0 of ``bintan`` is the 32-channel O-QPSK DSSS despreader and
 correlator pool as one flat IHP SG13G2 block of 1,792.32 x 1,285.20 um,
 closed at 120 MHz on ``clk`` and 50 MHz on ``hclk`` in the modes ``func``
-and ``shift``. The release is the commit tagged ``v1.0``. Its design
+and ``shift``. The release is commit ``e41f59d``. Its design
 files are those of commit ``ad978a9``, with the RTL frozen at commit
 ``f0f1e3b``, and its figures come from the whole sign-off of run 014 and
 the release run 015 on the same layout, both ending in SIGNOFF PASS with
@@ -18,8 +169,8 @@ nothing pending. The reproduction of both from a clean checkout of the
 release commit, by ``make signoff`` and ``make handoff``, is recorded in
 run 016.
 
-1. Contents
-===========
+2.1 Contents
+------------
 
 The release holds the RTL, the reference model and the testbench, the
 constraints of both modes, the synthesis and layout scripts, the
@@ -43,8 +194,8 @@ Manifest                 SHA-256, make target and commit of every file
 Integration notes        ``doc/integration.rst``
 =======================  ===================================================
 
-2. Figures
-==========
+2.2 Figures
+-----------
 
 The main figures of the release are given in the following table, from
 run 014, repeated within the recorded bounds by run 015.
@@ -68,8 +219,8 @@ Global-route overflow       none                        none
 Clock insertion, slow       recorded                    2.56 ns
 ==========================  ==========================  ========================
 
-3. Changes since the Last Sign-off
-==================================
+2.3 Changes since the Last Sign-off
+-----------------------------------
 
 The changes against run 009 are the following.
 
@@ -87,8 +238,8 @@ The changes against run 009 are the following.
   with its pins open to the chip, Liberty and SPEF at the sign-off
   corners' capacitance, timing reports and the package with its manifest.
 
-4. Open and Weak Items
-======================
+2.4 Open and Weak Items
+-----------------------
 
 The following items are open or weak in this release, each with its
 figure and run.
@@ -120,8 +271,9 @@ figure and run.
        has a run
      - run 012
    * - Kit's extra DRC rules and density rules
-     - not run (``decks.extra_rules = false``, allowed over 10,000 cells)
-     - run 015
+     - not run (``decks.extra_rules = false``, allowed over 10,000 cells);
+       the extra rules, run later on the 1.0 layout, found nothing
+     - runs 015, 018
    * - Static drop only, with assumed chip straps
      - 0.138% on the block; the chip's share of the 3% adds
      - run 014

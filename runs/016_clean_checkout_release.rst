@@ -8,9 +8,9 @@ Run 016: Release 1.0 from a Clean Checkout
 ==============================================
 
 ``make signoff`` and then ``make handoff`` were run in a fresh clone of
-the tag ``v1.0`` (commit ``e41f59d``), with an empty build folder and an
-empty home folder. ``make signoff`` rebuilt synthesis, layout, the ECO
-round, the GDS and the views, ran the whole sign-off and the project's
+commit ``e41f59d``, the release commit of 1.0, with an empty build
+folder and an empty home folder. ``make signoff`` rebuilt synthesis,
+layout, the ECO round, the GDS and the views, ran the whole sign-off and the project's
 own checks in 26 minutes, and every figure matched runs 014 and 015 and
 ``runs/signoff.csv``::
 

@@ -179,7 +179,7 @@ run 004 was overwritten before its overflow was read.
      - 809,466
      - SIGNOFF PASS, release bars, own checks pass
    * - 016
-     - ``e41f59d`` (``v1.0``)
+     - ``e41f59d``
      - clean ``make signoff``, ``make handoff``
      - +0.816
      - 0
@@ -188,3 +188,23 @@ run 004 was overwritten before its overflow was read.
      - 0
      - 809,466
      - SIGNOFF PASS, same figures and package
+   * - 017
+     - ``687137f``
+     - model study
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - erratum 1 of 1.0 holds; 1.1 loop loses no frame from amplitude 40
+   * - 018
+     - ``396f308``
+     - ECO of 1.0, sign-off with ``--record``
+     - +0.819
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 837,841
+     - SIGNOFF PASS (1.1), own checks pass

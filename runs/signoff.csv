@@ -14,3 +14,18 @@ bintan,setup_slack_ns,0.815827
 bintan,synth_cells,42431
 bintan,timed_endpoints,38549
 bintan,wire_length_um,2.59993e+06
+bintan_eco,bench_overruns,0
+bintan_eco,bench_windows_per_us,64
+bintan_eco,cell_area_um2,837841
+bintan_eco,core_area_um2,2.22769e+06
+bintan_eco,die_area_um2,2.30349e+06
+bintan_eco,excepted_endpoints,738
+bintan_eco,exceptions,14
+bintan_eco,hold_slack_ns,0.073151
+bintan_eco,max_delays_ns,58.333
+bintan_eco,period_ns,8.333
+bintan_eco,power_mw,48.4552
+bintan_eco,setup_slack_ns,0.819455
+bintan_eco,synth_cells,44773
+bintan_eco,timed_endpoints,39605
+bintan_eco,wire_length_um,2.72377e+06
