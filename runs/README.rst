@@ -208,3 +208,13 @@ run 004 was overwritten before its overflow was read.
      - 0
      - 837,841
      - SIGNOFF PASS (1.1), own checks pass
+   * - 019
+     - ``9f1bb04``
+     - release run of 1.1, ``make release``
+     - +0.819
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 837,841
+     - SIGNOFF PASS, release bars, own checks pass; extra DRC clean
