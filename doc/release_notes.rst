@@ -15,10 +15,11 @@ frames at high amplitude inside the specified range and settled 33 to
 35 kHz off with the samples a quarter chip from the chip boundary (run
 013). It is an ECO of the routed 1.0 database: the outline, the pins and
 the place of every cell that 1.0 kept are unchanged, so a chip that has
-integrated 1.0 keeps its floorplan. Its design files are those of
-commit ``396f308``, signed off by the whole sign-off of run 018 with
-nothing pending. The release run and the reproduction from a clean
-checkout of the release commit are runs 019 and 020. ``ID`` reads
+integrated 1.0 keeps its floorplan. The release is commit ``9f1bb04``.
+Its design files are those of commit ``396f308``, signed off by the
+whole sign-off of run 018 with nothing pending, and the release run 019
+on the release commit and its reproduction from a clean checkout by
+``make signoff`` and ``make handoff`` (run 020) gave the same figures. ``ID`` reads
 0x42530101.
 
 1.1 Changes
@@ -145,8 +146,7 @@ The following items are open or weak in release 1.1.
        the frequency saturation and the top power range are not covered
      - specification 12.2, run 018
    * - Kit's density rules
-     - not run; the extra DRC rules were clean on 1.0 and run on 1.1 in
-       run 019
+     - not run; the extra DRC rules found nothing on 1.0 and 1.1
      - runs 018, 019
    * - Static drop only, with assumed chip straps
      - 0.138% on the block; the chip's share of the 3% adds

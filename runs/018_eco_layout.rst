@@ -34,6 +34,10 @@ Macro input pin (carrier bank)      56
 Output port                         1
 ==================================  =====
 
+New flops take the clock of their RTL. The pipes and the scheduler have
+no clock gates in either release, so none of the 214 new flops is
+gated, and the register file's gated flops are not touched.
+
 The patch brings in the fan-in cone of every point from the new netlist,
 3,279 cells with the 214 new registers as scan flops, and removes what
 no longer drives anything: 1,598 cells of the old cones, the 38

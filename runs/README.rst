@@ -218,3 +218,13 @@ run 004 was overwritten before its overflow was read.
      - 0
      - 837,841
      - SIGNOFF PASS, release bars, own checks pass; extra DRC clean
+   * - 020
+     - ``9f1bb04``
+     - clean ``make signoff``, ``make handoff``
+     - +0.819
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 837,841
+     - SIGNOFF PASS for 1.0 and 1.1, same figures and package

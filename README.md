@@ -18,12 +18,13 @@ outline, pins and placement of 1.0 kept.
 
 <img src="doc/bintan_layout.png" alt="Routed layout of bintan" width="640">
 
-Release 1.1 has the design files of commit `396f308`: the 1.0 sources
-with the patches in `eco/`, laid out as an ECO of the routed 1.0
-database. Its figures come from the whole sign-off of run 018 on that
-commit, SIGNOFF PASS with nothing pending. The release run and the
-reproduction from a clean checkout of the release commit are runs 019
-and 020. Release 1.0 is commit `e41f59d`, with the design files of
+Release 1.1 is commit `9f1bb04`, with the design files of commit
+`396f308`: the 1.0 sources with the patches in `eco/`, laid out as an
+ECO of the routed 1.0 database. Its figures come from the whole sign-off
+of run 018 on the design files, SIGNOFF PASS with nothing pending,
+repeated by the release run 019 on the release commit and by
+`make signoff` and `make handoff` from a clean checkout of it (run
+020). Release 1.0 is commit `e41f59d`, with the design files of
 commit `ad978a9` (runs 014 to 016); `make` still rebuilds its database.
 What each release contains, the errata of 1.0 and every open item are
 in [doc/release_notes.rst](doc/release_notes.rst).
@@ -55,7 +56,7 @@ The table of runs is `runs/README.rst`; sign-off's own figures are in
 | Static IR drop | 3% per rail | 0.138% (1.66 mV) | 0.138% (1.66 mV) |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met | met |
 | Global routing | no overflow at the adjusted capacity | no overflow | no overflow in the incremental route |
-| DRC, LVS, antennas | clean | clean; kit's extra rules clean (run 018) | clean |
+| DRC, LVS, antennas | clean | clean; kit's extra rules clean (run 018) | clean; kit's extra rules clean (run 019) |
 | Coverage | 90% lines and branches | 99.9% lines, 99.3% branches | 99.3% lines, 98.8% branches |
 | Mutants | 85% of 30, 70% of 20 in control | 90%, 90% | 90%, 90% |
 | Power | recorded | 47.1 mW on the workload run | 48.5 mW |
@@ -92,8 +93,8 @@ Open, weak or not run, with reasons:
   reached (specification section 12.2). In 1.1 the frequency never
   saturates in any case, and the power never reaches 2^19, so those
   lines of the scheduler are not covered.
-- The kit's density rules were not run; its extra DRC rules were run on
-  the 1.0 layout (clean) and run on the 1.1 layout in run 019. The drop
+- The kit's density rules were not run; its extra DRC rules found
+  nothing on the 1.0 and 1.1 layouts (runs 018 and 019). The drop
   analysis is static, with the chip's TopMetal2 straps taken as 10 um
   wide on a 150 um pitch.
 - The requirements' estimate of 32,000 cells could not be met with the
