@@ -579,3 +579,9 @@ include eco/eco.mk
 include eco/views.mk
 include eco/bench.mk
 include eco/signoff.mk
+
+# ----------------------------------------------------------------------
+# Release 2.0
+# ----------------------------------------------------------------------
+include compact/compact.mk
+include compact/signoff.mk

@@ -1,0 +1,15 @@
+# ----------------------------------------------------------------------
+# bintan_compact_flow.sdc
+# Layout constraints of release 2.0
+# ----------------------------------------------------------------------
+# 1.0's layout constraints, with rst_n removal timed as the scan shift
+# constraints time it: in shift the reset synchronizer passes rst_n
+# through, and its short wire into the synchronizer's own reset pins is
+# checked for removal at the fast corner
+source [file join [file dirname [info script]] .. .. constraints bintan_flow.sdc]
+
+# rst_n arrives at the mean clock arrival of the core registers, as the
+# shift constraints launch it, in place of the ideal edge
+set_input_delay {*}[at_mean_arrival clk] 0.0 [get_ports rst_n]
+# Its removal is checked against the clock at every reset pin it reaches
+unset_path_exceptions -hold -from [get_ports rst_n]
