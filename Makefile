@@ -237,6 +237,7 @@ check-floorplan: $(BUILD)/3_3_place_repair.odb
 # The bad case must fail the check, not crash it; this target passes
 # only if it does
 check-floorplan-bad:
+	@mkdir -p $(BUILD)/reports
 	@python3 scripts/check_floorplan.py tests/cases/flow/bad_floorplan.def --lef $(LEFS) \
 	    > $(BUILD)/reports/check_floorplan_bad.txt; status=$$?; \
 	cat $(BUILD)/reports/check_floorplan_bad.txt; \

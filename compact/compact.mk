@@ -139,3 +139,49 @@ check-inputs-1.0-bad:
 	else \
 	    echo "changed 1.0 settings were not caught"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------
+# Checks of the placed block, as CI runs them
+# ----------------------------------------------------------------------
+CMP_PLACED    := $(CMP_BUILD)/3_3_place_repair
+CMP_CI_SDC    := $(SDC) $(CMP_SDC)
+CMP_EQUIV_DIR := $(CMP_BUILD)/equiv
+CMP_EARLY_OUT := build/signoff-early-compact
+
+.PHONY: compact-ci-flow compact-ci-checks compact-check-ci-bad compact-equiv compact-early
+
+compact-ci-flow: $(CMP_PLACED).odb compact-ci-checks compact-check-floorplan
+
+# Each mode's constraints and the layout constraints of 2.0, one session
+# each: unmatched objects, unconstrained endpoints, placement, supplies
+compact-ci-checks: $(CMP_PLACED).odb
+	@for sdc in $(CMP_CI_SDC); do \
+	    BUILD_DIR=$(CMP_BUILD) STAGE_SCRIPT=flow/ci_checks.tcl CI_SDC=$$sdc \
+	        $(CMP_RUN) ci_checks_$$(basename $$sdc .sdc) $(PNR) $(CMP_FLOW)/stage.tcl || exit 1; \
+	done
+
+# A constraint that matches nothing must stop CI; this target passes only
+# if the checks fail on such a file
+compact-check-ci-bad: $(CMP_PLACED).odb
+	@if BUILD_DIR=$(CMP_BUILD) STAGE_SCRIPT=flow/ci_checks.tcl CI_SDC=tests/cases/flow/bad_constraints.sdc \
+	        $(PNR) $(CMP_FLOW)/stage.tcl > $(CMP_LOGS)/ci_checks_bad.log 2>&1; then \
+	    echo "bad constraints passed the checks"; exit 1; \
+	else \
+	    grep -A3 '^FAIL' $(CMP_BUILD)/reports/ci_checks_bad_constraints.rpt; \
+	    echo "bad constraints failed the checks of 2.0, as they should"; \
+	fi
+
+# The placed netlist of 2.0 against the patched sources, as 1.0's equiv
+compact-equiv: $(CMP_PLACED).odb
+	$(CMP_RUN) 10_equiv_job $(EQUIV_JOB) --work $(CMP_EQUIV_DIR) --top $(DESIGN) \
+	    --netlist $(CMP_PLACED).v --stages $(CMP_SYNTH)/stages \
+	    $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --clock ,$(EQUIV_CLOCKS)) \
+	    $(addprefix --hold ,$(EQUIV_HOLD)) $(addprefix --drop ,$(EQUIV_DROP)) \
+	    --wall $(EQUIV_WALL) --threads $(THREADS) $(ECO_RTL)
+	cd $$(realpath $(CMP_EQUIV_DIR)) && \
+	    $(CURDIR)/scripts/run_stage.sh $(abspath $(CMP_LOGS)) 10_equiv $(EQUIV) job.yaml
+	@grep -h 'Verdict' $(CMP_LOGS)/10_equiv.log
+
+compact-early: $(CMP_PLACED).odb
+	$(CMP_RUN) 10_early signoff run $(CMP_CONFIG) --early $(CMP_PLACED).def --out $(CMP_EARLY_OUT)
+	@tail -n 1 $(CMP_LOGS)/10_early.log

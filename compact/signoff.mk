@@ -194,3 +194,28 @@ compact-handoff: $(CMP_SIGNOFF_DIR)/report.json
 	    $(foreach corner,$(CORNERS),--item compact-views:$(CMP_VIEWS)/$(DESIGN)_$(corner).spef) \
 	    $(foreach sdc,$(CMP_HANDOFF_SDC),--item compact-views:$(sdc)) \
 	    $(foreach report,$(CMP_TIMING) $(CMP_BUILD)/timing/excerpt.rst,--item compact-timing:$(report):timing/$(notdir $(report)))
+
+# ----------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------
+# The layout and the map of the units of 2.0, as 1.0's, and the route
+# demand over capacity of its first global route, whole die
+CMP_CONGESTION_REPORT := $(CMP_BUILD)/reports/5_1_congestion_incremental.rpt
+
+compact-pictures: doc/$(CMP_DESIGN)_layout.png doc/$(CMP_DESIGN)_units.png $(CMP_BUILD)/pictures/congestion.png
+
+doc/$(CMP_DESIGN)_layout.png: $(CMP_FINAL).gds scripts/layout_pictures.py
+	$(CMP_RUN) 9_picture_layout $(KLAYOUT) -r scripts/layout_pictures.py -rd kind=layout \
+	    -rd def_file=$(CMP_FINAL).def -rd gds=$(CMP_FINAL).gds -rd lefs="$(LEFS)" -rd out=$@
+
+doc/$(CMP_DESIGN)_units.png: $(CMP_FINAL).odb scripts/layout_pictures.py
+	$(CMP_RUN) 9_picture_units $(KLAYOUT) -r scripts/layout_pictures.py -rd kind=units \
+	    -rd def_file=$(CMP_FINAL).def -rd lefs="$(LEFS)" -rd out=$@
+
+$(CMP_BUILD)/pictures/congestion.png: $(CMP_BUILD)/5_1_route_global.odb scripts/congestion_map.py
+	@mkdir -p $(@D)
+	python3 scripts/congestion_map.py --def $(CMP_BUILD)/5_1_route_global.def \
+	    --guide $(CMP_BUILD)/5_1_route_global.guide --report $(CMP_CONGESTION_REPORT) --lef $(LEFS) \
+	    --adjustment $$(sed -n 's/^set route_adjustment *//p' flow/settings.tcl) \
+	    --region $$(sed -n 's/^set fp_die *{\(.*\)}/\1/p' $(CMP_FLOW)/settings.tcl) \
+	    --title "GLOBAL ROUTE, RELEASE 2.0" --scale 3 --out $@

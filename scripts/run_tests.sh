@@ -19,25 +19,39 @@ signoff_ci() {
     ! grep '^SIGNOFF' "$log" | tail -n 1 | grep -Eq 'SIGNOFF (FAIL|ERROR)'
 }
 
-# Release 1.1: the patched copy and its cases, then the same checks
-signoff_ci_eco() {
+# The lock check alone, for a configuration whose other checks run
+# elsewhere
+signoff_lock() {
+    local config=$1 out=$2
+    signoff run "$config" --only lock --out "$out" 2>&1 | tee "$out.log"
+    local status=${PIPESTATUS[0]}
+    [ "$status" -eq 0 ] || return "$status"
+    ! grep '^SIGNOFF' "$out.log" | tail -n 1 | grep -Eq 'SIGNOFF (FAIL|ERROR)'
+}
+
+# Release 2.0 shares release 1.1's patched copy of the sources and its
+# cases: the copy first, then the checks
+signoff_ci_compact() {
     $make eco-src || return $?
-    signoff_ci signoff/bintan_eco.toml build/signoff-ci-eco
+    signoff_ci signoff/bintan_compact.toml build/signoff-ci-compact
 }
 
 steps=(
     "unit benches|$make unit"
     "unit faults|$make unit-faults"
-    "sign-off lock design bench coverage mutants|signoff_ci"
-    "1.1 sign-off lock design bench coverage mutants|signoff_ci_eco"
-    "flow to placement|$make ci-flow"
-    "four-state reset|$make reset-state"
+    "inputs of 1.0 unchanged|$make check-inputs-1.0"
+    "changed 1.0 input caught|$make check-inputs-1.0-bad"
+    "1.0 sign-off lock|signoff_lock signoff/bintan.toml build/signoff-ci-lock"
+    "1.1 sign-off lock|signoff_lock signoff/bintan_eco.toml build/signoff-ci-eco-lock"
+    "2.0 sign-off lock design bench coverage mutants|signoff_ci_compact"
+    "2.0 flow to placement|$make compact-ci-flow"
+    "four-state reset|$make compact-reset-state"
     "four-state reset fault caught|$make reset-state-bad"
     "bad floorplan caught|$make check-floorplan-bad"
-    "grown netlist caught|$make check-outline-bad"
-    "bad constraints caught|$make check-ci-bad"
-    "equivalence of placed netlist|$make equiv"
-    "early sign-off|$make early"
+    "grown netlist caught|$make compact-check-outline-bad"
+    "bad constraints caught|$make compact-check-ci-bad"
+    "equivalence of placed netlist|$make compact-equiv"
+    "early sign-off|$make compact-early"
 )
 
 timings=()
