@@ -77,6 +77,8 @@ compact-eco:          $(CMP_BUILD)/7_eco.gds
 # ----------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------
+# In the sub-make of the views, 1.1's rule streams the same file
+ifndef CMP_SUBMAKE
 $(CMP_STAMPS)/7_eco_gds.sha: $(CMP_BUILD)/7_eco.odb FORCE
 	$(call stamp,$(CMP_BUILD)/7_eco.def scripts/def2gds.py)
 
@@ -85,6 +87,7 @@ $(CMP_BUILD)/7_eco.gds: $(CMP_STAMPS)/7_eco_gds.sha
 	    -rd def_file=$(CMP_BUILD)/7_eco.def -rd out=$@ -rd top=$(DESIGN) \
 	    -rd lyt=$(PLATFORM)/sg13g2.lyt \
 	    -rd lefs="$(LEFS)" -rd gds="$(CELL_GDS)"
+endif
 
 # ----------------------------------------------------------------------
 # Supply feed points

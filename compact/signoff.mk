@@ -28,7 +28,8 @@ compact-all: compact-eco $(CMP_SOURCES)
 # layout, sign-off extraction and folder: the sign-off's own extraction
 # of each corner with the model margin, and a check that fails on any
 # arc tighter than flat timing
-CMP_VIEW_VARS := ECO_FINAL=$(CMP_FINAL) ECO_SIGNOFF_OUT=$(CMP_SIGNOFF_RC) ECO_VIEWS=$(CMP_VIEWS)
+# The sub-make leaves out this include's own rules for the same files
+CMP_VIEW_VARS := ECO_FINAL=$(CMP_FINAL) ECO_SIGNOFF_OUT=$(CMP_SIGNOFF_RC) ECO_VIEWS=$(CMP_VIEWS) CMP_SUBMAKE=1
 
 compact-views: $(CMP_FINAL).gds
 	$(MAKE) $(CMP_VIEW_LIBS) $(CMP_VIEW_SPEFS) eco-views-check $(CMP_VIEW_VARS)
@@ -121,6 +122,7 @@ compact-rf-metrics: $(CMP_FINAL).odb
 # ----------------------------------------------------------------------
 # Plain constraints, abstract and timing reports
 # ----------------------------------------------------------------------
+ifndef CMP_SUBMAKE
 # cmp_handoff_sdc: mode, corner
 define cmp_handoff_sdc
 $(CMP_VIEWS)/$(DESIGN)_$(1)_$(2).sdc: $(CMP_VIEWS)/$(DESIGN)_$(2).lib $(CMP_VIEWS)/$(DESIGN)_$(2).spef \
@@ -137,6 +139,7 @@ $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call cmp_handoff_sd
 # only read
 $(CMP_VIEWS)/$(DESIGN)_%.lib $(CMP_VIEWS)/$(DESIGN)_%.spef:
 	@echo "no view $@: run make compact-views first" >&2; exit 1
+endif
 
 compact-check-sdc: $(CMP_HANDOFF_SDC)
 	@mkdir -p $(CMP_LOGS)
@@ -219,3 +222,35 @@ $(CMP_BUILD)/pictures/congestion.png: $(CMP_BUILD)/5_1_route_global.odb scripts/
 	    --adjustment $$(sed -n 's/^set route_adjustment *//p' flow/settings.tcl) \
 	    --region $$(sed -n 's/^set fp_die *{\(.*\)}/\1/p' $(CMP_FLOW)/settings.tcl) \
 	    --title "GLOBAL ROUTE, RELEASE 2.0" --scale 3 --out $@
+
+# ----------------------------------------------------------------------
+# Integration tables
+# ----------------------------------------------------------------------
+# Generated includes of the integration notes' 2.0 section, from 2.0's
+# final layout; the commit they name is the one checked out
+.PHONY: compact-doc-tables
+compact-doc-tables: doc/$(CMP_DESIGN)_pins.inc doc/$(CMP_DESIGN)_scan.inc
+
+doc/$(CMP_DESIGN)_pins.inc: $(CMP_FINAL).odb scripts/pin_table.py
+	python3 scripts/pin_table.py $(CMP_FINAL).def --out $@ --commit $(DOC_COMMIT)
+
+doc/$(CMP_DESIGN)_scan.inc: $(CMP_FINAL).odb scripts/scan_table.py
+	python3 scripts/scan_table.py $(CMP_BUILD)/scan_chains.txt --out $@ --commit $(DOC_COMMIT)
+
+# ----------------------------------------------------------------------
+# Area figures
+# ----------------------------------------------------------------------
+# Placed utilization, standard-cell density of the core free of macros
+# and the register file's local density, of 2.0 and of 1.1's layout
+.PHONY: compact-area
+CMP_CORE := $$(sed -n 's/^set fp_core *{\(.*\)}/\1/p' $(CMP_FLOW)/settings.tcl)
+ECO_CORE := $$(sed -n 's/^set fp_core *{\(.*\)}/\1/p' flow/settings.tcl)
+
+compact-area: $(CMP_FINAL).odb scripts/area_figures.py
+	@mkdir -p $(CMP_BUILD)/reports
+	python3 scripts/area_figures.py $(CMP_BUILD)/3_3_place_repair.def --lef $(LEFS) --core $(CMP_CORE) \
+	    --name "2.0 placed" --module u_softchip_rf --json $(CMP_BUILD)/reports/area_placed.json
+	python3 scripts/area_figures.py $(CMP_FINAL).def --lef $(LEFS) --core $(CMP_CORE) \
+	    --name "2.0 final" --module u_softchip_rf --json $(CMP_BUILD)/reports/area_final.json
+	python3 scripts/area_figures.py $(ECO_FINAL).def --lef $(LEFS) --core $(ECO_CORE) \
+	    --name "1.1 final" --module u_softchip_rf --json $(CMP_BUILD)/reports/area_1.1.json
