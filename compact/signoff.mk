@@ -254,3 +254,21 @@ compact-area: $(CMP_FINAL).odb scripts/area_figures.py
 	    --name "2.0 final" --module u_softchip_rf --json $(CMP_BUILD)/reports/area_final.json
 	python3 scripts/area_figures.py $(ECO_FINAL).def --lef $(LEFS) --core $(ECO_CORE) \
 	    --name "1.1 final" --module u_softchip_rf --json $(CMP_BUILD)/reports/area_1.1.json
+
+# ----------------------------------------------------------------------
+# Figures of the three releases
+# ----------------------------------------------------------------------
+# Every figure of the latest sign-off report of 1.0, 1.1 and 2.0 in the
+# build, for the run record of 2.0; the labels name the runs
+COMPARE_1   ?= 1.0
+COMPARE_2   ?= 1.1
+COMPARE_3   ?= 2.0
+COMPARE_OUT ?= $(CMP_BUILD)/reports/figures.inc
+
+.PHONY: compact-compare
+compact-compare: $(SIGNOFF_OUT)/report.json $(ECO_SIGNOFF_DIR)/report.json $(CMP_SIGNOFF_DIR)/report.json
+	python3 scripts/compare_reports.py \
+	    "$(COMPARE_1)=$(SIGNOFF_OUT)/report.json" \
+	    "$(COMPARE_2)=$(ECO_SIGNOFF_DIR)/report.json" \
+	    "$(COMPARE_3)=$(CMP_SIGNOFF_DIR)/report.json" \
+	    --base 2 --title "Sign-off figures of 1.0, 1.1 and 2.0; make compact-compare" --out $(COMPARE_OUT)

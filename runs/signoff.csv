@@ -14,6 +14,21 @@ bintan,setup_slack_ns,0.815827
 bintan,synth_cells,42431
 bintan,timed_endpoints,38549
 bintan,wire_length_um,2.59993e+06
+bintan_compact,bench_overruns,0
+bintan_compact,bench_windows_per_us,64
+bintan_compact,cell_area_um2,827907
+bintan_compact,core_area_um2,1.81044e+06
+bintan_compact,die_area_um2,1.8805e+06
+bintan_compact,excepted_endpoints,738
+bintan_compact,exceptions,14
+bintan_compact,hold_slack_ns,0.048123
+bintan_compact,max_delays_ns,58.333
+bintan_compact,period_ns,8.333
+bintan_compact,power_mw,48.1162
+bintan_compact,setup_slack_ns,0.727349
+bintan_compact,synth_cells,43712
+bintan_compact,timed_endpoints,39611
+bintan_compact,wire_length_um,2.62245e+06
 bintan_eco,bench_overruns,0
 bintan_eco,bench_windows_per_us,64
 bintan_eco,cell_area_um2,837841

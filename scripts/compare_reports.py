@@ -8,7 +8,8 @@
 Each report is given as LABEL=PATH to its report.json. A row is a figure
 that any report holds, in the order of the last report; a report that
 lacks it shows a dash. The last column is the change of the last report
-against the first, where both hold the figure. Exits 1 when a report
+against the base report (--base, counted from 1, default the first),
+where both hold the figure. Exits 1 when a report
 cannot be read or holds no figures.
 """
 import argparse
@@ -37,6 +38,7 @@ def main():
     parser.add_argument("reports", nargs="+", help="LABEL=PATH of a report.json")
     parser.add_argument("--out", required=True, help="RST file to write")
     parser.add_argument("--title", default="", help="comment line above the table")
+    parser.add_argument("--base", type=int, default=1, help="report that the change is counted from, from 1")
     args = parser.parse_args()
 
     labels, figures = [], []
@@ -56,13 +58,16 @@ def main():
         labels.append(label)
         figures.append(values)
 
+    if not 1 <= args.base <= len(figures):
+        sys.exit(f"--base {args.base}: there are {len(figures)} reports")
+    base = figures[args.base - 1]
     names = list(figures[-1])
     for values in figures[:-1]:
         names += [name for name in values if name not in names]
-    rows = [["Figure"] + labels + ["Change"]]
+    rows = [["Figure"] + labels + [f"Change from {labels[args.base - 1]}"]]
     for name in names:
         cells = [show(values.get(name)) for values in figures]
-        first, last = figures[0].get(name), figures[-1].get(name)
+        first, last = base.get(name), figures[-1].get(name)
         change = "-" if first is None or last is None else show(last - first) if last != first else "0"
         rows.append([f"``{name}``"] + cells + [change])
     widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
