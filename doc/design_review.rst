@@ -243,3 +243,62 @@ The findings are listed in the following table.
        both meanings of ``FREQ_GAIN`` by release.
      - ``smoke`` run reads ``ID`` in the 1.1 bench; ``registers`` run
        checks the 1.1 reset value of ``LOOP``.
+   * - DR-C1
+     - The register file routed clean at 1.0 only with one site of
+       padding at a target density of 0.62, and its other levers (two-cut
+       rail vias, the Metal5 grid) are spent; a global target near 0.70
+       in the compact outline makes it about 13% denser than at 1.0.
+     - medium
+     - Release 2.0 places the rest of the core at a target density of
+       0.67 and gives the register file's read logic three sites of
+       padding, which holds its local density at 1.0's (specification
+       section 14.4); judged at global route before any detailed route.
+     - Congestion maps of the first global route (one overflow edge, in
+       the register file, at two sites) and of the final one (none),
+       register file's placed area and longest read-port net
+       (``make compact-rf-metrics``, ``make compact-area``; run 021).
+   * - DR-C2
+     - 1.0 signs off its ECO stage's database, whose delay cells close
+       ``rst_n`` removal at the reset synchronizer in ``shift`` at the
+       fast corner; the flow's constraints do not time that removal, so
+       a new layout ending at finish would fail it at sign-off.
+     - medium
+     - 2.0's flow ends with 1.0's scripted ECO stage, and 2.0's layout
+       constraints time ``rst_n`` removal as the ``shift`` constraints
+       do (specification section 14.8).
+     - Sign-off hold in ``shift`` at the fast corner of 2.0 (run 022).
+   * - DR-C3
+     - Requirement 11 and the exit criteria fix 56% starting
+       utilization, and the floorplan check holds 55% to 57%, while 2.0
+       targets 70%.
+     - medium
+     - 2.0's outline is its own target, for the derivative alone: at
+       most 1,900,000 um2 of die at 70% within one point, in its own
+       settings and floorplan check (specification section 14.1); 1.0
+       and 1.1 remain the 56% block.
+     - ``make compact-check-floorplan`` (70.07%) and
+       ``make compact-check-outline-bad``; sign-off goal ``die_area_um2``
+       of 2.0 (run 022).
+   * - DR-C4
+     - Once CI moves to 2.0, nothing on a landing shows that 1.0 still
+       rebuilds unchanged, though 1.1's ECO needs its database exactly;
+       the feed-point file, rewritten from the top layout, would move
+       1.0's and 1.1's drop figure if rebuilt from 2.0.
+     - low
+     - Every input of a 1.0 stage stays byte-identical; 2.0 has its own
+       settings, layout constraints, feed points, design description,
+       build folder and views through ``compact/`` (specification
+       section 14.10).
+     - CI step ``make check-inputs-1.0``, seen to fail on a changed input
+       (``make check-inputs-1.0-bad``, also in CI); ``make signoff`` from
+       a clean checkout rebuilds 1.0 and 1.1 to their records (run 024).
+   * - DR-C5
+     - CI takes about 17 minutes, of which 455 s is 1.1's lock, design,
+       bench, coverage and mutants; adding 2.0's configuration brings it
+       to about 25 minutes.
+     - low
+     - CI runs those checks on 2.0's configuration and only the lock
+       check on 1.1's and 1.0's; 2.0's flow to placement, early sign-off
+       and equivalence proof replace 1.0's.
+     - CI time recorded in the run record of the clean checkout
+       (run 024).

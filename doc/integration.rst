@@ -16,9 +16,11 @@ document.
 
 Release 1.1 is an ECO of the 1.0 layout that keeps its outline, pins
 and placement (section 8), so a chip that has integrated 1.0 takes 1.1
-with the same floorplan. Sections 1 to 7 describe the views of 1.0 where
-they name ``views/`` and ``make handoff``. Section 8 gives what changed
-for 1.1, and section 9 the errata of 1.0.
+with the same floorplan. Release 2.0 is the function of 1.1 in a smaller
+outline of 1,620.48 x 1,160.46 um, for the concentrator's cost-reduced
+spin (section 10). Sections 1 to 7 describe the views of 1.0 where they
+name ``views/`` and ``make handoff``. Section 8 gives what changed for
+1.1, section 9 the errata of 1.0, and section 10 what differs in 2.0.
 
 1. Hand-off Views
 =================
@@ -436,3 +438,78 @@ measured mostly the delay of the driving cell at the clock pin (about
 this error. The plain SDC of 1.0 shares the fault: its port delays were
 moved by insertion delays taken on the same extraction, about 44 ps low
 at slow and 50 ps low at fast for ``clk``.
+
+10. Release 2.0
+===============
+
+Release 2.0 is the RTL of 1.1 (``ID`` 0x42530101) synthesized and laid
+out afresh in the compact outline; its function, registers, resets,
+clocks, modes, port budgets and scan protocol are those of 1.1, as given
+in sections 3 to 6. ``make compact-handoff`` builds its views into
+``build/handoff_compact/`` with the same manifest, and the abstract and
+Liberty views are committed in ``compact/views/``.
+
+10.1 Outline and pins
+---------------------
+
+The die is 1,620.48 x 1,160.46 um (1,880,502 um2), against
+1,792.32 x 1,285.20 um for 1.0 and 1.1. Every pin keeps its name, edge,
+layer and order, and the groups are spread over the new edges by the
+rules of section 2: the sample stream between the two pairs of sample
+buffers on the west edge, the symbol stream over the middle half of the
+east edge, the AHB-Lite port with ``hclk`` and ``hresetn`` on the north
+edge and the clock, reset, test and scan pins on the south edge, both
+east of the context banks. The pins of 2.0's routed layout are given in
+the following table, generated from its DEF as the table of section 2.
+
+.. include:: bintan_compact_pins.inc
+
+The supply pins are 21 TopMetal1 straps of each net, 5 um wide on a
+75 um pitch as in 1.0, at the x positions of the table. The chip's
+TopMetal2 straps are taken as in section 7.1, on 2.0's outline.
+
+10.2 What differs from 1.1
+--------------------------
+
+What the chip owner meets differently in 2.0 is given in the following
+table.
+
+===============  ==============================================================
+Item             2.0 against 1.1
+===============  ==============================================================
+Outline          1,620.48 x 1,160.46 um, 18.4% less die; new abstract
+Pins             same names, edges, layers and order; new positions
+                 (section 10.1); AHB-Lite pins on about 3.8 um in place of
+                 5.8 um
+Supply straps    21 straps of each net in place of 23 of ``VDD`` and 24 of
+                 ``VSS``, same width and pitch
+Clock            mean insertion delay of ``clk`` 2.424, 1.507 and 1.005 ns at
+                 slow, typical and fast (1.1: 2.582, 1.608, 1.076); ``hclk``
+                 0.682, 0.436 and 0.302 ns (1.1: 0.672, 0.430, 0.297)
+Timing models    written as 1.1's (section 8.2), from 2.0's sign-off
+                 extraction, with the 10 ps margin, and checked against flat
+                 timing (1,665 arcs, none tighter)
+Constraints      the plain SDC of each mode and corner is written from 2.0's
+                 netlist and parasitics, so its port delays follow 2.0's
+                 insertion delays
+Scan chains      eight chains of 803 flops, stitched afresh by location: the
+                 order of the flops in each chain differs from 1.1's, and the
+                 ``hclk`` segment stays in the middle of chain 7
+Drop             0.192% (2.30 mV) static drop of the block, against 0.138%;
+                 2.808% of the supply is left for the chip's grid
+Power            48.1 mW on the workload run, against 48.5 mW
+===============  ==============================================================
+
+The scan chains of 2.0's routed layout are given in the following table.
+
+.. include:: bintan_compact_scan.inc
+
+10.3 Errata
+-----------
+
+2.0 has the function of 1.1 and shares its errata status: neither
+erratum of section 9 applies. Erratum 1 is fixed by 1.1's frequency
+loop, which 2.0 carries unchanged, and 2.0's views are written from the
+sign-off's own extraction as 1.1's are, so erratum 2 does not apply.
+The open items of 1.1 that concern its function (release notes) hold
+for 2.0 as well.

@@ -7,7 +7,125 @@
 Release Notes, bintan
 =====================
 
-1. Release 1.1
+1. Release 2.0
+==============
+
+Release 2.0 of ``bintan`` is the function of release 1.1 in a compact
+outline, for the concentrator's cost-reduced spin: a die of
+1,620.48 x 1,160.46 um (1,880,502 um2), 18.4% less than 1.0's and 1.1's,
+at 70.07% starting utilization. Its RTL is 1.1's and ``ID`` reads
+0x42530101; ports, SRAMs, clocks, modes, scan and every limit are 1.1's.
+It is a new implementation, not an ECO, so the chip takes a new abstract
+with the same pins on the same edges at new positions (integration
+notes, section 10). Its design files are those of commit ``41a3f33``,
+signed off by the whole sign-off of run 022 with nothing pending; the
+release run and the reproduction from a clean checkout are runs 023 and
+024, and the README names the release commit. Releases 1.0 and 1.1 stay
+released and rebuild from the same checkout.
+
+1.1 Changes
+-----------
+
+The changes against 1.1 and their reasons are the following.
+
+* Outline (specification section 14.2): derived from the first
+  synthesis of the 1.1 sources, 1.4:1, at most 1,900,000 um2 of die and
+  70% within one point, as 2.0's own target (design review DR-C3). The
+  west core margin is 1.44 um wider than 1.0's, so that the edge of the
+  buffer column lies on the global router's grid and the sample
+  buffers' write-data bus beside it keeps its tracks (run 021).
+* Placement (section 14.4): target density 0.67, and three sites of
+  padding on the register file's read logic, which holds its local
+  density at 1.0's (DR-C1). The first global route overflowed by one
+  edge in the register file; the final one has no overflow.
+* Layout constraints (section 14.8): ``rst_n`` removal is timed as in
+  ``shift``, and the flow ends with 1.0's scripted ECO stage (DR-C2).
+* Clock tree (section 14.7): built whole; four tree buffers whose driver
+  stood across an SRAM were moved to a driver of their level on their
+  side, which took the flow's setup slack from +0.67 to +0.85 ns and
+  the latest port registers from 0.335 to 0.234 ns after the mean.
+* 2.0 has its own settings, floorplan settings, layout constraints, feed
+  points, design description, build folder and committed views under
+  ``compact/``; every input of a 1.0 stage stays byte-identical, which
+  ``make check-inputs-1.0`` checks in CI (DR-C4).
+* CI runs 2.0's flow to placement, early sign-off and equivalence proof,
+  and 2.0's lock, design, bench, coverage and mutants, with only the
+  lock check for 1.0 and 1.1 (DR-C5; README).
+
+1.2 Figures
+-----------
+
+The main sign-off figures of 2.0 beside those of 1.1 are given in the
+following table (runs 019 and 022); run 022 gives every figure.
+
+============================  ===================  =============
+Figure                        1.1 (run 019)        2.0 (run 022)
+============================  ===================  =============
+Die area (um2)                2,303,490            1,880,502
+Starting utilization (%)      56.01                70.07
+Placed utilization (%)        60.29                73.64
+Cell density, free core (%)   49.48                64.87
+Setup slack, func slow (ns)   +0.819               +0.727
+Hold slack, worst (ns)        +0.073               +0.048
+Clock insertion, slow (ns)    2.582                2.424
+Clock skew (ns)               0.990                0.333
+Port skew, func / shift (ns)  0.143 / 0.847        0.234 / 0.234
+Clock slew, typical (ps)      94.6                 53.7
+Synthesized cells             44,773               43,712
+Placed cells                  51,707               50,529
+Cell area (um2)               837,841              827,907
+Power, workload (mW)          48.5                 48.1
+Static drop (%)               0.138                0.192
+DRC, router violations        0, 0                 0, 0
+Lines, branches covered (%)   99.3, 98.8           99.3, 98.8
+Mutants, all and control (%)  90, 90               90, 90
+Windows per us, overruns      64, 0                64, 0
+Register file area (um2)      151,417              151,192
+Longest read-port net (um)    738.5                755.4
+============================  ===================  =============
+
+1.3 Errata
+----------
+
+2.0 shares 1.1's errata status: neither erratum of 1.0 applies
+(integration notes, section 10.3).
+
+1.4 Open and Weak Items
+-----------------------
+
+The following items are open or weak in release 2.0. The items of 1.1
+that concern its function, bench and mutants (section 2.4) hold for 2.0
+as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Item
+     - Figure
+     - Source
+   * - Clock skew above 1.0's
+     - 0.333 ns against 0.226; port skew 0.234 ns against 0.148, at the
+       sample writer's registers in the 212 um gap between the buffer
+       pairs, which the tree reaches only round the SRAMs (limits 0.5 and
+       1.5 ns)
+     - run 022
+   * - Hold and setup margins below 1.1's
+     - hold +0.048 ns (1.1: +0.073) on the context banks' write data;
+       setup +0.727 ns (1.1: +0.819) on an SRAM read
+     - run 022
+   * - Tree buffers moved far
+     - two of the four moved tree buffers went to drivers 704 and 450 um
+       away, as long as the wires round the SRAMs that they replaced
+     - run 021
+   * - Kit's density rules
+     - not run
+     - run 022
+   * - Static drop only, with assumed chip straps
+     - 0.192% on the block; the chip's share of the 3% adds
+     - run 022
+
+2. Release 1.1
 ==============
 
 Release 1.1 of ``bintan`` fixes the frequency loop of 1.0, which lost
@@ -22,7 +140,7 @@ on the release commit and its reproduction from a clean checkout by
 ``make signoff`` and ``make handoff`` (run 020) gave the same figures. ``ID`` reads
 0x42530101.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes and their reasons are the following.
@@ -52,7 +170,7 @@ The RTL, model and bench changes stand as patches in ``eco/`` on the
 frozen 1.0 sources, and ``make eco-all`` lays them out on the 1.0
 database (run 018).
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The sign-off figures of 1.1 beside those of 1.0 are given in the
@@ -105,7 +223,7 @@ Frames lost at amplitude 34 and 37      1,727 and 12         1,653 and 1
 Drift over a dead frame, largest        3.2 kHz              4.0 kHz
 ======================================  ===================  ===================
 
-1.3 Errata of 1.0
+2.3 Errata of 1.0
 -----------------
 
 Two errata of 1.0 are published in the integration notes, section 9.
@@ -117,7 +235,7 @@ and its hold and clock-to-output arcs are up to 58 and 73 ps optimistic
 against flat timing; a chip that times with them must add 60 ps of hold
 margin at the inputs and 75 ps of setup margin from the outputs.
 
-1.4 Open and Weak Items
+2.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 1.1.
@@ -155,7 +273,7 @@ The following items are open or weak in release 1.1.
      - about 44,800 synthesized against about 32,000; three lanes overran
      - run 001
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 of ``bintan`` is the 32-channel O-QPSK DSSS despreader and
@@ -169,7 +287,7 @@ nothing pending. The reproduction of both from a clean checkout of the
 release commit, by ``make signoff`` and ``make handoff``, is recorded in
 run 016.
 
-2.1 Contents
+3.1 Contents
 ------------
 
 The release holds the RTL, the reference model and the testbench, the
@@ -194,7 +312,7 @@ Manifest                 SHA-256, make target and commit of every file
 Integration notes        ``doc/integration.rst``
 =======================  ===================================================
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The main figures of the release are given in the following table, from
@@ -219,7 +337,7 @@ Global-route overflow       none                        none
 Clock insertion, slow       recorded                    2.56 ns
 ==========================  ==========================  ========================
 
-2.3 Changes since the Last Sign-off
+3.3 Changes since the Last Sign-off
 -----------------------------------
 
 The changes against run 009 are the following.
@@ -238,7 +356,7 @@ The changes against run 009 are the following.
   with its pins open to the chip, Liberty and SPEF at the sign-off
   corners' capacitance, timing reports and the package with its manifest.
 
-2.4 Open and Weak Items
+3.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in this release, each with its

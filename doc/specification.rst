@@ -708,3 +708,221 @@ scripts stay as they are, so ``make`` still rebuilds the 1.0 database.
 The block is flat, so its sign-off timing is already flat timing: every
 path from port to port and register to register is timed in one
 netlist with one set of parasitics.
+
+14. Release 2.0: Compact Outline
+================================
+
+14.1 Derivative
+---------------
+
+Release 2.0 is the function of release 1.1 in a smaller outline, for the
+concentrator's cost-reduced spin. Its RTL is 1.1's, the frozen sources
+with the patches in ``eco/`` applied to a copy by ``make``, and ``ID``
+keeps 0x42530101, since the function and its errata are 1.1's. The
+bench that judges it is 1.1's as it stands. Ports, SRAMs, clocks,
+modes, scan, the power grid and every limit of 1.0 stay; only the
+outline changes. 2.0 is a new implementation, not an ECO: a fresh
+synthesis of that RTL with 1.0's synthesis script and constraints,
+then every layout stage from floorplan to the scripted ECO stage, fill
+and GDS, in ``build/bintan_compact``.
+
+The outline target is 2.0's own, for the derivative alone (design
+review DR-C3): at most 1,900,000 um2 of die, an aspect ratio of 1.4:1,
+and 70% starting utilization within one percentage point, by the
+definition of section 9.1 and as measured by the floorplan check with
+2.0's settings (``compact/flow/settings.tcl``). Requirement 11 and the
+exit criteria fix 56%, and 1.0 and 1.1 remain the block at 56% that
+they ask for; sections 9 and 13 stay theirs. The die-area goal is in
+the limits of 2.0's sign-off configuration.
+
+14.2 Outline
+------------
+
+The outline is derived from the first synthesis of the 1.1 sources with
+1.0's synthesis settings (run 021), in place of the plan's estimates.
+At 70% the core is 1,812,300 um2, 1,592.9 x 1,137.8 um at 1.4:1. Rows
+are 3.78 um high and sites 0.48 um wide, so the core is 301 rows high
+and the die takes 1.0's margins of 11.34 um at the south and north
+edges. The west margin is 15.36 um, 1.44 um more than 1.0's, so that
+the east edge of the buffer column falls on the 7.2 um grid of the
+global router (section 14.3); the east margin is 1.0's 13.92 um.
+
+=============================  ================================
+Item                           Value
+=============================  ================================
+Standard cells (synthesis)     670,121 um2 (43,718 cells)
+Scan allowance                 93,246 um2 (6,424 flops)
+Macros                         505,241 um2
+Core                           1,591.20 x 1,137.78 um
+                               (1,810,436 um2)
+Die                            1,620.48 x 1,160.46 um
+                               (1,880,502 um2, 18.4% less than
+                               1.0's 2,303,490 um2)
+Die aspect ratio               1.396
+Starting utilization           70.07%
+=============================  ================================
+
+One percentage point is 18,104 um2, about 2.4% of the standard-cell
+area with scan. The floorplan check of 2.0 fails outside 69.0% to
+71.0%, and it is shown to fail on the netlist with 800 flops added
+(``make compact-check-outline-bad``).
+
+14.3 Floorplan
+--------------
+
+The data flow of the block is the same as 1.0's, so its arrangement
+stays: samples enter on the west edge and are written into the four
+sample buffers; the two despreader pipes read them and write the
+register file; the correlator lanes read the register file, east of it,
+and the decision unit sends symbols out on the east edge; the context
+scheduler loads and saves each visit through the two context banks. The
+flow's floorplan script sets every macro and pin group against the
+core's edges and the macros already placed, not at fixed coordinates,
+and runs unchanged on 2.0's core. The positions that follow from the
+compact outline are given in the following table (lower left corners).
+
+=====================  =====================  ===========  =========
+Macro                  Lower left (um)        Orientation  Pins face
+=====================  =====================  ===========  =========
+``u_sbuf0``            15.36, 11.34           MX           up
+``u_sbuf1``            15.36, 282.68          R0           down
+``u_sbuf2``            15.36, 686.44          MX           up
+``u_sbuf3``            15.36, 957.78          R0           down
+``u_ctx_carrier``      434.00, 11.34          MX           up
+``u_ctx_sync``         434.00, 1,030.34       R0           down
+=====================  =====================  ===========  =========
+
+The west column is 925.36 um of buffers and pin channels in a core of
+1,137.78 um, which leaves a gap of 212.4 um between the pairs (337 um in
+1.0) for the sample writer and the stream pins. East of the context
+banks a strip of 388.1 um (577 um in 1.0) holds the decision unit with
+the symbol pins on the east edge, the AHB registers under the AHB-Lite
+pins on the north edge, and the clock, reset and test pins on the south
+edge.
+
+Two points of the compact outline were found at its first global routes
+(run 021). The sample writer drives one write-data bus into all four
+buffers, whose pins face the two pin channels, and Metal2 and Metal4,
+the vertical layers, do not cross an SRAM, so that bus runs along the
+east edge of the buffer column. With the column's edge 5.76 um into a
+7.2 um gcell of the global router, that gcell kept four vertical tracks,
+and it overflowed at the upper channel's mouth. The column's east edge
+therefore lies on the router's grid (432.00 um), and the gcell beside it
+keeps its full capacity. A region that held the sample writer between
+the pairs was tried as well: the router then took the bus round the
+west end of the channels, in the die margin, and overflowed there, so
+the writer is left to the placer, which puts it between the pairs with
+despreader pipe 1, as the following figure of the routed layout shows
+(colours as in section 9.4).
+
+.. figure:: bintan_compact_units.png
+
+   Standard cells of 2.0's routed layout by unit
+
+14.4 Placement budget
+---------------------
+
+The register file routed clean at 1.0 only at a target density of 0.62
+with one site of padding on its read logic (run 011), and its levers
+are spent: the rail vias already have two cuts, and the Metal5 grid over
+the SRAMs does not reach it (design review DR-C1). In 2.0 the rest of
+the core is placed at a target density of 0.67, and the register file's
+combinational cells carry three sites of padding on their right, which
+holds its local cell density at 1.0's: 0.556 after placement against
+1.0's 0.573, and 0.614 in the final layout against 1.1's 0.640 (mean
+cell density of the 30 um windows whose cells are mostly the register
+file's, ``make compact-area``). With two sites, the register file was
+the tightest area of the first global route, with one overflowing edge.
+
+14.5 Pins
+---------
+
+Pins keep their names, edges, layers and order, spread over the edges
+of the new outline by the same rules as 1.0's: the stream input between
+the buffer pairs with 20 um kept from each, the symbol stream over the
+middle half of the east edge, the AHB-Lite port and the clock, reset
+and test pins east of the context banks with 20 um kept from the banks
+and the core's east edge. The AHB-Lite pins stand on a pitch of about
+3.8 um, against 5.8 um in 1.0. The pin table with positions is in the
+Integration Notes, section 10.1.
+
+14.6 Power grid and drop
+------------------------
+
+The grid keeps 1.0's layers, widths, pitches and two-cut rail vias
+(section 10). The drop analysis takes the chip's TopMetal2 straps on
+2.0's outline, written from 2.0's grid into
+``signoff/bintan_compact_sources.toml``; 1.0's feed points stay in
+``signoff/bintan_sources.toml``. The static drop limit stays 3%; the block's own drop is 0.192%
+(2.30 mV), against 0.138% in 1.0 (run 022).
+
+14.7 Clock tree
+---------------
+
+The trees are built whole by the flow's tree stage, with 1.0's buffers,
+cluster size and distance, the SRAMs hung on nearby leaves of the
+``clk`` tree after the build. The builder groups cells by distance, and
+in the compact outline it drove a leaf buffer in the gap between the
+buffer pairs from inside a pin channel, a wire of 1,136 um round the
+SRAM. 2.0's tree stage (``compact/flow/cts.tcl``) therefore moves every
+tree buffer whose driver stands across an SRAM from it to the nearest
+driver of the same level on its side, and repairs timing again (run
+021). The figures of the signed-off layout are given in the following
+table beside 1.0's and 1.1's (run 022, slow corner; insertion delay is
+the mean arrival at the registers; the same in ``func`` and ``shift``
+but where stated).
+
+==============================  ===========  ======================  ========
+Figure (ns)                     1.0          1.1                     2.0
+==============================  ===========  ======================  ========
+Insertion delay ``clk``         2.558        2.582                   2.424
+Insertion delay ``hclk``        0.672        0.672                   0.682
+Clock skew                      0.226        0.990                   0.333
+Port-register skew ``clk``      0.148        0.143, 0.847 in shift   0.234
+Port-register skew ``hclk``     0.007        0.007                   0.006
+==============================  ===========  ======================  ========
+
+The skew stays above 1.0's: the latest registers are the sample
+writer's, in a gap between the buffer pairs that is 212 um high against
+337 um in 1.0 and that the tree reaches only round the SRAMs.
+
+14.8 Reset removal
+------------------
+
+1.0 signs off its scripted ECO stage's database, whose two delay cells
+in front of the reset synchronizer's reset pins close ``rst_n`` removal
+in ``shift`` at the fast corner (design review DR-C2). 2.0's flow ends
+with the same stage, and 2.0's layout constraints
+(``compact/constraints/bintan_compact_flow.sdc``) time that removal as
+the ``shift`` constraints do: ``rst_n`` launched at the mean clock
+arrival of the registers and no hold exception from it. A first form
+that kept the ideal clock edge made hold repair delay the whole reset
+tree by the clock insertion, which left 0.08 ns of the one-period bound
+on ``rst_n`` (run 021).
+
+14.9 Figures for verification
+-----------------------------
+
+2.0 is judged by 1.1's bench and its figures: 64 windows per
+microsecond and no overrun in the workload run, the coverage and
+mutation figures of section 12. The project's own checks run on 2.0's
+layout and RTL: scan shift through all eight chains (803 flops each),
+four-state reset of RTL and netlist, decision latency of at most 12
+cycles, register-file metrics, the floorplan check at 70% within one
+point with 2.0's settings, the plain SDC read back, the abstract
+against the layout, and the views against flat timing. No timing
+exception is added; the register-file read paths close without one.
+
+14.10 Builds of 1.0 and 1.1
+---------------------------
+
+Release 1.1's ECO needs 1.0's database exactly, so every file that a 1.0
+stage reads stays byte-identical (design review DR-C4). 2.0 runs the
+stage scripts of ``flow/`` through ``compact/flow/stage.tcl``, which
+reads 2.0's settings after the flow's own each time a stage has read
+them, and has its own floorplan settings, layout constraints, feed
+points, design description, build folder and committed views
+(``compact/``). ``make check-inputs-1.0`` compares every input of a 1.0
+stage with the SHA-256 that it had at 1.0's design commit ``ad978a9``
+(``compact/inputs_1.0.sha256``), and fails on any difference, missing
+file or new input.

@@ -228,3 +228,23 @@ run 004 was overwritten before its overflow was read.
      - 0
      - 837,841
      - SIGNOFF PASS for 1.0 and 1.1, same figures and package
+   * - 021
+     - ``41a3f33``
+     - 2.0 flow trials, global route and GDS
+     - +0.85 (flow)
+     - 0
+     - +0.10 (flow)
+     - 1, then 0
+     - 0
+     - 827,907
+     - compact outline at 70.07%; buffer column on the router's grid; tree buffers across SRAMs moved
+   * - 022
+     - ``41a3f33``
+     - 2.0 sign-off with ``--record``
+     - +0.727
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 827,907
+     - SIGNOFF PASS (2.0), die 1,880,502 um2, own checks pass

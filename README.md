@@ -14,9 +14,21 @@ decided symbols of each acquired frame to the MAC buffer. It is one flat
 IHP SG13G2 block, `bintan`, closed at 120 MHz and signed off (SIGNOFF
 PASS) in both modes at the slow and fast corners. Release 1.1 is an ECO
 of release 1.0's routed layout that fixes its frequency loop, with the
-outline, pins and placement of 1.0 kept.
+outline, pins and placement of 1.0 kept. Release 2.0 is the function of
+1.1 laid out afresh in a compact outline of 1,880,502 um2, 18.4% less
+die, for the concentrator's cost-reduced spin.
 
-<img src="doc/bintan_layout.png" alt="Routed layout of bintan" width="640">
+<img src="doc/bintan_compact_layout.png" alt="Routed layout of bintan, release 2.0" width="640">
+
+Release 2.0 has the design files of commit `41a3f33`: the RTL of 1.1,
+synthesized again with 1.0's synthesis settings and laid out by the
+stage scripts of `flow/` with the settings, layout constraints and tree
+stage in `compact/`. Its figures come from the whole sign-off of run 022
+on the design files, SIGNOFF PASS with nothing pending; the release run
+and the rebuild of all three releases from a clean checkout are runs 023
+and 024.
+
+<img src="doc/bintan_layout.png" alt="Routed layout of bintan, releases 1.0 and 1.1" width="640">
 
 Release 1.1 is commit `9f1bb04`, with the design files of commit
 `396f308`: the 1.0 sources with the patches in `eco/`, laid out as an
@@ -38,31 +50,59 @@ cells of 1.0, which kept their places.
 
 The table of runs is `runs/README.rst`; sign-off's own figures are in
 `runs/signoff.csv`. Release 1.0's figures come from run 014, release
-1.1's from run 018.
+1.1's from run 018, release 2.0's from run 022.
 
-| Target | Specification | Release 1.0 (run 014) | Release 1.1 (run 018) |
-|---|---|---|---|
-| Core clock `clk` | 120 MHz at slow, 1.08 V, 125 C, 5% OCV, 250 ps | setup slack +0.816 ns | +0.819 ns; +1.14 ns through the new logic |
-| Hold, both corners | 50 ps uncertainty | +0.072 ns worst (fast) | +0.073 ns worst (fast) |
-| Fabric clock `hclk` | 50 MHz, asynchronous, 600 ps | met; crossings bounded and listed | met, as 1.0 |
-| Scan shift | 20 MHz, eight chains, clock gating | chains of 780 and 781 flops flushed | chains of 802 and 803 flops flushed |
-| Port budgets | streams 3.3 / 4.2 ns, AHB 9 ns | met; port skew 148 ps | met; port skew 143 ps in `func`, 847 ps in `shift` |
-| Frequency loop | every frame from amplitude 50 to 127, 40 kHz, sigma 6 | 9.0% of frames lost at full scale (run 013) | none lost from 40 to 127 at sigma 2, from 50 to 127 at sigma 6 (run 017) |
-| Throughput | 64 windows/us, no overrun | 64.00 windows/us, 0 overruns | 64.00 windows/us, 0 overruns |
-| Decision latency | at most 12 cycles without contention | 11 cycles (`make latency`, RTL) | 11 cycles |
-| Outline | fixed die 1,792.32 x 1,285.20 um, 56% starting utilization | 56.01% starting, 59.0% placed | outline and pins unchanged, 60.3% placed |
-| Cells | planned 42,000 for four lanes (size check allows 1.5 times, 63,000) | 42,431 synthesized | 41,519 logic cells placed; 3,632 added, 1,634 removed, none moved |
-| SRAMs | 4 x 512x32, 2 x 256x64 | 505,241 um2 of macros | unchanged |
-| Static IR drop | 3% per rail | 0.138% (1.66 mV) | 0.138% (1.66 mV) |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met | met |
-| Global routing | no overflow at the adjusted capacity | no overflow | no overflow in the incremental route |
-| DRC, LVS, antennas | clean | clean; kit's extra rules clean (run 018) | clean; kit's extra rules clean (run 019) |
-| Coverage | 90% lines and branches | 99.9% lines, 99.3% branches | 99.3% lines, 98.8% branches |
-| Mutants | 85% of 30, 70% of 20 in control | 90%, 90% | 90%, 90% |
-| Power | recorded | 47.1 mW on the workload run | 48.5 mW |
-| Register file | placed area and longest read-port net | 151,417 um2; 738 um | unchanged |
+| Target | Specification | Release 1.0 (run 014) | Release 1.1 (run 018) | Release 2.0 (run 022) |
+|---|---|---|---|---|
+| Core clock `clk` | 120 MHz at slow, 1.08 V, 125 C, 5% OCV, 250 ps | setup slack +0.816 ns | +0.819 ns; +1.14 ns through the new logic | +0.727 ns |
+| Hold, both corners | 50 ps uncertainty | +0.072 ns worst (fast) | +0.073 ns worst (fast) | +0.048 ns worst (fast) |
+| Fabric clock `hclk` | 50 MHz, asynchronous, 600 ps | met; crossings bounded and listed | met, as 1.0 | met, as 1.0 |
+| Scan shift | 20 MHz, eight chains, clock gating | chains of 780 and 781 flops flushed | chains of 802 and 803 flops flushed | eight chains of 803 flops flushed |
+| Port budgets | streams 3.3 / 4.2 ns, AHB 9 ns | met; port skew 148 ps | met; port skew 143 ps in `func`, 847 ps in `shift` | met; port skew 234 ps in both modes |
+| Clock tree | recorded | skew 0.226 ns, insertion 2.558 ns | skew 0.990 ns, insertion 2.582 ns | skew 0.333 ns, insertion 2.424 ns |
+| Frequency loop | every frame from amplitude 50 to 127, 40 kHz, sigma 6 | 9.0% of frames lost at full scale (run 013) | none lost from 40 to 127 at sigma 2, from 50 to 127 at sigma 6 (run 017) | as 1.1 (same RTL) |
+| Throughput | 64 windows/us, no overrun | 64.00 windows/us, 0 overruns | 64.00 windows/us, 0 overruns | 64.00 windows/us, 0 overruns |
+| Decision latency | at most 12 cycles without contention | 11 cycles (`make latency`, RTL) | 11 cycles | 11 cycles (1.1's RTL) |
+| Outline | 1.0 and 1.1: fixed die 1,792.32 x 1,285.20 um, 56% starting utilization; 2.0: at most 1,900,000 um2, 1.4:1, 70% within one point | 56.01% starting, 59.0% placed | outline and pins unchanged, 60.3% placed | die 1,620.48 x 1,160.46 um (1,880,502 um2), 70.07% starting, 73.6% placed, 64.9% cell density in the core free of macros |
+| Cells | planned 42,000 for four lanes (size check allows 1.5 times, 63,000) | 42,431 synthesized | 41,519 logic cells placed; 3,632 added, 1,634 removed, none moved | 43,712 synthesized, 50,529 placed |
+| SRAMs | 4 x 512x32, 2 x 256x64 | 505,241 um2 of macros | unchanged | unchanged, new places |
+| Static IR drop | 3% per rail | 0.138% (1.66 mV) | 0.138% (1.66 mV) | 0.192% (2.30 mV) |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met | met | met |
+| Global routing | no overflow at the adjusted capacity | no overflow | no overflow in the incremental route | no overflow (the first route had one edge, run 021) |
+| DRC, LVS, antennas | clean | clean; kit's extra rules clean (run 018) | clean; kit's extra rules clean (run 019) | clean; kit's extra rules in run 023 |
+| Coverage | 90% lines and branches | 99.9% lines, 99.3% branches | 99.3% lines, 98.8% branches | 99.3% lines, 98.8% branches |
+| Mutants | 85% of 30, 70% of 20 in control | 90%, 90% | 90%, 90% | 90%, 90% |
+| Power | recorded | 47.1 mW on the workload run | 48.5 mW | 48.1 mW |
+| Register file | placed area and longest read-port net | 151,417 um2; 738 um | unchanged | 151,192 um2; 755 um |
 
 ## Status
+
+Release 2.0 is signed off: the whole sign-off of its configuration
+`signoff/bintan_compact.toml` (run 022) ended in SIGNOFF PASS at both
+corners in `func` and `shift` with nothing pending, under the locked
+limits of the compact outline, which are 1.0's with the die-area goal at
+1,900,000 um2; its die is 1,880,502 um2 at the first outline tried. The
+project's own checks passed on the same layout and RTL (floorplan check
+at 70% with 2.0's settings, scan shift, four-state reset, decision
+latency, register-file metrics, plain SDC, the new abstract, views
+against flat timing). Every input of a 1.0 stage is unchanged since 1.0's
+design commit, which CI checks, so 1.0 and 1.1 still rebuild.
+
+Open, weak or not run in 2.0, with reasons:
+
+- The clock skew is 0.333 ns and the port skew 0.234 ns, above 1.0's
+  0.226 and 0.148 ns: the latest registers are the sample writer's, in
+  the 212 um gap between the buffer pairs that the tree reaches only
+  round the SRAMs (run 022; limits 0.5 and 1.5 ns).
+- Hold is +0.048 ns and setup +0.727 ns, both less than 1.1's (+0.073,
+  +0.819 ns).
+- Two tree buffers that stood across an SRAM from their driver were
+  moved to drivers 704 and 450 um away, wires as long as the ones round
+  the SRAMs that they replaced (run 021).
+- The kit's density rules were not run, and the drop analysis is static
+  with the chip's straps assumed, as for 1.0 and 1.1.
+- The open items of 1.1 below that concern the function, the bench and
+  the mutants hold for 2.0, which has the same RTL and bench.
 
 Release 1.1 is signed off: the whole sign-off of its ECO configuration
 (run 018) ended in SIGNOFF PASS at both corners in `func` and `shift`
@@ -115,14 +155,35 @@ elsewhere.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test command: unit benches and their fault cases, sign-off of the design, bench, coverage and mutants, the flow through placement with its checks, the four-state reset simulation, the equivalence proof of the placed netlist and the early sign-off |
-| `make all` | synthesis to the routed ECO database, GDS and hand-off views |
-| `make signoff` | everything from a clean checkout: release 1.0 and its ECO, release 1.1, each with its whole sign-off run and the project's own checks |
-| `make release` | release 1.1 with the release bars, its own checks and hand-off package (`make release-1.0` for 1.0) |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, plain SDC, DEF, timing reports and sign-off report of 1.0 in `build/handoff/` and of 1.1 in `build/handoff_eco/`, each with a manifest |
+| `make test` | the CI test command (below) |
+| `make all` | synthesis of 1.0 to its routed ECO database, GDS and hand-off views |
+| `make compact-all` | release 2.0 from synthesis to its routed database, GDS and feed points |
+| `make signoff` | everything from a clean checkout: release 1.0 and its ECO, release 1.1 and release 2.0, each with its whole sign-off run and the project's own checks |
+| `make release` | release 2.0 with the release bars, its own checks and hand-off package (`make release-1.1` and `make release-1.0` for the earlier releases) |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, plain SDC, DEF, timing reports and sign-off report of 1.0 in `build/handoff/`, of 1.1 in `build/handoff_eco/` and of 2.0 in `build/handoff_compact/`, each with a manifest |
+| `make check-inputs-1.0` | every input of a 1.0 stage against 1.0's design commit |
 | `make timing` | timing reports of every mode and corner from the hand-off views |
 | `make views-commit` | copies the rebuilt abstract and Liberty views into `views/` |
 | `make cases` | regenerates the bench cases from the reference model |
+
+## Continuous integration
+
+`.ci/run` installs what it needs and runs `make test`, which takes about
+20 minutes: the unit benches and their fault cases; the check that
+every input of a 1.0 stage equals 1.0's design files, and its bad case;
+the lock check of 1.0's and 1.1's configurations; 2.0's lock, design,
+bench, coverage and mutants; 2.0's flow to placement with its
+constraint, floorplan and scan checks; four-state reset of 2.0's RTL and
+netlist; the bad reset, bad floorplan, grown netlist and bad constraint
+cases; the equivalence proof of 2.0's placed netlist; and the early
+sign-off of its placed database.
+
+With release 2.0, these left CI and run in `make signoff` instead, which
+rebuilds every release from a clean checkout: 1.0's design, bench,
+coverage and mutant checks, its flow to placement, equivalence proof and
+early sign-off, and 1.1's design, bench, coverage and mutant checks.
+1.1 and 2.0 have the same RTL and bench, and 1.0's sources and bench
+are held to 1.0's by the input check.
 
 ## Layout of the repository
 
@@ -138,5 +199,6 @@ elsewhere.
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `views/` | committed abstract and Liberty views of release 1.0 |
 | `eco/` | release 1.1: patches on the 1.0 sources, the ECO's layout scripts and make includes, its committed views |
+| `compact/` | release 2.0: settings, layout constraints, tree stage, make includes, committed views, and the list of 1.0's stage inputs |
 | `doc/` | specification, interface, microarchitecture, integration, review, release notes |
 | `runs/` | the table of runs and a record of each run that decided something |
