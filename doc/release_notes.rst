@@ -112,14 +112,14 @@ as well.
      - run 022
    * - Hold and setup margins below 1.1's
      - hold +0.048 ns (1.1: +0.073) on the context banks' write data;
-       setup +0.727 ns (1.1: +0.819) on an SRAM read
+       setup +0.727 ns (1.1: +0.819) on a correlator lane's word path
      - run 022
    * - Tree buffers moved far
      - two of the four moved tree buffers went to drivers 704 and 450 um
        away, as long as the wires round the SRAMs that they replaced
      - run 021
    * - Kit's density rules
-     - not run
+     - not run; the extra DRC rules found nothing on 2.0's layout
      - run 022
    * - Static drop only, with assumed chip straps
      - 0.192% on the block; the chip's share of the 3% adds

@@ -248,3 +248,13 @@ run 004 was overwritten before its overflow was read.
      - 0
      - 827,907
      - SIGNOFF PASS (2.0), die 1,880,502 um2, own checks pass
+   * - 023
+     - ``c9ad4b6``
+     - release run of 2.0, ``make release``
+     - +0.727
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 827,907
+     - SIGNOFF PASS, release bars, own checks pass, hand-off written; extra DRC clean

@@ -69,7 +69,7 @@ The table of runs is `runs/README.rst`; sign-off's own figures are in
 | Static IR drop | 3% per rail | 0.138% (1.66 mV) | 0.138% (1.66 mV) | 0.192% (2.30 mV) |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met | met | met |
 | Global routing | no overflow at the adjusted capacity | no overflow | no overflow in the incremental route | no overflow (the first route had one edge, run 021) |
-| DRC, LVS, antennas | clean | clean; kit's extra rules clean (run 018) | clean; kit's extra rules clean (run 019) | clean; kit's extra rules in run 023 |
+| DRC, LVS, antennas | clean | clean; kit's extra rules clean (run 018) | clean; kit's extra rules clean (run 019) | clean; kit's extra rules clean (run 022) |
 | Coverage | 90% lines and branches | 99.9% lines, 99.3% branches | 99.3% lines, 98.8% branches | 99.3% lines, 98.8% branches |
 | Mutants | 85% of 30, 70% of 20 in control | 90%, 90% | 90%, 90% | 90%, 90% |
 | Power | recorded | 47.1 mW on the workload run | 48.5 mW | 48.1 mW |
@@ -99,8 +99,9 @@ Open, weak or not run in 2.0, with reasons:
 - Two tree buffers that stood across an SRAM from their driver were
   moved to drivers 704 and 450 um away, wires as long as the ones round
   the SRAMs that they replaced (run 021).
-- The kit's density rules were not run, and the drop analysis is static
-  with the chip's straps assumed, as for 1.0 and 1.1.
+- The kit's density rules were not run (its extra DRC rules found
+  nothing on 2.0's layout), and the drop analysis is static with the
+  chip's straps assumed, as for 1.0 and 1.1.
 - The open items of 1.1 below that concern the function, the bench and
   the mutants hold for 2.0, which has the same RTL and bench.
 
