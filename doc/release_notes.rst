@@ -17,11 +17,12 @@ at 70.07% starting utilization. Its RTL is 1.1's and ``ID`` reads
 0x42530101; ports, SRAMs, clocks, modes, scan and every limit are 1.1's.
 It is a new implementation, not an ECO, so the chip takes a new abstract
 with the same pins on the same edges at new positions (integration
-notes, section 10). Its design files are those of commit ``41a3f33``,
-signed off by the whole sign-off of run 022 with nothing pending; the
-release run and the reproduction from a clean checkout are runs 023 and
-024, and the README names the release commit. Releases 1.0 and 1.1 stay
-released and rebuild from the same checkout.
+notes, section 10). The release is commit ``c9ad4b6``. Its design
+files are those of commit ``41a3f33``, signed off by the whole sign-off
+of run 022 with nothing pending; the release run 023 on the release
+commit gave the same figures, and run 024 rebuilt it from a clean
+checkout. Releases 1.0 and 1.1 stay released and rebuild from the same
+checkout.
 
 1.1 Changes
 -----------

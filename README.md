@@ -20,13 +20,14 @@ die, for the concentrator's cost-reduced spin.
 
 <img src="doc/bintan_compact_layout.png" alt="Routed layout of bintan, release 2.0" width="640">
 
-Release 2.0 has the design files of commit `41a3f33`: the RTL of 1.1,
-synthesized again with 1.0's synthesis settings and laid out by the
-stage scripts of `flow/` with the settings, layout constraints and tree
-stage in `compact/`. Its figures come from the whole sign-off of run 022
-on the design files, SIGNOFF PASS with nothing pending; the release run
-and the rebuild of all three releases from a clean checkout are runs 023
-and 024.
+Release 2.0 is commit `c9ad4b6`, with the design files of commit
+`41a3f33`: the RTL of 1.1, synthesized again with 1.0's synthesis
+settings and laid out by the stage scripts of `flow/` with the settings,
+layout constraints and tree stage in `compact/`. Its figures come from
+the whole sign-off of run 022 on the design files, SIGNOFF PASS with
+nothing pending, repeated by the release run 023 on the release commit;
+`make signoff` and `make handoff` from a clean checkout of it rebuild
+all three releases (run 024).
 
 <img src="doc/bintan_layout.png" alt="Routed layout of bintan, releases 1.0 and 1.1" width="640">
 
