@@ -258,3 +258,13 @@ run 004 was overwritten before its overflow was read.
      - 0
      - 827,907
      - SIGNOFF PASS, release bars, own checks pass, hand-off written; extra DRC clean
+   * - 024
+     - ``c9ad4b6``
+     - clean ``make signoff``, ``make handoff``
+     - +0.727
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 827,907
+     - SIGNOFF PASS for 1.0, 1.1 and 2.0, same figures and package
