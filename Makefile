@@ -591,3 +591,9 @@ include eco/signoff.mk
 # ----------------------------------------------------------------------
 include compact/compact.mk
 include compact/signoff.mk
+
+# ----------------------------------------------------------------------
+# Release 2.1
+# ----------------------------------------------------------------------
+include gated/gated.mk
+include gated/signoff.mk

@@ -129,6 +129,9 @@ def main():
     parser.add_argument("--sync-list", help="synchronizer first stages, which may end no chain")
     parser.add_argument("--lef", nargs="*", help="LEF files in place of those the settings name")
     parser.add_argument("--tolerance", type=float, help="utilization tolerance; default the settings' fp_util_tolerance")
+    parser.add_argument("--record-utilization", action="store_true",
+                        help="report the starting utilization without holding it to the settings' window")
+    parser.add_argument("--chain-tolerance", type=int, help="flops by which the chains may differ; default 1%% of the longest, at least 1")
     parser.add_argument("--outline-only", action="store_true", help="check the outline and the starting utilization alone")
     parser.add_argument("--json", help="write the figures and items here")
     args = parser.parse_args()
@@ -171,7 +174,7 @@ def main():
     tolerance = args.tolerance if args.tolerance is not None else float(settings["fp_util_tolerance"])
     figures.update(core_um=[round(x1 - x0, 2), round(y1 - y0, 2)], die_um=design["die"][2:],
                    utilization=round(utilization, 4), cell_area_um2=round(cell_area, 1), macro_area_um2=round(macro_area, 1))
-    check(abs(utilization - target) <= tolerance, "starting utilization",
+    check(args.record_utilization or abs(utilization - target) <= tolerance, "starting utilization",
           f"{utilization:.4f} against {target} +/- {tolerance}")
     fixed_die = [float(value) for value in settings["fp_die"].split()]
     fixed_core = [float(value) for value in settings["fp_core"].split()]
@@ -324,7 +327,8 @@ def main():
     figures["scan_chain_lengths"] = lengths
     if any(lengths):
         check(len(lengths) == count, "scan chain count", f"{len(lengths)}")
-        check(max(lengths) - min(lengths) <= max(1, 0.01 * max(lengths)), "scan chains balanced", f"{lengths}")
+        spread = args.chain_tolerance if args.chain_tolerance is not None else max(1, 0.01 * max(lengths))
+        check(max(lengths) - min(lengths) <= spread, "scan chains balanced", f"{lengths}")
         for index, (length, last) in enumerate(chains):
             check(length > 0, f"scan chain {index} reaches its output")
             check(last not in sync_firsts, f"scan chain {index} ends on a synchronizer first stage", str(last))
