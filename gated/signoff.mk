@@ -290,3 +290,51 @@ gated-compare: $(SIGNOFF_OUT)/report.json $(ECO_SIGNOFF_DIR)/report.json $(GTD_S
 	    "$(COMPARE_2)=$(ECO_SIGNOFF_DIR)/report.json" \
 	    "$(COMPARE_3)=$(GTD_SIGNOFF_DIR)/report.json" \
 	    --base 2 --title "Sign-off figures of 1.0, 1.1 and 2.1; make gated-compare" --out $(COMPARE_OUT)
+
+# ----------------------------------------------------------------------
+# Power tables
+# ----------------------------------------------------------------------
+# 2.0's sign-off power split by kind and unit, with the per-register
+# figures of the gating model, from the sign-off's own power run
+GTD_POWER_2_0  := $(GTD_BUILD)/reports/power_2.0.json
+GTD_POWER_2_1  := $(GTD_BUILD)/reports/power_2.1.json
+
+.PHONY: gated-power-tables gated-activity gated-gating-table
+gated-power-tables: doc/$(GTD_DESIGN)_power_2.0.inc
+
+doc/$(GTD_DESIGN)_power_2.0.inc: $(CMP_SIGNOFF_DIR)/report.json scripts/power_breakdown.py
+	@mkdir -p $(GTD_BUILD)/reports
+	python3 scripts/power_breakdown.py $(CMP_SIGNOFF_DIR)/power/instances.tsv $(CMP_FINAL).v \
+	    --activity $(CMP_SIGNOFF_DIR)/activity/activity.tcl --report $(CMP_SIGNOFF_DIR)/report.json \
+	    --json $(GTD_POWER_2_0) --out $@
+$(GTD_POWER_2_0): doc/$(GTD_DESIGN)_power_2.0.inc
+
+doc/$(GTD_DESIGN)_power_2.1.inc: $(GTD_SIGNOFF_DIR)/report.json scripts/power_breakdown.py
+	@mkdir -p $(GTD_BUILD)/reports
+	python3 scripts/power_breakdown.py $(GTD_SIGNOFF_DIR)/power/instances.tsv $(GTD_FINAL).v \
+	    --activity $(GTD_SIGNOFF_DIR)/activity/activity.tcl --report $(GTD_SIGNOFF_DIR)/report.json \
+	    --json $(GTD_POWER_2_1) --out $@
+
+# Each gate's enable share on the workload run of the gated RTL, from the
+# locked bench with a watch bound to every gate
+GTD_ACTIVITY     := build/signoff-gated-activity
+GTD_ACTIVITY_LOG := $(GTD_ACTIVITY)-bench/bench/run.test=workload.log
+
+gated-activity: $(GTD_ACTIVITY_LOG)
+
+$(GTD_ACTIVITY_LOG): $(GTD_SRC)/tests/cases/smoke.hex gated/tb/gate_activity.sv gated/design.json
+	@mkdir -p $(GTD_ACTIVITY)
+	python3 -c 'import json, sys; d = json.load(open("gated/design.json")); \
+	    d["bench"]["files"].append("gated/tb/gate_activity.sv"); d["bench"]["plusargs"] = ["+test=workload"]; \
+	    json.dump(d, open(sys.argv[1], "w"), indent=2)' $(GTD_ACTIVITY)/design.json
+	$(call eco_bench_config,$(GTD_ACTIVITY)/bench.toml,$(GTD_ACTIVITY)/design.json)
+	signoff run $(GTD_ACTIVITY)/bench.toml --only bench --out $(GTD_ACTIVITY)-bench
+	@grep -c '^GATE_ACTIVITY' $@
+
+# The gating table of the specification: every gate of the gated
+# netlist with its registers, load share and net saving
+gated-gating-table: doc/$(GTD_DESIGN)_gates.inc
+
+doc/$(GTD_DESIGN)_gates.inc: $(GTD_NETLIST) $(GTD_ACTIVITY_LOG) $(GTD_POWER_2_0) scripts/gating_table.py
+	python3 scripts/gating_table.py $(GTD_NETLIST) --activity $(GTD_ACTIVITY_LOG) --model $(GTD_POWER_2_0) \
+	    --json $(GTD_BUILD)/reports/gating_table.json --out $@
