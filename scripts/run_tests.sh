@@ -29,11 +29,11 @@ signoff_lock() {
     ! grep '^SIGNOFF' "$out.log" | tail -n 1 | grep -Eq 'SIGNOFF (FAIL|ERROR)'
 }
 
-# Release 2.0 shares release 1.1's patched copy of the sources and its
-# cases: the copy first, then the checks
-signoff_ci_compact() {
-    $make eco-src || return $?
-    signoff_ci signoff/bintan_compact.toml build/signoff-ci-compact
+# Release 2.1 reads the gated copy of release 1.1's patched sources and
+# its cases: the copy first, then the checks
+signoff_ci_gated() {
+    $make gated-src || return $?
+    signoff_ci signoff/bintan_gated.toml build/signoff-ci-gated
 }
 
 steps=(
@@ -41,17 +41,20 @@ steps=(
     "unit faults|$make unit-faults"
     "inputs of 1.0 unchanged|$make check-inputs-1.0"
     "changed 1.0 input caught|$make check-inputs-1.0-bad"
+    "inputs of 2.0 unchanged|$make check-inputs-2.0"
+    "changed 2.0 input caught|$make check-inputs-2.0-bad"
     "1.0 sign-off lock|signoff_lock signoff/bintan.toml build/signoff-ci-lock"
     "1.1 sign-off lock|signoff_lock signoff/bintan_eco.toml build/signoff-ci-eco-lock"
-    "2.0 sign-off lock design bench coverage mutants|signoff_ci_compact"
-    "2.0 flow to placement|$make compact-ci-flow"
-    "four-state reset|$make compact-reset-state"
+    "2.0 sign-off lock|signoff_lock signoff/bintan_compact.toml build/signoff-ci-compact-lock"
+    "2.1 sign-off lock design bench coverage mutants|signoff_ci_gated"
+    "2.1 flow to placement|$make gated-ci-flow"
+    "four-state reset and gates|$make gated-reset-state"
+    "unknown gate enable caught|$make gated-reset-state-bad"
     "four-state reset fault caught|$make reset-state-bad"
     "bad floorplan caught|$make check-floorplan-bad"
-    "grown netlist caught|$make compact-check-outline-bad"
-    "bad constraints caught|$make compact-check-ci-bad"
-    "equivalence of placed netlist|$make compact-equiv"
-    "early sign-off|$make compact-early"
+    "bad constraints caught|$make gated-check-ci-bad"
+    "equivalence of placed netlist|$make gated-equiv"
+    "early sign-off|$make gated-early"
 )
 
 timings=()

@@ -69,7 +69,9 @@ detailed_placement
 # SRAM clocks
 # ----------------------------------------------------------------------
 # As in the flow's tree stage: the SRAMs leave the clock net for the
-# build and hang on a nearby leaf of the register tree after it
+# build and hang on a nearby leaf of the register tree after it. A leaf
+# here drives registers of the free clock alone, since a net that also
+# drives gates stands above the leaf level.
 set sram_clocks {}
 foreach inst [$block getInsts] {
     if {[$inst isBlock]} {
@@ -98,17 +100,20 @@ proc leaf_nets {root} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
         set reads_flops 0
+        set drives_gates 0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
             if {[gate_report_is_buffer $inst]} {
                 set out [[$inst getFirstOutput] getNet]
                 if {$out ne "NULL"} { lappend nets $out }
+            } elseif {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+                set drives_gates 1
             } else {
                 set reads_flops 1
             }
         }
-        if {$reads_flops} { lappend leaves $net }
+        if {$reads_flops && !$drives_gates} { lappend leaves $net }
     }
     return $leaves
 }
