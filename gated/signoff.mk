@@ -338,3 +338,38 @@ gated-gating-table: doc/$(GTD_DESIGN)_gates.inc
 doc/$(GTD_DESIGN)_gates.inc: $(GTD_NETLIST) $(GTD_ACTIVITY_LOG) $(GTD_POWER_2_0) scripts/gating_table.py
 	python3 scripts/gating_table.py $(GTD_NETLIST) --activity $(GTD_ACTIVITY_LOG) --model $(GTD_POWER_2_0) \
 	    --json $(GTD_BUILD)/reports/gating_table.json --out $@
+
+# ----------------------------------------------------------------------
+# Power before routing
+# ----------------------------------------------------------------------
+# The workload run of the bench on the placed netlist, in a two-state
+# build with cell models from the typical Liberty and a behavioural
+# clock gate, gives the activity of every pin; the estimate then takes
+# the placed and the tree stage with wires from placement. It takes
+# about 20 minutes and is not part of the sign-off.
+GTD_POWER_SIM   := $(GTD_BUILD)/power_sim
+GTD_CELL_MODELS := $(GTD_POWER_SIM)/cells.v
+GTD_PLACED_SAIF := $(GTD_POWER_SIM)/placed.saif
+GTD_SRAM_MODELS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v) \
+                   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+.PHONY: gated-power-estimate
+gated-power-estimate: $(GTD_PLACED_SAIF) $(GTD_BUILD)/4_cts.odb gated/flow/power_estimate.tcl
+	@for stage in 3_3_place_repair 4_cts; do \
+	    POWER_STAGE=$$stage POWER_SAIF=$(GTD_PLACED_SAIF) BUILD_DIR=$(GTD_BUILD) \
+	    STAGE_SCRIPT=gated/flow/power_estimate.tcl $(GTD_RUN) power_$$stage $(PNR) $(GTD_FLOW)/stage.tcl || exit 1; \
+	    echo "$$stage: $$(grep '^Total' $(GTD_BUILD)/reports/power_$$stage.rpt)"; \
+	done
+
+$(GTD_CELL_MODELS): $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+	@mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
+
+$(GTD_PLACED_SAIF): $(GTD_PLACED).odb $(GTD_CELL_MODELS) gated/tb/workload_dump.sv gated/tb/clock_gate_cell.v
+	rm -rf $(GTD_POWER_SIM)/obj
+	$(VERILATE) --binary --trace-saif --trace-underscore -j $(THREADS) --timing -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module bintan_tb -Mdir $(GTD_POWER_SIM)/obj $(GTD_SRC)/tb/bintan_tb.sv gated/tb/workload_dump.sv \
+	    gated/tb/clock_gate_cell.v $(GTD_CELL_MODELS) $(GTD_PLACED).v $(GTD_SRAM_MODELS) +define+FUNCTIONAL \
+	    > $(GTD_POWER_SIM)/build.log 2>&1
+	$(GTD_POWER_SIM)/obj/Vbintan_tb +test=workload +dump=$@ > $(GTD_POWER_SIM)/workload.log 2>&1
+	@grep -q '^BENCH PASS' $(GTD_POWER_SIM)/workload.log || { tail -n 5 $(GTD_POWER_SIM)/workload.log; exit 1; }

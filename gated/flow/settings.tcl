@@ -31,6 +31,10 @@ set fp_aspect            1.4
 # ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
-# 2.0's density budget and register-file padding
-set place_density        0.67
+# The gated netlist's movable area is 713,527 um2 against 2.0's 768,609
+# (run 025), so the target density scales by their ratio to keep 2.0's
+# spread of cells over the same core; at 2.0's 0.67 the cells drew
+# together, the gap between the buffer pairs filled with despreader pipe
+# 1, and the die margin overflowed. The register file keeps 2.0's padding.
+set place_density        0.62
 set place_rf_padding     3
