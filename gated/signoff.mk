@@ -123,9 +123,11 @@ gated-reset-state: $(GTD_NETLIST)
 	$(call simulate,gated_reset_rtl,$(GTD_RESET_BENCH) $(GTD_RTL))
 	$(call simulate,gated_reset_netlist,$(GTD_RESET_BENCH) $(GTD_NETLIST))
 
-# A copy of the gated sources whose writer loses the reset of one channel
-# count's enable source; this target passes only if the watch fails on it
-GTD_RESET_FAULT := $(GTD_SIM_DIR)/reset_fault
+# A copy of the gated sources whose status crossing loses the reset of its
+# request flop, which the snapshot gate's enable reads; this target
+# passes only if the watch fails on it
+GTD_RESET_FAULT      := $(GTD_SIM_DIR)/reset_fault
+GTD_RESET_FAULT_ARGS := --file cdc_status.v --register request
 
 gated-reset-state-bad: $(GTD_NETLIST)
 	python3 scripts/drop_reset.py --rtl $(GTD_SRC)/rtl --out $(GTD_RESET_FAULT) $(GTD_RESET_FAULT_ARGS)

@@ -95,13 +95,18 @@ def main():
     rows = []
     units = defaultdict(lambda: [0, 0, 0, 0.0])
     saving_total = 0.0
+    fastest = max(cycles for _, cycles in shares.values())
     for gate in gates:
         loads, cycles = shares[gate]
         share = loads / cycles
         count = len(flops_of[gate])
-        saving = count * (1.0 - share) * (free - closed) - gate_cost
-        registers = sorted({register_of(flop)[len(unit_of(gate)) + 1:] for flop in flops_of[gate]})
-        label = ", ".join(registers) if len(registers) <= 3 else ", ".join(registers[:3]) + f" and {len(registers) - 3} more"
+        # the figures are those of the core clock; a gate on the slower bus
+        # clock saves in proportion to its clock's edges
+        saving = cycles / fastest * (count * (1.0 - share) * (free - closed) - gate_cost)
+        scope = gate.rsplit(".", 2)[0] + "." if gate.count(".") >= 2 else unit_of(gate) + "."
+        registers = sorted({re.sub(r"\[\d+\]", "[*]", register_of(flop)[len(scope):] if flop.startswith(scope)
+                                   else register_of(flop)) for flop in flops_of[gate]})
+        label = ", ".join(registers) if len(registers) <= 2 else ", ".join(registers[:2]) + f" and {len(registers) - 2} more"
         existing = unit_of(gate) == "u_softchip_rf"
         rows.append((unit_of(gate), gate[len(unit_of(gate)) + 1:].replace(".u_cell", ""), label, count, share, saving, existing))
         if not existing:
@@ -117,7 +122,7 @@ def main():
     # Gates of one generate loop share a row
     grouped = {}
     for unit, gate, label, count, share, saving, existing in rows:
-        key = (unit, re.sub(r"\[\d+\]", "[*]", gate))
+        key = (re.sub(r"\[\d+\]", "[*]", unit), re.sub(r"\[\d+\]", "[*]", gate))
         entry = grouped.setdefault(key, [0, 0, [], 0.0, existing, re.sub(r"\[\d+\]", "[*]", label)])
         entry[0] += 1
         entry[1] += count
@@ -136,7 +141,8 @@ def main():
                  f"behind them. A register behind a closed gate saves {free - closed:.2f} uW against one clocked "
                  f"on every edge ({free:.2f} uW with its share of the leaf buffers, against {closed:.2f} uW), and "
                  f"each gate costs {gate_cost:.2f} uW, the figures of 2.0's power breakdown. The load share is "
-                 f"the share of cycles with the enable high on the workload run of the RTL. Gates of one generate "
+                 f"the share of cycles with the enable high on the workload run of the RTL, and a gate on the bus "
+                 f"clock saves in proportion to its clock's edges (50 against 120 MHz). Gates of one generate "
                  f"loop share a row, with their count, the range of their load shares and their summed saving. "
                  f"The register file's 40 gates were in 2.0 already and add no saving.")
     lines.append("")
