@@ -521,18 +521,20 @@ $(SOURCES): $(BUILD)/ir_sources.toml
 own-checks: check-floorplan check-floorplan-bad check-outline-bad scan-shift scan-shift-bad reset-state reset-state-bad rf-metrics \
             latency latency-bad check-abstract check-abstract-bad check-sdc check-sdc-bad
 
-# Release 1.0 and its ECO, release 1.1, and release 2.0, each with its
-# own configuration
+# Release 1.0 and its ECO, release 1.1, release 2.0 and release 2.1,
+# each with its own configuration
 signoff: all pictures $(SOURCES)
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)
 	$(MAKE) own-checks
 	$(MAKE) eco-signoff
 	$(MAKE) compact-signoff
+	$(MAKE) gated-signoff
 
 # The release run holds the release bars, with nothing open, and ends
 # with the hand-off package of the same layout; release 1.0 was made by
-# release-1.0, 1.1 by release-1.1, and make release now releases 2.0
-.PHONY: release release-1.0 release-1.1
+# release-1.0, 1.1 by release-1.1, 2.0 by release-2.0, and make release
+# now releases 2.1
+.PHONY: release release-1.0 release-1.1 release-2.0
 release-1.0: all pictures $(SOURCES)
 	signoff run signoff/$(DESIGN).toml --release --out $(SIGNOFF_OUT)
 	$(MAKE) own-checks
@@ -540,7 +542,9 @@ release-1.0: all pictures $(SOURCES)
 
 release-1.1: eco-release
 
-release: compact-release
+release-2.0: compact-release
+
+release: gated-release
 
 # ----------------------------------------------------------------------
 # Hand-off
@@ -568,6 +572,7 @@ handoff: $(SIGNOFF_OUT)/report.json check-abstract check-sdc $(BUILD)/7_eco.gds 
 	    $(foreach report,$(TIMING_REPORTS) $(TIMING_DIR)/excerpt.rst,--item timing:$(report):timing/$(notdir $(report)))
 	$(MAKE) eco-handoff
 	$(MAKE) compact-handoff
+	$(MAKE) gated-handoff
 
 # After the final layout the abstract and timing views are copied here
 # and committed with it; sign-off holds them equal to the build

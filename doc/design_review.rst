@@ -302,3 +302,48 @@ The findings are listed in the following table.
        and equivalence proof replace 1.0's.
      - CI time recorded in the run record of the clean checkout
        (run 024).
+   * - DR-G1
+     - 2.1 keeps 2.0's die and settings, whose floorplan check fails
+       outside 69% to 71% starting utilization. Each gated register
+       drops its hold multiplexer and each gate adds 30.84 um2, so the
+       gated netlist falls below the window, while the die is fixed and
+       no logic may be added to reach a size.
+     - high
+     - 2.1 has its own floorplan-check settings: the check records the
+       starting utilization (68.18%) without a window, holds the chains
+       within one flop, and a second check holds die, rows, macros,
+       pins, blockages, keep-outs and layers to 2.0's final layout
+       exactly (specification section 15.6). 2.0's check stays on
+       2.0's netlist.
+     - ``make gated-check-floorplan`` in CI, seen to fail on a pin
+       shifted by 4.2 um (``make gated-check-floorplan-bad``, in CI);
+       sign-off goal ``die_area_um2`` of 2.1.
+   * - DR-G2
+     - The power goal needs about 8.1 mW of the 48.12 mW, and the first
+       estimate left out the gates' own power (about 2 uW each on every
+       edge). The SRAM capture registers and the lanes' word registers
+       load on every cycle, so they save nothing as written, and a rule
+       of at least eight flops a gate left the writer's 7-bit channel
+       counts ungated though each is idle 98% of cycles.
+     - medium
+     - Each group's saving is derived net of its gate from 2.0's power
+       breakdown and the workload's enable shares; capture and word
+       registers load only on a registered read strobe or valid; the
+       eight-flop rule became a net-saving test (specification sections
+       15.2 to 15.4). Power is estimated at the first gated placement.
+     - Gating table of the specification (``make gated-gating-table``);
+       power estimate at placement (``make gated-power-estimate``);
+       sign-off goal ``power_mw`` of 2.1.
+   * - DR-G3
+     - The flow's tree stage, which must stay byte-identical for 1.0
+       and 2.0, puts one unbalanced buffer under every gate that the
+       builder left unbuffered, about 70 ps (fast) to 150 ps (slow)
+       against 2.0's hold margin of +0.048 ns.
+     - low
+     - 2.1 has its own tree stage: gates move to the centre of their
+       registers before the build, the builder balances every gated
+       branch inside the tree, a gate left without a tree stops the
+       stage, and the hold cells are counted (specification section
+       15.7).
+     - Skew, insertion delay and port-register skew in both modes beside
+       2.0's; sign-off hold at the fast corner of 2.1.

@@ -170,9 +170,14 @@ gated-check-sdc: $(GTD_HANDOFF_SDC)
 
 # The new abstract: 2.1's outline, pins on the edges and layers of
 # specification section 9.3, supplies on TopMetal1, obstructions
+# Against the layout, then against 2.0's committed abstract: outline and
+# every pin's direction, use, layer and shapes equal (drop-in)
+GTD_RELEASED_LEF := compact/views/$(DESIGN).lef
+
 gated-check-abstract: $(GTD_VIEWS)/$(DESIGN)_slow.lib
 	python3 scripts/check_abstract.py $(GTD_VIEWS)/$(DESIGN).lef --def $(GTD_FINAL).def \
 	    --settings $(GTD_FLOW)/settings.tcl --lef-macros $(MACRO_LEFS)
+	python3 scripts/compare_abstract.py $(GTD_VIEWS)/$(DESIGN).lef --reference $(GTD_RELEASED_LEF)
 
 # A copy of the abstract with one sample stream pin mirrored to the east
 # edge; this target passes only if the check fails on that pin
@@ -188,6 +193,14 @@ gated-check-abstract-bad: $(GTD_VIEWS)/$(DESIGN)_slow.lib
 	    echo "moved pin failed the check of 2.1, as it should"; \
 	else \
 	    tail -n 3 $(GTD_BUILD)/reports/check_abstract_bad.txt; echo "moved pin was not caught"; exit 1; \
+	fi
+	@python3 scripts/compare_abstract.py $(GTD_BAD_LEF) --reference $(GTD_RELEASED_LEF) \
+	    > $(GTD_BUILD)/reports/compare_abstract_bad.txt; status=$$?; \
+	grep '^FAIL' $(GTD_BUILD)/reports/compare_abstract_bad.txt; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL pin s_axis_tvalid:' $(GTD_BUILD)/reports/compare_abstract_bad.txt; then \
+	    echo "moved pin failed the comparison with 2.0's abstract, as it should"; \
+	else \
+	    tail -n 3 $(GTD_BUILD)/reports/compare_abstract_bad.txt; echo "moved pin was not caught against 2.0"; exit 1; \
 	fi
 
 GTD_TIMING := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(GTD_BUILD)/timing/$(DESIGN)_$(mode)_$(corner).rpt))
