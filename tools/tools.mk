@@ -46,4 +46,4 @@ ECO_DIFF        := python3 tools/eqcheck_diff.py --eqcheck "$(EQUIV)"
 ECO_DIFF_INPUTS := tools/eqcheck_diff.py tools/eqcheck_job.py
 
 # Two-state build of a bench with an activity trace, for power estimates
-VERILATE     := poppy verilate --threads $(THREADS)
+VERILATE     = poppy verilate --threads $(THREADS)
