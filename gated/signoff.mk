@@ -277,34 +277,35 @@ doc/$(GTD_DESIGN)_scan.inc: $(GTD_FINAL).odb scripts/scan_table.py
 # and the register file's local density, of 2.1 and of 1.1's layout
 .PHONY: gated-area
 GTD_CORE := $$(sed -n 's/^set fp_core *{\(.*\)}/\1/p' $(GTD_FLOW)/settings.tcl)
-ECO_CORE := $$(sed -n 's/^set fp_core *{\(.*\)}/\1/p' flow/settings.tcl)
+CMP_CORE := $$(sed -n 's/^set fp_core *{\(.*\)}/\1/p' $(CMP_FLOW)/settings.tcl)
 
-gated-area: $(GTD_FINAL).odb scripts/area_figures.py
+gated-area: $(GTD_FINAL).odb $(CMP_FINAL).odb scripts/area_figures.py
 	@mkdir -p $(GTD_BUILD)/reports
 	python3 scripts/area_figures.py $(GTD_BUILD)/3_3_place_repair.def --lef $(LEFS) --core $(GTD_CORE) \
 	    --name "2.1 placed" --module u_softchip_rf --json $(GTD_BUILD)/reports/area_placed.json
 	python3 scripts/area_figures.py $(GTD_FINAL).def --lef $(LEFS) --core $(GTD_CORE) \
 	    --name "2.1 final" --module u_softchip_rf --json $(GTD_BUILD)/reports/area_final.json
-	python3 scripts/area_figures.py $(ECO_FINAL).def --lef $(LEFS) --core $(ECO_CORE) \
-	    --name "1.1 final" --module u_softchip_rf --json $(GTD_BUILD)/reports/area_1.1.json
+	python3 scripts/area_figures.py $(CMP_BUILD)/3_3_place_repair.def --lef $(LEFS) --core $(CMP_CORE) \
+	    --name "2.0 placed" --module u_softchip_rf --json $(GTD_BUILD)/reports/area_2.0_placed.json
+	python3 scripts/area_figures.py $(CMP_FINAL).def --lef $(LEFS) --core $(CMP_CORE) \
+	    --name "2.0 final" --module u_softchip_rf --json $(GTD_BUILD)/reports/area_2.0.json
 
 # ----------------------------------------------------------------------
-# Figures of the three releases
+# Figures of 2.0 and 2.1
 # ----------------------------------------------------------------------
-# Every figure of the latest sign-off report of 1.0, 1.1 and 2.1 in the
-# build, for the run record of 2.1; the labels name the runs
-COMPARE_1   ?= 1.0
-COMPARE_2   ?= 1.1
-COMPARE_3   ?= 2.1
-COMPARE_OUT ?= $(GTD_BUILD)/reports/figures.inc
+# Every figure of the latest sign-off report of 2.0 and 2.1 in the build,
+# for the run record of 2.1; the labels name the runs, and 2.0's rebuilt
+# report equals run 022 where its record check passes
+COMPARE_BEFORE ?= 2.0 (run 022)
+COMPARE_AFTER  ?= 2.1
+GTD_COMPARE_OUT ?= $(GTD_BUILD)/reports/figures.inc
 
 .PHONY: gated-compare
-gated-compare: $(SIGNOFF_OUT)/report.json $(ECO_SIGNOFF_DIR)/report.json $(GTD_SIGNOFF_DIR)/report.json
+gated-compare: $(CMP_SIGNOFF_DIR)/report.json $(GTD_SIGNOFF_DIR)/report.json
 	python3 scripts/compare_reports.py \
-	    "$(COMPARE_1)=$(SIGNOFF_OUT)/report.json" \
-	    "$(COMPARE_2)=$(ECO_SIGNOFF_DIR)/report.json" \
-	    "$(COMPARE_3)=$(GTD_SIGNOFF_DIR)/report.json" \
-	    --base 2 --title "Sign-off figures of 1.0, 1.1 and 2.1; make gated-compare" --out $(COMPARE_OUT)
+	    "$(COMPARE_BEFORE)=$(CMP_SIGNOFF_DIR)/report.json" \
+	    "$(COMPARE_AFTER)=$(GTD_SIGNOFF_DIR)/report.json" \
+	    --base 1 --title "Sign-off figures of 2.0 and 2.1; make gated-compare" --out $(GTD_COMPARE_OUT)
 
 # ----------------------------------------------------------------------
 # Power tables

@@ -369,7 +369,7 @@ class Grid:
         return x0, y0, x0 + self.step, y0 + self.step
 
 
-def layer_capacity(layer, shapes, grid, units, adjustment):
+def layer_capacity(layer, shapes, grid, units, adjustment, blocked_tracks=None):
     """Free tracks per gcell on one layer, derated and rounded down."""
     direction, pitch, width, spacing = LAYERS[layer]
     vertical = direction == "vertical"
@@ -401,6 +401,8 @@ def layer_capacity(layer, shapes, grid, units, adjustment):
         low, high = (x0, x1) if vertical else (y0, y1)
         tracks = math.ceil(high / pitch) - math.ceil(low / pitch)
         free = tracks - len(blocked.get(cell, ()))
+        if blocked_tracks is not None:
+            blocked_tracks.append(len(blocked.get(cell, ())))
         capacity.append(math.floor(free * (1 - adjustment) + 1e-9))
     return capacity
 
@@ -536,12 +538,16 @@ def main():
     # Demand and capacity by direction
     counted = [layer for layer in LAYERS if layer in ALWAYS_COUNTED or (layer == "Metal1" and metal1_spans)]
     totals = {}
+    by_layer = {}
     for direction in ("vertical", "horizontal"):
         layers = [layer for layer in counted if LAYERS[layer][0] == direction]
         capacity = [0] * grid.count
         used = [0] * grid.count
         for layer in layers:
-            for cell, value in enumerate(layer_capacity(layer, design["shapes"][layer], grid, units, args.adjustment)):
+            blocked_tracks = []
+            layer_free = layer_capacity(layer, design["shapes"][layer], grid, units, args.adjustment, blocked_tracks)
+            by_layer[layer] = (layer_free, blocked_tracks)
+            for cell, value in enumerate(layer_free):
                 capacity[cell] += value
             for cell, value in enumerate(demand[layer]):
                 used[cell] += value
@@ -607,6 +613,20 @@ def main():
         print(f"reported usage/capacity reproduced: {len(shown) - len(differing)} of {len(shown)}")
         for text in differing[:5]:
             print(f"  differs: {text}")
+
+    # Gcells over capacity here that the router did not report, with each
+    # layer's demand, capacity and tracks lost to supply shapes
+    reported = set()
+    for entry in shown:
+        bx0, by0, bx1, by1 = (round(value * units) for value in entry["bbox"])
+        reported.add((grid.rows(by0, by1)[0] - grid.row0) * grid.width + grid.columns(bx0, bx1)[0] - grid.column0)
+    unreported = [cell for cell in range(grid.count) if ratios[cell] > 1.0 and cell not in reported]
+    print(f"gcells over capacity here and not reported by the router: {len(unreported)}")
+    for cell in unreported:
+        box = [value * um for value in grid.box(cell)]
+        layers = ", ".join(f"{layer} {demand[layer][cell]}/{by_layer[layer][0][cell]} "
+                           f"({by_layer[layer][1][cell]} tracks under supply shapes)" for layer in by_layer)
+        print(f"  ({box[0]:.1f}, {box[1]:.1f}): {layers}")
 
     # Picture
     scale = args.scale
