@@ -44,3 +44,18 @@ bintan_eco,setup_slack_ns,0.819455
 bintan_eco,synth_cells,44773
 bintan_eco,timed_endpoints,39605
 bintan_eco,wire_length_um,2.72377e+06
+bintan_gated,bench_overruns,0
+bintan_gated,bench_windows_per_us,64
+bintan_gated,cell_area_um2,814785
+bintan_gated,core_area_um2,1.81044e+06
+bintan_gated,die_area_um2,1.8805e+06
+bintan_gated,excepted_endpoints,738
+bintan_gated,exceptions,14
+bintan_gated,hold_slack_ns,0.042056
+bintan_gated,max_delays_ns,58.333
+bintan_gated,period_ns,8.333
+bintan_gated,power_mw,22.9109
+bintan_gated,setup_slack_ns,0.624629
+bintan_gated,synth_cells,39377
+bintan_gated,timed_endpoints,39865
+bintan_gated,wire_length_um,2.71966e+06

@@ -31,6 +31,9 @@ OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "A_DOUT"}
 CLOCK_PINS = {"CLK", "GATE", "GATE_N", "A_CLK", "A_BIST_CLK"}
 RARE_TOGGLE = 0.01
 
+# Cells with pins and no output, which only load their net
+LOAD_ONLY_CELLS = {"sg13g2_antennanp"}
+
 TOKEN = re.compile(r"\s+|//[^\n]*|/\*.*?\*/|(\\\S+|[A-Za-z_][\w$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_]+|\d+|.)", re.S)
 DECLARATIONS = {"input", "output", "inout", "wire", "reg", "tri", "supply0", "supply1"}
 ACTIVITY = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
@@ -179,7 +182,7 @@ def read_netlist(path):
     for port in netlist.inputs:
         netlist.driver[port] = (None, port)
     for instance, pins in netlist.pins.items():
-        if pins and not any(pin in OUTPUT_PINS for pin in pins):
+        if pins and not any(pin in OUTPUT_PINS for pin in pins) and netlist.cells[instance] not in LOAD_ONLY_CELLS:
             sys.exit(f"{path}: {instance} ({netlist.cells[instance]}) has no known output pin")
         for pin, nets in pins.items():
             for net in nets:
@@ -261,7 +264,7 @@ def table(caption, intro, rows, total_rows=1):
 
 
 def mw(watts):
-    return f"{watts * 1e3:.3f}"
+    return f"{round(watts * 1e3, 3) + 0.0:.3f}"
 
 
 def uw(watts):
@@ -434,7 +437,7 @@ def main():
     def add(label, cells, watts):
         nonlocal total
         total += watts
-        table_rows.append([label, str(cells), mw(watts), f"{100 * watts / total_w:.1f}"])
+        table_rows.append([label, str(cells), mw(watts), f"{round(100 * watts / total_w, 1) + 0.0:.1f}"])
 
     for category, label in rows_by_kind:
         add(label, count[category], dynamic[category])
@@ -598,7 +601,8 @@ def main():
         figures.append((f"... Q toggles in under {100 * RARE_TOGGLE:.0f} % of clock cycles", *mean(rare)))
         figures.append(("... Q toggles more often", *mean(busy)))
     gates = sorted({behind[flop] for flop in gated})
-    owners = " and ".join(sorted({unit[gate] for gate in gates}, key=unit_rank))
+    owner_units = sorted({unit[gate] for gate in gates}, key=unit_rank)
+    owners = " and ".join(owner_units) if len(owner_units) <= 3 else f"{len(owner_units)} units"
     opening = f" of {owners}" if owners else ""
     if activity is not None and gates:
         ratios = [activity[f"{gate}.GCLK"][0] / activity[clock_of[gate]][0] for gate in gates]
