@@ -18,9 +18,11 @@ Release 1.1 is an ECO of the 1.0 layout that keeps its outline, pins
 and placement (section 8), so a chip that has integrated 1.0 takes 1.1
 with the same floorplan. Release 2.0 is the function of 1.1 in a smaller
 outline of 1,620.48 x 1,160.46 um, for the concentrator's cost-reduced
-spin (section 10). Sections 1 to 7 describe the views of 1.0 where they
-name ``views/`` and ``make handoff``. Section 8 gives what changed for
-1.1, section 9 the errata of 1.0, and section 10 what differs in 2.0.
+spin (section 10), and release 2.1 is 2.0 with clock gating, a drop-in
+in 2.0's outline and pins (section 11). Sections 1 to 7 describe the
+views of 1.0 where they name ``views/`` and ``make handoff``. Section 8
+gives what changed for 1.1, section 9 the errata of 1.0, section 10 what
+differs in 2.0 and section 11 what differs in 2.1.
 
 1. Hand-off Views
 =================
@@ -513,3 +515,88 @@ loop, which 2.0 carries unchanged, and 2.0's views are written from the
 sign-off's own extraction as 1.1's are, so erratum 2 does not apply.
 The open items of 1.1 that concern its function (release notes) hold
 for 2.0 as well.
+
+11. Release 2.1
+===============
+
+Release 2.1 is release 2.0 with clock gating by register group, for the
+same cost-reduced spin. It is a drop-in for 2.0: the same function
+(``ID`` 0x42530101), registers, resets, clocks, modes, port budgets and
+scan protocol as 1.1 and 2.0, and the same die, pins and supply straps
+as 2.0, so the chip's floorplan does not change. It takes 22.9 mW on the
+workload run against 48.1 mW for 2.0 (run 026). ``make gated-handoff``
+builds its views into ``build/handoff_gated/`` with the same manifest,
+and the abstract and Liberty views are committed in ``gated/views/``.
+
+11.1 Drop-in for 2.0
+--------------------
+
+2.1's abstract has 2.0's outline, 1,620.48 x 1,160.46 um, and every pin
+with 2.0's name, direction, use, layer and shapes, which ``make
+gated-check-abstract`` holds against 2.0's committed abstract. The pin
+table of section 10.1 therefore holds for 2.1, and ``make
+gated-doc-tables`` writes the same table from 2.1's routed DEF
+(``bintan_gated_pins.inc``). Each pin's antenna figures follow the
+block's own routing, so they differ from 2.0's on 109 of the 154 pins,
+and the chip's antenna check must read 2.1's abstract.
+
+11.2 Power
+----------
+
+The power of 2.1 on the workload run at the typical corner in ``func``,
+by kind, is given in the following table beside 2.0's (runs 022 and
+026). The clock network counts the clock gates and every clock buffer.
+
+=======================  ========  ========
+Kind (mW)                2.0       2.1
+=======================  ========  ========
+Flops                    26.08     7.73
+Clock network            11.29     6.35
+Combinational logic      5.63      4.54
+SRAMs                    5.12      4.29
+Total                    48.12     22.91
+=======================  ========  ========
+
+The split by kind and by unit is in the specification, section 15.
+
+11.3 What differs from 2.0
+--------------------------
+
+What the chip owner meets differently in 2.1 is given in the following
+table.
+
+===============  ==============================================================
+Item             2.1 against 2.0
+===============  ==============================================================
+Outline, pins    unchanged; antenna figures of the pins follow 2.1's routing
+Supply straps    unchanged
+Clock            217 clock gates (``sg13g2_slgcp_1``) with 6,276 of the 6,423
+                 registers behind them, every gate open in ``shift``
+                 through ``scan_en``; mean insertion delay of ``clk``
+                 2.379, 1.499 and 1.013 ns at slow, typical and fast (2.0:
+                 2.424, 1.507, 1.005); ``hclk`` 1.160, 0.736 and 0.499 ns
+                 (2.0: 0.682, 0.436, 0.302), since the bus registers now
+                 stand behind gates and the tree balances them
+Timing models    written as 2.0's, from 2.1's sign-off extraction, with the
+                 10 ps margin, and checked against flat timing (1,665 arcs,
+                 none tighter)
+Constraints      the plain SDC of each mode and corner is written from 2.1's
+                 netlist and parasitics, so its port delays follow 2.1's
+                 insertion delays
+Scan chains      seven chains of 803 flops and one of 802, stitched afresh
+                 by location; the ``hclk`` segment stays in the middle of
+                 chain 7
+Drop             0.096% (1.15 mV) static drop of the block, against 0.192%
+Power            22.9 mW on the workload run, against 48.1 mW
+===============  ==============================================================
+
+The scan chains of 2.1's routed layout are given in the following table.
+
+.. include:: bintan_gated_scan.inc
+
+11.4 Errata
+-----------
+
+2.1 has the function of 1.1 and 2.0 and shares their errata status:
+neither erratum of section 9 applies, and the open items of 1.1 that
+concern its function (release notes) hold for 2.1 as well.

@@ -7,7 +7,7 @@
 Release Notes, bintan
 =====================
 
-1. Release 2.0
+2. Release 2.0
 ==============
 
 Release 2.0 of ``bintan`` is the function of release 1.1 in a compact
@@ -24,7 +24,7 @@ commit gave the same figures, and run 024 rebuilt it from a clean
 checkout. Releases 1.0 and 1.1 stay released and rebuild from the same
 checkout.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes against 1.1 and their reasons are the following.
@@ -53,7 +53,7 @@ The changes against 1.1 and their reasons are the following.
   and 2.0's lock, design, bench, coverage and mutants, with only the
   lock check for 1.0 and 1.1 (DR-C5; README).
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The main sign-off figures of 2.0 beside those of 1.1 are given in the
@@ -85,17 +85,17 @@ Register file area (um2)      151,417              151,192
 Longest read-port net (um)    738.5                755.4
 ============================  ===================  =============
 
-1.3 Errata
+2.3 Errata
 ----------
 
 2.0 shares 1.1's errata status: neither erratum of 1.0 applies
 (integration notes, section 10.3).
 
-1.4 Open and Weak Items
+2.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 2.0. The items of 1.1
-that concern its function, bench and mutants (section 2.4) hold for 2.0
+that concern its function, bench and mutants (section 3.4) hold for 2.0
 as well.
 
 .. list-table::
@@ -126,7 +126,7 @@ as well.
      - 0.192% on the block; the chip's share of the 3% adds
      - run 022
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 of ``bintan`` fixes the frequency loop of 1.0, which lost
@@ -141,7 +141,7 @@ on the release commit and its reproduction from a clean checkout by
 ``make signoff`` and ``make handoff`` (run 020) gave the same figures. ``ID`` reads
 0x42530101.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes and their reasons are the following.
@@ -171,7 +171,7 @@ The RTL, model and bench changes stand as patches in ``eco/`` on the
 frozen 1.0 sources, and ``make eco-all`` lays them out on the 1.0
 database (run 018).
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The sign-off figures of 1.1 beside those of 1.0 are given in the
@@ -224,7 +224,7 @@ Frames lost at amplitude 34 and 37      1,727 and 12         1,653 and 1
 Drift over a dead frame, largest        3.2 kHz              4.0 kHz
 ======================================  ===================  ===================
 
-2.3 Errata of 1.0
+3.3 Errata of 1.0
 -----------------
 
 Two errata of 1.0 are published in the integration notes, section 9.
@@ -236,7 +236,7 @@ and its hold and clock-to-output arcs are up to 58 and 73 ps optimistic
 against flat timing; a chip that times with them must add 60 ps of hold
 margin at the inputs and 75 ps of setup margin from the outputs.
 
-2.4 Open and Weak Items
+3.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 1.1.
@@ -274,7 +274,7 @@ The following items are open or weak in release 1.1.
      - about 44,800 synthesized against about 32,000; three lanes overran
      - run 001
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 of ``bintan`` is the 32-channel O-QPSK DSSS despreader and
@@ -288,7 +288,7 @@ nothing pending. The reproduction of both from a clean checkout of the
 release commit, by ``make signoff`` and ``make handoff``, is recorded in
 run 016.
 
-3.1 Contents
+4.1 Contents
 ------------
 
 The release holds the RTL, the reference model and the testbench, the
@@ -313,7 +313,7 @@ Manifest                 SHA-256, make target and commit of every file
 Integration notes        ``doc/integration.rst``
 =======================  ===================================================
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The main figures of the release are given in the following table, from
@@ -338,7 +338,7 @@ Global-route overflow       none                        none
 Clock insertion, slow       recorded                    2.56 ns
 ==========================  ==========================  ========================
 
-3.3 Changes since the Last Sign-off
+4.3 Changes since the Last Sign-off
 -----------------------------------
 
 The changes against run 009 are the following.
@@ -357,7 +357,7 @@ The changes against run 009 are the following.
   with its pins open to the chip, Liberty and SPEF at the sign-off
   corners' capacitance, timing reports and the package with its manifest.
 
-3.4 Open and Weak Items
+4.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in this release, each with its

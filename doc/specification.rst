@@ -926,3 +926,233 @@ points, design description, build folder and committed views
 stage with the SHA-256 that it had at 1.0's design commit ``ad978a9``
 (``compact/inputs_1.0.sha256``), and fails on any difference, missing
 file or new input.
+
+15. Release 2.1: Clock Gating
+=============================
+
+15.1 Derivative
+---------------
+
+Release 2.1 is release 2.0 with its power cut by clock gating, for the
+same cost-reduced spin. The function, ports, SRAMs, clocks, modes, scan
+and every limit of 2.0 stay, and ``ID`` keeps 0x42530101, since the
+function is 1.1's and 1.1's bench judges it as it stands. 2.1 is a
+drop-in for 2.0: the same die (1,620.48 x 1,160.46 um), pin names,
+layers and positions, and macro places, so the chip's floorplan does not
+change. Its goal is at most 40.0 mW on the workload run at the typical
+corner in ``func``, 83% of 2.0's 48.12 mW (run 022), in the limits of
+its own sign-off configuration (``signoff/bintan_gated.toml``), which
+also take the whole workload run as the power window.
+
+The gating is written in the RTL, as one more patch
+(``gated/04_clock_gating.patch``) that ``make`` applies to a copy after
+1.1's three, so the frozen sources and the locked patches stay as they
+are. 2.1 is a new implementation of the base layers, not an ECO: a fresh
+synthesis of the gated RTL with 1.0's synthesis script and constraints,
+then every layout stage to the scripted ECO stage, fill and GDS, in
+``build/bintan_gated``.
+
+15.2 Power of 2.0
+-----------------
+
+The breakdown below is taken from 2.0's signed-off layout and the
+sign-off's own power run on the workload (``make gated-power-tables``).
+Flops without a gate take more than half of the block's power, and the
+leaf level of the clock tree most of the clock network's.
+
+.. include:: bintan_gated_power_2.0.inc
+
+15.3 Register groups
+--------------------
+
+A group is the set of registers that load together on one condition, and
+its gate's enable is exactly that condition, so a register behind a gate
+loads on every gated edge and needs no hold multiplexer. Each gate is a
+``clock_gate`` wrapper (``sg13g2_slgcp_1``) whose test enable is
+``scan_en``, so every gate is open in ``shift``. A gate's enable comes
+from registers or shallow logic, is known after either reset, and the
+registers behind a gate keep their asynchronous resets. Registers that
+reset to one are held inverted behind a gate, since a two-state
+simulation that starts in reset gives a gated register no clock edge
+while the reset is low.
+
+A gate is clocked on every edge, whether it is open or not. The net
+saving of a group is therefore the power of its registers while the gate
+is closed, less the gate's own power, with the per-register figures of
+the table in section 15.2: a register clocked on every edge takes
+6.51 uW with its share of the leaf buffers, one behind a closed gate
+0.31 uW, and a gate 1.99 uW. A gate pays where
+
+   n x (1 - s) x 6.20 uW > 1.99 uW
+
+for ``n`` registers with load share ``s``. The load shares are measured
+on the workload run of the gated RTL, with a watch on every gate that
+counts its enabled cycles (``gated/tb/gate_activity.sv``,
+``make gated-gating-table``). The writer's 7-bit channel counts, each
+idle in 98% of cycles, pass the test with 31 uW each, and so do the
+single gates of the decision unit's 16 beat entries. Registers that load
+in most cycles (the lanes' read steps, the dispatcher's lane
+assignments) and one-bit valids and pulses stay on the free clock.
+
+.. include:: bintan_gated_gates.inc
+
+15.4 Load conditions
+--------------------
+
+Registers that loaded on every cycle in 1.1 save nothing behind a gate
+until they get a load condition. The following registers load only when
+their value can be read, so every port and decision is as in 1.1.
+
+===========================  ===============================  ==================================
+Registers                    Load condition                   Why the function is unchanged
+===========================  ===============================  ==================================
+Sample buffer captures       registered read grant of the     the read data is selected only in
+                             bank and half                    the cycle after that grant
+Context bank captures        registered read request          as above, by the bank's ready flag
+Lane current and previous    the lane's read steps            they are read only into the sums
+words                                                         at the steps that follow a read
+Decision unit lane results   a lane result for the pipe       read only behind the registered
+(position and sums)                                           valid of the same result
+Decision unit first and      the stage's input valid          read only behind that stage's
+best stages                                                   valid
+Writer request word          an accepted sample               bank and address are read only
+                                                              with ``write_valid``, data and
+                                                              mask only by a write
+Despreader write port        a write or the cycle after it,   every field is zero outside a
+fields                       to clear them                    write, as before
+===========================  ===============================  ==================================
+
+The writer's request word and the decision unit's beat fields now hold
+their last value where 1.1 returned to zero, which no port shows.
+
+15.5 Power budget
+-----------------
+
+The gating table gives a net saving of 24.86 mW, which takes 2.0's
+48.12 mW to an estimate of 23.3 mW, 16.7 mW under the goal. The other
+levers were judged from the same breakdown. The SRAMs draw 5.12 mW, all
+but 0.16 mW of it on reads and writes that the function needs; their
+idle read enable costs 0.32 pJ a cycle each, 0.23 mW for the six, and is
+left as it is. Operands of idle lanes are held by the gated word and sum
+registers, so the lanes' logic is quiet between windows. The leaf
+buffers under a closed gate switch only when it opens, so their sizes
+matter little once gated. The estimate was checked at the first gated
+placement, before the rest of the flow, with the workload's activity on
+the placed netlist and wires estimated from placement
+(``make gated-power-estimate``): 14.7 mW placed, without a clock tree,
+and 20.3 mW after the tree (run 025), against 22.91 mW at sign-off
+(run 026).
+
+15.6 Floorplan and drop-in
+--------------------------
+
+2.1 keeps 2.0's die, core, rows, macro places and orientations, pins,
+keep-outs and layers: its settings (``gated/flow/settings.tcl``) repeat
+2.0's die and core, and the flow's floorplan script, which sets macros
+and pins against the core's edges, gives the positions of section 14.3.
+Gating removes the hold multiplexer of each gated register and adds a
+gate of 30.84 um2, so the gated netlist starts at 68.18% of the
+core where 2.0's started at 70% (design review DR-G1). The die is fixed
+by the chip, so 2.1's floorplan check records the starting utilization
+without a window, holds the eight scan chains balanced within one flop,
+and a second check (``scripts/check_dropin.py``) holds die, rows,
+macros, pins, blockages, keep-outs and routing layers to 2.0's final
+layout exactly, from an outline file written from 2.0's database
+(``gated/outline_2.0.json``, ``make gated-outline-2.0``). Both run in CI
+(``make gated-check-floorplan``), and the second is seen to fail on a
+pin moved by 4.2 um (``make gated-check-floorplan-bad``). The hand-off
+abstract is compared with 2.0's committed abstract: outline, and every
+pin's direction, use, layer and shapes (``make gated-check-abstract``,
+seen to fail on a moved pin). Each pin's antenna figures follow the
+block's own routing and differ from 2.0's; they are listed in section
+11 of the integration notes.
+
+The placer's target density scales with the movable area, 713,527 um2
+against 2.0's 768,609, from 0.67 to 0.62, so that the cells spread over
+the same core as in 2.0. At 0.67 they drew together, the gap between the
+buffer pairs filled with despreader pipe 1, and the global route
+overflowed at the west end of the upper pin channel.
+
+15.7 Clock tree
+---------------
+
+2.1 has its own tree stage (``gated/flow/cts.tcl``, design review
+DR-G3), since the flow's stage, which 1.0 and 2.0 read, puts one
+unbalanced buffer under every gate that the builder left unbuffered.
+Before the build, every gate moves to the centre of the registers that
+it clocks, so that the branch it heads is built where they are. The
+builder then takes the gates as sinks of the tree and balances each
+gated branch with the free registers (``-balance_levels``); a gate left
+with no buffer under it stops the stage, so no buffer is put outside
+the balanced tree. The SRAMs hang on the nearest leaf of the free clock
+that drives no gate, as in 2.0. 2.0's stage moved two tree buffers to
+drivers 704 and 450 um away, round an SRAM; 2.1's needs no such move,
+and the tree sinks that stand across an SRAM from their driver are only
+counted (eight, in the stage's report). The clock-gating checks at
+every gate's enable are timed with the other paths, and no exception is
+added. The figures of the signed-off layout are given in the following
+table beside 2.0's (runs 022 and 026; slow corner, insertion delay the
+mean arrival at the registers; the same in ``func`` and ``shift``).
+
+==============================  ========  ========
+Figure                          2.0       2.1
+==============================  ========  ========
+Clock gates                     40        217
+Registers behind a gate         1,280     6,276
+Insertion delay ``clk`` (ns)    2.424     2.379
+Insertion delay ``hclk`` (ns)   0.682     1.160
+Clock skew (ns)                 0.333     0.354
+Port-register skew ``clk``      0.234     0.276
+Port-register skew ``hclk``     0.006     0.023
+Clock slew at registers (ps)    53.7      59.1
+Hold buffers at the tree stage  396       472
+Clock network power (mW)        11.29     6.35
+==============================  ========  ========
+
+The latest port registers are still the sample writer's, in the gap
+between the buffer pairs, 0.276 ns after the mean; the gated branches of
+the writer and of despreader pipe 1 cross the SRAMs to reach it. The
+``hclk`` registers now stand behind gates, and the builder balances
+their branches to the gates' depth, which adds 0.48 ns of insertion at
+slow.
+
+15.8 Routing
+------------
+
+The global router reports an overflow of three gcell edges in the die
+margin at the west end of the upper pin channel (x 7.2 to 14.4 um,
+y 856.8 to 878.4 um), one track each, and detailed routing ends with no
+violation. The nets there run from despreader pipe 1 and the sample
+writer in the gap between the buffer pairs up to the upper channel,
+past the buffer column, whose SRAMs Metal2 and Metal4 do not cross.
+2.0's margin there was at capacity with the same number of nets. The
+congestion maps of the first and final global routes are in run 025,
+which also states what the map counts that the router does not.
+
+15.9 Figures for verification
+-----------------------------
+
+2.1 is judged by 1.1's bench as it stands and its figures: 64 windows
+per microsecond and no overrun in the workload run, and the coverage and
+mutation figures of section 12 on 2.1's RTL. The project's own checks
+run on 2.1's layout and RTL (``make gated-own-checks``): the floorplan
+and drop-in checks of section 15.6, scan shift through all eight chains
+with every gate open, four-state reset of RTL and netlist with a watch
+on every gate's clock and enable (``gated/tb/gate_state_watch.sv``),
+decision latency of at most 12 cycles, register-file metrics, the plain
+SDC read back, the abstract against the layout and against 2.0's, and
+the views against flat timing.
+
+15.10 Builds of 1.0, 1.1 and 2.0
+--------------------------------
+
+Every input of a 1.0 or 2.0 stage stays byte-identical. 2.1 has its own
+settings, floorplan-check settings, layout constraints, feed points,
+tree stage, design description, build folder and committed views
+(``gated/``), and runs the stage scripts of ``flow/`` through
+``gated/flow/stage.tcl`` where it does not have its own.
+``make check-inputs-2.0`` compares every input of a 2.0 stage with the
+SHA-256 that it had at 2.0's design commit ``41a3f33``
+(``gated/inputs_2.0.sha256``), and fails on any difference, missing
+file or new input; ``make check-inputs-2.0-bad`` sees it fail on a
+changed 2.0 input. Both run in CI with 1.0's.
