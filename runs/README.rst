@@ -268,3 +268,23 @@ run 004 was overwritten before its overflow was read.
      - 0
      - 827,907
      - SIGNOFF PASS for 1.0, 1.1 and 2.0, same figures and package
+   * - 025
+     - ``fcc28af``
+     - 2.1 to GDS; trials at global route
+     - +0.83
+     - 0
+     - +0.07
+     - 3
+     - 0
+     - 814,785
+     - density 0.62 from the movable area; power 20.3 mW estimated after the tree
+   * - 026
+     - ``fcc28af``
+     - 2.1 sign-off with ``--record``
+     - +0.625
+     - 0
+     - +0.042
+     - 3
+     - 0
+     - 814,785
+     - SIGNOFF OPEN (2.1), mutants open on a tool row; 22.91 mW; own checks pass
