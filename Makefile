@@ -602,3 +602,4 @@ include compact/signoff.mk
 # ----------------------------------------------------------------------
 include gated/gated.mk
 include gated/signoff.mk
+include gated/formal.mk
