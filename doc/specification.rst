@@ -1143,6 +1143,68 @@ decision latency of at most 12 cycles, register-file metrics, the plain
 SDC read back, the abstract against the layout and against 2.0's, and
 the views against flat timing.
 
+The mutation check on 2.1's RTL catches 24 of the 30 mutants of its
+'all' class, under the bar of 26, and 17 of 20 in control logic. Five of
+the six survivors change no output of the block, so no test can catch
+them, and the sixth is a miss of the bench:
+
+======  ====================================  ========================================
+Mutant  Change                                Why no output changes
+======  ====================================  ========================================
+6       status capture gate enabled while     observable: with the core reset
+        the acknowledge is still high         asserted alone during a capture, the
+                                              status registers load the cleared
+                                              snapshot, where the Interface document
+                                              says they hold the last one; the
+                                              locked bench never does this
+7       lane sums of lane 3 never reset       the sums are loaded at the first group
+                                              of every window before they are read
+17      scheduler queue 0 entries never       an entry is read only after a push has
+        reset                                 written it
+20      pipe 1's ``PHR_LO`` case also taken   mode code 7 is never reached
+        for mode code 7 in the count logic
+28      a history save's sync word index      the word is written and read back only
+        bit inverted                          as a whole history (section 12.2)
+31      scheduler job kind never reset        the kind is read only while a job is
+                                              active, and every job loads it
+======  ====================================  ========================================
+
+The check's own proof that a mutant changes no output stops after 20 s
+of CPU, which its patience setting does not extend, and left all six
+undecided, so the class reads 80% and cannot reach 26 of 30 whatever
+the bench. The item is listed in ``signoff/pending`` with a reason that
+starts with 'tool:'. The project's own proofs stand in (``make
+gated-mutant-proofs``, ``gated/formal/``): a miter of each mutant's unit
+against the unit as written, on the same free inputs after both resets,
+with an assertion on every output and every register that the edit does
+not touch, proved by signal correspondence and property directed
+reachability or by k-induction, each run once more on an observable
+fault of the same unit, which must give a counterexample. The results
+are given in the following table (run 027).
+
+======  ====================  ================================================
+Mutant  Result                Conditions
+======  ====================  ================================================
+6       counterexample        14 steps, reachable from the pins: ``rst_n``
+                              alone during a status handshake
+7       proved                none
+17      proved                ``scan_en`` low; with every gate open the visit
+                              record reads an entry never written
+20      proved conditionally  the mode field of a loaded state word is at
+                              most 5, which depends on the context banks
+28      proved conditionally  the bank returns the last write and each
+                              history read is answered once
+31      proved                none
+======  ====================  ================================================
+
+The target therefore fails, and the item stays open. Mutant 6 shows one
+more weakness, found by reasoning while its test was written: the
+status capture as written also loads the cleared snapshot when the core
+reset falls in the one ``hclk`` cycle before a capture edge, so the
+status registers can read zero after a core reset in 1.0 to 2.1, where
+the Interface document says that they hold the last snapshot. No run
+has shown it.
+
 15.10 Builds of 1.0, 1.1 and 2.0
 --------------------------------
 
