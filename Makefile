@@ -603,3 +603,4 @@ include compact/signoff.mk
 include gated/gated.mk
 include gated/signoff.mk
 include gated/formal.mk
+include gated/status_hold.mk

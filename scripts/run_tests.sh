@@ -51,6 +51,8 @@ steps=(
     "four-state reset and gates|$make gated-reset-state"
     "unknown gate enable caught|$make gated-reset-state-bad"
     "four-state reset fault caught|$make reset-state-bad"
+    "status held through a core reset|$make gated-status-hold"
+    "status capture fault caught|$make gated-status-hold-bad"
     "bad floorplan caught|$make check-floorplan-bad"
     "bad constraints caught|$make gated-check-ci-bad"
     "equivalence of placed netlist|$make gated-equiv"
