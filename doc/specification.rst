@@ -1197,8 +1197,13 @@ Mutant  Result                Conditions
 31      proved                none
 ======  ====================  ================================================
 
-The target therefore fails, and the item stays open. Mutant 6 shows one
-more weakness, found by reasoning while its test was written: the
+The target therefore fails, and the item stays open. Mutant 6 is
+caught by a bench of the project's own (``gated/tb/status_hold_tb.sv``,
+``make gated-status-hold``), which checks the reset table's row for
+``rst_n`` asserted alone by resetting the core just after a status
+capture has been seen at the ports; it is an added bench of 2.1's
+configuration, which the mutation check counts except at a release, and
+the class then reads 25 of 30. Mutant 6 shows one more weakness, found by reasoning while its test was written: the
 status capture as written also loads the cleared snapshot when the core
 reset falls in the one ``hclk`` cycle before a capture edge, so the
 status registers can read zero after a core reset in 1.0 to 2.1, where

@@ -43,6 +43,14 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after placement"
 
+# ----------------------------------------------------------------------
+# Bench additions
+# ----------------------------------------------------------------------
+# The locked bench never resets the core alone during a status capture
+[[extra_bench]]
+top   = "status_hold_tb"
+files = ["gated/tb/status_hold_tb.sv"]
+
 [[allow]]
 what   = "unread_input"
 names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]"]
