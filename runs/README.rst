@@ -288,3 +288,13 @@ run 004 was overwritten before its overflow was read.
      - 0
      - 814,785
      - SIGNOFF OPEN (2.1), mutants open on a tool row; 22.91 mW; own checks pass
+   * - 027
+     - ``b742158``
+     - release run of 2.1, ``make release``
+     - +0.625
+     - 0
+     - +0.042
+     - 3
+     - 0
+     - 814,785
+     - SIGNOFF FAIL at the release bars on the mutation check alone, record 17 of 17; own checks pass, hand-off written
