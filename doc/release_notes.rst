@@ -7,6 +7,160 @@
 Release Notes, bintan
 =====================
 
+1. Release 2.1
+==============
+
+Release 2.1 of ``bintan`` is release 2.0 with clock gating by register
+group, for the same cost-reduced spin. It takes 22.91 mW on the workload
+run at the typical corner in ``func``, against 48.12 mW for 2.0 and the
+goal of 40.0 mW. It is a drop-in for 2.0: the function, ports, SRAMs,
+clocks, modes, scan and limits are 2.0's, ``ID`` reads 0x42530101, and
+the die, pin names, layers and positions and the macro places are
+2.0's, so the chip's floorplan does not change (integration notes,
+section 11). The release is commit ``b742158``, whose design files,
+those of commit ``fcc28af``, went through the whole sign-off of run
+026. That run (SIGNOFF OPEN) and the release run 027 (SIGNOFF FAIL) did
+not end in SIGNOFF PASS: every check passed at
+both corners in ``func`` and ``shift``, the power goal included, but
+the mutation check's 'all' class stays open on a tool row (section
+1.4). Release 2.1 is therefore not signed off. Run 028 rebuilt
+1.0, 1.1, 2.0 and 2.1 from a clean checkout of the release commit.
+
+1.1 Changes
+-----------
+
+The changes against 2.0 and their reasons are the following.
+
+* RTL (specification sections 15.3 and 15.4): 177 new clock gates
+  through the ``clock_gate`` wrapper, 217 in all, with ``scan_en`` as
+  test enable, written as one more patch after 1.1's
+  (``gated/04_clock_gating.patch``). Each group's enable is exactly its
+  load condition, and a group is gated only where its net saving, after
+  the gate's own power, is positive on the workload (design review
+  DR-G2). Registers that loaded on every cycle (SRAM captures, lane
+  words, decision results, the writer's request word) load only when
+  their value is read.
+* Synthesis and layout: a fresh synthesis with 1.0's settings, then
+  every stage in 2.0's outline with 2.0's macro places and pins. 2.1 has
+  its own settings, floorplan and drop-in checks, layout constraints,
+  feed points, tree stage, design description, build folder and views
+  under ``gated/``; every input of a 1.0 or 2.0 stage stays
+  byte-identical, which CI checks (``make check-inputs-2.0``).
+* Floorplan (section 15.6): the starting utilization of the gated
+  netlist is recorded (68.18%), not held to 2.0's 70% window, and a
+  second check holds die, rows, macros, pins, blockages and layers to
+  2.0's layout exactly (DR-G1). Placement density 0.62, scaled from
+  2.0's 0.67 by the movable area.
+* Clock tree (section 15.7): 2.1's own tree stage moves each gate to
+  its registers and builds every gated branch inside the balanced tree;
+  no tree buffer is moved, where 2.0 moved two (DR-G3).
+* CI runs 2.1's flow to placement with its floorplan, drop-in and scan
+  checks, its early sign-off and equivalence proof, and 2.1's lock,
+  design, bench, coverage and mutants, with the lock check for 1.0, 1.1
+  and 2.0 and the input checks of 1.0 and 2.0 (README).
+* After the release commit, a bench of the project's own checks that
+  the status registers hold through a core reset alone, which the
+  locked bench never does (mutant 6, specification section 15.9). It
+  runs in CI with its fault case and is an added bench of 2.1's
+  configuration; the release's design files do not change.
+
+1.2 Figures
+-----------
+
+The main sign-off figures of 2.1 beside those of 2.0 are given in the
+following table (runs 022 and 026); run 026 gives every figure.
+
+============================  ===================  =============
+Figure                        2.0 (run 022)        2.1 (run 026)
+============================  ===================  =============
+Die area (um2)                1,880,502            1,880,502
+Starting utilization (%)      70.07                68.18
+Placed utilization (%)        73.64                72.91
+Cell density, free core (%)   64.87                63.85
+Setup slack, func slow (ns)   +0.727               +0.625
+Hold slack, worst (ns)        +0.048               +0.042
+Clock insertion, slow (ns)    2.424                2.379
+Clock skew (ns)               0.333                0.354
+Port skew, func / shift (ns)  0.234 / 0.234        0.276 / 0.276
+Clock slew, typical (ps)      53.7                 59.1
+Clock gates                   40                   217
+Synthesized cells             43,712               39,377
+Placed cells                  50,529               47,456
+Cell area (um2)               827,907              814,785
+Power, workload (mW)          48.12                22.91
+Static drop (%)               0.192                0.096
+DRC, router violations        0, 0                 0, 0
+Lines, branches covered (%)   99.3, 98.8           99.2, 98.8
+Mutants, all and control (%)  90, 90               80, 85
+Windows per us, overruns      64, 0                64, 0
+Register file area (um2)      151,192              150,760
+Longest read-port net (um)    755.4                403.8
+============================  ===================  =============
+
+1.3 Errata
+----------
+
+2.1 shares 1.1's and 2.0's errata status: neither erratum of 1.0
+applies (integration notes, section 11.4).
+
+1.4 Open and Weak Items
+-----------------------
+
+The following items are open or weak in release 2.1. The items of 2.0
+(section 2.4) and those of 1.1 that concern its function and bench
+(section 3.4) hold for 2.1 as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Item
+     - Figure
+     - Source
+   * - Not signed off: mutation check open on a tool row
+     - 'all' class 24 of 30 (80%, bar 85%); five of the six survivors
+       change no output, and the check's own proof stops after 20 s of
+       CPU; the project's own proofs stand in (``make
+       gated-mutant-proofs``: 7 and 31 proved, 17 with ``scan_en`` low,
+       20 and 28 under assumptions on neighbouring units)
+     - runs 026, 027
+   * - Global-route overflow
+     - three gcell edges one track over in the die margin west of the
+       upper pin channel; detailed routing clean
+     - run 025
+   * - Congestion map against the router
+     - the map counts one or two Metal5 tracks fewer than the router
+       under supply shapes, so it shows gcells over 1.0 (3 in 2.1, 2 in
+       2.0) that the router did not report
+     - run 025
+   * - Clock skew and hold below 2.0's
+     - skew 0.354 ns (2.0: 0.333), port skew 0.276 ns (0.234), hold
+       +0.042 ns (+0.048) on a scan data input of the sample writer, setup
+       +0.625 ns (+0.727)
+     - run 026
+   * - ``hclk`` insertion delay
+     - 1.160 ns at slow against 0.682 ns, with the bus registers behind
+       gates; port budgets met
+     - run 026
+   * - Kit's density rules
+     - not run; the extra DRC rules found nothing on 2.1's layout
+     - run 026
+   * - Static drop only, with assumed chip straps
+     - 0.096% on the block; the chip's share of the 3% adds
+     - run 026
+   * - Power without glitches
+     - the power run's activity has no cell delays, so glitch power is
+       left out
+     - run 026
+   * - Status registers through a core reset
+     - mutant 6 (status capture enabled while acknowledged) is a miss of
+       the locked bench; and the capture as written in 1.0 to 2.1 loads
+       the cleared snapshot when the core reset falls in the one ``hclk``
+       cycle before a capture edge, so a status read after a core reset
+       can return zero where the Interface document says the last
+       snapshot is held (found by reasoning, not shown by a run)
+     - specification section 15.9
+
 2. Release 2.0
 ==============
 

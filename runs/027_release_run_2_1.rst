@@ -58,8 +58,10 @@ Mutant proofs
 =============
 
 ``make gated-mutant-proofs`` ran the project's own proofs of the six
-survivors (specification section 15.9) and failed, as the results
-stand; every fault case gave its counterexample::
+survivors (specification section 15.9) on the design files of the
+release, first on a quiet machine just before the release commit, and
+failed, as the results stand; every fault case gave its
+counterexample::
 
     mutant  6  cdc_status         FAILED       6.5 s  fault FAILED as it should    1.6 s  [counterexample of 14 steps]
     mutant  7  correlator_lane    PROVED      18.6 s  fault FAILED as it should    4.0 s
@@ -67,6 +69,13 @@ stand; every fault case gave its counterexample::
     mutant 20  decision_unit      UNDECIDED  251.5 s  fault FAILED as it should   17.6 s  [unit proof holds only if loaded mode field within 0 to 5]
     mutant 28  context_scheduler  UNDECIDED  318.9 s  fault FAILED as it should    9.7 s  [unit proof holds only if bank read returns the last write; history reads answered once each]
     mutant 31  context_scheduler  PROVED      57.8 s  fault FAILED as it should   14.1 s
+
+Run again on the release commit after the release run, on a machine
+loaded with run 028 and a CI run, it gave the same verdicts but for
+mutant 20, whose conditional proof found no answer within its 300 s
+limit (333 s), so that verdict depends on the machine's load::
+
+    mutant 20  decision_unit      UNDECIDED  333.3 s  fault FAILED as it should   32.5 s  [no answer in 300 s]
 
 The counterexample of mutant 6 is reachable from the pins: ``rst_n``
 and ``hresetn`` are independent, and a core reset alone during a status
