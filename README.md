@@ -16,9 +16,24 @@ PASS) in both modes at the slow and fast corners. Release 1.1 is an ECO
 of release 1.0's routed layout that fixes its frequency loop, with the
 outline, pins and placement of 1.0 kept. Release 2.0 is the function of
 1.1 laid out afresh in a compact outline of 1,880,502 um2, 18.4% less
-die, for the concentrator's cost-reduced spin.
+die, for the concentrator's cost-reduced spin. Release 2.1 is 2.0 with clock
+gating by register group, a drop-in in 2.0's outline and pins, at
+22.9 mW on the workload run against 48.1 mW; it is not signed off,
+because the sign-off's mutation check stays open on a tool row (below).
 
-<img src="doc/bintan_compact_layout.png" alt="Routed layout of bintan, release 2.0" width="640">
+<img src="doc/bintan_gated_layout.png" alt="Routed layout of bintan, release 2.1" width="640">
+
+Release 2.1 is commit `b742158`, with the design files of commit
+`fcc28af`: the 1.1 sources with the clock-gating patch in `gated/`,
+synthesized again with 1.0's synthesis settings and laid out by the
+stage scripts of `flow/` with the settings, layout constraints and tree
+stage in `gated/`, in 2.0's outline. Its figures come from the whole
+sign-off of run 026 on the design files, SIGNOFF OPEN with only the
+mutation check open; the release run 027 on the release commit gave the
+same figures and SIGNOFF FAIL, since the release bars admit no open
+item; `make signoff` and `make handoff` from a clean checkout of it
+rebuild all four releases (run 028). Release 2.0's layout has the same
+outline and pins (`doc/bintan_compact_layout.png`).
 
 Release 2.0 is commit `c9ad4b6`, with the design files of commit
 `41a3f33`: the RTL of 1.1, synthesized again with 1.0's synthesis
@@ -51,32 +66,85 @@ cells of 1.0, which kept their places.
 
 The table of runs is `runs/README.rst`; sign-off's own figures are in
 `runs/signoff.csv`. Release 1.0's figures come from run 014, release
-1.1's from run 018, release 2.0's from run 022.
+1.1's from run 018, release 2.0's from run 022, release 2.1's from run 026.
 
-| Target | Specification | Release 1.0 (run 014) | Release 1.1 (run 018) | Release 2.0 (run 022) |
-|---|---|---|---|---|
-| Core clock `clk` | 120 MHz at slow, 1.08 V, 125 C, 5% OCV, 250 ps | setup slack +0.816 ns | +0.819 ns; +1.14 ns through the new logic | +0.727 ns |
-| Hold, both corners | 50 ps uncertainty | +0.072 ns worst (fast) | +0.073 ns worst (fast) | +0.048 ns worst (fast) |
-| Fabric clock `hclk` | 50 MHz, asynchronous, 600 ps | met; crossings bounded and listed | met, as 1.0 | met, as 1.0 |
-| Scan shift | 20 MHz, eight chains, clock gating | chains of 780 and 781 flops flushed | chains of 802 and 803 flops flushed | eight chains of 803 flops flushed |
-| Port budgets | streams 3.3 / 4.2 ns, AHB 9 ns | met; port skew 148 ps | met; port skew 143 ps in `func`, 847 ps in `shift` | met; port skew 234 ps in both modes |
-| Clock tree | recorded | skew 0.226 ns, insertion 2.558 ns | skew 0.990 ns, insertion 2.582 ns | skew 0.333 ns, insertion 2.424 ns |
-| Frequency loop | every frame from amplitude 50 to 127, 40 kHz, sigma 6 | 9.0% of frames lost at full scale (run 013) | none lost from 40 to 127 at sigma 2, from 50 to 127 at sigma 6 (run 017) | as 1.1 (same RTL) |
-| Throughput | 64 windows/us, no overrun | 64.00 windows/us, 0 overruns | 64.00 windows/us, 0 overruns | 64.00 windows/us, 0 overruns |
-| Decision latency | at most 12 cycles without contention | 11 cycles (`make latency`, RTL) | 11 cycles | 11 cycles (1.1's RTL) |
-| Outline | 1.0 and 1.1: fixed die 1,792.32 x 1,285.20 um, 56% starting utilization; 2.0: at most 1,900,000 um2, 1.4:1, 70% within one point | 56.01% starting, 59.0% placed | outline and pins unchanged, 60.3% placed | die 1,620.48 x 1,160.46 um (1,880,502 um2), 70.07% starting, 73.6% placed, 64.9% cell density in the core free of macros |
-| Cells | planned 42,000 for four lanes (size check allows 1.5 times, 63,000) | 42,431 synthesized | 41,519 logic cells placed; 3,632 added, 1,634 removed, none moved | 43,712 synthesized, 50,529 placed |
-| SRAMs | 4 x 512x32, 2 x 256x64 | 505,241 um2 of macros | unchanged | unchanged, new places |
-| Static IR drop | 3% per rail | 0.138% (1.66 mV) | 0.138% (1.66 mV) | 0.192% (2.30 mV) |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met | met | met |
-| Global routing | no overflow at the adjusted capacity | no overflow | no overflow in the incremental route | no overflow (the first route had one edge, run 021) |
-| DRC, LVS, antennas | clean | clean; kit's extra rules clean (run 018) | clean; kit's extra rules clean (run 019) | clean; kit's extra rules clean (run 022) |
-| Coverage | 90% lines and branches | 99.9% lines, 99.3% branches | 99.3% lines, 98.8% branches | 99.3% lines, 98.8% branches |
-| Mutants | 85% of 30, 70% of 20 in control | 90%, 90% | 90%, 90% | 90%, 90% |
-| Power | recorded | 47.1 mW on the workload run | 48.5 mW | 48.1 mW |
-| Register file | placed area and longest read-port net | 151,417 um2; 738 um | unchanged | 151,192 um2; 755 um |
+| Target | Specification | Release 1.0 (run 014) | Release 1.1 (run 018) | Release 2.0 (run 022) | Release 2.1 (run 026) |
+|---|---|---|---|---|---|
+| Core clock `clk` | 120 MHz at slow, 1.08 V, 125 C, 5% OCV, 250 ps | setup slack +0.816 ns | +0.819 ns; +1.14 ns through the new logic | +0.727 ns | +0.625 ns |
+| Hold, both corners | 50 ps uncertainty | +0.072 ns worst (fast) | +0.073 ns worst (fast) | +0.048 ns worst (fast) | +0.042 ns worst (fast) |
+| Fabric clock `hclk` | 50 MHz, asynchronous, 600 ps | met; crossings bounded and listed | met, as 1.0 | met, as 1.0 | met, as 1.0; insertion 1.160 ns behind the bus gates |
+| Scan shift | 20 MHz, eight chains, clock gating | chains of 780 and 781 flops flushed | chains of 802 and 803 flops flushed | eight chains of 803 flops flushed | seven chains of 803 flops and one of 802 flushed, every gate open |
+| Port budgets | streams 3.3 / 4.2 ns, AHB 9 ns | met; port skew 148 ps | met; port skew 143 ps in `func`, 847 ps in `shift` | met; port skew 234 ps in both modes | met; port skew 276 ps in both modes |
+| Clock tree | recorded | skew 0.226 ns, insertion 2.558 ns | skew 0.990 ns, insertion 2.582 ns | skew 0.333 ns, insertion 2.424 ns | skew 0.354 ns, insertion 2.379 ns; 217 gates, 6,276 registers behind them |
+| Frequency loop | every frame from amplitude 50 to 127, 40 kHz, sigma 6 | 9.0% of frames lost at full scale (run 013) | none lost from 40 to 127 at sigma 2, from 50 to 127 at sigma 6 (run 017) | as 1.1 (same RTL) | as 1.1 (same function) |
+| Throughput | 64 windows/us, no overrun | 64.00 windows/us, 0 overruns | 64.00 windows/us, 0 overruns | 64.00 windows/us, 0 overruns | 64.00 windows/us, 0 overruns |
+| Decision latency | at most 12 cycles without contention | 11 cycles (`make latency`, RTL) | 11 cycles | 11 cycles (1.1's RTL) | 11 cycles |
+| Outline | 1.0 and 1.1: fixed die 1,792.32 x 1,285.20 um, 56% starting utilization; 2.0: at most 1,900,000 um2, 1.4:1, 70% within one point | 56.01% starting, 59.0% placed | outline and pins unchanged, 60.3% placed | die 1,620.48 x 1,160.46 um (1,880,502 um2), 70.07% starting, 73.6% placed, 64.9% cell density in the core free of macros | 2.0's die, pins and macro places (drop-in), 68.18% starting, 72.9% placed |
+| Cells | planned 42,000 for four lanes (size check allows 1.5 times, 63,000) | 42,431 synthesized | 41,519 logic cells placed; 3,632 added, 1,634 removed, none moved | 43,712 synthesized, 50,529 placed | 39,377 synthesized, 47,456 placed |
+| SRAMs | 4 x 512x32, 2 x 256x64 | 505,241 um2 of macros | unchanged | unchanged, new places | unchanged, 2.0's places |
+| Static IR drop | 3% per rail | 0.138% (1.66 mV) | 0.138% (1.66 mV) | 0.192% (2.30 mV) | 0.096% (1.15 mV) |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met | met | met | met |
+| Global routing | no overflow at the adjusted capacity | no overflow | no overflow in the incremental route | no overflow (the first route had one edge, run 021) | three edges one track over in the die margin, routed clean (run 025) |
+| DRC, LVS, antennas | clean | clean; kit's extra rules clean (run 018) | clean; kit's extra rules clean (run 019) | clean; kit's extra rules clean (run 022) | clean; kit's extra rules clean (run 026) |
+| Coverage | 90% lines and branches | 99.9% lines, 99.3% branches | 99.3% lines, 98.8% branches | 99.3% lines, 98.8% branches | 99.2% lines, 98.8% branches |
+| Mutants | 85% of 30, 70% of 20 in control | 90%, 90% | 90%, 90% | 90%, 90% | 80% (open on a tool row, own proofs stand in), 85% |
+| Power | recorded; 2.1: at most 40.0 mW on the workload run | 47.1 mW on the workload run | 48.5 mW | 48.1 mW | 22.9 mW (goal at most 40.0 mW) |
+| Register file | placed area and longest read-port net | 151,417 um2; 738 um | unchanged | 151,192 um2; 755 um | 150,760 um2; 404 um |
 
 ## Status
+
+Release 2.1 is not signed off. The whole sign-off of its configuration
+`signoff/bintan_gated.toml` (run 026) ended in SIGNOFF OPEN and the
+release run (run 027) in SIGNOFF FAIL, since the release bars admit no
+open item: every check passed at both corners in
+`func` and `shift` under the locked limits of 2.1, which are 2.0's with
+the power goal of 40.0 mW, and the power is 22.91 mW; only the mutation
+check's 'all' class failed, 24 of 30 caught against 26. Five of its six
+survivors change no output of the block, and the check's own proof,
+which stops after 20 s of CPU, left them undecided, so the class cannot
+reach 26 whatever the bench. That item stands in `signoff/pending` with
+a reason that starts with 'tool:', and the project's own proofs (`make
+gated-mutant-proofs`) stand in: 7 and 31 are proved, 17 with `scan_en`
+low, 20 and 28 only under assumptions on neighbouring units. The sixth,
+6, is not masked but a miss of the locked bench, which the project's
+status-hold bench now catches (run 027). The project's own checks passed on the same layout and RTL (floorplan check
+with the starting utilization recorded, drop-in check against 2.0's
+layout, scan shift with every gate open, four-state reset with a watch
+on every gate, decision latency, register-file metrics, plain SDC, the
+abstract against the layout and against 2.0's abstract, views against
+flat timing). Every input of a 1.0 and of a 2.0 stage is unchanged
+since its design commit, which CI checks, so 1.0, 1.1 and 2.0 still
+rebuild (run 028).
+
+Open, weak or not run in 2.1, with reasons:
+
+- Not signed off: the mutation check's 'all' class is open on its tool
+  row, as above (runs 026 and 027).
+- The global route leaves three gcell edges one track over in the die
+  margin west of the upper pin channel, where nets from despreader pipe
+  1 and the sample writer pass the buffer column; detailed routing is
+  clean (run 025).
+- The congestion map counts one or two Metal5 tracks fewer than the
+  router under supply shapes, so it shows gcells over 1.0 that the
+  router did not report (run 025).
+- Skew 0.354 ns, port skew 0.276 ns, hold +0.042 ns and setup +0.625 ns
+  are all slightly worse than 2.0's (0.333, 0.234, +0.048, +0.727 ns),
+  and `hclk`'s insertion delay rose from 0.682 to 1.160 ns with the bus
+  registers behind gates (run 026).
+- The kit's density rules were not run (its extra DRC rules found
+  nothing on 2.1's layout), the drop analysis is static with the chip's
+  straps assumed, and the power run has no cell delays, so glitch power
+  is left out.
+- Mutant 6 of 2.1's draw is a miss of the locked bench: with the core
+  reset asserted alone during a status capture, the status registers
+  load the cleared snapshot, where the Interface document says that they
+  hold the last one. While writing its test, one more case was found by
+  reasoning: the RTL as written (1.0 to 2.1) also loads the cleared
+  snapshot when the core reset falls in the one `hclk` cycle before a
+  capture edge, so a status read after a core reset can return zero. No
+  run has shown it (specification section 15.9).
+- The open items of 2.0 and 1.1 below that concern the function and the
+  bench hold for 2.1, which has the same function and bench.
 
 Release 2.0 is signed off: the whole sign-off of its configuration
 `signoff/bintan_compact.toml` (run 022) ended in SIGNOFF PASS at both
@@ -160,32 +228,42 @@ elsewhere.
 | `make test` | the CI test command (below) |
 | `make all` | synthesis of 1.0 to its routed ECO database, GDS and hand-off views |
 | `make compact-all` | release 2.0 from synthesis to its routed database, GDS and feed points |
-| `make signoff` | everything from a clean checkout: release 1.0 and its ECO, release 1.1 and release 2.0, each with its whole sign-off run and the project's own checks |
-| `make release` | release 2.0 with the release bars, its own checks and hand-off package (`make release-1.1` and `make release-1.0` for the earlier releases) |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, plain SDC, DEF, timing reports and sign-off report of 1.0 in `build/handoff/`, of 1.1 in `build/handoff_eco/` and of 2.0 in `build/handoff_compact/`, each with a manifest |
-| `make check-inputs-1.0` | every input of a 1.0 stage against 1.0's design commit |
+| `make gated-all` | release 2.1 from the gated sources through synthesis to its routed database, GDS and feed points |
+| `make signoff` | everything from a clean checkout: release 1.0 and its ECO, release 1.1, release 2.0 and release 2.1, each with its whole sign-off run and the project's own checks |
+| `make release` | release 2.1 with the release bars, its own checks and hand-off package (`make release-2.0`, `make release-1.1` and `make release-1.0` for the earlier releases) |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, plain SDC, DEF, timing reports and sign-off report of 1.0 in `build/handoff/`, of 1.1 in `build/handoff_eco/`, of 2.0 in `build/handoff_compact/` and of 2.1 in `build/handoff_gated/`, each with a manifest |
+| `make check-inputs-1.0` | every input of a 1.0 stage against 1.0's design commit (`make check-inputs-2.0` for 2.0's) |
+| `make gated-mutant-proofs` | the project's own proofs that the six surviving mutants of 2.1 change no output |
 | `make timing` | timing reports of every mode and corner from the hand-off views |
 | `make views-commit` | copies the rebuilt abstract and Liberty views into `views/` |
 | `make cases` | regenerates the bench cases from the reference model |
 
 ## Continuous integration
 
-`.ci/run` installs what it needs and runs `make test`, which takes about
-20 minutes: the unit benches and their fault cases; the check that
-every input of a 1.0 stage equals 1.0's design files, and its bad case;
-the lock check of 1.0's and 1.1's configurations; 2.0's lock, design,
-bench, coverage and mutants; 2.0's flow to placement with its
-constraint, floorplan and scan checks; four-state reset of 2.0's RTL and
-netlist; the bad reset, bad floorplan, grown netlist and bad constraint
-cases; the equivalence proof of 2.0's placed netlist; and the early
-sign-off of its placed database.
+`.ci/run` installs what it needs and runs `make test`, which took 15.2
+minutes for its 20 steps on commit `7214ace` from a clean clone with an
+empty `HOME`, on a machine shared with run 028 (16.5 minutes for the 18
+steps of the release commit beside runs 027 and 028, and 9.8 minutes
+for those of commit `99682b3` with less load): the unit benches and their fault
+cases; the checks that every input of a 1.0 stage and of a 2.0 stage
+equals its design commit's, each with its bad case; the lock check of
+1.0's, 1.1's and 2.0's configurations; 2.1's lock, design, bench,
+coverage and mutants; 2.1's flow to placement with its constraint,
+floorplan, drop-in and scan checks and the moved-pin case; four-state
+reset of 2.1's RTL and netlist with the watch on every gate, and the
+unknown gate enable, bad reset, bad floorplan and bad constraint cases;
+the status registers held through a core reset and the status capture
+fault (added after the release commit, 5 s);
+the equivalence proof of 2.1's placed netlist; and the early sign-off of
+its placed database.
 
-With release 2.0, these left CI and run in `make signoff` instead, which
-rebuilds every release from a clean checkout: 1.0's design, bench,
-coverage and mutant checks, its flow to placement, equivalence proof and
-early sign-off, and 1.1's design, bench, coverage and mutant checks.
-1.1 and 2.0 have the same RTL and bench, and 1.0's sources and bench
-are held to 1.0's by the input check.
+With release 2.1, 2.0's design, bench, coverage and mutant checks, its
+flow to placement with its checks, its equivalence proof and early
+sign-off left CI; they run in `make signoff` (2.0's whole sign-off and
+`make compact-own-checks`), which rebuilds every release from a clean
+checkout. 1.0's and 1.1's left CI with release 2.0 in the same way.
+2.0's sources and bench are 1.1's, and every input of a 2.0 stage is
+held to 2.0's design commit by the input check.
 
 ## Layout of the repository
 
@@ -202,5 +280,6 @@ are held to 1.0's by the input check.
 | `views/` | committed abstract and Liberty views of release 1.0 |
 | `eco/` | release 1.1: patches on the 1.0 sources, the ECO's layout scripts and make includes, its committed views |
 | `compact/` | release 2.0: settings, layout constraints, tree stage, make includes, committed views, and the list of 1.0's stage inputs |
+| `gated/` | release 2.1: the clock-gating patch, settings, layout constraints, tree stage, make includes, committed views, 2.0's outline and stage inputs, bench additions and the mutant proofs |
 | `doc/` | specification, interface, microarchitecture, integration, review, release notes |
 | `runs/` | the table of runs and a record of each run that decided something |
