@@ -38,3 +38,37 @@ gated-status-hold-bad: $(GTD_SRC)/tests/cases/smoke.hex gated/tb/status_hold_tb.
 	else \
 	    tail -n 5 $(GTD_HOLD_DIR)/status_hold_fault.log; echo "status capture fault did not run to a verdict"; exit 1; \
 	fi
+
+# A core reset ahead of a capture edge. The Interface document's reset
+# table says that the status registers hold the last snapshot; the
+# capture as written (1.0 to 2.1) loads the snapshot that the core reset
+# has cleared, so this bench fails on the RTL and is a listed miss, run
+# by hand and not in CI. Its check is seen to pass on a copy whose
+# snapshot keeps its value through the core reset, which shows that its
+# failures come from that reset and not from the bench.
+GTD_WINDOW_FILE := cdc_status.v
+GTD_WINDOW_FROM := always @(posedge snapshot_clk or negedge rst_n) begin
+GTD_WINDOW_TO   := always @(posedge snapshot_clk or negedge rst_probe_n) begin
+GTD_WINDOW_HELD := $(GTD_HOLD_DIR)/snapshot_held
+
+.PHONY: gated-status-window gated-status-window-held
+
+gated-status-window: $(GTD_SRC)/tests/cases/smoke.hex gated/tb/status_hold_tb.sv
+	@mkdir -p $(GTD_HOLD_DIR)
+	@$(SIM) $(GTD_HOLD_BENCH) $(GTD_RTL) +window > $(GTD_HOLD_DIR)/status_window.log 2>&1; status=$$?; \
+	    grep -v ': warning:' $(GTD_HOLD_DIR)/status_window.log | sed 's/^/status_window: /'; \
+	    [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(GTD_HOLD_DIR)/status_window.log
+
+gated-status-window-held: $(GTD_SRC)/tests/cases/smoke.hex gated/tb/status_hold_tb.sv
+	@rm -rf $(GTD_WINDOW_HELD)
+	@mkdir -p $(GTD_WINDOW_HELD)
+	@cp $(GTD_RTL) $(GTD_WINDOW_HELD)/
+	@sed -i "s/$(GTD_WINDOW_FROM)/$(GTD_WINDOW_TO)/; s/^\(    reg  *\[111:0\] snapshot;\)/\1\n    wire        rst_probe_n = 1'b1;/" \
+	    $(GTD_WINDOW_HELD)/$(GTD_WINDOW_FILE)
+	@if ! grep -q 'negedge rst_probe_n' $(GTD_WINDOW_HELD)/$(GTD_WINDOW_FILE); then \
+	    echo "snapshot reset not taken off in $(GTD_WINDOW_FILE)"; exit 1; \
+	fi
+	@$(SIM) $(GTD_HOLD_BENCH) $(patsubst $(GTD_SRC)/rtl/%,$(GTD_WINDOW_HELD)/%,$(GTD_RTL)) +window \
+	    > $(GTD_HOLD_DIR)/status_window_held.log 2>&1; status=$$?; \
+	    grep -v ': warning:' $(GTD_HOLD_DIR)/status_window_held.log | sed 's/^/status_window_held: /'; \
+	    [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(GTD_HOLD_DIR)/status_window_held.log

@@ -2,6 +2,10 @@
 // status_hold_tb.sv
 // Registers held through a core reset alone
 // ----------------------------------------------------------------------
+// By default each core reset falls just after a status capture. With
+// +window it falls 1 to 47 ns ahead of the next capture edge, predicted
+// from the spacing of the two captures before it, and WINDOWS must read
+// no less than before the reset.
 `timescale 1ns/1ps
 
 module status_hold_tb;
@@ -9,6 +13,7 @@ module status_hold_tb;
     localparam real CLK_HALF      = 4.1665;
     localparam real HCLK_HALF     = 10.0;
     localparam int  RESETS        = 12;
+    localparam int  WINDOW_RESETS = 24;
     localparam int  HOLD_CYCLES   = 20;
     localparam int  POLL_LIMIT    = 400;
     localparam real WATCHDOG_NS   = 400000.0;
@@ -233,6 +238,9 @@ module status_hold_tb;
 
     // Sequence
     int checked = 0;
+    int resets;
+    int cleared = 0;
+    bit window_mode;
 
     initial begin
         logic [31:0] value;
@@ -247,6 +255,8 @@ module status_hold_tb;
 
         $timeformat(-9, 1, " ns", 1);
         point_random = 32'h0BAD_CAFE;
+        window_mode  = $test$plusargs("window");
+        resets       = window_mode ? WINDOW_RESETS : RESETS;
 
         // Both resets, then the configuration
         repeat (4) @(negedge hclk);
@@ -264,7 +274,7 @@ module status_hold_tb;
         end
         check_config("after the writes");
 
-        for (int reset = 0; reset < RESETS; reset++) begin
+        for (int reset = 0; reset < resets; reset++) begin
 
             // Counting resumed, at a point that moves each round
             wait_ready($sformatf("before core reset %0d", reset));
@@ -275,18 +285,42 @@ module status_hold_tb;
                 read_register(status_address[index], held[index]);
             end
 
-            // Core reset just after a capture
-            // The capture edge sets the crossing's acknowledge, which stays
-            // high for some cycles; a reset in the cycle before a capture
-            // edge would load the cleared snapshot even in a correct design.
-            wait_capture(previous, current, found);
-            if (!found) begin
-                fail($sformatf("WINDOWS stuck at %08h before core reset %0d", previous, reset));
-                break;
+            if (window_mode) begin
+                // Core reset ahead of the next capture edge, which comes
+                // one spacing after the last; each read returns half an
+                // hclk cycle after its capture edge
+                realtime first_seen;
+                realtime spacing;
+                wait_capture(previous, current, found);
+                first_seen = $realtime;
+                if (found) begin
+                    wait_capture(previous, current, found);
+                end
+                if (!found) begin
+                    fail($sformatf("WINDOWS stuck at %08h before core reset %0d", previous, reset));
+                    break;
+                end
+                spacing = $realtime - first_seen;
+                offset  = 1.0 + real'(reset) * 2.0;
+                if (spacing - HCLK_HALF - offset > 0.0) begin
+                    #(spacing - HCLK_HALF - offset);
+                end
+            end else begin
+                // Core reset just after a capture
+                // The capture edge sets the crossing's acknowledge, which
+                // stays high for some cycles, so no capture follows in
+                // the RTL as written; a reset ahead of a capture edge is
+                // the +window case, where that RTL loads the snapshot that
+                // the reset has cleared.
+                wait_capture(previous, current, found);
+                if (!found) begin
+                    fail($sformatf("WINDOWS stuck at %08h before core reset %0d", previous, reset));
+                    break;
+                end
+                offset = 1.0 + real'(reset % 8) * 2.0;
+                #1;
+                repeat (reset % 8) #2;
             end
-            offset = 1.0 + real'(reset % 8) * 2.0;
-            #1;
-            repeat (reset % 8) #2;
             rst_n = 1'b0;
             asserted = $realtime;
             held[1] = current;
@@ -297,11 +331,24 @@ module status_hold_tb;
 
             // Held registers
             repeat (HOLD_CYCLES) @(posedge clk);
-            for (int index = 0; index < 6; index++) begin
-                read_register(status_address[index], value);
-                if (value !== held[index]) begin
-                    fail($sformatf("%s reads %08h in core reset %0d, %08h held before", status_name[index],
-                                   value, reset, held[index]));
+            if (window_mode) begin
+                // A capture may still land ahead of the reset, so WINDOWS
+                // holds the last read or a newer count
+                read_register(ADDRESS_WINDOWS, value);
+                if (value === 32'd0) begin
+                    cleared++;
+                end
+                if (value < held[1]) begin
+                    fail($sformatf("WINDOWS reads %08h in core reset %0d, %0.1f ns ahead of the predicted capture edge, %08h read before",
+                                   value, reset, offset, held[1]));
+                end
+            end else begin
+                for (int index = 0; index < 6; index++) begin
+                    read_register(status_address[index], value);
+                    if (value !== held[index]) begin
+                        fail($sformatf("%s reads %08h in core reset %0d, %08h held before", status_name[index],
+                                       value, reset, held[index]));
+                    end
                 end
             end
             check_config($sformatf("in core reset %0d", reset));
@@ -309,8 +356,13 @@ module status_hold_tb;
                 fail($sformatf("tready %b, m_sym_valid %b in core reset %0d", s_axis_tready, m_sym_valid, reset));
             end
             checked++;
-            $display("core reset %0d at %0t, %0.1f ns after the read of WINDOWS %08h: held",
-                     reset, asserted, offset, held[1]);
+            if (window_mode) begin
+                $display("core reset %0d at %0t, %0.1f ns ahead of the predicted capture edge, WINDOWS %08h before: read %08h",
+                         reset, asserted, offset, held[1], value);
+            end else begin
+                $display("core reset %0d at %0t, %0.1f ns after the read of WINDOWS %08h: held",
+                         reset, asserted, offset, held[1]);
+            end
 
             // Release
             @(negedge clk);
@@ -318,8 +370,11 @@ module status_hold_tb;
         end
 
         check_config("at the end");
-        if (checked != RESETS) begin
-            fail($sformatf("%0d of %0d core resets checked", checked, RESETS));
+        if (checked != resets) begin
+            fail($sformatf("%0d of %0d core resets checked", checked, resets));
+        end
+        if (window_mode) begin
+            $display("%0d of %0d core resets ahead of a capture edge left WINDOWS at zero", cleared, checked);
         end
         if (failures != 0) begin
             $display("STATUS HOLD FAIL: %0d failures in %0d core resets", failures, checked);
