@@ -21,8 +21,9 @@ outline of 1,620.48 x 1,160.46 um, for the concentrator's cost-reduced
 spin (section 10), and release 2.1 is 2.0 with clock gating, a drop-in
 in 2.0's outline and pins (section 11). Sections 1 to 7 describe the
 views of 1.0 where they name ``views/`` and ``make handoff``. Section 8
-gives what changed for 1.1, section 9 the errata of 1.0, section 10 what
-differs in 2.0 and section 11 what differs in 2.1.
+gives what changed for 1.1, section 9 the errata of 1.0, of which
+erratum 3 holds for every release, section 10 what differs in 2.0 and
+section 11 what differs in 2.1.
 
 1. Hand-off Views
 =================
@@ -441,6 +442,22 @@ this error. The plain SDC of 1.0 shares the fault: its port delays were
 moved by insertion delays taken on the same extraction, about 44 ps low
 at slow and 50 ps low at fast for ``clk``.
 
+9.3 Erratum 3: status registers after a core reset
+---------------------------------------------------
+
+The reset table of the Interface document says that with ``rst_n``
+asserted alone the status registers hold the last snapshot. In every
+release, 1.0 to 2.1, they can instead read zero: the core reset clears
+the snapshot on the ``clk`` side, and a capture whose request has
+already reached the first stage of its ``hclk`` synchronizer still
+follows, about two ``hclk`` cycles later, with the cleared values. With
+core resets placed 1 to 47 ns ahead of a capture edge, 18 of 24 left
+``WINDOWS`` at zero on the RTL of 1.0, 1.1 (and so 2.0) and 2.1 (run
+030). Firmware that needs the counts across a core reset reads the
+status registers before it asserts ``rst_n``, and does not rely on them
+from then until ``core_ready`` reads 1 again and a new snapshot has
+been captured.
+
 10. Release 2.0
 ===============
 
@@ -509,10 +526,11 @@ The scan chains of 2.0's routed layout are given in the following table.
 10.3 Errata
 -----------
 
-2.0 has the function of 1.1 and shares its errata status: neither
-erratum of section 9 applies. Erratum 1 is fixed by 1.1's frequency
-loop, which 2.0 carries unchanged, and 2.0's views are written from the
-sign-off's own extraction as 1.1's are, so erratum 2 does not apply.
+2.0 has the function of 1.1 and shares its errata status: errata 1
+and 2 of section 9 do not apply, and erratum 3 does. Erratum 1 is fixed
+by 1.1's frequency loop, which 2.0 carries unchanged, and 2.0's views
+are written from the sign-off's own extraction as 1.1's are, so erratum
+2 does not apply.
 The open items of 1.1 that concern its function (release notes) hold
 for 2.0 as well.
 
@@ -598,5 +616,6 @@ The scan chains of 2.1's routed layout are given in the following table.
 -----------
 
 2.1 has the function of 1.1 and 2.0 and shares their errata status:
-neither erratum of section 9 applies, and the open items of 1.1 that
-concern its function (release notes) hold for 2.1 as well.
+errata 1 and 2 of section 9 do not apply, erratum 3 does, and the open
+items of 1.1 that concern its function (release notes) hold for 2.1 as
+well.

@@ -100,8 +100,12 @@ Longest read-port net (um)    755.4                403.8
 1.3 Errata
 ----------
 
-2.1 shares 1.1's and 2.0's errata status: neither erratum of 1.0
-applies (integration notes, section 11.4).
+2.1 shares 1.1's and 2.0's errata status: errata 1 and 2 of 1.0 do not
+apply, and erratum 3, found after the release commit, does: a core
+reset within about two ``hclk`` cycles before a status capture leaves
+the status registers at zero, where the Interface document says that
+they hold the last snapshot (integration notes, sections 9.3 and 11.4;
+run 030).
 
 1.4 Open and Weak Items
 -----------------------
@@ -155,11 +159,13 @@ The following items are open or weak in release 2.1. The items of 2.0
    * - Status registers through a core reset
      - mutant 6 (status capture enabled while acknowledged) is a miss of
        the locked bench; and the capture as written in 1.0 to 2.1 loads
-       the cleared snapshot when the core reset falls in the one ``hclk``
-       cycle before a capture edge, so a status read after a core reset
-       can return zero where the Interface document says the last
-       snapshot is held (found by reasoning, not shown by a run)
-     - specification section 15.9
+       the cleared snapshot when the core reset falls within about two
+       ``hclk`` cycles before a capture edge, so a status read after a
+       core reset can return zero where the Interface document says the
+       last snapshot is held (erratum 3): 18 of 24 such resets left
+       ``WINDOWS`` at zero, and ``make gated-status-window`` stays in as
+       a failing bench
+     - specification section 15.9, run 030
 
 2. Release 2.0
 ==============
@@ -242,8 +248,9 @@ Longest read-port net (um)    738.5                755.4
 2.3 Errata
 ----------
 
-2.0 shares 1.1's errata status: neither erratum of 1.0 applies
-(integration notes, section 10.3).
+2.0 shares 1.1's errata status: errata 1 and 2 of 1.0 do not apply,
+and erratum 3, found after 2.0's release, does (integration notes,
+sections 9.3 and 10.3; run 030).
 
 2.4 Open and Weak Items
 -----------------------
@@ -389,6 +396,11 @@ from the layout tool's extraction with a tenth of the via resistance,
 and its hold and clock-to-output arcs are up to 58 and 73 ps optimistic
 against flat timing; a chip that times with them must add 60 ps of hold
 margin at the inputs and 75 ps of setup margin from the outputs.
+Erratum 3, found after the releases of 1.0 and 1.1, holds for both: a
+core reset within about two ``hclk`` cycles before a status capture
+leaves the status registers at zero, where the Interface document says
+that they hold the last snapshot (integration notes, section 9.3; run
+030).
 
 3.4 Open and Weak Items
 -----------------------

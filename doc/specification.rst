@@ -1203,12 +1203,16 @@ caught by a bench of the project's own (``gated/tb/status_hold_tb.sv``,
 ``rst_n`` asserted alone by resetting the core just after a status
 capture has been seen at the ports; it is an added bench of 2.1's
 configuration, which the mutation check counts except at a release, and
-the class then reads 25 of 30. Mutant 6 shows one more weakness, found by reasoning while its test was written: the
-status capture as written also loads the cleared snapshot when the core
-reset falls in the one ``hclk`` cycle before a capture edge, so the
-status registers can read zero after a core reset in 1.0 to 2.1, where
-the Interface document says that they hold the last snapshot. No run
-has shown it.
+the class then reads 25 of 30. Mutant 6 showed one more weakness, found by reasoning while its test
+was written and then shown by a run: the status capture as written also
+loads the cleared snapshot when the core reset falls within about two
+``hclk`` cycles before a capture edge, so the status registers can read
+zero after a core reset in 1.0 to 2.1, where the Interface document
+says that they hold the last snapshot. The status-hold bench with
+``+window`` (``make gated-status-window``) places core resets 1 to 47 ns
+ahead of a capture edge and fails on the RTL, 18 of 24 resets leaving
+``WINDOWS`` at zero (run 030); it is a listed miss, run by hand and not
+in CI, and the defect is erratum 3 of the integration notes.
 
 15.10 Builds of 1.0, 1.1 and 2.0
 --------------------------------

@@ -139,10 +139,13 @@ Open, weak or not run in 2.1, with reasons:
   reset asserted alone during a status capture, the status registers
   load the cleared snapshot, where the Interface document says that they
   hold the last one. While writing its test, one more case was found by
-  reasoning: the RTL as written (1.0 to 2.1) also loads the cleared
-  snapshot when the core reset falls in the one `hclk` cycle before a
-  capture edge, so a status read after a core reset can return zero. No
-  run has shown it (specification section 15.9).
+  reasoning and then shown by a run: the RTL as written (1.0 to 2.1) also
+  loads the cleared snapshot when the core reset falls within about two
+  `hclk` cycles before a capture edge, so a status read after a core
+  reset can return zero. `make gated-status-window` fails on the RTL of
+  1.0, 1.1 and 2.1, 18 of 24 such resets leaving `WINDOWS` at zero (run
+  030); it is a listed miss, run by hand and not in CI, and erratum 3 of
+  the integration notes (section 9.3) for every release.
 - The open items of 2.0 and 1.1 below that concern the function and the
   bench hold for 2.1, which has the same function and bench.
 
@@ -210,9 +213,14 @@ Open, weak or not run, with reasons:
 - The requirements' estimate of 32,000 cells could not be met with the
   sizing parameter in range: three lanes (38,853 cells) overran (run
   001), so four lanes were frozen and the planned size is 42,000 cells.
-- Release 1.0 has two errata, published in the integration notes
-  (section 9): its frequency loop needs `FREQ_GAIN` = 11, and its timing
-  views are up to 58 ps optimistic on hold and 73 ps on clock-to-output.
+- Release 1.0 has two errata of its own, published in the integration
+  notes (section 9): its frequency loop needs `FREQ_GAIN` = 11, and its
+  timing views are up to 58 ps optimistic on hold and 73 ps on
+  clock-to-output. Erratum 3 (section 9.3) holds for 1.0, 1.1, 2.0 and
+  2.1: a core reset within about two `hclk` cycles before a status
+  capture leaves the status registers at zero, where the Interface
+  document says that they hold the last snapshot (run 030, a listed
+  miss).
 
 ## Building and testing
 
@@ -234,6 +242,7 @@ elsewhere.
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, plain SDC, DEF, timing reports and sign-off report of 1.0 in `build/handoff/`, of 1.1 in `build/handoff_eco/`, of 2.0 in `build/handoff_compact/` and of 2.1 in `build/handoff_gated/`, each with a manifest |
 | `make check-inputs-1.0` | every input of a 1.0 stage against 1.0's design commit (`make check-inputs-2.0` for 2.0's) |
 | `make gated-mutant-proofs` | the project's own proofs that the six surviving mutants of 2.1 change no output |
+| `make gated-status-window` | the status-hold bench with core resets ahead of a status capture; fails on the RTL (erratum 3, a listed miss), and `make gated-status-window-held` shows it passing on a copy whose snapshot keeps its value through the core reset |
 | `make timing` | timing reports of every mode and corner from the hand-off views |
 | `make views-commit` | copies the rebuilt abstract and Liberty views into `views/` |
 | `make cases` | regenerates the bench cases from the reference model |
