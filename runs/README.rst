@@ -298,3 +298,23 @@ run 004 was overwritten before its overflow was read.
      - 0
      - 814,785
      - SIGNOFF FAIL at the release bars on the mutation check alone, record 17 of 17; own checks pass, hand-off written
+   * - 029
+     - ``f4576c3``
+     - 2.1 mutation check alone, signoff 1.6d
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - tool row still open: the same five mutants undecided in the check's 20 s proofs, 24 of 30 by the locked bench
+   * - 030
+     - ``f4576c3``
+     - status-hold bench with ``+window``, RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - fails on the RTL of 1.0, 1.1 and 2.1 (18 of 24 resets read zero): erratum 3, a listed miss
