@@ -24,7 +24,10 @@ not end in SIGNOFF PASS: every check passed at
 both corners in ``func`` and ``shift``, the power goal included, but
 the mutation check's 'all' class stays open on a tool row (section
 1.4). Release 2.1 is therefore not signed off. Run 028 rebuilt
-1.0, 1.1, 2.0 and 2.1 from a clean checkout of the release commit.
+1.0, 1.1, 2.0 and 2.1 from a clean checkout of the release commit to
+their records: 1.0, 1.1 and 2.0 in SIGNOFF PASS, 2.1 in SIGNOFF OPEN
+with the same figures as run 026. Run 029 repeated the mutation check
+on the sign-off's version 1.6d with the same result.
 
 1.1 Changes
 -----------
@@ -127,7 +130,7 @@ The following items are open or weak in release 2.1. The items of 2.0
        CPU; the project's own proofs stand in (``make
        gated-mutant-proofs``: 7 and 31 proved, 17 with ``scan_en`` low,
        20 and 28 under assumptions on neighbouring units)
-     - runs 026, 027
+     - runs 026 to 029
    * - Global-route overflow
      - three gcell edges one track over in the die margin west of the
        upper pin channel; detailed routing clean

@@ -298,6 +298,16 @@ run 004 was overwritten before its overflow was read.
      - 0
      - 814,785
      - SIGNOFF FAIL at the release bars on the mutation check alone, record 17 of 17; own checks pass, hand-off written
+   * - 028
+     - ``b742158``
+     - clean checkout, ``make signoff`` and ``make handoff``
+     - +0.625
+     - 0
+     - +0.042
+     - 3
+     - 0
+     - 814,785
+     - 1.0, 1.1, 2.0 SIGNOFF PASS, 2.1 SIGNOFF OPEN on the tool row, records 17 of 17 each; own checks pass, four packages written
    * - 029
      - ``f4576c3``
      - 2.1 mutation check alone, signoff 1.6d

@@ -32,7 +32,10 @@ sign-off of run 026 on the design files, SIGNOFF OPEN with only the
 mutation check open; the release run 027 on the release commit gave the
 same figures and SIGNOFF FAIL, since the release bars admit no open
 item; `make signoff` and `make handoff` from a clean checkout of it
-rebuild all four releases (run 028). Release 2.0's layout has the same
+rebuilt all four releases to their records (run 028: 1.0, 1.1 and 2.0
+SIGNOFF PASS, 2.1 SIGNOFF OPEN as in run 026, each record 17 of 17, and
+four hand-off packages). The mutation check run again on the sign-off's
+version 1.6d left the same item open (run 029). Release 2.0's layout has the same
 outline and pins (`doc/bintan_compact_layout.png`).
 
 Release 2.0 is commit `c9ad4b6`, with the design files of commit
@@ -119,7 +122,8 @@ rebuild (run 028).
 Open, weak or not run in 2.1, with reasons:
 
 - Not signed off: the mutation check's 'all' class is open on its tool
-  row, as above (runs 026 and 027).
+  row, as above (runs 026, 027 and 028, and run 029 on the sign-off's
+  version 1.6d).
 - The global route leaves three gcell edges one track over in the die
   margin west of the upper pin channel, where nets from despreader pipe
   1 and the sample writer pass the buffer column; detailed routing is
@@ -249,11 +253,11 @@ elsewhere.
 
 ## Continuous integration
 
-`.ci/run` installs what it needs and runs `make test`, which took 15.2
-minutes for its 20 steps on commit `7214ace` from a clean clone with an
-empty `HOME`, on a machine shared with run 028 (16.5 minutes for the 18
-steps of the release commit beside runs 027 and 028, and 9.8 minutes
-for those of commit `99682b3` with less load): the unit benches and their fault
+`.ci/run` installs what it needs and runs `make test`, which took 10.6
+minutes for its 20 steps on commit `954ea0e` from a clean clone with an
+empty `HOME`, on a machine shared with run 028 (15.2 minutes on commit
+`7214ace` and 16.5 minutes for the 18 steps of the release commit on
+the earlier machine, beside runs 027 and 028): the unit benches and their fault
 cases; the checks that every input of a 1.0 stage and of a 2.0 stage
 equals its design commit's, each with its bad case; the lock check of
 1.0's, 1.1's and 2.0's configurations; 2.1's lock, design, bench,
