@@ -119,6 +119,13 @@ flat timing). Every input of a 1.0 and of a 2.0 stage is unchanged
 since its design commit, which CI checks, so 1.0, 1.1 and 2.0 still
 rebuild (run 028).
 
+Pending sign-off items (`signoff/pending`), each with its figure and
+reason; no other row is pending, and 1.0, 1.1 and 2.0 have none:
+
+| Item | Figure | Bar | Reason |
+|---|---|---|---|
+| `bintan_gated:mutants:all` | 24 of 30 caught (80.0%) by the locked bench, which binds at a release; 25 of 30 (83.3%) with the added status-hold bench (runs 026 to 029, the last on `signoff` 1.6d) | 26 of 30 (85%) | tool: the mutation check's own proof of unchanged outputs stops after 20 s of CPU, which patience does not extend, and leaves undecided five mutants that change no output of the block (7, 17 and 31 drop the reset of registers that are written before they are read, 20 lets the unreachable mode code 7 match `PHR_LO`, 28 is 1.0's masked mutant of specification section 12.2), so the class cannot reach 26 of 30 whatever the bench. The project's own proofs stand in (`make gated-mutant-proofs`: 7 and 31 proved, 17 proved with `scan_en` low, 20 and 28 only under stated assumptions on the neighbouring units). The sixth survivor, 6, is a miss of the locked bench; the added bench `status_hold_tb` catches it, which the check counts except at a release. |
+
 Open, weak or not run in 2.1, with reasons:
 
 - Not signed off: the mutation check's 'all' class is open on its tool
