@@ -604,3 +604,4 @@ include gated/gated.mk
 include gated/signoff.mk
 include gated/formal.mk
 include gated/status_hold.mk
+include gated_eco/gated_eco.mk
