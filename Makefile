@@ -605,3 +605,5 @@ include gated/signoff.mk
 include gated/formal.mk
 include gated/status_hold.mk
 include gated_eco/gated_eco.mk
+include gated_eco/signoff.mk
+include gated_eco/bench.mk

@@ -64,7 +64,8 @@ $(GEC_SYNC): $(GEC_NETLIST)
 # Edits
 # ----------------------------------------------------------------------
 # Registers that the 2.2 netlist has without a reset, grouped by the reset
-# net of 2.1's layout that they leave, and the cells of the ID read where
+# net of 2.1's layout that they leave, those of them that 2.1 holds
+# complemented, and the cells of the ID read where
 # the bits that change are formed, each checked by evaluating the read
 # logic at every address
 GEC_START     := $(GTD_BUILD)/7_eco
@@ -80,7 +81,7 @@ $(GEC_STAMPS)/edits.sha: $(GEC_NETLIST) $(GEC_START).odb FORCE
 $(GEC_EDIT_DATA): $(GEC_STAMPS)/edits.sha
 	python3 gated_eco/scripts/eco_edits.py --start $(GEC_START).v --synth $(GEC_NETLIST) \
 	    --id-old $(call rtl_identity,$(GTD_SRC)/rtl) --id-new $(call rtl_identity,$(GEC_SRC)/rtl) \
-	    --prefix $(GEC_PREFIX) --out $@
+	    --lockup $(ECO_LOCKUP) --prefix $(GEC_PREFIX) --out $@
 
 # ----------------------------------------------------------------------
 # Layout stages on a copy of 2.1's final database

@@ -83,6 +83,35 @@ foreach {net_name names} $reset_groups {
     incr group
 }
 
+# A register that held its value complemented under its reset to 1 now
+# holds the true value, as in the 2.2 netlist: an inverter at D, and one
+# ahead of the logic that Q feeds, while the scan path keeps Q itself
+set index 0
+foreach {name loads} $complemented {
+    set register [inst_of $name]
+    lassign [centre [list $register]] x y
+    set pin [$register findITerm D]
+    set inverter [new_cell sg13g2_inv_1 ${eco_prefix}snapshot_d_inv_$index $x $y]
+    set true_d [new_net ${eco_prefix}snapshot_d_$index]
+    [$inverter findITerm A] connect [$pin getNet]
+    [$inverter findITerm Y] connect $true_d
+    reconnect $pin $true_d
+
+    set q [[$register findITerm Q] getNet]
+    set sinks [lmap load $loads { inst_of [lindex $load 0] }]
+    lassign [centre $sinks] x y
+    set inverter [new_cell sg13g2_inv_1 ${eco_prefix}snapshot_q_inv_$index $x $y]
+    set held_q [new_net ${eco_prefix}snapshot_q_$index]
+    [$inverter findITerm A] connect $q
+    [$inverter findITerm Y] connect $held_q
+    lappend changed_nets [$q getName]
+    foreach load $loads {
+        lassign $load cell pin_name
+        reconnect [[inst_of $cell] findITerm $pin_name] $held_q
+    }
+    incr index
+}
+
 # Reset buffers left without a load are removed, up the tree
 proc unloaded {net} {
     if {[llength [$net getBTerms]]} { return 0 }
@@ -190,6 +219,7 @@ close $listing
 set report [open $build_dir/reports/1_patch.rpt w]
 puts $report "registers tied high:   [expr {[llength [join [lmap {net names} $reset_groups { set names }]]]}]"
 puts $report "reset tie cells:       $group"
+puts $report "complemented, turned: [expr {[llength $complemented] / 2}]"
 puts $report "ID pins tied low:      [llength $id_ties]"
 puts $report "ID terms ORed in:      [llength $id_inserts]"
 puts $report "cells added:           [llength $new_cells]"

@@ -51,6 +51,7 @@ def parse_arguments():
     parser.add_argument("--synth", required=True, help="netlist of the 2.2 RTL")
     parser.add_argument("--id-old", required=True, help="ID of the start, hexadecimal")
     parser.add_argument("--id-new", required=True, help="ID of 2.2, hexadecimal")
+    parser.add_argument("--lockup", required=True, help="cell of the scan lockup latches")
     parser.add_argument("--prefix", required=True, help="start of every new cell and net name")
     parser.add_argument("--out", required=True)
     return parser.parse_args()
@@ -123,6 +124,26 @@ def reset_groups(start, synth):
     if missing:
         sys.exit(f"registers without a reset in the 2.2 RTL that the start lacks: {missing[:5]}")
     return groups
+
+
+# A register whose RTL reset value is 1 is held complemented on the kit's
+# reset-to-0 flop, with its D and Q taken as such by the logic around it.
+# Without a reset it must hold its true value, as the 2.2 netlist has it,
+# so it gets an inverter at D and one ahead of the loads of Q that its
+# function feeds; the scan path keeps the flop's own Q.
+def complemented(start, groups, lockup):
+    entries = []
+    for net, names in sorted(groups.items()):
+        for name in sorted(names):
+            if not name.endswith("$_DFF_PN1_"):
+                continue
+            q = start.cells[name][1]["Q"]
+            loads = [(cell, pin) for cell, pin in start.loads[q]
+                     if pin != "SCD" and start.cells[cell][0] != lockup]
+            if not loads:
+                sys.exit(f"{name}: Q feeds no logic")
+            entries.append((name, loads))
+    return entries
 
 
 # ----------------------------------------------------------------------
@@ -269,6 +290,7 @@ def main():
     start = Netlist(args.start)
     synth = Netlist(args.synth)
     groups = reset_groups(start, synth)
+    inverted = complemented(start, groups, args.lockup)
     decode, ties, inserts = id_edits(start, int(args.id_old, 16), int(args.id_new, 16))
 
     with open(args.out, "w") as out:
@@ -278,6 +300,11 @@ def main():
         out.write("set reset_groups {\n")
         for net in sorted(groups):
             out.write(f"    {tcl(net)} {{{' '.join(tcl(name) for name in sorted(groups[net]))}}}\n")
+        out.write("}\n\n")
+        out.write("# Registers held complemented in the start, with the loads of Q in their function\n")
+        out.write("set complemented {\n")
+        for name, loads in inverted:
+            out.write(f"    {tcl(name)} {{{' '.join('{' + tcl(cell) + ' ' + pin + '}' for cell, pin in loads)}}}\n")
         out.write("}\n\n")
         out.write("# Bus read of ID: the decode of address 0, pins held low, terms ORed in\n")
         out.write(f"set id_decode {tcl(decode)}\n")
@@ -291,7 +318,8 @@ def main():
         out.write("}\n")
 
     registers = sum(len(names) for names in groups.values())
-    print(f"{registers} registers on {len(groups)} reset nets, {len(ties)} pins held low, "
+    print(f"{registers} registers on {len(groups)} reset nets, {len(inverted)} of them complemented, "
+          f"{len(ties)} pins held low, "
           f"{len(inserts)} terms ORed in, decode {decode}")
 
 
