@@ -47,10 +47,12 @@ reason = "scan flops are swapped after the floorplan and stitched after placemen
 # ----------------------------------------------------------------------
 # Bench additions
 # ----------------------------------------------------------------------
-# The locked bench never resets one side alone during a handshake
+# The locked bench never resets one side alone during a handshake;
+# each case of the snapshot-hold bench does, on either crossing
 [[extra_bench]]
-top   = "snapshot_hold_tb"
-files = ["gated_eco/tb/snapshot_hold_tb.sv"]
+top      = "snapshot_hold_tb"
+files    = ["gated_eco/tb/snapshot_hold_tb.sv"]
+plusargs = ["+test=after", "+test=window", "+test=width", "+test=long", "+test=config"]
 
 [[allow]]
 what   = "unread_input"
