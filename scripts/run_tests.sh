@@ -29,11 +29,11 @@ signoff_lock() {
     ! grep '^SIGNOFF' "$out.log" | tail -n 1 | grep -Eq 'SIGNOFF (FAIL|ERROR)'
 }
 
-# Release 2.1 reads the gated copy of release 1.1's patched sources and
-# its cases: the copy first, then the checks
-signoff_ci_gated() {
-    $make gated-src || return $?
-    signoff_ci signoff/bintan_gated.toml build/signoff-ci-gated
+# Release 2.2 reads its copy of release 2.1's gated sources with its own
+# patch and cases: the copy first, then the checks
+signoff_ci_gated_eco() {
+    $make gated-eco-src || return $?
+    signoff_ci signoff/bintan_gated_eco.toml build/signoff-ci-gated-eco
 }
 
 steps=(
@@ -43,16 +43,19 @@ steps=(
     "changed 1.0 input caught|$make check-inputs-1.0-bad"
     "inputs of 2.0 unchanged|$make check-inputs-2.0"
     "changed 2.0 input caught|$make check-inputs-2.0-bad"
+    "inputs of 2.1 unchanged|$make check-inputs-2.1"
+    "changed 2.1 input caught|$make check-inputs-2.1-bad"
     "1.0 sign-off lock|signoff_lock signoff/bintan.toml build/signoff-ci-lock"
     "1.1 sign-off lock|signoff_lock signoff/bintan_eco.toml build/signoff-ci-eco-lock"
     "2.0 sign-off lock|signoff_lock signoff/bintan_compact.toml build/signoff-ci-compact-lock"
-    "2.1 sign-off lock design bench coverage mutants|signoff_ci_gated"
+    "2.1 sign-off lock|signoff_lock signoff/bintan_gated.toml build/signoff-ci-gated-lock"
+    "2.2 sign-off lock design bench coverage mutants|signoff_ci_gated_eco"
     "2.1 flow to placement|$make gated-ci-flow"
-    "four-state reset and gates|$make gated-reset-state"
-    "unknown gate enable caught|$make gated-reset-state-bad"
+    "2.2 four-state reset and gates|$make gated-eco-reset-state-synth"
+    "unknown gate enable caught|$make gated-eco-reset-state-bad"
     "four-state reset fault caught|$make reset-state-bad"
-    "status held through a core reset|$make gated-status-hold"
-    "status capture fault caught|$make gated-status-hold-bad"
+    "snapshots held through one reset|$make gated-eco-snapshot-hold"
+    "short reset caught by assertion|$make gated-eco-snapshot-assert-bad"
     "bad floorplan caught|$make check-floorplan-bad"
     "bad constraints caught|$make gated-check-ci-bad"
     "equivalence of placed netlist|$make gated-equiv"
