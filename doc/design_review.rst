@@ -347,3 +347,54 @@ The findings are listed in the following table.
        15.7).
      - Skew, insertion delay and port-register skew in both modes beside
        2.0's; sign-off hold at the fast corner of 2.1.
+   * - DR-S1
+     - ``hclk`` samples the status request at t = 0, so its capture falls
+       at about 40 ns. A core reset asserted at 1 ns and released at
+       2 ns lets the reset synchronizer release two ``clk`` edges later
+       and the acknowledge synchronizer, reset high, fall two more edges
+       later, so the unreset snapshot can reload at about 35 to 44 ns and
+       the capture takes a mix of old and new bits. No minimum reset
+       width was specified, and zero-delay runs take the new value whole.
+     - high
+     - The Interface document gives each reset a minimum assertion of two
+       cycles of its own clock, and the specification derives for each
+       crossing that the first reload after a reset of the source side
+       comes after the last capture of a request seen before it (status:
+       about 50 ns against at most 40 ns; configuration: 100 ns against
+       16.7 ns; section 16.4). An RTL assertion (``snapshot_held``) holds
+       each snapshot unchanged from the far side's first-stage sample to
+       its capture.
+     - The assertion in every simulation of the 2.2 RTL, the locked
+       bench's runs included; ``+test=width`` of the snapshot-hold bench
+       (reset widths from the minimum upward across the other clock's
+       phase, both resets) on the RTL and the ECO's netlist; 1 ns core
+       resets make the assertion fire (``make
+       gated-eco-snapshot-assert-bad``, in CI).
+   * - DR-S2
+     - With the snapshot unreset, its load depends on the load condition
+       alone. If that condition could be true while its own side is in
+       reset (an idle handshake with an update due), the snapshot would
+       take the reset values and the capture in flight would load them,
+       as in erratum 3. The RTL of 1.0 blocks this only because the
+       acknowledge synchronizer comes out of reset high, which the plan
+       did not state.
+     - medium
+     - The specification states that each snapshot's load condition stays
+       false throughout its own side's reset, through the acknowledge
+       synchronizer's reset value, and its reset-crossing table gives
+       the outcome of each register (sections 16.3 and 16.5).
+     - ``+test=long`` of the snapshot-hold bench (2 us core and bus
+       resets with an update due) on the RTL and the ECO's netlist; the
+       assertion of DR-S1.
+   * - DR-S3
+     - The locked bench reads ``ID`` and expects 0x42530101. 2.2 returns
+       0x42530102, so every run of the locked bench would fail on RTL and
+       netlists, and with it gate simulation, coverage and mutants.
+     - medium
+     - The 2.2 patch changes the locked bench's copy as 1.1's version
+       patch did: the expected ``ID`` and the two lines that name the
+       folder of the cases, since the smoke case that the patched model
+       writes also holds the expected ``ID``. No other line of the bench
+       copy changes.
+     - The locked bench on 2.2's RTL and netlists in the sign-off of 2.2;
+       the patch's diff (``gated_eco/05_snapshot_hold.patch``).

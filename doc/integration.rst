@@ -458,6 +458,23 @@ status registers before it asserts ``rst_n``, and does not rely on them
 from then until ``core_ready`` reads 1 again and a new snapshot has
 been captured.
 
+9.4 Erratum 4: core configuration after a bus reset
+---------------------------------------------------
+
+The reset table of the Interface document says that with ``hresetn``
+asserted alone the core keeps running on its last configuration until
+the next snapshot. In every release, 1.0 to 2.1, a bus reset that falls
+while a configuration snapshot is in flight, between the ``clk``
+synchronizer's first sample of the request and the capture about two
+``clk`` cycles later, sets the snapshot to the reset configuration
+before it is captured, so the core runs with all channels disabled until
+the bus reset is released and the registers are written again. With bus
+resets placed across the window after a write of ``CH_ENABLE``, 7 of 36
+landed in it and each left the core on its reset configuration, on the
+RTL of 1.0, 1.1 (and so 2.0) and 2.1 (run 031). Firmware that asserts
+``hresetn`` alone waits until ``config_busy`` reads 0 after its last
+configuration write.
+
 10. Release 2.0
 ===============
 
@@ -527,7 +544,7 @@ The scan chains of 2.0's routed layout are given in the following table.
 -----------
 
 2.0 has the function of 1.1 and shares its errata status: errata 1
-and 2 of section 9 do not apply, and erratum 3 does. Erratum 1 is fixed
+and 2 of section 9 do not apply, and errata 3 and 4 do. Erratum 1 is fixed
 by 1.1's frequency loop, which 2.0 carries unchanged, and 2.0's views
 are written from the sign-off's own extraction as 1.1's are, so erratum
 2 does not apply.
@@ -616,6 +633,71 @@ The scan chains of 2.1's routed layout are given in the following table.
 -----------
 
 2.1 has the function of 1.1 and 2.0 and shares their errata status:
-errata 1 and 2 of section 9 do not apply, erratum 3 does, and the open
+errata 1 and 2 of section 9 do not apply, errata 3 and 4 do, and the open
 items of 1.1 that concern its function (release notes) hold for 2.1 as
 well.
+
+12. Release 2.2
+===============
+
+Release 2.2 is release 2.1 with errata 3 and 4 fixed, as an ECO of 2.1's
+routed layout, for the same cost-reduced spin. It is a drop-in for 2.0
+and 2.1: the same registers, clocks, modes, port budgets, scan protocol,
+die, pins and supply straps, with ``ID`` 0x42530102. ``make
+gated-eco-handoff`` builds its views into ``build/handoff_gated_eco/``
+with the same manifest, and the abstract and Liberty views are committed
+in ``gated_eco/views/``.
+
+12.1 Drop-in for 2.0 and 2.1
+----------------------------
+
+2.2's abstract has the outline of 2.0 and 2.1, 1,620.48 x 1,160.46 um,
+and every pin with their name, direction, use, layer and shapes, which
+``make gated-eco-check-abstract`` holds against both committed
+abstracts. The pin table of section 10.1 and the scan chains of section
+11.3 hold for 2.2 unchanged, since the ECO moved no cell and no pin.
+
+12.2 Resets
+-----------
+
+Each reset is asserted for at least two cycles of its own clock: 16.7 ns
+for ``rst_n`` and 40 ns for ``hresetn``. With these widths a reset of
+one side alone never changes a snapshot that the other side may still
+capture (specification section 16.4). The errata status of each release
+is given in the following table.
+
+==========  ========  ========  ========  ========
+Release     Erratum   Erratum   Erratum   Erratum
+            1         2         3         4
+==========  ========  ========  ========  ========
+1.0         open      open      open      open
+1.1         fixed     fixed     open      open
+2.0, 2.1    fixed     fixed     open      open
+2.2         fixed     fixed     fixed     fixed
+==========  ========  ========  ========  ========
+
+Firmware tells the release by the low byte of ``ID``. On 2.2 it may drop
+the workarounds of errata 3 and 4: it need not read the status registers
+before a core reset to keep their counts, and it need not wait for
+``config_busy`` to read 0 before it asserts ``hresetn`` alone. It keeps
+those workarounds where ``ID`` reads 0x42530100 or 0x42530101.
+
+12.3 What differs from 2.1
+--------------------------
+
+What the chip owner meets differently in 2.2 is given in the following
+table.
+
+===============  ==============================================================
+Item             2.2 against 2.1
+===============  ==============================================================
+Outline, pins    unchanged, and the antenna figures of the pins too
+Placement        every cell of 2.1 in its place; 71 cells added in free
+                 sites, two reset buffers removed
+Clock            unchanged tree and clock gates
+Function         ``ID`` 0x42530102; snapshots held through a reset of
+                 either side (errata 3 and 4 fixed)
+Timing models    written as 2.1's, from 2.2's sign-off extraction, and
+                 checked against flat timing
+Power            @@POWER@@ on the workload run, against 22.9 mW
+===============  ==============================================================

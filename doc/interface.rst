@@ -103,7 +103,7 @@ writes. Addresses not listed read as zero and ignore writes.
 ==========  ============  ====  ===========  ==================================
 Offset      Name          Type  Reset        Fields
 ==========  ============  ====  ===========  ==================================
-0x000       ID            RO    0x42530101   block identity and version
+0x000       ID            RO    0x42530102   block identity and version
 0x004       CH_ENABLE     RW    0x00000000   [31:0] channel enables
 0x008       TH_PRE        RW    0x00000060   [9:0] preamble threshold
 0x00C       TH_SFD        RW    0x00000080   [9:0] delimiter threshold
@@ -117,8 +117,8 @@ Offset      Name          Type  Reset        Fields
 0x028       OVERRUN_MAP   RO    0x00000000   [31:0] channels that overran
 ==========  ============  ====  ===========  ==================================
 
-The low byte of ``ID`` gives the release: 0x00 for 1.0 and 0x01 for
-1.1. ``FREQ_GAIN`` sets the gain of the frequency loop (specification
+The low byte of ``ID`` gives the release: 0x00 for 1.0, 0x01 for 1.1,
+2.0 and 2.1, and 0x02 for 2.2. ``FREQ_GAIN`` sets the gain of the frequency loop (specification
 section 4.1), and its meaning changed in 1.1, as the following table
 shows. Firmware reads ``ID`` to tell which meaning and which erratum
 apply.
@@ -133,6 +133,8 @@ Release  ``ID``      ``FREQ_GAIN``                                    Reset
                      ``- 13)`` of the residual offset at any
                      amplitude from about 40, with the samples on
                      the chip boundary; 14 and 15 overshoot
+2.2      0x42530102  as 1.1; 2.0 and 2.1 read 0x42530101 and behave   13
+                     as 1.1
 =======  ==========  ===============================================  =====
 
 The configuration registers (0x004 to 0x010) are copied to the core as
@@ -200,8 +202,9 @@ the following table.
 4. Resets
 =========
 
-The two resets are independent. The outcome of each alone is given in
-the following table.
+The two resets are independent. Each is asserted for at least two
+cycles of its own clock: 16.7 ns for ``rst_n`` and 40 ns for
+``hresetn``. The outcome of each alone is given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -224,9 +227,19 @@ the following table.
        ``core_ready`` rise and sends a full configuration snapshot, so
        the core runs with exactly the register values. Until that
        snapshot arrives all channels are disabled.
+   * - ``rst_n`` asserted alone while a status snapshot is in flight
+     - The capture that the request has already started still follows,
+       about two ``hclk`` cycles after the request was first sampled,
+       and the status registers take the last snapshot taken before the
+       reset. In 1.0 to 2.1 they take zeros (erratum 3).
    * - ``hresetn`` asserted alone
      - Registers return to their reset values. The core keeps running
        on its last configuration until the next snapshot.
+   * - ``hresetn`` asserted alone while a configuration snapshot is in
+       flight
+     - The capture that the request has already started still follows,
+       about two ``clk`` cycles after the request was first sampled, and
+       the core takes the configuration written before the reset.
    * - ``hresetn`` released
      - A transfer in the first cycle is served. A full snapshot of the
        reset values is sent to the core, which then disables all

@@ -7,7 +7,7 @@
 Release Notes, bintan
 =====================
 
-1. Release 2.1
+2. Release 2.1
 ==============
 
 Release 2.1 of ``bintan`` is release 2.0 with clock gating by register
@@ -23,13 +23,13 @@ those of commit ``fcc28af``, went through the whole sign-off of run
 not end in SIGNOFF PASS: every check passed at
 both corners in ``func`` and ``shift``, the power goal included, but
 the mutation check's 'all' class stays open on a tool row (section
-1.4). Release 2.1 is therefore not signed off. Run 028 rebuilt
+2.4). Release 2.1 is therefore not signed off. Run 028 rebuilt
 1.0, 1.1, 2.0 and 2.1 from a clean checkout of the release commit to
 their records: 1.0, 1.1 and 2.0 in SIGNOFF PASS, 2.1 in SIGNOFF OPEN
 with the same figures as run 026. Run 029 repeated the mutation check
 on the sign-off's version 1.6d with the same result.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes against 2.0 and their reasons are the following.
@@ -67,7 +67,7 @@ The changes against 2.0 and their reasons are the following.
   runs in CI with its fault case and is an added bench of 2.1's
   configuration; the release's design files do not change.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The main sign-off figures of 2.1 beside those of 2.0 are given in the
@@ -100,7 +100,7 @@ Register file area (um2)      151,192              150,760
 Longest read-port net (um)    755.4                403.8
 ============================  ===================  =============
 
-1.3 Errata
+2.3 Errata
 ----------
 
 2.1 shares 1.1's and 2.0's errata status: errata 1 and 2 of 1.0 do not
@@ -110,12 +110,12 @@ the status registers at zero, where the Interface document says that
 they hold the last snapshot (integration notes, sections 9.3 and 11.4;
 run 030).
 
-1.4 Open and Weak Items
+2.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 2.1. The items of 2.0
-(section 2.4) and those of 1.1 that concern its function and bench
-(section 3.4) hold for 2.1 as well.
+(section 3.4) and those of 1.1 that concern its function and bench
+(section 4.4) hold for 2.1 as well.
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +170,7 @@ The following items are open or weak in release 2.1. The items of 2.0
        a failing bench
      - specification section 15.9, run 030
 
-2. Release 2.0
+3. Release 2.0
 ==============
 
 Release 2.0 of ``bintan`` is the function of release 1.1 in a compact
@@ -187,7 +187,7 @@ commit gave the same figures, and run 024 rebuilt it from a clean
 checkout. Releases 1.0 and 1.1 stay released and rebuild from the same
 checkout.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes against 1.1 and their reasons are the following.
@@ -216,7 +216,7 @@ The changes against 1.1 and their reasons are the following.
   and 2.0's lock, design, bench, coverage and mutants, with only the
   lock check for 1.0 and 1.1 (DR-C5; README).
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The main sign-off figures of 2.0 beside those of 1.1 are given in the
@@ -248,18 +248,18 @@ Register file area (um2)      151,417              151,192
 Longest read-port net (um)    738.5                755.4
 ============================  ===================  =============
 
-2.3 Errata
+3.3 Errata
 ----------
 
 2.0 shares 1.1's errata status: errata 1 and 2 of 1.0 do not apply,
 and erratum 3, found after 2.0's release, does (integration notes,
 sections 9.3 and 10.3; run 030).
 
-2.4 Open and Weak Items
+3.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 2.0. The items of 1.1
-that concern its function, bench and mutants (section 3.4) hold for 2.0
+that concern its function, bench and mutants (section 4.4) hold for 2.0
 as well.
 
 .. list-table::
@@ -290,7 +290,7 @@ as well.
      - 0.192% on the block; the chip's share of the 3% adds
      - run 022
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 of ``bintan`` fixes the frequency loop of 1.0, which lost
@@ -305,7 +305,7 @@ on the release commit and its reproduction from a clean checkout by
 ``make signoff`` and ``make handoff`` (run 020) gave the same figures. ``ID`` reads
 0x42530101.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes and their reasons are the following.
@@ -335,7 +335,7 @@ The RTL, model and bench changes stand as patches in ``eco/`` on the
 frozen 1.0 sources, and ``make eco-all`` lays them out on the 1.0
 database (run 018).
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The sign-off figures of 1.1 beside those of 1.0 are given in the
@@ -388,7 +388,7 @@ Frames lost at amplitude 34 and 37      1,727 and 12         1,653 and 1
 Drift over a dead frame, largest        3.2 kHz              4.0 kHz
 ======================================  ===================  ===================
 
-3.3 Errata of 1.0
+4.3 Errata of 1.0
 -----------------
 
 Two errata of 1.0 are published in the integration notes, section 9.
@@ -405,7 +405,7 @@ leaves the status registers at zero, where the Interface document says
 that they hold the last snapshot (integration notes, section 9.3; run
 030).
 
-3.4 Open and Weak Items
+4.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 1.1.
@@ -443,7 +443,7 @@ The following items are open or weak in release 1.1.
      - about 44,800 synthesized against about 32,000; three lanes overran
      - run 001
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 of ``bintan`` is the 32-channel O-QPSK DSSS despreader and
@@ -457,7 +457,7 @@ nothing pending. The reproduction of both from a clean checkout of the
 release commit, by ``make signoff`` and ``make handoff``, is recorded in
 run 016.
 
-4.1 Contents
+5.1 Contents
 ------------
 
 The release holds the RTL, the reference model and the testbench, the
@@ -482,7 +482,7 @@ Manifest                 SHA-256, make target and commit of every file
 Integration notes        ``doc/integration.rst``
 =======================  ===================================================
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The main figures of the release are given in the following table, from
@@ -507,7 +507,7 @@ Global-route overflow       none                        none
 Clock insertion, slow       recorded                    2.56 ns
 ==========================  ==========================  ========================
 
-4.3 Changes since the Last Sign-off
+5.3 Changes since the Last Sign-off
 -----------------------------------
 
 The changes against run 009 are the following.
@@ -526,7 +526,7 @@ The changes against run 009 are the following.
   with its pins open to the chip, Liberty and SPEF at the sign-off
   corners' capacitance, timing reports and the package with its manifest.
 
-4.4 Open and Weak Items
+5.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in this release, each with its

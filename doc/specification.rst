@@ -1227,3 +1227,237 @@ SHA-256 that it had at 2.0's design commit ``41a3f33``
 (``gated/inputs_2.0.sha256``), and fails on any difference, missing
 file or new input; ``make check-inputs-2.0-bad`` sees it fail on a
 changed 2.0 input. Both run in CI with 1.0's.
+
+16. Release 2.2: Snapshot Crossings Held Through a Reset
+========================================================
+
+16.1 Derivative
+---------------
+
+Release 2.2 is release 2.1 with erratum 3 fixed, for the same
+cost-reduced spin. Its function, ports, SRAMs, clocks, modes, scan,
+outline and every limit of 2.1 stay, the power goal of 40.0 mW included,
+and ``ID`` becomes 0x42530102, since firmware tells the errata apart by
+the low byte. 2.2 is a functional ECO of 2.1's routed database, as 1.1
+was of 1.0's: 2.1's sources and scripts stay as they are, and the change
+is one more patch (``gated_eco/05_snapshot_hold.patch``) that ``make``
+applies to a copy of 2.1's sources in ``build/bintan_gated_eco``.
+
+16.2 Fault and cause
+--------------------
+
+Both configuration and status cross between ``clk`` and ``hclk`` as a
+snapshot register held under a four-phase request and acknowledge. The
+source side loads its snapshot at the edge that raises its request, the
+destination side samples the request through a two-flop synchronizer,
+and it captures the snapshot one cycle after the second stage has seen
+the request, that is two cycles of its own clock after the first-stage
+sample. The snapshot is held until the acknowledge has returned and
+fallen again.
+
+In 1.0 to 2.1 each snapshot is reset by the reset of its own side.
+``rst_n`` clears the status snapshot, and a capture whose request has
+already reached the first stage of the ``hclk`` synchronizer still
+follows about two ``hclk`` cycles later, so a core reset in that window
+loads zeros into the status registers, where the Interface document's
+reset table says that they hold the last snapshot (erratum 3). The same
+clear changes qualified data asynchronously to the capturing clock, so a
+capture near it can also take a mix of old and cleared bits. The
+configuration crossing has the mirror structure: ``hresetn`` sets its
+snapshot to the reset configuration, and a capture already in flight on
+``clk`` loads that configuration while the bus reset is still asserted,
+where the core should keep its last configuration until the next
+snapshot. Whether that case shows at the ports is given in section 16.7.
+
+16.3 Rule and fix
+-----------------
+
+The reset of a crossing's source side never changes the qualified data
+while the other side may capture it. 2.2 keeps this rule in its simplest
+form: neither snapshot register has a reset. Each loads at the edge that
+raises its request, and the other side captures only after it has seen
+that request, so no unknown value is captured, and after either reset
+the first new snapshot replaces the held one. The request, acknowledge
+and synchronizer flops keep their resets, so each handshake still starts
+from a known state.
+
+The load condition of each snapshot stays false throughout its own
+side's reset. The status snapshot loads when ``request`` and the
+synchronized acknowledge are both low, and the configuration snapshot
+when an update is pending and the same two are low. In both crossings
+the acknowledge synchronizer comes out of reset high, as in 1.0, so no
+load happens during the reset, and none after it until the far side's
+acknowledge has been seen low. A long reset of the source side with an
+update due therefore leaves the snapshot as it was.
+
+16.4 Reset widths and the capture window
+----------------------------------------
+
+The Interface document gives each reset a minimum assertion of two
+cycles of its own clock: 16.7 ns for ``rst_n`` and 40 ns for
+``hresetn``. From these widths each crossing's first reload after a reset
+of its source side comes later than the last capture that a request seen
+before the reset can cause. The figures are given in the following
+table, with ``t = 0`` at the far side's first-stage sample of the
+request and the reset asserted at ``t = 0`` or later.
+
+==============================  ==========================  ==========================
+Step                            Status (``rst_n``)          Configuration (``hresetn``)
+==============================  ==========================  ==========================
+Capture of the sampled request  two ``hclk`` edges, 40 ns   two ``clk`` edges, 16.7 ns
+Reset asserted                  at least 16.7 ns            at least 40 ns
+Reset released on the source    two ``clk`` edges of the    synchronous to ``hclk``
+side                            reset synchronizer, 16.7 ns
+Acknowledge synchronizer low    two ``clk`` edges, 16.7 ns  two ``hclk`` edges, 40 ns
+First reload                    next ``clk`` edge           next ``hclk`` edge
+First reload, earliest          about 50 ns                 100 ns
+==============================  ==========================  ==========================
+
+In both crossings the earliest reload comes after the capture, so the
+captured snapshot is the one loaded before the reset. A shorter reset
+than the minimum can let the status snapshot reload before the capture
+(an ``rst_n`` of 1 ns at ``t = 1 ns`` gives a reload from about 35 ns),
+and the capture then takes a mix of old and new bits.
+
+An RTL assertion in each crossing (``snapshot_held``) checks in every
+simulation of the RTL that the snapshot at a capture edge equals its
+value at the two edges before it, that is from the far side's
+first-stage sample of the request to its capture.
+
+16.5 Reset crossings
+--------------------
+
+Every register that one reset clears and the other clock domain reads is
+given in the following table, with the outcome when that reset is
+asserted alone during a handshake and the bench case that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 42 18
+
+   * - Register
+     - Reset
+     - Outcome of that reset alone
+     - Bench case
+   * - ``u_cdc_status.snapshot``
+     - none
+     - Held, so a capture in flight takes the last snapshot. The next load follows the first handshake after the release.
+     - ``window``, ``width``, ``long``
+   * - ``u_cdc_status.request``
+     - ``rst_n``
+     - Falls, so ``hclk`` sees it fall two edges later and the handshake ends. A capture of a request already sampled still follows.
+     - ``after``, ``long``
+   * - ``u_cdc_status.core_ready``
+     - ``rst_n``
+     - ``core_ready`` reads 0 after the synchronizer delay.
+     - ``after``
+   * - ``u_cdc_status.acknowledge_h``
+     - ``hresetn``
+     - Falls, so the core sees the acknowledge fall and raises a new request. The status registers reset with the bus.
+     - ``width``
+   * - ``u_cdc_config.snapshot``
+     - none
+     - Held, so a capture in flight takes the last configuration written.
+     - ``config``, ``width``, ``long``
+   * - ``u_cdc_config.request``
+     - ``hresetn``
+     - Falls, so ``clk`` sees it fall and the handshake ends. A capture of a request already sampled still follows.
+     - ``config``
+   * - ``u_cdc_config.acknowledge_c``
+     - ``rst_n``
+     - Falls, and the core configuration returns to its reset values with the core. The bus side sends a full snapshot once ``core_ready`` rises.
+     - ``after``
+
+The synchronizer stages of each crossing are reset by the reset of their
+own clock's side and read only by it.
+
+16.6 ECO
+--------
+
+The ECO runs on a copy of 2.1's final routed database, the one that
+``make`` rebuilds for 2.1, in three stages with a database each
+(``gated_eco/flow/``): the edits and the places of the new cells, the
+incremental route, and fill with the netlists, extraction and reports.
+The edits are found from the netlists by
+``gated_eco/scripts/eco_edits.py``. The registers that the 2.2 netlist
+has without a reset are looked up in 2.1's netlist by name, and the bits
+of the bus read that change with ``ID`` are located by evaluating 2.1's
+read logic at every address. The script stops unless the edited logic
+reads the new ``ID`` at address 0 and the old values everywhere else.
+
+Every flop of the kit has a reset pin, so the 176 snapshot registers
+(112 of status and 64 of configuration; the 12 constant bits of the
+configuration have no register) keep their cells, and their reset pins
+are tied high. 2.1's base has no spare tie cell, so tie cells are added:
+one for each of the 49 reset nets that the registers leave, placed at
+the centre of its group, with at most eight pins each. Ten configuration
+bits have a reset value of 1, which 2.1 holds complemented on the kit's
+reset-to-0 flop, with the logic around them reading them so. Without a
+reset they must hold the true value, as in the 2.2 netlist, so each gets
+an inverter at ``D`` and one ahead of the logic that its ``Q`` feeds,
+while the scan path keeps ``Q`` itself. ``ID`` changes two bits of the
+bus read: bit 0 loses the OR term of the address-0 decode, whose pin is
+tied low by a new tie cell, and bit 1 gets that decode ORed into its
+term ahead of the read qualifier by a new OR gate. Two reset buffers that
+drove only snapshot registers are left without a load and removed.
+
+The cells added and removed are given in the following table.
+
+======================================  =====  ===============================
+Cells                                   Count  Why
+======================================  =====  ===============================
+``sg13g2_tiehi``                        49     reset pins of the snapshot
+                                               registers tied high
+``sg13g2_inv_1``                        20     complemented configuration
+                                               bits turned true
+``sg13g2_tielo``                        1      ``ID`` bit 0 term removed
+``sg13g2_or2_1``                        1      ``ID`` bit 1 term added
+``sg13g2_buf_1``, ``sg13g2_buf_2``      -2     reset buffers left without a
+                                               load
+======================================  =====  ===============================
+
+Every other cell of 2.1 keeps its place and size, and the clock tree is
+untouched. The new cells take free sites, so the base layers change by
+these 71 cells and the fill cells around them. The routes of 140 nets
+are redone by the incremental global route and the detailed router,
+which end with no overflow and no violation. The sign-off's ``frozen``
+check holds the outline, pins, pin order, placement and clock tree to
+2.1's final layout, with the two removed buffers listed, and its goals
+bound the cells added, removed, moved and resized, the nets rerouted,
+and setup and hold to 2.1's figures. No timing exception is added.
+
+16.7 Figures for verification
+-----------------------------
+
+2.2 is judged by the locked bench, whose copy expects ``ID`` 0x42530102
+(design review DR-S3), and its figures: 64 windows per microsecond and
+no overrun in the workload run, and the coverage and mutation figures of
+section 12 on 2.2's RTL. The snapshot-hold bench
+(``gated_eco/tb/snapshot_hold_tb.sv``) is an added bench of 2.2's
+configuration, so it counts for coverage and mutants except at a
+release. Its five cases are given in the following table, each with its
+result on 2.2 and on the RTL of 1.0, 1.1 and 2.1 (run 031).
+
+==========  ============================================  ===========  ===============
+Case        Stimulus                                      2.2          1.0 to 2.1
+==========  ============================================  ===========  ===============
+``after``   core reset 1 to 15 ns after a status capture  12 of 12     12 of 12
+``window``  core reset 1 to 47 ns ahead of a predicted    24 of 24     9 of 24
+            status capture edge
+``width``   core resets of 16.7 to 100 ns and bus resets  40 of 40,   15 of 40,
+            of 40 to 400 ns across the other clock's      16 of 16     0 of 16
+            phase
+``long``    core and bus resets of 2 us with an update    held         not held
+            due
+``config``  bus reset at steps across a configuration     36 of 36     29 of 36
+            capture window
+==========  ============================================  ===========  ===============
+
+Every case passes on the 2.2 RTL, its synthesized netlist and the ECO's
+final netlist. The failing runs on 1.0 to 2.1 stay in as listed misses
+of those releases (``make gated-eco-on-2.1``, ``-1.1``, ``-1.0``), run
+by hand and not in CI. The RTL assertion ``snapshot_held`` is seen to
+fail on core resets of 1 ns, below the minimum width (``make
+gated-eco-snapshot-assert-bad``). The four-state reset bench shows no
+status or control output unknown after either reset with the snapshots
+unreset, on the RTL, the synthesized netlist and the final netlist.

@@ -328,3 +328,13 @@ run 004 was overwritten before its overflow was read.
      - n/a
      - n/a
      - fails on the RTL of 1.0, 1.1 and 2.1 (18 of 24 resets read zero): erratum 3, a listed miss
+   * - 031
+     - ``b6975ae``
+     - 2.2 ECO of 2.1's final database; snapshot-hold bench
+     - +0.83 (router)
+     - 0
+     - +0.07 (router)
+     - 3, as 2.1
+     - 0
+     - n/a
+     - equiv, rtl and frozen pass; 71 cells added, 2 removed, none moved; bench passes on 2.2, fails on 1.0 to 2.1 (erratum 4 shown)
