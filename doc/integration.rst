@@ -699,5 +699,5 @@ Function         ``ID`` 0x42530102; snapshots held through a reset of
                  either side (errata 3 and 4 fixed)
 Timing models    written as 2.1's, from 2.2's sign-off extraction, and
                  checked against flat timing
-Power            @@POWER@@ on the workload run, against 22.9 mW
+Power            22.9 mW on the workload run, as 2.1 (run 032)
 ===============  ==============================================================
