@@ -7,6 +7,128 @@
 Release Notes, bintan
 =====================
 
+1. Release 2.2
+==============
+
+Release 2.2 of ``bintan`` is release 2.1 with errata 3 and 4 fixed, for
+the same cost-reduced spin: a reset of one side alone no longer changes
+a snapshot that the other clock domain may still capture, so the status
+registers hold the last snapshot through a core reset and the core keeps
+its last configuration through a bus reset, as the Interface document's
+reset table says. It is an ECO of 2.1's routed layout, and a drop-in for
+2.0 and 2.1: the ports, registers, clocks, modes, scan, die, pins and
+every limit of 2.1 stay, the power goal included, and ``ID`` reads
+0x42530102 (integration notes, section 12). The release is commit
+``13d2b40``. Its whole sign-off (run 033) ended in SIGNOFF OPEN: every
+check passed at both corners in ``func`` and ``shift``, the ECO's goals
+and the ``frozen`` check included, and the mutation check's 'all' class
+stays open on the same tool row as 2.1's (section 1.4). Release 2.2 is
+therefore not signed off.
+
+1.1 Changes
+-----------
+
+The changes against 2.1 and their reasons are the following.
+
+* RTL (specification sections 16.2 and 16.3): neither snapshot register
+  has a reset. Each loads at the edge that raises its request and is
+  captured only after the other side has seen that request, and its load
+  condition stays false throughout its own side's reset. An RTL
+  assertion (``snapshot_held``) holds each snapshot unchanged from the
+  far side's first-stage sample of a request to its capture. ``ID``
+  becomes 0x42530102. The change is one more patch
+  (``gated_eco/05_snapshot_hold.patch``) after 2.1's, and the locked
+  bench's copy changes its expected ``ID`` and the folder of its cases,
+  whose smoke case the patched model writes with the new ``ID``
+  (design review DR-S3).
+* Interface: each reset is asserted for at least two cycles of its own
+  clock, from which the specification derives that the first reload
+  after a reset of the source side comes after the last capture of a
+  request seen before it (section 16.4, DR-S1). The reset table gets the
+  in-flight cases.
+* ECO (section 16.6): on a copy of 2.1's final routed database, which
+  ``make`` rebuilds, the reset pins of the 176 snapshot registers go to
+  49 new tie cells, ten registers that 2.1 held complemented get an
+  inverter at ``D`` and one at ``Q``, the ``ID`` read gets a tie cell and
+  an OR gate, and two reset buffers left without a load are removed: 71
+  cells added, 2 removed, none moved or resized, 155 nets rerouted, with
+  no overflow and no violation. The ``frozen`` check holds 2.1's outline,
+  pins, pin order, placement and clock tree. No timing exception is
+  added.
+* Verification (section 16.7): the snapshot-hold bench, an added bench
+  of 2.2's configuration, with five cases that pass on 2.2's RTL and
+  netlists and fail on 1.0, 1.1 and 2.1 in four cases (run 031).
+* Every input of a 2.1 stage stays byte-identical, which CI checks
+  against 2.1's design commit ``fcc28af`` (``make check-inputs-2.1``).
+  CI moved its lock, design, bench, coverage and mutation runs to 2.2
+  (README).
+
+1.2 Figures
+-----------
+
+Every sign-off figure of 2.2 beside 2.1's is given in run 033's record;
+the main ones are given in the following table (runs 026 and 033).
+
+============================  ===================  ===================
+Figure                        2.1 (run 026)        2.2 (run 033)
+============================  ===================  ===================
+Setup slack, func slow (ns)   +0.62463             +0.62460
+Hold slack, worst (ns)        +0.042               +0.042
+Clock skew (ns)               0.354                0.354
+Port skew, func / shift (ns)  0.276 / 0.276        0.276 / 0.276
+Placed cells                  47,456               47,525
+Cell area (um2)               814,785              815,250
+Wire length (um)              2,719,663            2,720,555
+Power, workload (mW)          22.91                22.91
+Static drop (%)               0.096                0.096
+Lines, branches covered (%)   99.2, 98.8           99.2, 98.8
+Mutants, all and control (%)  80, 85               80, 90
+Windows per us, overruns      64, 0                64, 0
+============================  ===================  ===================
+
+1.3 Errata
+----------
+
+Errata 3 and 4 of the integration notes (sections 9.3 and 9.4), which
+hold for 1.0 to 2.1, are fixed in 2.2. Errata 1 and 2 of 1.0 do not
+apply. Firmware that reads ``ID`` 0x42530102 may drop their
+workarounds.
+
+1.4 Open and Weak Items
+-----------------------
+
+The following items are open or weak in release 2.2. The items of 2.1
+(section 2.4) that concern the layout hold for 2.2 as well, since the
+ECO keeps 2.1's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Item
+     - Figure
+     - Source
+   * - Not signed off: mutation check open on a tool row
+     - 'all' class 24 of 30 (80%, bar 85%), 2.1's draw; none of the six
+       survivors changes an output under the Interface document's
+       rules, and the check's own proof stops after 20 s of CPU; the
+       project's own proofs stand in (``make gated-eco-mutant-proofs``)
+     - runs 032 and 033
+   * - Setup goal of the first whole run
+     - the goal was written as 2.1's rounded 0.625 ns, above 2.1's own
+       0.62463 ns; 2.2 reads 0.62460 ns on a path that the ECO does not
+       touch, and the goal now keeps 2.1's figure within 1 ps
+     - runs 032 and 033
+   * - Base layers not kept
+     - 2.1's base has no spare tie cell, so the ECO adds 71 cells in free
+       sites
+     - run 031
+   * - Resets below the minimum width
+     - a reset shorter than two cycles of its own clock can let a
+       snapshot reload ahead of its capture; the RTL assertion catches
+       it in simulation
+     - run 031
+
 2. Release 2.1
 ==============
 
@@ -108,7 +230,10 @@ apply, and erratum 3, found after the release commit, does: a core
 reset within about two ``hclk`` cycles before a status capture leaves
 the status registers at zero, where the Interface document says that
 they hold the last snapshot (integration notes, sections 9.3 and 11.4;
-run 030).
+run 030). Erratum 4, shown after it, does too: a bus reset while a
+configuration snapshot is in flight leaves the core on its reset
+configuration until the registers are written again (section 9.4, run
+031). Both are fixed in 2.2.
 
 2.4 Open and Weak Items
 -----------------------
@@ -252,8 +377,8 @@ Longest read-port net (um)    738.5                755.4
 ----------
 
 2.0 shares 1.1's errata status: errata 1 and 2 of 1.0 do not apply,
-and erratum 3, found after 2.0's release, does (integration notes,
-sections 9.3 and 10.3; run 030).
+and errata 3 and 4, found after 2.0's release, do (integration notes,
+sections 9.3, 9.4 and 10.3; runs 030 and 031).
 
 3.4 Open and Weak Items
 -----------------------
@@ -403,7 +528,9 @@ Erratum 3, found after the releases of 1.0 and 1.1, holds for both: a
 core reset within about two ``hclk`` cycles before a status capture
 leaves the status registers at zero, where the Interface document says
 that they hold the last snapshot (integration notes, section 9.3; run
-030).
+030). So does erratum 4: a bus reset while a configuration snapshot is
+in flight leaves the core on its reset configuration (section 9.4; run
+031).
 
 4.4 Open and Weak Items
 -----------------------

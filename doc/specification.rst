@@ -1461,3 +1461,21 @@ fail on core resets of 1 ns, below the minimum width (``make
 gated-eco-snapshot-assert-bad``). The four-state reset bench shows no
 status or control output unknown after either reset with the snapshots
 unreset, on the RTL, the synthesized netlist and the final netlist.
+
+16.8 Builds of 1.0 to 2.1
+-------------------------
+
+Every input of a 1.0, 2.0 or 2.1 stage stays byte-identical, so every
+earlier release rebuilds to its record. 2.2 has its own design
+description, patch, ECO stage scripts, make includes, build folder
+(``build/bintan_gated_eco``), sign-off configuration, frozen table, feed
+points and committed views (``gated_eco/``), and runs its stages through
+2.1's stage wrapper, so they read 2.1's settings. ``make
+check-inputs-2.1`` compares every input of a 2.1 stage with the SHA-256
+that it had at 2.1's design commit ``fcc28af``
+(``gated_eco/inputs_2.1.sha256``), and fails on any difference, missing
+file or new input; ``make check-inputs-2.1-bad`` sees it fail on a
+changed 2.1 input. Both run in CI with those of 1.0 and 2.0. The
+sign-off configuration of 2.1 and its make include of checks are held by
+the lock and record checks instead, since they gained the added
+status-hold bench after 2.1's design commit.

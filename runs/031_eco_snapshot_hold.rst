@@ -57,7 +57,8 @@ Sign-off checks of the ECO alone
 ================================
 
 ``equiv`` (against the synthesized 2.2 RTL), ``rtl``, ``frozen`` and the
-ECO's figures, run with ``--only`` on the final layout::
+ECO's figures, run with ``--only`` on the final layout by ``signoff``
+1.6d::
 
     PASS  equiv        6 of 6 items passed, 180 s
     PASS  frozen       6 of 6 items passed, 198 s

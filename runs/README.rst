@@ -338,3 +338,23 @@ run 004 was overwritten before its overflow was read.
      - 0
      - n/a
      - equiv, rtl and frozen pass; 71 cells added, 2 removed, none moved; bench passes on 2.2, fails on 1.0 to 2.1 (erratum 4 shown)
+   * - 032
+     - ``e8ddd31``
+     - 2.2 sign-off with ``--record``
+     - +0.625
+     - 0
+     - +0.042
+     - 3, as 2.1
+     - 0
+     - 815,250
+     - SIGNOFF FAIL on one goal (setup bar written above 2.1's own figure), mutants open on the tool row; figures recorded
+   * - 033
+     - ``13d2b40``
+     - 2.2 sign-off with ``--record``, goal corrected
+     - +0.625
+     - 0
+     - +0.042
+     - 3, as 2.1
+     - 0
+     - 815,250
+     - SIGNOFF OPEN (2.2), mutants open on the tool row; 22.91 mW; own checks pass

@@ -18,14 +18,31 @@ outline, pins and placement of 1.0 kept. Release 2.0 is the function of
 1.1 laid out afresh in a compact outline of 1,880,502 um2, 18.4% less
 die, for the concentrator's cost-reduced spin. Release 2.1 is 2.0 with clock
 gating by register group, a drop-in in 2.0's outline and pins, at
-22.9 mW on the workload run against 48.1 mW; it is not signed off,
-because the sign-off's mutation check stays open on a tool row (below).
+22.9 mW on the workload run against 48.1 mW. Release 2.2 is 2.1 with
+errata 3 and 4 fixed (a reset of one side no longer changes a snapshot
+that the other clock domain may still capture), as an ECO of 2.1's
+routed layout with every cell of 2.1 in its place. Neither 2.1 nor 2.2
+is signed off, because the sign-off's mutation check stays open on a
+tool row (below).
 
-<img src="doc/bintan_gated_layout.png" alt="Routed layout of bintan, release 2.1" width="640">
+<img src="doc/bintan_gated_eco_layout.png" alt="Routed layout of bintan, release 2.2" width="640">
+
+Release 2.2 is commit `13d2b40`: the 2.1 sources with the patch in
+`gated_eco/`, laid out by the ECO stages of `gated_eco/flow/` on a copy
+of 2.1's final database, which `make` rebuilds. It adds 71 cells (49 tie
+cells for the reset pins of the 176 snapshot registers, 20 inverters
+that turn ten complemented registers true, two cells of the `ID` read)
+and removes two reset buffers; no cell of 2.1 moves or changes size, and
+155 nets are rerouted. Its figures come from the whole sign-off of run
+033 on the release commit, SIGNOFF OPEN with only the mutation check
+open on its tool row; run 032 before it failed one goal whose bar had
+been written above 2.1's own setup figure. The cells that the ECO added
+are shown in `doc/bintan_gated_eco_cells.png`.
 
 Release 2.1 is commit `b742158`, with the design files of commit
-`fcc28af`: the 1.1 sources with the clock-gating patch in `gated/`,
-synthesized again with 1.0's synthesis settings and laid out by the
+`fcc28af`; its layout has the same outline and pins
+(`doc/bintan_gated_layout.png`). It is the 1.1 sources with the
+clock-gating patch in `gated/`, synthesized again with 1.0's synthesis settings and laid out by the
 stage scripts of `flow/` with the settings, layout constraints and tree
 stage in `gated/`, in 2.0's outline. Its figures come from the whole
 sign-off of run 026 on the design files, SIGNOFF OPEN with only the
@@ -69,32 +86,56 @@ cells of 1.0, which kept their places.
 
 The table of runs is `runs/README.rst`; sign-off's own figures are in
 `runs/signoff.csv`. Release 1.0's figures come from run 014, release
-1.1's from run 018, release 2.0's from run 022, release 2.1's from run 026.
+1.1's from run 018, release 2.0's from run 022, release 2.1's from run 026,
+release 2.2's from run 033.
 
-| Target | Specification | Release 1.0 (run 014) | Release 1.1 (run 018) | Release 2.0 (run 022) | Release 2.1 (run 026) |
-|---|---|---|---|---|---|
-| Core clock `clk` | 120 MHz at slow, 1.08 V, 125 C, 5% OCV, 250 ps | setup slack +0.816 ns | +0.819 ns; +1.14 ns through the new logic | +0.727 ns | +0.625 ns |
-| Hold, both corners | 50 ps uncertainty | +0.072 ns worst (fast) | +0.073 ns worst (fast) | +0.048 ns worst (fast) | +0.042 ns worst (fast) |
-| Fabric clock `hclk` | 50 MHz, asynchronous, 600 ps | met; crossings bounded and listed | met, as 1.0 | met, as 1.0 | met, as 1.0; insertion 1.160 ns behind the bus gates |
-| Scan shift | 20 MHz, eight chains, clock gating | chains of 780 and 781 flops flushed | chains of 802 and 803 flops flushed | eight chains of 803 flops flushed | seven chains of 803 flops and one of 802 flushed, every gate open |
-| Port budgets | streams 3.3 / 4.2 ns, AHB 9 ns | met; port skew 148 ps | met; port skew 143 ps in `func`, 847 ps in `shift` | met; port skew 234 ps in both modes | met; port skew 276 ps in both modes |
-| Clock tree | recorded | skew 0.226 ns, insertion 2.558 ns | skew 0.990 ns, insertion 2.582 ns | skew 0.333 ns, insertion 2.424 ns | skew 0.354 ns, insertion 2.379 ns; 217 gates, 6,276 registers behind them |
-| Frequency loop | every frame from amplitude 50 to 127, 40 kHz, sigma 6 | 9.0% of frames lost at full scale (run 013) | none lost from 40 to 127 at sigma 2, from 50 to 127 at sigma 6 (run 017) | as 1.1 (same RTL) | as 1.1 (same function) |
-| Throughput | 64 windows/us, no overrun | 64.00 windows/us, 0 overruns | 64.00 windows/us, 0 overruns | 64.00 windows/us, 0 overruns | 64.00 windows/us, 0 overruns |
-| Decision latency | at most 12 cycles without contention | 11 cycles (`make latency`, RTL) | 11 cycles | 11 cycles (1.1's RTL) | 11 cycles |
-| Outline | 1.0 and 1.1: fixed die 1,792.32 x 1,285.20 um, 56% starting utilization; 2.0: at most 1,900,000 um2, 1.4:1, 70% within one point | 56.01% starting, 59.0% placed | outline and pins unchanged, 60.3% placed | die 1,620.48 x 1,160.46 um (1,880,502 um2), 70.07% starting, 73.6% placed, 64.9% cell density in the core free of macros | 2.0's die, pins and macro places (drop-in), 68.18% starting, 72.9% placed |
-| Cells | planned 42,000 for four lanes (size check allows 1.5 times, 63,000) | 42,431 synthesized | 41,519 logic cells placed; 3,632 added, 1,634 removed, none moved | 43,712 synthesized, 50,529 placed | 39,377 synthesized, 47,456 placed |
-| SRAMs | 4 x 512x32, 2 x 256x64 | 505,241 um2 of macros | unchanged | unchanged, new places | unchanged, 2.0's places |
-| Static IR drop | 3% per rail | 0.138% (1.66 mV) | 0.138% (1.66 mV) | 0.192% (2.30 mV) | 0.096% (1.15 mV) |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met | met | met | met |
-| Global routing | no overflow at the adjusted capacity | no overflow | no overflow in the incremental route | no overflow (the first route had one edge, run 021) | three edges one track over in the die margin, routed clean (run 025) |
-| DRC, LVS, antennas | clean | clean; kit's extra rules clean (run 018) | clean; kit's extra rules clean (run 019) | clean; kit's extra rules clean (run 022) | clean; kit's extra rules clean (run 026) |
-| Coverage | 90% lines and branches | 99.9% lines, 99.3% branches | 99.3% lines, 98.8% branches | 99.3% lines, 98.8% branches | 99.2% lines, 98.8% branches |
-| Mutants | 85% of 30, 70% of 20 in control | 90%, 90% | 90%, 90% | 90%, 90% | 80% (open on a tool row, own proofs stand in), 85% |
-| Power | recorded; 2.1: at most 40.0 mW on the workload run | 47.1 mW on the workload run | 48.5 mW | 48.1 mW | 22.9 mW (goal at most 40.0 mW) |
-| Register file | placed area and longest read-port net | 151,417 um2; 738 um | unchanged | 151,192 um2; 755 um | 150,760 um2; 404 um |
+| Target | Specification | Release 1.0 (run 014) | Release 1.1 (run 018) | Release 2.0 (run 022) | Release 2.1 (run 026) | Release 2.2 (run 033) |
+|---|---|---|---|---|---| --- |
+| Core clock `clk` | 120 MHz at slow, 1.08 V, 125 C, 5% OCV, 250 ps | setup slack +0.816 ns | +0.819 ns; +1.14 ns through the new logic | +0.727 ns | +0.625 ns | +0.625 ns (0.6246, 2.1's path) |
+| Hold, both corners | 50 ps uncertainty | +0.072 ns worst (fast) | +0.073 ns worst (fast) | +0.048 ns worst (fast) | +0.042 ns worst (fast) | +0.042 ns worst (fast) |
+| Fabric clock `hclk` | 50 MHz, asynchronous, 600 ps | met; crossings bounded and listed | met, as 1.0 | met, as 1.0 | met, as 1.0; insertion 1.160 ns behind the bus gates | met, as 2.1; insertion 1.160 ns |
+| Scan shift | 20 MHz, eight chains, clock gating | chains of 780 and 781 flops flushed | chains of 802 and 803 flops flushed | eight chains of 803 flops flushed | seven chains of 803 flops and one of 802 flushed, every gate open | 2.1's chains flushed, every gate open |
+| Port budgets | streams 3.3 / 4.2 ns, AHB 9 ns | met; port skew 148 ps | met; port skew 143 ps in `func`, 847 ps in `shift` | met; port skew 234 ps in both modes | met; port skew 276 ps in both modes | met; port skew 276 ps in both modes |
+| Clock tree | recorded | skew 0.226 ns, insertion 2.558 ns | skew 0.990 ns, insertion 2.582 ns | skew 0.333 ns, insertion 2.424 ns | skew 0.354 ns, insertion 2.379 ns; 217 gates, 6,276 registers behind them | 2.1's tree unchanged: skew 0.354 ns, insertion 2.379 ns |
+| Frequency loop | every frame from amplitude 50 to 127, 40 kHz, sigma 6 | 9.0% of frames lost at full scale (run 013) | none lost from 40 to 127 at sigma 2, from 50 to 127 at sigma 6 (run 017) | as 1.1 (same RTL) | as 1.1 (same function) | as 1.1 (same function) |
+| Throughput | 64 windows/us, no overrun | 64.00 windows/us, 0 overruns | 64.00 windows/us, 0 overruns | 64.00 windows/us, 0 overruns | 64.00 windows/us, 0 overruns | 64.00 windows/us, 0 overruns |
+| Decision latency | at most 12 cycles without contention | 11 cycles (`make latency`, RTL) | 11 cycles | 11 cycles (1.1's RTL) | 11 cycles | 11 cycles |
+| Outline | 1.0 and 1.1: fixed die 1,792.32 x 1,285.20 um, 56% starting utilization; 2.0: at most 1,900,000 um2, 1.4:1, 70% within one point | 56.01% starting, 59.0% placed | outline and pins unchanged, 60.3% placed | die 1,620.48 x 1,160.46 um (1,880,502 um2), 70.07% starting, 73.6% placed, 64.9% cell density in the core free of macros | 2.0's die, pins and macro places (drop-in), 68.18% starting, 72.9% placed | 2.1's die, pins and placement (drop-in for 2.0 and 2.1), 72.9% placed |
+| Cells | planned 42,000 for four lanes (size check allows 1.5 times, 63,000) | 42,431 synthesized | 41,519 logic cells placed; 3,632 added, 1,634 removed, none moved | 43,712 synthesized, 50,529 placed | 39,377 synthesized, 47,456 placed | ECO of 2.1: 71 added, 2 removed, none moved or resized, 155 nets rerouted |
+| SRAMs | 4 x 512x32, 2 x 256x64 | 505,241 um2 of macros | unchanged | unchanged, new places | unchanged, 2.0's places | unchanged, 2.0's places |
+| Static IR drop | 3% per rail | 0.138% (1.66 mV) | 0.138% (1.66 mV) | 0.192% (2.30 mV) | 0.096% (1.15 mV) | 0.096% (1.15 mV) |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met | met | met | met | met |
+| Global routing | no overflow at the adjusted capacity | no overflow | no overflow in the incremental route | no overflow (the first route had one edge, run 021) | three edges one track over in the die margin, routed clean (run 025) | no new overflow in the incremental route; 2.1's three edges stay |
+| DRC, LVS, antennas | clean | clean; kit's extra rules clean (run 018) | clean; kit's extra rules clean (run 019) | clean; kit's extra rules clean (run 022) | clean; kit's extra rules clean (run 026) | clean; kit's extra rules: see status |
+| Coverage | 90% lines and branches | 99.9% lines, 99.3% branches | 99.3% lines, 98.8% branches | 99.3% lines, 98.8% branches | 99.2% lines, 98.8% branches | 99.2% lines, 98.8% branches |
+| Mutants | 85% of 30, 70% of 20 in control | 90%, 90% | 90%, 90% | 90%, 90% | 80% (open on a tool row, own proofs stand in), 85% | 80% (open on a tool row, own proofs stand in), 90% |
+| Power | recorded; 2.1: at most 40.0 mW on the workload run | 47.1 mW on the workload run | 48.5 mW | 48.1 mW | 22.9 mW (goal at most 40.0 mW) | 22.9 mW (goal at most 40.0 mW) |
+| Register file | placed area and longest read-port net | 151,417 um2; 738 um | unchanged | 151,192 um2; 755 um | 150,760 um2; 404 um | 150,760 um2; 404 um (unchanged) |
 
 ## Status
+
+Release 2.2 is not signed off. The whole sign-off of its configuration
+`signoff/bintan_gated_eco.toml` on the release commit (run 033) ended in
+SIGNOFF OPEN: every check passed at both corners in `func` and `shift`
+under 2.1's locked limits, the power goal of 40.0 mW included (22.91
+mW), with the ECO's goals (cells added, removed, moved and resized, nets
+rerouted, setup within 1 ps of 2.1's and hold at 2.1's) and the
+`frozen` check that holds 2.1's outline, pins, pin order, placement and
+clock tree; only the mutation check's 'all' class is open, 24 of 30
+against 26, on the same tool row as 2.1's. Its six survivors are 2.1's
+draw, and none changes an output of the block under the Interface
+document's rules: mutant 6, which 2.1's added bench caught, no longer
+changes anything once the snapshot is held through a reset. The
+project's own proofs stand in (`make gated-eco-mutant-proofs`). The
+snapshot-hold bench, an added bench of 2.2's configuration, passes on
+2.2's RTL and netlists and fails on 1.0, 1.1 and 2.1 in four of its five
+cases (run 031), which shows errata 3 and 4 there. The project's own
+checks passed on the same layout (drop-in check against 2.0's and 2.1's
+layouts, scan shift, four-state reset of RTL, synthesized and final
+netlist, decision latency, register-file metrics, plain SDC, the
+abstract against the layout and against 2.1's and 2.0's, views against
+flat timing). Every input of a 1.0, 2.0 and 2.1 stage is unchanged since
+its design commit, which CI checks.
 
 Release 2.1 is not signed off. The whole sign-off of its configuration
 `signoff/bintan_gated.toml` (run 026) ended in SIGNOFF OPEN and the
@@ -124,7 +165,29 @@ reason; no other row is pending, and 1.0, 1.1 and 2.0 have none:
 
 | Item | Figure | Bar | Reason |
 |---|---|---|---|
+| `bintan_gated_eco:mutants:all` | 24 of 30 caught (80.0%), by the locked bench alone and with the added snapshot-hold bench (runs 032 and 033) | 26 of 30 (85%) | tool: the mutation check's own proof of unchanged outputs stops after 20 s of CPU and leaves undecided six mutants of the 2.2 RTL, 2.1's draw, that change no output of the block: 6 lets the status registers load on every `hclk` cycle of a request, which changes nothing while the snapshot is held through a reset of at least the minimum width; 7, 17 and 31 drop the reset of registers written before they are read; 20 lets an unreachable mode code match `PHR_LO`; 28 is 1.0's masked mutant. So the class cannot reach 26 of 30 whatever the bench. The project's own proofs stand in (`make gated-eco-mutant-proofs`, specification section 16.7). |
 | `bintan_gated:mutants:all` | 24 of 30 caught (80.0%) by the locked bench, which binds at a release; 25 of 30 (83.3%) with the added status-hold bench (runs 026 to 029, the last on `signoff` 1.6d) | 26 of 30 (85%) | tool: the mutation check's own proof of unchanged outputs stops after 20 s of CPU, which patience does not extend, and leaves undecided five mutants that change no output of the block (7, 17 and 31 drop the reset of registers that are written before they are read, 20 lets the unreachable mode code 7 match `PHR_LO`, 28 is 1.0's masked mutant of specification section 12.2), so the class cannot reach 26 of 30 whatever the bench. The project's own proofs stand in (`make gated-mutant-proofs`: 7 and 31 proved, 17 proved with `scan_en` low, 20 and 28 only under stated assumptions on the neighbouring units). The sixth survivor, 6, is a miss of the locked bench; the added bench `status_hold_tb` catches it, which the check counts except at a release. |
+
+Open, weak or not run in 2.2, with reasons:
+
+- Not signed off: the mutation check's 'all' class is open on its tool
+  row, as above.
+- Setup reads 0.624595 ns against 2.1's 0.624629 ns on the same path
+  from `s_axis_tdest[3]` into the sample writer, which the ECO does not
+  touch; the reroute of nets beside it moves its coupling. Run 032 failed
+  the ECO's setup goal, written as 2.1's rounded 0.625 ns; the goal now
+  keeps 2.1's figure within 1 ps (run 033).
+- The ECO adds base-layer cells, since 2.1's base has no spare tie cell:
+  the base layers are not kept, and the specification (section 16.6) says
+  which cells were added and why.
+- A reset shorter than the Interface document's minimum (two cycles of
+  its own clock) can still let a snapshot reload ahead of its capture;
+  the RTL assertion `snapshot_held` shows it with 1 ns core resets, and
+  the bench stops checking once a snapshot taken after the release may
+  arrive.
+- 2.1's three global-route edges in the die margin, the congestion map's
+  count of Metal5 under supply shapes, the density rules, the static
+  drop and the missing glitch power stand as for 2.1 below.
 
 Open, weak or not run in 2.1, with reasons:
 
@@ -156,7 +219,11 @@ Open, weak or not run in 2.1, with reasons:
   reset can return zero. `make gated-status-window` fails on the RTL of
   1.0, 1.1 and 2.1, 18 of 24 such resets leaving `WINDOWS` at zero (run
   030); it is a listed miss, run by hand and not in CI, and erratum 3 of
-  the integration notes (section 9.3) for every release.
+  the integration notes (section 9.3) for every release up to 2.1. The
+  configuration crossing has the mirror fault, shown at the ports by
+  2.2's snapshot-hold bench (run 031): a bus reset while a configuration
+  snapshot is in flight leaves the core on its reset configuration
+  (erratum 4, section 9.4). Both are fixed in 2.2.
 - The open items of 2.0 and 1.1 below that concern the function and the
   bench hold for 2.1, which has the same function and bench.
 
@@ -248,10 +315,12 @@ elsewhere.
 | `make all` | synthesis of 1.0 to its routed ECO database, GDS and hand-off views |
 | `make compact-all` | release 2.0 from synthesis to its routed database, GDS and feed points |
 | `make gated-all` | release 2.1 from the gated sources through synthesis to its routed database, GDS and feed points |
-| `make signoff` | everything from a clean checkout: release 1.0 and its ECO, release 1.1, release 2.0 and release 2.1, each with its whole sign-off run and the project's own checks |
-| `make release` | release 2.1 with the release bars, its own checks and hand-off package (`make release-2.0`, `make release-1.1` and `make release-1.0` for the earlier releases) |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, plain SDC, DEF, timing reports and sign-off report of 1.0 in `build/handoff/`, of 1.1 in `build/handoff_eco/`, of 2.0 in `build/handoff_compact/` and of 2.1 in `build/handoff_gated/`, each with a manifest |
-| `make check-inputs-1.0` | every input of a 1.0 stage against 1.0's design commit (`make check-inputs-2.0` for 2.0's) |
+| `make gated-eco-all` | release 2.2: its sources and synthesis, the ECO stages on 2.1's final database, GDS, frozen table and feed points |
+| `make signoff` | everything from a clean checkout: release 1.0 and its ECO, release 1.1, release 2.0, release 2.1 and release 2.2, each with its whole sign-off run and the project's own checks |
+| `make release` | release 2.2 with the release bars, its own checks and hand-off package (`make release-2.1`, `make release-2.0`, `make release-1.1` and `make release-1.0` for the earlier releases) |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, plain SDC, DEF, timing reports and sign-off report of 1.0 in `build/handoff/`, of 1.1 in `build/handoff_eco/`, of 2.0 in `build/handoff_compact/`, of 2.1 in `build/handoff_gated/` and of 2.2 in `build/handoff_gated_eco/`, each with a manifest |
+| `make check-inputs-1.0` | every input of a 1.0 stage against 1.0's design commit (`make check-inputs-2.0` and `make check-inputs-2.1` for 2.0's and 2.1's) |
+| `make gated-eco-snapshot-hold` | the snapshot-hold bench on 2.2's RTL (`-netlist` for the ECO's netlist); `make gated-eco-on-2.1`, `-1.1` and `-1.0` run it on the earlier releases, where four cases fail (errata 3 and 4, listed misses) |
 | `make gated-mutant-proofs` | the project's own proofs that the six surviving mutants of 2.1 change no output |
 | `make gated-status-window` | the status-hold bench with core resets ahead of a status capture; fails on the RTL (erratum 3, a listed miss), and `make gated-status-window-held` shows it passing on a copy whose snapshot keeps its value through the core reset |
 | `make timing` | timing reports of every mode and corner from the hand-off views |
@@ -260,30 +329,32 @@ elsewhere.
 
 ## Continuous integration
 
-`.ci/run` installs what it needs and runs `make test`, which took 10.6
-minutes for its 20 steps on commit `954ea0e` from a clean clone with an
-empty `HOME`, on a machine shared with run 028 (15.2 minutes on commit
-`7214ace` and 16.5 minutes for the 18 steps of the release commit on
-the earlier machine, beside runs 027 and 028): the unit benches and their fault
-cases; the checks that every input of a 1.0 stage and of a 2.0 stage
-equals its design commit's, each with its bad case; the lock check of
-1.0's, 1.1's and 2.0's configurations; 2.1's lock, design, bench,
-coverage and mutants; 2.1's flow to placement with its constraint,
-floorplan, drop-in and scan checks and the moved-pin case; four-state
-reset of 2.1's RTL and netlist with the watch on every gate, and the
-unknown gate enable, bad reset, bad floorplan and bad constraint cases;
-the status registers held through a core reset and the status capture
-fault (added after the release commit, 5 s);
-the equivalence proof of 2.1's placed netlist; and the early sign-off of
-its placed database.
+`.ci/run` installs what it needs and runs `make test`, which took 13
+minutes for its 23 steps on commit `e8ddd31` from a clean clone with an
+empty `HOME`, on a machine shared with the whole sign-off of run 032:
+the unit benches and their fault cases; the checks that every input of
+a 1.0, a 2.0 and a 2.1 stage equals its design commit's, each with its
+bad case; the lock check of 1.0's, 1.1's, 2.0's and 2.1's
+configurations; 2.2's lock, design, bench (with the snapshot-hold
+bench), coverage and mutants; 2.1's flow to placement with its
+constraint, floorplan, drop-in and scan checks and the moved-pin case,
+as the ECO's base; four-state reset of 2.2's RTL and synthesized netlist
+with the watch on every gate, and the unknown gate enable and bad reset
+cases; the snapshot-hold bench on 2.2's RTL and the 1 ns core resets
+that its RTL assertion must catch; the bad floorplan and bad constraint
+cases; the equivalence proof of 2.1's placed netlist; and the early
+sign-off of its placed database.
 
-With release 2.1, 2.0's design, bench, coverage and mutant checks, its
-flow to placement with its checks, its equivalence proof and early
-sign-off left CI; they run in `make signoff` (2.0's whole sign-off and
-`make compact-own-checks`), which rebuilds every release from a clean
-checkout. 1.0's and 1.1's left CI with release 2.0 in the same way.
-2.0's sources and bench are 1.1's, and every input of a 2.0 stage is
-held to 2.0's design commit by the input check.
+With release 2.2, CI's lock, design, bench, coverage and mutation runs
+moved from 2.1's configuration to 2.2's, the status-hold bench of 2.1
+and its fault case gave way to 2.2's snapshot-hold bench and its
+assertion case, the four-state reset moved to 2.2's RTL and netlist, and
+the input check of 2.1 joined those of 1.0 and 2.0. 2.1's flow to
+placement, early sign-off and equivalence proof stay, since 2.2 is an
+ECO of 2.1's layout; 2.2's ECO stages need 2.1's routed database and run
+in `make signoff`, which rebuilds every release from a clean checkout.
+2.0's checks left CI with 2.1, and 1.0's and 1.1's with 2.0, in the same
+way.
 
 ## Layout of the repository
 
@@ -301,5 +372,6 @@ held to 2.0's design commit by the input check.
 | `eco/` | release 1.1: patches on the 1.0 sources, the ECO's layout scripts and make includes, its committed views |
 | `compact/` | release 2.0: settings, layout constraints, tree stage, make includes, committed views, and the list of 1.0's stage inputs |
 | `gated/` | release 2.1: the clock-gating patch, settings, layout constraints, tree stage, make includes, committed views, 2.0's outline and stage inputs, bench additions and the mutant proofs |
+| `gated_eco/` | release 2.2: the snapshot patch, the ECO's stage scripts, edit finder and frozen table writer, make includes, snapshot-hold bench, committed views, 2.1's outline and stage inputs |
 | `doc/` | specification, interface, microarchitecture, integration, review, release notes |
 | `runs/` | the table of runs and a record of each run that decided something |
