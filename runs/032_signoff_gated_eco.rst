@@ -97,9 +97,15 @@ buffers.
 What was not checked
 ====================
 
-* The kit's extra DRC rules ran in the background on the same layout
-  with a copy of the configuration, ``--only drc`` and their own output
-  folder; the result is in the README.
+* The kit's extra DRC rules ran once in the background on the same
+  layout, with a copy of the configuration that sets ``extra_rules =
+  true``, ``--only drc`` and their own output folder, beside run 032:
+  the main deck and the extra decks found nothing, as on 1.0 to 2.1::
+
+      PASS  drc          3 of 3 items passed, 2790 s
+              note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x32_c2_bm_bist (the kit's)
+              note: density was not checked
+
 * The kit's density rules were not run, as for every release.
 * The drop analysis is static, with the chip's straps assumed, and the
   power run has no cell delays, so glitch power is left out.

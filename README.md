@@ -106,7 +106,7 @@ release 2.2's from run 033.
 | Static IR drop | 3% per rail | 0.138% (1.66 mV) | 0.138% (1.66 mV) | 0.192% (2.30 mV) | 0.096% (1.15 mV) | 0.096% (1.15 mV) |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met | met | met | met | met |
 | Global routing | no overflow at the adjusted capacity | no overflow | no overflow in the incremental route | no overflow (the first route had one edge, run 021) | three edges one track over in the die margin, routed clean (run 025) | no new overflow in the incremental route; 2.1's three edges stay |
-| DRC, LVS, antennas | clean | clean; kit's extra rules clean (run 018) | clean; kit's extra rules clean (run 019) | clean; kit's extra rules clean (run 022) | clean; kit's extra rules clean (run 026) | clean; kit's extra rules: see status |
+| DRC, LVS, antennas | clean | clean; kit's extra rules clean (run 018) | clean; kit's extra rules clean (run 019) | clean; kit's extra rules clean (run 022) | clean; kit's extra rules clean (run 026) | clean; kit's extra rules clean (beside run 032) |
 | Coverage | 90% lines and branches | 99.9% lines, 99.3% branches | 99.3% lines, 98.8% branches | 99.3% lines, 98.8% branches | 99.2% lines, 98.8% branches | 99.2% lines, 98.8% branches |
 | Mutants | 85% of 30, 70% of 20 in control | 90%, 90% | 90%, 90% | 90%, 90% | 80% (open on a tool row, own proofs stand in), 85% | 80% (open on a tool row, own proofs stand in), 90% |
 | Power | recorded; 2.1: at most 40.0 mW on the workload run | 47.1 mW on the workload run | 48.5 mW | 48.1 mW | 22.9 mW (goal at most 40.0 mW) | 22.9 mW (goal at most 40.0 mW) |
