@@ -1241,7 +1241,12 @@ and ``ID`` becomes 0x42530102, since firmware tells the errata apart by
 the low byte. 2.2 is a functional ECO of 2.1's routed database, as 1.1
 was of 1.0's: 2.1's sources and scripts stay as they are, and the change
 is one more patch (``gated_eco/05_snapshot_hold.patch``) that ``make``
-applies to a copy of 2.1's sources in ``build/bintan_gated_eco``.
+applies to a copy of 2.1's sources in ``build/bintan_gated_eco``. The
+patch also changes the locked bench's copy as 1.1's version patch did:
+its expected ``ID`` and the two lines that name the folder of its cases,
+since the patched model writes the cases again and its smoke case reads
+``ID`` too. No other line of the bench copy changes (design review
+DR-S3).
 
 16.2 Fault and cause
 --------------------
