@@ -358,3 +358,13 @@ run 004 was overwritten before its overflow was read.
      - 0
      - 815,250
      - SIGNOFF OPEN (2.2), mutants open on the tool row; 22.91 mW; own checks pass
+   * - 034
+     - ``13d2b40``
+     - release run of 2.2, ``make release``
+     - +0.625
+     - 0
+     - +0.042
+     - 3, as 2.1
+     - 0
+     - 815,250
+     - SIGNOFF FAIL at the release bars on the mutation check alone, record 17 of 17; own checks pass, hand-off written
