@@ -368,3 +368,13 @@ run 004 was overwritten before its overflow was read.
      - 0
      - 815,250
      - SIGNOFF FAIL at the release bars on the mutation check alone, record 17 of 17; own checks pass, hand-off written
+   * - 035
+     - ``13d2b40``
+     - clean checkout, ``make signoff`` and ``make handoff``
+     - +0.625
+     - 0
+     - +0.042
+     - 3, as 2.1
+     - 0
+     - 815,250
+     - 1.0, 1.1, 2.0 and 2.1 SIGNOFF PASS, 2.2 SIGNOFF OPEN on the tool row, records 17 of 17 each; own checks pass, five packages written
