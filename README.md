@@ -36,8 +36,13 @@ and removes two reset buffers; no cell of 2.1 moves or changes size, and
 155 nets are rerouted. Its figures come from the whole sign-off of run
 033 on the release commit, SIGNOFF OPEN with only the mutation check
 open on its tool row; run 032 before it failed one goal whose bar had
-been written above 2.1's own setup figure. The cells that the ECO added
-are shown in `doc/bintan_gated_eco_cells.png`.
+been written above 2.1's own setup figure. The release run 034 on the
+release commit gave the same figures and SIGNOFF FAIL, since the release
+bars admit no open item, and `make signoff` and `make handoff` from a
+clean checkout of it rebuilt all five releases to their records (run
+035: 1.0, 1.1, 2.0 and 2.1 SIGNOFF PASS, 2.2 SIGNOFF OPEN as in run 033,
+each record 17 of 17, and five hand-off packages). The cells that the
+ECO added are shown in `doc/bintan_gated_eco_cells.png`.
 
 Release 2.1 is commit `b742158`, with the design files of commit
 `fcc28af`; its layout has the same outline and pins
@@ -137,7 +142,14 @@ abstract against the layout and against 2.1's and 2.0's, views against
 flat timing). Every input of a 1.0, 2.0 and 2.1 stage is unchanged since
 its design commit, which CI checks.
 
-Release 2.1 is not signed off. The whole sign-off of its configuration
+Release 2.1 is not signed off. In run 035 its whole sign-off at the
+head of 2.2's release commit ended in SIGNOFF PASS: the configuration now
+has the added status-hold bench, which catches mutant 6, and the check's
+own proof of mutant 7 ended within its 20 s limit in that run, where it
+had stopped at the limit in runs 026 to 029 and stopped again for 2.2's
+byte-identical unit in the same run. That proof's outcome depends on
+the machine's load. At the release bars only the locked bench counts,
+25 of 30 for 2.1, so its pending row stays. The whole sign-off of its configuration
 `signoff/bintan_gated.toml` (run 026) ended in SIGNOFF OPEN and the
 release run (run 027) in SIGNOFF FAIL, since the release bars admit no
 open item: every check passed at both corners in
