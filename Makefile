@@ -611,3 +611,4 @@ include gated/status_hold.mk
 include gated_eco/gated_eco.mk
 include gated_eco/signoff.mk
 include gated_eco/bench.mk
+include gated_eco/formal.mk

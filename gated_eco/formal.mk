@@ -1,0 +1,21 @@
+# ----------------------------------------------------------------------
+# formal.mk
+# Proofs that 2.2's surviving mutants are unobservable
+# ----------------------------------------------------------------------
+# The mutation check leaves the same six mutants undecided on 2.2's RTL.
+# Five are in units that 2.2 does not change and are tried with 2.1's
+# edits. Mutant 6 is tried under the reset widths and clock rates of the
+# Interface document. As in 2.1, every fault must give a counterexample,
+# and the target fails unless all six are proved.
+GEC_FORMAL       := $(GEC_BUILD)/formal
+GEC_FORMAL_TOOLS := $(wildcard gated/formal/*.py gated/formal/*.v gated/formal/edits/*.v \
+                               gated/formal/invariants/*.sv gated/formal/environment/*.sv \
+                               gated_eco/formal/*.py gated_eco/formal/environment/*.sv)
+
+.PHONY: gated-eco-mutant-proofs
+
+# Three runs at a time, one core each but two for the k-induction run
+gated-eco-mutant-proofs: $(GEC_SRC)/tests/cases/smoke.hex $(GEC_FORMAL_TOOLS)
+	rm -rf $(GEC_FORMAL)
+	mkdir -p $(GEC_FORMAL)
+	python3 gated_eco/formal/prove.py --rtl $(GEC_SRC)/rtl --out $(GEC_FORMAL) --jobs 3 --limit 300

@@ -1,0 +1,93 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# prove.py
+# Unobservability proofs of 2.2's surviving mutants
+# ----------------------------------------------------------------------
+import importlib.util
+import os
+import re
+import shutil
+import sys
+import threading
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+RELEASE_2_1 = os.path.join(HERE, "..", "..", "gated", "formal", "prove.py")
+
+spec = importlib.util.spec_from_file_location("prove_2_1", RELEASE_2_1)
+base = importlib.util.module_from_spec(spec)
+spec.loader.exec_module(base)
+
+# ----------------------------------------------------------------------
+# Proofs
+# ----------------------------------------------------------------------
+# 2.2 leaves these units as they are, so 2.1's edits and lines still hold
+UNCHANGED = ["mutant_07", "mutant_17", "mutant_20", "mutant_28", "mutant_31"]
+
+STATUS = {
+    "name": "mutant_06",
+    "mutant": 6,
+    "unit": "cdc_status",
+    "edit": ["--replace", "186", "~acknowledge_h", "1'b1"],
+    "resets": ["rst_n", "hresetn"],
+    "clocks": ["clk", "hclk"],
+    "masked": ["u_gate_capture.u_cell.enable_latched"],
+    "low": ["test_enable"],
+    "environment": os.path.join(HERE, "environment", "interface_timing.sv"),
+    # Reported with the verdict, as 17's scan mode is, since these are rules
+    # for every user of the chip and not for a neighbouring unit
+    "mode": "under the Interface document's reset widths and clock rates, scan enable low",
+    "own_assertions": False,
+    "limit": 600,
+    "fault": ["--replace", "212", "snapshot[31:0]", "snapshot[63:32]"],
+}
+
+PROOFS = [STATUS] + [dict(proof) for proof in base.PROOFS if proof["name"] in UNCHANGED]
+
+
+# ----------------------------------------------------------------------
+# Unit copies without their own assertions
+# ----------------------------------------------------------------------
+# The unit's snapshot_held is left out, so a counterexample is a
+# difference at the outputs. Its lines are blanked to keep the line
+# numbers of the edit and the fault.
+ASSERTION = re.compile(r"^\s*\w+\s*:\s*assert\s+property\b")
+copies = {}
+copy_lock = threading.Lock()
+
+
+def unit_copy(proof, rtl, folder):
+    target = os.path.join(folder, "rtl")
+    source = os.path.join(rtl, f"{proof['unit']}.v")
+    with copy_lock:
+        if target in copies:
+            return target
+        shutil.rmtree(target, ignore_errors=True)
+        os.makedirs(target)
+        for name in base.SHARED:
+            shutil.copy(os.path.join(rtl, name), target)
+        with open(source) as handle:
+            lines = handle.readlines()
+        inside = False
+        for index, line in enumerate(lines):
+            inside = inside or bool(ASSERTION.match(line))
+            if inside:
+                inside = not line.split("//")[0].rstrip().endswith(";")
+                lines[index] = "\n"
+        with open(os.path.join(target, os.path.basename(source)), "w") as handle:
+            handle.writelines(lines)
+        copies[target] = source
+    return target
+
+
+def check(proof, kind, edit, folder, rtl, limit):
+    if not proof.get("own_assertions", True):
+        rtl = unit_copy(proof, rtl, os.path.dirname(folder))
+    return release_check(proof, kind, edit, folder, rtl, limit)
+
+
+release_check = base.check
+base.check = check
+base.PROOFS = PROOFS
+
+if __name__ == "__main__":
+    sys.exit(base.main())
