@@ -663,8 +663,13 @@ abstracts. The pin table of section 10.1 and the scan chains of section
 Each reset is asserted for at least two cycles of its own clock: 16.7 ns
 for ``rst_n`` and 40 ns for ``hresetn``. With these widths a reset of
 one side alone never changes a snapshot that the other side may still
-capture (specification section 16.4). The errata status of each release
-is given in the following table.
+capture (specification section 16.4). That derivation covers the first
+capture after a reset. A formal model found one phase of a core reset of
+17 to 20 ns after which the status handshake slips by one phase and a
+later capture follows a reload made after its request was sampled; the
+value captured there was whole, and whether a mixed capture can follow
+is not known. The errata status of each release is given in the
+following table.
 
 ==========  ========  ========  ========  ========
 Release     Erratum   Erratum   Erratum   Erratum

@@ -109,11 +109,24 @@ ECO keeps 2.1's layout.
      - Figure
      - Source
    * - Not signed off: mutation check open on a tool row
-     - 'all' class 24 of 30 (80%, bar 85%), 2.1's draw; none of the six
-       survivors changes an output under the Interface document's
-       rules, and the check's own proof stops after 20 s of CPU; the
-       project's own proofs stand in (``make gated-eco-mutant-proofs``)
-     - runs 032 and 033
+     - 'all' class 24 of 30 (80%, bar 85%), 2.1's draw; five survivors
+       change no output, and the check's own proof stops after 20 s of
+       CPU; the project's own proofs stand in (``make
+       gated-eco-mutant-proofs``: 7 and 31 proved, 17 with ``scan_en``
+       low, 20 and 28 under assumptions on neighbouring units)
+     - runs 032 to 036
+   * - Mutant 6 a miss of every bench
+     - observable in a legal sequence that the project's own proof found:
+       a core reset at one phase, then ``hclk`` edges 30 ps after ``clk``
+       edges; no bench reproduces it
+     - run 036
+   * - Handshake slip after a core reset at one phase
+     - a core reset of 17 to 20 ns just after ``hclk`` has sampled a
+       status request lets a stale acknowledge answer the next request,
+       and ``snapshot_held`` fails in the formal model; the value captured
+       there was whole, and whether a mixed capture can follow is not
+       known (specification section 16.4)
+     - run 036
    * - Setup goal of the first whole run
      - the goal was written as 2.1's rounded 0.625 ns, above 2.1's own
        0.62463 ns; 2.2 reads 0.62460 ns on a path that the ECO does not

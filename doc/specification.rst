@@ -1329,6 +1329,19 @@ simulation of the RTL that the snapshot at a capture edge equals its
 value at the two edges before it, that is from the far side's
 first-stage sample of the request to its capture.
 
+The derivation covers the first capture after a reset. A formal model of
+the status crossing at the two clocks' fixed rates, with the minimum
+reset widths, found a legal sequence that it does not cover: a core
+reset of 17 to 20 ns asserted just after ``hclk`` has sampled a request
+lets the acknowledge synchronizer pass the far side's low acknowledge
+before that capture, so the next request is answered by the stale
+acknowledge within one ``clk`` cycle, the snapshot reloads while
+``hclk`` still sees that request, and ``snapshot_held`` fails. In the
+sequence found, the reload came 20.8 ns before the capture, so the value
+captured was whole; whether a capture can take a mix of bits after such
+a slip is not known. No bench case reproduces it, and it is an open item
+of 2.2 (release notes, section 1.4).
+
 16.5 Reset crossings
 --------------------
 
@@ -1484,3 +1497,41 @@ changed 2.1 input. Both run in CI with those of 1.0 and 2.0. The
 sign-off configuration of 2.1 and its make include of checks are held by
 the lock and record checks instead, since they gained the added
 status-hold bench after 2.1's design commit.
+
+The mutation check on 2.2's RTL draws 2.1's thirty mutants and leaves
+the same six undecided, so the 'all' class reads 24 of 30, under the bar
+of 26, with or without the added bench; the control class reads 18 of
+20. The check's own proof stops after 20 s of CPU; in run 035 it decided
+2.1's mutant 7 and not 2.2's, on a byte-identical unit, so its outcome
+depends on the machine's load. Five survivors change no output of the
+block, so no bench can catch them, and the item is listed in
+``signoff/pending`` with a reason that starts with 'tool:'. The
+project's own proofs (``make gated-eco-mutant-proofs``,
+``gated_eco/formal/``) use 2.1's miters for the five units that 2.2 does
+not change, and a miter of 2.2's status crossing for mutant 6, under the
+Interface document's reset widths and the fixed rates of the two clocks,
+with the unit's own assertion left out. The results are given in the
+following table (run 036).
+
+======  ====================  ================================================
+Mutant  Result                Conditions
+======  ====================  ================================================
+6       counterexample        100 steps, a legal sequence: a core reset at one
+                              phase, then ``hclk`` edges 30 ps after ``clk``
+                              edges, where each side takes the other's old
+                              value; the mutant then captures a newer snapshot
+                              one ``hclk`` cycle after the capture
+7       proved                none
+17      proved                ``scan_en`` low
+20      proved conditionally  the mode field of a loaded state word is at
+                              most 5, which depends on the context banks
+28      proved conditionally  the bank returns the last write and each
+                              history read is answered once
+31      proved                none
+======  ====================  ================================================
+
+Mutant 6 is therefore observable, in a sequence that needs edges of the
+two clocks closer than a flop's clock-to-output delay, and it is a miss
+of the locked bench and of the snapshot-hold bench. A bench that caught
+it would raise the class to 25 of 30, still under the bar, since the
+other five change no output.

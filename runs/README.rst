@@ -378,3 +378,13 @@ run 004 was overwritten before its overflow was read.
      - 0
      - 815,250
      - 1.0, 1.1, 2.0 and 2.1 SIGNOFF PASS, 2.2 SIGNOFF OPEN on the tool row, records 17 of 17 each; own checks pass, five packages written
+   * - 036
+     - ``bcd50c1``
+     - own proofs of 2.2's surviving mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7, 31 proved, 17 with scan_en low, 20 and 28 conditional; mutant 6 observable in a legal sequence; snapshot_held fails after a core reset at one phase (open)

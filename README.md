@@ -128,10 +128,14 @@ rerouted, setup within 1 ps of 2.1's and hold at 2.1's) and the
 `frozen` check that holds 2.1's outline, pins, pin order, placement and
 clock tree; only the mutation check's 'all' class is open, 24 of 30
 against 26, on the same tool row as 2.1's. Its six survivors are 2.1's
-draw, and none changes an output of the block under the Interface
-document's rules: mutant 6, which 2.1's added bench caught, no longer
-changes anything once the snapshot is held through a reset. The
-project's own proofs stand in (`make gated-eco-mutant-proofs`). The
+draw. Five change no output of the block, and the check's own proof
+stops before it decides them, so the class cannot reach 26 whatever the
+bench; the project's own proofs stand in (`make gated-eco-mutant-proofs`,
+run 036: 7 and 31 proved, 17 with `scan_en` low, 20 and 28 under
+assumptions on neighbouring units). The sixth, mutant 6, is observable:
+the project's own proof found a legal sequence, a core reset at one
+phase with `hclk` edges 30 ps after `clk` edges, in which the mutant
+captures a newer snapshot; no bench reproduces it, so it is a miss. The
 snapshot-hold bench, an added bench of 2.2's configuration, passes on
 2.2's RTL and netlists and fails on 1.0, 1.1 and 2.1 in four of its five
 cases (run 031), which shows errata 3 and 4 there. The project's own
@@ -177,13 +181,26 @@ reason; no other row is pending, and 1.0, 1.1 and 2.0 have none:
 
 | Item | Figure | Bar | Reason |
 |---|---|---|---|
-| `bintan_gated_eco:mutants:all` | 24 of 30 caught (80.0%), by the locked bench alone and with the added snapshot-hold bench (runs 032 and 033) | 26 of 30 (85%) | tool: the mutation check's own proof of unchanged outputs stops after 20 s of CPU and leaves undecided six mutants of the 2.2 RTL, 2.1's draw, that change no output of the block: 6 lets the status registers load on every `hclk` cycle of a request, which changes nothing while the snapshot is held through a reset of at least the minimum width; 7, 17 and 31 drop the reset of registers written before they are read; 20 lets an unreachable mode code match `PHR_LO`; 28 is 1.0's masked mutant. So the class cannot reach 26 of 30 whatever the bench. The project's own proofs stand in (`make gated-eco-mutant-proofs`, specification section 16.7). |
+| `bintan_gated_eco:mutants:all` | 24 of 30 caught (80.0%), by the locked bench alone and with the added snapshot-hold bench (runs 032 to 035) | 26 of 30 (85%) | tool: the mutation check's own proof of unchanged outputs stops after 20 s of CPU and leaves undecided five mutants of the 2.2 RTL, 2.1's draw, that change no output of the block (7, 17 and 31 drop the reset of registers written before they are read, 20 lets an unreachable mode code match `PHR_LO`, 28 is 1.0's masked mutant), so the class cannot reach 26 of 30 whatever the bench. The project's own proofs stand in (`make gated-eco-mutant-proofs`: 7 and 31 proved, 17 with `scan_en` low, 20 and 28 under stated assumptions). The sixth, 6, is observable in a legal sequence that the project's proof found, and is a miss of every bench; catching it would give 25 of 30. |
 | `bintan_gated:mutants:all` | 24 of 30 caught (80.0%) by the locked bench, which binds at a release; 25 of 30 (83.3%) with the added status-hold bench (runs 026 to 029, the last on `signoff` 1.6d) | 26 of 30 (85%) | tool: the mutation check's own proof of unchanged outputs stops after 20 s of CPU, which patience does not extend, and leaves undecided five mutants that change no output of the block (7, 17 and 31 drop the reset of registers that are written before they are read, 20 lets the unreachable mode code 7 match `PHR_LO`, 28 is 1.0's masked mutant of specification section 12.2), so the class cannot reach 26 of 30 whatever the bench. The project's own proofs stand in (`make gated-mutant-proofs`: 7 and 31 proved, 17 proved with `scan_en` low, 20 and 28 only under stated assumptions on the neighbouring units). The sixth survivor, 6, is a miss of the locked bench; the added bench `status_hold_tb` catches it, which the check counts except at a release. |
 
 Open, weak or not run in 2.2, with reasons:
 
 - Not signed off: the mutation check's 'all' class is open on its tool
   row, as above.
+- Mutant 6 is observable but caught by no bench: the project's own proof
+  (run 036) found it in a sequence that needs `hclk` edges within a
+  flop's clock-to-output delay of `clk` edges after a core reset at one
+  phase.
+- The same formal model found a legal sequence in which the RTL
+  assertion `snapshot_held` fails: a core reset of 17 to 20 ns asserted
+  just after `hclk` has sampled a status request lets the acknowledge
+  synchronizer pass a stale low acknowledge, the handshake slips by one
+  phase, and a later capture follows a reload made after its request was
+  sampled. The value captured in that sequence was whole (the reload came
+  20.8 ns before the capture); whether a mixed capture can follow such a
+  slip is not known, and no bench reproduces it. The specification's
+  derivation (section 16.4) covers only the first capture after a reset.
 - Setup reads 0.624595 ns against 2.1's 0.624629 ns on the same path
   from `s_axis_tdest[3]` into the sample writer, which the ECO does not
   touch; the reroute of nets beside it moves its coupling. Run 032 failed
