@@ -136,6 +136,8 @@ assumptions on neighbouring units). The sixth, mutant 6, is observable:
 the project's own proof found a legal sequence, a core reset at one
 phase with `hclk` edges 30 ps after `clk` edges, in which the mutant
 captures a newer snapshot; no bench reproduces it, so it is a miss. The
+pending row of the release commit said that 6 changes no output; run
+036 showed otherwise after the release, and the row now says so. The
 snapshot-hold bench, an added bench of 2.2's configuration, passes on
 2.2's RTL and netlists and fails on 1.0, 1.1 and 2.1 in four of its five
 cases (run 031), which shows errata 3 and 4 there. The project's own
