@@ -360,9 +360,10 @@ elsewhere.
 
 ## Continuous integration
 
-`.ci/run` installs what it needs and runs `make test`, which took 13
-minutes for its 23 steps on commit `e8ddd31` from a clean clone with an
-empty `HOME`, on a machine shared with the whole sign-off of run 032:
+`.ci/run` installs what it needs and runs `make test`, which took 8
+minutes for its 23 steps on commit `eb858e2` from a clean clone with an
+empty `HOME` (13 minutes on commit `e8ddd31`, on a machine shared with
+the whole sign-off of run 032):
 the unit benches and their fault cases; the checks that every input of
 a 1.0, a 2.0 and a 2.1 stage equals its design commit's, each with its
 bad case; the lock check of 1.0's, 1.1's, 2.0's and 2.1's
