@@ -133,12 +133,13 @@ gated-eco-finish: $(GEC_FINAL).gds $(GEC_BUILD)/reports/changes.rpt
 # ----------------------------------------------------------------------
 # Frozen table of the sign-off
 # ----------------------------------------------------------------------
-# The removed cells follow the patch, so the committed table is written
-# anew from the patch stage's report
+# The removed cells and added flops follow the patch, so the committed
+# table is written anew from the patch stage's reports
 GEC_FROZEN := signoff/$(GEC_DESIGN)_frozen.toml
 
 $(GEC_FROZEN): $(GEC_BUILD)/1_patch.odb gated_eco/scripts/frozen_table.py
 	python3 gated_eco/scripts/frozen_table.py $(GEC_BUILD)/reports/1_patch_removed.txt \
+	    --added $(GEC_BUILD)/reports/1_patch_added_registers.txt \
 	    --start $(GEC_START).def --name $(notdir $@) --out $@
 
 gated-eco-all: gated-eco-synth gated-eco-finish $(GEC_FROZEN)

@@ -48,11 +48,12 @@ reason = "scan flops are swapped after the floorplan and stitched after placemen
 # Bench additions
 # ----------------------------------------------------------------------
 # The locked bench never resets one side alone during a handshake;
-# each case of the snapshot-hold bench does, on either crossing
+# each case of the snapshot-hold bench does, on either crossing, and the
+# slip case releases a core reset just ahead of a status capture
 [[extra_bench]]
 top      = "snapshot_hold_tb"
 files    = ["gated_eco/tb/snapshot_hold_tb.sv"]
-plusargs = ["+test=after", "+test=window", "+test=width", "+test=long", "+test=config"]
+plusargs = ["+test=after", "+test=window", "+test=width", "+test=long", "+test=config", "+test=slip"]
 
 [[allow]]
 what   = "unread_input"
@@ -109,7 +110,8 @@ reason = "snapshot held while the request is high; captured on the synchronized 
 # ----------------------------------------------------------------------
 # Size of the change against 2.1's layout: a tie cell for each group of
 # snapshot registers on one reset net, two inverters for each register
-# that 2.1 held complemented, two cells of the ID read, the reset buffers
+# that 2.1 held complemented, two cells of the ID read, the three flops
+# and three gates of the status request's settle chain, the reset buffers
 # left without a load, and no cell of 2.1 moved or resized
 [[goal]]
 figure = "cells_added"
@@ -129,7 +131,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 160
+max    = 175
 
 # Timing keeps 2.1's worst setup slack at the slow corner (0.62463 ns in
 # run 026) within 1 ps, since the reroute moves the coupling of nets

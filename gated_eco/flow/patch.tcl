@@ -1,6 +1,7 @@
 # ----------------------------------------------------------------------
 # patch.tcl
-# Snapshot resets tied off and the ID read changed
+# Snapshot resets tied off, the status request's settle chain added and
+# the ID read changed
 # ----------------------------------------------------------------------
 source [file join [file dirname [info script]] .. .. flow common.tcl]
 
@@ -177,6 +178,61 @@ foreach insert $id_inserts {
     incr index
 }
 
+# ----------------------------------------------------------------------
+# Settle chain of the status request
+# ----------------------------------------------------------------------
+# Three flops after core_ready, beside it on its clock and reset nets.
+# The request's next state, the complemented acknowledge, is ANDed with
+# OR(request, settled), and the snapshot's load enable with settled.
+set anchor    [inst_of $settle_anchor]
+set clock_net [[$anchor findITerm CLK] getNet]
+set reset_net [[$anchor findITerm RESET_B] getNet]
+set previous  [[$anchor findITerm Q] getNet]
+lassign [centre [list $anchor]] x y
+lappend changed_nets [$clock_net getName] [$reset_net getName] [$previous getName]
+set added_registers {}
+set index 0
+foreach {name master} $settle_registers {
+    set flop [new_cell $master $name $x $y]
+    [$flop findITerm CLK] connect $clock_net
+    [$flop findITerm RESET_B] connect $reset_net
+    [$flop findITerm D] connect $previous
+    set previous [new_net ${eco_prefix}settle_$index]
+    [$flop findITerm Q] connect $previous
+    lappend added_registers $name
+    incr index
+}
+set settled $previous
+
+set request    [inst_of $settle_request]
+set next_pin   [$request findITerm D]
+set next_state [$next_pin getNet]
+set request_q  [[$request findITerm Q] getNet]
+lassign [centre [list $request]] x y
+set or_cell [new_cell sg13g2_or2_1 ${eco_prefix}settle_or $x $y]
+set held    [new_net ${eco_prefix}settle_held]
+[$or_cell findITerm A] connect $request_q
+[$or_cell findITerm B] connect $settled
+[$or_cell findITerm X] connect $held
+set and_cell [new_cell sg13g2_and2_1 ${eco_prefix}settle_next $x $y]
+set next_new [new_net ${eco_prefix}settle_next_state]
+[$and_cell findITerm A] connect $next_state
+[$and_cell findITerm B] connect $held
+[$and_cell findITerm X] connect $next_new
+lappend changed_nets [$request_q getName] [$next_state getName]
+reconnect $next_pin $next_new
+
+set gate        [inst_of $settle_gate]
+set enable_pin  [$gate findITerm GATE]
+set enable      [$enable_pin getNet]
+lassign [centre [list $gate]] x y
+set load_cell   [new_cell sg13g2_and2_1 ${eco_prefix}settle_load $x $y]
+set enable_new  [new_net ${eco_prefix}settle_load_enable]
+[$load_cell findITerm A] connect $enable
+[$load_cell findITerm B] connect $settled
+[$load_cell findITerm X] connect $enable_new
+reconnect $enable_pin $enable_new
+
 global_connect
 
 # ----------------------------------------------------------------------
@@ -210,6 +266,10 @@ set listing [open $build_dir/reports/1_patch_removed.txt w]
 foreach entry $removed { puts $listing [join $entry "  "] }
 close $listing
 
+set listing [open $build_dir/reports/1_patch_added_registers.txt w]
+foreach name $added_registers { puts $listing "$name  flop added by the ECO: settle chain of the status request" }
+close $listing
+
 set listing [open $build_dir/1_patch_nets.txt w]
 foreach name [lsort -unique $changed_nets] {
     if {[$block findNet $name] ne "NULL"} { puts $listing $name }
@@ -222,6 +282,8 @@ puts $report "reset tie cells:       $group"
 puts $report "complemented, turned: [expr {[llength $complemented] / 2}]"
 puts $report "ID pins tied low:      [llength $id_ties]"
 puts $report "ID terms ORed in:      [llength $id_inserts]"
+puts $report "settle registers:      [llength $added_registers]"
+puts $report "settle gates:          3"
 puts $report "cells added:           [llength $new_cells]"
 puts $report "cells removed:         [llength $removed]"
 puts $report "nets changed:          [llength [lsort -unique $changed_nets]]"

@@ -1,19 +1,21 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
 # frozen_table.py
-# Frozen table of the 2.2 sign-off from removed cells
+# Frozen table of the 2.2 sign-off from removed cells and added flops
 # ----------------------------------------------------------------------
 import argparse
 import sys
 
 REASON = ("the ECO removes the reset buffers that drove only snapshot registers, "
-          "which have no reset in 2.2")
+          "which have no reset in 2.2, and adds the three flops of the status request's "
+          "settle chain as sinks of an existing clock tree leaf")
 KEEP = ["outline", "pins", "pin_order", "placement", "clock_tree"]
 
 
 def main():
     parser = argparse.ArgumentParser(description="Writes the [frozen] table of the 2.2 sign-off.")
     parser.add_argument("removed", help="removed-cells report: name, cell, reason")
+    parser.add_argument("--added", required=True, help="added-flops report: name, reason")
     parser.add_argument("--start", required=True, help="2.1 layout the ECO starts from")
     parser.add_argument("--name", required=True, help="file name for the banner")
     parser.add_argument("--out", required=True)
@@ -30,6 +32,18 @@ def main():
             name, _, reason = fields
             if "'" in name:
                 sys.exit(f"{args.removed}: name with a quote: {name}")
+            groups.setdefault(reason.strip(), []).append(name)
+
+    with open(args.added) as report:
+        for line in report:
+            fields = line.split(None, 1)
+            if not fields:
+                continue
+            if len(fields) < 2:
+                sys.exit(f"{args.added}: unparsed line: {line.rstrip()}")
+            name, reason = fields
+            if "'" in name:
+                sys.exit(f"{args.added}: name with a quote: {name}")
             groups.setdefault(reason.strip(), []).append(name)
 
     rule = "# " + "-" * 70

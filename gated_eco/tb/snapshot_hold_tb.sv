@@ -348,10 +348,33 @@ module snapshot_hold_tb;
     localparam int PLACE_AFTER = 0;
     localparam int PLACE_AHEAD = 1;
     localparam int PLACE_SHORT = 2;
+    localparam int PLACE_SLIP  = 3;
+
+    // A slip trial needs the clk edge that samples the acknowledge ahead of
+    // the capture within this much of the capture edge
+    localparam real SLIP_PHASE_NS = 4.0;
+
+    // The spacing of the last two captures predicts the next only to
+    // within an hclk cycle, since the handshake's length follows the
+    // phase of the two clocks; a slip trial aims at the predicted edge or
+    // at the one before it
+    real slip_shift = 0.0;
 
     realtime clk_rise;
 
     always @(posedge clk) clk_rise = $realtime;
+
+    // Time from the last clk edge to a given time
+    function automatic real clk_phase(input realtime at);
+        realtime rise = clk_rise;
+        while (rise > at) begin
+            rise -= CLK_PERIOD;
+        end
+        while (rise + CLK_PERIOD <= at) begin
+            rise += CLK_PERIOD;
+        end
+        return at - rise;
+    endfunction
 
     function automatic realtime next_clk_rise(input realtime from);
         realtime rise = clk_rise;
@@ -387,6 +410,7 @@ module snapshot_hold_tb;
         realtime     at;
         realtime     sample_edge;
         realtime     last_edge;
+        real         pulse_width;
         string       note;
         string       verdict;
 
@@ -416,7 +440,9 @@ module snapshot_hold_tb;
                 predicted = $realtime - HCLK_HALF + spacing;
                 rise      = next_clk_rise(predicted - STATUS_CAPTURE_NS + 1.5);
                 if (!found || (spacing < 8.0 * HCLK_PERIOD &&
-                               (placement == PLACE_AHEAD || rise + 4.0 * CLK_PERIOD < predicted - 0.3))) begin
+                               (placement == PLACE_AHEAD ||
+                                (placement == PLACE_SLIP && clk_phase(predicted - slip_shift) < SLIP_PHASE_NS) ||
+                                (placement == PLACE_SHORT && rise + 4.0 * CLK_PERIOD < predicted - 0.3)))) begin
                     break;
                 end
             end
@@ -432,12 +458,22 @@ module snapshot_hold_tb;
         held[STATUS_WINDOWS] = current;
         last_windows         = current;
         last_edge            = $realtime - HCLK_HALF;
+        // A slip trial asserts the reset offset ns after the first-stage
+        // sample and releases the pin 0.5 ns ahead of the clk edge that
+        // makes the synchronizer's release come two clk edges before the
+        // capture edge
+        pulse_width = width;
         case (placement)
             PLACE_AFTER: at = $realtime + offset;
             PLACE_AHEAD: at = predicted - offset;
+            PLACE_SLIP: begin
+                predicted   = predicted - slip_shift;
+                at          = predicted - STATUS_CAPTURE_NS + offset;
+                pulse_width = predicted - clk_phase(predicted) - 2.0 * CLK_PERIOD - 0.5 - at;
+            end
             default:     at = rise - width - 0.2;
         endcase
-        pulse_core_reset(at, width);
+        pulse_core_reset(at, pulse_width);
 
         // Reads until the earliest capture of a new snapshot; WINDOWS
         // every cycle over the first two capture edges
@@ -502,6 +538,10 @@ module snapshot_hold_tb;
         held_all = failures == failures_before;
         note     = captured ? ", capture within 40 ns" : "";
         verdict  = held_all ? "held" : "not held";
+        if (placement == PLACE_SLIP) begin
+            note = $sformatf("%s, %0.1f ns wide, clk edge %0.1f ns ahead of the capture edge", note, pulse_width,
+                             clk_phase(predicted));
+        end
         $display("%s at %0t%s: %s", label, at, note, verdict);
     endtask
 
@@ -748,6 +788,35 @@ module snapshot_hold_tb;
                              bus_trials, bus_widths[0], bus_widths[3], bus_seen, bus_kept, bus_trials)};
     endtask
 
+    // Core resets asserted 0.2 to 2.0 ns after the hclk edge that samples
+    // a status request, each released on the pin so that the core leaves
+    // its reset two clk edges before the capture edge, where that edge is
+    // less than 4 ns ahead of the capture: 17 to 22 ns, above the minimum.
+    // Released so soon, the core can read the low acknowledge of before the
+    // capture and raise its next request ahead of the acknowledge of the
+    // sampled one, which ends the new request early; the snapshot then
+    // reloads while hclk still sees that request (specification section
+    // 16.4), which snapshot_held reports.
+    task automatic case_slip();
+        int  trials = 40;
+        int  held = 0;
+        int  seen = 0;
+        bit  captured;
+        bit  held_all;
+        real offset;
+        for (int trial = 0; trial < trials; trial++) begin
+            offset     = 0.2 + real'(trial / 2 % 10) * 0.2;
+            slip_shift = (trial % 2) * HCLK_PERIOD;
+            core_reset_trial($sformatf("slip trial %0d, %0.1f ns after the sample", trial, offset),
+                             PLACE_SLIP, offset, 0.0, captured, held_all);
+            held += held_all;
+            seen += captured;
+        end
+        slip_shift = 0.0;
+        summary = $sformatf("slip: %0d core resets just after a request's sample, released two clk edges before its capture, %0d with a capture within 40 ns; status held in %0d of %0d",
+                            trials, seen, held, trials);
+    endtask
+
     task automatic case_long();
         int  trials = 3;
         int  held = 0;
@@ -890,6 +959,7 @@ module snapshot_hold_tb;
             "window": case_window();
             "width":  case_width($test$plusargs("short"));
             "long":   case_long();
+            "slip":   case_slip();
             "config": case_config();
             default:  begin
                 summary = $sformatf("%s: no such case", test_name);
