@@ -193,7 +193,9 @@ lappend changed_nets [$clock_net getName] [$reset_net getName] [$previous getNam
 set added_registers {}
 set index 0
 foreach {name master} $settle_registers {
-    set flop [new_cell $master $name $x $y]
+    # Named as the netlist reader names a register of the start, with
+    # the brackets escaped, so that the netlist and the parasitics agree
+    set flop [new_cell $master [string map [list {[} {\[} {]} {\]}] $name] $x $y]
     [$flop findITerm CLK] connect $clock_net
     [$flop findITerm RESET_B] connect $reset_net
     [$flop findITerm D] connect $previous
