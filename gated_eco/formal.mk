@@ -19,3 +19,19 @@ gated-eco-mutant-proofs: $(GEC_SRC)/tests/cases/smoke.hex $(GEC_FORMAL_TOOLS)
 	rm -rf $(GEC_FORMAL)
 	mkdir -p $(GEC_FORMAL)
 	python3 gated_eco/formal/prove.py --rtl $(GEC_SRC)/rtl --out $(GEC_FORMAL) --jobs 3 --limit 300
+
+# ----------------------------------------------------------------------
+# Status handshake
+# ----------------------------------------------------------------------
+# snapshot_held of the status crossing proved under the Interface
+# document's reset widths and clock rates, and seen to fail on a copy
+# whose request does not wait for the settle chain. The two runs take
+# about 16 and 5 minutes side by side; run by hand, not in CI.
+GEC_HANDSHAKE := $(GEC_BUILD)/formal_handshake
+
+.PHONY: gated-eco-handshake-proof
+
+gated-eco-handshake-proof: $(GEC_SRC)/tests/cases/smoke.hex $(GEC_FORMAL_TOOLS)
+	rm -rf $(GEC_HANDSHAKE)
+	mkdir -p $(GEC_HANDSHAKE)
+	python3 gated_eco/formal/handshake.py --rtl $(GEC_SRC)/rtl --out $(GEC_HANDSHAKE) --limit 2400

@@ -72,7 +72,8 @@ gated-eco-release: gated-eco-parasitics
 gated-eco-own-checks: gated-eco-check-dropin gated-eco-check-dropin-bad gated-eco-scan-shift gated-eco-scan-shift-bad \
                       gated-eco-reset-state gated-eco-reset-state-bad gated-eco-latency gated-eco-rf-metrics \
                       gated-eco-check-sdc gated-eco-check-abstract gated-eco-check-abstract-bad \
-                      gated-eco-snapshot-hold gated-eco-snapshot-hold-netlist gated-eco-snapshot-assert-bad
+                      gated-eco-snapshot-hold gated-eco-snapshot-hold-netlist gated-eco-snapshot-assert-bad \
+                      gated-eco-slip-bad
 
 # ----------------------------------------------------------------------
 # Outline

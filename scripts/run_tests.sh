@@ -56,6 +56,7 @@ steps=(
     "four-state reset fault caught|$make reset-state-bad"
     "snapshots held through one reset|$make gated-eco-snapshot-hold"
     "short reset caught by assertion|$make gated-eco-snapshot-assert-bad"
+    "slip caught without settle chain|$make gated-eco-slip-bad"
     "bad floorplan caught|$make check-floorplan-bad"
     "bad constraints caught|$make gated-check-ci-bad"
     "equivalence of placed netlist|$make gated-equiv"

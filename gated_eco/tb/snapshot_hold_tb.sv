@@ -14,8 +14,10 @@ module snapshot_hold_tb;
     localparam real WATCHDOG_NS = 1500000.0;
 
     // A request sampled before a reset is captured within two cycles of
-    // the capture clock. After a core release the first reload comes at
-    // the fifth clk edge and its capture two hclk edges after its sample.
+    // the capture clock. After the release of a core reset on the pin the
+    // first reload comes at the fifth clk edge up to 2.1 and at the seventh
+    // in 2.2, whose settle chain holds the request back; its capture comes
+    // two hclk edges after its sample. Reads stop at the earlier bound.
     localparam real STATUS_CAPTURE_NS = 2.0 * HCLK_PERIOD;
     localparam real STATUS_RELOAD_NS  = 4.0 * CLK_PERIOD + 2.0 * HCLK_PERIOD;
 
