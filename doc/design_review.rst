@@ -360,8 +360,8 @@ The findings are listed in the following table.
        cycles of its own clock, and the specification derives for each
        crossing that the first reload after a reset of the source side
        comes after the last capture of a request seen before it (status:
-       about 50 ns against at most 40 ns; configuration: 100 ns against
-       16.7 ns; section 16.4). An RTL assertion (``snapshot_held``) holds
+       about 75 ns with the settle chain of DR-S4, against at most 40 ns;
+       configuration: 100 ns against 16.7 ns; section 16.4). An RTL assertion (``snapshot_held``) holds
        each snapshot unchanged from the far side's first-stage sample to
        its capture.
      - The assertion in every simulation of the 2.2 RTL, the locked
@@ -398,3 +398,27 @@ The findings are listed in the following table.
        copy changes.
      - The locked bench on 2.2's RTL and netlists in the sign-off of 2.2;
        the patch's diff (``gated_eco/05_snapshot_hold.patch``).
+   * - DR-S4
+     - Found by the project's formal model of the status crossing (run
+       036) after 2.2's first release commit ``13d2b40``. A core reset
+       of 17 to 20 ns asserted just after ``hclk`` has sampled a status
+       request is released before that request's acknowledge rises. The
+       request side reads the low acknowledge of before the capture,
+       raises its next request, and the stale acknowledge ends it within
+       one ``clk`` cycle; the snapshot reloads while ``hclk`` still sees
+       the short request, so ``snapshot_held`` fails in a legal sequence,
+       and a capture every ``hclk`` cycle (mutant 6) returns a newer
+       snapshot.
+     - high
+     - A settle chain on the request side: ``core_ready`` and three
+       flops behind it, reset by ``rst_n``. The first request after a
+       core reset waits for its last stage, so the acknowledge
+       synchronizer has sampled any such acknowledge before the request
+       side reads it (specification sections 16.3 and 16.4). Added to the
+       ECO as three flops and three gates.
+     - ``+test=slip`` of the snapshot-hold bench (core resets placed by
+       the ``clk`` phase at the capture) on the 2.2 RTL and the ECO's
+       netlist; ``make gated-eco-slip-bad`` sees the case fail without
+       the chain (in CI); ``make gated-eco-handshake-proof`` proves
+       ``snapshot_held`` under the Interface timing and finds the
+       failure without the chain (run 037).

@@ -663,13 +663,15 @@ abstracts. The pin table of section 10.1 and the scan chains of section
 Each reset is asserted for at least two cycles of its own clock: 16.7 ns
 for ``rst_n`` and 40 ns for ``hresetn``. With these widths a reset of
 one side alone never changes a snapshot that the other side may still
-capture (specification section 16.4). That derivation covers the first
-capture after a reset. A formal model found one phase of a core reset of
-17 to 20 ns after which the status handshake slips by one phase and a
-later capture follows a reload made after its request was sampled; the
-value captured there was whole, and whether a mixed capture can follow
-is not known. The errata status of each release is given in the
-following table.
+capture (specification section 16.4). After a core reset the block
+raises its first status request at the fifth ``clk`` edge after its reset
+synchronizer's release, two edges later than 2.1, so the first status
+update after a core reset comes about 17 ns later. This holds the status
+handshake in step when a reset of minimum width ends before the
+acknowledge of a request that ``hclk`` sampled just before it; 2.2's
+first release commit ``13d2b40`` lacked it and could slip by one phase
+(specification section 16.4). The errata status of each release is given
+in the following table.
 
 ==========  ========  ========  ========  ========
 Release     Erratum   Erratum   Erratum   Erratum
@@ -697,11 +699,13 @@ table.
 Item             2.2 against 2.1
 ===============  ==============================================================
 Outline, pins    unchanged, and the antenna figures of the pins too
-Placement        every cell of 2.1 in its place; 71 cells added in free
+Placement        every cell of 2.1 in its place; 77 cells added in free
                  sites, two reset buffers removed
-Clock            unchanged tree and clock gates
+Clock            unchanged tree and clock gates; one tree leaf gains the
+                 three flops of the status request's settle chain
 Function         ``ID`` 0x42530102; snapshots held through a reset of
-                 either side (errata 3 and 4 fixed)
+                 either side (errata 3 and 4 fixed); first status
+                 request after a core reset two ``clk`` edges later
 Timing models    written as 2.1's, from 2.2's sign-off extraction, and
                  checked against flat timing
 Power            22.9 mW on the workload run, as 2.1 (run 032)

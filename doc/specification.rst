@@ -1286,6 +1286,17 @@ the first new snapshot replaces the held one. The request, acknowledge
 and synchronizer flops keep their resets, so each handshake still starts
 from a known state.
 
+After a core reset the status request side also waits for its settle
+chain: ``core_ready`` and three flops behind it, all reset by ``rst_n``.
+The first status request after the release, and with it the first
+reload, comes only once the last stage is high, at the fifth ``clk``
+edge after the synchronizer's release rather than the third. By then the
+acknowledge synchronizer has sampled any acknowledge that ``hclk`` gives
+to a request sampled before the reset (section 16.4), so a stale
+acknowledge can no longer end the next request early. The configuration
+side needs no such chain, since ``hresetn`` is longer than the whole
+handshake on ``clk``.
+
 The load condition of each snapshot stays false throughout its own
 side's reset. The status snapshot loads when ``request`` and the
 synchronized acknowledge are both low, and the configuration snapshot
@@ -1312,10 +1323,11 @@ Step                            Status (``rst_n``)          Configuration (``hre
 Capture of the sampled request  two ``hclk`` edges, 40 ns   two ``clk`` edges, 16.7 ns
 Reset asserted                  at least 16.7 ns            at least 40 ns
 Reset released on the source    two ``clk`` edges of the    synchronous to ``hclk``
-side                            reset synchronizer, 16.7 ns
+side                            synchronizer, 16.7 ns
 Acknowledge synchronizer low    two ``clk`` edges, 16.7 ns  two ``hclk`` edges, 40 ns
+Settle chain high               four ``clk`` edges, 33 ns   none
 First reload                    next ``clk`` edge           next ``hclk`` edge
-First reload, earliest          about 50 ns                 100 ns
+First reload, earliest          about 75 ns                 100 ns
 ==============================  ==========================  ==========================
 
 In both crossings the earliest reload comes after the capture, so the
@@ -1329,18 +1341,27 @@ simulation of the RTL that the snapshot at a capture edge equals its
 value at the two edges before it, that is from the far side's
 first-stage sample of the request to its capture.
 
-The derivation covers the first capture after a reset. A formal model of
-the status crossing at the two clocks' fixed rates, with the minimum
-reset widths, found a legal sequence that it does not cover: a core
-reset of 17 to 20 ns asserted just after ``hclk`` has sampled a request
-lets the acknowledge synchronizer pass the far side's low acknowledge
-before that capture, so the next request is answered by the stale
-acknowledge within one ``clk`` cycle, the snapshot reloads while
-``hclk`` still sees that request, and ``snapshot_held`` fails. In the
-sequence found, the reload came 20.8 ns before the capture, so the value
-captured was whole; whether a capture can take a mix of bits after such
-a slip is not known. No bench case reproduces it, and it is an open item
-of 2.2 (release notes, section 1.4).
+The derivation above covers the first capture after a reset. The
+second needs the settle chain. The release of a core reset of minimum
+width can come before ``hclk`` has acknowledged a request that it
+sampled just before the reset: the acknowledge rises at the capture, at
+most 40 ns after the sample, and the synchronizer's release can come
+25 ns after it. Without the chain, as at 2.2's first release commit
+``13d2b40``, the request side read the acknowledge synchronizer at the
+first edge after the release, could see the low acknowledge of before
+the capture, and raised its next request at the third edge; the stale
+acknowledge then ended that request within one ``clk`` cycle, the
+snapshot reloaded while ``hclk`` still saw the short request, and
+``snapshot_held`` failed. With the chain, the first request is raised at
+the fifth edge after the release and reads the synchronizer's sample of
+the third, at least 50 ns after the far side's first-stage sample, when
+any such acknowledge has already risen; the request then waits for it to
+fall. The project's formal model of the status crossing at the two
+clocks' fixed rates and the minimum reset widths (``make
+gated-eco-handshake-proof``, run 037) proves ``snapshot_held`` on 2.2's
+RTL and finds the failing sequence on a copy without the chain. The
+snapshot-hold bench's ``slip`` case shows it in simulation (section
+16.7).
 
 16.5 Reset crossings
 --------------------
@@ -1369,6 +1390,10 @@ asserted alone during a handshake and the bench case that shows it.
      - ``rst_n``
      - ``core_ready`` reads 0 after the synchronizer delay.
      - ``after``
+   * - ``u_cdc_status.settle``
+     - ``rst_n``
+     - Read by ``clk`` alone: the first request after the release waits four ``clk`` edges, so an acknowledge of a request sampled before the reset is seen before it.
+     - ``slip``
    * - ``u_cdc_status.acknowledge_h``
      - ``hresetn``
      - Falls, so the core sees the acknowledge fall and raises a new request. The status registers reset with the bus.
@@ -1402,6 +1427,10 @@ has without a reset are looked up in 2.1's netlist by name, and the bits
 of the bus read that change with ``ID`` are located by evaluating 2.1's
 read logic at every address. The script stops unless the edited logic
 reads the new ``ID`` at address 0 and the old values everywhere else.
+The settle registers of the 2.2 netlist must form one chain behind
+``core_ready``, and 2.1 must lack them; 2.1's request must take the
+complemented acknowledge as its next state and its snapshot gate
+NOR(request, acknowledge) as its enable, or the script stops.
 
 Every flop of the kit has a reset pin, so the 176 snapshot registers
 (112 of status and 64 of configuration; the 12 constant bits of the
@@ -1416,8 +1445,15 @@ an inverter at ``D`` and one ahead of the logic that its ``Q`` feeds,
 while the scan path keeps ``Q`` itself. ``ID`` changes two bits of the
 bus read: bit 0 loses the OR term of the address-0 decode, whose pin is
 tied low by a new tie cell, and bit 1 gets that decode ORed into its
-term ahead of the read qualifier by a new OR gate. Two reset buffers that
-drove only snapshot registers are left without a load and removed.
+term ahead of the read qualifier by a new OR gate. The settle chain's
+three flops are the kit's reset flop without scan, named as in the 2.2
+netlist and placed beside ``core_ready`` on its clock tree leaf (four
+sinks before, seven after, within the fanout limit of eight) and its
+reset net. Its last stage is ANDed into the request's next state through
+OR(request, settled), and into the snapshot gate's enable. The new flops
+are not on a scan chain, so their stuck-at faults are not tested by
+scan. Two reset buffers that drove only snapshot registers are left
+without a load and removed.
 
 The cells added and removed are given in the following table.
 
@@ -1430,17 +1466,24 @@ Cells                                   Count  Why
                                                bits turned true
 ``sg13g2_tielo``                        1      ``ID`` bit 0 term removed
 ``sg13g2_or2_1``                        1      ``ID`` bit 1 term added
+``sg13g2_dfrbpq_1``                     3      settle chain of the status
+                                               request
+``sg13g2_or2_1``, ``sg13g2_and2_1``     3      settled into the request's
+                                               next state and the snapshot
+                                               gate's enable
 ``sg13g2_buf_1``, ``sg13g2_buf_2``      -2     reset buffers left without a
                                                load
 ======================================  =====  ===============================
 
-Every other cell of 2.1 keeps its place and size, and the clock tree is
-untouched. The new cells take free sites, so the base layers change by
-these 71 cells and the fill cells around them. The routes of 140 nets
-are redone by the incremental global route and the detailed router,
-which end with no overflow and no violation. The sign-off's ``frozen``
-check holds the outline, pins, pin order, placement and clock tree to
-2.1's final layout, with the two removed buffers listed, and its goals
+Every other cell of 2.1 keeps its place and size, and no clock tree
+cell is added, moved or resized. The new cells take free sites, so the
+base layers change by these 77 cells and the fill cells around them. The
+routes of 152 nets, the clock leaf of the settle chain included, are
+redone by the incremental global route and the detailed router, which
+end with no overflow and no violation. The sign-off's ``frozen`` check
+holds the outline, pins, pin order, placement and clock tree to 2.1's
+final layout, with the two removed buffers and the three added sinks
+listed, and its goals
 bound the cells added, removed, moved and resized, the nets rerouted,
 and setup and hold to 2.1's figures. No timing exception is added.
 
@@ -1453,8 +1496,9 @@ no overrun in the workload run, and the coverage and mutation figures of
 section 12 on 2.2's RTL. The snapshot-hold bench
 (``gated_eco/tb/snapshot_hold_tb.sv``) is an added bench of 2.2's
 configuration, so it counts for coverage and mutants except at a
-release. Its five cases are given in the following table, each with its
-result on 2.2 and on the RTL of 1.0, 1.1 and 2.1 (run 031).
+release. Its six cases are given in the following table, each with its
+result on 2.2 (run 037) and on the RTL of 1.0, 1.1 and 2.1 (run 031;
+the ``slip`` case was not run on them).
 
 ==========  ============================================  ===========  ===============
 Case        Stimulus                                      2.2          1.0 to 2.1
@@ -1462,14 +1506,31 @@ Case        Stimulus                                      2.2          1.0 to 2.
 ``after``   core reset 1 to 15 ns after a status capture  12 of 12     12 of 12
 ``window``  core reset 1 to 47 ns ahead of a predicted    24 of 24     9 of 24
             status capture edge
-``width``   core resets of 16.7 to 100 ns and bus resets  40 of 40,   15 of 40,
-            of 40 to 400 ns across the other clock's      16 of 16     0 of 16
-            phase
+``width``   core resets of 16.7 to 100 ns and bus         40 of 40,    15 of 40,
+            resets of 40 to 400 ns across the other       16 of 16     0 of 16
+            clock's phase
 ``long``    core and bus resets of 2 us with an update    held         not held
             due
 ``config``  bus reset at steps across a configuration     36 of 36     29 of 36
             capture window
+``slip``    core reset 0.2 to 2.0 ns after a request's    40 of 40     not run
+            first-stage sample, released two ``clk``
+            edges before its capture where that edge is
+            under 4 ns ahead of it
 ==========  ============================================  ===========  ===============
+
+The ``slip`` case fails on 2.2's first release commit ``13d2b40``:
+``snapshot_held`` failed 9 times in its 40 trials, and the case is seen to
+fail on a copy of the RTL without the settle chain (``make
+gated-eco-slip-bad``, in CI). The position of each trial comes from the
+spacing of the last two captures, which predicts the next capture edge
+only to within one ``hclk`` cycle, since the handshake's length follows
+the phase of the two clocks; the ``slip`` case therefore aims every other
+trial at the edge before the predicted one, and the positions of the
+``window``, ``width`` and ``long`` cases, given against the predicted
+edge, can lie 20 ns from the real one. In run 037, 14 of the 40 ``slip``
+trials and 9 of the 24 ``window`` trials saw a capture within 40 ns of
+the reset.
 
 Every case passes on the 2.2 RTL, its synthesized netlist and the ECO's
 final netlist. The failing runs on 1.0 to 2.1 stay in as listed misses
@@ -1501,26 +1562,35 @@ status-hold bench after 2.1's design commit.
 The mutation check on 2.2's RTL draws 2.1's thirty mutants and leaves
 the same six undecided, so the 'all' class reads 24 of 30, under the bar
 of 26, with or without the added bench; the control class reads 18 of
-20. The check's own proof stops after 20 s of CPU; in run 035 it decided
-2.1's mutant 7 and not 2.2's, on a byte-identical unit, so its outcome
-depends on the machine's load. Five survivors change no output of the
-block, so no bench can catch them, and the item is listed in
-``signoff/pending`` with a reason that starts with 'tool:'. The
-project's own proofs (``make gated-eco-mutant-proofs``,
+20 (run 037, with the settle chain). The check's own proof stops after
+20 s of CPU; in run 035 it decided 2.1's mutant 7 and not 2.2's, on a
+byte-identical unit, so its outcome depends on the machine's load. Five
+survivors change no output of the block, so no bench can catch them.
+The sixth, mutant 6, captures the status snapshot on every ``hclk`` cycle
+in which the synchronized request is high. On 2.2's first release commit
+``13d2b40`` the project's model found it observable (run 036): after the
+handshake slip of section 16.4, with ``hclk`` edges 30 ps after ``clk``
+edges, it captured a newer snapshot one ``hclk`` cycle after the capture.
+With the settle chain the snapshot changes only while the synchronized
+request is low, so in the model the mutant changes no output where no
+two clock edges come closer than a clock-to-output delay. The item is
+listed in ``signoff/pending`` with a reason that starts with 'tool:'.
+The project's own proofs (``make gated-eco-mutant-proofs``,
 ``gated_eco/formal/``) use 2.1's miters for the five units that 2.2 does
 not change, and a miter of 2.2's status crossing for mutant 6, under the
 Interface document's reset widths and the fixed rates of the two clocks,
-with the unit's own assertion left out. The results are given in the
-following table (run 036).
+with the unit's own assertion left out, once with near-coincident clock
+edges and once without. The results are given in the following table
+(runs 036 and 037).
 
 ======  ====================  ================================================
 Mutant  Result                Conditions
 ======  ====================  ================================================
-6       counterexample        100 steps, a legal sequence: a core reset at one
-                              phase, then ``hclk`` edges 30 ps after ``clk``
-                              edges, where each side takes the other's old
-                              value; the mutant then captures a newer snapshot
-                              one ``hclk`` cycle after the capture
+6       proved                no two clock edges closer than a flop's
+                              clock-to-output delay, ``scan_en`` low (run 037,
+                              410 s)
+6       undecided             near-coincident clock edges allowed: no proof
+                              and no counterexample in 30 minutes (run 037)
 7       proved                none
 17      proved                ``scan_en`` low
 20      proved conditionally  the mode field of a loaded state word is at
@@ -1530,8 +1600,6 @@ Mutant  Result                Conditions
 31      proved                none
 ======  ====================  ================================================
 
-Mutant 6 is therefore observable, in a sequence that needs edges of the
-two clocks closer than a flop's clock-to-output delay, and it is a miss
-of the locked bench and of the snapshot-hold bench. A bench that caught
-it would raise the class to 25 of 30, still under the bar, since the
-other five change no output.
+Mutant 6 is therefore not shown to be unobservable where the edges of
+the two clocks come closer than a flop's clock-to-output delay, and no
+bench reproduces such edges; it stays an open item of 2.2.

@@ -5,8 +5,9 @@
 # The mutation check leaves the same six mutants undecided on 2.2's RTL.
 # Five are in units that 2.2 does not change and are tried with 2.1's
 # edits. Mutant 6 is tried under the reset widths and clock rates of the
-# Interface document. As in 2.1, every fault must give a counterexample,
-# and the target fails unless all six are proved.
+# Interface document, once with near-coincident clock edges and once
+# with none, for up to 30 minutes each. As in 2.1, every fault must give
+# a counterexample, and the target fails unless all are proved.
 GEC_FORMAL       := $(GEC_BUILD)/formal
 GEC_FORMAL_TOOLS := $(wildcard gated/formal/*.py gated/formal/*.v gated/formal/edits/*.v \
                                gated/formal/invariants/*.sv gated/formal/environment/*.sv \

@@ -61,7 +61,7 @@ bintan_gated,timed_endpoints,39865
 bintan_gated,wire_length_um,2.71966e+06
 bintan_gated_eco,bench_overruns,0
 bintan_gated_eco,bench_windows_per_us,64
-bintan_gated_eco,cell_area_um2,815250
+bintan_gated_eco,cell_area_um2,815424
 bintan_gated_eco,core_area_um2,1.81044e+06
 bintan_gated_eco,die_area_um2,1.8805e+06
 bintan_gated_eco,excepted_endpoints,738
@@ -69,8 +69,8 @@ bintan_gated_eco,exceptions,14
 bintan_gated_eco,hold_slack_ns,0.042056
 bintan_gated_eco,max_delays_ns,58.333
 bintan_gated_eco,period_ns,8.333
-bintan_gated_eco,power_mw,22.912
-bintan_gated_eco,setup_slack_ns,0.624595
-bintan_gated_eco,synth_cells,39362
-bintan_gated_eco,timed_endpoints,39513
-bintan_gated_eco,wire_length_um,2.72056e+06
+bintan_gated_eco,power_mw,22.9374
+bintan_gated_eco,setup_slack_ns,0.624553
+bintan_gated_eco,synth_cells,39261
+bintan_gated_eco,timed_endpoints,39525
+bintan_gated_eco,wire_length_um,2.72114e+06

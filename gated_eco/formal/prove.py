@@ -8,6 +8,7 @@ import os
 import re
 import shutil
 import sys
+import tempfile
 import threading
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -27,7 +28,7 @@ STATUS = {
     "name": "mutant_06",
     "mutant": 6,
     "unit": "cdc_status",
-    "edit": ["--replace", "186", "~acknowledge_h", "1'b1"],
+    "edit": ["--replace", "203", "~acknowledge_h", "1'b1"],
     "resets": ["rst_n", "hresetn"],
     "clocks": ["clk", "hclk"],
     "masked": ["u_gate_capture.u_cell.enable_latched"],
@@ -37,11 +38,26 @@ STATUS = {
     # for every user of the chip and not for a neighbouring unit
     "mode": "under the Interface document's reset widths and clock rates, scan enable low",
     "own_assertions": False,
-    "limit": 600,
-    "fault": ["--replace", "212", "snapshot[31:0]", "snapshot[63:32]"],
+    "limit": 1800,
+    "fault": ["--replace", "229", "snapshot[31:0]", "snapshot[63:32]"],
 }
 
-PROOFS = [STATUS] + [dict(proof) for proof in base.PROOFS if proof["name"] in UNCHANGED]
+# The same model with no two clock edges closer than a flop's
+# clock-to-output delay: its environment is written from the Interface
+# timing with the near-coincident pair left out
+ENVIRONMENT_APART = os.path.join(tempfile.mkdtemp(prefix="interface_apart_"), "interface_timing_apart.sv")
+with open(STATUS["environment"]) as source, open(ENVIRONMENT_APART, "w") as target:
+    text = source.read()
+    close = "clocks_close: assume (slot == close_slot);"
+    if text.count(close) != 1:
+        sys.exit("prove.py: the Interface timing has no single near-coincident clock pair to leave out")
+    target.write(text.replace(close, "clocks_close: assume (1'b0);"))
+
+STATUS_APART = dict(STATUS, name="mutant_06_apart", environment=ENVIRONMENT_APART,
+                    mode="under the Interface document's reset widths and clock rates, no two clock edges "
+                         "closer than a clock-to-output delay, scan enable low")
+
+PROOFS = [STATUS, STATUS_APART] + [dict(proof) for proof in base.PROOFS if proof["name"] in UNCHANGED]
 
 
 # ----------------------------------------------------------------------
