@@ -231,7 +231,10 @@ cycles of its own clock: 16.7 ns for ``rst_n`` and 40 ns for
      - The capture that the request has already started still follows,
        about two ``hclk`` cycles after the request was first sampled,
        and the status registers take the last snapshot taken before the
-       reset. In 1.0 to 2.1 they take zeros (erratum 3).
+       reset. In 1.0 to 2.1 they take zeros (erratum 3). In 2.2 the first
+       snapshot after the release is taken at the fifth ``clk`` edge after the
+       core leaves reset, two later than in 2.1, so that its request
+       follows the acknowledge of the capture in flight.
    * - ``hresetn`` asserted alone
      - Registers return to their reset values. The core keeps running
        on its last configuration until the next snapshot.

@@ -19,11 +19,15 @@ reset table says. It is an ECO of 2.1's routed layout, and a drop-in for
 2.0 and 2.1: the ports, registers, clocks, modes, scan, die, pins and
 every limit of 2.1 stay, the power goal included, and ``ID`` reads
 0x42530102 (integration notes, section 12). The release is commit
-``13d2b40``. Its whole sign-off (run 033) ended in SIGNOFF OPEN: every
-check passed at both corners in ``func`` and ``shift``, the ECO's goals
-and the ``frozen`` check included, and the mutation check's 'all' class
-stays open on the same tool row as 2.1's (section 1.4). Release 2.2 is
-therefore not signed off.
+``3d8c844``, which replaces 2.2's first release commit ``13d2b40``: after
+that commit the project's formal model found a handshake slip after a
+core reset (design review DR-S4), and 2.2 now holds its first status
+request after a core reset behind a settle chain. Its whole sign-off
+(run 037) ended in SIGNOFF OPEN: every check passed at both corners in
+``func`` and ``shift``, the ECO's goals and the ``frozen`` check
+included, and the mutation check's 'all' class stays open on the same
+tool row as 2.1's (section 1.4). Release 2.2 is therefore not signed
+off.
 
 1.1 Changes
 -----------
@@ -33,7 +37,10 @@ The changes against 2.1 and their reasons are the following.
 * RTL (specification sections 16.2 and 16.3): neither snapshot register
   has a reset. Each loads at the edge that raises its request and is
   captured only after the other side has seen that request, and its load
-  condition stays false throughout its own side's reset. An RTL
+  condition stays false throughout its own side's reset. After a core
+  reset the status request waits for a settle chain, ``core_ready`` and
+  three flops behind it, so that an acknowledge of a request sampled
+  before the reset is seen before the next request (DR-S4). An RTL
   assertion (``snapshot_held``) holds each snapshot unchanged from the
   far side's first-stage sample of a request to its capture. ``ID``
   becomes 0x42530102. The change is one more patch
@@ -44,20 +51,27 @@ The changes against 2.1 and their reasons are the following.
 * Interface: each reset is asserted for at least two cycles of its own
   clock, from which the specification derives that the first reload
   after a reset of the source side comes after the last capture of a
-  request seen before it (section 16.4, DR-S1). The reset table gets the
-  in-flight cases.
+  request seen before it, and that with the settle chain the next
+  request is not ended early by a stale acknowledge (section 16.4,
+  DR-S1, DR-S4). The reset table gets the in-flight cases. The first
+  status update after a core reset comes two ``clk`` edges later than in
+  2.1.
 * ECO (section 16.6): on a copy of 2.1's final routed database, which
   ``make`` rebuilds, the reset pins of the 176 snapshot registers go to
   49 new tie cells, ten registers that 2.1 held complemented get an
   inverter at ``D`` and one at ``Q``, the ``ID`` read gets a tie cell and
-  an OR gate, and two reset buffers left without a load are removed: 71
-  cells added, 2 removed, none moved or resized, 155 nets rerouted, with
+  an OR gate, the settle chain adds three flops on a clock tree leaf and
+  three gates, and two reset buffers left without a load are removed: 77
+  cells added, 2 removed, none moved or resized, 168 nets rerouted, with
   no overflow and no violation. The ``frozen`` check holds 2.1's outline,
-  pins, pin order, placement and clock tree. No timing exception is
-  added.
+  pins, pin order, placement and clock tree, with the three added sinks
+  listed. No timing exception is added.
 * Verification (section 16.7): the snapshot-hold bench, an added bench
-  of 2.2's configuration, with five cases that pass on 2.2's RTL and
-  netlists and fail on 1.0, 1.1 and 2.1 in four cases (run 031).
+  of 2.2's configuration, with six cases that pass on 2.2's RTL and
+  netlists; four fail on 1.0, 1.1 and 2.1 (run 031), and the ``slip``
+  case fails on ``13d2b40``'s logic (``make gated-eco-slip-bad``, in CI).
+  ``make gated-eco-handshake-proof`` proves ``snapshot_held`` of the
+  status crossing under the Interface timing (run 037).
 * Every input of a 2.1 stage stays byte-identical, which CI checks
   against 2.1's design commit ``fcc28af`` (``make check-inputs-2.1``).
   CI moved its lock, design, bench, coverage and mutation runs to 2.2
@@ -66,20 +80,20 @@ The changes against 2.1 and their reasons are the following.
 1.2 Figures
 -----------
 
-Every sign-off figure of 2.2 beside 2.1's is given in run 033's record;
-the main ones are given in the following table (runs 026 and 033).
+Every sign-off figure of 2.2 beside 2.1's is given in run 037's record;
+the main ones are given in the following table (runs 026 and 037).
 
 ============================  ===================  ===================
-Figure                        2.1 (run 026)        2.2 (run 033)
+Figure                        2.1 (run 026)        2.2 (run 037)
 ============================  ===================  ===================
-Setup slack, func slow (ns)   +0.62463             +0.62460
+Setup slack, func slow (ns)   +0.62463             +0.62455
 Hold slack, worst (ns)        +0.042               +0.042
 Clock skew (ns)               0.354                0.354
 Port skew, func / shift (ns)  0.276 / 0.276        0.276 / 0.276
-Placed cells                  47,456               47,525
-Cell area (um2)               814,785              815,250
-Wire length (um)              2,719,663            2,720,555
-Power, workload (mW)          22.91                22.91
+Placed cells                  47,456               47,531
+Cell area (um2)               814,785              815,424
+Wire length (um)              2,719,663            2,721,140
+Power, workload (mW)          22.91                22.94
 Static drop (%)               0.096                0.096
 Lines, branches covered (%)   99.2, 98.8           99.2, 98.8
 Mutants, all and control (%)  80, 85               80, 90
@@ -92,7 +106,8 @@ Windows per us, overruns      64, 0                64, 0
 Errata 3 and 4 of the integration notes (sections 9.3 and 9.4), which
 hold for 1.0 to 2.1, are fixed in 2.2. Errata 1 and 2 of 1.0 do not
 apply. Firmware that reads ``ID`` 0x42530102 may drop their
-workarounds.
+workarounds. The handshake slip of DR-S4 was never released as an
+erratum: it lies in ``13d2b40`` alone, which this release replaces.
 
 1.4 Open and Weak Items
 -----------------------
@@ -114,28 +129,27 @@ ECO keeps 2.1's layout.
        CPU; the project's own proofs stand in (``make
        gated-eco-mutant-proofs``: 7 and 31 proved, 17 with ``scan_en``
        low, 20 and 28 under assumptions on neighbouring units)
-     - runs 032 to 036
-   * - Mutant 6 a miss of every bench
-     - observable in a legal sequence that the project's own proof found:
-       a core reset at one phase, then ``hclk`` edges 30 ps after ``clk``
-       edges; no bench reproduces it
-     - run 036
-   * - Handshake slip after a core reset at one phase
-     - a core reset of 17 to 20 ns just after ``hclk`` has sampled a
-       status request lets a stale acknowledge answer the next request,
-       and ``snapshot_held`` fails in the formal model; the value captured
-       there was whole, and whether a mixed capture can follow is not
-       known (specification section 16.4)
-     - run 036
-   * - Setup goal of the first whole run
-     - the goal was written as 2.1's rounded 0.625 ns, above 2.1's own
-       0.62463 ns; 2.2 reads 0.62460 ns on a path that the ECO does not
-       touch, and the goal now keeps 2.1's figure within 1 ps
-     - runs 032 and 033
+     - runs 036 and 037
+   * - Mutant 6 not shown unobservable at near-coincident clock edges
+     - with the settle chain the project's model proves it unobservable
+       where no two clock edges come closer than a clock-to-output
+       delay, and leaves it undecided where they may; no bench
+       reproduces such edges
+     - run 037
+   * - Settle flops without scan
+     - the chain's three flops are not on a scan chain, so their faults
+       are not tested by scan
+     - run 037
+   * - Positions of the bench's trials
+     - the next capture edge is predicted to within one ``hclk`` cycle,
+       so the positions that the ``window``, ``width`` and ``long``
+       cases give against the predicted edge can lie 20 ns from the
+       real one
+     - run 037
    * - Base layers not kept
-     - 2.1's base has no spare tie cell, so the ECO adds 71 cells in free
-       sites
-     - run 031
+     - 2.1's base has no spare tie cell or flop, so the ECO adds 77 cells
+       in free sites
+     - run 037
    * - Resets below the minimum width
      - a reset shorter than two cycles of its own clock can let a
        snapshot reload ahead of its capture; the RTL assertion catches

@@ -7,7 +7,7 @@
 Interface document's reset widths and the fixed rates of the two clocks,
 and sees it fail on a copy whose request does not wait for the settle
 chain. Both runs use the miter of the mutant proofs with the unit's
-assertions kept: the proof's copy differs from the unit only by a pair of
+assertions kept, and each miter's two copies differ only by a pair of
 brackets, so a counterexample can only be a failing assertion."""
 import argparse
 import concurrent.futures
@@ -39,16 +39,27 @@ def main():
     capture = line_of(args.rtl, "wire capture_load = request_h & ~acknowledge_h")
     settled = line_of(args.rtl, "wire settled       = settle[2];")
     base = dict(prove.STATUS, name="snapshot_held", own_assertions=True)
-    runs = [
-        ("proof", ["--replace", str(capture), "~acknowledge_h", "(~acknowledge_h)"]),
-        ("fault", ["--replace", str(settled), "settle[2]", "1'b1"]),
-    ]
+    identity = ["--replace", str(capture), "~acknowledge_h", "(~acknowledge_h)"]
+
+    # The bad input is a copy of the RTL whose request does not wait for
+    # the settle chain, with both copies of the miter made from it
+    faulty = os.path.join(args.out, "rtl_without_settle")
+    os.makedirs(faulty, exist_ok=True)
+    for name in os.listdir(args.rtl):
+        if name.endswith(".v"):
+            with open(os.path.join(args.rtl, name)) as source:
+                lines = source.readlines()
+            if name == "cdc_status.v":
+                lines[settled - 1] = lines[settled - 1].replace("settle[2]", "1'b1")
+            with open(os.path.join(faulty, name), "w") as target:
+                target.writelines(lines)
+    runs = [("proof", args.rtl), ("fault", faulty)]
     # The fault is searched for by the same engine as the proof, since
     # unrolling alone did not reach the 77 steps of the slip in 900 s
     with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
-        futures = {kind: pool.submit(prove.check, base, "proof", edit, os.path.join(args.out, kind), args.rtl,
+        futures = {kind: pool.submit(prove.check, base, "proof", identity, os.path.join(args.out, kind), rtl,
                                      args.limit)
-                   for kind, edit in runs}
+                   for kind, rtl in runs}
         results = {kind: future.result() for kind, future in futures.items()}
 
     status, spent, detail = results["proof"]
