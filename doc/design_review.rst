@@ -368,8 +368,9 @@ The findings are listed in the following table.
        bench's runs included; ``+test=width`` of the snapshot-hold bench
        (reset widths from the minimum upward across the other clock's
        phase, both resets) on the RTL and the ECO's netlist; 1 ns core
-       resets make the assertion fire (``make
-       gated-eco-snapshot-assert-bad``, in CI).
+       resets make the assertion fire on the RTL without the settle
+       chain (``make gated-eco-snapshot-assert-bad``, in CI), and 2.2's
+       RTL holds through them (``make gated-eco-snapshot-short``, in CI).
    * - DR-S2
      - With the snapshot unreset, its load depends on the load condition
        alone. If that condition could be true while its own side is in

@@ -151,10 +151,10 @@ ECO keeps 2.1's layout.
        in free sites
      - run 037
    * - Resets below the minimum width
-     - a reset shorter than two cycles of its own clock can let a
-       snapshot reload ahead of its capture; the RTL assertion catches
-       it in simulation
-     - run 031
+     - outside the derivation; the status crossing held through 1 ns
+       core resets in the bench with the settle chain, a margin and not
+       a rule; bus resets below 40 ns were not tried
+     - run 038
 
 2. Release 2.1
 ==============

@@ -1331,10 +1331,14 @@ First reload, earliest          about 75 ns                 100 ns
 ==============================  ==========================  ==========================
 
 In both crossings the earliest reload comes after the capture, so the
-captured snapshot is the one loaded before the reset. A shorter reset
-than the minimum can let the status snapshot reload before the capture
-(an ``rst_n`` of 1 ns at ``t = 1 ns`` gives a reload from about 35 ns),
-and the capture then takes a mix of old and new bits.
+captured snapshot is the one loaded before the reset. Without the
+settle chain, a shorter reset than the minimum can let the status
+snapshot reload before the capture (an ``rst_n`` of 1 ns at ``t = 1 ns``
+gives a reload from about 35 ns), and the capture then takes a mix of
+old and new bits. With the chain the same reset gives a reload from
+about 52 ns, after the capture, so 2.2's status crossing held through
+every 1 ns core reset of the bench; that is a margin, not a rule of the
+Interface document, and bus resets shorter than 40 ns were not tried.
 
 An RTL assertion in each crossing (``snapshot_held``) checks in every
 simulation of the RTL that the snapshot at a capture edge equals its
@@ -1536,8 +1540,10 @@ Every case passes on the 2.2 RTL, its synthesized netlist and the ECO's
 final netlist. The failing runs on 1.0 to 2.1 stay in as listed misses
 of those releases (``make gated-eco-on-2.1``, ``-1.1``, ``-1.0``), run
 by hand and not in CI. The RTL assertion ``snapshot_held`` is seen to
-fail on core resets of 1 ns, below the minimum width (``make
-gated-eco-snapshot-assert-bad``). The four-state reset bench shows no
+fail on core resets of 1 ns, below the minimum width, on the copy of the
+RTL without the settle chain (``make gated-eco-snapshot-assert-bad``,
+24 failures), while 2.2's RTL holds through the same resets (``make
+gated-eco-snapshot-short``, 12 of 12). The four-state reset bench shows no
 status or control output unknown after either reset with the snapshots
 unreset, on the RTL, the synthesized netlist and the final netlist.
 

@@ -54,50 +54,66 @@ gated-eco-on-1.0: $(GEC_HOLD_TB)
 	$(call gec_hold_cases,$(GEC_HOLD_DIR)/on_1.0,$(RTL),+id=42530100)
 
 # ----------------------------------------------------------------------
-# Assertion on a bad input
-# ----------------------------------------------------------------------
-# Core resets of 1 ns, below the two-cycle minimum, end just before a
-# clk edge early enough for the status snapshot to reload ahead of its
-# capture. The target passes only if snapshot_held fails and the bench
-# still runs to its summary.
-GEC_ASSERT_LOG := $(GEC_HOLD_DIR)/assert_bad.log
-
-gated-eco-snapshot-assert-bad: $(GEC_SRC)/tests/cases/smoke.hex $(GEC_HOLD_TB)
-	@mkdir -p $(GEC_HOLD_DIR)
-	@$(SIM) $(GEC_HOLD_BENCH) $(GEC_RTL) +test=width +short > $(GEC_ASSERT_LOG) 2>&1; \
-	if grep -q 'watchdog' $(GEC_ASSERT_LOG) || ! grep -q '^width: ' $(GEC_ASSERT_LOG); then \
-	    tail -n 5 $(GEC_ASSERT_LOG); echo "short core resets did not run to a verdict"; exit 1; \
-	elif grep -q 'snapshot_held' $(GEC_ASSERT_LOG); then \
-	    grep '^width: ' $(GEC_ASSERT_LOG); \
-	    echo "snapshot_held failed $$(grep -c 'snapshot_held' $(GEC_ASSERT_LOG)) times on short core resets, as it should"; \
-	else \
-	    grep '^width: ' $(GEC_ASSERT_LOG); echo "snapshot_held did not fail on short core resets"; exit 1; \
-	fi
-
-# ----------------------------------------------------------------------
-# Slip case on the request side without its settle chain
+# RTL without the settle chain
 # ----------------------------------------------------------------------
 # A copy of the 2.2 RTL whose status request does not wait for the
-# settle chain, as at 2.2's first release commit 13d2b40. Core resets
-# released two clk edges ahead of a capture then let the next request
-# slip. The target passes only if snapshot_held fails, the case fails and
-# the bench still runs to its summary.
-GEC_SLIP_BAD     := $(GEC_HOLD_DIR)/slip_bad
-GEC_SLIP_BAD_LOG := $(GEC_SLIP_BAD).log
+# settle chain, as at 2.2's first release commit 13d2b40: the chain's
+# output is tied high, so the request logic is 13d2b40's.
+GEC_NO_SETTLE := $(GEC_HOLD_DIR)/without_settle
+GEC_NO_SETTLE_RTL = $(patsubst $(GEC_SRC)/rtl/%,$(GEC_NO_SETTLE)/%,$(GEC_RTL))
 
-gated-eco-slip-bad: $(GEC_SRC)/tests/cases/smoke.hex $(GEC_HOLD_TB)
-	@rm -rf $(GEC_SLIP_BAD) && mkdir -p $(GEC_SLIP_BAD)
-	@cp $(GEC_RTL) $(GEC_SLIP_BAD)/
-	@sed -i 's/wire settled       = settle\[2\];/wire settled       = 1'"'"'b1;/' $(GEC_SLIP_BAD)/cdc_status.v
-	@if ! grep -q "wire settled       = 1'b1;" $(GEC_SLIP_BAD)/cdc_status.v; then \
-	    echo "the settle chain was not taken out of the copy"; exit 1; fi
-	@$(SIM) $(GEC_HOLD_BENCH) $(patsubst $(GEC_SRC)/rtl/%,$(GEC_SLIP_BAD)/%,$(GEC_RTL)) +test=slip > $(GEC_SLIP_BAD_LOG) 2>&1; status=$$?; \
-	if grep -q 'watchdog' $(GEC_SLIP_BAD_LOG) || ! grep -q '^slip: ' $(GEC_SLIP_BAD_LOG); then \
-	    tail -n 5 $(GEC_SLIP_BAD_LOG); echo "the slip case did not run to a verdict"; exit 1; \
-	elif [ $$status -ne 0 ] && grep -q 'snapshot_held' $(GEC_SLIP_BAD_LOG); then \
-	    grep '^slip: ' $(GEC_SLIP_BAD_LOG); \
-	    echo "snapshot_held failed $$(grep -c 'Scope: .*snapshot_held' $(GEC_SLIP_BAD_LOG)) times without the settle chain, as it should"; \
+$(GEC_NO_SETTLE)/cdc_status.v: $(GEC_SRC)/tests/cases/smoke.hex
+	@rm -rf $(GEC_NO_SETTLE) && mkdir -p $(GEC_NO_SETTLE)
+	@cp $(GEC_RTL) $(GEC_NO_SETTLE)/
+	@sed -i 's/wire settled       = settle\[2\];/wire settled       = 1'"'"'b1;/' $@
+	@if ! grep -q "wire settled       = 1'b1;" $@; then \
+	    echo "the settle chain was not taken out of the copy"; rm -f $@; exit 1; fi
+
+# gec_assert_bad: case and plusargs, log, what the case does. Passes only
+# if snapshot_held fails, the case fails and the bench still runs to its
+# summary, on the copy without the settle chain.
+define gec_assert_bad
+	@mkdir -p $(GEC_HOLD_DIR)
+	@$(SIM) $(GEC_HOLD_BENCH) $(GEC_NO_SETTLE_RTL) +test=$(1) > $(2) 2>&1; status=$$?; \
+	case=$(firstword $(1)); \
+	if grep -q 'watchdog' $(2) || ! grep -q "^$$case: " $(2); then \
+	    tail -n 5 $(2); echo "$(3) did not run to a verdict"; exit 1; \
+	elif [ $$status -ne 0 ] && grep -q 'snapshot_held' $(2); then \
+	    grep "^$$case: " $(2); \
+	    echo "snapshot_held failed $$(grep -c 'Scope: .*snapshot_held' $(2)) times on $(3) without the settle chain, as it should"; \
 	else \
-	    grep '^slip: ' $(GEC_SLIP_BAD_LOG); echo "the slip case passed without the settle chain"; exit 1; \
+	    grep "^$$case: " $(2); echo "snapshot_held did not fail on $(3) without the settle chain"; exit 1; \
+	fi
+endef
+
+# ----------------------------------------------------------------------
+# Assertion on bad inputs
+# ----------------------------------------------------------------------
+# Core resets of 1 ns, below the two-cycle minimum, end just before a clk
+# edge early enough for the status snapshot to reload ahead of its
+# capture without the settle chain. With the chain the first reload
+# comes after the capture, so 2.2's RTL holds through them
+# (gated-eco-snapshot-short) and the bad input is the copy without it.
+GEC_ASSERT_LOG := $(GEC_HOLD_DIR)/assert_bad.log
+GEC_SHORT_LOG  := $(GEC_HOLD_DIR)/short.log
+
+.PHONY: gated-eco-snapshot-short
+
+gated-eco-snapshot-assert-bad: $(GEC_NO_SETTLE)/cdc_status.v $(GEC_HOLD_TB)
+	$(call gec_assert_bad,width +short,$(GEC_ASSERT_LOG),short core resets)
+
+# The same 1 ns core resets on 2.2's RTL, where the case must pass
+gated-eco-snapshot-short: $(GEC_SRC)/tests/cases/smoke.hex $(GEC_HOLD_TB)
+	@mkdir -p $(GEC_HOLD_DIR)
+	@$(SIM) $(GEC_HOLD_BENCH) $(GEC_RTL) +test=width +short > $(GEC_SHORT_LOG) 2>&1; status=$$?; \
+	grep '^width: ' $(GEC_SHORT_LOG); \
+	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(GEC_SHORT_LOG))" = "BENCH PASS" ]; then \
+	    echo "short core resets held on 2.2's RTL"; \
+	else \
+	    grep '^SNAPSHOT HOLD FAIL\|snapshot_held' $(GEC_SHORT_LOG) | head -n 3; echo "short core resets not held on 2.2's RTL"; exit 1; \
 	fi
 
+# Core resets released two clk edges ahead of a capture let the next
+# request slip without the settle chain
+gated-eco-slip-bad: $(GEC_NO_SETTLE)/cdc_status.v $(GEC_HOLD_TB)
+	$(call gec_assert_bad,slip,$(GEC_HOLD_DIR)/slip_bad.log,the slip case)

@@ -73,7 +73,7 @@ gated-eco-own-checks: gated-eco-check-dropin gated-eco-check-dropin-bad gated-ec
                       gated-eco-reset-state gated-eco-reset-state-bad gated-eco-latency gated-eco-rf-metrics \
                       gated-eco-check-sdc gated-eco-check-abstract gated-eco-check-abstract-bad \
                       gated-eco-snapshot-hold gated-eco-snapshot-hold-netlist gated-eco-snapshot-assert-bad \
-                      gated-eco-slip-bad
+                      gated-eco-snapshot-short gated-eco-slip-bad
 
 # ----------------------------------------------------------------------
 # Outline
