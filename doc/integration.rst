@@ -708,5 +708,5 @@ Function         ``ID`` 0x42530102; snapshots held through a reset of
                  request after a core reset two ``clk`` edges later
 Timing models    written as 2.1's, from 2.2's sign-off extraction, and
                  checked against flat timing
-Power            22.9 mW on the workload run, as 2.1 (run 032)
+Power            22.9 mW on the workload run, as 2.1 (run 037)
 ===============  ==============================================================

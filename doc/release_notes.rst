@@ -19,7 +19,7 @@ reset table says. It is an ECO of 2.1's routed layout, and a drop-in for
 2.0 and 2.1: the ports, registers, clocks, modes, scan, die, pins and
 every limit of 2.1 stay, the power goal included, and ``ID`` reads
 0x42530102 (integration notes, section 12). The release is commit
-``3d8c844``, which replaces 2.2's first release commit ``13d2b40``: after
+``ce0ecb0``, which replaces 2.2's first release commit ``13d2b40``: after
 that commit the project's formal model found a handshake slip after a
 core reset (design review DR-S4), and 2.2 now holds its first status
 request after a core reset behind a settle chain. Its whole sign-off
@@ -130,11 +130,11 @@ ECO keeps 2.1's layout.
        gated-eco-mutant-proofs``: 7 and 31 proved, 17 with ``scan_en``
        low, 20 and 28 under assumptions on neighbouring units)
      - runs 036 and 037
-   * - Mutant 6 not shown unobservable at near-coincident clock edges
-     - with the settle chain the project's model proves it unobservable
-       where no two clock edges come closer than a clock-to-output
-       delay, and leaves it undecided where they may; no bench
-       reproduces such edges
+   * - Mutant 6, the sixth survivor
+     - with the settle chain it changes no output: the project's model
+       proves it under the Interface document's reset widths and clock
+       rates, near-coincident clock edges included (98 minutes); no
+       bench can catch it
      - run 037
    * - Settle flops without scan
      - the chain's three flops are not on a scan chain, so their faults

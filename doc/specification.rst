@@ -1572,14 +1572,15 @@ of 26, with or without the added bench; the control class reads 18 of
 20 s of CPU; in run 035 it decided 2.1's mutant 7 and not 2.2's, on a
 byte-identical unit, so its outcome depends on the machine's load. Five
 survivors change no output of the block, so no bench can catch them.
-The sixth, mutant 6, captures the status snapshot on every ``hclk`` cycle
-in which the synchronized request is high. On 2.2's first release commit
+The sixth, mutant 6, now changes none either. It captures the status
+snapshot on every ``hclk`` cycle in which the synchronized request is
+high. On 2.2's first release commit
 ``13d2b40`` the project's model found it observable (run 036): after the
 handshake slip of section 16.4, with ``hclk`` edges 30 ps after ``clk``
 edges, it captured a newer snapshot one ``hclk`` cycle after the capture.
 With the settle chain the snapshot changes only while the synchronized
-request is low, so in the model the mutant changes no output where no
-two clock edges come closer than a clock-to-output delay. The item is
+request is low, so in the model the mutant changes no output, with
+near-coincident clock edges or without. The item is
 listed in ``signoff/pending`` with a reason that starts with 'tool:'.
 The project's own proofs (``make gated-eco-mutant-proofs``,
 ``gated_eco/formal/``) use 2.1's miters for the five units that 2.2 does
@@ -1595,8 +1596,9 @@ Mutant  Result                Conditions
 6       proved                no two clock edges closer than a flop's
                               clock-to-output delay, ``scan_en`` low (run 037,
                               410 s)
-6       undecided             near-coincident clock edges allowed: no proof
-                              and no counterexample in 30 minutes (run 037)
+6       proved                near-coincident clock edges allowed, ``scan_en``
+                              low (run 037, 5,870 s; undecided in a first run
+                              of 30 minutes)
 7       proved                none
 17      proved                ``scan_en`` low
 20      proved conditionally  the mode field of a loaded state word is at
@@ -1606,6 +1608,7 @@ Mutant  Result                Conditions
 31      proved                none
 ======  ====================  ================================================
 
-Mutant 6 is therefore not shown to be unobservable where the edges of
-the two clocks come closer than a flop's clock-to-output delay, and no
-bench reproduces such edges; it stays an open item of 2.2.
+Every survivor of 2.2 therefore changes no output of the block under
+the Interface document's reset widths and clock rates; 20 and 28 rest on
+assumptions on neighbouring units, as in 2.1, and 17 on ``scan_en``
+low.

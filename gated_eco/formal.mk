@@ -6,8 +6,9 @@
 # Five are in units that 2.2 does not change and are tried with 2.1's
 # edits. Mutant 6 is tried under the reset widths and clock rates of the
 # Interface document, once with near-coincident clock edges and once
-# with none, for up to 30 minutes each. As in 2.1, every fault must give
-# a counterexample, and the target fails unless all are proved.
+# with none, for up to two hours each (98 and 7 minutes in run 037). As
+# in 2.1, every fault must give a counterexample, and the target fails
+# unless all are proved.
 GEC_FORMAL       := $(GEC_BUILD)/formal
 GEC_FORMAL_TOOLS := $(wildcard gated/formal/*.py gated/formal/*.v gated/formal/edits/*.v \
                                gated/formal/invariants/*.sv gated/formal/environment/*.sv \

@@ -130,9 +130,15 @@ its near-coincident pair left out, as ``make gated-eco-mutant-proofs``
 now runs both::
 
     no two clock edges closer than a clock-to-output delay   PROVED     410 s
-    near-coincident edges allowed                            UNDECIDED  1,804 s (pdr, 30 minutes)
+    near-coincident edges allowed, limit 30 minutes           UNDECIDED  1,804 s
+    near-coincident edges allowed, limit two hours            PROVED     5,870 s
 
-A run of the second with a limit of two hours is given below.
+With the settle chain mutant 6 therefore changes no output of the block
+under the Interface document's reset widths and clock rates, with or
+without near-coincident edges, and ``make gated-eco-mutant-proofs`` now
+gives it two hours. The five other survivors lie in units that 2.2 does
+not change, and their proofs are run 036's; that target was not run
+again whole here.
 
 Whole sign-off
 ==============
@@ -196,5 +202,5 @@ What was not checked here
 * The earlier releases were not run with the ``slip`` case.
 * The settle flops are not on a scan chain, so their faults are not
   tested by scan.
-* Mutant 6 is not shown unobservable where clock edges may come closer
-  than a clock-to-output delay.
+* ``make gated-eco-mutant-proofs`` was not run whole on the new RTL;
+  its mutant 6 runs were made one by one as above.

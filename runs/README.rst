@@ -388,3 +388,23 @@ run 004 was overwritten before its overflow was read.
      - n/a
      - n/a
      - 7, 31 proved, 17 with scan_en low, 20 and 28 conditional; mutant 6 observable in a legal sequence; snapshot_held fails after a core reset at one phase (open)
+   * - 037
+     - ``6519872``
+     - settle chain: ECO, benches, proofs, whole sign-off
+     - +0.625
+     - 0
+     - +0.042
+     - 3, as 2.1
+     - 0
+     - 815,424
+     - SIGNOFF OPEN on the tool row; 77 cells added, 168 nets rerouted; slip case passes, fails without the chain; snapshot_held proved; mutant 6 proved under the Interface timing
+   * - 038
+     - ``ce0ecb0``
+     - release run of 2.2 (``make release``)
+     - +0.625
+     - 0
+     - +0.042
+     - 3, as 2.1
+     - 0
+     - 815,424
+     - SIGNOFF FAIL at the release bars on the mutation row alone; record 17 of 17; own checks pass, package of 25 files written

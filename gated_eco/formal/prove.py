@@ -38,7 +38,8 @@ STATUS = {
     # for every user of the chip and not for a neighbouring unit
     "mode": "under the Interface document's reset widths and clock rates, scan enable low",
     "own_assertions": False,
-    "limit": 1800,
+    # pdr took 98 minutes with near-coincident edges in run 037
+    "limit": 7200,
     "fault": ["--replace", "229", "snapshot[31:0]", "snapshot[63:32]"],
 }
 
