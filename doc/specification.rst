@@ -1502,7 +1502,8 @@ section 12 on 2.2's RTL. The snapshot-hold bench
 configuration, so it counts for coverage and mutants except at a
 release. Its six cases are given in the following table, each with its
 result on 2.2 (run 037) and on the RTL of 1.0, 1.1 and 2.1 (run 031;
-the ``slip`` case was not run on them).
+the ``slip`` case on 2.1 in run 038, where the other four failing cases
+gave run 031's counts again).
 
 ==========  ============================================  ===========  ===============
 Case        Stimulus                                      2.2          1.0 to 2.1
@@ -1517,9 +1518,9 @@ Case        Stimulus                                      2.2          1.0 to 2.
             due
 ``config``  bus reset at steps across a configuration     36 of 36     29 of 36
             capture window
-``slip``    core reset 0.2 to 2.0 ns after a request's    40 of 40     not run
-            first-stage sample, released two ``clk``
-            edges before its capture where that edge is
+``slip``    core reset 0.2 to 2.0 ns after a request's    40 of 40     22 of 40 on
+            first-stage sample, released two ``clk``                   2.1; not run
+            edges before its capture where that edge is                on 1.0, 1.1
             under 4 ns ahead of it
 ==========  ============================================  ===========  ===============
 

@@ -81,6 +81,24 @@ sign-off::
     shift  fast    24.220      0.000      0.042      0.000     0
     shift  typ     24.132      0.000      0.096      0.000     0
 
+Listed misses on 2.1 with the bench of the release commit
+=========================================================
+
+``make gated-eco-on-2.1`` ran the six cases on 2.1's RTL with its own
+``ID`` after the release run (a listed miss, by hand, not in CI). The
+four failing cases of run 031 gave the same counts, and the ``slip``
+case fails there too, the status registers reading zero after the reset
+(erratum 3)::
+
+    after: ... status and configuration held in 12 of 12                      pass
+    window: ... 15 with a capture within 40 ns; WINDOWS held or rose in 9 of 24   fail
+    width: ... status held in 15 of 40; ... core kept its configuration in 0 of 16   fail
+    long: ... status held in 1 of 3; ... core kept its configuration through it: no   fail
+    config: 7 of 36 bus resets landed in the capture window; core kept its configuration in 29 of 36   fail
+    slip: 40 core resets ..., 18 with a capture within 40 ns; status held in 22 of 40   fail
+
+1.0 and 1.1 were not run again.
+
 Kit's extra DRC rules
 =====================
 
