@@ -408,3 +408,13 @@ run 004 was overwritten before its overflow was read.
      - 0
      - 815,424
      - SIGNOFF FAIL at the release bars on the mutation row alone; record 17 of 17; own checks pass, package of 25 files written
+   * - 039
+     - ``ce0ecb0``
+     - clean checkout, ``make signoff`` and ``make handoff``
+     - +0.625
+     - 0
+     - +0.042
+     - 3, as 2.1
+     - 0
+     - 815,424
+     - 1.0, 1.1 and 2.0 SIGNOFF PASS, 2.1 and 2.2 SIGNOFF OPEN on their tool rows, records 17 of 17 each; own checks pass with 30 bad cases failing; five packages written

@@ -27,22 +27,26 @@ tool row (below).
 
 <img src="doc/bintan_gated_eco_layout.png" alt="Routed layout of bintan, release 2.2" width="640">
 
-Release 2.2 is commit `13d2b40`: the 2.1 sources with the patch in
+Release 2.2 is commit `ce0ecb0`: the 2.1 sources with the patch in
 `gated_eco/`, laid out by the ECO stages of `gated_eco/flow/` on a copy
-of 2.1's final database, which `make` rebuilds. It adds 71 cells (49 tie
-cells for the reset pins of the 176 snapshot registers, 20 inverters
-that turn ten complemented registers true, two cells of the `ID` read)
-and removes two reset buffers; no cell of 2.1 moves or changes size, and
-155 nets are rerouted. Its figures come from the whole sign-off of run
-033 on the release commit, SIGNOFF OPEN with only the mutation check
-open on its tool row; run 032 before it failed one goal whose bar had
-been written above 2.1's own setup figure. The release run 034 on the
-release commit gave the same figures and SIGNOFF FAIL, since the release
-bars admit no open item, and `make signoff` and `make handoff` from a
+of 2.1's final database, which `make` rebuilds. It replaces 2.2's first
+release commit `13d2b40`, after which the project's formal model found a
+handshake slip after a core reset (run 036); 2.2 now holds its first
+status request after a core reset behind a settle chain of three flops.
+The ECO adds 77 cells (49 tie cells for the reset pins of the 176
+snapshot registers, 20 inverters that turn ten complemented registers
+true, two cells of the `ID` read, and the settle chain's three flops and
+three gates) and removes two reset buffers; no cell of 2.1 moves or
+changes size, and 168 nets are rerouted. Its figures come from the whole
+sign-off of run 037, SIGNOFF OPEN with only the mutation check open on
+its tool row. The release run 038 on the release commit gave the same
+figures and SIGNOFF FAIL, since the release bars admit no open item.
+`make signoff` and `make handoff` from a
 clean checkout of it rebuilt all five releases to their records (run
-035: 1.0, 1.1, 2.0 and 2.1 SIGNOFF PASS, 2.2 SIGNOFF OPEN as in run 033,
-each record 17 of 17, and five hand-off packages). The cells that the
-ECO added are shown in `doc/bintan_gated_eco_cells.png`.
+039: 1.0, 1.1 and 2.0 SIGNOFF PASS, 2.1 and 2.2 SIGNOFF OPEN on their
+tool rows, each record 17 of 17, and five hand-off packages; 2.2's and
+2.1's final DEFs byte-identical to the working build). The cells that the ECO added are shown in
+`doc/bintan_gated_eco_cells.png`.
 
 Release 2.1 is commit `b742158`, with the design files of commit
 `fcc28af`; its layout has the same outline and pins
@@ -92,26 +96,26 @@ cells of 1.0, which kept their places.
 The table of runs is `runs/README.rst`; sign-off's own figures are in
 `runs/signoff.csv`. Release 1.0's figures come from run 014, release
 1.1's from run 018, release 2.0's from run 022, release 2.1's from run 026,
-release 2.2's from run 033.
+release 2.2's from run 037.
 
-| Target | Specification | Release 1.0 (run 014) | Release 1.1 (run 018) | Release 2.0 (run 022) | Release 2.1 (run 026) | Release 2.2 (run 033) |
+| Target | Specification | Release 1.0 (run 014) | Release 1.1 (run 018) | Release 2.0 (run 022) | Release 2.1 (run 026) | Release 2.2 (run 037) |
 |---|---|---|---|---|---| --- |
-| Core clock `clk` | 120 MHz at slow, 1.08 V, 125 C, 5% OCV, 250 ps | setup slack +0.816 ns | +0.819 ns; +1.14 ns through the new logic | +0.727 ns | +0.625 ns | +0.625 ns (0.6246, 2.1's path) |
+| Core clock `clk` | 120 MHz at slow, 1.08 V, 125 C, 5% OCV, 250 ps | setup slack +0.816 ns | +0.819 ns; +1.14 ns through the new logic | +0.727 ns | +0.625 ns | +0.625 ns (0.62455, 2.1's path) |
 | Hold, both corners | 50 ps uncertainty | +0.072 ns worst (fast) | +0.073 ns worst (fast) | +0.048 ns worst (fast) | +0.042 ns worst (fast) | +0.042 ns worst (fast) |
 | Fabric clock `hclk` | 50 MHz, asynchronous, 600 ps | met; crossings bounded and listed | met, as 1.0 | met, as 1.0 | met, as 1.0; insertion 1.160 ns behind the bus gates | met, as 2.1; insertion 1.160 ns |
 | Scan shift | 20 MHz, eight chains, clock gating | chains of 780 and 781 flops flushed | chains of 802 and 803 flops flushed | eight chains of 803 flops flushed | seven chains of 803 flops and one of 802 flushed, every gate open | 2.1's chains flushed, every gate open |
 | Port budgets | streams 3.3 / 4.2 ns, AHB 9 ns | met; port skew 148 ps | met; port skew 143 ps in `func`, 847 ps in `shift` | met; port skew 234 ps in both modes | met; port skew 276 ps in both modes | met; port skew 276 ps in both modes |
-| Clock tree | recorded | skew 0.226 ns, insertion 2.558 ns | skew 0.990 ns, insertion 2.582 ns | skew 0.333 ns, insertion 2.424 ns | skew 0.354 ns, insertion 2.379 ns; 217 gates, 6,276 registers behind them | 2.1's tree unchanged: skew 0.354 ns, insertion 2.379 ns |
+| Clock tree | recorded | skew 0.226 ns, insertion 2.558 ns | skew 0.990 ns, insertion 2.582 ns | skew 0.333 ns, insertion 2.424 ns | skew 0.354 ns, insertion 2.379 ns; 217 gates, 6,276 registers behind them | 2.1's tree, one leaf with three more sinks: skew 0.354 ns, insertion 2.379 ns |
 | Frequency loop | every frame from amplitude 50 to 127, 40 kHz, sigma 6 | 9.0% of frames lost at full scale (run 013) | none lost from 40 to 127 at sigma 2, from 50 to 127 at sigma 6 (run 017) | as 1.1 (same RTL) | as 1.1 (same function) | as 1.1 (same function) |
 | Throughput | 64 windows/us, no overrun | 64.00 windows/us, 0 overruns | 64.00 windows/us, 0 overruns | 64.00 windows/us, 0 overruns | 64.00 windows/us, 0 overruns | 64.00 windows/us, 0 overruns |
 | Decision latency | at most 12 cycles without contention | 11 cycles (`make latency`, RTL) | 11 cycles | 11 cycles (1.1's RTL) | 11 cycles | 11 cycles |
 | Outline | 1.0 and 1.1: fixed die 1,792.32 x 1,285.20 um, 56% starting utilization; 2.0: at most 1,900,000 um2, 1.4:1, 70% within one point | 56.01% starting, 59.0% placed | outline and pins unchanged, 60.3% placed | die 1,620.48 x 1,160.46 um (1,880,502 um2), 70.07% starting, 73.6% placed, 64.9% cell density in the core free of macros | 2.0's die, pins and macro places (drop-in), 68.18% starting, 72.9% placed | 2.1's die, pins and placement (drop-in for 2.0 and 2.1), 72.9% placed |
-| Cells | planned 42,000 for four lanes (size check allows 1.5 times, 63,000) | 42,431 synthesized | 41,519 logic cells placed; 3,632 added, 1,634 removed, none moved | 43,712 synthesized, 50,529 placed | 39,377 synthesized, 47,456 placed | ECO of 2.1: 71 added, 2 removed, none moved or resized, 155 nets rerouted |
+| Cells | planned 42,000 for four lanes (size check allows 1.5 times, 63,000) | 42,431 synthesized | 41,519 logic cells placed; 3,632 added, 1,634 removed, none moved | 43,712 synthesized, 50,529 placed | 39,377 synthesized, 47,456 placed | ECO of 2.1: 77 added, 2 removed, none moved or resized, 168 nets rerouted |
 | SRAMs | 4 x 512x32, 2 x 256x64 | 505,241 um2 of macros | unchanged | unchanged, new places | unchanged, 2.0's places | unchanged, 2.0's places |
 | Static IR drop | 3% per rail | 0.138% (1.66 mV) | 0.138% (1.66 mV) | 0.192% (2.30 mV) | 0.096% (1.15 mV) | 0.096% (1.15 mV) |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met | met | met | met | met |
 | Global routing | no overflow at the adjusted capacity | no overflow | no overflow in the incremental route | no overflow (the first route had one edge, run 021) | three edges one track over in the die margin, routed clean (run 025) | no new overflow in the incremental route; 2.1's three edges stay |
-| DRC, LVS, antennas | clean | clean; kit's extra rules clean (run 018) | clean; kit's extra rules clean (run 019) | clean; kit's extra rules clean (run 022) | clean; kit's extra rules clean (run 026) | clean; kit's extra rules clean (beside run 032) |
+| DRC, LVS, antennas | clean | clean; kit's extra rules clean (run 018) | clean; kit's extra rules clean (run 019) | clean; kit's extra rules clean (run 022) | clean; kit's extra rules clean (run 026) | clean; kit's extra rules clean (beside run 038) |
 | Coverage | 90% lines and branches | 99.9% lines, 99.3% branches | 99.3% lines, 98.8% branches | 99.3% lines, 98.8% branches | 99.2% lines, 98.8% branches | 99.2% lines, 98.8% branches |
 | Mutants | 85% of 30, 70% of 20 in control | 90%, 90% | 90%, 90% | 90%, 90% | 80% (open on a tool row, own proofs stand in), 85% | 80% (open on a tool row, own proofs stand in), 90% |
 | Power | recorded; 2.1: at most 40.0 mW on the workload run | 47.1 mW on the workload run | 48.5 mW | 48.1 mW | 22.9 mW (goal at most 40.0 mW) | 22.9 mW (goal at most 40.0 mW) |
@@ -120,36 +124,40 @@ release 2.2's from run 033.
 ## Status
 
 Release 2.2 is not signed off. The whole sign-off of its configuration
-`signoff/bintan_gated_eco.toml` on the release commit (run 033) ended in
-SIGNOFF OPEN: every check passed at both corners in `func` and `shift`
-under 2.1's locked limits, the power goal of 40.0 mW included (22.91
-mW), with the ECO's goals (cells added, removed, moved and resized, nets
-rerouted, setup within 1 ps of 2.1's and hold at 2.1's) and the
-`frozen` check that holds 2.1's outline, pins, pin order, placement and
-clock tree; only the mutation check's 'all' class is open, 24 of 30
-against 26, on the same tool row as 2.1's. Its six survivors are 2.1's
-draw. Five change no output of the block, and the check's own proof
-stops before it decides them, so the class cannot reach 26 whatever the
-bench; the project's own proofs stand in (`make gated-eco-mutant-proofs`,
-run 036: 7 and 31 proved, 17 with `scan_en` low, 20 and 28 under
-assumptions on neighbouring units). The sixth, mutant 6, is observable:
-the project's own proof found a legal sequence, a core reset at one
-phase with `hclk` edges 30 ps after `clk` edges, in which the mutant
-captures a newer snapshot; no bench reproduces it, so it is a miss. The
-pending row of the release commit said that 6 changes no output; run
-036 showed otherwise after the release, and the row now says so. The
-snapshot-hold bench, an added bench of 2.2's configuration, passes on
-2.2's RTL and netlists and fails on 1.0, 1.1 and 2.1 in four of its five
-cases (run 031), which shows errata 3 and 4 there. The project's own
-checks passed on the same layout (drop-in check against 2.0's and 2.1's
-layouts, scan shift, four-state reset of RTL, synthesized and final
-netlist, decision latency, register-file metrics, plain SDC, the
-abstract against the layout and against 2.1's and 2.0's, views against
-flat timing). Every input of a 1.0, 2.0 and 2.1 stage is unchanged since
-its design commit, which CI checks.
+`signoff/bintan_gated_eco.toml` (run 037, on the design of the release
+commit) ended in SIGNOFF OPEN: every check passed at both corners in
+`func` and `shift` under 2.1's locked limits, the power goal of 40.0 mW
+included (22.94 mW), with the ECO's goals (cells added, removed, moved
+and resized, nets rerouted, setup within 1 ps of 2.1's and hold at
+2.1's) and the `frozen` check that holds 2.1's outline, pins, pin order,
+placement and clock tree, the three added clock sinks listed; only the
+mutation check's 'all' class is open, 24 of 30 against 26, on the same
+tool row as 2.1's. Its six survivors are 2.1's draw, and all six change
+no output of the block; the check's own proof stops before it decides
+them, so the class cannot reach 26 whatever the bench. The project's own
+proofs stand in (`make gated-eco-mutant-proofs`: 6, 7 and 31 proved, 17
+with `scan_en` low, 20 and 28 under assumptions on neighbouring units).
+Mutant 6 captured a newer snapshot on `13d2b40` after the handshake
+slip; with the settle chain the project's model proves it unobservable
+under the Interface document's reset widths and clock rates,
+near-coincident clock edges included (run 037, 98 minutes).
+The snapshot-hold bench, an added bench of 2.2's configuration, passes
+all six cases on 2.2's RTL and final netlist; four fail on 1.0, 1.1 and
+2.1 (run 031), which shows errata 3 and 4 there, and the `slip` case
+fails on `13d2b40`'s logic (`make gated-eco-slip-bad`). `make
+gated-eco-handshake-proof` proves the RTL assertion `snapshot_held` of
+the status crossing under the Interface timing (run 037). The project's
+own checks passed on the same layout in the release run (run 038: drop-in
+check against 2.0's and 2.1's layouts, scan shift, four-state reset of
+RTL, synthesized and final netlist, decision latency, register-file
+metrics, plain SDC, the abstract against the layout and against 2.1's
+and 2.0's, views against flat timing). Every input of a 1.0, 2.0 and 2.1
+stage is unchanged since its design commit, which CI checks.
 
-Release 2.1 is not signed off. In run 035 its whole sign-off at the
-head of 2.2's release commit ended in SIGNOFF PASS: the configuration now
+Release 2.1 is not signed off. In run 039, from a clean checkout of
+2.2's release commit, its whole sign-off ended in SIGNOFF OPEN as in its
+record run 026, with 25 of 30 caught. In run 035 its whole sign-off at
+2.2's first release commit `13d2b40` ended in SIGNOFF PASS: the configuration now
 has the added status-hold bench, which catches mutant 6, and the check's
 own proof of mutant 7 ended within its 20 s limit in that run, where it
 had stopped at the limit in runs 026 to 029 and stopped again for 2.2's
@@ -183,39 +191,35 @@ reason; no other row is pending, and 1.0, 1.1 and 2.0 have none:
 
 | Item | Figure | Bar | Reason |
 |---|---|---|---|
-| `bintan_gated_eco:mutants:all` | 24 of 30 caught (80.0%), by the locked bench alone and with the added snapshot-hold bench (runs 032 to 035, `signoff` 1.6d); own proofs in run 036 | 26 of 30 (85%) | tool: the mutation check's own proof of unchanged outputs stops after 20 s of CPU, which patience does not extend, and leaves undecided five mutants of the 2.2 RTL that change no output of the block, 2.1's draw (7, 17 and 31 drop the reset of registers that are written before they are read, 20 lets the unreachable mode code 7 match PHR_LO, 28 is 1.0's masked mutant of specification section 12.2), so the class cannot reach 26 of 30 whatever the bench; the project's own proofs stand in (make gated-eco-mutant-proofs: 7 and 31 proved, 17 proved with scan_en low, 20 and 28 only under stated assumptions on the neighbouring units); the sixth survivor, 6 (status captured on every hclk cycle of a request), is observable in a legal sequence that the project's own proof found (a core reset at one phase with hclk edges 30 ps after clk edges) and is a miss of every bench, which a bench catching it would raise to 25 of 30 only |
-| `bintan_gated:mutants:all` | 24 of 30 caught (80.0%) by the locked bench in runs 026 to 029 and 25 of 30 (83.3%) with the added status-hold bench; in run 035 (`signoff` 1.6d) the check decided mutant 7, giving 25 of 30 by the locked bench, which binds at a release, and 26 of 30 with the added bench | 26 of 30 (85%) | tool: the mutation check's own proof of unchanged outputs stops after 20 s of CPU, which patience does not extend, and leaves undecided five mutants of the 2.1 RTL that change no output of the block (7, 17 and 31 drop the reset of registers that are written before they are read, 20 lets the unreachable mode code 7 match PHR_LO, 28 is 1.0's masked mutant of specification section 12.2), so the class cannot reach 26 of 30 whatever the bench; the project's own proofs stand in (make gated-mutant-proofs: 7 and 31 proved, 17 proved with scan_en low, 20 and 28 only under stated assumptions on the neighbouring units); the sixth survivor of the locked bench, 6, does change the status registers when the core reset is asserted alone during a status capture, and the added bench status_hold_tb catches it, which the check counts except at a release (25 of 30) |
+| `bintan_gated_eco:mutants:all` | 24 of 30 caught (80.0%), by the locked bench alone and with the added snapshot-hold bench (runs 037 and 038, `signoff` 1.6d); own proofs in runs 036 and 037 | 26 of 30 (85%) | tool: the mutation check's own proof of unchanged outputs stops after 20 s of CPU, which patience does not extend, and leaves undecided six mutants of the 2.2 RTL that change no output of the block, 2.1's draw (7, 17 and 31 drop the reset of registers that are written before they are read, 20 lets the unreachable mode code 7 match PHR_LO, 28 is 1.0's masked mutant of specification section 12.2, and 6 captures the status snapshot on every hclk cycle of a request, which changed the status registers only after the handshake slip that the settle chain of the status request now prevents), so the class cannot reach 26 of 30 whatever the bench; the project's own proofs stand in (make gated-eco-mutant-proofs: 6, 7 and 31 proved, 6 under the Interface document's reset widths and clock rates, 17 proved with scan_en low, 20 and 28 only under stated assumptions on the neighbouring units; run 037) |
+| `bintan_gated:mutants:all` | 24 of 30 caught (80.0%) by the locked bench in runs 026 to 029 and 25 of 30 (83.3%) with the added status-hold bench; in run 035 (`signoff` 1.6d) the check decided mutant 7, giving 25 of 30 by the locked bench, which binds at a release, and 26 of 30 with the added bench; in run 039 it left mutant 7 undecided again, 25 of 30 with the added bench | 26 of 30 (85%) | tool: the mutation check's own proof of unchanged outputs stops after 20 s of CPU, which patience does not extend, and leaves undecided five mutants of the 2.1 RTL that change no output of the block (7, 17 and 31 drop the reset of registers that are written before they are read, 20 lets the unreachable mode code 7 match PHR_LO, 28 is 1.0's masked mutant of specification section 12.2), so the class cannot reach 26 of 30 whatever the bench; the project's own proofs stand in (make gated-mutant-proofs: 7 and 31 proved, 17 proved with scan_en low, 20 and 28 only under stated assumptions on the neighbouring units); the sixth survivor of the locked bench, 6, does change the status registers when the core reset is asserted alone during a status capture, and the added bench status_hold_tb catches it, which the check counts except at a release (25 of 30) |
 
 Open, weak or not run in 2.2, with reasons:
 
 - Not signed off: the mutation check's 'all' class is open on its tool
   row, as above.
-- Mutant 6 is observable but caught by no bench: the project's own proof
-  (run 036) found it in a sequence that needs `hclk` edges within a
-  flop's clock-to-output delay of `clk` edges after a core reset at one
-  phase.
-- The same formal model found a legal sequence in which the RTL
-  assertion `snapshot_held` fails: a core reset of 17 to 20 ns asserted
-  just after `hclk` has sampled a status request lets the acknowledge
-  synchronizer pass a stale low acknowledge, the handshake slips by one
-  phase, and a later capture follows a reload made after its request was
-  sampled. The value captured in that sequence was whole (the reload came
-  20.8 ns before the capture); whether a mixed capture can follow such a
-  slip is not known, and no bench reproduces it. The specification's
-  derivation (section 16.4) covers only the first capture after a reset.
-- Setup reads 0.624595 ns against 2.1's 0.624629 ns on the same path
-  from `s_axis_tdest[3]` into the sample writer, which the ECO does not
-  touch; the reroute of nets beside it moves its coupling. Run 032 failed
-  the ECO's setup goal, written as 2.1's rounded 0.625 ns; the goal now
-  keeps 2.1's figure within 1 ps (run 033).
-- The ECO adds base-layer cells, since 2.1's base has no spare tie cell:
-  the base layers are not kept, and the specification (section 16.6) says
-  which cells were added and why.
-- A reset shorter than the Interface document's minimum (two cycles of
-  its own clock) can still let a snapshot reload ahead of its capture;
-  the RTL assertion `snapshot_held` shows it with 1 ns core resets, and
-  the bench stops checking once a snapshot taken after the release may
-  arrive.
+- Mutants 20 and 28 are proved only under stated assumptions on the
+  neighbouring units, and 17 with `scan_en` low, as in 2.1.
+- The settle chain's three flops are not on a scan chain, so their
+  faults are not tested by scan.
+- The snapshot-hold bench predicts the next capture edge from the
+  spacing of the last two only to within one `hclk` cycle, so the
+  positions that the `window`, `width` and `long` cases give against the
+  predicted edge can lie 20 ns from the real one; the `slip` case aims
+  every other trial at the edge before the predicted one (run 037).
+- The ECO adds base-layer cells, since 2.1's base has no spare tie cell
+  or flop: the base layers are not kept, and the specification (section
+  16.6) says which cells were added and why.
+- Resets shorter than the Interface document's minimum (two cycles of
+  its own clock) are outside the derivation. With the settle chain the
+  status crossing held through every 1 ns core reset of the bench (`make
+  gated-eco-snapshot-short`), which is a margin and not a rule; without
+  the chain the RTL assertion `snapshot_held` fails on them (`make
+  gated-eco-snapshot-assert-bad`). Bus resets below 40 ns were not
+  tried, and the bench stops checking once a snapshot taken after the
+  release may arrive.
+- The `slip` case fails on 2.1 (status held in 22 of 40, erratum 3;
+  run 038) and was not run on 1.0 and 1.1.
 - 2.1's three global-route edges in the die margin, the congestion map's
   count of Metal5 under supply shapes, the density rules, the static
   drop and the missing glitch power stand as for 2.1 below.
@@ -352,6 +356,9 @@ elsewhere.
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, plain SDC, DEF, timing reports and sign-off report of 1.0 in `build/handoff/`, of 1.1 in `build/handoff_eco/`, of 2.0 in `build/handoff_compact/`, of 2.1 in `build/handoff_gated/` and of 2.2 in `build/handoff_gated_eco/`, each with a manifest |
 | `make check-inputs-1.0` | every input of a 1.0 stage against 1.0's design commit (`make check-inputs-2.0` and `make check-inputs-2.1` for 2.0's and 2.1's) |
 | `make gated-eco-snapshot-hold` | the snapshot-hold bench on 2.2's RTL (`-netlist` for the ECO's netlist); `make gated-eco-on-2.1`, `-1.1` and `-1.0` run it on the earlier releases, where four cases fail (errata 3 and 4, listed misses) |
+| `make gated-eco-slip-bad` | the snapshot-hold bench's `slip` case on a copy of 2.2's RTL without the settle chain; passes only if the case fails there |
+| `make gated-eco-handshake-proof` | the project's proof of the status crossing's `snapshot_held` under the Interface timing, and its counterexample without the settle chain (about 22 minutes) |
+| `make gated-eco-mutant-proofs` | the project's own proofs that 2.2's surviving mutants change no output |
 | `make gated-mutant-proofs` | the project's own proofs that the six surviving mutants of 2.1 change no output |
 | `make gated-status-window` | the status-hold bench with core resets ahead of a status capture; fails on the RTL (erratum 3, a listed miss), and `make gated-status-window-held` shows it passing on a copy whose snapshot keeps its value through the core reset |
 | `make timing` | timing reports of every mode and corner from the hand-off views |
@@ -360,10 +367,10 @@ elsewhere.
 
 ## Continuous integration
 
-`.ci/run` installs what it needs and runs `make test`, which took 8
-minutes for its 23 steps on commit `eb858e2` from a clean clone with an
-empty `HOME` (13 minutes on commit `e8ddd31`, on a machine shared with
-the whole sign-off of run 032):
+`.ci/run` installs what it needs and runs `make test`, which took 12
+minutes for its 25 steps on commit `65037cb` from a clean clone with an
+empty `HOME`, on a machine shared with the clean-checkout run 039 (the
+commits after it change only documents and run records):
 the unit benches and their fault cases; the checks that every input of
 a 1.0, a 2.0 and a 2.1 stage equals its design commit's, each with its
 bad case; the lock check of 1.0's, 1.1's, 2.0's and 2.1's
@@ -372,15 +379,17 @@ bench), coverage and mutants; 2.1's flow to placement with its
 constraint, floorplan, drop-in and scan checks and the moved-pin case,
 as the ECO's base; four-state reset of 2.2's RTL and synthesized netlist
 with the watch on every gate, and the unknown gate enable and bad reset
-cases; the snapshot-hold bench on 2.2's RTL and the 1 ns core resets
-that its RTL assertion must catch; the bad floorplan and bad constraint
-cases; the equivalence proof of 2.1's placed netlist; and the early
-sign-off of its placed database.
+cases; the snapshot-hold bench on 2.2's RTL; the 1 ns core resets that
+its RTL assertion must catch on the RTL without the settle chain, the
+same resets held on 2.2's RTL, and the `slip` case that must fail
+without the chain; the bad floorplan and bad constraint cases; the
+equivalence proof of 2.1's placed netlist; and the early sign-off of its
+placed database.
 
 With release 2.2, CI's lock, design, bench, coverage and mutation runs
 moved from 2.1's configuration to 2.2's, the status-hold bench of 2.1
 and its fault case gave way to 2.2's snapshot-hold bench and its
-assertion case, the four-state reset moved to 2.2's RTL and netlist, and
+assertion cases (since the settle chain, on the RTL without it), the four-state reset moved to 2.2's RTL and netlist, and
 the input check of 2.1 joined those of 1.0 and 2.0. 2.1's flow to
 placement, early sign-off and equivalence proof stay, since 2.2 is an
 ECO of 2.1's layout; 2.2's ECO stages need 2.1's routed database and run
