@@ -6,6 +6,9 @@
 SYNTH        := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 
+# Release 2.3 keeps the ID tie cells that its RTL instantiates
+SYNTH_SCRIPT_SPARES := tools/synth_spares.tcl
+
 # Place and route; it takes OpenROAD's commands and scripts
 PNR          := laypnr -exit
 
