@@ -521,8 +521,8 @@ $(SOURCES): $(BUILD)/ir_sources.toml
 own-checks: check-floorplan check-floorplan-bad check-outline-bad scan-shift scan-shift-bad reset-state reset-state-bad rf-metrics \
             latency latency-bad check-abstract check-abstract-bad check-sdc check-sdc-bad
 
-# Release 1.0 and its ECO, release 1.1, release 2.0, release 2.1 and
-# release 2.2, each with its own configuration
+# Release 1.0 and its ECO, release 1.1, releases 2.0 to 2.3, each with
+# its own configuration
 signoff: all pictures $(SOURCES)
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)
 	$(MAKE) own-checks
@@ -530,12 +530,13 @@ signoff: all pictures $(SOURCES)
 	$(MAKE) compact-signoff
 	$(MAKE) gated-signoff
 	$(MAKE) gated-eco-signoff
+	$(MAKE) spares-signoff
 
 # The release run holds the release bars, with nothing open, and ends
 # with the hand-off package of the same layout; release 1.0 was made by
 # release-1.0, 1.1 by release-1.1, 2.0 by release-2.0, 2.1 by
-# release-2.1, and make release now releases 2.2
-.PHONY: release release-1.0 release-1.1 release-2.0 release-2.1
+# release-2.1, 2.2 by release-2.2, and make release now releases 2.3
+.PHONY: release release-1.0 release-1.1 release-2.0 release-2.1 release-2.2
 release-1.0: all pictures $(SOURCES)
 	signoff run signoff/$(DESIGN).toml --release --out $(SIGNOFF_OUT)
 	$(MAKE) own-checks
@@ -547,7 +548,9 @@ release-2.0: compact-release
 
 release-2.1: gated-release
 
-release: gated-eco-release
+release-2.2: gated-eco-release
+
+release: spares-release
 
 # ----------------------------------------------------------------------
 # Hand-off
@@ -577,6 +580,7 @@ handoff: $(SIGNOFF_OUT)/report.json check-abstract check-sdc $(BUILD)/7_eco.gds 
 	$(MAKE) compact-handoff
 	$(MAKE) gated-handoff
 	$(MAKE) gated-eco-handoff
+	$(MAKE) spares-handoff
 
 # After the final layout the abstract and timing views are copied here
 # and committed with it; sign-off holds them equal to the build
@@ -612,3 +616,9 @@ include gated_eco/gated_eco.mk
 include gated_eco/signoff.mk
 include gated_eco/bench.mk
 include gated_eco/formal.mk
+
+# ----------------------------------------------------------------------
+# Release 2.3
+# ----------------------------------------------------------------------
+include spares/spares.mk
+include spares/signoff.mk

@@ -29,11 +29,11 @@ signoff_lock() {
     ! grep '^SIGNOFF' "$out.log" | tail -n 1 | grep -Eq 'SIGNOFF (FAIL|ERROR)'
 }
 
-# Release 2.2 reads its copy of release 2.1's gated sources with its own
-# patch and cases: the copy first, then the checks
-signoff_ci_gated_eco() {
-    $make gated-eco-src || return $?
-    signoff_ci signoff/bintan_gated_eco.toml build/signoff-ci-gated-eco
+# Release 2.3 reads its copy of release 2.2's sources with its own
+# patch: the copy first, then the checks
+signoff_ci_spares() {
+    $make spares-src || return $?
+    signoff_ci signoff/bintan_spares.toml build/signoff-ci-spares
 }
 
 steps=(
@@ -45,23 +45,26 @@ steps=(
     "changed 2.0 input caught|$make check-inputs-2.0-bad"
     "inputs of 2.1 unchanged|$make check-inputs-2.1"
     "changed 2.1 input caught|$make check-inputs-2.1-bad"
+    "inputs of 2.2 unchanged|$make check-inputs-2.2"
+    "changed 2.2 input caught|$make check-inputs-2.2-bad"
     "1.0 sign-off lock|signoff_lock signoff/bintan.toml build/signoff-ci-lock"
     "1.1 sign-off lock|signoff_lock signoff/bintan_eco.toml build/signoff-ci-eco-lock"
     "2.0 sign-off lock|signoff_lock signoff/bintan_compact.toml build/signoff-ci-compact-lock"
     "2.1 sign-off lock|signoff_lock signoff/bintan_gated.toml build/signoff-ci-gated-lock"
-    "2.2 sign-off lock design bench coverage mutants|signoff_ci_gated_eco"
-    "2.1 flow to placement|$make gated-ci-flow"
-    "2.2 four-state reset and gates|$make gated-eco-reset-state-synth"
-    "unknown gate enable caught|$make gated-eco-reset-state-bad"
+    "2.2 sign-off lock|signoff_lock signoff/bintan_gated_eco.toml build/signoff-ci-gated-eco-lock"
+    "2.3 sign-off lock design bench coverage mutants|signoff_ci_spares"
+    "2.3 flow to placement and spare plan|$make spares-ci-flow"
+    "2.3 four-state reset and gates|$make spares-reset-state-synth"
+    "unknown gate enable caught|$make spares-reset-state-bad"
     "four-state reset fault caught|$make reset-state-bad"
-    "snapshots held through one reset|$make gated-eco-snapshot-hold"
+    "snapshots held through one reset|$make spares-snapshot-hold"
     "short reset caught without settle chain|$make gated-eco-snapshot-assert-bad"
     "short resets held with settle chain|$make gated-eco-snapshot-short"
     "slip caught without settle chain|$make gated-eco-slip-bad"
     "bad floorplan caught|$make check-floorplan-bad"
-    "bad constraints caught|$make gated-check-ci-bad"
-    "equivalence of placed netlist|$make gated-equiv"
-    "early sign-off|$make gated-early"
+    "bad constraints caught|$make spares-check-ci-bad"
+    "equivalence of placed netlist|$make spares-equiv"
+    "early sign-off|$make spares-early"
 )
 
 timings=()
