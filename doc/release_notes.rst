@@ -21,13 +21,22 @@ every limit of 2.1 stay, the power goal included, and ``ID`` reads
 0x42530102 (integration notes, section 12). The release is commit
 ``ce0ecb0``, which replaces 2.2's first release commit ``13d2b40``: after
 that commit the project's formal model found a handshake slip after a
-core reset (design review DR-S4), and 2.2 now holds its first status
-request after a core reset behind a settle chain. Its whole sign-off
-(run 037) ended in SIGNOFF OPEN: every check passed at both corners in
-``func`` and ``shift``, the ECO's goals and the ``frozen`` check
-included, and the mutation check's 'all' class stays open on the same
-tool row as 2.1's (section 1.4). Release 2.2 is therefore not signed
-off.
+core reset (design review DR-S4, run 036), and 2.2 now holds its first
+status request after a core reset behind a settle chain of three flops.
+The 2.1 sources with the patch in ``gated_eco/`` are laid out by the ECO
+stages of ``gated_eco/flow/``. Its whole sign-off (run 037, on the
+design of the release commit) ended in SIGNOFF OPEN: every check passed
+at both corners in ``func`` and ``shift``, the ECO's goals and the
+``frozen`` check included, and the mutation check's 'all' class stays
+open on the same tool row as 2.1's (section 1.4). Release 2.2 is
+therefore not signed off. The release run 038 on the release commit
+gave the same figures and SIGNOFF FAIL, because the release bars admit
+no open item. Run 039 rebuilt all five releases from a clean checkout
+of the release commit by ``make signoff`` and ``make handoff``. Releases
+1.0, 1.1 and 2.0 ended in SIGNOFF PASS and 2.1 and 2.2 in SIGNOFF OPEN
+on their tool rows, each record 17 of 17, with five hand-off packages.
+The final DEFs of 2.2 and 2.1 were byte-identical to those of the
+working build.
 
 1.1 Changes
 -----------
@@ -73,9 +82,15 @@ The changes against 2.1 and their reasons are the following.
   ``make gated-eco-handshake-proof`` proves ``snapshot_held`` of the
   status crossing under the Interface timing (run 037).
 * Every input of a 2.1 stage stays byte-identical, which CI checks
-  against 2.1's design commit ``fcc28af`` (``make check-inputs-2.1``).
-  CI moved its lock, design, bench, coverage and mutation runs to 2.2
-  (README).
+  against 2.1's design commit ``fcc28af`` (``make check-inputs-2.1``),
+  as it does for the inputs of 1.0 and 2.0 stages.
+* CI's lock, design, bench, coverage and mutation runs moved from 2.1's
+  configuration to 2.2's. The status-hold bench of 2.1 and its fault
+  case gave way to 2.2's snapshot-hold bench and its assertion cases on
+  the RTL without the settle chain, the four-state reset moved to 2.2's
+  RTL and netlist, and the input check of 2.1 joined those of 1.0 and
+  2.0. 2.1's flow to placement, early sign-off and equivalence proof
+  stay in CI, since 2.2 is an ECO of 2.1's layout.
 
 1.2 Figures
 -----------
@@ -100,6 +115,26 @@ Mutants, all and control (%)  80, 85               80, 90
 Windows per us, overruns      64, 0                64, 0
 ============================  ===================  ===================
 
+Run 037 held 2.2 to 2.1's locked limits, the power goal of 40.0 mW
+included, and to the ECO's goals on cells added, removed, moved and
+resized, on nets rerouted, on setup within 1 ps of 2.1's and on hold at
+2.1's. 2.2 keeps 2.1's scan chains and clock tree, with three more sinks
+on one leaf, and the incremental route adds no overflow to 2.1's three
+edges. The kit's extra DRC rules found nothing beside run 038.
+
+The project's own checks passed on the same layout in the release run
+038. They comprise the drop-in check against 2.0's and 2.1's layouts,
+scan shift, four-state reset of the RTL and of the synthesized and final
+netlists, decision latency, register-file metrics, plain SDC, the
+abstract against the layout and against 2.1's and 2.0's abstracts, and
+the views against flat timing.
+
+The cells that the ECO added are shown in the following figure.
+
+.. figure:: bintan_gated_eco_cells.png
+
+   Cells added by the ECO of release 2.2
+
 1.3 Errata
 ----------
 
@@ -113,8 +148,10 @@ erratum: it lies in ``13d2b40`` alone, which this release replaces.
 -----------------------
 
 The following items are open or weak in release 2.2. The items of 2.1
-(section 2.4) that concern the layout hold for 2.2 as well, since the
-ECO keeps 2.1's layout.
+(section 2.4) on its three global-route edges in the die margin, the
+congestion map's count of Metal5 under supply shapes, the density rules,
+the static drop and the missing glitch power hold for 2.2 as well, since
+the ECO keeps 2.1's layout.
 
 .. list-table::
    :header-rows: 1
@@ -124,36 +161,51 @@ ECO keeps 2.1's layout.
      - Figure
      - Source
    * - Not signed off: mutation check open on a tool row
-     - 'all' class 24 of 30 (80%, bar 85%), 2.1's draw; five survivors
+     - 'all' class 24 of 30 (80%, bar 85%), 2.1's draw, by the locked
+       bench alone and with the snapshot-hold bench. All six survivors
        change no output, and the check's own proof stops after 20 s of
-       CPU; the project's own proofs stand in (``make
-       gated-eco-mutant-proofs``: 7 and 31 proved, 17 with ``scan_en``
-       low, 20 and 28 under assumptions on neighbouring units)
-     - runs 036 and 037
+       CPU before it decides them, so the class cannot reach 26 whatever
+       the bench. The project's own proofs stand in (``make
+       gated-eco-mutant-proofs``: 6, 7 and 31 proved, 17 with
+       ``scan_en`` low, 20 and 28 only under assumptions on neighbouring
+       units, as in 2.1)
+     - runs 036 to 039
    * - Mutant 6, the sixth survivor
-     - with the settle chain it changes no output: the project's model
-       proves it under the Interface document's reset widths and clock
-       rates, near-coincident clock edges included (98 minutes); no
-       bench can catch it
+     - on ``13d2b40`` it captured a newer snapshot after the handshake
+       slip. With the settle chain it changes no output, which the
+       project's model proves under the Interface document's reset
+       widths and clock rates, near-coincident clock edges included (98
+       minutes), so no bench can catch it
      - run 037
    * - Settle flops without scan
      - the chain's three flops are not on a scan chain, so their faults
        are not tested by scan
      - run 037
    * - Positions of the bench's trials
-     - the next capture edge is predicted to within one ``hclk`` cycle,
-       so the positions that the ``window``, ``width`` and ``long``
-       cases give against the predicted edge can lie 20 ns from the
-       real one
+     - the next capture edge is predicted from the spacing of the last
+       two only to within one ``hclk`` cycle, so the positions that the
+       ``window``, ``width`` and ``long`` cases give against the
+       predicted edge can lie 20 ns from the real one. The ``slip`` case
+       aims every other trial at the edge before the predicted one
      - run 037
    * - Base layers not kept
-     - 2.1's base has no spare tie cell or flop, so the ECO adds 77 cells
-       in free sites
+     - 2.1's base has no spare tie cell or flop, so the ECO adds 77
+       base-layer cells in free sites (specification section 16.6 says
+       which and why)
      - run 037
    * - Resets below the minimum width
-     - outside the derivation; the status crossing held through 1 ns
-       core resets in the bench with the settle chain, a margin and not
-       a rule; bus resets below 40 ns were not tried
+     - resets shorter than two cycles of their own clock are outside the
+       derivation. With the settle chain the status crossing held
+       through every 1 ns core reset of the bench (``make
+       gated-eco-snapshot-short``), which is a margin and not a rule.
+       Without the chain the RTL assertion ``snapshot_held`` fails on
+       them (``make gated-eco-snapshot-assert-bad``). Bus resets below
+       40 ns were not tried, and the bench stops checking once a
+       snapshot taken after the release may arrive
+     - run 038
+   * - ``slip`` case on earlier releases
+     - fails on 2.1's RTL, with the status held in 22 of 40 trials
+       (erratum 3); not run on 1.0 and 1.1
      - run 038
 
 2. Release 2.1
@@ -175,8 +227,21 @@ the mutation check's 'all' class stays open on a tool row (section
 2.4). Release 2.1 is therefore not signed off. Run 028 rebuilt
 1.0, 1.1, 2.0 and 2.1 from a clean checkout of the release commit to
 their records: 1.0, 1.1 and 2.0 in SIGNOFF PASS, 2.1 in SIGNOFF OPEN
-with the same figures as run 026. Run 029 repeated the mutation check
-on the sign-off's version 1.6d with the same result.
+with the same figures as run 026, each record 17 of 17, with four
+hand-off packages. Run 029 repeated the mutation check on the
+sign-off's version 1.6d with the same result.
+
+Two later runs repeated 2.1's whole sign-off with the status-hold bench
+added to its configuration. In run 035, at 2.2's first release commit
+``13d2b40``, it ended in SIGNOFF PASS, because the added bench catches
+mutant 6 and the check's own proof of mutant 7 ended within its 20 s
+limit. That proof had stopped at the limit in runs 026 to 029, and it
+stopped again for 2.2's byte-identical unit in the same run, so its
+outcome depends on the machine's load. In run 039, from a clean
+checkout of 2.2's release commit, it ended in SIGNOFF OPEN as in run
+026, with 25 of 30 caught. Only the locked bench counts at the release
+bars, and it caught at most 25 of 30 (run 035), so 2.1's pending row
+stays.
 
 2.1 Changes
 -----------
@@ -209,12 +274,15 @@ The changes against 2.0 and their reasons are the following.
 * CI runs 2.1's flow to placement with its floorplan, drop-in and scan
   checks, its early sign-off and equivalence proof, and 2.1's lock,
   design, bench, coverage and mutants, with the lock check for 1.0, 1.1
-  and 2.0 and the input checks of 1.0 and 2.0 (README).
+  and 2.0 and the input checks of 1.0 and 2.0. 2.0's own checks left CI
+  with this release.
 * After the release commit, a bench of the project's own checks that
   the status registers hold through a core reset alone, which the
   locked bench never does (mutant 6, specification section 15.9). It
-  runs in CI with its fault case and is an added bench of 2.1's
-  configuration; the release's design files do not change.
+  catches mutant 6, which is a miss of the locked bench and not a masked
+  mutant (run 027). It ran in CI with its fault case until 2.2 and is an
+  added bench of 2.1's configuration; the release's design files do not
+  change.
 
 2.2 Figures
 -----------
@@ -248,6 +316,30 @@ Windows per us, overruns      64, 0                64, 0
 Register file area (um2)      151,192              150,760
 Longest read-port net (um)    755.4                403.8
 ============================  ===================  =============
+
+Run 026 held 2.1 to its locked limits, which are 2.0's with the power
+goal of 40.0 mW. Both hold figures are at the fast corner, and ``hclk``
+meets its budgets with an insertion delay of 1.160 ns behind the bus
+gates. Seven scan chains of 803 flops and one of 802 were flushed with
+every gate open, and 6,276 registers stand behind the 217 gates. The
+static drop of 0.096% is 1.15 mV. The decision latency stays at 11
+cycles, and the frequency loop is 1.1's, as the function is.
+
+The project's own checks passed on the same layout and RTL in run 026.
+They comprise the floorplan check with the starting utilization
+recorded, the drop-in check against 2.0's layout, scan shift with every
+gate open, four-state reset with a watch on every gate, decision
+latency, register-file metrics, plain SDC, the abstract against the
+layout and against 2.0's abstract, and the views against flat timing.
+Every input of a 1.0 and of a 2.0 stage is unchanged since its design
+commit, so 1.0, 1.1 and 2.0 still rebuild (run 028).
+
+The routed layout of 2.1, with 2.0's outline and pins, is shown in the
+following figure.
+
+.. figure:: bintan_gated_layout.png
+
+   Routed layout of release 2.1
 
 2.3 Errata
 ----------
@@ -285,7 +377,8 @@ The following items are open or weak in release 2.1. The items of 2.0
      - runs 026 to 029
    * - Global-route overflow
      - three gcell edges one track over in the die margin west of the
-       upper pin channel; detailed routing clean
+       upper pin channel, where nets from despreader pipe 1 and the
+       sample writer pass the buffer column; detailed routing clean
      - run 025
    * - Congestion map against the router
      - the map counts one or two Metal5 tracks fewer than the router
@@ -317,9 +410,13 @@ The following items are open or weak in release 2.1. The items of 2.0
        the cleared snapshot when the core reset falls within about two
        ``hclk`` cycles before a capture edge, so a status read after a
        core reset can return zero where the Interface document says the
-       last snapshot is held (erratum 3): 18 of 24 such resets left
-       ``WINDOWS`` at zero, and ``make gated-status-window`` stays in as
-       a failing bench
+       last snapshot is held (erratum 3). This case was found by
+       reasoning while the test of mutant 6 was written, and then shown
+       by a run: 18 of 24 such resets left ``WINDOWS`` at zero on the RTL
+       of 1.0, 1.1 and 2.1. ``make gated-status-window`` stays in as a
+       failing bench, a listed miss that is run by hand and not in CI.
+       The configuration crossing has the mirror fault, erratum 4 (run
+       031)
      - specification section 15.9, run 030
 
 3. Release 2.0
@@ -328,8 +425,9 @@ The following items are open or weak in release 2.1. The items of 2.0
 Release 2.0 of ``bintan`` is the function of release 1.1 in a compact
 outline, for the concentrator's cost-reduced spin: a die of
 1,620.48 x 1,160.46 um (1,880,502 um2), 18.4% less than 1.0's and 1.1's,
-at 70.07% starting utilization. Its RTL is 1.1's and ``ID`` reads
-0x42530101; ports, SRAMs, clocks, modes, scan and every limit are 1.1's.
+at 70.07% starting utilization. Its RTL is 1.1's, synthesized again
+with 1.0's synthesis settings, and ``ID`` reads 0x42530101; ports,
+SRAMs, clocks, modes, scan and every limit are 1.1's.
 It is a new implementation, not an ECO, so the chip takes a new abstract
 with the same pins on the same edges at new positions (integration
 notes, section 10). The release is commit ``c9ad4b6``. Its design
@@ -337,7 +435,10 @@ files are those of commit ``41a3f33``, signed off by the whole sign-off
 of run 022 with nothing pending; the release run 023 on the release
 commit gave the same figures, and run 024 rebuilt it from a clean
 checkout. Releases 1.0 and 1.1 stay released and rebuild from the same
-checkout.
+checkout. Run 022 ended in SIGNOFF PASS at both corners in ``func`` and
+``shift`` under the locked limits of the compact outline, which are
+1.0's with the die-area goal at 1,900,000 um2. The die of 1,880,502 um2
+is that of the first outline tried.
 
 3.1 Changes
 -----------
@@ -366,7 +467,8 @@ The changes against 1.1 and their reasons are the following.
   ``make check-inputs-1.0`` checks in CI (DR-C4).
 * CI runs 2.0's flow to placement, early sign-off and equivalence proof,
   and 2.0's lock, design, bench, coverage and mutants, with only the
-  lock check for 1.0 and 1.1 (DR-C5; README).
+  lock check for 1.0 and 1.1 (DR-C5). 1.0's and 1.1's other checks left
+  CI with this release.
 
 3.2 Figures
 -----------
@@ -399,6 +501,26 @@ Windows per us, overruns      64, 0                64, 0
 Register file area (um2)      151,417              151,192
 Longest read-port net (um)    738.5                755.4
 ============================  ===================  =============
+
+Both hold figures are at the fast corner, and ``hclk`` meets its budgets
+as in 1.0. Run 022 flushed eight scan chains of 803 flops. The static
+drop of 0.192% is 2.30 mV. The SRAMs are 1.0's at new places. The
+decision latency is 11 cycles and the frequency loop is 1.1's, as the
+RTL is.
+
+The project's own checks passed on the same layout and RTL in run 022.
+They comprise the floorplan check at 70% with 2.0's settings, scan
+shift, four-state reset, decision latency, register-file metrics, plain
+SDC, the new abstract and the views against flat timing. Every input of
+a 1.0 stage is unchanged since 1.0's design commit, which CI checks, so
+1.0 and 1.1 still rebuild.
+
+The routed layout of 2.0 is shown in the following figure. 2.1 and 2.2
+keep its outline and pins.
+
+.. figure:: bintan_compact_layout.png
+
+   Routed layout of release 2.0
 
 3.3 Errata
 ----------
@@ -456,6 +578,13 @@ whole sign-off of run 018 with nothing pending, and the release run 019
 on the release commit and its reproduction from a clean checkout by
 ``make signoff`` and ``make handoff`` (run 020) gave the same figures. ``ID`` reads
 0x42530101.
+
+Run 018 ended in SIGNOFF PASS at both corners in ``func`` and ``shift``
+under the same locked limits as 1.0. Its ``[frozen]`` check holds the
+outline, the pins and their order and the place of every cell that 1.0
+kept. The RTL of 1.0 stays frozen at commit ``f0f1e3b``, and 1.1's
+change stands as patches in ``eco/`` (specification section 13). The
+block is flat, so its sign-off timing is flat timing.
 
 4.1 Changes
 -----------
@@ -540,6 +669,31 @@ Frames lost at amplitude 34 and 37      1,727 and 12         1,653 and 1
 Drift over a dead frame, largest        3.2 kHz              4.0 kHz
 ======================================  ===================  ===================
 
+In run 018 the setup slack through the new logic is +1.14 ns, and the
+worst hold is at the fast corner. ``hclk`` meets its budgets as in 1.0.
+41,519 logic cells are placed, the scan chains of 802 and 803 flops
+were flushed, and the incremental route has no overflow. The static
+drop of 0.138% is 1.66 mV, the SRAMs and the register file are
+unchanged, and the decision latency is 11 cycles.
+
+The project's own checks passed on the same layout and RTL in run 018.
+They comprise scan shift, four-state reset, decision latency,
+register-file metrics, plain SDC, the views against flat timing and the
+1.0 model on the 1.1 cases.
+
+The routed layout of 1.0 and 1.1 is shown in the following figure.
+
+.. figure:: bintan_layout.png
+
+   Routed layout of releases 1.0 and 1.1
+
+The cells that the ECO added are shown in amber among the cells of 1.0,
+which kept their places, in the following figure.
+
+.. figure:: bintan_eco_cells.png
+
+   Cells added by the ECO of release 1.1
+
 4.3 Errata of 1.0
 -----------------
 
@@ -572,29 +726,40 @@ The following items are open or weak in release 1.1.
      - Figure
      - Source
    * - Clock skew from the new flops' clock leaves
-     - 0.990 ns against 0.226 in 1.0; port skew 0.847 ns in ``shift``
-       (limit 1.5), 0.143 ns in ``func``; clock slew 94.6 ps (limit 150)
+     - the clock pin of each new flop was hooked to the leaf that best
+       balances its launch and capture slack. The skew rose to 0.990 ns
+       against 0.226 in 1.0, the port skew to 0.847 ns in ``shift``
+       (limit 1.5), with 0.143 ns in ``func``, and the clock slew at new
+       flops to 94.6 ps (limit 150), from leaves up to 386 um away
      - run 018
    * - Size of the patch
      - the whole fan-in cone of each of 447 differing points, 3,279 cells
-       and 214 new registers
+       and 214 new registers for a change of a few hundred gates of RTL,
+       because the ECO cannot tell which gates of a cone are unchanged
      - run 018
    * - Dead frame in the bench
-     - shortened to a PHR of 15 bytes with two sent; the full frame was
-       run on the model only (400 trials)
+     - shortened to a PHR of 15 bytes with two sent, as a case holds at
+       most 64 halves. The full dead frame (127 bytes announced) was run
+       on the model only (400 trials)
      - run 017, specification 12.1
    * - Mutants with no port-visible effect
-     - 19, 20, 28 and 92 of 1.1's draw survive; 101 cannot be reached;
-       the frequency saturation and the top power range are not covered
+     - 19, 20, 28 and 92 of 1.1's draw survive, and the pipe 1 queue
+       write-enable mutant (101) cannot be reached. The frequency never
+       saturates in any case and the power never reaches 2^19, so those
+       lines of the scheduler are not covered
      - specification 12.2, run 018
    * - Kit's density rules
      - not run; the extra DRC rules found nothing on 1.0 and 1.1
      - runs 018, 019
    * - Static drop only, with assumed chip straps
-     - 0.138% on the block; the chip's share of the 3% adds
+     - 0.138% on the block, with the chip's TopMetal2 straps taken as
+       10 um wide on a 150 um pitch; the chip's share of the 3% adds
      - run 018
    * - Cells above the requirements' estimate
-     - about 44,800 synthesized against about 32,000; three lanes overran
+     - about 44,800 synthesized against about 32,000, which the sizing
+       parameter in range could not meet. Three lanes (38,853 cells)
+       overran, so four lanes were frozen and the planned size is 42,000
+       cells
      - run 001
 
 5. Release 1.0
