@@ -423,3 +423,33 @@ The findings are listed in the following table.
        the chain (in CI); ``make gated-eco-handshake-proof`` proves
        ``snapshot_held`` under the Interface timing and finds the
        failure without the chain (run 037).
+   * - DR-P1
+     - A later metal-only ECO of 2.3 that lists the spares it used in its
+       ``frozen.except`` fails sign-off. The ``frozen`` check fails every
+       except name that matches no change, and a spare that keeps its
+       master and place shows no change.
+     - medium
+     - The ECO keeps ``placement`` and ``base_layers`` in ``[frozen]``,
+       with the outline, pins and pin order, records the spares that it
+       used in its run record, and names in its except list only changes
+       that the check prints (specification section 17.4).
+     - Specification section 17.4 and the integration notes, section 13.
+       No metal-only ECO has been run yet, so the first such ECO's
+       ``frozen`` check is still to come.
+   * - DR-P2
+     - Laid out by 2.1's stage scripts with 2.1's settings, 2.3 would
+       have no island placed before global placement, and the stitch
+       would put the spare scan flops on the chains, so the spare-plan
+       check fails. The step cannot go into 2.1's settings, which CI
+       holds byte-identical.
+     - medium
+     - 2.3 has its own make include and settings over 2.1's stages, with
+       the island stage before global placement and the spare flop cell
+       (``sg13g2_sdfrbp_1``) left out of the scan flops (specification
+       sections 17.5 and 17.6).
+     - The spare-plan check at placement in CI (``make
+       spares-check-plan``), seen to fail with island ``spare_3_2``
+       removed (``make spares-check-plan-bad``); the scan shift
+       simulation through every chain, with the chain lengths recorded
+       (three of 804, five of 803); ``make check-inputs-2.1`` and
+       ``make check-inputs-2.2``.

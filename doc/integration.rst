@@ -19,11 +19,13 @@ and placement (section 8), so a chip that has integrated 1.0 takes 1.1
 with the same floorplan. Release 2.0 is the function of 1.1 in a smaller
 outline of 1,620.48 x 1,160.46 um, for the concentrator's cost-reduced
 spin (section 10), and release 2.1 is 2.0 with clock gating, a drop-in
-in 2.0's outline and pins (section 11). Sections 1 to 7 describe the
-views of 1.0 where they name ``views/`` and ``make handoff``. Section 8
-gives what changed for 1.1, section 9 the errata of 1.0, of which
-erratum 3 holds for every release, section 10 what differs in 2.0 and
-section 11 what differs in 2.1.
+in 2.0's outline and pins (section 11). Release 2.2 is an ECO of 2.1
+that fixes errata 3 and 4 (section 12), and release 2.3 is the function
+of 2.2 laid out afresh in the same outline on a base with spare cells
+(section 13). Sections 1 to 7 describe the views of 1.0 where they name
+``views/`` and ``make handoff``. Section 8 gives what changed for 1.1,
+section 9 the errata of 1.0, of which errata 3 and 4 hold up to 2.1,
+and sections 10 to 13 what differs in 2.0, 2.1, 2.2 and 2.3.
 
 1. Hand-off Views
 =================
@@ -709,4 +711,112 @@ Function         ``ID`` 0x42530102; snapshots held through a reset of
 Timing models    written as 2.1's, from 2.2's sign-off extraction, and
                  checked against flat timing
 Power            22.9 mW on the workload run, as 2.1 (run 037)
+===============  ==============================================================
+
+13. Release 2.3
+===============
+
+Release 2.3 is the function of 2.2 (``ID`` 0x42530102) on a base with
+spare cells, synthesized and laid out afresh in 2.0's outline for the
+same cost-reduced spin, so that a later fix or a new ``ID`` needs new
+metal and via masks only. It is a drop-in for 2.0 to 2.2: the same
+registers, resets, clocks, modes, port budgets and scan protocol as
+2.2, and the same die, pins, pin order, macro places and supply straps.
+``make spares-handoff`` builds its views into ``build/handoff_spares/``
+with the same manifest, and the abstract and Liberty views go to
+``spares/views/``.
+
+13.1 Drop-in for 2.0 to 2.2
+---------------------------
+
+2.3's abstract has the outline of 2.0 to 2.2, 1,620.48 x 1,160.46 um,
+and every pin with their name, direction, use, layer and shapes, which
+``make spares-check-abstract`` holds against the committed abstracts of
+2.2, 2.1 and 2.0. The pin table of section 10.1 therefore holds for 2.3,
+and the macros and supply straps stand where they do in 2.0 to 2.2.
+Each pin's antenna figures follow the block's own routing, which is new,
+so the chip's antenna check must read 2.3's abstract.
+
+13.2 Spare cells
+----------------
+
+The block carries 48 islands of spare cells for later fixes in metal.
+They are summarized in the following table and given in full in the
+specification, section 17.2.
+
+=================  ===========================================================
+Item               Value
+=================  ===========================================================
+Island spares      two scan flops with reset (``sg13g2_sdfrbp_1``), two NAND2,
+                   two NOR2, AND2, OR2, two inverters of drive 1 and one of
+                   drive 4, buffers of drive 1 and 4, MUX2, XOR2, A21OI,
+                   O21AI, and one tie cell of each value, 19 in all
+Input ties         five ``sg13g2_tielo`` and one ``sg13g2_tiehi`` an island,
+                   at most eight loads each
+Places             an 8 by 6 grid over the core at a pitch of
+                   198.9 x 189.6 um, 16 islands moved more than 20 um off
+                   the SRAMs
+Cells              912 spares and 288 input ties, 16,199 um2
+Names              ``spare_<column>_<row>_<cell>_<n>``, for example
+                   ``spare_3_2_nand2_1_0``
+Pins               inputs tied (the flops' ``RESET_B`` high, every other
+                   input low), outputs open
+=================  ===========================================================
+
+Islands away from the SRAMs stand on or near their grid points. Those
+of columns 0 and 1 in rows 0, 1, 4 and 5 stand between the sample
+buffers or east of their column, and those of rows 0 and 5 in columns 2
+to 5 stand about 38 um off the context banks. The spare cells are found in the DEF
+and the netlist by name (``spare_*``).
+
+13.3 Changes in metal
+---------------------
+
+The low half of ``ID`` comes from one tie cell a bit, and a bit is
+changed by moving its net to a tie cell of the other value nearby
+(specification section 17.3). The high half, 0x4253, names the design
+and stays. A later fix of the function takes spares from the nearest
+island and changes only the metal and via layers (specification section
+17.4). The chip then takes the new release with the block's base layers
+unchanged. No such change of 2.3 has been made yet.
+
+13.4 Scan
+---------
+
+The scan protocol is that of section 6. The chains are stitched afresh
+by location, three of 804 flops and five of 803. The three flops of the
+status request's settle chain, which 2.2 left off the chains, are on
+chain 7. The 96 spare flops are on no chain. Their clock pins are on the
+``clk`` tree, their data and scan inputs are tied low and their resets
+high, so each holds 0 in function and in shift.
+
+13.5 Resets and errata
+----------------------
+
+The resets and their minimum widths are those of 2.2 (section 12.2).
+After a core reset the block raises its first status request at the
+fifth ``clk`` edge after the reset synchronizer's release, as 2.2 does.
+2.3 has the function of 2.2 and shares its errata status, so firmware
+that reads 0x42530102 in ``ID`` may drop the workarounds of errata 3 and
+4 on 2.3 as well. ``ID`` does not tell 2.3 from 2.2, since their
+function is the same.
+
+13.6 What differs from 2.2
+--------------------------
+
+What the chip owner meets differently in 2.3 is given in the following
+table.
+
+===============  ==============================================================
+Item             2.3 against 2.2
+===============  ==============================================================
+Outline, pins    unchanged; antenna figures of the pins follow 2.3's routing
+Placement        new, around 48 fixed islands of spare cells
+Clock            new tree, which also balances the 96 spare flops on ``clk``
+Function         unchanged, ``ID`` 0x42530102; the low half of ``ID`` comes
+                 from tie cells that a metal edit can rewire
+Scan chains      three chains of 804 flops and five of 803, stitched afresh;
+                 the settle chain's flops on chain 7, the spare flops on no
+                 chain
+Timing models    written as 2.2's, from 2.3's sign-off extraction
 ===============  ==============================================================

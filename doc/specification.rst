@@ -582,7 +582,9 @@ to this figure.
 ========
 
 Every flop is a scan flop, in eight chains of nearly equal length,
-stitched by location after global placement. The flops of ``hclk`` form
+stitched by location after global placement. From release 2.3 the
+spare flops are the exception and stay off the chains (section 17.5).
+The flops of ``hclk`` form
 one segment of chain 7, entered and left through lockup latches
 (``sg13g2_dllrq_1``), so that every chain starts and ends on ``clk``. No
 chain ends on a synchronizer's first stage. The 40 word clock gates of
@@ -1613,3 +1615,271 @@ Every survivor of 2.2 therefore changes no output of the block under
 the Interface document's reset widths and clock rates; 20 and 28 rest on
 assumptions on neighbouring units, as in 2.1, and 17 on ``scan_en``
 low.
+
+17. Release 2.3: Spare Cells and a Metal-Programmable ID
+========================================================
+
+17.1 Derivative
+---------------
+
+Release 2.3 is the function of release 2.2 on a base that carries spare
+cells and an ``ID`` that metal alone can change, for the same
+cost-reduced spin. 2.1's base has no spare gate, flop or tie cell, so
+2.2's ECO added 77 cells to the base layers (section 16.6, run 037): 49
+tie cells, 20 inverters, a tie cell and an OR gate in the ``ID`` read,
+and the three flops and three gates of the settle chain. 1.1's ECO of
+1.0 added 3,632 cells (run 018). On such a base every later fix of the
+spin would need a full mask set.
+
+2.3 keeps 2.2's function, ports, registers, clocks, modes, resets and
+every limit, the power goal of 40.0 mW included. ``ID`` stays
+0x42530102, as 2.0 and 2.1 kept the ``ID`` of the function that they
+carry, and the locked bench's copy is 2.2's. The RTL is 2.2's with one
+more patch (``spares/06_id_tie.patch``, section 17.3), which ``make``
+applies to a copy of 2.2's sources in ``build/bintan_spares``. 2.3 is a
+new implementation, not an ECO. Its RTL is synthesized afresh with 1.0's
+synthesis script and constraints, and 2.1's stage scripts lay it out in
+2.0's outline, with the die, pins, pin order, macro places and supply
+straps of 2.0 to 2.2. It is therefore a drop-in for 2.0 to 2.2.
+
+17.2 Spare plan
+---------------
+
+The spares stand in islands, each with the same mix of cells. The mix
+follows the kinds of cell that the project's two ECOs needed. 1.1's ECO
+copied whole fan-in cones of gates, with their new registers as scan
+flops (run 018). 2.2's needed tie cells, inverters in pairs around a
+register, an OR gate, flops with a reset, and AND and OR gates (run
+037). An island therefore holds 19 spares: two scan flops with a reset
+(``Q`` and ``Q_N`` give either polarity), the common two-input gates,
+inverters and buffers of drive 1 and 4, a multiplexer, an exclusive OR,
+an AND-OR-invert, an OR-AND-invert and one tie cell of each value. Every
+output of a spare is left open. The inputs are held by tie cells of the
+island, 34 inputs low on five ``sg13g2_tielo`` and the two flops'
+``RESET_B`` high on one ``sg13g2_tiehi``. No tie cell
+drives more than eight loads, the kit's fanout limit, which sign-off
+holds on every net. An island is 25 cells in two rows, 46.56 x 7.56 um.
+Its cells are given in the following table.
+
+======================  ====================  =====  ==============================
+Kind                    Cell                  Count  Inputs held at
+======================  ====================  =====  ==============================
+Scan flop with reset    ``sg13g2_sdfrbp_1``   2      ``D``, ``SCD`` and ``SCE`` low,
+                                                     ``RESET_B`` high, ``CLK`` on
+                                                     ``clk``
+NAND                    ``sg13g2_nand2_1``    2      low
+NOR                     ``sg13g2_nor2_1``     2      low
+AND                     ``sg13g2_and2_1``     1      low
+OR                      ``sg13g2_or2_1``      1      low
+Inverter                ``sg13g2_inv_1``      2      low
+Inverter                ``sg13g2_inv_4``      1      low
+Buffer                  ``sg13g2_buf_1``      1      low
+Buffer                  ``sg13g2_buf_4``      1      low
+Multiplexer             ``sg13g2_mux2_1``     1      low
+Exclusive OR            ``sg13g2_xor2_1``     1      low
+AND-OR-invert           ``sg13g2_a21oi_1``    1      low
+OR-AND-invert           ``sg13g2_o21ai_1``    1      low
+Spare tie cell          ``sg13g2_tielo``      1      none, output open
+Spare tie cell          ``sg13g2_tiehi``      1      none, output open
+Input tie cell          ``sg13g2_tielo``      5      none, 34 spare inputs on them
+Input tie cell          ``sg13g2_tiehi``      1      none, 2 ``RESET_B`` on it
+======================  ====================  =====  ==============================
+
+The islands stand on an 8 by 6 grid over the core of
+1,591.20 x 1,137.78 um, at a pitch of 198.9 x 189.6 um. Each island is
+centred on its grid point, on two adjacent rows and on the site grid.
+Where the point lies on a macro, within 8 um of one, or on another
+island, the island moves to the nearest free place, searched outward in
+steps of one row and 10 um. At placement 16 of the 48 islands moved more than 20 um.
+Eight are in columns 0 and 1, whose rows 0, 1, 4 and 5 lie on the sample
+buffers, and moved into the space between the buffers or east of their
+column. The other eight are rows 0 and 5 of columns 2 to 5, which moved
+about 38 um off the context banks.
+
+The pitch follows from the delay that a fix adds. A metal-only fix that
+takes a net from its driver to a spare and back adds a detour of twice
+the distance. The delay that such a detour adds through an X1 spare at
+the slow corner is given in the following table, with ``sg13g2_inv_1``
+as driver and spare, an input slew of 0.2 ns and the flow's signal wire
+values of 2.07 ohm/um and 0.173 fF/um (``make spares-reach``).
+
+============  ================
+Detour (um)   Added delay (ns)
+============  ================
+200           0.326
+300           0.426
+400           0.514
+440           0.549
+500           0.600
+============  ================
+
+A register at the corner of its grid cell lies half a pitch from the
+grid point each way, 99.5 um and 94.8 um along the routes. A spare's
+centre lies less than half the island's width and half a row from the
+island's centre. Every register is therefore within 220 um of a spare
+of each kind, and the longest detour of 440 um adds 0.55 ns. This is
+less than the worst setup slack of 0.625 ns with which 2.2 signs off at
+the slow corner (run 037). A path with less slack than its detour takes
+the X4 inverter or buffer of the island. The derivation does not cover
+the moved islands, so the spare-plan check (section 17.6) holds every
+register within 220 um of each kind in the placed and the final layout.
+Its figures for the final layout are given in the release notes.
+
+The 48 islands hold 912 spares and 288 input ties, 1,200 cells of
+16,199 um2. At the island stage they raise the standard-cell density
+over the core free of macros from 55.90% to 57.14%, before the clock
+tree and repair. The spares are 1.9% of the placed cells (912 of about
+47,000).
+
+Every cell of an island is named after its column and row. A spare is
+``spare_<column>_<row>_<cell>_<n>`` (``spare_3_2_nand2_1_0``), and the
+spare tie cells are therefore ``spare_<column>_<row>_tielo_0`` and
+``spare_<column>_<row>_tiehi_0``. The input ties are
+``spare_<column>_<row>_tie_low_<n>`` and
+``spare_<column>_<row>_tie_high_<n>``, and their nets
+``spare_<column>_<row>_low_<n>`` and ``spare_<column>_<row>_high_<n>``.
+Spare cells are found by name (``spare_*``).
+
+The island stage (``spares/flow/islands.tcl``) runs after the power grid
+and before global placement. Every island is placed and fixed, so that
+the placer plans around it. The gates and tie cells are marked
+dont_touch, which keeps timing repair and the tie-fanout repair away
+from them. The
+flops are not marked, since the tree builder stops at a flop that is
+marked dont_touch.
+
+The ``CLK`` pins of the 96 spare flops are joined to ``clk`` before
+placement, and the tree builder balances them with the other sinks. A
+spare flop that a later fix hooks up then has the tree's skew rather
+than an unbalanced wire from a leaf. A flop with its clock pin tied
+would also be an unclocked register, which the timing checks report.
+The flops' ``D``, ``SCD`` and ``SCE`` are low and ``RESET_B`` is high,
+so each holds 0. Their clocks are estimated to cost about 0.3 mW,
+against about 17 mW of headroom under the goal of 40 mW. The measured power is
+given in the release notes.
+
+17.3 Metal-programmable ID
+--------------------------
+
+The high half of ``ID`` (0x4253) names the design. The low half (bits
+15:0, 0x0102) is the part that a release changes, and in 2.3 it comes
+from tie cells that a metal edit can rewire. The wrapper ``id_tie``
+(``rtl/id_tie.v``, added by ``spares/06_id_tie.patch``) instantiates one
+kit tie cell a bit, ``sg13g2_tielo`` for a 0 and ``sg13g2_tiehi`` for a
+1, in the way that the synchronizers and clock gates stand behind
+wrappers. The instances are ``u_ahb_regs.u_id_tie.g_bit[k].g_zero.u_cell``
+for a zero and ``u_ahb_regs.u_id_tie.g_bit[k].g_one.u_cell`` for a one.
+Bits 1 and 8 are ones and the other 14 bits are zeros.
+
+Synthesis would fold the constants into the read logic and drop the
+cells. 2.3's synthesis script (``tools/synth_spares.tcl``) marks them
+dont_touch before the build, in the way that the clock gates are kept,
+and then runs 1.0's script unchanged. Each tie cell therefore drives one gate of the
+``ID`` read. The island stage marks them dont_touch in the layout too,
+so timing repair does not replace them, and the placer puts each beside
+its load (at most 8.1 um away at placement).
+
+A bit is changed by a metal edit. The wire of the bit's net is cut from
+its tie cell's output, and the net is joined to a tie cell of the other
+value nearby. That is one of the ``ID`` ties of the other value, since
+all 16 lie beside the ``ID`` read, or the spare tie cell of the nearest
+island. The old tie cell stays in place with its output open. Only
+metal and via layers change.
+
+17.4 Metal-only ECOs
+--------------------
+
+A later fix of 2.3 starts from a copy of 2.3's final routed database.
+It takes the spares that it needs by name from the nearest island, cuts
+and reconnects nets, and routes only the changed nets, while every other
+wire stays. Its sign-off's ``[frozen]`` table keeps ``placement`` and
+``base_layers``, with the outline, pins and pin order, which shows that
+only metal changed. The spares that it used are recorded in its run
+record.
+
+The ``frozen`` check fails every name in ``frozen.except`` that matches
+no change, and a spare that keeps its master and place shows no change.
+The except list of such an ECO therefore names only changes that the
+check prints, for example a spare flop hooked to another clock-tree leaf
+where the clock tree is kept as well, or a cell that the check counts as
+added or removed. It never lists the spares used (design review DR-P1).
+No metal-only ECO of 2.3 has been run yet.
+
+17.5 Scan
+---------
+
+Section 11 holds for 2.3 with one exception. Every flop except the spare
+flops is a scan flop, in eight chains of nearly equal length. The spare
+flops are ``sg13g2_sdfrbp_1``, which no design register maps to, and
+2.3's settings leave that cell out of the scan flops, so the stitch
+leaves them off the chains. The 6,427 scan flops form three chains of
+804 and five of 803, with two lockup latches. The three flops of the
+settle chain (``u_cdc_status.settle[0]`` to ``[2]``), which 2.2 left
+without scan, are on chain 7 (design review DR-P2).
+
+17.6 Layout
+-----------
+
+2.3 is laid out afresh by 2.1's stage scripts, from floorplan to the
+scripted ECO stage and GDS, with a make include (``spares/spares.mk``)
+and settings (``spares/flow/settings.tcl``, read after 2.1's) of its
+own. Two stages are its own as well, the island stage and a global
+placement stage that starts from the island stage's database
+(``spares/flow/islands.tcl`` and ``spares/flow/place.tcl``). No file of
+2.1 or 2.2 changes. The build folder is ``build/bintan_spares``, and no
+timing exception is added beyond 2.2's.
+
+The project's spare-plan check (``spares/scripts/check_spares.py``,
+``make spares-check-plan`` and ``make spares-check-plan-final``) holds
+the placed and the final layout to the plan. It fails on any of the
+following:
+
+* an island whose count or kind of cells differs from the plan,
+* a spare that is not fixed,
+* a spare input that is not tied to a tie cell of its own island, or a
+  tie cell with more than eight loads,
+* a spare output that drives a net,
+* a spare on a scan chain, or any other scan flop on no chain,
+* a register farther than 220 um from a spare of any kind,
+* an ``ID`` tie cell that is missing or does not have exactly one load.
+
+The check is seen to fail on a copy of the placed layout with island
+``spare_3_2`` removed (``make spares-check-plan-bad``).
+
+17.7 Figures for verification
+-----------------------------
+
+2.3 is judged by the locked bench, whose copy is 2.2's and expects
+``ID`` 0x42530102, and by 2.2's snapshot-hold bench as an added bench,
+on the RTL, the synthesized netlist and the final netlist. Their figures
+are those of section 16.7: 64 windows per microsecond and no overrun in
+the workload run, every case of the snapshot-hold bench, and the
+coverage and mutation figures of section 12 on 2.3's RTL. The
+four-state reset bench runs on the same RTL and netlists. The sign-off
+configuration (``signoff/bintan_spares.toml``) includes 2.1's locked
+limits (``signoff/bintan_gated.limits.toml``) and a ``[frozen]`` table
+from 2.2's final layout that keeps the outline, pins and pin order.
+
+The project's own checks run on 2.3's layout and RTL (``make
+spares-own-checks``): the floorplan check with the starting utilization
+recorded and the chains within one flop, the drop-in check against the
+outlines of 2.0, 2.1 and 2.2, the spare-plan check of section 17.6, scan
+shift through all eight chains, four-state reset, decision latency,
+register-file metrics, the plain SDC read back, and the abstract against
+the layout and against the abstracts of 2.2, 2.1 and 2.0.
+
+17.8 Builds of 1.0 to 2.2
+-------------------------
+
+Every input of a 1.0, 2.0, 2.1 or 2.2 stage stays byte-identical. 2.3
+has its own patch, settings, island and placement stages, stage
+wrapper, make includes, design description and input list
+(``spares/``), as well as its own synthesis script, sign-off
+configuration, frozen table, feed points and build folder. It runs the
+other stages from 2.1's scripts through its stage wrapper
+(``spares/flow/stage.tcl``). ``make check-inputs-2.2`` compares every
+input of a 2.2 stage with the SHA-256 that it had at 2.2's
+release commit ``ce0ecb0`` (``spares/inputs_2.2.sha256``), and fails on
+any difference, missing file or new input. ``make check-inputs-2.2-bad``
+sees it fail on a changed 2.2 patch stage. Both run in CI with those of
+1.0, 2.0 and 2.1.
