@@ -26,9 +26,11 @@ spares-all: spares-eco $(SPR_SOURCES)
 # Views
 # ----------------------------------------------------------------------
 # Written as 1.1's to 2.2's are, by the rules of eco/views.mk pointed at
-# 2.3's layout, sign-off extraction and folder. The sub-make leaves out
-# this include's own rules for the same files.
-SPR_VIEW_VARS := ECO_FINAL=$(SPR_FINAL) ECO_SIGNOFF_OUT=$(SPR_SIGNOFF_RC) ECO_VIEWS=$(SPR_VIEWS) SPR_SUBMAKE=1
+# 2.3's layout, sign-off extraction and folder, through 2.3's view script
+# with its larger model margin. The sub-make leaves out this include's
+# own rules for the same files.
+SPR_VIEW_VARS := ECO_FINAL=$(SPR_FINAL) ECO_SIGNOFF_OUT=$(SPR_SIGNOFF_RC) ECO_VIEWS=$(SPR_VIEWS) SPR_SUBMAKE=1 \
+                 ECO_VIEW_SCRIPT=$(SPR_FLOW)/views.tcl
 
 spares-views: $(SPR_FINAL).gds
 	$(MAKE) $(SPR_VIEW_LIBS) $(SPR_VIEW_SPEFS) eco-views-check $(SPR_VIEW_VARS)

@@ -95,9 +95,10 @@ set island_height [expr {2 * $row_height}]
 # ----------------------------------------------------------------------
 # Island places
 # ----------------------------------------------------------------------
-# Each island is centred on its grid point, on a row pair and the site
-# grid; one that meets a macro or a blockage moves to the nearest free
-# place, searched outward in steps of two rows and 10 um
+# Each island is centred on its grid point, on two adjacent rows and
+# the site grid; one that meets a macro, a blockage or another island
+# moves to the nearest free place, searched outward in steps of one row
+# and 10 um
 proc snap_x {x} {
     global row_x0 site_width
     return [expr {$row_x0 + (($x - $row_x0) / $site_width) * $site_width}]
