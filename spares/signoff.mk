@@ -125,9 +125,15 @@ spares-check-plan-final: $(SPR_FINAL).odb
 SPR_SCAN_MAP   := $(SPR_SIM_DIR)/scan_chain_map.svh
 SPR_SCAN_BENCH := $(SIM_TOP) scan_shift_tb tb/scan_shift_tb.sv +incdir+$(SPR_SIM_DIR) $(SIM_MODELS)
 
-$(SPR_SCAN_MAP): $(SPR_FINAL).odb scripts/scan_map.py
+# The map is checked against a copy of the netlist without the spare
+# cells, whose scan flops stay off the chains; the bench runs the whole
+# netlist
+SPR_NO_SPARES := $(SPR_SIM_DIR)/without_spares.v
+
+$(SPR_SCAN_MAP): $(SPR_FINAL).odb scripts/scan_map.py spares/scripts/drop_spares.py
 	@mkdir -p $(@D)
-	python3 scripts/scan_map.py $(SPR_BUILD)/scan_chains.txt --netlist $(SPR_FINAL).v --out $@
+	python3 spares/scripts/drop_spares.py $(SPR_FINAL).v --prefix spare_ --out $(SPR_NO_SPARES)
+	python3 scripts/scan_map.py $(SPR_BUILD)/scan_chains.txt --netlist $(SPR_NO_SPARES) --out $@
 
 spares-scan-shift: $(SPR_SCAN_MAP)
 	$(call simulate,spares_scan_shift,$(SPR_SCAN_BENCH) $(SPR_FINAL).v)
