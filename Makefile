@@ -622,3 +622,4 @@ include gated_eco/formal.mk
 # ----------------------------------------------------------------------
 include spares/spares.mk
 include spares/signoff.mk
+include spares/formal.mk
