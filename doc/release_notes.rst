@@ -7,7 +7,128 @@
 Release Notes, bintan
 =====================
 
-1. Release 2.2
+1. Release 2.3
+==============
+
+Release 2.3 of ``bintan`` is release 2.2's function on a base that takes
+later fixes in metal alone, for the tape-out of the same spin. It is a
+fresh layout by 2.1's stage scripts in 2.0's outline, with 48 islands of
+spare cells placed and fixed before global placement, the low half of
+``ID`` driven by kit tie cells that a metal edit can rewire, and the
+settle chain's three flops on the scan chains (specification section
+17, integration notes section 13). It is a drop-in for 2.0 to 2.2: the
+ports, registers, clocks, modes, resets, die, pins, pin order, macro
+places, supply straps and every limit of 2.2 stay, the power goal
+included, and ``ID`` reads 0x42530102. The whole sign-off of
+``signoff/bintan_spares.toml`` (run 041, on commit ``1004e16``) ended
+in SIGNOFF OPEN: every check passed at both corners in ``func`` and
+``shift``, and the mutation check's 'all' class stays open on a tool row
+like 2.2's (section 1.4). Release 2.3 is therefore not signed off.
+
+1.1 Changes
+-----------
+
+The changes against 2.2 are given in the following list.
+
+* **ID from tie cells.** ``spares/06_id_tie.patch`` adds the wrapper
+  ``id_tie`` and takes ``ID[15:0]`` from it, one ``sg13g2_tielo`` or
+  ``sg13g2_tiehi`` a bit. 2.3's synthesis script keeps the 16 cells, and
+  the island stage holds them against timing repair; each drives one
+  gate of the ``ID`` read, at most 5.7 um away in the final layout.
+* **Spare islands.** 48 islands on an 8 by 6 grid, each of 19 spares and
+  six tie cells that hold their inputs, 1,200 cells and 16,199 um2 in
+  all, placed and fixed after the power grid (``spares/flow/islands.tcl``).
+  Every register lies within 207.8 um of a spare of each kind, against
+  the plan's 220 um.
+* **Scan.** Every flop but the 96 spare flops is on the eight chains,
+  three of 804 flops and five of 803; the settle flops are on chain 7.
+* **Layout.** 2.3 has its own make include, settings read after 2.1's,
+  global placement stage and view script; every file of 2.1 and 2.2 is
+  unchanged, and CI holds 2.2's stage inputs to its release commit
+  ``ce0ecb0``.
+* **Views.** The model margin is 25 ps at the slow and typical corners,
+  against 10 ps in 1.1 to 2.2, since with 10 ps one early
+  clock-to-output arc of ``ahb_hrdata[1]`` read 12.5 ps later than flat
+  timing on 2.3's layout (``spares/flow/views.tcl``).
+
+1.2 Figures
+-----------
+
+The sign-off figures of 2.3 (run 041) beside 2.2's (run 037) are given
+in the following table.
+
+============================  ===================  ===================
+Figure                        2.2 (run 037)        2.3 (run 041)
+============================  ===================  ===================
+Verdict                       SIGNOFF OPEN         SIGNOFF OPEN
+Power, workload run           22.94 mW             24.05 mW
+Setup slack, slow             +0.625 ns            +0.508 ns
+Hold slack, worst             +0.042 ns            +0.079 ns
+Cells, synthesized            39,261               39,257
+Cell area, placed             815,424 um2          836,957 um2
+Placed utilization            72.95%               74.14%
+Wire length                   2,721,140 um         2,808,830 um
+Timing exceptions             14                   14
+Mutants, class 'all'          24 of 30             25 of 30
+Coverage, lines and branches  99.2%, 98.8%         99.2%, 98.8%
+Global route, derated         2.1's three edges    42 edges, one track
+                                                   over, free tracks
+Detailed route                0 violations         0 violations
+============================  ===================  ===================
+
+The worst setup path of 2.3 is the core reset's recovery into the
+register file, through the reset buffers of timing repair. 2.3's power is
+1.11 mW over 2.2's, from the 96 spare flops on the ``clk`` tree and the
+new tree. The placed utilization rises by 1.19 points from 2.2's final
+layout, and the spares are 1.9% of the 49,048 placed cells. The project's
+own checks passed on 2.3's layout (run 040): the drop-in check against
+the outlines of 2.0, 2.1 and 2.2, the abstract against the layout and
+against 2.2's, 2.1's and 2.0's abstracts, the scan shift through every
+chain, the four-state reset on the RTL, the synthesized and the final
+netlists, the decision latency, the register file's metrics (150,980 um2,
+longest read-port net 703 um), the spare-plan check on the placed and
+final layouts, the plain SDC read back, the views against flat timing and
+the snapshot-hold bench on the RTL and both netlists, each with its bad
+case where it has one. The equivalence proof of the placed netlist ended
+EQUIVALENT.
+
+1.3 Errata
+----------
+
+2.3 shares 2.2's errata status: errata 1 and 2 of 1.0 do not apply, and
+errata 3 and 4 of 1.0 to 2.1 are fixed.
+
+1.4 Open and Weak Items
+-----------------------
+
+The following items are open or weak in release 2.3. The items of 2.2
+(section 2.4) on the density rules, the static drop and glitch power
+hold for 2.3 as well.
+
+* **Mutation check, tool row.** The class 'all' stops at 25 of 30
+  against 26. Its five survivors, 6, 17, 20, 28 and 31, are 2.2's draw
+  in units that 2.3 leaves byte-identical to 2.2's, and none changes an
+  output. The check's 20 s proof leaves them undecided. The project's own
+  proofs of 2.2 on the same units stand in (run 037), and
+  ``make spares-mutant-proofs`` runs them again on 2.3's copy.
+* **Global route.** 42 gcell edges exceed the derated capacity by one
+  track each, all with free tracks, at the mouth of the pin channel
+  between the upper sample buffers, where the register file's cells reach
+  into the channel. A trial without islands gave 33 edges in the same
+  place, so the fresh placement of 2.3's netlist causes most of them and
+  the islands add the rest. Detailed routing ends with no violation.
+* **Setup slack.** The worst setup slack fell from 0.625 to 0.508 ns, on
+  the core reset's recovery path, which is shorter than the 0.55 ns that
+  the longest detour through a spare adds (specification section 17.2).
+  A fix on a path with less slack than its detour must take the
+  island's X4 inverter or buffer, or a nearer island.
+* **Spare-plan check after a metal edit.** The check holds each ``ID``
+  tie cell to one load, so the layout of a metal edit of ``ID`` would
+  fail it; such an ECO is checked by its own frozen table and run record.
+* **No metal-only ECO has been made yet**, so the frozen check of design
+  review DR-P1 has not run on one.
+
+2. Release 2.2
 ==============
 
 Release 2.2 of ``bintan`` is release 2.1 with errata 3 and 4 fixed, for
@@ -28,7 +149,7 @@ stages of ``gated_eco/flow/``. Its whole sign-off (run 037, on the
 design of the release commit) ended in SIGNOFF OPEN: every check passed
 at both corners in ``func`` and ``shift``, the ECO's goals and the
 ``frozen`` check included, and the mutation check's 'all' class stays
-open on the same tool row as 2.1's (section 1.4). Release 2.2 is
+open on the same tool row as 2.1's (section 2.4). Release 2.2 is
 therefore not signed off. The release run 038 on the release commit
 gave the same figures and SIGNOFF FAIL, because the release bars admit
 no open item. Run 039 rebuilt all five releases from a clean checkout
@@ -38,7 +159,7 @@ on their tool rows, each record 17 of 17, with five hand-off packages.
 The final DEFs of 2.2 and 2.1 were byte-identical to those of the
 working build.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes against 2.1 and their reasons are the following.
@@ -92,7 +213,7 @@ The changes against 2.1 and their reasons are the following.
   2.0. 2.1's flow to placement, early sign-off and equivalence proof
   stay in CI, since 2.2 is an ECO of 2.1's layout.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 Every sign-off figure of 2.2 beside 2.1's is given in run 037's record;
@@ -135,7 +256,7 @@ The cells that the ECO added are shown in the following figure.
 
    Cells added by the ECO of release 2.2
 
-1.3 Errata
+2.3 Errata
 ----------
 
 Errata 3 and 4 of the integration notes (sections 9.3 and 9.4), which
@@ -144,11 +265,11 @@ apply. Firmware that reads ``ID`` 0x42530102 may drop their
 workarounds. The handshake slip of DR-S4 was never released as an
 erratum: it lies in ``13d2b40`` alone, which this release replaces.
 
-1.4 Open and Weak Items
+2.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 2.2. The items of 2.1
-(section 2.4) on its three global-route edges in the die margin, the
+(section 3.4) on its three global-route edges in the die margin, the
 congestion map's count of Metal5 under supply shapes, the density rules,
 the static drop and the missing glitch power hold for 2.2 as well, since
 the ECO keeps 2.1's layout.
@@ -208,7 +329,7 @@ the ECO keeps 2.1's layout.
        (erratum 3); not run on 1.0 and 1.1
      - run 038
 
-2. Release 2.1
+3. Release 2.1
 ==============
 
 Release 2.1 of ``bintan`` is release 2.0 with clock gating by register
@@ -243,7 +364,7 @@ checkout of 2.2's release commit, it ended in SIGNOFF OPEN as in run
 bars, and it caught at most 25 of 30 (run 035), so 2.1's pending row
 stays.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes against 2.0 and their reasons are the following.
@@ -284,7 +405,7 @@ The changes against 2.0 and their reasons are the following.
   added bench of 2.1's configuration; the release's design files do not
   change.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The main sign-off figures of 2.1 beside those of 2.0 are given in the
@@ -341,7 +462,7 @@ following figure.
 
    Routed layout of release 2.1
 
-2.3 Errata
+3.3 Errata
 ----------
 
 2.1 shares 1.1's and 2.0's errata status: errata 1 and 2 of 1.0 do not
@@ -354,12 +475,12 @@ configuration snapshot is in flight leaves the core on its reset
 configuration until the registers are written again (section 9.4, run
 031). Both are fixed in 2.2.
 
-2.4 Open and Weak Items
+3.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 2.1. The items of 2.0
-(section 3.4) and those of 1.1 that concern its function and bench
-(section 4.4) hold for 2.1 as well.
+(section 4.4) and those of 1.1 that concern its function and bench
+(section 5.4) hold for 2.1 as well.
 
 .. list-table::
    :header-rows: 1
@@ -419,7 +540,7 @@ The following items are open or weak in release 2.1. The items of 2.0
        031)
      - specification section 15.9, run 030
 
-3. Release 2.0
+4. Release 2.0
 ==============
 
 Release 2.0 of ``bintan`` is the function of release 1.1 in a compact
@@ -440,7 +561,7 @@ checkout. Run 022 ended in SIGNOFF PASS at both corners in ``func`` and
 1.0's with the die-area goal at 1,900,000 um2. The die of 1,880,502 um2
 is that of the first outline tried.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes against 1.1 and their reasons are the following.
@@ -470,7 +591,7 @@ The changes against 1.1 and their reasons are the following.
   lock check for 1.0 and 1.1 (DR-C5). 1.0's and 1.1's other checks left
   CI with this release.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The main sign-off figures of 2.0 beside those of 1.1 are given in the
@@ -522,18 +643,18 @@ keep its outline and pins.
 
    Routed layout of release 2.0
 
-3.3 Errata
+4.3 Errata
 ----------
 
 2.0 shares 1.1's errata status: errata 1 and 2 of 1.0 do not apply,
 and errata 3 and 4, found after 2.0's release, do (integration notes,
 sections 9.3, 9.4 and 10.3; runs 030 and 031).
 
-3.4 Open and Weak Items
+4.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 2.0. The items of 1.1
-that concern its function, bench and mutants (section 4.4) hold for 2.0
+that concern its function, bench and mutants (section 5.4) hold for 2.0
 as well.
 
 .. list-table::
@@ -564,7 +685,7 @@ as well.
      - 0.192% on the block; the chip's share of the 3% adds
      - run 022
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 of ``bintan`` fixes the frequency loop of 1.0, which lost
@@ -586,7 +707,7 @@ kept. The RTL of 1.0 stays frozen at commit ``f0f1e3b``, and 1.1's
 change stands as patches in ``eco/`` (specification section 13). The
 block is flat, so its sign-off timing is flat timing.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes and their reasons are the following.
@@ -616,7 +737,7 @@ The RTL, model and bench changes stand as patches in ``eco/`` on the
 frozen 1.0 sources, and ``make eco-all`` lays them out on the 1.0
 database (run 018).
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The sign-off figures of 1.1 beside those of 1.0 are given in the
@@ -694,7 +815,7 @@ which kept their places, in the following figure.
 
    Cells added by the ECO of release 1.1
 
-4.3 Errata of 1.0
+5.3 Errata of 1.0
 -----------------
 
 Two errata of 1.0 are published in the integration notes, section 9.
@@ -713,7 +834,7 @@ that they hold the last snapshot (integration notes, section 9.3; run
 in flight leaves the core on its reset configuration (section 9.4; run
 031).
 
-4.4 Open and Weak Items
+5.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 1.1.
@@ -762,7 +883,7 @@ The following items are open or weak in release 1.1.
        cells
      - run 001
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 of ``bintan`` is the 32-channel O-QPSK DSSS despreader and
@@ -776,7 +897,7 @@ nothing pending. The reproduction of both from a clean checkout of the
 release commit, by ``make signoff`` and ``make handoff``, is recorded in
 run 016.
 
-5.1 Contents
+6.1 Contents
 ------------
 
 The release holds the RTL, the reference model and the testbench, the
@@ -801,7 +922,7 @@ Manifest                 SHA-256, make target and commit of every file
 Integration notes        ``doc/integration.rst``
 =======================  ===================================================
 
-5.2 Figures
+6.2 Figures
 -----------
 
 The main figures of the release are given in the following table, from
@@ -826,7 +947,7 @@ Global-route overflow       none                        none
 Clock insertion, slow       recorded                    2.56 ns
 ==========================  ==========================  ========================
 
-5.3 Changes since the Last Sign-off
+6.3 Changes since the Last Sign-off
 -----------------------------------
 
 The changes against run 009 are the following.
@@ -845,7 +966,7 @@ The changes against run 009 are the following.
   with its pins open to the chip, Liberty and SPEF at the sign-off
   corners' capacitance, timing reports and the package with its manifest.
 
-5.4 Open and Weak Items
+6.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in this release, each with its

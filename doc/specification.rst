@@ -1719,8 +1719,11 @@ centre lies less than half the island's width and half a row from the
 island's centre. Every register is therefore within 220 um of a spare
 of each kind, and the longest detour of 440 um adds 0.55 ns. This is
 less than the worst setup slack of 0.625 ns with which 2.2 signs off at
-the slow corner (run 037). A path with less slack than its detour takes
-the X4 inverter or buffer of the island. The derivation does not cover
+the slow corner (run 037), and more than 2.3's worst of 0.508 ns (run
+041), which lies on the core reset's recovery path into the register
+file, a reset tree that a fix of the function does not touch. A path
+with less slack than its detour takes the X4 inverter or buffer of the
+island, or a nearer island. The derivation does not cover
 the moved islands, so the spare-plan check (section 17.6) holds every
 register within 220 um of each kind in the placed and the final layout.
 Its figures for the final layout are given in the release notes.
@@ -1728,8 +1731,8 @@ Its figures for the final layout are given in the release notes.
 The 48 islands hold 912 spares and 288 input ties, 1,200 cells of
 16,199 um2. At the island stage they raise the standard-cell density
 over the core free of macros from 55.90% to 57.14%, before the clock
-tree and repair. The spares are 1.9% of the placed cells (912 of about
-47,000).
+tree and repair. The spares are 1.9% of the 49,048 placed cells of the
+final layout (run 040).
 
 Every cell of an island is named after its column and row. A spare is
 ``spare_<column>_<row>_<cell>_<n>`` (``spare_3_2_nand2_1_0``), and the

@@ -418,3 +418,23 @@ run 004 was overwritten before its overflow was read.
      - 0
      - 815,424
      - 1.0, 1.1 and 2.0 SIGNOFF PASS, 2.1 and 2.2 SIGNOFF OPEN on their tool rows, records 17 of 17 each; own checks pass with 30 bad cases failing; five packages written
+   * - 040
+     - ``454d02a`` to ``692834b``
+     - 2.3 fresh layout with spare islands, own checks, whole sign-off
+     - +0.508
+     - 0
+     - +0.079
+     - 42 (free tracks)
+     - 0
+     - 836,957
+     - SIGNOFF FAIL on the mutation check alone, before its pending row; spare-plan check passes, fails with an island removed; own checks pass
+   * - 041
+     - ``1004e16``
+     - 2.3 whole sign-off with ``--record``
+     - +0.508
+     - 0
+     - +0.079
+     - 42 (free tracks)
+     - 0
+     - 836,957
+     - SIGNOFF OPEN on the tool row of the mutation check (25 of 30)

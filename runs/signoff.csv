@@ -74,3 +74,18 @@ bintan_gated_eco,setup_slack_ns,0.624553
 bintan_gated_eco,synth_cells,39261
 bintan_gated_eco,timed_endpoints,39525
 bintan_gated_eco,wire_length_um,2.72114e+06
+bintan_spares,bench_overruns,0
+bintan_spares,bench_windows_per_us,64
+bintan_spares,cell_area_um2,836957
+bintan_spares,core_area_um2,1.81044e+06
+bintan_spares,die_area_um2,1.8805e+06
+bintan_spares,excepted_endpoints,738
+bintan_spares,exceptions,14
+bintan_spares,hold_slack_ns,0.078506
+bintan_spares,max_delays_ns,58.333
+bintan_spares,period_ns,8.333
+bintan_spares,power_mw,24.0499
+bintan_spares,setup_slack_ns,0.508134
+bintan_spares,synth_cells,39257
+bintan_spares,timed_endpoints,39537
+bintan_spares,wire_length_um,2.80883e+06

@@ -15,43 +15,44 @@ design is one flat IHP SG13G2 block, `bintan`, closed at 120 MHz on the
 core clock and 50 MHz on the fabric clock, with six SRAMs and its
 configuration and status registers on AHB-Lite. Releases 1.0, 1.1 and
 2.0 are signed off in both modes at the slow and fast corners, and
-releases 2.1 and 2.2 are not, because the mutation check stays open on a
-tool row (section 3).
+releases 2.1, 2.2 and 2.3 are not, because the mutation check stays open
+on a tool row (section 3). Release 2.3, the latest, carries 2.2's
+function on a base with spare cells and a metal-programmable `ID`.
 
-<img src="doc/bintan_gated_eco_layout.png" alt="Routed layout of bintan, release 2.2" width="400">
+<img src="doc/bintan_spares_layout.png" alt="Routed layout of bintan, release 2.3" width="400">
 
-The figures below come from release 2.2's commit `ce0ecb0` (runs 037 to 039) and release 1.0's design commit `ad978a9` (run 014).
+The figures below come from release 2.3's commits `454d02a` to `1004e16` (runs 040 and 041) and release 1.0's design commit `ad978a9` (run 014).
 
 ## 1. Targets and Results
 
 The targets of the specification and the results of release 1.0, the
-first signed-off release, and of release 2.2, the latest, are given in
+first signed-off release, and of release 2.3, the latest, are given in
 the following table. Every figure names the run that made it. The table
 of runs is `runs/README.rst`, and the sign-off's own figures are in
 `runs/signoff.csv`.
 
-| Item | Target | 1.0 (run 014) | 2.2 (run 037) |
+| Item | Target | 1.0 (run 014) | 2.3 (runs 040, 041) |
 |---|---|---|---|
-| Core clock `clk` | 120 MHz at slow, 1.08 V, 125 C, 5% OCV, 250 ps | setup slack +0.816 ns (run 014) | setup slack +0.625 ns, 0.62455 ns on 2.1's path (run 037) |
-| Hold, both corners | 50 ps uncertainty | +0.072 ns worst, fast (run 014) | +0.042 ns worst, fast (run 037) |
-| Fabric clock `hclk` | 50 MHz, asynchronous, 600 ps | met, crossings bounded and listed (run 014) | met, insertion 1.160 ns (run 037) |
-| Scan shift | 20 MHz, eight chains, clock gating | chains of 780 and 781 flops flushed (run 014) | 2.1's chains flushed, every gate open (run 037) |
-| Port budgets | streams 3.3 / 4.2 ns, AHB 9 ns | met, port skew 148 ps (run 014) | met, port skew 276 ps in both modes (run 037) |
-| Clock tree | recorded | skew 0.226 ns, insertion 2.558 ns (run 014) | skew 0.354 ns, insertion 2.379 ns, 2.1's tree with three more sinks on one leaf (run 037) |
+| Core clock `clk` | 120 MHz at slow, 1.08 V, 125 C, 5% OCV, 250 ps | setup slack +0.816 ns (run 014) | setup slack +0.508 ns, on the core reset's recovery path (run 041) |
+| Hold, both corners | 50 ps uncertainty | +0.072 ns worst, fast (run 014) | +0.079 ns worst, fast (run 041) |
+| Fabric clock `hclk` | 50 MHz, asynchronous, 600 ps | met, crossings bounded and listed (run 014) | met, insertion 1.249 ns (run 041) |
+| Scan shift | 20 MHz, eight chains, clock gating | chains of 780 and 781 flops flushed (run 014) | chains of 803 and 804 flops flushed, settle flops on chain 7, spare flops on none (run 040) |
+| Port budgets | streams 3.3 / 4.2 ns, AHB 9 ns | met, port skew 148 ps (run 014) | met, port skew 193 ps in both modes (run 041) |
+| Clock tree | recorded | skew 0.226 ns, insertion 2.558 ns (run 014) | skew 0.300 ns, insertion 2.140 ns, 96 spare flops among the sinks (run 041) |
 | Frequency loop | every frame from amplitude 50 to 127, 40 kHz, sigma 6 | 9.0% of frames lost at full scale (run 013) | none lost from 40 to 127 at sigma 2 or from 50 to 127 at sigma 6, 1.1's function (run 017) |
-| Throughput | 64 windows/us, no overrun | 64.00 windows/us, 0 overruns (run 014) | 64.00 windows/us, 0 overruns (run 037) |
-| Decision latency | at most 12 cycles without contention | 11 cycles, `make latency` on the RTL (run 014) | 11 cycles (run 037) |
-| Outline | 1.0: fixed die 1,792.32 x 1,285.20 um, 56% starting utilization. From 2.0: at most 1,900,000 um2, 1.4:1, 70% within one point | 56.01% starting, 59.0% placed (run 014) | 2.0's die of 1,620.48 x 1,160.46 um and pins, 2.1's placement, 72.9% placed (run 037) |
-| Cells | planned 42,000 for four lanes (size check allows 1.5 times, 63,000) | 42,431 synthesized (run 014) | ECO of 2.1 with 77 added, 2 removed, none moved or resized, 168 nets rerouted (run 037) |
-| SRAMs | 4 x 512x32, 2 x 256x64 | 505,241 um2 of macros (run 014) | unchanged, 2.0's places (run 037) |
-| Static IR drop | 3% per rail | 0.138%, 1.66 mV (run 014) | 0.096%, 1.15 mV (run 037) |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met (run 014) | met (run 037) |
-| Global routing | no overflow at the adjusted capacity | no overflow (run 014) | no new overflow in the incremental route, 2.1's three edges stay (run 037) |
-| DRC, LVS, antennas | clean | clean (run 014), kit's extra rules clean (run 018) | clean (run 037), kit's extra rules clean (beside run 038) |
-| Coverage | 90% lines and branches | 99.9% lines, 99.3% branches (run 014) | 99.2% lines, 98.8% branches (run 037) |
-| Mutants | 85% of 30, 70% of 20 in control | 90%, 90% (run 014) | 80% (open on a tool row, own proofs stand in), 90% (run 037) |
-| Power | recorded, and from 2.1 at most 40.0 mW on the workload run | 47.1 mW on the workload run (run 014) | 22.94 mW on the workload run (run 037) |
-| Register file | placed area and longest read-port net | 151,417 um2, 738 um (run 014) | 150,760 um2, 404 um (run 037) |
+| Throughput | 64 windows/us, no overrun | 64.00 windows/us, 0 overruns (run 014) | 64.00 windows/us, 0 overruns (run 041) |
+| Decision latency | at most 12 cycles without contention | 11 cycles, `make latency` on the RTL (run 014) | 11 cycles (run 040) |
+| Outline | 1.0: fixed die 1,792.32 x 1,285.20 um, 56% starting utilization. From 2.0: at most 1,900,000 um2, 1.4:1, 70% within one point | 56.01% starting, 59.0% placed (run 014) | 2.0's die of 1,620.48 x 1,160.46 um and pins, 74.1% placed (run 041) |
+| Cells | planned 42,000 for four lanes (size check allows 1.5 times, 63,000) | 42,431 synthesized (run 014) | 39,257 synthesized; 1,200 spare cells placed, 49,048 placed in all (run 041) |
+| SRAMs | 4 x 512x32, 2 x 256x64 | 505,241 um2 of macros (run 014) | unchanged, 2.0's places (run 041) |
+| Static IR drop | 3% per rail | 0.138%, 1.66 mV (run 014) | 0.130%, 1.56 mV (run 041) |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met (run 014) | met (run 041) |
+| Global routing | no overflow at the adjusted capacity | no overflow (run 014) | 42 gcell edges one track over, all with free tracks, in the upper pin channel; detailed route clean (run 040) |
+| DRC, LVS, antennas | clean | clean (run 014), kit's extra rules clean (run 018) | clean (run 041); kit's extra rules not run yet |
+| Coverage | 90% lines and branches | 99.9% lines, 99.3% branches (run 014) | 99.2% lines, 98.8% branches (run 041) |
+| Mutants | 85% of 30, 70% of 20 in control | 90%, 90% (run 014) | 83.3% (open on a tool row, own proofs stand in), 90% (run 041) |
+| Power | recorded, and from 2.1 at most 40.0 mW on the workload run | 47.1 mW on the workload run (run 014) | 24.05 mW on the workload run (run 041) |
+| Register file | placed area and longest read-port net | 151,417 um2, 738 um (run 014) | 150,980 um2, 703 um (run 040) |
 
 ## 2. Releases
 
@@ -67,6 +68,7 @@ figures, errata and open items are given in the
 | 2.0 | `c9ad4b6`, design `41a3f33` | `signoff/bintan_compact.toml` | signed off, SIGNOFF PASS | 022 to 024 |
 | 2.1 | `b742158`, design `fcc28af` | `signoff/bintan_gated.toml` | not signed off, SIGNOFF OPEN on a tool row, SIGNOFF FAIL at the release bars | 026 to 029, 035, 039 |
 | 2.2 | `ce0ecb0` | `signoff/bintan_gated_eco.toml` | not signed off, SIGNOFF OPEN on a tool row, SIGNOFF FAIL at the release bars | 037 to 039 |
+| 2.3 | design `1004e16`, not yet released | `signoff/bintan_spares.toml` | not signed off, SIGNOFF OPEN on a tool row | 040, 041 |
 
 Release 2.2 was first released at commit `13d2b40` (runs 033 to 035).
 It was replaced by `ce0ecb0` after the project's formal model found a
@@ -78,10 +80,15 @@ A release with an open row in `signoff/pending` is not signed off. Only
 SIGNOFF PASS from the `signoff` command counts as signed off, and
 SIGNOFF OPEN does not. Every row of `signoff/pending` is given with its
 figure, bar and reason in the following table. No other row is pending,
-and 1.0, 1.1 and 2.0 have none.
+and 1.0, 1.1 and 2.0 have none. Release 2.3 also misses the target of no
+global-route overflow at the adjusted capacity (42 edges, one track
+each, with free tracks and a clean detailed route), and the kit's extra
+DRC rules have not run on its layout; these and the weak items of each
+release are listed in the release notes.
 
 | Item | Figure | Bar | Reason |
 |---|---|---|---|
+| `bintan_spares:mutants:all` | 25 of 30 caught (83.3%), by the locked bench alone and with the added snapshot-hold bench (runs 040 and 041, `signoff` 1.6d); survivors 6, 17, 20, 28 and 31, all changing no output | 26 of 30 (85%) | tool: the mutation check's own proof of unchanged outputs stops after 20 s of CPU, which patience does not extend, and leaves undecided five mutants of the 2.3 RTL that change no output of the block, 2.2's draw in units that 2.3 leaves byte-identical to 2.2's (17 and 31 drop the reset of registers that are written before they are read, 20 lets the unreachable mode code 7 match PHR_LO, 28 is 1.0's masked mutant of specification section 12.2, and 6 captures the status snapshot on every hclk cycle of a request, which the settle chain of the status request keeps from changing the status registers), so the class stops at 25 of 30 against 26 whatever the bench; the project's own proofs stand in: on those units make gated-eco-mutant-proofs proved 6, 7 and 31, 6 under the Interface document's reset widths and clock rates, 17 with scan_en low, and 20 and 28 only under stated assumptions on the neighbouring units (run 037), and make spares-mutant-proofs runs the same proofs on 2.3's copy |
 | `bintan_gated_eco:mutants:all` | 24 of 30 caught (80.0%), by the locked bench alone and with the added snapshot-hold bench (runs 037 to 039, `signoff` 1.6d); survivors 6, 7, 17, 20, 28 and 31, all changing no output; own proofs in runs 036 and 037 | 26 of 30 (85%) | tool: the mutation check's own proof of unchanged outputs stops after 20 s of CPU, which patience does not extend, and leaves undecided six mutants of the 2.2 RTL that change no output of the block, 2.1's draw (7, 17 and 31 drop the reset of registers that are written before they are read, 20 lets the unreachable mode code 7 match PHR_LO, 28 is 1.0's masked mutant of specification section 12.2, and 6 captures the status snapshot on every hclk cycle of a request, which changed the status registers only after the handshake slip that the settle chain of the status request now prevents), so the class cannot reach 26 of 30 whatever the bench; the project's own proofs stand in (make gated-eco-mutant-proofs: 6, 7 and 31 proved, 6 under the Interface document's reset widths and clock rates, 17 proved with scan_en low, 20 and 28 only under stated assumptions on the neighbouring units; run 037) |
 | `bintan_gated:mutants:all` | 24 of 30 caught (80.0%) by the locked bench in runs 026 to 029 and 25 of 30 (83.3%) with the added status-hold bench; in run 035 (`signoff` 1.6d) the check decided mutant 7, giving 25 of 30 by the locked bench, which binds at a release, and 26 of 30 with the added bench; in run 039 it left mutant 7 undecided again, 25 of 30 with the added bench | 26 of 30 (85%) | tool: the mutation check's own proof of unchanged outputs stops after 20 s of CPU, which patience does not extend, and leaves undecided five mutants of the 2.1 RTL that change no output of the block (7, 17 and 31 drop the reset of registers that are written before they are read, 20 lets the unreachable mode code 7 match PHR_LO, 28 is 1.0's masked mutant of specification section 12.2), so the class cannot reach 26 of 30 whatever the bench; the project's own proofs stand in (make gated-mutant-proofs: 7 and 31 proved, 17 proved with scan_en low, 20 and 28 only under stated assumptions on the neighbouring units); the sixth survivor of the locked bench, 6, does change the status registers when the core reset is asserted alone during a status capture, and the added bench status_hold_tb catches it, which the check counts except at a release (25 of 30) |
 
@@ -101,14 +108,17 @@ table.
 | `make all` | release 1.0 from synthesis to its routed ECO database, GDS and hand-off views |
 | `make compact-all`, `make gated-all` | release 2.0 and release 2.1 from synthesis to the routed database, GDS and feed points |
 | `make gated-eco-all` | release 2.2: its sources and synthesis, the ECO stages on 2.1's final database, GDS, frozen table and feed points |
+| `make spares-all` | release 2.3: its sources and synthesis, the island stage and 2.1's stages in 2.0's outline, GDS and feed points |
+| `make spares-check-plan` | the spare-plan check of 2.3's placed layout (`-final` for the final one), and `make spares-check-plan-bad`, which passes only if the check fails with island `spare_3_2` removed |
 | `make signoff` | every release from a clean checkout, each with its whole sign-off run and the project's own checks |
-| `make release` | release 2.2 with the release bars, its own checks and hand-off package (`make release-2.1`, `make release-2.0`, `make release-1.1` and `make release-1.0` for the earlier releases) |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, plain SDC, DEF, timing reports, sign-off report and manifest of each release, in `build/handoff/` (1.0), `build/handoff_eco/` (1.1), `build/handoff_compact/` (2.0), `build/handoff_gated/` (2.1) and `build/handoff_gated_eco/` (2.2) |
-| `make check-inputs-1.0` | every input of a 1.0 stage against 1.0's design commit (`make check-inputs-2.0` and `make check-inputs-2.1` for 2.0's and 2.1's) |
+| `make release` | release 2.3 with the release bars, its own checks and hand-off package (`make release-2.2` to `make release-1.0` for the earlier releases) |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, plain SDC, DEF, timing reports, sign-off report and manifest of each release, in `build/handoff/` (1.0), `build/handoff_eco/` (1.1), `build/handoff_compact/` (2.0), `build/handoff_gated/` (2.1), `build/handoff_gated_eco/` (2.2) and `build/handoff_spares/` (2.3) |
+| `make check-inputs-1.0` | every input of a 1.0 stage against 1.0's design commit (`make check-inputs-2.0`, `-2.1` and `-2.2` for 2.0's, 2.1's and 2.2's) |
 | `make gated-eco-snapshot-hold` | the snapshot-hold bench on 2.2's RTL (`-netlist` for the ECO's netlist), and `make gated-eco-on-2.1`, `-1.1` and `-1.0` on the earlier releases, where four cases fail (errata 3 and 4, listed misses) |
 | `make gated-eco-slip-bad` | the `slip` case on a copy of 2.2's RTL without the settle chain, which passes only if the case fails there |
 | `make gated-eco-handshake-proof` | the proof of the status crossing's `snapshot_held` under the Interface timing, and its counterexample without the settle chain (about 22 minutes) |
-| `make gated-eco-mutant-proofs`, `make gated-mutant-proofs` | the project's own proofs that the surviving mutants of 2.2 and of 2.1 change no output |
+| `make spares-mutant-proofs`, `make gated-eco-mutant-proofs`, `make gated-mutant-proofs` | the project's own proofs that the surviving mutants of 2.3, 2.2 and 2.1 change no output |
+| `make spares-reach` | the delay that a detour through an X1 spare adds at the slow corner, from which the island pitch is derived |
 | `make gated-status-window` | the status-hold bench with core resets ahead of a status capture, which fails on the RTL of 1.0 to 2.1 (erratum 3, a listed miss), and `make gated-status-window-held` passes on a copy whose snapshot keeps its value through the core reset |
 | `make timing` | timing reports of every mode and corner from the hand-off views |
 | `make views-commit` | copies the rebuilt abstract and Liberty views into `views/` |
@@ -117,17 +127,19 @@ table.
 ## 5. Continuous Integration
 
 `.ci/run` installs the packages it needs, checks the machine's tools and
-runs `make test`. Its 25 steps took 12 minutes on commit `65037cb` from
-a clean clone with an empty `HOME`, on a machine shared with run 039.
-The commits after it change only documents and run records. The steps
-are the following:
+runs `make test`. Its 28 steps took 17.5 minutes on commit `1004e16`
+from a clean clone with an empty `HOME`, on a machine shared with run
+041 and the project's mutant proofs. With release 2.3, CI moved its
+lock, design, bench, coverage and mutation runs and its flow through
+placement from 2.2 and 2.1 to 2.3, and added the check of 2.2's stage
+inputs. The steps are the following:
 
 - the unit benches and their fault cases
-- the checks that every input of a 1.0, a 2.0 and a 2.1 stage equals its design commit's, each with its bad case, and the lock check of the 1.0, 1.1, 2.0 and 2.1 configurations
-- 2.2's lock, design, bench with the snapshot-hold bench, coverage and mutants
-- four-state reset of 2.2's RTL and synthesized netlist with a watch on every gate, and the unknown gate enable and bad reset cases
-- the 1 ns core resets, which the RTL assertion must catch without the settle chain and which 2.2's RTL must hold, and the `slip` case, which must fail without the chain
-- 2.1's flow to placement as the ECO's base, with its constraint, floorplan, drop-in and scan checks, the moved-pin case, the equivalence proof of its placed netlist and the early sign-off of its placed database
+- the checks that every input of a 1.0, 2.0, 2.1 and 2.2 stage equals its design or release commit's, each with its bad case, and the lock check of the 1.0, 1.1, 2.0, 2.1 and 2.2 configurations
+- 2.3's lock, design, bench with the snapshot-hold bench, coverage and mutants
+- 2.3's flow to placement with its constraint, floorplan, drop-in, scan and spare-plan checks, the moved-pin and removed-island cases, the equivalence proof of its placed netlist and the early sign-off of its placed database
+- four-state reset of 2.3's RTL and synthesized netlist with a watch on every gate, and the unknown gate enable and bad reset cases
+- the snapshot-hold bench on 2.3's RTL, the 1 ns core resets, which the RTL assertion must catch without the settle chain and which 2.2's RTL must hold, and the `slip` case, which must fail without the chain
 - the bad floorplan and bad constraint cases
 
 2.2's ECO stages need 2.1's routed database, so they run in
@@ -152,5 +164,6 @@ The folders of the repository are listed in the following table.
 | `compact/` | release 2.0: settings, layout constraints, tree stage, make includes, committed views, the list of 1.0's stage inputs |
 | `gated/` | release 2.1: clock-gating patch, settings, layout constraints, tree stage, make includes, committed views, 2.0's outline and stage inputs, bench additions, mutant proofs |
 | `gated_eco/` | release 2.2: snapshot patch, the ECO's stage scripts, edit finder, frozen table writer, make includes, snapshot-hold bench, committed views, 2.1's outline and stage inputs |
+| `spares/` | release 2.3: `ID` patch, settings, island and placement stages, view script, spare-plan check, make includes, committed views, 2.2's outline and stage inputs |
 | `doc/` | specification, interface, microarchitecture, integration notes, design review, release notes and their pictures |
 | `runs/` | the table of runs and a record of each run that decided something |
