@@ -766,8 +766,16 @@ Pins               inputs tied (the flops' ``RESET_B`` high, every other
 Islands away from the SRAMs stand on or near their grid points. Those
 of columns 0 and 1 in rows 0, 1, 4 and 5 stand between the sample
 buffers or east of their column, and those of rows 0 and 5 in columns 2
-to 5 stand about 38 um off the context banks. The spare cells are found in the DEF
-and the netlist by name (``spare_*``).
+to 5 stand about 38 um off the context banks, as the following figure
+shows. The spare cells are found in the DEF and the netlist by name
+(``spare_*``). Their flops are sinks of the ``clk`` tree, so they add
+0.73 mW of clock power on the workload run (run 041).
+
+.. figure:: bintan_spares_islands.png
+   :width: 100%
+
+   Spare islands of release 2.3 over the design's cells, final layout
+   (``make spares-pictures``).
 
 13.3 Changes in metal
 ---------------------

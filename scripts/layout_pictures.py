@@ -2,10 +2,11 @@
 # layout_pictures.py
 # Annotated layout and unit pictures of the routed block
 # ----------------------------------------------------------------------
-# Run as: klayout -zz -r scripts/layout_pictures.py -rd kind=layout|units|eco
+# Run as: klayout -zz -r scripts/layout_pictures.py -rd kind=layout|units|eco|spares
 #         -rd def_file=D -rd lefs="L1 L2" -rd out=PNG
 #         [-rd gds=G]                       for kind=layout
 #         [-rd start=D]                     for kind=eco, the layout before it
+#         [-rd prefix=P]                    for kind=spares, the spare cells' names
 #         [-rd scale=UM_PER_PIXEL]
 import re
 import sys
@@ -414,10 +415,13 @@ def units_picture():
 # ----------------------------------------------------------------------
 # Cells of an ECO
 # ----------------------------------------------------------------------
-def eco_picture():
+def eco_picture(spares=None):
     sizes = read_sizes(lefs.split())
     design = read_def(def_file, with_nets=False)
-    before = read_def(start, with_nets=False)["components"]
+    if spares is None:
+        before = read_def(start, with_nets=False)["components"]
+    else:
+        before = {name for name in design["components"] if not name.startswith(spares)}
 
     layout = pya.Layout()
     layout.dbu = 0.001
@@ -448,8 +452,11 @@ def eco_picture():
     swatch = 24.0
     texts = picture.layer(95, 0xffffff)
     y = die[3] - 40
-    picture.text(texts, "Standard cells of the ECO", legend_x, y, height=16)
-    for label, target in (("Added by the ECO", added), ("Kept in place", kept), ("SRAM macro", macro_fill)):
+    labels = ("Standard cells of the ECO", "Added by the ECO", "Kept in place")
+    if spares is not None:
+        labels = ("Spare cells", "Spare islands", "Design cells")
+    picture.text(texts, labels[0], legend_x, y, height=16)
+    for label, target in ((labels[1], added), (labels[2], kept), ("SRAM macro", macro_fill)):
         y -= 40.0
         target.insert(pya.DBox(legend_x, y - swatch / 2, legend_x + swatch, y + swatch / 2))
         picture.text(texts, label, legend_x + swatch + 12, y)
@@ -467,6 +474,8 @@ elif kind == "units":
     units_picture()
 elif kind == "eco":
     eco_picture()
+elif kind == "spares":
+    eco_picture(spares=globals().get("prefix", "spare_"))
 else:
     print(f"unknown picture kind {kind}")
     sys.exit(1)

@@ -283,7 +283,8 @@ spares-handoff: $(SPR_SIGNOFF_DIR)/report.json
 # demand over capacity of its global route, whole die
 SPR_CONGESTION_REPORT := $(SPR_BUILD)/reports/5_1_congestion_incremental.rpt
 
-spares-pictures: doc/$(SPR_DESIGN)_layout.png doc/$(SPR_DESIGN)_units.png $(SPR_BUILD)/pictures/congestion.png
+spares-pictures: doc/$(SPR_DESIGN)_layout.png doc/$(SPR_DESIGN)_units.png doc/$(SPR_DESIGN)_islands.png \
+                 $(SPR_BUILD)/pictures/congestion.png
 
 doc/$(SPR_DESIGN)_layout.png: $(SPR_FINAL).gds scripts/layout_pictures.py
 	$(SPR_RUN) 9_picture_layout $(KLAYOUT) -r scripts/layout_pictures.py -rd kind=layout \
@@ -292,6 +293,11 @@ doc/$(SPR_DESIGN)_layout.png: $(SPR_FINAL).gds scripts/layout_pictures.py
 doc/$(SPR_DESIGN)_units.png: $(SPR_FINAL).odb scripts/layout_pictures.py
 	$(SPR_RUN) 9_picture_units $(KLAYOUT) -r scripts/layout_pictures.py -rd kind=units \
 	    -rd def_file=$(SPR_FINAL).def -rd lefs="$(LEFS)" -rd out=$@
+
+# The spare islands over the design's cells of the final layout
+doc/$(SPR_DESIGN)_islands.png: $(SPR_FINAL).odb scripts/layout_pictures.py
+	$(SPR_RUN) 9_picture_islands $(KLAYOUT) -r scripts/layout_pictures.py -rd kind=spares \
+	    -rd def_file=$(SPR_FINAL).def -rd prefix=spare_ -rd lefs="$(LEFS)" -rd out=$@
 
 $(SPR_BUILD)/pictures/congestion.png: $(SPR_BUILD)/5_1_route_global.odb scripts/congestion_map.py
 	@mkdir -p $(@D)
