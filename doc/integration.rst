@@ -796,7 +796,10 @@ by location, three of 804 flops and five of 803. The three flops of the
 status request's settle chain, which 2.2 left off the chains, are on
 chain 7. The 96 spare flops are on no chain. Their clock pins are on the
 ``clk`` tree, their data and scan inputs are tied low and their resets
-high, so each holds 0 in function and in shift.
+high, so each holds 0 in function and in shift. The chains are given
+in the following table, generated from 2.3's stitch.
+
+.. include:: bintan_spares_scan.inc
 
 13.5 Resets and errata
 ----------------------
