@@ -1638,7 +1638,8 @@ carry, and the locked bench's copy is 2.2's. The RTL is 2.2's with one
 more patch (``spares/06_id_tie.patch``, section 17.3), which ``make``
 applies to a copy of 2.2's sources in ``build/bintan_spares``. 2.3 is a
 new implementation, not an ECO. Its RTL is synthesized afresh with 1.0's
-synthesis script and constraints, and 2.1's stage scripts lay it out in
+synthesis script, read by a script that keeps the ``ID`` tie cells, and
+1.0's constraints, and 2.1's stage scripts lay it out in
 2.0's outline, with the die, pins, pin order, macro places and supply
 straps of 2.0 to 2.2. It is therefore a drop-in for 2.0 to 2.2.
 
@@ -1747,9 +1748,8 @@ The island stage (``spares/flow/islands.tcl``) runs after the power grid
 and before global placement. Every island is placed and fixed, so that
 the placer plans around it. The gates and tie cells are marked
 dont_touch, which keeps timing repair and the tie-fanout repair away
-from them. The
-flops are not marked, since the tree builder stops at a flop that is
-marked dont_touch.
+from them. The flops are not marked, since the tree builder stops at a flop that
+is marked dont_touch.
 
 The ``CLK`` pins of the 96 spare flops are joined to ``clk`` before
 placement, and the tree builder balances them with the other sinks. A
@@ -1757,9 +1757,10 @@ spare flop that a later fix hooks up then has the tree's skew rather
 than an unbalanced wire from a leaf. A flop with its clock pin tied
 would also be an unclocked register, which the timing checks report.
 The flops' ``D``, ``SCD`` and ``SCE`` are low and ``RESET_B`` is high,
-so each holds 0. Their clocks are estimated to cost about 0.3 mW,
-against about 17 mW of headroom under the goal of 40 mW. The measured power is
-given in the release notes.
+so each holds 0. Their clocks were estimated to cost about 0.3 mW,
+against about 17 mW of headroom under the goal of 40 mW. On the workload
+run 2.3's clock power is 7.09 mW against 2.2's 6.35 mW, with the new
+tree, and its total 24.05 mW (run 041).
 
 17.3 Metal-programmable ID
 --------------------------
@@ -1780,7 +1781,7 @@ dont_touch before the build, in the way that the clock gates are kept,
 and then runs 1.0's script unchanged. Each tie cell therefore drives one gate of the
 ``ID`` read. The island stage marks them dont_touch in the layout too,
 so timing repair does not replace them, and the placer puts each beside
-its load (at most 8.1 um away at placement).
+its load (at most 5.7 um away in the placed and final layouts, run 040).
 
 A bit is changed by a metal edit. The wire of the bit's net is cut from
 its tie cell's output, and the net is joined to a tie cell of the other
@@ -1830,7 +1831,11 @@ own. Two stages are its own as well, the island stage and a global
 placement stage that starts from the island stage's database
 (``spares/flow/islands.tcl`` and ``spares/flow/place.tcl``). No file of
 2.1 or 2.2 changes. The build folder is ``build/bintan_spares``, and no
-timing exception is added beyond 2.2's.
+timing exception is added beyond 2.2's. The hand-off views are written
+by 1.1's view script with a model margin of 25 ps at the slow and typical
+corners, against 10 ps, through ``spares/flow/views.tcl``. With 10 ps the
+earliest clock-to-output arc of ``ahb_hrdata[1]`` in the model came out
+12.5 ps later than flat timing on 2.3's layout (run 040).
 
 The project's spare-plan check (``spares/scripts/check_spares.py``,
 ``make spares-check-plan`` and ``make spares-check-plan-final``) holds
@@ -1868,8 +1873,9 @@ spares-own-checks``): the floorplan check with the starting utilization
 recorded and the chains within one flop, the drop-in check against the
 outlines of 2.0, 2.1 and 2.2, the spare-plan check of section 17.6, scan
 shift through all eight chains, four-state reset, decision latency,
-register-file metrics, the plain SDC read back, and the abstract against
-the layout and against the abstracts of 2.2, 2.1 and 2.0.
+register-file metrics, the plain SDC read back, the views against flat
+timing, and the abstract against the layout and against the abstracts
+of 2.2, 2.1 and 2.0.
 
 17.8 Builds of 1.0 to 2.2
 -------------------------
