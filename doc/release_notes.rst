@@ -23,7 +23,14 @@ included, and ``ID`` reads 0x42530102. The whole sign-off of
 ``signoff/bintan_spares.toml`` (run 041, on commit ``1004e16``) ended
 in SIGNOFF OPEN: every check passed at both corners in ``func`` and
 ``shift``, and the mutation check's 'all' class stays open on a tool row
-like 2.2's (section 1.4). Release 2.3 is therefore not signed off.
+like 2.2's (section 1.4). Release 2.3 is therefore not signed off. The
+release commit is ``7b0fa35``. The release run 042 gave SIGNOFF FAIL at
+the release bars on the mutation row alone, with record 17 of 17, the own
+checks passing and a package of 25 files, and the kit's extra DRC rules
+were clean on 2.3's layout. Run 044 rebuilt all six releases from a
+clean checkout of the release commit: 1.0, 1.1 and 2.0 ended in SIGNOFF
+PASS, and 2.1, 2.2 and 2.3 in SIGNOFF OPEN on their tool rows, each
+record 17 of 17, with six hand-off packages.
 
 1.1 Changes
 -----------
@@ -109,8 +116,8 @@ hold for 2.3 as well.
   against 26. Its five survivors, 6, 17, 20, 28 and 31, are 2.2's draw
   in units that 2.3 leaves byte-identical to 2.2's, and none changes an
   output. The check's 20 s proof leaves them undecided. The project's own
-  proofs of 2.2 on the same units stand in (run 037), and
-  ``make spares-mutant-proofs`` runs them again on 2.3's copy.
+  proofs on 2.3's copy stand in (run 043): 6, 7 and 31 proved, 17 with
+  scan_en low, 20 and 28 only under stated assumptions.
 * **Global route.** 42 gcell edges exceed the derated capacity by one
   track each, all with free tracks, at the mouth of the pin channel
   between the upper sample buffers, where the register file's cells reach

@@ -438,3 +438,33 @@ run 004 was overwritten before its overflow was read.
      - 0
      - 836,957
      - SIGNOFF OPEN on the tool row of the mutation check (25 of 30)
+   * - 042
+     - ``7b0fa35``
+     - release run of 2.3, own checks, hand-off, kit's extra DRC rules
+     - +0.508
+     - 0
+     - +0.079
+     - 42 (free tracks)
+     - 0
+     - 836,957
+     - SIGNOFF FAIL at the release bars on the mutation check alone, record 17 of 17; own checks pass; package of 25 files; extra DRC rules clean
+   * - 043
+     - ``4aa557f``
+     - own proofs of 2.3's surviving mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6, 7, 17 (scan_en low) and 31 proved; 20 and 28 only under assumptions
+   * - 044
+     - ``7b0fa35``
+     - clean checkout, ``make signoff`` and ``make handoff``
+     - +0.508
+     - 0
+     - +0.079
+     - 42 (free tracks)
+     - 0
+     - 836,957
+     - 1.0, 1.1 and 2.0 SIGNOFF PASS; 2.1, 2.2 and 2.3 SIGNOFF OPEN on their tool rows; records 17 of 17 each; six packages written

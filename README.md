@@ -68,7 +68,7 @@ figures, errata and open items are given in the
 | 2.0 | `c9ad4b6`, design `41a3f33` | `signoff/bintan_compact.toml` | signed off, SIGNOFF PASS | 022 to 024 |
 | 2.1 | `b742158`, design `fcc28af` | `signoff/bintan_gated.toml` | not signed off, SIGNOFF OPEN on a tool row, SIGNOFF FAIL at the release bars | 026 to 029, 035, 039 |
 | 2.2 | `ce0ecb0` | `signoff/bintan_gated_eco.toml` | not signed off, SIGNOFF OPEN on a tool row, SIGNOFF FAIL at the release bars | 037 to 039 |
-| 2.3 | design `1004e16`, not yet released | `signoff/bintan_spares.toml` | not signed off, SIGNOFF OPEN on a tool row | 040, 041 |
+| 2.3 | `7b0fa35`, design `1004e16` | `signoff/bintan_spares.toml` | not signed off, SIGNOFF OPEN on a tool row, SIGNOFF FAIL at the release bars | 040 to 044 |
 
 Release 2.2 was first released at commit `13d2b40` (runs 033 to 035).
 It was replaced by `ce0ecb0` after the project's formal model found a
@@ -82,13 +82,12 @@ SIGNOFF OPEN does not. Every row of `signoff/pending` is given with its
 figure, bar and reason in the following table. No other row is pending,
 and 1.0, 1.1 and 2.0 have none. Release 2.3 also misses the target of no
 global-route overflow at the adjusted capacity (42 edges, one track
-each, with free tracks and a clean detailed route), and the kit's extra
-DRC rules have not run on its layout; these and the weak items of each
+each, with free tracks and a clean detailed route); these and the weak items of each
 release are listed in the release notes.
 
 | Item | Figure | Bar | Reason |
 |---|---|---|---|
-| `bintan_spares:mutants:all` | 25 of 30 caught (83.3%), by the locked bench alone and with the added snapshot-hold bench (runs 040 and 041, `signoff` 1.6d); survivors 6, 17, 20, 28 and 31, all changing no output | 26 of 30 (85%) | tool: the mutation check's own proof of unchanged outputs stops after 20 s of CPU, which patience does not extend, and leaves undecided five mutants of the 2.3 RTL that change no output of the block, 2.2's draw in units that 2.3 leaves byte-identical to 2.2's (17 and 31 drop the reset of registers that are written before they are read, 20 lets the unreachable mode code 7 match PHR_LO, 28 is 1.0's masked mutant of specification section 12.2, and 6 captures the status snapshot on every hclk cycle of a request, which the settle chain of the status request keeps from changing the status registers), so the class stops at 25 of 30 against 26 whatever the bench; the project's own proofs stand in: on those units make gated-eco-mutant-proofs proved 6, 7 and 31, 6 under the Interface document's reset widths and clock rates, 17 with scan_en low, and 20 and 28 only under stated assumptions on the neighbouring units (run 037), and make spares-mutant-proofs runs the same proofs on 2.3's copy |
+| `bintan_spares:mutants:all` | 25 of 30 caught (83.3%), by the locked bench alone and with the added snapshot-hold bench (runs 040 and 041, `signoff` 1.6d); survivors 6, 17, 20, 28 and 31, all changing no output | 26 of 30 (85%) | tool: the mutation check's own proof of unchanged outputs stops after 20 s of CPU, which patience does not extend, and leaves undecided five mutants of the 2.3 RTL that change no output of the block, 2.2's draw in units that 2.3 leaves byte-identical to 2.2's (17 and 31 drop the reset of registers that are written before they are read, 20 lets the unreachable mode code 7 match PHR_LO, 28 is 1.0's masked mutant of specification section 12.2, and 6 captures the status snapshot on every hclk cycle of a request, which the settle chain of the status request keeps from changing the status registers), so the class stops at 25 of 30 against 26 whatever the bench; the project's own proofs stand in: on those units make gated-eco-mutant-proofs proved 6, 7 and 31, 6 under the Interface document's reset widths and clock rates, 17 with scan_en low, and 20 and 28 only under stated assumptions on the neighbouring units (run 037), and make spares-mutant-proofs gave the same on 2.3's copy (run 043) |
 | `bintan_gated_eco:mutants:all` | 24 of 30 caught (80.0%), by the locked bench alone and with the added snapshot-hold bench (runs 037 to 039, `signoff` 1.6d); survivors 6, 7, 17, 20, 28 and 31, all changing no output; own proofs in runs 036 and 037 | 26 of 30 (85%) | tool: the mutation check's own proof of unchanged outputs stops after 20 s of CPU, which patience does not extend, and leaves undecided six mutants of the 2.2 RTL that change no output of the block, 2.1's draw (7, 17 and 31 drop the reset of registers that are written before they are read, 20 lets the unreachable mode code 7 match PHR_LO, 28 is 1.0's masked mutant of specification section 12.2, and 6 captures the status snapshot on every hclk cycle of a request, which changed the status registers only after the handshake slip that the settle chain of the status request now prevents), so the class cannot reach 26 of 30 whatever the bench; the project's own proofs stand in (make gated-eco-mutant-proofs: 6, 7 and 31 proved, 6 under the Interface document's reset widths and clock rates, 17 proved with scan_en low, 20 and 28 only under stated assumptions on the neighbouring units; run 037) |
 | `bintan_gated:mutants:all` | 24 of 30 caught (80.0%) by the locked bench in runs 026 to 029 and 25 of 30 (83.3%) with the added status-hold bench; in run 035 (`signoff` 1.6d) the check decided mutant 7, giving 25 of 30 by the locked bench, which binds at a release, and 26 of 30 with the added bench; in run 039 it left mutant 7 undecided again, 25 of 30 with the added bench | 26 of 30 (85%) | tool: the mutation check's own proof of unchanged outputs stops after 20 s of CPU, which patience does not extend, and leaves undecided five mutants of the 2.1 RTL that change no output of the block (7, 17 and 31 drop the reset of registers that are written before they are read, 20 lets the unreachable mode code 7 match PHR_LO, 28 is 1.0's masked mutant of specification section 12.2), so the class cannot reach 26 of 30 whatever the bench; the project's own proofs stand in (make gated-mutant-proofs: 7 and 31 proved, 17 proved with scan_en low, 20 and 28 only under stated assumptions on the neighbouring units); the sixth survivor of the locked bench, 6, does change the status registers when the core reset is asserted alone during a status capture, and the added bench status_hold_tb catches it, which the check counts except at a release (25 of 30) |
 
