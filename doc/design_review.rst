@@ -453,3 +453,88 @@ The findings are listed in the following table.
        simulation through every chain, with the chain lengths recorded
        (three of 804, five of 803); ``make check-inputs-2.1`` and
        ``make check-inputs-2.2``.
+   * - DR-M1
+     - The sample writer writes every accepted beat in the next cycle
+       whatever the channel enables, and a buffer's ``A_MEN`` follows
+       it. Under traffic a buffer has ``A_MEN`` high in the cycle before
+       ``A_BIST_EN`` rises or after it falls in most runs, against the
+       datasheet's enable rule, while the collar controls only
+       ``A_BIST_MEN``.
+     - high
+     - The buffers' and banks' functional enables are blocked from the
+       cycle before ``A_BIST_EN`` rises to the cycle after it falls, and
+       the beats of that window are dropped and counted as during the
+       run (specification section 18.4). An assertion of the rule on
+       ``A_MEN`` and ``A_BIST_MEN`` stands in each SRAM wrapper.
+     - The assertion in every run of 2.4's bench copy on the RTL, the
+       synthesized and the final netlists, with the mid-traffic run
+       (``+test=registers,mbist_traffic``); ``make
+       mbist-enable-rule-bad`` sees the assertion fail on a copy of the
+       RTL without the block.
+   * - DR-M2
+     - A start written as a level into the configuration snapshot is
+       sent again by the resend that follows ``core_ready`` after a core
+       reset, so a second run starts, or REFUSED is set while the abort
+       beats drain, though nothing was written. A start cleared too
+       early is never carried by a snapshot.
+     - high
+     - A start is an event. A flag on ``hclk`` is carried by the next
+       snapshot and cleared when that snapshot is loaded, and the core
+       acts only in the cycle after a capture, once for each start
+       written. A start in flight at a core reset is captured after the
+       release and refused (specification section 18.4).
+     - The core-reset case of 2.4's bench copy
+       (``+test=core_reset,mbist_core_reset``): a core reset in mid-run,
+       then no run and no REFUSED after the resend, and a start written
+       during the reset refused; the locked bench's core-reset runs.
+   * - DR-M3
+     - The plan's cases planted faults in the SRAM model's array, which
+       a sign-off bench may not reach, an added bench counts for mutants
+       except at a release while the locked bench's twelve runs are all
+       in use, and one fail record for all macros needs a run for each
+       macro.
+     - medium
+     - A fail-injection field inverts the expected word at one address
+       for selected macros, and each macro has its own fail record. The
+       self-test cases join 2.4's copy of the locked bench inside its
+       existing runs, and add and remove nothing else. The physical
+       faults run in the project's own simulation, with the kit's model
+       wrapped by a fault table (specification section 18.8).
+     - The bench copy's diff in specification section 18.8; coverage and
+       mutants on 2.4's RTL; ``make mbist-faults``, every fault
+       reported with its macro, element and address, and ``make
+       mbist-faults-bad``, which fails on a wrong table entry.
+   * - DR-M4
+     - The BIST pins lie beside the functional pins, so collars with
+       their own capture and port registers would stand in the pin
+       channels, of about 5,500 um2 each, with delay cells on up to 564
+       pins for hold, and 1 to 2 points of area could become 2.5 to 4.3.
+     - medium
+     - Read words are captured by the existing capture registers, whose
+       clock gate takes the BIST read as well. The BIST pins are driven
+       from the broadcast stage. Compare and fail records stand beside
+       the capture registers, and nothing of the self-test stands in a
+       mouth of a pin channel. The area is derived from the register and
+       gate list before the layout (specification section 18.5), and the
+       first global route is judged with the self-test and the regions
+       in place.
+     - The area derivation of specification section 18.5; the congestion
+       maps of run 045; hold at the fast corner in the whole sign-off of
+       2.4.
+   * - DR-M5
+     - The Liberty times ``A_DOUT`` from ``A_CLK`` alone and gives
+       ``A_BIST_EN`` no arc, while the model clocks from ``A_BIST_CLK``
+       in BIST mode, so a gated BIST clock of its own launches reads that
+       no report times. A core reset in mid-run drops ``A_BIST_EN`` and
+       ``A_BIST_MEN`` in one instant, after a cycle with ``A_BIST_MEN``
+       high.
+     - medium
+     - Each wrapper ties ``A_BIST_CLK`` to the ``A_CLK`` net, and 2.4's
+       tree stage hangs both pins on one leaf. A core reset drops
+       ``A_BIST_MEN`` and the functional enables at once and
+       ``A_BIST_EN`` at the next ``clk`` edge, from a register without
+       reset. The enable rule and its assertion stand for the settling
+       of ``A_BIST_EN`` (specification sections 18.3 and 18.4).
+     - The BIST reads in the sign-off timing of ``func`` at both
+       corners; the tree stage's report of both pins on one leaf; the
+       enable-rule assertion in the core-reset case.

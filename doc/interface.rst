@@ -103,7 +103,7 @@ writes. Addresses not listed read as zero and ignore writes.
 ==========  ============  ====  ===========  ==================================
 Offset      Name          Type  Reset        Fields
 ==========  ============  ====  ===========  ==================================
-0x000       ID            RO    0x42530102   block identity and version
+0x000       ID            RO    0x42530103   block identity and version
 0x004       CH_ENABLE     RW    0x00000000   [31:0] channel enables
 0x008       TH_PRE        RW    0x00000060   [9:0] preamble threshold
 0x00C       TH_SFD        RW    0x00000080   [9:0] delimiter threshold
@@ -115,10 +115,24 @@ Offset      Name          Type  Reset        Fields
 0x020       FRAMES        RO    0x00000000   [15:0] frames started
 0x024       ABORTS        RO    0x00000000   [15:0] abort beats sent
 0x028       OVERRUN_MAP   RO    0x00000000   [31:0] channels that overran
+0x040       MBIST_CTRL    RW    0x00003F00   [0] START, [13:8] SELECT,
+                                             [21:16] INJECT
+0x044       MBIST_INJECT  RW    0x00000000   [8:0] ADDRESS, [20:16] ELEMENT
+0x048       MBIST_STATUS  RO    0x00000000   [0] BUSY, [1] DONE, [2] REFUSED,
+                                             [3] PASS, [13:8] FAIL
+0x04C       MBIST_FAIL0   RO    0x00000000   fail record of sample buffer 0
+0x050       MBIST_FAIL1   RO    0x00000000   fail record of sample buffer 1
+0x054       MBIST_FAIL2   RO    0x00000000   fail record of sample buffer 2
+0x058       MBIST_FAIL3   RO    0x00000000   fail record of sample buffer 3
+0x05C       MBIST_FAIL4   RO    0x00000000   fail record of the carrier bank
+0x060       MBIST_FAIL5   RO    0x00000000   fail record of the sync bank
 ==========  ============  ====  ===========  ==================================
 
+The registers from 0x040 are those of the memory self-test and exist
+from release 2.4. Earlier releases read them as zero and ignore writes.
+
 The low byte of ``ID`` gives the release: 0x00 for 1.0, 0x01 for 1.1,
-2.0 and 2.1, and 0x02 for 2.2. ``FREQ_GAIN`` sets the gain of the frequency loop (specification
+2.0 and 2.1, 0x02 for 2.2 and 2.3, and 0x03 for 2.4. ``FREQ_GAIN`` sets the gain of the frequency loop (specification
 section 4.1), and its meaning changed in 1.1, as the following table
 shows. Firmware reads ``ID`` to tell which meaning and which erratum
 apply.
@@ -135,6 +149,7 @@ Release  ``ID``      ``FREQ_GAIN``                                    Reset
                      the chip boundary; 14 and 15 overshoot
 2.2      0x42530102  as 1.1; 2.0 and 2.1 read 0x42530101 and behave   13
                      as 1.1
+2.4      0x42530103  as 1.1; 2.3 reads 0x42530102                     13
 =======  ==========  ===============================================  =====
 
 The configuration registers (0x004 to 0x010) are copied to the core as
@@ -144,6 +159,67 @@ the core's counters, renewed continuously, a few ``hclk`` cycles old.
 Counters wrap. ``core_ready`` is the core's reset state seen through a
 synchronizer. The status counters and ``OVERRUN_MAP`` clear with the
 core reset.
+
+2.1 Memory self-test
+--------------------
+
+The memory self-test runs a March test through the BIST ports of the
+six SRAMs, at the core clock. The macro index used by ``SELECT``,
+``INJECT`` and ``FAIL`` is 0 to 3 for sample buffers 0 to 3 (bank
+``{channel[0], half}``), 4 for the carrier bank and 5 for the sync bank.
+The fields of the self-test registers are given in the following table.
+
+================  ==========  ===================================================
+Register          Field       Meaning
+================  ==========  ===================================================
+``MBIST_CTRL``    START       write 1 to start a run; reads 0
+``MBIST_CTRL``    SELECT      macros that the run tests; the others stay idle
+``MBIST_CTRL``    INJECT      macros whose expected word is inverted at
+                              ``MBIST_INJECT``, to check the read-out without a
+                              faulty array
+``MBIST_INJECT``  ADDRESS     word of the injected mismatch; the context banks
+                              use bits 7:0
+``MBIST_INJECT``  ELEMENT     first March element in which the mismatch is
+                              injected; it is injected in every later one too
+``MBIST_STATUS``  BUSY        a run is in progress
+``MBIST_STATUS``  DONE        the last accepted run has ended
+``MBIST_STATUS``  REFUSED     the last start was refused
+``MBIST_STATUS``  PASS        DONE, and no selected macro failed
+``MBIST_STATUS``  FAIL        one bit a macro, set by the first failing read
+``MBIST_FAILn``   [31]        the macro failed
+``MBIST_FAILn``   [20:16]     March element of the first failing read
+``MBIST_FAILn``   [8:0]       address of the first failing read
+================  ==========  ===================================================
+
+A write of ``MBIST_CTRL`` or ``MBIST_INJECT`` sends a configuration
+snapshot like the other configuration registers. A write with START set
+is an event. It is carried by the next snapshot, and the core acts on it
+once, with the ``SELECT``, ``INJECT`` and ``MBIST_INJECT`` values of that
+snapshot, which the run keeps to its end. The snapshot that the fabric
+side sends after a core reset never carries a start. ``MBIST_STATUS``
+and the fail records are part of the status snapshot, so they are a few
+``hclk`` cycles old, and they clear with the core reset.
+
+A start is accepted when no run is in progress, every channel enable is
+0 in the snapshot that carries it and was 0 before it, and the datapath
+is idle (no visit queued or in progress and no symbol beat held or
+owed). An accepted start clears DONE, REFUSED, PASS and the fail
+records, sets BUSY and clears every channel's context. Otherwise the
+start is refused: REFUSED is set, and nothing else changes.
+
+A run takes 21,509 ``clk`` cycles from the start's acceptance to the
+fall of BUSY, 179.2 us at 120 MHz. The March elements, their order and
+the data backgrounds are given in specification section 18.2. A
+sequence that the test program can use is the following:
+
+1. Write ``CH_ENABLE`` with 0 and wait until ``config_busy`` is 0 and
+   the last symbol beat has left.
+2. Write ``MBIST_CTRL`` with 0x00003F01.
+3. Poll ``MBIST_STATUS`` until BUSY has been seen and has fallen again,
+   or REFUSED is 1. A run ends 180 us after the write at the latest.
+4. Read PASS. Where it is 0, read the fail record of each macro whose
+   FAIL bit is set.
+5. Write ``CH_ENABLE`` with the channels to run.
 
 3. Ordering and Collisions
 ==========================
@@ -198,6 +274,25 @@ the following table.
      - The read returns the written value.
    * - AHB write while a snapshot is in flight
      - A new snapshot follows with the newest values.
+   * - Self-test start with a channel enabled, with enables that
+       changed in the same snapshot, with the datapath busy, or during
+       a run
+     - Refused. REFUSED is set, and a run in progress goes on.
+   * - Sample stream during a self-test run
+     - Accepted at the rate of section 1.1, ``s_axis_tready`` stays
+       high. Each beat advances its channel's sample count but is not
+       written. No symbol beat is sent.
+   * - ``CH_ENABLE`` written during a self-test run
+     - The core's channel enables stay 0 until the run ends, then take
+       the newest value. A channel enabled then has an invalid context.
+   * - First half that a channel completes after a self-test run
+     - Not visited, since the run overwrote part of its samples. Visits
+       start with the next half of that channel, so the first symbol
+       beat after a run comes from samples written after it.
+   * - Functional SRAM access and the BIST port
+     - No functional access reaches an SRAM from the cycle before its
+       ``A_BIST_EN`` rises to the cycle after it falls. Beats of that
+       window are dropped as during the run.
 
 4. Resets
 =========
@@ -248,3 +343,23 @@ cycles of its own clock: 16.7 ns for ``rst_n`` and 40 ns for
        reset values is sent to the core, which then disables all
        channels (abort beats for channels in a frame), exactly as the
        registers read.
+   * - ``rst_n`` asserted alone during a self-test run
+     - The run is aborted. The BIST memory enables and every functional
+       SRAM enable fall at once, and ``A_BIST_EN`` at the next ``clk``
+       edge. ``MBIST_STATUS`` and the fail records read 0 once the
+       first status snapshot after the release has arrived. SRAM
+       contents are invalid, as after any core reset. The snapshot that
+       follows ``core_ready`` starts no run and sets no REFUSED.
+   * - ``rst_n`` asserted alone while a start is in flight, or a start
+       written while the core is in reset
+     - The snapshot that carries the start is taken just after the
+       release, while the 32 abort beats are still owed, so the start
+       is refused and REFUSED reads 1.
+   * - ``hresetn`` asserted alone during a self-test run
+     - The run goes on to its end. The self-test registers read their
+       reset values while ``hresetn`` is low and the results once the
+       first status snapshot after the release has arrived. The
+       snapshot of reset values starts no run.
+   * - ``test_mode`` high
+     - ``A_BIST_EN`` and every BIST enable of the SRAMs are held low,
+       so that shifted values never select the BIST ports.

@@ -1892,3 +1892,423 @@ release commit ``ce0ecb0`` (``spares/inputs_2.2.sha256``), and fails on
 any difference, missing file or new input. ``make check-inputs-2.2-bad``
 sees it fail on a changed 2.2 patch stage. Both run in CI with those of
 1.0, 2.0 and 2.1.
+
+18. Release 2.4: Memory Built-In Self-Test
+==========================================
+
+18.1 Derivative
+---------------
+
+No earlier release tests its six SRAMs. Each macro of the kit has a
+BIST port beside its functional one: a clock pin ``A_BIST_CLK``, its own
+address, data, bit mask, memory, write and read enables, and the select
+``A_BIST_EN``. Every release up to 2.3 ties that port off in the SRAM
+wrappers. Scan covers the logic but not the arrays, so a chip with a
+defective word passes its production test. Release 2.4 adds a memory
+built-in self-test (MBIST) that drives the macros through their BIST
+ports at speed on ``clk``. It is controlled over AHB, so that the
+chip's test program runs it through the fabric.
+
+2.4 replaces 2.3 as the base for the spin's tape-out. It keeps 2.3's
+function, ports, clocks, modes, resets, spare plan and every limit, the
+power goal included. The register map grows by the self-test registers
+of the interface document, section 2.1, and ``ID`` becomes 0x42530103.
+The low half of ``ID`` stays on 2.3's tie cells. The RTL is 2.3's with
+one more patch (``mbist/07_mbist.patch``), which ``make`` applies to a
+copy of 2.3's sources in ``build/bintan_mbist``. It adds the wrappers'
+BIST ports, the block of the functional enables, the sequencer
+``mbist_ctrl``, the collar ``mbist_collar`` and the registers, each
+module in its own file. Like 2.3, 2.4 is a new implementation, synthesized by
+2.3's script and laid out by 2.3's stage scripts and island stage in
+2.0's outline, die, pins, pin order, macro places and straps, so it is
+a drop-in for 2.0 to 2.3.
+
+18.2 Self-test
+--------------
+
+The self-test has one sequencer and one collar a macro. The sequencer
+steps a March C- test over every word for four data backgrounds, then
+one element of masked writes. It broadcasts each operation through one
+register stage to all six macros at once, so the four sample buffers
+run in parallel and so do the two context banks. A 256-word context
+bank takes part in the lower half of each sweep and stays idle in the
+upper half. The elements are given in the following table, with ``D``
+the background of the element's group and ``b`` the group (0 to 3).
+
+=======  ===============  =========  ===============================
+Element  Order            Reads      Operations on each word
+=======  ===============  =========  ===============================
+6b       up               none       write D
+6b+1     up               D          read D, write ~D
+6b+2     up               ~D         read ~D, write D
+6b+3     down             D          read D, write ~D
+6b+4     down             ~D         read ~D, write D
+6b+5     up               D          read D
+24       up               masked     write ~D of group 3 under the
+                                     mask, then read
+=======  ===============  =========  ===============================
+
+The backgrounds are all zeros (group 0), all ones (group 1), a
+checkerboard whose bit ``i`` at address ``a`` is ``i[0] XOR a[0]``
+(group 2, so even bits hold ``a[0]`` and odd bits its inverse), and the
+inverse checkerboard (group 3). Each group is a whole March C-, which
+covers the background and its inverse. Element 24 writes ``~D`` with a
+bit mask of the odd bits only, so its read expects ``D`` in the even bits
+and ``~D`` in the odd bits, and every bit of ``A_BIST_BM`` is exercised
+at both values.
+
+Each group takes 10 operations a word over 512 words, 5,120 cycles, and
+element 24 takes 1,024, so a run has 21,504 operation cycles. Three
+cycles come before the first operation (the block of the functional
+enables, the rise of ``A_BIST_EN`` and one idle cycle) and two after
+the last (the fall of ``A_BIST_EN`` and the final check). A run therefore
+holds BUSY for exactly 21,509 ``clk`` cycles, 179.2 us at 120 MHz.
+
+Each collar forms its macro's BIST pins from the broadcast: the write
+data and mask are the even and odd bits of the broadcast, repeated over
+the word, and the memory enable is the broadcast's, gated by the
+macro's SELECT bit and, for a context bank, by address bit 8. It
+compares the macro's read word two cycles after each read with the
+expected word of the broadcast, inverted where the run's INJECT applies,
+and keeps a sticky fail record: the fail bit and the element and address
+of the first failing read. The sequencer's status and the six records
+reach the fabric through the status crossing.
+
+18.3 Read timing and BIST pins
+------------------------------
+
+The kit's Liberty at the slow corner gives an access time of at most
+6.52 ns for the 512x32 macro and 5.29 ns for the 256x64 macro, of the
+8.333 ns period. A BIST read is therefore captured, like a functional
+one, by the capture registers beside the macro, which have nothing in
+front of them. Their clock gate takes the BIST read as a second enable,
+one cycle after the read, and the collar checks the captured word in
+the cycle after that. The collar adds no register on the read path.
+
+The BIST pins are driven from the broadcast stage, through the collar's
+gates and repair's buffers. The Liberty asks for hold of up to 0.85 ns
+on ``A_BIST_ADDR`` and 0.91 ns on ``A_BIST_DIN`` and ``A_BIST_BM`` of
+the 512x32 macro at the slow corner, and up to 1.05 ns at the largest
+slew of the 256x64 macro. The broadcast's fanout trees give part of
+that delay, and hold repair adds the rest at both corners.
+
+Each wrapper connects ``A_BIST_CLK`` to the same clock net as
+``A_CLK``, and 2.4's tree stage hangs both pins of a macro on the same
+leaf. The Liberty times ``A_DOUT`` from ``A_CLK`` alone and gives
+``A_BIST_EN`` no timing arc, while the behavioural model clocks the
+macro from ``A_BIST_CLK`` when ``A_BIST_EN`` is high. A BIST clock of
+its own or behind a gate would launch reads that no report times, and
+the macro's internal clock select would switch between two clocks. On
+one net the timed clock is the launching clock, and the select never
+sees two clocks (design review DR-M5). The Liberty gives that pin no
+internal power while the BIST enables are low.
+
+``A_BIST_EN`` has no arc, so its settling is held by the datasheet's
+enable rule instead of a timing check: no read, write or write-through
+in the cycle before and the cycle after ``A_BIST_EN`` changes, with
+``A_MEN`` and ``A_BIST_MEN`` low. ``A_BIST_EN`` is a register of the
+sequencer that changes only in those cycles. Each SRAM wrapper carries
+an assertion of the rule on both enables, which every bench run
+checks.
+
+18.4 Start and mode changes
+---------------------------
+
+The start crosses to ``clk`` through the configuration crossing.
+Because that crossing sends the whole configuration again when
+``core_ready`` rises after a core reset, a start is an event and not a
+level. A write with START sets a flag on ``hclk``, which the next
+snapshot carries and which is cleared when that snapshot is loaded. The
+core acts on a start only in the cycle after it captures a snapshot, so
+it acts once for each start written, and the resend after a core reset,
+which no longer carries the flag, starts no run and sets no REFUSED
+(design review DR-M2). A start whose snapshot is in flight when a core
+reset comes, or that is written while the core is in reset, is captured
+just after the release, while the 32 abort beats are owed, and is
+refused.
+
+The outcome of each change of mode is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Change
+     - Outcome
+   * - Start while no run is in progress, every channel enable is 0 in
+       the snapshot and was 0 before it, no visit is queued or in
+       progress, the pipes and lanes are idle and no symbol beat is
+       held or owed
+     - Accepted. DONE, REFUSED, PASS and the fail records clear, BUSY
+       rises, every context-valid bit clears, and the run keeps the
+       snapshot's SELECT and injection fields.
+   * - Any other start, a run in progress included
+     - Refused. REFUSED is set and nothing else changes.
+   * - Sample stream during a run
+     - Accepted at the rate of the interface document. The channels'
+       sample counts advance and the beats are dropped. No beat is sent
+       on the symbol stream, since every channel is disabled.
+   * - ``CH_ENABLE`` written during a run
+     - The core's enables are held at 0 until the run ends and then
+       take the newest value.
+   * - The cycle before ``A_BIST_EN`` rises to the cycle after it falls
+     - The functional enables of every buffer and bank are blocked and
+       ``A_BIST_MEN`` is low in the first and last of these cycles. The
+       sample writer writes every accepted beat whatever the channel
+       enables, so without the block its ``A_MEN`` would meet the rule's
+       cycles in most runs under traffic (design review DR-M1).
+   * - End of a run
+     - Every context-valid bit is clear. Each channel's first half
+       completed after the run is not offered to its pipe, since the
+       run overwrote part of it. The first beat after a run therefore
+       comes from samples written after the run ended.
+   * - Core reset during a run
+     - The run is aborted and its results clear. The reset drops
+       ``A_BIST_MEN`` and the functional enables at once, as their
+       registers have an asynchronous reset, and ``A_BIST_EN`` at the
+       next ``clk`` edge, since its register has no reset and takes 0
+       from the sequencer's reset state. That edge lies within the
+       reset's minimum width of two cycles, so the enable rule holds
+       through the reset (design review DR-M5). The memories' contents
+       are undefined after any core reset, as before.
+   * - Fabric reset alone during a run
+     - The run goes on to its end. Its results are read once the
+       fabric reset has ended and the next status snapshot has
+       arrived.
+   * - Access in the first cycle after either reset ends
+     - Served as in the interface document. The self-test registers
+       read their reset values until the first status snapshot after a
+       core reset.
+   * - ``test_mode`` high
+     - ``A_BIST_EN`` and every BIST enable are held low, so that
+       shifted values never select the BIST port.
+
+18.5 Area
+---------
+
+The self-test's area follows from its registers and gates, before the
+layout. Its registers are listed in the following table, with their
+scan flops at about 64 um2 after the scan swap.
+
+===============================  =====  ==============================
+Part                             Flops  Contents
+===============================  =====  ==============================
+Sequencer                        109    stage, counters, run settings,
+                                        broadcast, capture and check
+                                        stages, status
+Six collars                      90     fail bit, element, address
+Configuration crossing           55     27 bits on each side, a
+                                        capture pulse
+Status crossing                  186    93 bits on each side
+AHB registers                    27     settings and start flag
+Sample writer                    32     halves overwritten by a run
+Total                            499    about 32,000 um2
+===============================  =====  ==============================
+
+The gates are the collars' comparators (32 or 64 exclusive ORs and
+their reduction, about 60 cells for a buffer and 105 for a bank), the
+sequencer's decode of about 160 cells and the read multiplexer of nine
+more registers. Synthesis gives 2.4 1,706 cells and 36,609 um2 more
+than 2.3, before scan. The scan swap adds about 15 um2 a flop, 7,500
+um2, so the self-test takes about 44,000 um2, 2.4 points of the
+1,810,435 um2 core, inside the plan's 1 to 2.5 points. The placed
+figures are given in the release notes.
+
+18.6 Layout
+-----------
+
+2.4 runs 2.3's stage scripts and island stage from floorplan to the
+scripted ECO stage and GDS, through its own make include
+(``mbist/mbist.mk``), settings (``mbist/flow/settings.tcl``, read after
+2.1's and 2.3's) and stage wrapper. Two stages are its own. The global
+placement stage (``mbist/flow/place.tcl``) places the register file and
+the sequencer in regions, plans the core reset and spreads the pin
+channels, and the tree stage (``mbist/flow/cts.tcl``) is 2.1's with both
+clock pins of each SRAM on one leaf. No timing exception is added
+beyond 2.3's. Every region is found by query from the macros and pins
+of the floorplan, not at fixed coordinates.
+
+2.3 left the register file to the placer. Its median moved from
+(959, 488) um in 2.1 to (767, 790) um in 2.3, into the mouth of the
+upper pin channel, where 2.3's 42 edges over the adjusted capacity lay
+(run 040). Samples enter on the west edge and symbols leave on the east
+edge at about the same height (the mean of the two streams' pins,
+580 um), and the register file lies between the pipes, which read the
+buffers, and the lanes, which read the file. Its region is therefore a
+box on the line of the streams, 500 um high, that starts a band of
+300 um east of the buffer column, which the pipes and the sample writer
+take, and is as wide as the register file's cells and padding need at a
+local density of 0.68. That is 9,183 cells and about 209,000 um2 in a
+box of about 614 x 500 um (732 to 1,346 um in x, 330 to 830 um in y).
+
+The mouth of a pin channel is the 200 um east of the buffer column
+across the channel's height, with 20 um either side. Each channel holds
+the functional and BIST pins of two buffers, about 370 pins, and every
+wire to them leaves through the mouth. No region reaches into a mouth,
+and the stage stops if one does. During global placement each channel
+and its mouth also take cells up to a density of 55% only, through a
+partial blockage that is removed again before the database is saved.
+The capture registers and the collars then keep their place beside the
+pins, while the pipes do not fill the channel. With the register-file
+region alone, the pipes were pushed into the lower channel and its
+mouth overflowed.
+
+The sequencer takes its settings from the configuration crossing at the
+bus corner in the north-east and broadcasts to all six macros. Its
+region lies between the two, north of the register file and east of the
+upper mouth, beside the sync bank, at a density of 0.55. The collars are
+left to the placer, which puts each beside the capture registers of its
+macro, in the pin channels west of their mouths and along the pin
+edges of the context banks. A region that held the buffers' collars
+beside the column between the mouths pulled the capture registers out
+of the channels and raised the overflow to 188 edges.
+
+2.3's worst setup path was the recovery of the core reset into the
+register file (+0.508 ns, run 041). Its synchronizer stood at the reset
+pin on the south edge, and repair had grown the reset net into long
+chains of buffers to the far registers. 2.4's placement stage therefore
+plans the reset. After global placement the placer's buffers on the
+core reset net are removed. The synchronizer and its scan multiplexer
+move to the centroid of the registers that the reset clears, and a tree
+of two levels of ``sg13g2_buf_16`` is built. The registers are split
+into quadrants of equal count, a buffer stands at the centroid of each
+quadrant, and under it one at the centroid of each of 3 x 2 tiles of
+that quadrant, about 260 registers a tile. Repair then buffers each tile
+for slew and load.
+
+The global routes of 2.4 were judged with the regions, the reset tree
+and the self-test in place from the first. The attempts and their
+congestion maps are given in the run record, and the remaining overflow
+in the release notes.
+
+18.7 Scan
+---------
+
+Section 11 holds for 2.4 as for 2.3. Every flop except the spare flops
+is a scan flop, in eight chains within one flop of each other, the
+sequencer's and collars' flops included. The register of ``A_BIST_EN``
+has no reset and maps to a scan flop with its reset tied, like the
+crossings' snapshot registers. ``test_mode`` holds every BIST enable
+low, so shifting never reaches the BIST ports. The chain lengths are
+given in the integration notes.
+
+18.8 Figures for verification
+-----------------------------
+
+2.4 is judged by its copy of the locked bench and by 2.2's
+snapshot-hold bench as an added bench, run with 2.4's ``ID``, on the RTL,
+the synthesized netlist and the final netlist. The mutation check counts
+an added bench except at a release, and the locked bench's twelve runs
+are all in use, so the self-test cases join 2.4's copy inside existing
+runs. The copy reads its cases from ``build/bintan_mbist/src``. Against
+2.3's copy it changes three lines, the expected ``ID`` and the two lines
+that name the folder of the cases, and adds 172. It removes or loosens
+no check. The additions are the following:
+
+* the self-test registers in the register suite: reset values,
+  writable fields with START left at 0, read-only registers that
+  ignore writes, unmapped offsets and aliases that still read 0, and
+  ``config_busy`` after a write of ``MBIST_CTRL`` and ``MBIST_INJECT``,
+* a check that no symbol beat is valid from an accepted start until
+  BUSY is seen low,
+* a check of BUSY's length, polled every ``hclk`` cycle, within 200 ns
+  (the status snapshot is renewed every 120 to 160 ns and read every
+  20 ns, so the error is at most 180 ns, and a sweep 26 cycles short is
+  caught),
+* an AHB read of ``MBIST_STATUS`` in the first cycle after the release
+  of a core reset, beside the read after a fabric reset that the bench
+  already has,
+* four cases, appended to existing runs, which the model generates
+  with the expected status words and beats.
+
+The four cases are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Case
+     - Run
+     - What it holds
+   * - ``mbist_runs``
+     - ``+test=smoke,mbist_runs``
+     - Starts refused while the reset's abort beats are owed and with a
+       channel enabled in the start's own snapshot. Fail injection in all
+       six macros with ELEMENT 0 (element 1 in every record) and with
+       ELEMENT 12 at 0x1C3 (element 13, and 0x0C3 in the banks). A start
+       during a run refused, with the run's settings kept. Results
+       cleared by the next accepted start. A clean run.
+   * - ``mbist_traffic``
+     - ``+test=registers,mbist_traffic``
+     - Enables and START in one snapshot refused. A run after the traffic
+       stopped, with two writes of ``CH_ENABLE`` held during it. The 68
+       beats and 9 frames after the run equal to the model from the
+       first fresh half, and ``WINDOWS`` exact. A later start with
+       channels enabled refused.
+   * - ``mbist_core_reset``
+     - ``+test=core_reset,mbist_core_reset``
+     - A core reset in mid-run. The status is held through the reset,
+       read in the first cycle after it, and then reads 0. No run and no
+       REFUSED after the resend. A start written during the reset is
+       refused.
+   * - ``mbist_fabric_reset``
+     - ``+test=fabric_reset,mbist_fabric_reset``
+     - A fabric reset held past the end of a run. ``MBIST_STATUS`` reads
+       0 in the first cycle after the release, then DONE and PASS.
+       Injected macros that are not selected do not fail. The reset
+       snapshot starts nothing.
+
+The enable rule is held by the assertion in each SRAM wrapper, so every
+run checks it on every macro, in the RTL. ``make mbist-bench-synth`` and
+``make mbist-bench-final`` run the twelve runs on the netlists, where
+the wrappers are gone. ``make mbist-enable-rule-bad`` sees the assertion
+fail in the mid-traffic run on a copy of the RTL without the block of
+the buffers' enables.
+
+The ports cannot show two rules of section 18.4. A channel enable
+written during a run and the clear of context-valid at the start change
+nothing that the bench sees, because no half is offered to a pipe
+during a run or just after it, and a channel enabled after it starts
+from the defaults anyway. The model takes both into account, and they
+are listed as rules without a port test.
+
+A physical fault in an array cannot be planted by a sign-off bench,
+which does not reach inside the design. The project's own simulation
+(``make mbist-faults``) therefore wraps the kit's behavioural array of
+each macro with a fault table (``mbist/tb/sram_fault_models.sv``,
+written by ``mbist/tb/fault_table.py``). The table holds, for each of
+the six macros, a bit stuck at a value once written and a coupling
+fault in which a write to one address flips a bit of another. The bench
+(``mbist/tb/mbist_fault_tb.sv``) drives the ports alone. It runs a clean
+run, a run with the six stuck bits and a run with the six couplings,
+and checks each fail record against the element and address that the
+table's entry gives from the March sequence. ``make mbist-faults-bad``
+gives one entry a wrong address, and the bench must fail on that entry
+alone.
+
+The project's own checks run on 2.4's layout and RTL (``make
+mbist-own-checks``): the floorplan check with the starting utilization
+recorded and the chains within one flop, the drop-in check against the
+outlines of 2.0 to 2.3, the spare-plan check, scan shift through every
+chain, four-state reset on the RTL and both netlists, decision latency,
+register-file metrics, the plain SDC read back, the views against flat
+timing, the abstract against the layout and the abstracts of 2.0 to
+2.3, the snapshot-hold bench, and the benches and fault table above.
+The power of one run (``make mbist-run-power``) is taken from the
+activity of the final netlist during a run of all six macros, with the
+sample stream idle, and the final layout's wires at the typical corner.
+It is recorded, and is not part of the workload goal.
+
+18.9 Builds of 1.0 to 2.3
+-------------------------
+
+Every input of a 1.0, 2.0, 2.1, 2.2 or 2.3 stage stays byte-identical.
+2.4 has its own patch, settings, placement and tree stages, stage
+wrapper, make includes, design description, input list and outline of
+2.3 (``mbist/``), as well as its own sign-off configuration, frozen
+table, feed points and build folder. ``make check-inputs-2.3`` compares
+every input of a 2.3 stage, 155 files, with the SHA-256 that it had at
+2.3's release commit ``7b0fa35`` (``mbist/inputs_2.3.sha256``), and
+fails on any difference, missing file or new input. ``make
+check-inputs-2.3-bad`` sees it fail on a changed 2.3 settings file. Both
+run in CI with those of 1.0 to 2.2.
