@@ -45,11 +45,12 @@ all: eco views
 # Content stamps
 # ----------------------------------------------------------------------
 # A stamp holds the hashes of a step's inputs and is rewritten only when
-# they change, so a step runs again on new content, never on new dates
+# they change, so a step runs again on new content, never on new dates.
+# Releases signed off side by side recompute the stamps of the sources
+# they share, so each make writes its own temporary file and renames it.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(1) > $@.$$$$.new; if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 # ----------------------------------------------------------------------
@@ -521,22 +522,76 @@ $(SOURCES): $(BUILD)/ir_sources.toml
 own-checks: check-floorplan check-floorplan-bad check-outline-bad scan-shift scan-shift-bad reset-state reset-state-bad rf-metrics \
             latency latency-bad check-abstract check-abstract-bad check-sdc check-sdc-bad
 
-# Release 1.0 and its ECO, release 1.1, releases 2.0 to 2.3, each with
-# its own configuration
-signoff: all pictures $(SOURCES)
+# Release 1.0's run and own checks
+signoff-1.0: all pictures $(SOURCES)
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)
 	$(MAKE) own-checks
-	$(MAKE) eco-signoff
-	$(MAKE) compact-signoff
-	$(MAKE) gated-signoff
-	$(MAKE) gated-eco-signoff
-	$(MAKE) spares-signoff
+
+# Every release with its own configuration, in chains that share no
+# layout: 1.0 then its ECO 1.1, 2.0, 2.1 then its ECO 2.2, 2.3 and 2.4.
+# The chains run side by side in a sub-make of SIGNOFF_CHAINS jobs. Each
+# chain runs one make after the other, with one job and THREADS threads
+# a stage whatever the number of chains, and logs to build/signoff/chains.
+# Each release copies its sources from the one before, so every copy is
+# written first, in order. The frozen tables of 2.3 and 2.4 start from the
+# final layouts of 2.2 and 2.3, so those sign-offs wait for the layouts. A
+# chain that fails stops only the chains that wait for it.
+#
+# Two chains by default, for memory and cores. On 2.3's layout of 49,000
+# cells the layout, deck and timing checks peaked at 9.0 GB together and
+# the function and logic checks at 3.3 GB, at 5 and 7.5 cores on average;
+# a layout stage took 0.5 GB. Two whole runs then take at most about
+# 25 GB of the machine's 47 GB. At the 15 to 30 GB a run reported for
+# blocks of this size a third could pass 47 GB, and three runs of six
+# cores or more would share 15.
+SIGNOFF_CHAINS ?= 2
+CHAIN_LOGS     := build/signoff/chains
+CHAIN_RUN      := scripts/run_stage.sh $(CHAIN_LOGS)
+CHAIN_FLAGS     = -j1 --no-keep-going THREADS=$(THREADS)
+
+.PHONY: signoff-1.0 signoff-sources signoff-chains signoff-chain-1.0 signoff-chain-2.0 signoff-chain-2.1 \
+        signoff-chain-2.3 signoff-chain-2.4 signoff-layout-2.1 signoff-layout-2.3 signoff-layout-2.4
+
+signoff:
+	$(MAKE) -j1 signoff-sources
+	$(MAKE) -j $(SIGNOFF_CHAINS) --keep-going signoff-chains
+
+signoff-sources: eco-src gated-src gated-eco-src spares-src mbist-src
+
+signoff-chains: signoff-chain-2.1 signoff-chain-1.0 signoff-chain-2.3 signoff-chain-2.4 signoff-chain-2.0
+
+signoff-chain-1.0:
+	$(CHAIN_RUN) chain_1.0 $(MAKE) $(CHAIN_FLAGS) signoff-1.0
+	$(CHAIN_RUN) chain_1.1 $(MAKE) $(CHAIN_FLAGS) eco-signoff
+
+signoff-chain-2.0:
+	$(CHAIN_RUN) chain_2.0 $(MAKE) $(CHAIN_FLAGS) compact-signoff
+
+signoff-layout-2.1:
+	$(CHAIN_RUN) chain_2.1_layout $(MAKE) $(CHAIN_FLAGS) gated-all gated-eco-all
+
+signoff-chain-2.1: signoff-layout-2.1
+	$(CHAIN_RUN) chain_2.1 $(MAKE) $(CHAIN_FLAGS) gated-signoff
+	$(CHAIN_RUN) chain_2.2 $(MAKE) $(CHAIN_FLAGS) gated-eco-signoff
+
+signoff-layout-2.3:
+	$(CHAIN_RUN) chain_2.3_layout $(MAKE) $(CHAIN_FLAGS) spares-all
+
+signoff-chain-2.3: signoff-layout-2.3 signoff-layout-2.1
+	$(CHAIN_RUN) chain_2.3 $(MAKE) $(CHAIN_FLAGS) spares-signoff
+
+signoff-layout-2.4:
+	$(CHAIN_RUN) chain_2.4_layout $(MAKE) $(CHAIN_FLAGS) mbist-all
+
+signoff-chain-2.4: signoff-layout-2.4 signoff-layout-2.3
+	$(CHAIN_RUN) chain_2.4 $(MAKE) $(CHAIN_FLAGS) mbist-signoff
 
 # The release run holds the release bars, with nothing open, and ends
 # with the hand-off package of the same layout; release 1.0 was made by
 # release-1.0, 1.1 by release-1.1, 2.0 by release-2.0, 2.1 by
-# release-2.1, 2.2 by release-2.2, and make release now releases 2.3
-.PHONY: release release-1.0 release-1.1 release-2.0 release-2.1 release-2.2
+# release-2.1, 2.2 by release-2.2, 2.3 by release-2.3, and make release
+# now releases 2.4
+.PHONY: release release-1.0 release-1.1 release-2.0 release-2.1 release-2.2 release-2.3
 release-1.0: all pictures $(SOURCES)
 	signoff run signoff/$(DESIGN).toml --release --out $(SIGNOFF_OUT)
 	$(MAKE) own-checks
@@ -550,7 +605,9 @@ release-2.1: gated-release
 
 release-2.2: gated-eco-release
 
-release: spares-release
+release-2.3: spares-release
+
+release: mbist-release
 
 # ----------------------------------------------------------------------
 # Hand-off
@@ -581,6 +638,7 @@ handoff: $(SIGNOFF_OUT)/report.json check-abstract check-sdc $(BUILD)/7_eco.gds 
 	$(MAKE) gated-handoff
 	$(MAKE) gated-eco-handoff
 	$(MAKE) spares-handoff
+	$(MAKE) mbist-handoff
 
 # After the final layout the abstract and timing views are copied here
 # and committed with it; sign-off holds them equal to the build
@@ -623,3 +681,10 @@ include gated_eco/formal.mk
 include spares/spares.mk
 include spares/signoff.mk
 include spares/formal.mk
+
+# ----------------------------------------------------------------------
+# Release 2.4
+# ----------------------------------------------------------------------
+include mbist/mbist.mk
+include mbist/signoff.mk
+include mbist/bench.mk
