@@ -69,6 +69,9 @@ $(MBS_SYNC): $(MBS_NETLIST)
 # ----------------------------------------------------------------------
 # mbist_stage: script, checkpoint, inputs; the stage script is taken from
 # mbist/flow, else spares/flow, else gated/flow, else flow/
+# 2.4's scripted ECO repairs setup with a margin on the routed database
+MBS_ECO_EDITS := mbist/flow/eco_edits.tcl
+
 mbs_script = $(firstword $(wildcard $(MBS_FLOW)/$(1).tcl $(SPR_FLOW)/$(1).tcl $(GTD_FLOW)/$(1).tcl) flow/$(1).tcl)
 
 define mbist_stage
@@ -76,7 +79,7 @@ $(MBS_STAMPS)/$(2).sha: $(3) FORCE
 	$$(call stamp,$(3) $(call mbs_script,$(1)) $(MBS_COMMON))
 
 $(MBS_BUILD)/$(2).odb: $(MBS_STAMPS)/$(2).sha
-	BUILD_DIR=$(MBS_BUILD) STAGE_SCRIPT=$(call mbs_script,$(1)) ECO_EDITS=$(ECO_EDITS) \
+	BUILD_DIR=$(MBS_BUILD) STAGE_SCRIPT=$(call mbs_script,$(1)) ECO_EDITS=$(MBS_ECO_EDITS) \
 	    $(MBS_RUN) $(2) $(PNR) $(MBS_FLOW)/stage.tcl
 endef
 
@@ -91,7 +94,7 @@ $(eval $(call mbist_stage,cts,4_cts,$(MBS_BUILD)/3_3_place_repair.odb))
 $(eval $(call mbist_stage,route_global,5_1_route_global,$(MBS_BUILD)/4_cts.odb))
 $(eval $(call mbist_stage,route_detail,5_2_route_detail,$(MBS_BUILD)/5_1_route_global.odb))
 $(eval $(call mbist_stage,finish,6_finish,$(MBS_BUILD)/5_2_route_detail.odb))
-$(eval $(call mbist_stage,eco,7_eco,$(MBS_BUILD)/6_finish.odb $(ECO_EDITS)))
+$(eval $(call mbist_stage,eco,7_eco,$(MBS_BUILD)/6_finish.odb $(MBS_ECO_EDITS)))
 
 .PHONY: mbist-floorplan mbist-islands mbist-place mbist-cts mbist-route-global mbist-route \
         mbist-finish mbist-eco

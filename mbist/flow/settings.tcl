@@ -45,3 +45,10 @@ set mbist_density        0.55
 set reset_buffer         sg13g2_buf_16
 set reset_tile_columns   3
 set reset_tile_rows      2
+
+# ----------------------------------------------------------------------
+# Scripted ECO
+# ----------------------------------------------------------------------
+# Setup margin of the ECO's repair, the gap between the flow's timing and
+# sign-off's on the register file's read paths
+set eco_setup_margin     0.7
