@@ -34,6 +34,7 @@ UNITS = [
     ("Context bank capture", ["u_context_banks"], 0xf4a6c0),
     ("AHB registers and crossings", ["u_ahb_regs", "u_cdc_config", "u_cdc_status"], 0xf5f5f5),
     ("Reset synchronizer", ["u_reset_sync"], 0xfff3b0),
+    ("Memory self-test", ["u_mbist_ctrl", "g_collar["], 0x00ff9f),
     ("Clock and scan enable trees", ["clkbuf_", "clkload", "scan_en_buffer_", "gated_clock_buffer_"], 0x707070),
 ]
 OTHER_COLOUR = 0x3a3a3a
