@@ -148,20 +148,32 @@ mbist-scan-shift-bad: $(MBS_SCAN_MAP)
 # The reset bench with 2.1's watch on every clock gate, on the 2.4 RTL,
 # its synthesized netlist and the final netlist (CI runs the first two,
 # which need no layout)
+# The self-test registers are read over AHB, so a second bench reads
+# them after each reset and holds them known and at their reset values
+MBS_REGISTER_BENCH := $(SIM_TOP) mbist_reset_tb mbist/tb/mbist_reset_tb.sv $(SIM_MODELS)
+
 mbist-reset-state-synth: $(MBS_NETLIST)
 	$(call simulate,mbist_reset_rtl,$(GTD_RESET_BENCH) $(MBS_RTL))
 	$(call simulate,mbist_reset_netlist,$(GTD_RESET_BENCH) $(MBS_NETLIST))
+	$(call simulate,mbist_registers_rtl,$(MBS_REGISTER_BENCH) $(MBS_RTL))
+	$(call simulate,mbist_registers_netlist,$(MBS_REGISTER_BENCH) $(MBS_NETLIST))
 
 mbist-reset-state: mbist-reset-state-synth $(MBS_FINAL).odb
 	$(call simulate,mbist_reset_final,$(GTD_RESET_BENCH) $(MBS_FINAL).v)
+	$(call simulate,mbist_registers_final,$(MBS_REGISTER_BENCH) $(MBS_FINAL).v)
 
 # A copy of the 2.4 sources whose status crossing loses the reset of its
-# request flop; this target passes only if the watch fails on it
-MBS_RESET_FAULT := $(MBS_SIM_DIR)/reset_fault
+# request flop, and one whose collars lose the reset of their fail bit;
+# this target passes only if the watch fails on the first and the
+# register bench on the second
+MBS_RESET_FAULT    := $(MBS_SIM_DIR)/reset_fault
+MBS_REGISTER_FAULT := $(MBS_SIM_DIR)/register_fault
 
 mbist-reset-state-bad: $(MBS_SRC)/tests/cases/smoke.hex
 	python3 scripts/drop_reset.py --rtl $(MBS_SRC)/rtl --out $(MBS_RESET_FAULT) $(GTD_RESET_FAULT_ARGS)
 	$(call must_fail,mbist_reset_fault,$(GTD_RESET_BENCH) $(patsubst $(MBS_SRC)/rtl/%,$(MBS_RESET_FAULT)/%,$(MBS_RTL)))
+	python3 scripts/drop_reset.py --rtl $(MBS_SRC)/rtl --out $(MBS_REGISTER_FAULT) --file mbist_collar.v --register fail
+	$(call must_fail,mbist_register_fault,$(MBS_REGISTER_BENCH) $(patsubst $(MBS_SRC)/rtl/%,$(MBS_REGISTER_FAULT)/%,$(MBS_RTL)))
 
 mbist-latency: $(MBS_SRC)/tests/cases/smoke.hex
 	$(call simulate,mbist_latency,$(SIM_TOP) latency_tb tb/latency_tb.sv $(MBS_RTL) $(SIM_MODELS))
