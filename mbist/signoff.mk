@@ -374,15 +374,17 @@ mbist-area: $(MBS_FINAL).odb $(SPR_FINAL).odb scripts/area_figures.py
 # ----------------------------------------------------------------------
 # Figures of 2.3 and 2.4
 # ----------------------------------------------------------------------
-# Every figure of the latest sign-off report of 2.3 and 2.4 in the build,
-# for the run record of 2.4
+# Every figure of 2.3's run 041, from the table of its record, beside
+# the latest sign-off report of 2.4 in the build, for the run record of
+# 2.4; MBS_COMPARE_BASE=REPORT takes a report of 2.3 in the build instead
 MBS_COMPARE_BEFORE ?= 2.3 (run 041)
 MBS_COMPARE_AFTER  ?= 2.4
 MBS_COMPARE_OUT    ?= $(MBS_BUILD)/reports/figures.inc
+MBS_COMPARE_BASE   ?= runs/041_figures.inc\#2.3 (run 041)
 
-mbist-compare: $(SPR_SIGNOFF_DIR)/report.json $(MBS_SIGNOFF_DIR)/report.json
+mbist-compare: $(MBS_SIGNOFF_DIR)/report.json
 	python3 scripts/compare_reports.py \
-	    "$(MBS_COMPARE_BEFORE)=$(SPR_SIGNOFF_DIR)/report.json" \
+	    "$(MBS_COMPARE_BEFORE)=$(MBS_COMPARE_BASE)" \
 	    "$(MBS_COMPARE_AFTER)=$(MBS_SIGNOFF_DIR)/report.json" \
 	    --base 1 --title "Sign-off figures of 2.3 and 2.4; make mbist-compare" --out $(MBS_COMPARE_OUT)
 

@@ -74,6 +74,21 @@ bintan_gated_eco,setup_slack_ns,0.624553
 bintan_gated_eco,synth_cells,39261
 bintan_gated_eco,timed_endpoints,39525
 bintan_gated_eco,wire_length_um,2.72114e+06
+bintan_mbist,bench_overruns,0
+bintan_mbist,bench_windows_per_us,64
+bintan_mbist,cell_area_um2,885855
+bintan_mbist,core_area_um2,1.81044e+06
+bintan_mbist,die_area_um2,1.8805e+06
+bintan_mbist,excepted_endpoints,1218
+bintan_mbist,exceptions,14
+bintan_mbist,hold_slack_ns,0.078851
+bintan_mbist,max_delays_ns,58.333
+bintan_mbist,period_ns,8.333
+bintan_mbist,power_mw,23.845
+bintan_mbist,setup_slack_ns,0.317912
+bintan_mbist,synth_cells,40957
+bintan_mbist,timed_endpoints,42977
+bintan_mbist,wire_length_um,3.03129e+06
 bintan_spares,bench_overruns,0
 bintan_spares,bench_windows_per_us,64
 bintan_spares,cell_area_um2,836957

@@ -5,7 +5,9 @@
 # ----------------------------------------------------------------------
 """Writes an RST table of every figure of two or more sign-off reports.
 
-Each report is given as LABEL=PATH to its report.json. A row is a figure
+Each report is given as LABEL=PATH to its report.json, or as
+LABEL=TABLE.inc#COLUMN for a column of a table that this script wrote
+before, where the report itself is no longer at hand. A row is a figure
 that any report holds, in the order of the last report; a report that
 lacks it shows a dash. The last column is the change of the last report
 against the base report (--base, counted from 1, default the first),
@@ -33,9 +35,32 @@ def show(value):
     return f"{value:.4g}" if abs(value) >= 1 else f"{value:.4f}".rstrip("0").rstrip(".") or "0"
 
 
+def table_column(path, column):
+    """Figures of one column of an earlier table, as shown there."""
+    with open(path) as table:
+        lines = [line.rstrip("\n") for line in table if line.strip() and not line.startswith("..")]
+    rules = [index for index, line in enumerate(lines) if set(line.replace(" ", "")) == {"="}]
+    if len(rules) < 3:
+        raise ValueError("no table")
+    starts = [0] + [index + 1 for index in range(len(lines[rules[0]])) if lines[rules[0]][index:index + 2] == " ="]
+    header = lines[rules[0] + 1]
+    names = [header[start:end].strip() for start, end in zip(starts, starts[1:] + [None])]
+    if column not in names:
+        raise ValueError(f"no column {column}")
+    place = names.index(column)
+    values = {}
+    for line in lines[rules[1] + 1:rules[2]]:
+        cells = [line[start:end].strip() for start, end in zip(starts, starts[1:] + [None])]
+        try:
+            values[cells[0].strip("`")] = float(cells[place].replace(",", ""))
+        except ValueError:
+            continue
+    return values
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("reports", nargs="+", help="LABEL=PATH of a report.json")
+    parser.add_argument("reports", nargs="+", help="LABEL=PATH of a report.json, or LABEL=TABLE.inc#COLUMN")
     parser.add_argument("--out", required=True, help="RST file to write")
     parser.add_argument("--title", default="", help="comment line above the table")
     parser.add_argument("--base", type=int, default=1, help="report that the change is counted from, from 1")
@@ -47,12 +72,16 @@ def main():
         if not path:
             sys.exit(f"{item}: give LABEL=PATH")
         try:
-            with open(path) as report:
-                data = json.load(report)
+            if "#" in path:
+                path, _, column = path.partition("#")
+                values = table_column(path, column)
+            else:
+                with open(path) as report:
+                    data = json.load(report)
+                values = {key: number(value) for key, value in data.get("figures", {}).items()}
+                values = {key: value for key, value in values.items() if value is not None}
         except (OSError, ValueError) as error:
             sys.exit(f"{path}: {error}")
-        values = {key: number(value) for key, value in data.get("figures", {}).items()}
-        values = {key: value for key, value in values.items() if value is not None}
         if not values:
             sys.exit(f"{path}: no figures")
         labels.append(label)
