@@ -831,3 +831,123 @@ Scan chains      three chains of 804 flops and five of 803, stitched afresh;
                  chain
 Timing models    written as 2.2's, from 2.3's sign-off extraction
 ===============  ==============================================================
+
+14. Release 2.4
+===============
+
+Release 2.4 is release 2.3 with a built-in self-test of the six SRAMs,
+which the chip's test program runs over AHB at the core clock. It
+replaces 2.3 as the base for the spin's tape-out. It is a drop-in for
+2.0 to 2.3: the same ports, clocks, modes, resets, port budgets, scan
+protocol and spare plan, the same die, pins, pin order, macro places and
+supply straps, and a register map that grows by the self-test registers.
+``ID`` reads 0x42530103. ``make mbist-handoff`` builds its views into
+``build/handoff_mbist/`` with the same manifest, and the abstract and
+Liberty views are committed in ``mbist/views/``.
+
+14.1 Drop-in for 2.0 to 2.3
+---------------------------
+
+2.4's abstract has the outline of 2.0 to 2.3, 1,620.48 x 1,160.46 um,
+and every pin with their name, direction, use, layer and shapes, which
+``make mbist-check-abstract`` holds against the committed abstracts of
+2.3, 2.2, 2.1 and 2.0. The pin table of section 10.1 holds for 2.4. The
+layout is new, so the chip's antenna check must read 2.4's abstract.
+
+14.2 Self-test registers and sequence
+-------------------------------------
+
+The registers from offset 0x040 are given in the interface document,
+section 2.1, with their fields, reset values and the order of the
+steps. A run tests all six macros at once unless ``MBIST_CTRL.SELECT``
+says otherwise, and takes 21,509 ``clk`` cycles, 179.2 us at 120 MHz.
+The chip's test program uses the following sequence:
+
+1. Write ``CH_ENABLE`` with 0, and wait until ``STATUS.config_busy``
+   reads 0 and the block has sent its last symbol beat.
+2. Write ``MBIST_CTRL`` with 0x00003F01.
+3. Poll ``MBIST_STATUS`` until BUSY has been seen high and then low, or
+   REFUSED reads 1. A refused start has left every earlier result as it
+   was.
+4. Read PASS. Where it reads 0, each macro whose FAIL bit is set has its
+   fail record at 0x04C plus four times its index. Bit 31 is the fail
+   bit, bits 20:16 the March element and bits 8:0 the word of the first
+   failing read. Sample buffers 0 to 3 are indices 0 to 3, the carrier
+   bank 4 and the sync bank 5.
+5. Write ``CH_ENABLE`` with the channels to run. Every channel starts
+   from the defaults, and its first half after the run is not searched.
+
+The element gives the failing operation (specification section 18.2):
+elements 6b+1 and 6b+3 read the background ``D`` of group ``b``,
+elements 6b+2 and 6b+4 its inverse, element 6b+5 reads ``D`` once more,
+and element 24 checks the bit mask. A word that fails in element 1 of
+group 0 holds a bit that does not read back 0. To check the read-out
+without a faulty array, the test program may set ``MBIST_CTRL.INJECT``
+and ``MBIST_INJECT``: each injected macro then reports the chosen word
+in the first element at or after the chosen one that reads.
+
+14.3 Mode rules
+---------------
+
+The rules that the system must keep are given in the following table.
+Their full outcomes are those of the interface document, sections 3 and
+4.
+
+=============================  ===============================================
+Case                           Rule or outcome
+=============================  ===============================================
+Start with a channel enabled   refused; disable the channels first, in an
+or the datapath busy           earlier write
+Stream during a run            keeps flowing at the usual rate; its samples
+                               are dropped and no symbol beat is sent
+``CH_ENABLE`` during a run     held until the run ends
+Core reset during a run        aborts the run and clears its results; the
+                               SRAM contents are undefined, as after any core
+                               reset; no run follows the reset by itself
+Start written during a core    refused after the release
+reset
+Fabric reset during a run      the run goes on; read the results after the
+                               reset has ended
+``test_mode`` high             the self-test is held off
+=============================  ===============================================
+
+14.4 Power
+----------
+
+One run of all six macros, with the sample stream idle, takes
+30.4 mW at the typical corner, of which 22.7 mW are the SRAMs, each
+accessed in every cycle of the run (``make mbist-run-power``, run 046).
+A run lasts 179.2 us, so it takes about 5.4 uJ. In function the
+self-test is idle, and its registers are behind clock gates.
+
+14.5 Scan
+---------
+
+The scan protocol is that of section 6. The chains are stitched afresh
+by location, four of 868 flops and four of 867, with the self-test's
+flops on them. The spare flops are on no chain, as in 2.3. In ``shift``
+the self-test's enables of the SRAMs are held low. The chains are given
+in the following table, generated from 2.4's stitch.
+
+.. include:: bintan_mbist_scan.inc
+
+14.6 What differs from 2.3
+--------------------------
+
+What the chip owner meets differently in 2.4 is given in the following
+table.
+
+===============  ==============================================================
+Item             2.4 against 2.3
+===============  ==============================================================
+Outline, pins    unchanged; antenna figures of the pins follow 2.4's routing
+Placement        new, with the register file and the self-test's sequencer in
+                 regions, around 2.3's spare islands
+Clock            new tree; both clock pins of each SRAM on one leaf
+Function         2.3's, and the memory self-test; ``ID`` 0x42530103, its low
+                 half on 2.3's tie cells
+Registers        ``MBIST_CTRL``, ``MBIST_INJECT``, ``MBIST_STATUS`` and six
+                 fail records from offset 0x040
+Scan chains      four chains of 868 flops and four of 867, stitched afresh
+Timing models    written as 2.3's, from 2.4's sign-off extraction
+===============  ==============================================================

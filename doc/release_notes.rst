@@ -7,7 +7,161 @@
 Release Notes, bintan
 =====================
 
-1. Release 2.3
+1. Release 2.4
+==============
+
+Release 2.4 of ``bintan`` is release 2.3 with a built-in self-test of
+the six SRAMs through their BIST ports, which the chip's test program
+runs over AHB at the core clock (specification section 18, interface
+document section 2.1, integration notes section 14). It replaces 2.3 as
+the base for the spin's tape-out. It is a drop-in for 2.0 to 2.3: the
+ports, clocks, modes, resets, die, pins, pin order, macro places, supply
+straps, spare plan and every limit of 2.3 stay, the power goal included.
+The register map grows by the self-test registers, and ``ID`` reads
+0x42530103. 2.4 is a fresh layout by 2.3's stage scripts, with its own
+global placement stage, which places the register file and the
+sequencer in regions and plans the core reset, and its own tree stage.
+The whole sign-off of ``signoff/bintan_mbist.toml`` (run 046, on
+commit ``713c993``) ended in SIGNOFF PASS: every check passed at both
+corners in ``func`` and ``shift``, the power goal included, and the
+mutation check reached 26 of 30 and 17 of 20 by 2.4's own bench, which
+is what binds at a release. Release 2.4 is therefore signed off by its
+whole run, with no pending row.
+
+2.4 has no release commit yet. Its release run and the rebuild of 1.0
+to 2.4 from a clean checkout of the release commit are still to run.
+
+1.1 Changes
+-----------
+
+The changes against 2.3 are given in the following list.
+
+* **Memory self-test.** ``mbist/07_mbist.patch`` adds the sequencer
+  ``mbist_ctrl``, one collar ``mbist_collar`` a macro and the self-test
+  registers, and connects the wrappers' BIST ports, with ``A_BIST_CLK``
+  on the ``A_CLK`` net. A run is a March C- over four backgrounds and an
+  element of masked writes, 21,509 ``clk`` cycles (179.2 us). Each
+  macro has a fail record of its first failing element and address, and
+  a fail-injection field lets a bench check the read-out with a clean
+  array.
+* **Mode rules.** A start is an event carried by one configuration
+  snapshot, so the resend after a core reset never replays it. A start
+  is refused unless every channel is disabled and the datapath idle.
+  The functional SRAM enables are blocked from the cycle before
+  ``A_BIST_EN`` rises to the cycle after it falls, channel enables
+  written during a run are held, and each channel's first half after a
+  run is not visited. A core reset drops ``A_BIST_EN`` one edge after
+  the other enables.
+* **Layout.** The register file stands in a region between the pipes
+  and the lanes, on the line of the two streams, and its median moved
+  from (767, 790) to (1,036, 578) um. The sequencer stands north of it,
+  east of the upper pin channel's mouth, and the collars beside their
+  macros' capture registers. The pin channels take cells up to 55%
+  during global placement. The core reset's synchronizer stands at the
+  centre of its registers with a planned tree of two levels, and its
+  recovery slack rose from 2.3's +0.508 ns to +3.12 ns. Both clock pins
+  of each SRAM hang on one leaf. 2.4's ECO stage repairs setup with a
+  margin of 0.7 ns on the routed database.
+* **Bench.** 2.4's copy of the locked bench adds four self-test cases
+  inside its existing runs and the self-test registers to its register
+  suite, and removes or loosens nothing (specification section 18.8).
+  The project's fault-table simulation plants a stuck bit and a
+  coupling fault in each macro.
+* **Builds.** Every file of 2.3 and earlier is unchanged, and CI holds
+  2.3's 155 stage inputs to its release commit ``7b0fa35``. ``make
+  signoff`` runs the releases in chains side by side.
+
+1.2 Figures
+-----------
+
+The main sign-off figures of 2.4 (run 046) beside 2.3's (run 041) are
+given in the following table. Every figure is in run 046's record.
+
+============================  ===================  ===================
+Figure                        2.3 (run 041)        2.4 (run 046)
+============================  ===================  ===================
+Verdict                       SIGNOFF OPEN         SIGNOFF PASS
+Power, workload run           24.05 mW             23.85 mW
+Setup slack, slow             +0.508 ns            +0.318 ns
+Hold slack, worst             +0.079 ns            +0.079 ns
+Clock skew, insertion         0.300, 2.140 ns      0.688, 2.575 ns
+Cells, synthesized            39,257               40,957
+Cell area, final              836,957 um2          885,855 um2
+Placed utilization            74.14%               76.84%
+Wire length                   2,808,834 um         3,031,286 um
+Static drop                   1.56 mV              1.36 mV
+Timing exceptions             14                   14
+Mutants, 'all' and 'control'  25 of 30, 18 of 20    26 of 30, 17 of 20
+Coverage, lines and branches  99.2%, 98.8%         99.3%, 98.9%
+Global route, derated         42 edges, one track  2 edges, one track
+                              over, free tracks    over, free tracks
+Detailed route                0 violations         0 violations
+============================  ===================  ===================
+
+The worst setup path of 2.4 is a read of the register file into a
+lane, and the core reset's recovery, 2.3's worst path, has +3.12 ns. The
+register file's longest read-port net is 642 um against 703 um, with its
+region at (732 to 1,342, 333 to 824) um. The self-test's sequencer and
+collars take 1,308 cells and 18,933 um2 of the final layout, and the
+final cell area rose by 48,898 um2, 2.7 points of the core (run 045). One
+self-test run of all six macros takes 30.4 mW at the typical corner,
+22.7 mW of it in the SRAMs (run 046). The project's own checks passed on
+2.4's layout (run 046): the drop-in check against the outlines of 2.0 to
+2.3, the abstract against the layout and the abstracts of 2.0 to 2.3,
+the scan shift through every chain, the four-state reset and the
+self-test register bench on the RTL, the synthesized and the final
+netlists, the decision latency, the register file's metrics, the
+spare-plan check on the placed and final layouts, the plain SDC read
+back, the views against flat timing, the snapshot-hold bench and 2.4's
+bench copy on the RTL and both netlists, and the fault table, each with
+its bad case where it has one. The equivalence proof of the placed
+netlist ended EQUIVALENT in CI.
+
+1.3 Errata
+----------
+
+2.4 shares 2.3's errata status: errata 1 and 2 of 1.0 do not apply, and
+errata 3 and 4 of 1.0 to 2.1 are fixed.
+
+1.4 Open and Weak Items
+-----------------------
+
+The following items are open or weak in release 2.4. The items of 2.2
+(section 3.4) on the density rules, the static drop and glitch power
+hold for 2.4 as well.
+
+* **Clock skew.** The tree's skew rose from 0.300 to 0.688 ns and its
+  insertion delay from 2.140 to 2.575 ns, and the port skew of ``clk`` in
+  ``func`` is 0.365 ns against a limit of 0.5 ns. Both pass, but the
+  skew was not traced to its branch.
+* **Global route.** Two gcell edges exceed the derated capacity by one
+  track each, with free tracks, in the die margin west of the upper
+  corner of sample buffer 1. Their wires, among them despreader pipe 0's,
+  run from the gap between the buffer pairs to the lower pin channel. Ten placement trials were judged
+  at global route (run 045): the register-file region removed 2.3's 42
+  edges at the upper mouth, and spreading the pin channels cleared both
+  mouths, but the last edges moved between the lower mouth and the die
+  margin, and cutting the margin's capacity raised them to 167. Detailed
+  routing ends with no violation.
+* **Bench time.** The twelve runs of 2.4's bench take about 90 to 110 s
+  in the sign-off's simulator against its advice of 40 s (2.3: about
+  60 s), which makes the gate simulation and mutation check slow. The
+  self-test cases add about 10 s, and the rest is the larger RTL.
+* **Rules without a port test.** A channel enable written during a run
+  is held to its end, and a start clears every context-valid bit. No
+  port shows either, because no half is visited during a run or just
+  after it, so the bench cannot catch their loss; the model covers them.
+* **Mutation survivors.** The class 'all' reaches the bar of 26 of 30
+  exactly. Its survivors are in units that 2.4 changes little or not at
+  all: the status crossing's capture (9), resets of registers written
+  before they are read (10, 21) and a mode compare (24). Of class
+  'control', 104 holds the carrier bank's functional enable high, which
+  only the wrappers' enable-rule assertion sees, and the mutation check
+  leaves assertions out.
+* **Spare-plan check after a metal edit, and metal-only ECOs.** 2.3's
+  items hold for 2.4.
+
+2. Release 2.3
 ==============
 
 Release 2.3 of ``bintan`` is release 2.2's function on a base that takes
@@ -23,7 +177,7 @@ included, and ``ID`` reads 0x42530102. The whole sign-off of
 ``signoff/bintan_spares.toml`` (run 041, on commit ``1004e16``) ended
 in SIGNOFF OPEN: every check passed at both corners in ``func`` and
 ``shift``, and the mutation check's 'all' class stays open on a tool row
-like 2.2's (section 1.4). Release 2.3 is therefore not signed off. The
+like 2.2's (section 2.4). Release 2.3 is therefore not signed off. The
 release commit is ``7b0fa35``. The release run 042 gave SIGNOFF FAIL at
 the release bars on the mutation row alone, with record 17 of 17, the own
 checks passing and a package of 25 files, and the kit's extra DRC rules
@@ -32,7 +186,7 @@ clean checkout of the release commit: 1.0, 1.1 and 2.0 ended in SIGNOFF
 PASS, and 2.1, 2.2 and 2.3 in SIGNOFF OPEN on their tool rows, each
 record 17 of 17, with six hand-off packages.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes against 2.2 are given in the following list.
@@ -58,7 +212,7 @@ The changes against 2.2 are given in the following list.
   clock-to-output arc of ``ahb_hrdata[1]`` read 12.5 ps later than flat
   timing on 2.3's layout (``spares/flow/views.tcl``).
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The sign-off figures of 2.3 (run 041) beside 2.2's (run 037) are given
@@ -99,17 +253,17 @@ the snapshot-hold bench on the RTL and both netlists, each with its bad
 case where it has one. The equivalence proof of the placed netlist ended
 EQUIVALENT.
 
-1.3 Errata
+2.3 Errata
 ----------
 
 2.3 shares 2.2's errata status: errata 1 and 2 of 1.0 do not apply, and
 errata 3 and 4 of 1.0 to 2.1 are fixed.
 
-1.4 Open and Weak Items
+2.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 2.3. The items of 2.2
-(section 2.4) on the density rules, the static drop and glitch power
+(section 3.4) on the density rules, the static drop and glitch power
 hold for 2.3 as well.
 
 * **Mutation check, tool row.** The class 'all' stops at 25 of 30
@@ -124,6 +278,9 @@ hold for 2.3 as well.
   into the channel. A trial without islands gave 33 edges in the same
   place, so the fresh placement of 2.3's netlist causes most of them and
   the islands add the rest. Detailed routing ends with no violation.
+  The congestion map of run 040 boxes 33 overflows: those are the gcells
+  that the incremental route's report lists, and they hold the 42 edges
+  that the router's summary counts for the same route.
 * **Setup slack.** The worst setup slack fell from 0.625 to 0.508 ns, on
   the core reset's recovery path, which is shorter than the 0.55 ns that
   the longest detour through a spare adds (specification section 17.2).
@@ -135,7 +292,7 @@ hold for 2.3 as well.
 * **No metal-only ECO has been made yet**, so the frozen check of design
   review DR-P1 has not run on one.
 
-2. Release 2.2
+3. Release 2.2
 ==============
 
 Release 2.2 of ``bintan`` is release 2.1 with errata 3 and 4 fixed, for
@@ -156,7 +313,7 @@ stages of ``gated_eco/flow/``. Its whole sign-off (run 037, on the
 design of the release commit) ended in SIGNOFF OPEN: every check passed
 at both corners in ``func`` and ``shift``, the ECO's goals and the
 ``frozen`` check included, and the mutation check's 'all' class stays
-open on the same tool row as 2.1's (section 2.4). Release 2.2 is
+open on the same tool row as 2.1's (section 3.4). Release 2.2 is
 therefore not signed off. The release run 038 on the release commit
 gave the same figures and SIGNOFF FAIL, because the release bars admit
 no open item. Run 039 rebuilt all five releases from a clean checkout
@@ -166,7 +323,7 @@ on their tool rows, each record 17 of 17, with five hand-off packages.
 The final DEFs of 2.2 and 2.1 were byte-identical to those of the
 working build.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes against 2.1 and their reasons are the following.
@@ -220,7 +377,7 @@ The changes against 2.1 and their reasons are the following.
   2.0. 2.1's flow to placement, early sign-off and equivalence proof
   stay in CI, since 2.2 is an ECO of 2.1's layout.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 Every sign-off figure of 2.2 beside 2.1's is given in run 037's record;
@@ -263,7 +420,7 @@ The cells that the ECO added are shown in the following figure.
 
    Cells added by the ECO of release 2.2
 
-2.3 Errata
+3.3 Errata
 ----------
 
 Errata 3 and 4 of the integration notes (sections 9.3 and 9.4), which
@@ -272,11 +429,11 @@ apply. Firmware that reads ``ID`` 0x42530102 may drop their
 workarounds. The handshake slip of DR-S4 was never released as an
 erratum: it lies in ``13d2b40`` alone, which this release replaces.
 
-2.4 Open and Weak Items
+3.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 2.2. The items of 2.1
-(section 3.4) on its three global-route edges in the die margin, the
+(section 4.4) on its three global-route edges in the die margin, the
 congestion map's count of Metal5 under supply shapes, the density rules,
 the static drop and the missing glitch power hold for 2.2 as well, since
 the ECO keeps 2.1's layout.
@@ -336,7 +493,7 @@ the ECO keeps 2.1's layout.
        (erratum 3); not run on 1.0 and 1.1
      - run 038
 
-3. Release 2.1
+4. Release 2.1
 ==============
 
 Release 2.1 of ``bintan`` is release 2.0 with clock gating by register
@@ -371,7 +528,7 @@ checkout of 2.2's release commit, it ended in SIGNOFF OPEN as in run
 bars, and it caught at most 25 of 30 (run 035), so 2.1's pending row
 stays.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes against 2.0 and their reasons are the following.
@@ -412,7 +569,7 @@ The changes against 2.0 and their reasons are the following.
   added bench of 2.1's configuration; the release's design files do not
   change.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The main sign-off figures of 2.1 beside those of 2.0 are given in the
@@ -469,7 +626,7 @@ following figure.
 
    Routed layout of release 2.1
 
-3.3 Errata
+4.3 Errata
 ----------
 
 2.1 shares 1.1's and 2.0's errata status: errata 1 and 2 of 1.0 do not
@@ -482,12 +639,12 @@ configuration snapshot is in flight leaves the core on its reset
 configuration until the registers are written again (section 9.4, run
 031). Both are fixed in 2.2.
 
-3.4 Open and Weak Items
+4.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 2.1. The items of 2.0
-(section 4.4) and those of 1.1 that concern its function and bench
-(section 5.4) hold for 2.1 as well.
+(section 5.4) and those of 1.1 that concern its function and bench
+(section 6.4) hold for 2.1 as well.
 
 .. list-table::
    :header-rows: 1
@@ -547,7 +704,7 @@ The following items are open or weak in release 2.1. The items of 2.0
        031)
      - specification section 15.9, run 030
 
-4. Release 2.0
+5. Release 2.0
 ==============
 
 Release 2.0 of ``bintan`` is the function of release 1.1 in a compact
@@ -568,7 +725,7 @@ checkout. Run 022 ended in SIGNOFF PASS at both corners in ``func`` and
 1.0's with the die-area goal at 1,900,000 um2. The die of 1,880,502 um2
 is that of the first outline tried.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes against 1.1 and their reasons are the following.
@@ -598,7 +755,7 @@ The changes against 1.1 and their reasons are the following.
   lock check for 1.0 and 1.1 (DR-C5). 1.0's and 1.1's other checks left
   CI with this release.
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The main sign-off figures of 2.0 beside those of 1.1 are given in the
@@ -650,18 +807,18 @@ keep its outline and pins.
 
    Routed layout of release 2.0
 
-4.3 Errata
+5.3 Errata
 ----------
 
 2.0 shares 1.1's errata status: errata 1 and 2 of 1.0 do not apply,
 and errata 3 and 4, found after 2.0's release, do (integration notes,
 sections 9.3, 9.4 and 10.3; runs 030 and 031).
 
-4.4 Open and Weak Items
+5.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 2.0. The items of 1.1
-that concern its function, bench and mutants (section 5.4) hold for 2.0
+that concern its function, bench and mutants (section 6.4) hold for 2.0
 as well.
 
 .. list-table::
@@ -692,7 +849,7 @@ as well.
      - 0.192% on the block; the chip's share of the 3% adds
      - run 022
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
 Release 1.1 of ``bintan`` fixes the frequency loop of 1.0, which lost
@@ -714,7 +871,7 @@ kept. The RTL of 1.0 stays frozen at commit ``f0f1e3b``, and 1.1's
 change stands as patches in ``eco/`` (specification section 13). The
 block is flat, so its sign-off timing is flat timing.
 
-5.1 Changes
+6.1 Changes
 -----------
 
 The changes and their reasons are the following.
@@ -744,7 +901,7 @@ The RTL, model and bench changes stand as patches in ``eco/`` on the
 frozen 1.0 sources, and ``make eco-all`` lays them out on the 1.0
 database (run 018).
 
-5.2 Figures
+6.2 Figures
 -----------
 
 The sign-off figures of 1.1 beside those of 1.0 are given in the
@@ -822,7 +979,7 @@ which kept their places, in the following figure.
 
    Cells added by the ECO of release 1.1
 
-5.3 Errata of 1.0
+6.3 Errata of 1.0
 -----------------
 
 Two errata of 1.0 are published in the integration notes, section 9.
@@ -841,7 +998,7 @@ that they hold the last snapshot (integration notes, section 9.3; run
 in flight leaves the core on its reset configuration (section 9.4; run
 031).
 
-5.4 Open and Weak Items
+6.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 1.1.
@@ -890,7 +1047,7 @@ The following items are open or weak in release 1.1.
        cells
      - run 001
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 of ``bintan`` is the 32-channel O-QPSK DSSS despreader and
@@ -904,7 +1061,7 @@ nothing pending. The reproduction of both from a clean checkout of the
 release commit, by ``make signoff`` and ``make handoff``, is recorded in
 run 016.
 
-6.1 Contents
+7.1 Contents
 ------------
 
 The release holds the RTL, the reference model and the testbench, the
@@ -929,7 +1086,7 @@ Manifest                 SHA-256, make target and commit of every file
 Integration notes        ``doc/integration.rst``
 =======================  ===================================================
 
-6.2 Figures
+7.2 Figures
 -----------
 
 The main figures of the release are given in the following table, from
@@ -954,7 +1111,7 @@ Global-route overflow       none                        none
 Clock insertion, slow       recorded                    2.56 ns
 ==========================  ==========================  ========================
 
-6.3 Changes since the Last Sign-off
+7.3 Changes since the Last Sign-off
 -----------------------------------
 
 The changes against run 009 are the following.
@@ -973,7 +1130,7 @@ The changes against run 009 are the following.
   with its pins open to the chip, Liberty and SPEF at the sign-off
   corners' capacitance, timing reports and the package with its manifest.
 
-6.4 Open and Weak Items
+7.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in this release, each with its

@@ -2108,7 +2108,7 @@ Total                            499    about 32,000 um2
 The gates are the collars' comparators (32 or 64 exclusive ORs and
 their reduction, about 60 cells for a buffer and 105 for a bank), the
 sequencer's decode of about 160 cells and the read multiplexer of nine
-more registers. Synthesis gives 2.4 1,706 cells and 36,609 um2 more
+more registers. Synthesis gives 2.4 1,700 cells and 36,609 um2 more
 than 2.3, before scan. The scan swap adds about 15 um2 a flop, 7,500
 um2, so the self-test takes about 44,000 um2, 2.4 points of the
 1,810,435 um2 core, inside the plan's 1 to 2.5 points. The placed
@@ -2157,11 +2157,14 @@ The sequencer takes its settings from the configuration crossing at the
 bus corner in the north-east and broadcasts to all six macros. Its
 region lies between the two, north of the register file and east of the
 upper mouth, beside the sync bank, at a density of 0.55. The collars are
-left to the placer, which puts each beside the capture registers of its
-macro, in the pin channels west of their mouths and along the pin
-edges of the context banks. A region that held the buffers' collars
-beside the column between the mouths pulled the capture registers out
-of the channels and raised the overflow to 188 edges.
+left to the placer. It puts each collar's comparator beside the capture
+registers of its macro, in the pin channels west of their mouths and
+along the pin edges of the context banks, so that one wire a macro
+leaves the channel, and most of the fail-record flops beside the status
+crossing in the north-east, which reads them. A region that held the
+buffers' collars beside the column between the mouths pulled the
+capture registers out of the channels and raised the overflow to 188
+edges.
 
 2.3's worst setup path was the recovery of the core reset into the
 register file (+0.508 ns, run 041). Its synchronizer stood at the reset

@@ -3,9 +3,9 @@
 .. Release 2.4 synthesized and laid out with its regions
 .. ----------------------------------------------------------------------
 
-=====================================================
+=======================================================
 Run 045: Release 2.4 Laid Out with the Memory Self-Test
-=====================================================
+=======================================================
 
 Release 2.4 takes 2.3's sources with ``mbist/07_mbist.patch`` through
 2.3's synthesis script and 2.3's stage scripts, with 2.4's own global

@@ -468,3 +468,23 @@ run 004 was overwritten before its overflow was read.
      - 0
      - 836,957
      - 1.0, 1.1 and 2.0 SIGNOFF PASS; 2.1, 2.2 and 2.3 SIGNOFF OPEN on their tool rows; records 17 of 17 each; six packages written
+   * - 045
+     - ``bc69b0b`` to ``713c993``
+     - 2.4 synthesis to ECO; ten placement trials at global route
+     - +0.71 (flow)
+     - 0
+     - +0.09 (flow)
+     - 2 (free tracks)
+     - 0
+     - 885,855
+     - register-file region, sequencer region, planned reset tree, spread pin channels; two edges left in the die margin
+   * - 046
+     - ``713c993``
+     - 2.4 whole sign-off with ``--record``, own checks
+     - +0.318
+     - 0
+     - +0.079
+     - 2 (free tracks)
+     - 0
+     - 885,855
+     - SIGNOFF PASS; a first run on ``b848b5b`` failed slack by 0.059 ns and led to the ECO margin; own checks, fault table and run power (30.4 mW) pass
