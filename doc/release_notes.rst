@@ -25,11 +25,12 @@ The whole sign-off of ``signoff/bintan_mbist.toml`` (run 046, on
 commit ``713c993``) ended in SIGNOFF PASS: every check passed at both
 corners in ``func`` and ``shift``, the power goal included, and the
 mutation check reached 26 of 30 and 17 of 20 by 2.4's own bench, which
-is what binds at a release. Release 2.4 is therefore signed off by its
-whole run, with no pending row.
+is what binds at a release. No row of 2.4 is pending.
 
-2.4 has no release commit yet. Its release run and the rebuild of 1.0
-to 2.4 from a clean checkout of the release commit are still to run.
+The release commit is ``bc95cba``. The release run 047 gave SIGNOFF
+PASS at the release bars, with record 17 of 17, the own checks passing
+and a package of 25 files, so release 2.4 is signed off. The kit's
+extra DRC rules were clean on 2.4's layout.
 
 1.1 Changes
 -----------
@@ -157,7 +158,11 @@ hold for 2.4 as well.
   before they are read (10, 21) and a mode compare (24). Of class
   'control', 104 holds the carrier bank's functional enable high, which
   only the wrappers' enable-rule assertion sees, and the mutation check
-  leaves assertions out.
+  leaves assertions out. The other two survivors of class 'control', 91
+  (the tracking read's done pulse of pipe 1 in the window dispatcher,
+  inverted) and 94 (a visit queue's count lowered without a pop), are in
+  units that 2.4 leaves as they are; no bench case catches them, and
+  their effect on the outputs has not been analysed.
 * **Spare-plan check after a metal edit, and metal-only ECOs.** 2.3's
   items hold for 2.4.
 

@@ -488,3 +488,13 @@ run 004 was overwritten before its overflow was read.
      - 0
      - 885,855
      - SIGNOFF PASS; a first run on ``b848b5b`` failed slack by 0.059 ns and led to the ECO margin; own checks, fault table and run power (30.4 mW) pass
+   * - 047
+     - ``bc95cba``
+     - 2.4 release run, own checks, hand-off; extra DRC rules
+     - +0.318
+     - 0
+     - +0.079
+     - 2 (free tracks)
+     - 0
+     - 885,855
+     - SIGNOFF PASS at the release bars, record 17 of 17; package of 25 files; kit's extra DRC rules clean (2,111 s)

@@ -13,13 +13,14 @@ every channel against the 16 IEEE 802.15.4 chip sequences, and the
 decided symbols of each acquired frame are sent to the MAC buffer. The
 design is one flat IHP SG13G2 block, `bintan`, closed at 120 MHz on the
 core clock and 50 MHz on the fabric clock, with six SRAMs and its
-configuration and status registers on AHB-Lite. Releases 1.0, 1.1 and
-2.0 are signed off in both modes at the slow and fast corners, and
+configuration and status registers on AHB-Lite. Releases 1.0, 1.1, 2.0
+and 2.4 are signed off in both modes at the slow and fast corners, and
 releases 2.1, 2.2 and 2.3 are not, because the mutation check stays open
 on a tool row (section 3). Release 2.4, the latest, adds a built-in
 self-test of the six SRAMs to 2.3's base of spare cells and a
-metal-programmable `ID`. Its whole sign-off run ended in SIGNOFF PASS
-(run 046), but it has no release commit and release run yet.
+metal-programmable `ID`. It is signed off: its release run on the
+release commit `bc95cba` ended in SIGNOFF PASS at the release bars (run
+047).
 
 <img src="doc/bintan_mbist_layout.png" alt="Routed layout of bintan, release 2.4" width="400">
 
@@ -50,7 +51,7 @@ of runs is `runs/README.rst`, and the sign-off's own figures are in
 | Static IR drop | 3% per rail | 0.138%, 1.66 mV (run 014) | 0.113%, 1.36 mV (run 046) |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met (run 014) | met (run 046) |
 | Global routing | no overflow at the adjusted capacity | no overflow (run 014) | 2 gcell edges one track over, with free tracks, in the die margin beside sample buffer 1; detailed route clean (run 045) |
-| DRC, LVS, antennas | clean | clean (run 014), kit's extra rules clean (run 018) | clean (run 046); kit's extra rules not run on 2.4 yet |
+| DRC, LVS, antennas | clean | clean (run 014), kit's extra rules clean (run 018) | clean (run 046), kit's extra rules clean (run 047) |
 | Coverage | 90% lines and branches | 99.9% lines, 99.3% branches (run 014) | 99.3% lines, 98.9% branches (run 046) |
 | Mutants | 85% of 30, 70% of 20 in control | 90%, 90% (run 014) | 86.7%, 85% by the own bench (run 046) |
 | Power | recorded, and from 2.1 at most 40.0 mW on the workload run | 47.1 mW on the workload run (run 014) | 23.85 mW on the workload run (run 046) |
@@ -71,7 +72,7 @@ figures, errata and open items are given in the
 | 2.1 | `b742158`, design `fcc28af` | `signoff/bintan_gated.toml` | not signed off, SIGNOFF OPEN on a tool row, SIGNOFF FAIL at the release bars | 026 to 029, 035, 039 |
 | 2.2 | `ce0ecb0` | `signoff/bintan_gated_eco.toml` | not signed off, SIGNOFF OPEN on a tool row, SIGNOFF FAIL at the release bars | 037 to 039 |
 | 2.3 | `7b0fa35`, design `1004e16` | `signoff/bintan_spares.toml` | not signed off, SIGNOFF OPEN on a tool row, SIGNOFF FAIL at the release bars | 040 to 044 |
-| 2.4 | no release commit yet, design `713c993` | `signoff/bintan_mbist.toml` | SIGNOFF PASS in its whole run; release run and clean-checkout rebuild not run | 045, 046 |
+| 2.4 | `bc95cba`, design `713c993` | `signoff/bintan_mbist.toml` | signed off, SIGNOFF PASS, also at the release bars | 045 to 047 |
 
 `make signoff` now runs the releases in chains side by side, two at a
 time by default. That form has not yet run from a clean checkout, so its
