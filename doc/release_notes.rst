@@ -30,7 +30,11 @@ is what binds at a release. No row of 2.4 is pending.
 The release commit is ``bc95cba``. The release run 047 gave SIGNOFF
 PASS at the release bars, with record 17 of 17, the own checks passing
 and a package of 25 files, so release 2.4 is signed off. The kit's
-extra DRC rules were clean on 2.4's layout.
+extra DRC rules were clean on 2.4's layout. Run 048 rebuilt all seven
+releases from a clean checkout of the release commit in 2 h 10 min,
+with 2.4's final DEF byte-identical to the signed-off one: 1.0, 1.1,
+2.0, 2.1 and 2.4 ended in SIGNOFF PASS and 2.2 and 2.3 in SIGNOFF OPEN
+on their tool rows, each record 17 of 17.
 
 1.1 Changes
 -----------

@@ -498,3 +498,13 @@ run 004 was overwritten before its overflow was read.
      - 0
      - 885,855
      - SIGNOFF PASS at the release bars, record 17 of 17; package of 25 files; kit's extra DRC rules clean (2,111 s)
+   * - 048
+     - ``bc95cba``
+     - clean checkout, ``make signoff`` in two chains and ``make handoff``
+     - +0.318
+     - 0
+     - +0.079
+     - 2 (free tracks)
+     - 0
+     - 885,855
+     - 2 h 10 min for seven releases; 1.0, 1.1, 2.0, 2.1 and 2.4 SIGNOFF PASS, 2.2 and 2.3 SIGNOFF OPEN on their tool rows; records 17 of 17 each; 2.4's DEF byte-identical

@@ -72,12 +72,12 @@ figures, errata and open items are given in the
 | 2.1 | `b742158`, design `fcc28af` | `signoff/bintan_gated.toml` | not signed off, SIGNOFF OPEN on a tool row, SIGNOFF FAIL at the release bars | 026 to 029, 035, 039 |
 | 2.2 | `ce0ecb0` | `signoff/bintan_gated_eco.toml` | not signed off, SIGNOFF OPEN on a tool row, SIGNOFF FAIL at the release bars | 037 to 039 |
 | 2.3 | `7b0fa35`, design `1004e16` | `signoff/bintan_spares.toml` | not signed off, SIGNOFF OPEN on a tool row, SIGNOFF FAIL at the release bars | 040 to 044 |
-| 2.4 | `bc95cba`, design `713c993` | `signoff/bintan_mbist.toml` | signed off, SIGNOFF PASS, also at the release bars | 045 to 047 |
+| 2.4 | `bc95cba`, design `713c993` | `signoff/bintan_mbist.toml` | signed off, SIGNOFF PASS, also at the release bars | 045 to 048 |
 
-`make signoff` now runs the releases in chains side by side, two at a
-time by default. That form has not yet run from a clean checkout, so its
-time is still to be measured with 2.4's release; run 044 rebuilt six
-releases one after the other in 3 h 52 min.
+`make signoff` runs the releases in chains side by side, two at a time
+by default. From a clean checkout of 2.4's release commit it rebuilt
+all seven releases in 2 h 10 min, followed by `make handoff` (run 048),
+against 3 h 52 min for six releases one after the other in run 044.
 
 The kit's extra DRC rules ran clean on 2.3's layout in its release run
 042, and the congestion map of run 040 boxes 33 overflows, the gcells
@@ -145,9 +145,10 @@ table.
 ## 5. Continuous Integration
 
 `.ci/run` installs the packages it needs, checks the machine's tools and
-runs `make test`. Its 32 steps took 18.8 minutes on commit `bc69b0b`
+runs `make test`. Its 32 steps took 22.3 minutes on commit `7708237`
 from a clean clone with an empty `HOME`, on a machine shared with the
-layout and sign-off runs of 2.4. With release 2.4, CI moved its
+clean-checkout rebuild of run 048 (18.8 minutes on `bc69b0b`, beside
+2.4's layout and sign-off runs). With release 2.4, CI moved its
 lock, design, bench, coverage and mutation runs, its flow through
 placement and its reset and snapshot-hold benches from 2.3 to 2.4, and
 added the check of 2.3's stage inputs and the lock check of 2.3's
