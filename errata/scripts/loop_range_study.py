@@ -1,0 +1,290 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# loop_range_study.py
+# Frame loss over offset, drift, amplitude and noise
+# ----------------------------------------------------------------------
+import argparse
+import csv
+import math
+import os
+import sys
+import time
+from collections import defaultdict
+from multiprocessing import Pool
+
+import numpy as np
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+
+# The model comes from --model-dir, so that a released and a mended copy
+# are measured by the same script. Byte code is not written, so that the
+# folders under study stay as they were.
+MODEL_DIR = os.path.join(ROOT, "model")
+for position, argument in enumerate(sys.argv):
+    if argument == "--model-dir" and position + 1 < len(sys.argv):
+        MODEL_DIR = os.path.abspath(sys.argv[position + 1])
+    elif argument.startswith("--model-dir="):
+        MODEL_DIR = os.path.abspath(argument.split("=", 1)[1])
+sys.dont_write_bytecode = True
+sys.path.insert(0, MODEL_DIR)
+import bintan_model as model  # noqa: E402
+import gen_cases as cases     # noqa: E402
+
+# ----------------------------------------------------------------------
+# Study conditions
+# ----------------------------------------------------------------------
+AMPLITUDES  = [50, 64, 80, 96, 112, 127]
+OFFSETS_HZ  = [-40e3, -20e3, 0.0, 20e3, 40e3]
+DRIFTS_PPM  = [-500, -250, 0, 250, 500]
+NOISES      = [0.0, 2.0, 6.0]
+FRAME_BYTES = 127
+
+PAIR_BYTES     = 6
+PAIR_OFFSET_HZ = 40e3
+PAIR_SPACING   = 2100
+PAIR_SPREAD    = 32
+PAIR_ORDERS    = ["-40 then +40 kHz", "+40 then -40 kHz"]
+
+AMPLITUDE_RANGE = (50.0, 127.0)
+DRIFT_RANGE     = (-500.0, 500.0)
+NOISE_RANGE     = (0.0, 6.0)
+FIRST_CHIP      = (200, 330)
+SAMPLE_US       = 0.5
+TAIL_HALVES     = 3
+SEED_KEY        = 4001
+WORST_CELLS     = 10
+
+FIELDS = ["scenario", "trial", "frame", "amplitude", "offset_khz", "drift_ppm", "noise",
+          "first_sample", "lost", "symbol_errors", "symbols_sent", "symbols_received"]
+
+
+# ----------------------------------------------------------------------
+# Transmitter
+# ----------------------------------------------------------------------
+def ppdu_symbols(psdu):
+    symbols = [0] * 8 + [model.SFD_FIRST, model.SFD_SECOND, len(psdu) & 0xF, len(psdu) >> 4]
+    for byte in psdu:
+        symbols += [byte & 0xF, byte >> 4]
+    return symbols
+
+
+def chip_period(drift_ppm):
+    return 2 * (1 + drift_ppm * 1e-6)
+
+
+def frame_end(frame):
+    return frame["first"] + (32 * len(ppdu_symbols(frame["psdu"])) + 1) * chip_period(frame["drift"])
+
+
+def baseband(frame, count):
+    chips = np.array([2 * chip - 1 for symbol in ppdu_symbols(frame["psdu"])
+                      for chip in cases.CHIP_TABLE[symbol]], dtype=float)
+    n = np.arange(count, dtype=float)
+    x = (n - frame["first"]) / chip_period(frame["drift"])
+    z = np.zeros(count, dtype=complex)
+    for k in (np.floor(x), np.floor(x) - 1):
+        k = k.astype(int)
+        valid = (k >= 0) & (k < len(chips))
+        index = np.where(valid, k, 0)
+        pulse = np.sin(np.pi * (x - index) / 2) * chips[index] * valid
+        z += np.where(index % 2 == 0, pulse, 1j * pulse)
+    rotation = np.exp(1j * (2 * np.pi * frame["offset"] * n * SAMPLE_US * 1e-6 + frame["phase"]))
+    return z * frame["amplitude"] * rotation
+
+
+def quantize(z, sigma, rng):
+    z = z + sigma * (rng.normal(0, 1, len(z)) + 1j * rng.normal(0, 1, len(z)))
+    i = np.clip(np.round(z.real), -128, 127).astype(int)
+    q = np.clip(np.round(z.imag), -128, 127).astype(int)
+    return list(zip(i.tolist(), q.tolist()))
+
+
+def draw_frame(rng, size, offset, amplitude=None, drift=None, noise=None, first=None):
+    if first is None:
+        first = rng.integers(FIRST_CHIP[0], FIRST_CHIP[1] + 1) + rng.random()
+    return {"first":     float(first),
+            "amplitude": rng.uniform(*AMPLITUDE_RANGE) if amplitude is None else amplitude,
+            "drift":     rng.uniform(*DRIFT_RANGE) if drift is None else drift,
+            "noise":     rng.uniform(*NOISE_RANGE) if noise is None else noise,
+            "offset":    offset,
+            "phase":     rng.uniform(0, 2 * np.pi),
+            "psdu":      rng.bytes(size)}
+
+
+# ----------------------------------------------------------------------
+# Receiver
+# ----------------------------------------------------------------------
+def receive(samples):
+    channel = model.Channel(0)
+    config = model.Config()
+    for half in range(len(samples) // model.HALF):
+        channel.visit(samples[half * model.HALF:(half + 1) * model.HALF], config, half)
+    return channel.beats()
+
+
+def judge(frame, beats):
+    sent = ppdu_symbols(frame["psdu"])[10:]
+    received = [beat.symbol for beat in beats if not beat.abort]
+    errors = sum(a != b for a, b in zip(received, sent)) + max(len(sent) - len(received), 0)
+    lost = errors > 0 or any(beat.abort for beat in beats)
+    return {"amplitude": round(frame["amplitude"], 2), "offset_khz": frame["offset"] / 1e3,
+            "drift_ppm": round(frame["drift"], 1), "noise": round(frame["noise"], 2),
+            "first_sample": round(frame["first"], 3), "lost": int(lost), "symbol_errors": errors,
+            "symbols_sent": len(sent), "symbols_received": len(received)}
+
+
+def frame_trial(task):
+    cell, trial = task
+    a, o, d, s = cell
+    rng = np.random.default_rng(np.random.SeedSequence([SEED_KEY, 1, a, o, d, s, trial]))
+    frame = draw_frame(rng, FRAME_BYTES, OFFSETS_HZ[o], AMPLITUDES[a], DRIFTS_PPM[d], NOISES[s])
+    count = (math.ceil(frame_end(frame) / model.HALF) + TAIL_HALVES) * model.HALF
+    beats = receive(quantize(baseband(frame, count), frame["noise"], rng))
+    return cell, [dict(judge(frame, beats), scenario="single", trial=trial, frame="-")]
+
+
+def pair_trial(task):
+    order, trial = task
+    rng = np.random.default_rng(np.random.SeedSequence([SEED_KEY, 2, order, trial]))
+    lead = PAIR_OFFSET_HZ if order else -PAIR_OFFSET_HZ
+    first = draw_frame(rng, PAIR_BYTES, lead)
+    start = first["first"] + PAIR_SPACING + rng.uniform(-PAIR_SPREAD, PAIR_SPREAD)
+    second = draw_frame(rng, PAIR_BYTES, -lead, first=start)
+    count = (math.ceil(frame_end(second) / model.HALF) + TAIL_HALVES) * model.HALF
+
+    # each frame's noise holds until the next frame's first chip
+    sigma = np.where(np.arange(count) < start, first["noise"], second["noise"])
+    beats = receive(quantize(baseband(first, count) + baseband(second, count), sigma, rng))
+
+    # A's symbols are all decided before B's first chip
+    early = [beat for beat in beats if beat.visit * model.HALF + beat.position < start]
+    late = [beat for beat in beats if beat.visit * model.HALF + beat.position >= start]
+    return order, [dict(judge(first, early), scenario=PAIR_ORDERS[order], trial=trial, frame="A"),
+                   dict(judge(second, late), scenario=PAIR_ORDERS[order], trial=trial, frame="B")]
+
+
+# ----------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------
+def rst_table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+
+    def line(cells):
+        return "  ".join(str(cell).ljust(width) for cell, width in zip(cells, widths)).rstrip()
+
+    return "\n".join([rule, line(header), rule] + [line(row) for row in rows] + [rule])
+
+
+def khz(offset):
+    return f"{offset / 1e3:+.0f}" if offset else "0"
+
+
+def ppm(drift):
+    return f"{drift:+d}" if drift else "0"
+
+
+def report(args, singles, pairs, seconds):
+    title = f"Loop range of the model in {MODEL_DIR}"
+    arguments = " ".join(sys.argv[1:]) or "(defaults)"
+    text = [title, "=" * len(title), "",
+            f"Arguments ``{arguments}``: frames of {FRAME_BYTES} bytes, {args.trials} in each of "
+            f"{len(singles)} cells, and {args.pair_trials} pairs of {PAIR_BYTES}-byte frames each way, "
+            f"in {seconds:.0f} s on {args.workers} workers.", ""]
+
+    # lost per drift and amplitude
+    lost = defaultdict(int)
+    for (a, o, d, s), rows in singles.items():
+        for row in rows:
+            lost["amplitude", d, a] += row["lost"]
+            lost["noise", d, s] += row["lost"]
+    each = args.trials * len(OFFSETS_HZ) * len(NOISES)
+    rows = [[ppm(drift)] + [lost["amplitude", d, a] for a in range(len(AMPLITUDES))]
+            for d, drift in enumerate(DRIFTS_PPM)]
+    text += [f"Frames lost per drift and amplitude in LSB, of {each} each, over all offsets and noise", "",
+             rst_table(["Drift ppm"] + [str(amplitude) for amplitude in AMPLITUDES], rows), ""]
+
+    # lost per drift and noise
+    each = args.trials * len(OFFSETS_HZ) * len(AMPLITUDES)
+    rows = [[ppm(drift)] + [lost["noise", d, s] for s in range(len(NOISES))]
+            for d, drift in enumerate(DRIFTS_PPM)]
+    text += [f"Frames lost per drift and noise, of {each} each, over all offsets and amplitudes", "",
+             rst_table(["Drift ppm"] + [f"Sigma {noise:g}" for noise in NOISES], rows), ""]
+
+    # pairs
+    rows = []
+    for order, name in enumerate(PAIR_ORDERS):
+        trials = pairs.get(order, [])
+        a = [row for row in trials if row["frame"] == "A"]
+        b = [row for row in trials if row["frame"] == "B"]
+        rows.append([name, len(b), sum(row["lost"] for row in a), sum(row["lost"] for row in b),
+                     sum(row["symbol_errors"] for row in a), sum(row["symbol_errors"] for row in b)])
+    text += [f"Frame pairs on one channel, B {PAIR_SPACING} +/- {PAIR_SPREAD} samples after A, "
+             f"amplitude, drift and sigma drawn for each frame", "",
+             rst_table(["Order", "Pairs", "A lost", "B lost", "A symbol errors", "B symbol errors"], rows), ""]
+
+    # worst cells
+    cells = sorted(((sum(row["lost"] for row in rows), sum(row["symbol_errors"] for row in rows), cell)
+                    for cell, rows in singles.items()), key=lambda item: (-item[0], -item[1], item[2]))
+    rows = [[AMPLITUDES[a], khz(OFFSETS_HZ[o]), ppm(DRIFTS_PPM[d]), f"{NOISES[s]:g}", f"{n}/{args.trials}", e]
+            for n, e, (a, o, d, s) in cells[:WORST_CELLS] if n or e]
+    if rows:
+        text += ["Worst cells", "",
+                 rst_table(["Amplitude", "Offset kHz", "Drift ppm", "Sigma", "Lost", "Symbol errors"], rows)]
+    else:
+        text += ["No cell lost a frame or a symbol."]
+    return "\n".join(text) + "\n"
+
+
+# ----------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser(description="Frame loss of the loops over the specified range.")
+    parser.add_argument("--model-dir", default=MODEL_DIR, help="folder of bintan_model.py and gen_cases.py")
+    parser.add_argument("--trials", type=int, default=4, help="frames a cell")
+    parser.add_argument("--pair-trials", type=int, default=200, help="frame pairs each way")
+    parser.add_argument("--workers", type=int, default=8)
+    parser.add_argument("--out", default=os.path.join(ROOT, "build", "loop-range"))
+    parser.add_argument("--fail-on-loss", action="store_true", help="exit 1 when a frame is lost")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    start = time.time()
+
+    cells = [(a, o, d, s) for a in range(len(AMPLITUDES)) for o in range(len(OFFSETS_HZ))
+             for d in range(len(DRIFTS_PPM)) for s in range(len(NOISES))]
+    singles = defaultdict(list)
+    pairs = defaultdict(list)
+    with Pool(args.workers) as pool:
+        tasks = [(order, trial) for order in range(len(PAIR_ORDERS)) for trial in range(args.pair_trials)]
+        for order, rows in pool.imap_unordered(pair_trial, tasks, chunksize=4):
+            pairs[order] += rows
+        tasks = [(cell, trial) for cell in cells for trial in range(args.trials)]
+        for cell, rows in pool.imap_unordered(frame_trial, tasks, chunksize=2):
+            singles[cell] += rows
+    seconds = time.time() - start
+
+    # trials in a fixed order
+    records = [row for cell in cells for row in sorted(singles[cell], key=lambda row: row["trial"])]
+    records += [row for order in sorted(pairs)
+                for row in sorted(pairs[order], key=lambda row: (row["trial"], row["frame"]))]
+    with open(os.path.join(args.out, "loop_range.csv"), "w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=FIELDS)
+        writer.writeheader()
+        writer.writerows(records)
+    with open(os.path.join(args.out, "loop_range.rst"), "w") as handle:
+        handle.write(report(args, singles, pairs, seconds))
+
+    frames = [row for row in records if row["scenario"] == "single"]
+    lost = sum(row["lost"] for row in frames)
+    errors = sum(row["symbol_errors"] for row in frames)
+    lead = sum(row["lost"] for row in records if row["frame"] == "A")
+    follow = sum(row["lost"] for row in records if row["frame"] == "B")
+    print(f"{len(frames)} frames, {lost} lost, {errors} symbol errors; "
+          f"{sum(len(rows) for rows in pairs.values()) // 2} pairs, {lead} A and {follow} B lost; "
+          f"{seconds:.0f} s, {os.path.relpath(args.out)}")
+    return 1 if args.fail_on_loss and lost + lead + follow else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
