@@ -29,11 +29,11 @@ signoff_lock() {
     ! grep '^SIGNOFF' "$out.log" | tail -n 1 | grep -Eq 'SIGNOFF (FAIL|ERROR)'
 }
 
-# Release 2.4 reads its copy of release 2.3's sources with its own
+# Release 2.5 reads its copy of release 2.4's sources with its own
 # patch: the copy first, then the checks
-signoff_ci_mbist() {
-    $make mbist-src || return $?
-    signoff_ci signoff/bintan_mbist.toml build/signoff-ci-mbist
+signoff_ci_errata() {
+    $make errata-src || return $?
+    signoff_ci signoff/bintan_errata.toml build/signoff-ci-errata
 }
 
 steps=(
@@ -49,26 +49,29 @@ steps=(
     "changed 2.2 input caught|$make check-inputs-2.2-bad"
     "inputs of 2.3 unchanged|$make check-inputs-2.3"
     "changed 2.3 input caught|$make check-inputs-2.3-bad"
+    "inputs of 2.4 unchanged|$make check-inputs-2.4"
+    "changed 2.4 input caught|$make check-inputs-2.4-bad"
     "1.0 sign-off lock|signoff_lock signoff/bintan.toml build/signoff-ci-lock"
     "1.1 sign-off lock|signoff_lock signoff/bintan_eco.toml build/signoff-ci-eco-lock"
     "2.0 sign-off lock|signoff_lock signoff/bintan_compact.toml build/signoff-ci-compact-lock"
     "2.1 sign-off lock|signoff_lock signoff/bintan_gated.toml build/signoff-ci-gated-lock"
     "2.2 sign-off lock|signoff_lock signoff/bintan_gated_eco.toml build/signoff-ci-gated-eco-lock"
     "2.3 sign-off lock|signoff_lock signoff/bintan_spares.toml build/signoff-ci-spares-lock"
-    "2.4 sign-off lock design bench coverage mutants|signoff_ci_mbist"
-    "2.4 flow to placement and spare plan|$make mbist-ci-flow"
-    "2.4 four-state reset and gates|$make mbist-reset-state-synth"
-    "unknown gate enable caught|$make mbist-reset-state-bad"
+    "2.4 sign-off lock|signoff_lock signoff/bintan_mbist.toml build/signoff-ci-mbist-lock"
+    "2.5 sign-off lock design bench coverage mutants|signoff_ci_errata"
+    "2.5 flow to placement and spare plan|$make errata-ci-flow"
+    "2.5 four-state reset and gates|$make errata-reset-state-synth"
+    "unknown gate enable caught|$make errata-reset-state-bad"
     "four-state reset fault caught|$make reset-state-bad"
-    "snapshots held through one reset|$make mbist-snapshot-hold"
+    "snapshots held through one reset|$make errata-snapshot-hold"
     "short reset caught without settle chain|$make gated-eco-snapshot-assert-bad"
     "short resets held with settle chain|$make gated-eco-snapshot-short"
     "slip caught without settle chain|$make gated-eco-slip-bad"
     "bad floorplan caught|$make check-floorplan-bad"
-    "bad constraints caught|$make mbist-check-ci-bad"
-    "equivalence of placed netlist|$make mbist-equiv"
-    "early sign-off|$make mbist-early"
-    "2.4 fault table, bench on RTL, enable rule|$make mbist-bench-ci"
+    "bad constraints caught|$make errata-check-ci-bad"
+    "equivalence of placed netlist|$make errata-equiv"
+    "early sign-off|$make errata-early"
+    "2.5 fault table, bench, enable rule, cases on 2.4|$make errata-bench-ci"
 )
 
 
