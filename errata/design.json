@@ -62,19 +62,16 @@
     "plusargs": [
       "+test=smoke,mbist_runs",
       "+test=workload",
-      "+test=backpressure",
+      "+test=backpressure,drift_full_scale",
       "+test=registers,mbist_traffic",
-      "+test=boundaries",
+      "+test=boundaries,offset_flip",
       "+test=offsets,frequency_loop",
       "+test=enables,stale_visit,dropped_visit",
       "+test=core_reset,mbist_core_reset",
       "+test=fabric_reset,mbist_fabric_reset",
-      "+test=overrun",
+      "+test=overrun,requeued_visit",
       "+test=config_latch,latch_window",
-      "+test=collisions",
-      "+test=requeued_visit",
-      "+test=drift_full_scale",
-      "+test=offset_flip,scan_entry"
+      "+test=collisions,scan_entry"
     ]
   },
   "spec": "doc/specification.rst",
