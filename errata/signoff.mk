@@ -381,7 +381,7 @@ errata-area: $(ERR_FINAL).odb $(MBS_FINAL).odb scripts/area_figures.py
 ERR_COMPARE_BEFORE ?= 2.4 (run 046)
 ERR_COMPARE_AFTER  ?= 2.5
 ERR_COMPARE_OUT    ?= $(ERR_BUILD)/reports/figures.inc
-ERR_COMPARE_BASE   ?= runs/046_figures.inc\#2.4 (run 046)
+ERR_COMPARE_BASE   ?= runs/046_figures.inc\#2.4
 
 errata-compare: $(ERR_SIGNOFF_DIR)/report.json
 	python3 scripts/compare_reports.py \
