@@ -44,6 +44,21 @@ bintan_eco,setup_slack_ns,0.819455
 bintan_eco,synth_cells,44773
 bintan_eco,timed_endpoints,39605
 bintan_eco,wire_length_um,2.72377e+06
+bintan_errata,bench_overruns,0
+bintan_errata,bench_windows_per_us,64
+bintan_errata,cell_area_um2,885522
+bintan_errata,core_area_um2,1.81044e+06
+bintan_errata,die_area_um2,1.8805e+06
+bintan_errata,excepted_endpoints,1218
+bintan_errata,exceptions,14
+bintan_errata,hold_slack_ns,0.087601
+bintan_errata,max_delays_ns,58.333
+bintan_errata,period_ns,8.333
+bintan_errata,power_mw,23.7758
+bintan_errata,setup_slack_ns,0.569835
+bintan_errata,synth_cells,41478
+bintan_errata,timed_endpoints,43217
+bintan_errata,wire_length_um,3.02876e+06
 bintan_gated,bench_overruns,0
 bintan_gated,bench_windows_per_us,64
 bintan_gated,cell_area_um2,814785
