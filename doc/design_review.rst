@@ -538,3 +538,64 @@ The findings are listed in the following table.
      - The BIST reads in the sign-off timing of ``func`` at both
        corners; the tree stage's report of both pins on one leaf; the
        enable-rule assertion in the core-reset case.
+   * - DR-E1
+     - A fall of a channel enable that only marks the queued entry and
+       clears the channel's pending flag lets the next half push a second
+       entry for it. With a pipe held by a full output FIFO and two of its
+       channels cleared and set while 15 others wait, a queue of 16
+       entries would hold 17, and its count and tail would wrap.
+     - high
+     - The fall cancels the channel while it is pending with no visit
+       record, the pending flag stays set, and a half that the channel
+       completes while cancelled revives its entry in place, so each
+       channel holds at most one entry and the revived half is no
+       overrun (specification sections 6.3 and 19.2).
+     - ``make errata-requeue``: pipe 1's loads held for a half, four
+       channels cleared and set, each visited after the hold without an
+       overrun and no queue above 16 entries; ``make
+       errata-requeue-on-2.4`` fails; case ``requeued_visit`` in
+       ``+test=overrun,requeued_visit``.
+   * - DR-E2
+     - A timing loop that counts a tie with the decided window as a whole
+       vote moves the boundary on the preamble's four ties. At 112 LSB,
+       -40 kHz and -500 ppm with the first chip 0.30 sample after a
+       sample, four preamble ties at positions 47 and 48 moved the
+       boundary to 48, against the drift, and the second SFD symbol
+       peaked at 127, below ``TH_SFD``. Without ties, frames at 112 and
+       127 LSB and 500 ppm of either sign are lost.
+     - high
+     - Ties count half a vote, a neighbour that beats the decided window
+       a whole one, and the boundary moves at twice ``TL_LIMIT`` half
+       votes (specification section 4.2).
+     - The loop range study on the model (``make errata-loop-range``,
+       run 049): no frame lost of 1,800 frames of 127 bytes and 400
+       pairs, where whole-vote ties lost one and the rule without ties
+       six; case ``drift_full_scale``.
+   * - DR-E3
+     - Saving frequency zero whenever a visit ends in SEARCH also resets
+       an acquisition that falls back in the preamble, after a
+       confirmation one sample early and a wrong first decision. The
+       second confirmation then starts from 0 Hz again and can fail the
+       same way. In the loop range study that form lost a first frame of
+       112 LSB at +40 kHz, confirmed at position 49, one sample early,
+       which 2.4's rule receives on the second confirmation.
+     - medium
+     - Only the visit that ends a frame, from PHR_HI or PSDU, saves
+       frequency zero, and the decision unit flags it to the scheduler
+       (specification sections 4.1 and 19.3).
+     - The loop range study's frame pairs of opposite offset (run 049);
+       case ``offset_flip``.
+   * - DR-E4
+     - Disabled only by their own resets, the ``snapshot_held``
+       assertions see the snapshot reload in every cycle of scan shift,
+       and in the two cycles after it ``$past`` still returns values
+       from shift.
+     - low
+     - Each assertion holds only outside shift and the two samples after
+       it (specification section 8). The SRAM wrappers' enable-rule
+       assertions compare what the logic drives on the macro pins,
+       which ``test_mode`` holds low for the BIST enables, so they stay
+       on.
+     - Case ``scan_entry`` in ``+test=collisions,scan_entry``: 1,000
+       shift cycles from function, then both resets and traffic; it
+       fails on 2.4's RTL (``make errata-on-2.4``).

@@ -22,10 +22,13 @@ spin (section 10), and release 2.1 is 2.0 with clock gating, a drop-in
 in 2.0's outline and pins (section 11). Release 2.2 is an ECO of 2.1
 that fixes errata 3 and 4 (section 12), and release 2.3 is the function
 of 2.2 laid out afresh in the same outline on a base with spare cells
-(section 13). Sections 1 to 7 describe the views of 1.0 where they name
-``views/`` and ``make handoff``. Section 8 gives what changed for 1.1,
-section 9 the errata of 1.0, of which errata 3 and 4 hold up to 2.1,
-and sections 10 to 13 what differs in 2.0, 2.1, 2.2 and 2.3.
+(section 13). Release 2.4 adds a self-test of the SRAMs to 2.3
+(section 14), and release 2.5 is 2.4 with errata 5 to 9 fixed, laid out
+afresh in the same outline (section 15). Sections 1 to 7 describe the
+views of 1.0 where they name ``views/`` and ``make handoff``. Section 8
+gives what changed for 1.1, section 9 the errata of 1.0, of which errata
+3 and 4 hold up to 2.1, sections 10 to 14 what differs in 2.0 to 2.4,
+and section 15 errata 5 to 9 and what differs in 2.5.
 
 1. Hand-off Views
 =================
@@ -950,4 +953,119 @@ Registers        ``MBIST_CTRL``, ``MBIST_INJECT``, ``MBIST_STATUS`` and six
                  fail records from offset 0x040
 Scan chains      four chains of 868 flops and four of 867, stitched afresh
 Timing models    written as 2.3's, from 2.4's sign-off extraction
+===============  ==============================================================
+
+15. Release 2.5
+===============
+
+Release 2.5 is release 2.4 with errata 5 to 9 fixed, synthesized and
+laid out afresh for the same spin. It is a drop-in for 2.0 to 2.4: the
+same ports, clocks, modes, resets, port budgets, scan protocol, spare
+plan and register map, the same die, pins, pin order, macro places and
+supply straps. ``ID`` reads 0x42530104. ``make errata-handoff`` builds
+its views into ``build/handoff_errata/`` with the same manifest, and the
+abstract and Liberty views are committed in ``errata/views/``.
+
+15.1 Drop-in for 2.0 to 2.4
+---------------------------
+
+2.5's abstract has the outline of 2.0 to 2.4, 1,620.48 x 1,160.46 um,
+and every pin with their name, direction, use, layer and shapes, which
+``make errata-check-abstract`` holds against the committed abstracts of
+2.4, 2.3, 2.2, 2.1 and 2.0. The pin table of section 10.1 holds for
+2.5. The layout is new, so the chip's antenna check must read 2.5's
+abstract. The self-test sequence of section 14.2 and the mode rules of
+section 14.3 hold unchanged.
+
+15.2 Errata 5 to 9
+------------------
+
+Errata 5 to 8 hold in every release from 1.0 to 2.4, and erratum 9 in
+the RTL of 2.2 to 2.4. Each is fixed in 2.5. The figures come from the
+cases that fail on 2.4's RTL and the loop range study on 2.4's model
+(run 049).
+
+**Erratum 5: config_busy after a write.** ``STATUS.config_busy`` reads
+0 in the transfer right after a write of a configuration or self-test
+register, although the write has made a snapshot due, and reads 1 from
+the second transfer on until the core has taken it. Firmware that waits
+for ``config_busy`` to read 0 after a write, as the sequence of section
+14.2 and the workaround of erratum 4 do, makes one other transfer
+before its first read of ``STATUS``.
+
+**Erratum 6: a queued visit kept across a disable.** A channel whose
+enable is cleared and set again while its visit is queued still gets
+that visit: the half is searched and counted in ``WINDOWS``, and the
+channel's next visit continues from that visit's context instead of the
+defaults. Firmware keeps a channel's enable cleared for at least 32 us,
+one half period, before it sets it again, so that the queue has passed
+the channel's entry.
+
+**Erratum 7: timing loop at full scale with drift.** Frames of 112 LSB
+and more with about 400 to 500 ppm of sample clock drift of either sign
+can lose symbols or fail acquisition, because saturated soft chips give
+neighbouring windows equal sums and a tie casts no vote. The study lost
+6 of 1,800 frames of 127 bytes on 2.4's model, all at 112 and 127 LSB
+and at 500 ppm, and none at 96 LSB or below. The channelizer's gain is
+kept so that samples stay below about 100 LSB.
+
+**Erratum 8: a frame after a frame of the opposite offset.** A channel
+keeps the frequency of its last frame, so a frame from a sender 80 kHz
+away on the same channel can be lost. The study lost 2 of 200 frames at
++40 kHz that followed one at -40 kHz on 2.4's model. Firmware clears
+and sets the channel's enable after the last beat of each frame, which
+makes its next visit start from the defaults, at the cost of erratum 6's
+32 us.
+
+**Erratum 9: assertions in scan shift.** The ``snapshot_held``
+assertions of ``cdc_status.v`` and ``cdc_config.v`` fail in the first
+cycles of scan shift in an RTL simulation, since the open clock gates
+reload the snapshots. The netlists have no assertions, so the chip is
+not affected. A chip simulation that enters shift turns both assertions
+off while ``test_mode`` is high and for two cycles after.
+
+The errata status of each release is given in the following table.
+
+=========  =======  =======  =======  =======  =======  =======  =======
+Release    1 and 2  3 and 4  5        6        7        8        9
+=========  =======  =======  =======  =======  =======  =======  =======
+1.0        open     open     open     open     open     open     none
+1.1 to     fixed    open     open     open     open     open     none
+2.1
+2.2 to     fixed    fixed    open     open     open     open     open
+2.4
+2.5        fixed    fixed    fixed    fixed    fixed    fixed    fixed
+=========  =======  =======  =======  =======  =======  =======  =======
+
+Firmware tells 2.5 by the low byte of ``ID``, 0x04, and drops the
+workarounds of errata 5 to 8 there. From 2.5 ``TL_LIMIT`` counts a tie
+of a neighbouring window as half a vote (Interface document, section 2).
+
+15.3 Scan
+---------
+
+The scan protocol is that of section 6. The chains are stitched afresh
+by location, with the self-test's flops on them and the spare flops on
+none. The chains are given in the following table, generated from 2.5's
+stitch.
+
+.. include:: bintan_errata_scan.inc
+
+15.4 What differs from 2.4
+--------------------------
+
+What the chip owner meets differently in 2.5 is given in the following
+table.
+
+===============  ==============================================================
+Item             2.5 against 2.4
+===============  ==============================================================
+Outline, pins    unchanged; antenna figures of the pins follow 2.5's routing
+Placement        new, with 2.4's regions, reset tree and spare islands
+Clock            new tree, built as 2.4's
+Function         2.4's with errata 5 to 9 fixed; ``ID`` 0x42530104, its low
+                 half on 2.3's tie cells
+Registers        unchanged map; ``TL_LIMIT`` counts a tie as half a vote
+Scan chains      stitched afresh
+Timing models    written as 2.4's, from 2.5's sign-off extraction
 ===============  ==============================================================

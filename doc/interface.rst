@@ -103,7 +103,7 @@ writes. Addresses not listed read as zero and ignore writes.
 ==========  ============  ====  ===========  ==================================
 Offset      Name          Type  Reset        Fields
 ==========  ============  ====  ===========  ==================================
-0x000       ID            RO    0x42530103   block identity and version
+0x000       ID            RO    0x42530104   block identity and version
 0x004       CH_ENABLE     RW    0x00000000   [31:0] channel enables
 0x008       TH_PRE        RW    0x00000060   [9:0] preamble threshold
 0x00C       TH_SFD        RW    0x00000080   [9:0] delimiter threshold
@@ -132,10 +132,10 @@ The registers from 0x040 are those of the memory self-test and exist
 from release 2.4. Earlier releases read them as zero and ignore writes.
 
 The low byte of ``ID`` gives the release: 0x00 for 1.0, 0x01 for 1.1,
-2.0 and 2.1, 0x02 for 2.2 and 2.3, and 0x03 for 2.4. ``FREQ_GAIN`` sets the gain of the frequency loop (specification
-section 4.1), and its meaning changed in 1.1, as the following table
-shows. Firmware reads ``ID`` to tell which meaning and which erratum
-apply.
+2.0 and 2.1, 0x02 for 2.2 and 2.3, 0x03 for 2.4 and 0x04 for 2.5.
+``FREQ_GAIN`` sets the gain of the frequency loop (specification section
+4.1), and its meaning changed in 1.1, as the following table shows.
+Firmware reads ``ID`` to tell which meaning and which erratum apply.
 
 =======  ==========  ===============================================  =====
 Release  ``ID``      ``FREQ_GAIN``                                    Reset
@@ -150,11 +150,21 @@ Release  ``ID``      ``FREQ_GAIN``                                    Reset
 2.2      0x42530102  as 1.1; 2.0 and 2.1 read 0x42530101 and behave   13
                      as 1.1
 2.4      0x42530103  as 1.1; 2.3 reads 0x42530102                     13
+2.5      0x42530104  as 1.1                                           13
 =======  ==========  ===============================================  =====
 
+``TL_LIMIT`` sets how many votes of the timing loop move the symbol
+boundary by one sample (specification section 4.2). From 2.5 a
+neighbouring window that ties the decided one counts half a vote, so
+the boundary moves after ``TL_LIMIT`` votes, or after twice as many
+ties. Releases up to 2.4 count no tie.
+
 The configuration registers (0x004 to 0x010) are copied to the core as
-one snapshot after every write. ``config_busy`` is high while a snapshot
-is in flight. The status registers (0x014 to 0x028) are a snapshot of
+one snapshot after every write. ``config_busy`` is high from the
+transfer that follows a write of a configuration or self-test register
+until the core has taken the snapshot that carries it, and while any
+other snapshot is in flight. On 2.4 and earlier the transfer right
+after the write reads it low (erratum 5 of the integration notes). The status registers (0x014 to 0x028) are a snapshot of
 the core's counters, renewed continuously, a few ``hclk`` cycles old.
 Counters wrap. ``core_ready`` is the core's reset state seen through a
 synchronizer. The status counters and ``OVERRUN_MAP`` clear with the
@@ -254,6 +264,13 @@ the following table.
      - The channel is no longer queued. If it is in a frame an abort
        beat is sent. A visit in progress is marked stale and sends no
        further beat.
+   * - Enable falls and rises again while the channel's visit is
+       queued
+     - The queued half is not visited and not counted in ``WINDOWS``,
+       and the next visit starts from the defaults. A half that the
+       channel completes while the dropped visit would still have been
+       queued is queued in its place and is no overrun. On 2.4 and
+       earlier the queued half is visited (erratum 6).
    * - Channel enable rises
      - The channel's context is invalid, so its next visit starts from
        the defaults. A visit in progress is marked stale.

@@ -7,7 +7,137 @@
 Release Notes, bintan
 =====================
 
-1. Release 2.4
+1. Release 2.5
+==============
+
+Release 2.5 of ``bintan`` is release 2.4 with errata 5 to 9 fixed
+(specification section 19, integration notes section 15): ``config_busy``
+covers the transfer after a configuration write, a fall of a channel
+enable cancels its queued visit, the timing loop counts a tie with the
+decided window as half a vote, the visit that ends a frame saves
+frequency zero, and the crossings' assertions are off in scan shift. It
+is a drop-in for 2.0 to 2.4: the ports, clocks, modes, resets, register
+map, die, pins, pin order, macro places, supply straps, spare plan and
+every limit of 2.4 stay, the power goal included, and ``ID`` reads
+0x42530104. 2.5 is a fresh layout by 2.4's stage scripts, settings and
+ECO edits, unchanged. The whole sign-off of
+``signoff/bintan_errata.toml`` (run 051) ended in SIGNOFF PASS: every
+check passed at both corners in ``func`` and ``shift``, the power goal
+included, and the mutation check reached 26 of 30 and 17 of 20 by 2.5's
+own bench, which is what binds at a release. No row of 2.5 is pending.
+
+1.1 Changes
+-----------
+
+The changes against 2.4 are given in the following list.
+
+* **Busy after a write.** ``cdc_config.v`` takes ``config_changed`` into
+  ``config_busy``, so ``STATUS`` reads 0x3 from the first transfer after
+  a write of any of the six registers that send a snapshot.
+* **Queued visits.** The scheduler keeps a cancelled flag per channel.
+  A fall of the enable while the visit is queued cancels it, the entry
+  is dropped at the head, and a half that the channel completes while
+  cancelled revives the entry in place, without an overrun.
+* **Timing loop.** A neighbour that ties the decided window and beats the
+  other neighbour counts one half vote, one that beats the decided window
+  two, and the boundary moves at twice ``TL_LIMIT``. The half vote is
+  bit 41 of the sync state word.
+* **Frequency loop.** The decision unit flags the visit that ends a
+  frame, and its save writes frequency zero, so each frame starts at
+  rest. An acquisition that falls back in the preamble keeps its
+  frequency.
+* **Assertions.** Both ``snapshot_held`` assertions hold only outside
+  scan shift and the two samples after it.
+* **Bench.** 2.5's copy of the locked bench tightens the busy check of
+  its register suite, adds a scan-shift event and four cases inside its
+  twelve runs, reads its cases from ``build/bintan_errata/src`` and
+  holds 128 halves of stream (specification section 19.5). The
+  project's requeue bench holds a pipe's loads to revive cancelled
+  entries, and the loop range study measures the model over the loops'
+  bounds.
+* **Builds.** Every file of 2.4 and earlier is unchanged, and CI holds
+  2.4's 181 stage inputs to its release commit ``bc95cba``.
+
+1.2 Figures
+-----------
+
+The main sign-off figures of 2.5 (run 051) beside 2.4's (run 046) are
+given in the following table. Every figure is in run 051's record.
+
+============================  ===================  ===================
+Figure                        2.4 (run 046)        2.5 (run 051)
+============================  ===================  ===================
+Verdict                       SIGNOFF PASS         SIGNOFF PASS
+Power, workload run           23.85 mW             23.78 mW
+Setup slack, slow             +0.318 ns            +0.570 ns
+Hold slack, worst             +0.079 ns            +0.088 ns
+Clock skew, insertion         0.688, 2.575 ns      0.709, 2.575 ns
+Cells, synthesized            40,957               41,478
+Cell area, final              885,855 um2          885,522 um2
+Placed utilization            76.84%               76.82%
+Wire length                   3,031,286 um         3,028,758 um
+Static drop                   1.36 mV              2.00 mV
+Timing exceptions             14                   14
+Mutants, 'all' and 'control'  26 of 30, 17 of 20   26 of 30, 17 of 20
+Coverage, lines and branches  99.3%, 98.9%         99.3%, 99.0%
+Global route, derated         2 edges, one track   1 edge, one track
+                              over, free tracks    over, free tracks
+Detailed route                0 violations         0 violations
+============================  ===================  ===================
+
+The worst setup path of 2.5 runs from the self-test sequencer's element
+register to the clock gate of collar 1's fail record (+0.570 ns),
+followed by the sample stream's channel input to the writer's gate
+(+0.581 ns) and a read of the register file into lane 2 (+0.605 ns). The
+core reset's recovery has +2.81 ns. The loop range study lost no frame
+of 1,800 frames of 127 bytes over 50 to 127 LSB, 40 kHz and 500 ppm of
+either sign and noise of sigma 0 to 6, and no frame of 400 pairs of
+opposite offset, where 2.4's model lost 6 frames and 2 second frames
+(run 049).
+
+1.3 Errata
+----------
+
+2.5 fixes errata 5 to 9, which hold in 1.0 to 2.4 (5 to 8) and in the
+RTL of 2.2 to 2.4 (9), and shares 2.4's status for errata 1 to 4.
+
+1.4 Open and Weak Items
+-----------------------
+
+The following items are open or weak in release 2.5. The items of 2.2
+(section 4.4) on the density rules, the static drop and glitch power,
+and 2.4's items on the bench's time and its rules without a port test
+(section 2.4), hold for 2.5 as well.
+
+* **Global route.** One gcell edge exceeds the derated capacity by one
+  track, with free tracks, 7 um east of sample buffer 2 just south of the
+  upper pin channel's mouth, where wires from the channel turn towards
+  the middle of the column. No trial was made for it, after 2.4's ten
+  (run 050). Detailed routing ends with no violation.
+* **Clock skew.** 0.709 ns, 2.4's tree rebuilt; the port skew is
+  0.484 ns against a limit of 0.5 ns. Both pass, but neither was traced
+  to its branch.
+* **Static drop.** 2.00 mV against 2.4's 1.36 mV on the same grid, 0.17%
+  of the rail; the rise was not traced.
+* **Revival by the stream alone.** The bench's stream never makes a
+  queue wait for more than a half period, so only the requeue bench,
+  which forces a pipe's busy flag inside the RTL, reaches the revival of
+  a cancelled entry. It runs on the RTL only.
+* **Loop study.** The study has four frames a cell and runs the model,
+  not the RTL; the RTL agrees with the model on every bench case.
+* **Mutation survivors.** 'all' keeps 2.4's survivors 9, 10, 21 and 24.
+  'control' keeps 104 (the carrier bank's enable held high, seen only by
+  the enable-rule assertion), 90 (2.4's 91, the tracking read's done
+  pulse of pipe 1 inverted in the dispatcher) and 94 (a visit queue's
+  count lowered when a push and a pop meet). By reasoning, not by proof,
+  94's count falls one short, the last entry then waits for the next
+  half's first pushes and its visit still reads its half before that is
+  overwritten, so the outputs change only when the entry's own channel
+  completes its next half first, which no bench case makes.
+* **Spare-plan check after a metal edit, and metal-only ECOs.** 2.3's
+  items hold for 2.5.
+
+2. Release 2.4
 ==============
 
 Release 2.4 of ``bintan`` is release 2.3 with a built-in self-test of
@@ -36,7 +166,7 @@ with 2.4's final DEF byte-identical to the signed-off one: 1.0, 1.1,
 2.0, 2.1 and 2.4 ended in SIGNOFF PASS and 2.2 and 2.3 in SIGNOFF OPEN
 on their tool rows, each record 17 of 17.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes against 2.3 are given in the following list.
@@ -76,7 +206,7 @@ The changes against 2.3 are given in the following list.
   2.3's 155 stage inputs to its release commit ``7b0fa35``. ``make
   signoff`` runs the releases in chains side by side.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The main sign-off figures of 2.4 (run 046) beside 2.3's (run 041) are
@@ -122,17 +252,17 @@ bench copy on the RTL and both netlists, and the fault table, each with
 its bad case where it has one. The equivalence proof of the placed
 netlist ended EQUIVALENT in CI.
 
-1.3 Errata
+2.3 Errata
 ----------
 
 2.4 shares 2.3's errata status: errata 1 and 2 of 1.0 do not apply, and
 errata 3 and 4 of 1.0 to 2.1 are fixed.
 
-1.4 Open and Weak Items
+2.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 2.4. The items of 2.2
-(section 3.4) on the density rules, the static drop and glitch power
+(section 4.4) on the density rules, the static drop and glitch power
 hold for 2.4 as well.
 
 * **Clock skew.** The tree's skew rose from 0.300 to 0.688 ns and its
@@ -170,7 +300,7 @@ hold for 2.4 as well.
 * **Spare-plan check after a metal edit, and metal-only ECOs.** 2.3's
   items hold for 2.4.
 
-2. Release 2.3
+3. Release 2.3
 ==============
 
 Release 2.3 of ``bintan`` is release 2.2's function on a base that takes
@@ -186,7 +316,7 @@ included, and ``ID`` reads 0x42530102. The whole sign-off of
 ``signoff/bintan_spares.toml`` (run 041, on commit ``1004e16``) ended
 in SIGNOFF OPEN: every check passed at both corners in ``func`` and
 ``shift``, and the mutation check's 'all' class stays open on a tool row
-like 2.2's (section 2.4). Release 2.3 is therefore not signed off. The
+like 2.2's (section 4.4). Release 2.3 is therefore not signed off. The
 release commit is ``7b0fa35``. The release run 042 gave SIGNOFF FAIL at
 the release bars on the mutation row alone, with record 17 of 17, the own
 checks passing and a package of 25 files, and the kit's extra DRC rules
@@ -195,7 +325,7 @@ clean checkout of the release commit: 1.0, 1.1 and 2.0 ended in SIGNOFF
 PASS, and 2.1, 2.2 and 2.3 in SIGNOFF OPEN on their tool rows, each
 record 17 of 17, with six hand-off packages.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes against 2.2 are given in the following list.
@@ -221,7 +351,7 @@ The changes against 2.2 are given in the following list.
   clock-to-output arc of ``ahb_hrdata[1]`` read 12.5 ps later than flat
   timing on 2.3's layout (``spares/flow/views.tcl``).
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The sign-off figures of 2.3 (run 041) beside 2.2's (run 037) are given
@@ -262,17 +392,17 @@ the snapshot-hold bench on the RTL and both netlists, each with its bad
 case where it has one. The equivalence proof of the placed netlist ended
 EQUIVALENT.
 
-2.3 Errata
+3.3 Errata
 ----------
 
 2.3 shares 2.2's errata status: errata 1 and 2 of 1.0 do not apply, and
 errata 3 and 4 of 1.0 to 2.1 are fixed.
 
-2.4 Open and Weak Items
+3.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 2.3. The items of 2.2
-(section 3.4) on the density rules, the static drop and glitch power
+(section 4.4) on the density rules, the static drop and glitch power
 hold for 2.3 as well.
 
 * **Mutation check, tool row.** The class 'all' stops at 25 of 30
@@ -301,7 +431,7 @@ hold for 2.3 as well.
 * **No metal-only ECO has been made yet**, so the frozen check of design
   review DR-P1 has not run on one.
 
-3. Release 2.2
+4. Release 2.2
 ==============
 
 Release 2.2 of ``bintan`` is release 2.1 with errata 3 and 4 fixed, for
@@ -322,7 +452,7 @@ stages of ``gated_eco/flow/``. Its whole sign-off (run 037, on the
 design of the release commit) ended in SIGNOFF OPEN: every check passed
 at both corners in ``func`` and ``shift``, the ECO's goals and the
 ``frozen`` check included, and the mutation check's 'all' class stays
-open on the same tool row as 2.1's (section 3.4). Release 2.2 is
+open on the same tool row as 2.1's (section 5.4). Release 2.2 is
 therefore not signed off. The release run 038 on the release commit
 gave the same figures and SIGNOFF FAIL, because the release bars admit
 no open item. Run 039 rebuilt all five releases from a clean checkout
@@ -332,7 +462,7 @@ on their tool rows, each record 17 of 17, with five hand-off packages.
 The final DEFs of 2.2 and 2.1 were byte-identical to those of the
 working build.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes against 2.1 and their reasons are the following.
@@ -386,7 +516,7 @@ The changes against 2.1 and their reasons are the following.
   2.0. 2.1's flow to placement, early sign-off and equivalence proof
   stay in CI, since 2.2 is an ECO of 2.1's layout.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 Every sign-off figure of 2.2 beside 2.1's is given in run 037's record;
@@ -429,7 +559,7 @@ The cells that the ECO added are shown in the following figure.
 
    Cells added by the ECO of release 2.2
 
-3.3 Errata
+4.3 Errata
 ----------
 
 Errata 3 and 4 of the integration notes (sections 9.3 and 9.4), which
@@ -438,11 +568,11 @@ apply. Firmware that reads ``ID`` 0x42530102 may drop their
 workarounds. The handshake slip of DR-S4 was never released as an
 erratum: it lies in ``13d2b40`` alone, which this release replaces.
 
-3.4 Open and Weak Items
+4.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 2.2. The items of 2.1
-(section 4.4) on its three global-route edges in the die margin, the
+(section 5.4) on its three global-route edges in the die margin, the
 congestion map's count of Metal5 under supply shapes, the density rules,
 the static drop and the missing glitch power hold for 2.2 as well, since
 the ECO keeps 2.1's layout.
@@ -502,7 +632,7 @@ the ECO keeps 2.1's layout.
        (erratum 3); not run on 1.0 and 1.1
      - run 038
 
-4. Release 2.1
+5. Release 2.1
 ==============
 
 Release 2.1 of ``bintan`` is release 2.0 with clock gating by register
@@ -537,7 +667,7 @@ checkout of 2.2's release commit, it ended in SIGNOFF OPEN as in run
 bars, and it caught at most 25 of 30 (run 035), so 2.1's pending row
 stays.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes against 2.0 and their reasons are the following.
@@ -578,7 +708,7 @@ The changes against 2.0 and their reasons are the following.
   added bench of 2.1's configuration; the release's design files do not
   change.
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The main sign-off figures of 2.1 beside those of 2.0 are given in the
@@ -635,7 +765,7 @@ following figure.
 
    Routed layout of release 2.1
 
-4.3 Errata
+5.3 Errata
 ----------
 
 2.1 shares 1.1's and 2.0's errata status: errata 1 and 2 of 1.0 do not
@@ -648,12 +778,12 @@ configuration snapshot is in flight leaves the core on its reset
 configuration until the registers are written again (section 9.4, run
 031). Both are fixed in 2.2.
 
-4.4 Open and Weak Items
+5.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 2.1. The items of 2.0
-(section 5.4) and those of 1.1 that concern its function and bench
-(section 6.4) hold for 2.1 as well.
+(section 6.4) and those of 1.1 that concern its function and bench
+(section 7.4) hold for 2.1 as well.
 
 .. list-table::
    :header-rows: 1
@@ -713,7 +843,7 @@ The following items are open or weak in release 2.1. The items of 2.0
        031)
      - specification section 15.9, run 030
 
-5. Release 2.0
+6. Release 2.0
 ==============
 
 Release 2.0 of ``bintan`` is the function of release 1.1 in a compact
@@ -734,7 +864,7 @@ checkout. Run 022 ended in SIGNOFF PASS at both corners in ``func`` and
 1.0's with the die-area goal at 1,900,000 um2. The die of 1,880,502 um2
 is that of the first outline tried.
 
-5.1 Changes
+6.1 Changes
 -----------
 
 The changes against 1.1 and their reasons are the following.
@@ -764,7 +894,7 @@ The changes against 1.1 and their reasons are the following.
   lock check for 1.0 and 1.1 (DR-C5). 1.0's and 1.1's other checks left
   CI with this release.
 
-5.2 Figures
+6.2 Figures
 -----------
 
 The main sign-off figures of 2.0 beside those of 1.1 are given in the
@@ -816,18 +946,18 @@ keep its outline and pins.
 
    Routed layout of release 2.0
 
-5.3 Errata
+6.3 Errata
 ----------
 
 2.0 shares 1.1's errata status: errata 1 and 2 of 1.0 do not apply,
 and errata 3 and 4, found after 2.0's release, do (integration notes,
 sections 9.3, 9.4 and 10.3; runs 030 and 031).
 
-5.4 Open and Weak Items
+6.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 2.0. The items of 1.1
-that concern its function, bench and mutants (section 6.4) hold for 2.0
+that concern its function, bench and mutants (section 7.4) hold for 2.0
 as well.
 
 .. list-table::
@@ -858,7 +988,7 @@ as well.
      - 0.192% on the block; the chip's share of the 3% adds
      - run 022
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
 Release 1.1 of ``bintan`` fixes the frequency loop of 1.0, which lost
@@ -880,7 +1010,7 @@ kept. The RTL of 1.0 stays frozen at commit ``f0f1e3b``, and 1.1's
 change stands as patches in ``eco/`` (specification section 13). The
 block is flat, so its sign-off timing is flat timing.
 
-6.1 Changes
+7.1 Changes
 -----------
 
 The changes and their reasons are the following.
@@ -910,7 +1040,7 @@ The RTL, model and bench changes stand as patches in ``eco/`` on the
 frozen 1.0 sources, and ``make eco-all`` lays them out on the 1.0
 database (run 018).
 
-6.2 Figures
+7.2 Figures
 -----------
 
 The sign-off figures of 1.1 beside those of 1.0 are given in the
@@ -988,7 +1118,7 @@ which kept their places, in the following figure.
 
    Cells added by the ECO of release 1.1
 
-6.3 Errata of 1.0
+7.3 Errata of 1.0
 -----------------
 
 Two errata of 1.0 are published in the integration notes, section 9.
@@ -1007,7 +1137,7 @@ that they hold the last snapshot (integration notes, section 9.3; run
 in flight leaves the core on its reset configuration (section 9.4; run
 031).
 
-6.4 Open and Weak Items
+7.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 1.1.
@@ -1056,7 +1186,7 @@ The following items are open or weak in release 1.1.
        cells
      - run 001
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
 Release 1.0 of ``bintan`` is the 32-channel O-QPSK DSSS despreader and
@@ -1070,7 +1200,7 @@ nothing pending. The reproduction of both from a clean checkout of the
 release commit, by ``make signoff`` and ``make handoff``, is recorded in
 run 016.
 
-7.1 Contents
+8.1 Contents
 ------------
 
 The release holds the RTL, the reference model and the testbench, the
@@ -1095,7 +1225,7 @@ Manifest                 SHA-256, make target and commit of every file
 Integration notes        ``doc/integration.rst``
 =======================  ===================================================
 
-7.2 Figures
+8.2 Figures
 -----------
 
 The main figures of the release are given in the following table, from
@@ -1120,7 +1250,7 @@ Global-route overflow       none                        none
 Clock insertion, slow       recorded                    2.56 ns
 ==========================  ==========================  ========================
 
-7.3 Changes since the Last Sign-off
+8.3 Changes since the Last Sign-off
 -----------------------------------
 
 The changes against run 009 are the following.
@@ -1139,7 +1269,7 @@ The changes against run 009 are the following.
   with its pins open to the chip, Liberty and SPEF at the sign-off
   corners' capacitance, timing reports and the package with its manifest.
 
-7.4 Open and Weak Items
+8.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in this release, each with its

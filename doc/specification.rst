@@ -208,10 +208,19 @@ For ``P >= 2^14``, ``N`` lies within 13.3% of ``1.875 * 2^14 * E / P``.
 
 When the visit ends with the channel in a tracking state (section 5.2),
 the saved frequency is ``f = sat_24(f + ((N * 2^FREQ_GAIN) >>> 8))``,
-with ``N`` from section 3.6. Otherwise ``f`` is saved unchanged. The
+with ``N`` from section 3.6. When the visit ends a frame, with the
+decision of a PHR high nibble that gives ``L = 0`` or of the last PSDU
+symbol, ``f`` is saved as zero. Otherwise ``f`` is saved unchanged. The
 phase saved is ``phi_64``. A frequency correction therefore takes effect
 at the first sample of the channel's next visit, whatever the traffic of
 the other channels.
+
+Each frame's offset is its own sender's, so every frame starts from zero
+offset and the pull-in range below holds for each. A frame that follows
+one of the opposite offset at 40 kHz would otherwise start 80 kHz off.
+An acquisition that falls back to SEARCH before its frame starts keeps
+its frequency, so that a second confirmation in the same preamble starts
+from the first one's estimate.
 
 The update takes steps 0 to 3 of the save job (factor, product, scaled
 correction, sum), and the carrier word is written in step 4, two steps
@@ -258,7 +267,10 @@ The loops must receive every frame without a symbol error for carrier
 offsets up to 40 kHz and sample clock drift up to 500 ppm of either
 sign, at amplitudes from 50 LSB to full scale (127 LSB) and noise up to
 a sigma of 6 LSB on each component. The bench fails a frame lost inside
-these bounds.
+these bounds. The loop range study (``make errata-loop-range``) measures
+the model over the whole range, drift included, with frames of 127
+bytes, and over pairs of short frames of opposite offset on one channel,
+and fails on any frame lost.
 
 Version 1.0 counted the products with ``|Im(D_i)| > |Re(D_i)|``, had no
 ``P``, and saved ``f = sat_24(f + ((E * 2^FREQ_GAIN) >>> 8))`` with a
@@ -277,16 +289,34 @@ position ``b`` within the 64-sample visit. The tracking unit re-reads the
 two windows next to every decided symbol on the other phase, at
 positions ``b - 1`` (early) and ``b + 1`` (late), and correlates each
 against the decided symbol: ``Ce`` and ``Cl``. With ``C`` the decided
-window's own sum (the peak), the timing integrator ``T`` (signed 5 bits)
-takes ``T + 1`` when ``Cl > C`` and ``Cl >= Ce``, ``T - 1`` when
-``Ce > C`` and ``Ce > Cl``, and is kept otherwise. Comparing the early
-and late windows with each other alone would step the boundary off the
-better sample whenever the true boundary lies between two samples, so a
-neighbour must beat the decided window to count. When ``T`` reaches
-``+TL_LIMIT`` the next boundary moves one sample later (``d = +1``) and
-``T`` clears, when it reaches ``-TL_LIMIT`` one sample earlier
+window's own sum (the peak), the timing integrator ``T`` counts half
+votes (signed 6 bits) and takes the step of the following table.
+
+===================================  ======
+Condition                            Step
+===================================  ======
+``Cl > C`` and ``Cl >= Ce``          +2
+``Ce > C`` and ``Ce > Cl``           -2
+``Cl = C`` and ``Cl > Ce``           +1
+``Ce = C`` and ``Ce > Cl``           -1
+otherwise                            0
+===================================  ======
+
+Comparing the early and late windows with each other alone would step
+the boundary off the better sample whenever the true boundary lies
+between two samples, so a neighbour must at least equal the decided
+window to count. Saturated soft chips (section 3.3) give neighbouring
+windows equal sums over a span of boundary offsets at high amplitude. A
+neighbour that ties the decided window and beats the other neighbour
+shows the edge of that span, and counts half, so that the boundary
+follows sample clock drift before the peak falls off the edge, while a
+tie that one symbol pattern gives and another does not cannot move the
+boundary alone within ``TL_LIMIT`` symbols. When ``T`` reaches
+``+2 * TL_LIMIT`` the next boundary moves one sample later (``d = +1``)
+and ``T`` clears, when it reaches ``-2 * TL_LIMIT`` one sample earlier
 (``d = -1``) and ``T`` clears, else ``d = 0``. The next boundary is
-``b + 64 + d``.
+``b + 64 + d``. ``T`` is saved with the decision state, its half vote in
+bit 41 of sync word 4.
 
 For a decision at position 63 the late window belongs to the next visit.
 That tracking read is then done in the next visit, as position
@@ -438,6 +468,16 @@ beat is sent if the channel is in a frame, the context-valid bit is
 cleared, a visit in progress is marked stale, and no second visit is
 queued. A queued visit that has not started reads the newest half.
 
+A channel whose enable falls while its visit is queued, not yet started,
+leaves the queue. Its entry is cancelled and dropped when it reaches the
+head of its pipe's queue, whatever the enable is by then, so the half is
+neither visited nor counted in ``WINDOWS``. A half that the channel
+completes, enabled again, while the cancelled entry still waits is
+queued in that entry's place and is no overrun. Each channel therefore
+holds at most one entry, and a queue of 16 entries never overflows. A
+fall while the visit is in progress marks the visit stale instead
+(section 6.2).
+
 7. Throughput and Latency
 =========================
 
@@ -470,7 +510,9 @@ Clock     Functional    Scan shift      Setup / hold uncertainty
 The sign-off modes are ``func`` and ``shift``. In ``shift``,
 ``test_mode`` and ``scan_en`` are 1, both clocks run at 50 ns, the resets
 are held inactive, the clock gates are forced on and the reset
-synchronizer passes the raw pin through.
+synchronizer passes the raw pin through. The assertions of the crossings
+are off in ``shift`` and in the two cycles after it, whose sampled values
+still come from shift.
 
 9. Floorplan
 ============
@@ -2315,3 +2357,146 @@ every input of a 2.3 stage, 155 files, with the SHA-256 that it had at
 fails on any difference, missing file or new input. ``make
 check-inputs-2.3-bad`` sees it fail on a changed 2.3 settings file. Both
 run in CI with those of 1.0 to 2.2.
+
+19. Release 2.5: Errata of 2.4 Mended
+=====================================
+
+19.1 Derivative
+---------------
+
+Release 2.5 is 2.4's function, ports, registers, clocks, modes, resets,
+spare plan and limits, power goal included, with five rules changed. It
+is synthesized and laid out afresh in 2.4's outline, pins and pin order
+with 2.4's stage scripts and settings. ``ID`` reads 0x42530104, its low
+half on 2.3's tie cells. The rules that change are the following, and
+releases 1.0 to 2.4 keep the earlier ones, whose outcomes the
+integration notes give as errata.
+
+=====================================  =====================================
+Rule                                   Where it is given
+=====================================  =====================================
+``config_busy`` from the transfer      interface document, section 2
+after a configuration write
+A fall of a channel enable cancels     section 6.3
+its queued visit
+Ties count half a vote in the timing   section 4.2
+loop
+The visit that ends a frame saves      section 4.1
+frequency zero
+Assertions of the crossings off in     section 8
+scan shift
+=====================================  =====================================
+
+19.2 Scheduler
+--------------
+
+The scheduler keeps a cancelled flag per channel beside its pending
+flag. A fall of the channel's enable sets it when the channel is pending
+and holds no visit record, which is when its entry waits in the queue. A
+cancelled entry at the head is dropped, which clears both flags, and is
+never granted a load. A half that the channel completes while cancelled
+clears the flag and leaves the pending flag set, so the entry is live
+again where it stands and the half counts no overrun. The entry is
+revived in place rather than pushed at the tail, because with a pipe
+stalled by the output stream a tail push could hold two entries for a
+toggled channel beside 15 live ones, 17 in a queue of 16. The flags
+clear with the core reset.
+
+19.3 Loops
+----------
+
+The decision unit flags the visit that ends a frame, from the decision
+that returns the channel to SEARCH out of PHR_HI or PSDU, and hands the
+flag to the scheduler with the state at the visit's end. The save job's
+sum step then writes frequency zero. The timing integrator keeps its
+five bits of whole votes in sync word 4 and its half vote in bit 41, so
+a visit's tie carries over to the channel's next visit. With the
+default ``TL_LIMIT`` of 4 the boundary moves after four votes of a
+neighbour that beats the decided window, or eight ties, or a mix worth
+eight half votes.
+
+19.4 Layout
+-----------
+
+2.5 runs 2.4's layout stages unchanged on its own netlist: the island
+stage, the register file's and the sequencer's regions, the pin-channel
+density during global placement, the planned core reset tree, the clock
+tree with both SRAM clock pins on one leaf, and the scripted ECO with its
+setup margin of 0.7 ns. The die, rows, macro places and orientations,
+pins and pin order are 2.4's, which ``make errata-check-floorplan`` and
+``make errata-check-dropin`` hold against 2.4's final layout
+(``errata/outline_2.4.json``) and the outlines of 2.0 to 2.3.
+
+19.5 Figures for verification
+-----------------------------
+
+2.5 is judged by its copy of the locked bench and by 2.2's snapshot-hold
+bench as an added bench, run with 2.5's ``ID``, on the RTL, the
+synthesized netlist and the final netlist. The copy reads its cases from
+``build/bintan_errata/src``, which the patched generator writes at build
+time. Against 2.4's copy it changes the expected ``ID``, the two lines
+that name the folder of the cases and the stream memory, which holds 128
+halves, and it tightens one check: after a write of each of the six
+registers that send a snapshot, ``STATUS`` must read 0x3 in the first
+transfer and must not read busy again once it has read idle. It adds an
+event that enters scan shift from function, and four cases, appended to
+existing runs because the sign-off bench has twelve runs at most. They
+are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Case
+     - Run
+     - What it holds
+   * - ``requeued_visit``
+     - ``+test=overrun,requeued_visit``
+     - All channels enabled. Three times, within 40 cycles of channel
+       31's last sample of a half, its enable is cleared and, up to 96
+       cycles after the snapshot, set again, while its visit waits
+       behind 15 others. ``WINDOWS`` exact, and the beats of the
+       channel's next frame from the defaults.
+   * - ``drift_full_scale``
+     - ``+test=backpressure,drift_full_scale``
+     - A frame of 127 bytes at full scale, a transmitter chip period of
+       2 x (1 - 500e-6) samples and +40 kHz, without noise, alone on
+       channel 5. The run ends after 84 halves, in the PSDU, 68 beats
+       into the frame.
+   * - ``offset_flip``
+     - ``+test=boundaries,offset_flip``
+     - A frame at -40 kHz, then one at +40 kHz and +500 ppm, on channel
+       9, and the second alone on channel 20.
+   * - ``scan_entry``
+     - ``+test=collisions,scan_entry``
+     - Scan shift for 1,000 cycles at 50 ns from function with both
+       resets high, then both resets, the registers' reset values and
+       17 halves of traffic on all channels.
+
+The revival of a cancelled entry needs a pipe whose queue waits for more
+than a half period, which the stream alone never makes. The project's
+requeue bench (``errata/tb/requeue_tb.sv``, ``make errata-requeue``)
+holds pipe 1's loads inside the RTL for one half period, clears and sets
+four of its channels and requires each of them to be visited after the
+hold without an overrun, and no queue to exceed 16 entries.
+
+Each new or tightened case fails on 2.4's RTL with its fault (``make
+errata-on-2.4``), and so does the requeue bench (``make
+errata-requeue-on-2.4``). The loop range study (``make
+errata-loop-range``) runs 2.5's model over 1,800 frames of 127 bytes, 4
+in each cell of 6 amplitudes, 5 offsets, 5 drifts and 3 noise levels,
+and 400 pairs of frames of opposite offset, and fails on any frame lost.
+On 2.4's model it must lose some (``make errata-loop-range-bad``).
+
+19.6 Builds of 1.0 to 2.4
+-------------------------
+
+Every input of a stage of 1.0 to 2.4 stays byte-identical. 2.5 has its
+own patch, make includes, design description, benches, study, input
+list and outline of 2.4 (``errata/``), and its own sign-off
+configuration, frozen table, feed points and build folder. ``make
+check-inputs-2.4`` compares every input of a 2.4 stage, 181 files, with
+the SHA-256 that it had at 2.4's release commit ``bc95cba``
+(``errata/inputs_2.4.sha256``), and fails on any difference, missing
+file or new input. ``make check-inputs-2.4-bad`` sees it fail on a
+changed 2.4 settings file. Both run in CI with those of 1.0 to 2.3.

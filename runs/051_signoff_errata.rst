@@ -11,7 +11,8 @@ The whole sign-off of ``signoff/bintan_errata.toml`` ran on 2.5's final
 layout of commit ``54138f7`` (the layout of run 050, whose sources are
 those of ``ed5137e``), with ``--record``, by ``signoff`` 1.6d, after the
 parasitics run and the views (``make errata-parasitics``, ``make
-errata-views-commit``)::
+errata-views-commit``), which were committed afterwards in
+``6933ce7``::
 
     PASS  slack        42 of 42 items passed, 189 s
     PASS  gatesim      24 of 24 items passed, 1322 s

@@ -508,3 +508,33 @@ run 004 was overwritten before its overflow was read.
      - 0
      - 885,855
      - 2 h 10 min for seven releases; 1.0, 1.1, 2.0, 2.1 and 2.4 SIGNOFF PASS, 2.2 and 2.3 SIGNOFF OPEN on their tool rows; records 17 of 17 each; 2.4's DEF byte-identical
+   * - 049
+     - ``ed5137e``
+     - 2.5 model, bench and loop range study; new cases on 2.4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - loop rules chosen: half votes for ties and frequency zero at a frame's end lose none of 1,800 frames and 400 pairs (2.4's rules 6 and 2, five other forms 1 to 5); every new case and the requeue bench fail on 2.4
+   * - 050
+     - ``ed5137e``
+     - 2.5 synthesis to GDS by 2.4's stages
+     - +0.69 (flow)
+     - 0
+     - +0.09 (flow)
+     - 1 (free tracks)
+     - 0
+     - 885,522
+     - 2.4's plan kept without trials; one gcell edge one track over beside sample buffer 2 at the upper mouth
+   * - 051
+     - ``54138f7``
+     - 2.5 whole sign-off with ``--record``, own checks
+     - +0.570
+     - 0
+     - +0.088
+     - 1 (free tracks)
+     - 0
+     - 885,522
+     - SIGNOFF PASS; own checks pass, the cases on 2.4, the requeue bench on 2.4 and the loop study on 2.4's model fail as they should

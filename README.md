@@ -13,49 +13,51 @@ every channel against the 16 IEEE 802.15.4 chip sequences, and the
 decided symbols of each acquired frame are sent to the MAC buffer. The
 design is one flat IHP SG13G2 block, `bintan`, closed at 120 MHz on the
 core clock and 50 MHz on the fabric clock, with six SRAMs and its
-configuration and status registers on AHB-Lite. Releases 1.0, 1.1, 2.0
-and 2.4 are signed off in both modes at the slow and fast corners, and
-releases 2.1, 2.2 and 2.3 are not, because the mutation check stays open
-on a tool row (section 3). Release 2.4, the latest, adds a built-in
-self-test of the six SRAMs to 2.3's base of spare cells and a
-metal-programmable `ID`. It is signed off: its release run on the
-release commit `bc95cba` ended in SIGNOFF PASS at the release bars (run
-047).
+configuration and status registers on AHB-Lite. Releases 1.0, 1.1,
+2.0, 2.4 and 2.5 are signed off in both modes at the slow and fast
+corners, and releases 2.1, 2.2 and 2.3 are not, because the mutation
+check stays open on a tool row (section 3). Release 2.5, the latest, is
+release 2.4, with its self-test of the six SRAMs, spare cells and
+metal-programmable `ID`, with five errata fixed: the busy bit after a
+configuration write, a queued visit kept across a disable, the timing
+loop at full scale with drift, the frequency kept from a channel's last
+frame, and the crossings' assertions in scan shift. Its whole sign-off
+ended in SIGNOFF PASS (run 051).
 
-<img src="doc/bintan_mbist_layout.png" alt="Routed layout of bintan, release 2.4" width="400">
+<img src="doc/bintan_errata_layout.png" alt="Routed layout of bintan, release 2.5" width="400">
 
-The figures below come from release 2.4's commits `bc69b0b` to `713c993` (runs 045 and 046) and release 1.0's design commit `ad978a9` (run 014).
+The figures below come from release 2.5's commits `ed5137e` to `6933ce7` (runs 049 to 051) and release 1.0's design commit `ad978a9` (run 014).
 
 ## 1. Targets and Results
 
 The targets of the specification and the results of release 1.0, the
-first signed-off release, and of release 2.4, the latest, are given in
+first signed-off release, and of release 2.5, the latest, are given in
 the following table. Every figure names the run that made it. The table
 of runs is `runs/README.rst`, and the sign-off's own figures are in
 `runs/signoff.csv`.
 
-| Item | Target | 1.0 (run 014) | 2.4 (runs 045, 046) |
+| Item | Target | 1.0 (run 014) | 2.5 (runs 049 to 051) |
 |---|---|---|---|
-| Core clock `clk` | 120 MHz at slow, 1.08 V, 125 C, 5% OCV, 250 ps | setup slack +0.816 ns (run 014) | setup slack +0.318 ns, on a read of the register file; the core reset's recovery +3.12 ns (run 046) |
-| Hold, both corners | 50 ps uncertainty | +0.072 ns worst, fast (run 014) | +0.079 ns worst, fast (run 046) |
-| Fabric clock `hclk` | 50 MHz, asynchronous, 600 ps | met, crossings bounded and listed (run 014) | met, insertion 1.037 ns, 303 crossings listed (run 046) |
-| Scan shift | 20 MHz, eight chains, clock gating | chains of 780 and 781 flops flushed (run 014) | chains of 867 and 868 flops flushed, self-test flops on them, spare flops on none (run 046) |
-| Port budgets | streams 3.3 / 4.2 ns, AHB 9 ns | met, port skew 148 ps (run 014) | met, port skew 365 ps in `func` and 510 ps in `shift` (run 046) |
-| Clock tree | recorded | skew 0.226 ns, insertion 2.558 ns (run 014) | skew 0.688 ns, insertion 2.575 ns, both SRAM clock pins on one leaf (run 046) |
-| Frequency loop | every frame from amplitude 50 to 127, 40 kHz, sigma 6 | 9.0% of frames lost at full scale (run 013) | none lost from 40 to 127 at sigma 2 or from 50 to 127 at sigma 6, 1.1's function (run 017) |
-| Throughput | 64 windows/us, no overrun | 64.00 windows/us, 0 overruns (run 014) | 64.00 windows/us, 0 overruns (run 046) |
-| Decision latency | at most 12 cycles without contention | 11 cycles, `make latency` on the RTL (run 014) | 11 cycles (run 046) |
-| Outline | 1.0: fixed die 1,792.32 x 1,285.20 um, 56% starting utilization. From 2.0: at most 1,900,000 um2, 1.4:1, 70% within one point | 56.01% starting, 59.0% placed (run 014) | 2.0's die of 1,620.48 x 1,160.46 um and pins, 70.64% starting, 76.8% placed (runs 045, 046) |
-| Cells | planned 42,000 for four lanes (size check allows 1.5 times, 63,000) | 42,431 synthesized (run 014) | 40,957 synthesized; 51,018 placed with 1,200 spare cells (run 046) |
-| SRAMs | 4 x 512x32, 2 x 256x64 | 505,241 um2 of macros (run 014) | unchanged, 2.0's places; self-test of all six, 21,509 cycles a run, 30.4 mW (run 046) |
-| Static IR drop | 3% per rail | 0.138%, 1.66 mV (run 014) | 0.113%, 1.36 mV (run 046) |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met (run 014) | met (run 046) |
-| Global routing | no overflow at the adjusted capacity | no overflow (run 014) | 2 gcell edges one track over, with free tracks, in the die margin beside sample buffer 1; detailed route clean (run 045) |
-| DRC, LVS, antennas | clean | clean (run 014), kit's extra rules clean (run 018) | clean (run 046), kit's extra rules clean (run 047) |
-| Coverage | 90% lines and branches | 99.9% lines, 99.3% branches (run 014) | 99.3% lines, 98.9% branches (run 046) |
-| Mutants | 85% of 30, 70% of 20 in control | 90%, 90% (run 014) | 86.7%, 85% by the own bench (run 046) |
-| Power | recorded, and from 2.1 at most 40.0 mW on the workload run | 47.1 mW on the workload run (run 014) | 23.85 mW on the workload run (run 046) |
-| Register file | placed area and longest read-port net | 151,417 um2, 738 um (run 014) | 150,641 um2, 642 um, in its region (run 045) |
+| Core clock `clk` | 120 MHz at slow, 1.08 V, 125 C, 5% OCV, 250 ps | setup slack +0.816 ns (run 014) | setup slack +0.570 ns, from the self-test sequencer to a collar's record gate; register-file reads +0.605 ns, core reset recovery +2.81 ns (run 051) |
+| Hold, both corners | 50 ps uncertainty | +0.072 ns worst, fast (run 014) | +0.088 ns worst, fast (run 051) |
+| Fabric clock `hclk` | 50 MHz, asynchronous, 600 ps | met, crossings bounded and listed (run 014) | met, insertion 1.099 ns, 303 crossings listed (run 051) |
+| Scan shift | 20 MHz, eight chains, clock gating | chains of 780 and 781 flops flushed (run 014) | chains of 872 and 873 flops flushed, self-test flops on them, spare flops on none (run 051) |
+| Port budgets | streams 3.3 / 4.2 ns, AHB 9 ns | met, port skew 148 ps (run 014) | met, port skew 484 ps (run 051) |
+| Clock tree | recorded | skew 0.226 ns, insertion 2.558 ns (run 014) | skew 0.709 ns, insertion 2.575 ns, both SRAM clock pins on one leaf (run 051) |
+| Frequency loop | every frame from amplitude 50 to 127, 40 kHz, sigma 6 | 9.0% of frames lost at full scale (run 013) | none lost of 1,800 frames of 127 bytes from amplitude 50 to 127, 40 kHz and 500 ppm of either sign, sigma 0 to 6, nor of 400 pairs of opposite offset; 2.4's model lost 6 and 2 (run 049) |
+| Throughput | 64 windows/us, no overrun | 64.00 windows/us, 0 overruns (run 014) | 64.00 windows/us, 0 overruns (run 051) |
+| Decision latency | at most 12 cycles without contention | 11 cycles, `make latency` on the RTL (run 014) | 11 cycles (run 051) |
+| Outline | 1.0: fixed die 1,792.32 x 1,285.20 um, 56% starting utilization. From 2.0: at most 1,900,000 um2, 1.4:1, 70% within one point | 56.01% starting, 59.0% placed (run 014) | 2.0's die of 1,620.48 x 1,160.46 um and pins, 76.8% placed (runs 050, 051) |
+| Cells | planned 42,000 for four lanes (size check allows 1.5 times, 63,000) | 42,431 synthesized (run 014) | 41,478 synthesized; 51,190 placed with 1,200 spare cells (run 051) |
+| SRAMs | 4 x 512x32, 2 x 256x64 | 505,241 um2 of macros (run 014) | unchanged, 2.0's places; self-test of all six, 21,509 cycles a run (run 051) |
+| Static IR drop | 3% per rail | 0.138%, 1.66 mV (run 014) | 0.167%, 2.00 mV (run 051) |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met (run 014) | met (run 051) |
+| Global routing | no overflow at the adjusted capacity | no overflow (run 014) | 1 gcell edge one track over, with free tracks, beside sample buffer 2 south of the upper pin channel; detailed route clean (run 050) |
+| DRC, LVS, antennas | clean | clean (run 014), kit's extra rules clean (run 018) | clean (run 051); extra rules not run |
+| Coverage | 90% lines and branches | 99.9% lines, 99.3% branches (run 014) | 99.3% lines, 99.0% branches (run 051) |
+| Mutants | 85% of 30, 70% of 20 in control | 90%, 90% (run 014) | 86.7%, 85% by the own bench (run 051) |
+| Power | recorded, and from 2.1 at most 40.0 mW on the workload run | 47.1 mW on the workload run (run 014) | 23.78 mW on the workload run (run 051) |
+| Register file | placed area and longest read-port net | 151,417 um2, 738 um (run 014) | 150,906 um2, 628 um, in its region (run 050) |
 
 ## 2. Releases
 
@@ -73,6 +75,7 @@ figures, errata and open items are given in the
 | 2.2 | `ce0ecb0` | `signoff/bintan_gated_eco.toml` | not signed off, SIGNOFF OPEN on a tool row, SIGNOFF FAIL at the release bars | 037 to 039 |
 | 2.3 | `7b0fa35`, design `1004e16` | `signoff/bintan_spares.toml` | not signed off, SIGNOFF OPEN on a tool row, SIGNOFF FAIL at the release bars | 040 to 044 |
 | 2.4 | `bc95cba`, design `713c993` | `signoff/bintan_mbist.toml` | signed off, SIGNOFF PASS, also at the release bars | 045 to 048 |
+| 2.5 | design `54138f7` | `signoff/bintan_errata.toml` | signed off, SIGNOFF PASS | 049 to 051 |
 
 `make signoff` runs the releases in chains side by side, two at a time
 by default. From a clean checkout of 2.4's release commit it rebuilt
@@ -94,9 +97,10 @@ A release with an open row in `signoff/pending` is not signed off. Only
 SIGNOFF PASS from the `signoff` command counts as signed off, and
 SIGNOFF OPEN does not. Every row of `signoff/pending` is given with its
 figure, bar and reason in the following table. No other row is pending,
-and 1.0, 1.1, 2.0 and 2.4 have none. Releases 2.3 and 2.4 also miss the
-target of no global-route overflow at the adjusted capacity (42 and 2
-edges, one track each, with free tracks and a clean detailed route);
+and 1.0, 1.1, 2.0, 2.4 and 2.5 have none. Releases 2.3, 2.4 and 2.5
+also miss the target of no global-route overflow at the adjusted
+capacity (42, 2 and 1 edges, one track each, with free tracks and a
+clean detailed route);
 these and the weak items of each release are listed in the release
 notes.
 
@@ -127,11 +131,14 @@ table.
 | `make mbist-faults` | the fault-table simulation of 2.4, a stuck bit and a coupling fault in each SRAM, and `make mbist-faults-bad`, which passes only if a wrong table entry fails it |
 | `make mbist-bench-rtl` | every run of 2.4's bench copy in the simulator on the RTL (`-synth` and `-final` on the netlists), and `make mbist-enable-rule-bad`, which passes only if the enable-rule assertion fails without the block of the buffers' enables |
 | `make mbist-run-power` | the power of one self-test run on 2.4's final layout |
+| `make errata-all` | release 2.5: its sources with the errata patch and their cases, 2.3's synthesis script and 2.4's stages in 2.0's outline, GDS and feed points |
+| `make errata-on-2.4` | each case that 2.5 adds or tightens, run on 2.4's RTL, where it must fail on its fault; `make errata-requeue` and `make errata-requeue-on-2.4` hold pipe 1's loads and toggle four channels, which must pass on 2.5 and fail on 2.4 |
+| `make errata-loop-range` | the loop range study of 2.5's model over the loops' bounds, drift included, and over frame pairs of opposite offset, which fails on any frame lost, and `make errata-loop-range-bad`, which passes only if 2.4's model loses frames |
 | `make spares-check-plan` | the spare-plan check of 2.3's placed layout (`-final` for the final one), and `make spares-check-plan-bad`, which passes only if the check fails with island `spare_3_2` removed (`make mbist-check-plan` and its cases for 2.4) |
 | `make signoff` | every release from a clean checkout, each with its whole sign-off run and the project's own checks; releases that share no layout run side by side, two at a time unless `SIGNOFF_CHAINS` says otherwise, with a log of each in `build/signoff/chains/` |
-| `make release` | release 2.4 with the release bars, its own checks and hand-off package (`make release-2.3` to `make release-1.0` for the earlier releases) |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, plain SDC, DEF, timing reports, sign-off report and manifest of each release, in `build/handoff/` (1.0), `build/handoff_eco/` (1.1), `build/handoff_compact/` (2.0), `build/handoff_gated/` (2.1), `build/handoff_gated_eco/` (2.2), `build/handoff_spares/` (2.3) and `build/handoff_mbist/` (2.4) |
-| `make check-inputs-1.0` | every input of a 1.0 stage against 1.0's design commit (`make check-inputs-2.0` to `-2.3` for the inputs of 2.0 to 2.3) |
+| `make release` | release 2.5 with the release bars, its own checks and hand-off package (`make release-2.4` to `make release-1.0` for the earlier releases) |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, plain SDC, DEF, timing reports, sign-off report and manifest of each release, in `build/handoff/` (1.0), `build/handoff_eco/` (1.1), `build/handoff_compact/` (2.0), `build/handoff_gated/` (2.1), `build/handoff_gated_eco/` (2.2), `build/handoff_spares/` (2.3), `build/handoff_mbist/` (2.4) and `build/handoff_errata/` (2.5) |
+| `make check-inputs-1.0` | every input of a 1.0 stage against 1.0's design commit (`make check-inputs-2.0` to `-2.4` for the inputs of 2.0 to 2.4) |
 | `make gated-eco-snapshot-hold` | the snapshot-hold bench on 2.2's RTL (`-netlist` for the ECO's netlist), and `make gated-eco-on-2.1`, `-1.1` and `-1.0` on the earlier releases, where four cases fail (errata 3 and 4, listed misses) |
 | `make gated-eco-slip-bad` | the `slip` case on a copy of 2.2's RTL without the settle chain, which passes only if the case fails there |
 | `make gated-eco-handshake-proof` | the proof of the status crossing's `snapshot_held` under the Interface timing, and its counterexample without the settle chain (about 22 minutes) |
@@ -145,23 +152,22 @@ table.
 ## 5. Continuous Integration
 
 `.ci/run` installs the packages it needs, checks the machine's tools and
-runs `make test`. Its 32 steps took 22.3 minutes on commit `7708237`
-from a clean clone with an empty `HOME`, on a machine shared with the
-clean-checkout rebuild of run 048 (18.8 minutes on `bc69b0b`, beside
-2.4's layout and sign-off runs). With release 2.4, CI moved its
-lock, design, bench, coverage and mutation runs, its flow through
-placement and its reset and snapshot-hold benches from 2.3 to 2.4, and
-added the check of 2.3's stage inputs and the lock check of 2.3's
-configuration. The steps are the following:
+runs `make test`. With release 2.5, CI moved its lock, design, bench,
+coverage and mutation runs, its flow through placement and its reset and
+snapshot-hold benches from 2.4 to 2.5, and added the check of 2.4's
+stage inputs, the lock check of 2.4's configuration, the cases on 2.4
+and the requeue bench. Its 35 steps have not yet run on a clean clone
+with 2.5; 2.4's 32 steps took 22.3 minutes on commit `7708237`. The
+steps are the following:
 
 - the unit benches and their fault cases
-- the checks that every input of a 1.0, 2.0, 2.1, 2.2 and 2.3 stage equals its design or release commit's, each with its bad case, and the lock check of the 1.0, 1.1, 2.0, 2.1, 2.2 and 2.3 configurations
-- 2.4's lock, design, bench with the snapshot-hold bench, coverage and mutants
-- 2.4's flow to placement with its constraint, floorplan, drop-in, scan and spare-plan checks, the moved-pin and removed-island cases, the equivalence proof of its placed netlist and the early sign-off of its placed database
-- four-state reset of 2.4's RTL and synthesized netlist with a watch on every gate and a read of every self-test register after each reset, and the unknown gate enable, missing fail-bit reset and bad reset cases
-- the snapshot-hold bench on 2.4's RTL, the 1 ns core resets, which the RTL assertion must catch without the settle chain and which 2.2's RTL must hold, and the `slip` case, which must fail without the chain
+- the checks that every input of a 1.0, 2.0, 2.1, 2.2, 2.3 and 2.4 stage equals its design or release commit's, each with its bad case, and the lock check of the 1.0, 1.1, 2.0, 2.1, 2.2, 2.3 and 2.4 configurations
+- 2.5's lock, design, bench with the snapshot-hold bench, coverage and mutants
+- 2.5's flow to placement with its constraint, floorplan, drop-in, scan and spare-plan checks, the moved-pin and removed-island cases, the equivalence proof of its placed netlist and the early sign-off of its placed database
+- four-state reset of 2.5's RTL and synthesized netlist with a watch on every gate and a read of every self-test register after each reset, and the unknown gate enable, missing fail-bit reset and bad reset cases
+- the snapshot-hold bench on 2.5's RTL, the 1 ns core resets, which the RTL assertion must catch without the settle chain and which 2.2's RTL must hold, and the `slip` case, which must fail without the chain
 - the bad floorplan and bad constraint cases
-- 2.4's fault-table simulation and its wrong-entry case, the twelve runs of its bench copy on the RTL in the simulator, and the enable-rule case
+- 2.5's fault-table simulation and its wrong-entry case, the twelve runs of its bench copy on the RTL in the simulator, the enable-rule case, the new cases on 2.4's RTL, which must fail there, and the requeue bench on 2.5 and on 2.4
 
 2.2's ECO stages need 2.1's routed database, so they run in
 `make signoff` and not in CI.
@@ -186,7 +192,7 @@ The folders of the repository are listed in the following table.
 | `gated/` | release 2.1: clock-gating patch, settings, layout constraints, tree stage, make includes, committed views, 2.0's outline and stage inputs, bench additions, mutant proofs |
 | `gated_eco/` | release 2.2: snapshot patch, the ECO's stage scripts, edit finder, frozen table writer, make includes, snapshot-hold bench, committed views, 2.1's outline and stage inputs |
 | `spares/` | release 2.3: `ID` patch, settings, island and placement stages, view script, spare-plan check, make includes, committed views, 2.2's outline and stage inputs |
-| `mbist/` | release 2.4: self-test patch, settings, placement, tree and ECO stages, make includes, fault-table, reset and power benches, committed views, 2.3's outline and stage inputs |
-| `mbist/` | release 2.4: self-test patch, settings, stage wrapper and stages, make includes, self-test benches, design description, 2.3's outline and stage inputs |
+| `mbist/` | release 2.4: self-test patch, settings, stage wrapper, placement, tree and ECO stages, make includes, fault-table, reset and power benches, design description, committed views, 2.3's outline and stage inputs |
+| `errata/` | release 2.5: errata patch, make includes, design description, requeue bench, loop range study, committed views, 2.4's outline and stage inputs |
 | `doc/` | specification, interface, microarchitecture, integration notes, design review, release notes and their pictures |
 | `runs/` | the table of runs and a record of each run that decided something |
