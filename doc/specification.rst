@@ -2418,6 +2418,12 @@ eight half votes.
 19.4 Layout
 -----------
 
+The change adds 39 flops and about 520 cells, 32 of the flops and most
+of the cells in the scheduler. The 48 spare islands hold two flops each,
+so the scheduler's flags alone would take the flops of 16 islands spread
+over the die, and 2.5 is laid out afresh rather than as an ECO of 2.4's
+routed database. No ECO or metal change was written for it.
+
 2.5 runs 2.4's layout stages unchanged on its own netlist: the island
 stage, the register file's and the sequencer's regions, the pin-channel
 density during global placement, the planned core reset tree, the clock
@@ -2433,8 +2439,9 @@ pins and pin order are 2.4's, which ``make errata-check-floorplan`` and
 2.5 is judged by its copy of the locked bench and by 2.2's snapshot-hold
 bench as an added bench, run with 2.5's ``ID``, on the RTL, the
 synthesized netlist and the final netlist. The copy reads its cases from
-``build/bintan_errata/src``, which the patched generator writes at build
-time. Against 2.4's copy it changes the expected ``ID``, the two lines
+``build/bintan_errata/src/tests/cases``. The patch carries them with the
+model and the generator, and the build writes them again into a folder
+of its own and stops unless both are equal. Against 2.4's copy it changes the expected ``ID``, the two lines
 that name the folder of the cases and the stream memory, which holds 128
 halves, and it tightens one check: after a write of each of the six
 registers that send a snapshot, ``STATUS`` must read 0x3 in the first

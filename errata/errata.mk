@@ -19,8 +19,11 @@ ERR_PATCHES := $(sort $(wildcard errata/*.patch))
 # ----------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------
-# The generator checks every frame it writes against its transmitter and
-# fails on a frame lost inside the loops' bounds
+# The patch carries the bench cases with the model. The patched generator
+# writes them again into a folder of their own, where it checks every
+# frame against its transmitter and fails on a frame lost inside the
+# loops' bounds, and the copy must equal the cases that the patch carries.
+ERR_CASES_CHECK := $(ERR_BUILD)/cases_check
 .PHONY: errata-src
 errata-src: $(ERR_SRC)/tests/cases/smoke.hex
 
@@ -35,7 +38,9 @@ $(ERR_SRC)/tests/cases/smoke.hex: $(ERR_STAMPS)/src.sha
 	    echo "applying $$patch"; \
 	    patch -p1 --quiet --no-backup-if-mismatch -d $(ERR_SRC) < $$patch || exit 1; \
 	done
-	python3 $(ERR_SRC)/model/gen_cases.py --out $(ERR_SRC)/tests/cases > $(ERR_BUILD)/cases.log
+	rm -rf $(ERR_CASES_CHECK)
+	python3 $(ERR_SRC)/model/gen_cases.py --out $(ERR_CASES_CHECK) > $(ERR_BUILD)/cases.log
+	diff -r -q $(ERR_CASES_CHECK) $(ERR_SRC)/tests/cases
 	touch $@
 
 # ----------------------------------------------------------------------
