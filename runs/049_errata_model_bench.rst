@@ -20,7 +20,14 @@ model alone gave the loops' faults exactly as they had been seen: the
 drifting full-scale frame on channel 5 decided 256 beats with 6 wrong
 symbols from beat 54, and on channel 9 the frame at +40 kHz gave no beat
 after the frame at -40 kHz, whose end left the channel's frequency at
--331,552. The RTL agrees with the model bit for bit on both.
+-331,552. The RTL agrees with the model bit for bit on both. These
+model runs were made by a probe script outside the repository, which
+renders the two inputs as the datasheet gives them. With 2.5's model
+(``build/bintan_errata/src/model``) the same probe receives the drifting
+frame whole, 256 beats without an error, and on channel 9 both frames,
+with the frequency saved as zero in the visit that ends frame A. The
+bench cases ``drift_full_scale`` (its first 68 beats) and
+``offset_flip`` hold the same on the RTL.
 
 Loop rules
 ==========

@@ -44,7 +44,7 @@ of runs is `runs/README.rst`, and the sign-off's own figures are in
 | Scan shift | 20 MHz, eight chains, clock gating | chains of 780 and 781 flops flushed (run 014) | chains of 872 and 873 flops flushed, self-test flops on them, spare flops on none (run 051) |
 | Port budgets | streams 3.3 / 4.2 ns, AHB 9 ns | met, port skew 148 ps (run 014) | met, port skew 484 ps (run 051) |
 | Clock tree | recorded | skew 0.226 ns, insertion 2.558 ns (run 014) | skew 0.709 ns, insertion 2.575 ns, both SRAM clock pins on one leaf (run 051) |
-| Frequency loop | every frame from amplitude 50 to 127, 40 kHz, sigma 6 | 9.0% of frames lost at full scale (run 013) | none lost of 1,800 frames of 127 bytes from amplitude 50 to 127, 40 kHz and 500 ppm of either sign, sigma 0 to 6, nor of 400 pairs of opposite offset; 2.4's model lost 6 and 2 (run 049) |
+| Frequency loop | every frame from amplitude 50 to 127, 40 kHz, sigma 6 | 9.0% of frames lost at full scale (run 013) | none lost of 1,800 frames of 127 bytes from amplitude 50 to 127, 40 kHz and 500 ppm of either sign, sigma 0 to 6, nor of 400 pairs of opposite offset, where 2.4's model lost 6 and 2; the full-scale frame at -500 ppm that 2.4 lost 6 symbols of received whole (run 049) |
 | Throughput | 64 windows/us, no overrun | 64.00 windows/us, 0 overruns (run 014) | 64.00 windows/us, 0 overruns (run 051) |
 | Decision latency | at most 12 cycles without contention | 11 cycles, `make latency` on the RTL (run 014) | 11 cycles (run 051) |
 | Outline | 1.0: fixed die 1,792.32 x 1,285.20 um, 56% starting utilization. From 2.0: at most 1,900,000 um2, 1.4:1, 70% within one point | 56.01% starting, 59.0% placed (run 014) | 2.0's die of 1,620.48 x 1,160.46 um and pins, 76.8% placed (runs 050, 051) |
