@@ -76,4 +76,4 @@ Not run
 =======
 
 No placement trial was run for the last overflow edge. The kit's extra
-DRC rules were not run on this layout.
+DRC rules ran on this layout in run 052.

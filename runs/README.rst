@@ -538,3 +538,13 @@ run 004 was overwritten before its overflow was read.
      - 0
      - 885,522
      - SIGNOFF PASS; own checks pass, the cases on 2.4, the requeue bench on 2.4 and the loop study on 2.4's model fail as they should
+   * - 052
+     - ``8286471``
+     - 2.5 release run, own checks, hand-off; extra DRC rules
+     - +0.570
+     - 0
+     - +0.088
+     - 1 (free tracks)
+     - 0
+     - 885,522
+     - SIGNOFF PASS at the release bars, record 17 of 17; package of 25 files; kit's extra DRC rules clean (3,423 s)

@@ -21,8 +21,9 @@ release 2.4, with its self-test of the six SRAMs, spare cells and
 metal-programmable `ID`, with five errata fixed: the busy bit after a
 configuration write, a queued visit kept across a disable, the timing
 loop at full scale with drift, the frequency kept from a channel's last
-frame, and the crossings' assertions in scan shift. Its whole sign-off
-ended in SIGNOFF PASS (run 051).
+frame, and the crossings' assertions in scan shift. It is signed off:
+its release run on the release commit `8286471` ended in SIGNOFF PASS at
+the release bars (run 052).
 
 <img src="doc/bintan_errata_layout.png" alt="Routed layout of bintan, release 2.5" width="400">
 
@@ -44,7 +45,7 @@ of runs is `runs/README.rst`, and the sign-off's own figures are in
 | Scan shift | 20 MHz, eight chains, clock gating | chains of 780 and 781 flops flushed (run 014) | chains of 872 and 873 flops flushed, self-test flops on them, spare flops on none (run 051) |
 | Port budgets | streams 3.3 / 4.2 ns, AHB 9 ns | met, port skew 148 ps (run 014) | met, port skew 484 ps (run 051) |
 | Clock tree | recorded | skew 0.226 ns, insertion 2.558 ns (run 014) | skew 0.709 ns, insertion 2.575 ns, both SRAM clock pins on one leaf (run 051) |
-| Frequency loop | every frame from amplitude 50 to 127, 40 kHz, sigma 6 | 9.0% of frames lost at full scale (run 013) | none lost of 1,800 frames of 127 bytes from amplitude 50 to 127, 40 kHz and 500 ppm of either sign, sigma 0 to 6, nor of 400 pairs of opposite offset, where 2.4's model lost 6 and 2; the full-scale frame at -500 ppm that 2.4 lost 6 symbols of received whole (run 049) |
+| Frequency loop | every frame from amplitude 50 to 127, 40 kHz, sigma 6 | 9.0% of frames lost at full scale (run 013) | none lost of 1,800 frames of 127 bytes from amplitude 50 to 127, 40 kHz and 500 ppm of either sign, sigma 0 to 6, nor of 400 pairs of opposite offset, where 2.4's model lost 6 and 2; and the full-scale frame at -500 ppm, of which 2.4 lost 6 symbols, received whole (run 049) |
 | Throughput | 64 windows/us, no overrun | 64.00 windows/us, 0 overruns (run 014) | 64.00 windows/us, 0 overruns (run 051) |
 | Decision latency | at most 12 cycles without contention | 11 cycles, `make latency` on the RTL (run 014) | 11 cycles (run 051) |
 | Outline | 1.0: fixed die 1,792.32 x 1,285.20 um, 56% starting utilization. From 2.0: at most 1,900,000 um2, 1.4:1, 70% within one point | 56.01% starting, 59.0% placed (run 014) | 2.0's die of 1,620.48 x 1,160.46 um and pins, 76.8% placed (runs 050, 051) |
@@ -53,7 +54,7 @@ of runs is `runs/README.rst`, and the sign-off's own figures are in
 | Static IR drop | 3% per rail | 0.138%, 1.66 mV (run 014) | 0.167%, 2.00 mV (run 051) |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met (run 014) | met (run 051) |
 | Global routing | no overflow at the adjusted capacity | no overflow (run 014) | 1 gcell edge one track over, with free tracks, beside sample buffer 2 south of the upper pin channel; detailed route clean (run 050) |
-| DRC, LVS, antennas | clean | clean (run 014), kit's extra rules clean (run 018) | clean (run 051); extra rules not run |
+| DRC, LVS, antennas | clean | clean (run 014), kit's extra rules clean (run 018) | clean (run 051), kit's extra rules clean (run 052) |
 | Coverage | 90% lines and branches | 99.9% lines, 99.3% branches (run 014) | 99.3% lines, 99.0% branches (run 051) |
 | Mutants | 85% of 30, 70% of 20 in control | 90%, 90% (run 014) | 86.7%, 85% by the own bench (run 051) |
 | Power | recorded, and from 2.1 at most 40.0 mW on the workload run | 47.1 mW on the workload run (run 014) | 23.78 mW on the workload run (run 051) |
@@ -75,7 +76,7 @@ figures, errata and open items are given in the
 | 2.2 | `ce0ecb0` | `signoff/bintan_gated_eco.toml` | not signed off, SIGNOFF OPEN on a tool row, SIGNOFF FAIL at the release bars | 037 to 039 |
 | 2.3 | `7b0fa35`, design `1004e16` | `signoff/bintan_spares.toml` | not signed off, SIGNOFF OPEN on a tool row, SIGNOFF FAIL at the release bars | 040 to 044 |
 | 2.4 | `bc95cba`, design `713c993` | `signoff/bintan_mbist.toml` | signed off, SIGNOFF PASS, also at the release bars | 045 to 048 |
-| 2.5 | design `54138f7` | `signoff/bintan_errata.toml` | signed off, SIGNOFF PASS | 049 to 051 |
+| 2.5 | `8286471`, design `54138f7` | `signoff/bintan_errata.toml` | signed off, SIGNOFF PASS, also at the release bars | 049 to 052 |
 
 `make signoff` runs the releases in chains side by side, two at a time
 by default. From a clean checkout of 2.4's release commit it rebuilt
