@@ -999,7 +999,8 @@ that visit: the half is searched and counted in ``WINDOWS``, and the
 channel's next visit continues from that visit's context instead of the
 defaults. Firmware keeps a channel's enable cleared for at least 32 us,
 one half period, before it sets it again, so that the queue has passed
-the channel's entry.
+the channel's entry; this holds while the MAC takes the symbol stream
+without long stops, which would hold the queues.
 
 **Erratum 7: timing loop at full scale with drift.** Frames of 112 LSB
 and more with about 400 to 500 ppm of sample clock drift of either sign
