@@ -88,6 +88,11 @@ The kit's extra DRC rules ran clean on 2.3's layout in its release run
 that the incremental route's report lists, which hold the 42 edges that
 the router's summary counts.
 
+Release 2.5 is a fresh layout of 2.4's fixes by 2.4's stages, since its
+39 new flops exceed what the spare islands near the scheduler hold. No
+ECO or metal-change script was written for it, so none stands outside
+the build (specification section 19.4).
+
 Release 2.2 was first released at commit `13d2b40` (runs 033 to 035).
 It was replaced by `ce0ecb0` after the project's formal model found a
 handshake slip after a core reset (run 036).
