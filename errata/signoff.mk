@@ -192,20 +192,20 @@ errata-rf-metrics: $(ERR_FINAL).odb
 ERR_HOLD_DIR := $(ERR_BUILD)/snapshot_hold
 ERR_ID        = $(call rtl_identity,$(ERR_SRC)/rtl)
 
-# mbs_hold_cases: log folder, sources
-define mbs_hold_cases
+# err_hold_cases: log folder, sources
+define err_hold_cases
 	@if [ -z "$(ERR_ID)" ]; then echo "no IDENTITY in $(ERR_SRC)/rtl/ahb_regs.v"; exit 1; fi
 	$(call gec_hold_cases,$(1),$(2),+id=$(ERR_ID))
 endef
 
 errata-snapshot-hold: $(ERR_SRC)/tests/cases/smoke.hex $(GEC_HOLD_TB)
-	$(call mbs_hold_cases,$(ERR_HOLD_DIR)/rtl,$(ERR_RTL))
+	$(call err_hold_cases,$(ERR_HOLD_DIR)/rtl,$(ERR_RTL))
 
 errata-snapshot-hold-synth: $(ERR_NETLIST) $(GEC_HOLD_TB)
-	$(call mbs_hold_cases,$(ERR_HOLD_DIR)/synth,$(ERR_NETLIST))
+	$(call err_hold_cases,$(ERR_HOLD_DIR)/synth,$(ERR_NETLIST))
 
 errata-snapshot-hold-netlist: $(ERR_FINAL).odb $(GEC_HOLD_TB)
-	$(call mbs_hold_cases,$(ERR_HOLD_DIR)/final,$(ERR_FINAL).v)
+	$(call err_hold_cases,$(ERR_HOLD_DIR)/final,$(ERR_FINAL).v)
 
 # ----------------------------------------------------------------------
 # Benches of 2.5
@@ -226,8 +226,8 @@ errata-bench-missing:
 # Plain constraints, abstract and timing reports
 # ----------------------------------------------------------------------
 ifndef ERR_SUBMAKE
-# mbs_handoff_sdc: mode, corner
-define mbs_handoff_sdc
+# err_handoff_sdc: mode, corner
+define err_handoff_sdc
 $(ERR_VIEWS)/$(DESIGN)_$(1)_$(2).sdc: $(ERR_VIEWS)/$(DESIGN)_$(2).lib $(ERR_VIEWS)/$(DESIGN)_$(2).spef \
         constraints/$(DESIGN)_$(1).sdc flow/handoff_sdc.tcl flow/timer.tcl
 	BUILD_DIR=$(ERR_BUILD) VIEW_MODE=$(1) VIEW_CORNER=$(2) $(ERR_RUN) 8_sdc_$(1)_$(2) $(TIMER) flow/handoff_sdc.tcl
@@ -236,7 +236,7 @@ $(ERR_BUILD)/timing/$(DESIGN)_$(1)_$(2).rpt: $(ERR_VIEWS)/$(DESIGN)_$(1)_$(2).sd
 	BUILD_DIR=$(ERR_BUILD) VIEW_MODE=$(1) VIEW_CORNER=$(2) $(ERR_RUN) 11_timing_$(1)_$(2) $(TIMER) flow/timing.tcl
 endef
 
-$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call mbs_handoff_sdc,$(mode),$(corner)))))
+$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call err_handoff_sdc,$(mode),$(corner)))))
 
 # The views are made by the sub-make of errata-views; here they are
 # only read
