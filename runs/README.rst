@@ -548,3 +548,13 @@ run 004 was overwritten before its overflow was read.
      - 0
      - 885,522
      - SIGNOFF PASS at the release bars, record 17 of 17; package of 25 files; kit's extra DRC rules clean (3,423 s)
+   * - 053
+     - ``8286471``
+     - clean checkout, ``make signoff`` in three chains
+     - +0.570
+     - 0
+     - +0.088
+     - 1 (free tracks)
+     - 0
+     - 885,522
+     - 1.0, 1.1, 2.0, 2.4 and 2.5 SIGNOFF PASS, 2.1 to 2.3 SIGNOFF OPEN on their tool rows; DEFs byte-identical; 2.4's own snapshot-hold check got 2.5's ID from a shared macro name, fixed in ``b177260``; hand-off not run

@@ -79,7 +79,12 @@ figures, errata and open items are given in the
 | 2.5 | `8286471`, design `54138f7` | `signoff/bintan_errata.toml` | signed off, SIGNOFF PASS, also at the release bars | 049 to 052 |
 
 `make signoff` runs the releases in chains side by side, two at a time
-by default. From a clean checkout of 2.4's release commit it rebuilt
+by default. From a clean checkout of 2.5's release commit, in three
+chains, 1.0, 1.1, 2.0, 2.4 and 2.5 ended in SIGNOFF PASS and 2.1 to 2.3
+in SIGNOFF OPEN on their tool rows, with 2.5's DEF byte-identical (run
+053); 2.4's own snapshot-hold check failed there on a make macro that
+2.5's include shared, renamed in `b177260`, and the hand-off was not
+run. From a clean checkout of 2.4's release commit it rebuilt
 all seven releases in 2 h 10 min, followed by `make handoff` (run 048),
 against 3 h 52 min for six releases one after the other in run 044.
 
