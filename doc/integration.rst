@@ -252,6 +252,11 @@ either order. ``rst_n`` is asserted asynchronously and released through
 a two-stage synchronizer on ``clk``. ``hresetn`` resets the AHB-Lite
 slave directly and must be released synchronously to ``hclk``, within the
 9 ns input budget. Both clocks must run while a reset is released.
+``hclk`` is the fabric clock, 50 MHz, and no slower than 33.3 MHz
+(period at most 30 ns): at a longer period a core reset can let the
+status snapshot reload while ``hclk`` captures it (specification section
+16.4). On 1.0 to 2.1, whose status snapshot a core reset clears,
+erratum 3 holds at any rate.
 
 Whichever reset is released last, the core ends with the register
 values, because the fabric side sends a full configuration snapshot
@@ -268,9 +273,10 @@ Event              Effect
                    AHB-Lite slave keeps answering, the configuration
                    registers keep their values and ``STATUS.core_ready``
                    reads 0.
-``rst_n`` high     Two ``clk`` cycles later ``s_axis_tready`` rises. The
-                   first 32 beats are abort beats for channels 0 to 31, and
-                   the core takes the next configuration snapshot.
+``rst_n`` high     ``s_axis_tready`` rises after the third ``clk`` edge that
+                   follows the release (Interface document, section 1.1).
+                   The first 32 beats are abort beats for channels 0 to 31,
+                   and the core takes the next configuration snapshot.
 ``hresetn`` low    The registers return to their reset values. The core
                    keeps running on its last configuration.
 ``hresetn`` high   A transfer in the first cycle is served, and a snapshot of

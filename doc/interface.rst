@@ -28,9 +28,11 @@ s_axis_tdata        in   16     ``[7:0]`` I, ``[15:8]`` Q, signed
 s_axis_tdest        in   5      channel 0 to 31
 ==================  ===  =====  ==============================================
 
-``s_axis_tready`` is low while the core reset is asserted and for the
-two cycles of the reset synchronizer, and high from the following cycle.
-It is never lowered otherwise. A channel's samples are counted from the
+``s_axis_tready`` is low while ``rst_n`` is asserted. It rises after
+the third rising ``clk`` edge that follows the release of ``rst_n``, so
+a beat is first accepted at the fourth, and it is never lowered
+otherwise. A release within the synchronizer's recovery time of an edge
+may count from the next edge. A channel's samples are counted from the
 release of the core reset, in halves of 64.
 
 1.2 Symbol stream
@@ -85,7 +87,8 @@ Port                Dir  Width  Meaning
 ==================  ===  =====  ==============================================
 clk                 in   1      core clock, 120 MHz, south edge
 rst_n               in   1      core reset, asynchronous, active low
-hclk                in   1      fabric clock, 50 MHz, north edge
+hclk                in   1      fabric clock, 50 MHz, and no slower than
+                                33.3 MHz (period at most 30 ns), north edge
 hresetn             in   1      fabric reset, active low, released
                                 synchronously to ``hclk``
 test_mode           in   1      1 in scan shift, 0 in function
@@ -105,12 +108,13 @@ Offset      Name          Type  Reset        Fields
 ==========  ============  ====  ===========  ==================================
 0x000       ID            RO    0x42530104   block identity and version
 0x004       CH_ENABLE     RW    0x00000000   [31:0] channel enables
-0x008       TH_PRE        RW    0x00000060   [9:0] preamble threshold
-0x00C       TH_SFD        RW    0x00000080   [9:0] delimiter threshold
+0x008       TH_PRE        RW    0x00000060   [9:0] preamble threshold, unsigned
+0x00C       TH_SFD        RW    0x00000080   [9:0] delimiter threshold, unsigned
 0x010       LOOP          RW    0x000F040D   [3:0] FREQ_GAIN, [11:8] TL_LIMIT,
                                              [19:16] PRE_MAX
 0x014       STATUS        RO    0x00000000   [0] core_ready, [1] config_busy
-0x018       WINDOWS       RO    0x00000000   [31:0] windows searched
+0x018       WINDOWS       RO    0x00000000   [31:0] windows searched, those of
+                                             stale visits included
 0x01C       OVERRUNS      RO    0x00000000   [15:0] overruns
 0x020       FRAMES        RO    0x00000000   [15:0] frames started
 0x024       ABORTS        RO    0x00000000   [15:0] abort beats sent
@@ -160,10 +164,11 @@ the boundary moves after ``TL_LIMIT`` votes, or after twice as many
 ties. Releases up to 2.4 count no tie.
 
 The configuration registers (0x004 to 0x010) are copied to the core as
-one snapshot after every write. ``config_busy`` is high from the
-transfer that follows a write of a configuration or self-test register
-until the core has taken the snapshot that carries it, and while any
-other snapshot is in flight. On 2.4 and earlier the transfer right
+one snapshot after every write, and writes close together share one
+(section 3). ``config_busy`` is high from the transfer that follows a
+write of a configuration or self-test register until the core has taken
+the snapshot that carries it, and while any other snapshot is in
+flight. On 2.4 and earlier the transfer right
 after the write reads it low (erratum 5 of the integration notes). The status registers (0x014 to 0x028) are a snapshot of
 the core's counters, renewed continuously, a few ``hclk`` cycles old.
 Counters wrap. ``core_ready`` is the core's reset state seen through a
@@ -289,8 +294,13 @@ the following table.
        overruns.
    * - AHB write, then read of the same register in the next transfer
      - The read returns the written value.
-   * - AHB write while a snapshot is in flight
-     - A new snapshot follows with the newest values.
+   * - AHB write while a snapshot is in flight, or in the transfer
+       right after another write
+     - One snapshot follows with the newest values, and a value that a
+       later write replaced before it never reaches the core. Waiting
+       until ``config_busy`` reads 0 between two writes makes the core
+       act on both. On 2.4 and earlier this needs the workaround of
+       erratum 5 of the integration notes.
    * - Self-test start with a channel enabled, with enables that
        changed in the same snapshot, with the datapath busy, or during
        a run
@@ -316,7 +326,8 @@ the following table.
 
 The two resets are independent. Each is asserted for at least two
 cycles of its own clock: 16.7 ns for ``rst_n`` and 40 ns for
-``hresetn``. The outcome of each alone is given in the following table.
+``hresetn`` at 50 MHz. The outcome of each alone is given in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -334,11 +345,11 @@ cycles of its own clock: 16.7 ns for ``rst_n`` and 40 ns for
        the last snapshot and ``core_ready`` reads 0 after the
        synchronizer delay.
    * - ``rst_n`` released
-     - Two cycles later ``s_axis_tready`` rises and a beat in that cycle
-       is accepted. The 32 abort beats are sent first. The AHB side sees
-       ``core_ready`` rise and sends a full configuration snapshot, so
-       the core runs with exactly the register values. Until that
-       snapshot arrives all channels are disabled.
+     - ``s_axis_tready`` rises as section 1.1 gives. The 32 abort beats
+       are sent first. The AHB side sees ``core_ready`` rise and sends a
+       full configuration snapshot, so the core runs with exactly the
+       register values. Until that snapshot arrives all channels are
+       disabled.
    * - ``rst_n`` asserted alone while a status snapshot is in flight
      - The capture that the request has already started still follows,
        about two ``hclk`` cycles after the request was first sampled,

@@ -63,8 +63,8 @@ sram_256x64         u_ctx_carrier,          context bank macro wrapper
   Field        Bits      Reset    Use
   ===========  ========  =======  =========================================
   ch_enable    [31:0]    0        channel enables
-  th_pre       [41:32]   96       preamble threshold on ``S_0``
-  th_sfd       [51:42]   128      delimiter threshold
+  th_pre       [41:32]   96       preamble threshold on ``S_0``, unsigned
+  th_sfd       [51:42]   128      delimiter threshold, unsigned
   freq_gain    [55:52]   12       frequency loop gain exponent
   tl_limit     [59:56]   4        timing integrator limit
   pre_max      [63:60]   15       preamble symbols in SFD1 before giving up
@@ -81,7 +81,9 @@ sram_256x64         u_ctx_carrier,          context bank macro wrapper
 Port                   Dir  Width   Meaning
 =====================  ===  ======  ===============================================
 s_axis_tvalid          in   1       stream
-s_axis_tready          out  1       low in reset, high from the cycle after release
+s_axis_tready          out  1       low in reset, set at the first edge after the
+                                    synchronized release, the third after the
+                                    release of ``rst_n`` (interface section 1.1)
 s_axis_tdata           in   16      ``{Q, I}``
 s_axis_tdest           in   5       channel
 write_valid            out  1       SRAM write request (registered)

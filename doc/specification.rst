@@ -311,10 +311,12 @@ neighbour that ties the decided window and beats the other neighbour
 shows the edge of that span, and counts half, so that the boundary
 follows sample clock drift before the peak falls off the edge, while a
 tie that one symbol pattern gives and another does not cannot move the
-boundary alone within ``TL_LIMIT`` symbols. When ``T`` reaches
-``+2 * TL_LIMIT`` the next boundary moves one sample later (``d = +1``)
-and ``T`` clears, when it reaches ``-2 * TL_LIMIT`` one sample earlier
-(``d = -1``) and ``T`` clears, else ``d = 0``. The next boundary is
+boundary alone within ``TL_LIMIT`` symbols. When a step up takes ``T``
+to ``+2 * TL_LIMIT`` or above, the next boundary moves one sample later
+(``d = +1``) and ``T`` clears; when a step down takes it to
+``-2 * TL_LIMIT`` or below, one sample earlier (``d = -1``) and ``T``
+clears. Otherwise ``d = 0``. A decision without a step moves nothing, so
+with ``TL_LIMIT`` 0 every step moves the boundary. The next boundary is
 ``b + 64 + d``. ``T`` is saved with the decision state, its half vote in
 bit 41 of sync word 4.
 
@@ -384,9 +386,10 @@ peak ``S_s*`` give:
 ===========  ===============================================  ============
 State        Rule                                             Output
 ===========  ===============================================  ============
-SFD1         ``s* = 0``: count; after ``PRE_MAX`` such        none
-             symbols go to SEARCH. ``s* = 7`` and peak
-             ``>= TH_SFD``: SFD2. Otherwise SEARCH.
+SFD1         ``s* = 0``: the count rises by one, and the      none
+             channel goes to SEARCH once it is ``PRE_MAX``
+             or more (``PRE_MAX`` 0 acts as 1). ``s* = 7``
+             and peak ``>= TH_SFD``: SFD2. Otherwise SEARCH.
 SFD2         ``s* = 10`` and peak ``>= TH_SFD``: PHR_LO.      none
              Otherwise SEARCH.
 PHR_LO       keep ``s*`` as the low nibble, go to PHR_HI      symbol
@@ -1366,16 +1369,21 @@ Step                            Status (``rst_n``)          Configuration (``hre
 ==============================  ==========================  ==========================
 Capture of the sampled request  two ``hclk`` edges, 40 ns   two ``clk`` edges, 16.7 ns
 Reset asserted                  at least 16.7 ns            at least 40 ns
-Reset released on the source    two ``clk`` edges of the    synchronous to ``hclk``
-side                            synchronizer, 16.7 ns
+Reset released on the source    two ``clk`` edges, the      synchronous to ``hclk``
+side                            first at once, 8.3 ns
 Acknowledge synchronizer low    two ``clk`` edges, 16.7 ns  two ``hclk`` edges, 40 ns
 Settle chain high               four ``clk`` edges, 33 ns   none
 First reload                    next ``clk`` edge           next ``hclk`` edge
-First reload, earliest          about 75 ns                 100 ns
+First reload, earliest          66.7 ns                     100 ns
 ==============================  ==========================  ==========================
 
 In both crossings the earliest reload comes after the capture, so the
-captured snapshot is the one loaded before the reset. Without the
+captured snapshot is the one loaded before the reset. The table is at
+50 MHz. After a core reset of the minimum width, the first status
+request is raised at least 66.7 ns after ``hclk``'s first-stage sample
+of a request in flight, and that request's capture comes two ``hclk``
+periods after the sample, so a reload can meet the capture once the
+period exceeds 33.3 ns. Without the
 settle chain, a shorter reset than the minimum can let the status
 snapshot reload before the capture (an ``rst_n`` of 1 ns at ``t = 1 ns``
 gives a reload from about 35 ns), and the capture then takes a mix of
