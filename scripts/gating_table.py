@@ -168,9 +168,13 @@ def main():
     rule = "  ".join("=" * width for width in widths)
     lines += [".. table:: Clock gating by unit", "", "   " + rule,
               ("   " + "  ".join(cell.ljust(width) for cell, width in zip(header, widths))).rstrip(), "   " + rule]
+    # A second "=" rule would end a simple table, so the total row is set
+    # off by a "-" rule, which docutils reads as a column-span underline
+    # of the row above with no span.
+    dashes = "  ".join("-" * width for width in widths)
     for row in body:
         if row[0] == "Total":
-            lines.append("   " + rule)
+            lines.append("   " + dashes)
         lines.append(("   " + "  ".join(cell.ljust(width) for cell, width in zip(row, widths))).rstrip())
     lines += ["   " + rule, ""]
     with open(args.out, "w") as out:
