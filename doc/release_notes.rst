@@ -603,7 +603,7 @@ the ECO keeps 2.1's layout.
      - on ``13d2b40`` it captured a newer snapshot after the handshake
        slip. With the settle chain it changes no output, which the
        project's model proves under the Interface document's reset
-       widths and clock rates, near-coincident clock edges included (98
+       widths with the clocks at 120 and 50 MHz, near-coincident clock edges included (98
        minutes), so no bench can catch it
      - run 037
    * - Settle flops without scan

@@ -1378,19 +1378,22 @@ First reload, earliest          66.7 ns                     100 ns
 ==============================  ==========================  ==========================
 
 In both crossings the earliest reload comes after the capture, so the
-captured snapshot is the one loaded before the reset. The table is at
-50 MHz. After a core reset of the minimum width, the first status
-request is raised at least 66.7 ns after ``hclk``'s first-stage sample
-of a request in flight, and that request's capture comes two ``hclk``
-periods after the sample, so a reload can meet the capture once the
-period exceeds 33.3 ns. Without the
-settle chain, a shorter reset than the minimum can let the status
-snapshot reload before the capture (an ``rst_n`` of 1 ns at ``t = 1 ns``
-gives a reload from about 35 ns), and the capture then takes a mix of
-old and new bits. With the chain the same reset gives a reload from
-about 52 ns, after the capture, so 2.2's status crossing held through
-every 1 ns core reset of the bench; that is a margin, not a rule of the
-Interface document, and bus resets shorter than 40 ns were not tried.
+captured snapshot is the one loaded before the reset. Without the settle
+chain, a shorter reset than the minimum can let the status snapshot
+reload before the capture (an ``rst_n`` of 1 ns at ``t = 1 ns`` gives a
+reload from about 35 ns), and the capture then takes a mix of old and
+new bits. With the chain the same reset gives a reload from about 52 ns,
+after the capture, so 2.2's status crossing held through every 1 ns core
+reset of the bench; that is a margin, not a rule of the Interface
+document, and bus resets shorter than 40 ns were not tried.
+
+The table is at 50 MHz. After a core reset of the minimum width, the
+first status request is raised at least 66.7 ns after ``hclk``'s
+first-stage sample of a request in flight, and that request's capture
+comes two ``hclk`` periods after the sample, so a reload can meet the
+capture once the period exceeds 33.3 ns. The sign-off, the proofs and
+the benches run ``hclk`` at 50 MHz only, so the range down to 33.3 MHz
+rests on this derivation.
 
 An RTL assertion in each crossing (``snapshot_held``) checks in every
 simulation of the RTL that the snapshot at a capture edge equals its
@@ -1662,9 +1665,9 @@ Mutant  Result                Conditions
 ======  ====================  ================================================
 
 Every survivor of 2.2 therefore changes no output of the block under
-the Interface document's reset widths and clock rates; 20 and 28 rest on
-assumptions on neighbouring units, as in 2.1, and 17 on ``scan_en``
-low.
+the Interface document's reset widths with the clocks at 120 and
+50 MHz; 20 and 28 rest on assumptions on neighbouring units, as in 2.1,
+and 17 on ``scan_en`` low.
 
 17. Release 2.3: Spare Cells and a Metal-Programmable ID
 ========================================================

@@ -4,8 +4,8 @@
 # ----------------------------------------------------------------------
 # The mutation check leaves the same six mutants undecided on 2.2's RTL.
 # Five are in units that 2.2 does not change and are tried with 2.1's
-# edits. Mutant 6 is tried under the reset widths and clock rates of the
-# Interface document, once with near-coincident clock edges and once
+# edits. Mutant 6 is tried under the reset widths of the Interface
+# document with the clocks at 120 and 50 MHz, once with near-coincident clock edges and once
 # with none, for up to two hours each (98 and 7 minutes in run 037). As
 # in 2.1, every fault must give a counterexample, and the target fails
 # unless all are proved.
@@ -26,7 +26,7 @@ gated-eco-mutant-proofs: $(GEC_SRC)/tests/cases/smoke.hex $(GEC_FORMAL_TOOLS)
 # Status handshake
 # ----------------------------------------------------------------------
 # snapshot_held of the status crossing proved under the Interface
-# document's reset widths and clock rates, and seen to fail on a copy
+# document's reset widths with the clocks at 120 and 50 MHz, and seen to fail on a copy
 # whose request does not wait for the settle chain. The two runs take
 # about 16 and 5 minutes side by side; run by hand, not in CI.
 GEC_HANDSHAKE := $(GEC_BUILD)/formal_handshake

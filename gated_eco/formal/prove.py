@@ -36,7 +36,7 @@ STATUS = {
     "environment": os.path.join(HERE, "environment", "interface_timing.sv"),
     # Reported with the verdict, as 17's scan mode is, since these are rules
     # for every user of the chip and not for a neighbouring unit
-    "mode": "under the Interface document's reset widths and clock rates, scan enable low",
+    "mode": "under the Interface document's reset widths with the clocks at 120 and 50 MHz, scan enable low",
     "own_assertions": False,
     # pdr took 98 minutes with near-coincident edges in run 037
     "limit": 7200,
@@ -55,7 +55,7 @@ with open(STATUS["environment"]) as source, open(ENVIRONMENT_APART, "w") as targ
     target.write(text.replace(close, "clocks_close: assume (1'b0);"))
 
 STATUS_APART = dict(STATUS, name="mutant_06_apart", environment=ENVIRONMENT_APART,
-                    mode="under the Interface document's reset widths and clock rates, no two clock edges "
+                    mode="under the Interface document's reset widths with the clocks at 120 and 50 MHz, no two clock edges "
                          "closer than a clock-to-output delay, scan enable low")
 
 PROOFS = [STATUS, STATUS_APART] + [dict(proof) for proof in base.PROOFS if proof["name"] in UNCHANGED]

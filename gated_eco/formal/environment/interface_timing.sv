@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------
 // interface_timing.sv
-// Reset widths and clock rates of the Interface document
+// Reset widths of the Interface document, clocks at 120 and 50 MHz
 // ----------------------------------------------------------------------
     // The snapshot has no reset, so both copies start from one unknown value
     always @(*) begin
