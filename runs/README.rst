@@ -558,3 +558,13 @@ run 004 was overwritten before its overflow was read.
      - 0
      - 885,522
      - 1.0, 1.1, 2.0, 2.4 and 2.5 SIGNOFF PASS, 2.1 to 2.3 SIGNOFF OPEN on their tool rows; DEFs byte-identical; 2.4's own snapshot-hold check got 2.5's ID from a shared macro name, fixed in ``b177260``; hand-off not run
+   * - 054
+     - ``bf5f3a6``
+     - mutation rows of 2.1 to 2.3 tried again
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - same survivors for 2.2 (24 of 30) and 2.3 (25 of 30), OPEN; 2.1's class passed with the added bench after mutant 7 was set aside by rule, own bench 25 of 30 (83.3%), so its row stays

@@ -117,9 +117,9 @@ notes.
 
 | Item | Figure | Bar | Reason |
 |---|---|---|---|
-| `bintan_spares:mutants:all` | 25 of 30 caught (83.3%), by the locked bench alone and with the added snapshot-hold bench (runs 040 to 042, 044 and 053, `signoff` 1.6d); survivors 6, 17, 20, 28 and 31, all changing no output | 26 of 30 (85%) | tool: the mutation check's own proof of unchanged outputs stops after 20 s of CPU, which patience does not extend, and leaves undecided five mutants of the 2.3 RTL that change no output of the block, 2.2's draw in units that 2.3 leaves byte-identical to 2.2's (17 and 31 drop the reset of registers that are written before they are read, 20 lets the unreachable mode code 7 match PHR_LO, 28 is 1.0's masked mutant of specification section 12.2, and 6 captures the status snapshot on every hclk cycle of a request, which the settle chain of the status request keeps from changing the status registers), so the class stops at 25 of 30 against 26 whatever the bench; the project's own proofs stand in: on those units make gated-eco-mutant-proofs proved 6, 7 and 31, 6 under the Interface document's reset widths with the clocks at 120 and 50 MHz, 17 with scan_en low, and 20 and 28 only under stated assumptions on the neighbouring units (run 037), and make spares-mutant-proofs gave the same on 2.3's copy (run 043) |
-| `bintan_gated_eco:mutants:all` | 24 of 30 caught (80.0%), by the locked bench alone and with the added snapshot-hold bench (runs 037 to 039 and 053, `signoff` 1.6d); survivors 6, 7, 17, 20, 28 and 31, all changing no output; own proofs in runs 036 and 037 | 26 of 30 (85%) | tool: the mutation check's own proof of unchanged outputs stops after 20 s of CPU, which patience does not extend, and leaves undecided six mutants of the 2.2 RTL that change no output of the block, 2.1's draw (7, 17 and 31 drop the reset of registers that are written before they are read, 20 lets the unreachable mode code 7 match PHR_LO, 28 is 1.0's masked mutant of specification section 12.2, and 6 captures the status snapshot on every hclk cycle of a request, which changed the status registers only after the handshake slip that the settle chain of the status request now prevents), so the class cannot reach 26 of 30 whatever the bench; the project's own proofs stand in (make gated-eco-mutant-proofs: 6, 7 and 31 proved, 6 under the Interface document's reset widths with the clocks at 120 and 50 MHz, 17 proved with scan_en low, 20 and 28 only under stated assumptions on the neighbouring units; run 037) |
-| `bintan_gated:mutants:all` | 24 of 30 caught (80.0%) by the locked bench in runs 026 to 029 and 25 of 30 (83.3%) with the added status-hold bench; in run 035 (`signoff` 1.6d) the check decided mutant 7, giving 25 of 30 by the locked bench, which binds at a release, and 26 of 30 with the added bench; in run 039 it left mutant 7 undecided again, 25 of 30 with the added bench; in run 048 it decided it again, giving SIGNOFF PASS with the added bench while 2.1's own bench stays at 25 of 30 (83.3%); in run 053 it left it undecided again, 25 of 30 with the added bench, SIGNOFF OPEN | 26 of 30 (85%) | tool: the mutation check's own proof of unchanged outputs stops after 20 s of CPU, which patience does not extend, and leaves undecided five mutants of the 2.1 RTL that change no output of the block (7, 17 and 31 drop the reset of registers that are written before they are read, 20 lets the unreachable mode code 7 match PHR_LO, 28 is 1.0's masked mutant of specification section 12.2), so the class cannot reach 26 of 30 whatever the bench; the project's own proofs stand in (make gated-mutant-proofs: 7 and 31 proved, 17 proved with scan_en low, 20 and 28 only under stated assumptions on the neighbouring units); the sixth survivor of the locked bench, 6, does change the status registers when the core reset is asserted alone during a status capture, and the added bench status_hold_tb catches it, which the check counts except at a release (25 of 30) |
+| `bintan_spares:mutants:all` | 25 of 30 caught (83.3%), by the locked bench alone and with the added snapshot-hold bench (runs 040 to 042, 044, 053 and 054, `signoff` 1.6d); survivors 6, 17, 20, 28 and 31, all changing no output | 26 of 30 (85%) | tool: the mutation check's own proof of unchanged outputs stops after 20 s of CPU, which patience does not extend, and leaves undecided five mutants of the 2.3 RTL that change no output of the block, 2.2's draw in units that 2.3 leaves byte-identical to 2.2's (17 and 31 drop the reset of registers that are written before they are read, 20 lets the unreachable mode code 7 match PHR_LO, 28 is 1.0's masked mutant of specification section 12.2, and 6 captures the status snapshot on every hclk cycle of a request, which the settle chain of the status request keeps from changing the status registers), so the class stops at 25 of 30 against 26 whatever the bench; the project's own proofs stand in: on those units make gated-eco-mutant-proofs proved 6, 7 and 31, 6 under the Interface document's reset widths with the clocks at 120 and 50 MHz, 17 with scan_en low, and 20 and 28 only under stated assumptions on the neighbouring units (run 037), and make spares-mutant-proofs gave the same on 2.3's copy (run 043) |
+| `bintan_gated_eco:mutants:all` | 24 of 30 caught (80.0%), by the locked bench alone and with the added snapshot-hold bench (runs 037 to 039, 053 and 054, `signoff` 1.6d); survivors 6, 7, 17, 20, 28 and 31, all changing no output; own proofs in runs 036 and 037 | 26 of 30 (85%) | tool: the mutation check's own proof of unchanged outputs stops after 20 s of CPU, which patience does not extend, and leaves undecided six mutants of the 2.2 RTL that change no output of the block, 2.1's draw (7, 17 and 31 drop the reset of registers that are written before they are read, 20 lets the unreachable mode code 7 match PHR_LO, 28 is 1.0's masked mutant of specification section 12.2, and 6 captures the status snapshot on every hclk cycle of a request, which changed the status registers only after the handshake slip that the settle chain of the status request now prevents), so the class cannot reach 26 of 30 whatever the bench; the project's own proofs stand in (make gated-eco-mutant-proofs: 6, 7 and 31 proved, 6 under the Interface document's reset widths with the clocks at 120 and 50 MHz, 17 proved with scan_en low, 20 and 28 only under stated assumptions on the neighbouring units; run 037) |
+| `bintan_gated:mutants:all` | 24 of 30 caught (80.0%) by the locked bench in runs 026 to 029 and 25 of 30 (83.3%) with the added status-hold bench; in run 035 (`signoff` 1.6d) the check decided mutant 7, giving 25 of 30 by the locked bench, which binds at a release, and 26 of 30 with the added bench; in run 039 it left mutant 7 undecided again, 25 of 30 with the added bench; in run 048 it decided it again, giving SIGNOFF PASS with the added bench while 2.1's own bench stays at 25 of 30 (83.3%); in run 053 it left it undecided again, 25 of 30 with the added bench, SIGNOFF OPEN; in run 054 it set it aside by rule and redrew it, 26 of 30 with the added bench and 25 of 30 (83.3%) by 2.1's own bench | 26 of 30 (85%) | tool: the mutation check's own proof of unchanged outputs stops after 20 s of CPU, which patience does not extend, and leaves undecided five mutants of the 2.1 RTL that change no output of the block (7, 17 and 31 drop the reset of registers that are written before they are read, 20 lets the unreachable mode code 7 match PHR_LO, 28 is 1.0's masked mutant of specification section 12.2), so the class cannot reach 26 of 30 whatever the bench; the project's own proofs stand in (make gated-mutant-proofs: 7 and 31 proved, 17 proved with scan_en low, 20 and 28 only under stated assumptions on the neighbouring units); the sixth survivor of the locked bench, 6, does change the status registers when the core reset is asserted alone during a status capture, and the added bench status_hold_tb catches it, which the check counts except at a release (25 of 30) |
 
 ## 4. Building and Testing
 
