@@ -1391,9 +1391,17 @@ The table is at 50 MHz. After a core reset of the minimum width, the
 first status request is raised at least 66.7 ns after ``hclk``'s
 first-stage sample of a request in flight, and that request's capture
 comes two ``hclk`` periods after the sample, so a reload can meet the
-capture once the period exceeds 33.3 ns. The sign-off, the proofs and
-the benches run ``hclk`` at 50 MHz only, so the range down to 33.3 MHz
-rests on this derivation.
+capture once the period exceeds 33.3 ns. The project's rate bench
+(``errata/tb/hclk_rate_tb.sv``) runs the reset synchronizer and the
+status crossing of 2.5 alone, steps such resets over two ``hclk``
+periods after the first-stage sample in 0.25 ns, and counts the
+captures that take a changing snapshot. No capture did at 20 to 34 ns,
+and 3 of 280 offsets failed at 35 ns and 22 of 320 at 40 ns, each with
+20 such captures in the 40 ``hclk`` cycles after its reset, so the
+handshake stayed out of step until the next reset (run 055, the same
+on 2.4's RTL). ``make errata-hclk-rate`` requires none at 20 and
+30 ns, and ``make errata-hclk-rate-bad`` some at 40 ns. The sign-off and
+the proofs run ``hclk`` at 50 MHz only.
 
 An RTL assertion in each crossing (``snapshot_held``) checks in every
 simulation of the RTL that the snapshot at a capture edge equals its

@@ -184,3 +184,53 @@ errata-requeue-on-2.4: $(MBS_CASES)
 	else \
 	    tail -n 3 $(ERR_REQUEUE_DIR)/on_2.4.log; echo "the requeue bench did not catch 2.4"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------
+# Slowest hclk
+# ----------------------------------------------------------------------
+# The status crossing with core resets of the minimum width stepped over
+# two hclk periods after hclk's first sample of a request: at the
+# Interface document's slowest period, 30 ns, and at 50 MHz no capture
+# may take a changing snapshot, and at 40 ns some must, since the bound
+# of specification section 16.4 lies at 33.3 ns
+ERR_RATE_DIR    := $(ERR_BUILD)/hclk_rate
+ERR_RATE_SRC    ?= $(ERR_SRC)
+ERR_RATE_FILES   = $(addprefix $(ERR_RATE_SRC)/rtl/,reset_sync.v cdc_status.v sync_2ff.v clock_gate.v)
+ERR_RATE_BENCH   = $(SIM_TOP) hclk_rate_tb errata/tb/hclk_rate_tb.sv $(ERR_RATE_FILES) $(SIM_MODELS) \
+                   +hclk_period_ns=$(1)
+ERR_RATE_HOLD   := 20 30
+ERR_RATE_BAD    := 40
+ERR_RATE_SWEEP  := 20 30 32 33 34 35 36 38 40
+
+.PHONY: errata-hclk-rate errata-hclk-rate-bad errata-hclk-rate-sweep
+errata-hclk-rate: $(ERR_CASES)
+	@mkdir -p $(ERR_RATE_DIR)
+	@for period in $(ERR_RATE_HOLD); do \
+	    $(SIM) $(call ERR_RATE_BENCH,$$period) > $(ERR_RATE_DIR)/$$period.log 2>&1; status=$$?; \
+	    grep '^hclk_rate_tb' $(ERR_RATE_DIR)/$$period.log; \
+	    if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(ERR_RATE_DIR)/$$period.log)" != "BENCH PASS" ]; then \
+	        tail -n 3 $(ERR_RATE_DIR)/$$period.log; echo "the status crossing failed at $$period ns"; exit 1; \
+	    fi; \
+	done
+
+# Passes only if the bench runs to its verdict and some offset fails
+errata-hclk-rate-bad: $(ERR_CASES)
+	@mkdir -p $(ERR_RATE_DIR)
+	@$(SIM) $(call ERR_RATE_BENCH,$(ERR_RATE_BAD)) > $(ERR_RATE_DIR)/bad.log 2>&1; \
+	grep '^hclk_rate_tb' $(ERR_RATE_DIR)/bad.log; \
+	if [ "$$(tail -n 1 $(ERR_RATE_DIR)/bad.log)" = "BENCH FAIL" ] \
+	        && grep -q '^hclk_rate_tb: hclk period .* [1-9][0-9]* of [0-9]* reset offsets failed' $(ERR_RATE_DIR)/bad.log; then \
+	    echo "a capture took a changing snapshot at $(ERR_RATE_BAD) ns, as it should"; \
+	else \
+	    tail -n 3 $(ERR_RATE_DIR)/bad.log; echo "the status crossing was not caught at $(ERR_RATE_BAD) ns"; exit 1; \
+	fi
+
+# Figures over the periods, for the record; fails only when a run ends
+# without its verdict
+errata-hclk-rate-sweep: $(ERR_CASES)
+	@mkdir -p $(ERR_RATE_DIR)
+	@for period in $(ERR_RATE_SWEEP); do \
+	    $(SIM) $(call ERR_RATE_BENCH,$$period) > $(ERR_RATE_DIR)/sweep_$$period.log 2>&1; \
+	    grep '^hclk_rate_tb\|^first failing' $(ERR_RATE_DIR)/sweep_$$period.log \
+	        || { tail -n 3 $(ERR_RATE_DIR)/sweep_$$period.log; echo "no verdict at $$period ns"; exit 1; }; \
+	done

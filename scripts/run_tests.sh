@@ -67,6 +67,8 @@ steps=(
     "short reset caught without settle chain|$make gated-eco-snapshot-assert-bad"
     "short resets held with settle chain|$make gated-eco-snapshot-short"
     "slip caught without settle chain|$make gated-eco-slip-bad"
+    "status crossing held at the slowest hclk|$make errata-hclk-rate"
+    "status crossing caught at a too slow hclk|$make errata-hclk-rate-bad"
     "bad floorplan caught|$make check-floorplan-bad"
     "bad constraints caught|$make errata-check-ci-bad"
     "equivalence of placed netlist|$make errata-equiv"

@@ -151,6 +151,7 @@ table.
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, plain SDC, DEF, timing reports, sign-off report and manifest of each release, in `build/handoff/` (1.0), `build/handoff_eco/` (1.1), `build/handoff_compact/` (2.0), `build/handoff_gated/` (2.1), `build/handoff_gated_eco/` (2.2), `build/handoff_spares/` (2.3), `build/handoff_mbist/` (2.4) and `build/handoff_errata/` (2.5) |
 | `make check-inputs-1.0` | every input of a 1.0 stage against 1.0's design commit (`make check-inputs-2.0` to `-2.4` for the inputs of 2.0 to 2.4) |
 | `make gated-eco-snapshot-hold` | the snapshot-hold bench on 2.2's RTL (`-netlist` for the ECO's netlist), and `make gated-eco-on-2.1`, `-1.1` and `-1.0` on the earlier releases, where four cases fail (errata 3 and 4, listed misses) |
+| `make errata-hclk-rate` | the rate bench: core resets of the minimum width stepped over two `hclk` periods after a status request's first sample, on 2.5's reset synchronizer and status crossing, where no capture may take a changing snapshot at 20 and 30 ns; `make errata-hclk-rate-bad` passes only if some do at 40 ns, and `make errata-hclk-rate-sweep` gives the figures from 20 to 40 ns |
 | `make gated-eco-slip-bad` | the `slip` case on a copy of 2.2's RTL without the settle chain, which passes only if the case fails there |
 | `make gated-eco-handshake-proof` | the proof of the status crossing's `snapshot_held` under the Interface timing, and its counterexample without the settle chain (about 22 minutes) |
 | `make spares-mutant-proofs`, `make gated-eco-mutant-proofs`, `make gated-mutant-proofs` | the project's own proofs that the surviving mutants of 2.3, 2.2 and 2.1 change no output |
@@ -178,6 +179,7 @@ took 22.3 minutes on `7708237`). The steps are the following:
 - 2.5's flow to placement with its constraint, floorplan, drop-in, scan and spare-plan checks, the moved-pin and removed-island cases, the equivalence proof of its placed netlist and the early sign-off of its placed database
 - four-state reset of 2.5's RTL and synthesized netlist with a watch on every gate and a read of every self-test register after each reset, and the unknown gate enable, missing fail-bit reset and bad reset cases
 - the snapshot-hold bench on 2.5's RTL, the 1 ns core resets, which the RTL assertion must catch without the settle chain and which 2.2's RTL must hold, and the `slip` case, which must fail without the chain
+- the rate bench, which must hold the status crossing at an `hclk` period of 20 and 30 ns and catch it at 40 ns
 - the bad floorplan and bad constraint cases
 - 2.5's fault-table simulation and its wrong-entry case, the twelve runs of its bench copy on the RTL in the simulator, the enable-rule case, the new cases on 2.4's RTL, which must fail there, and the requeue bench on 2.5 and on 2.4
 
