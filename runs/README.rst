@@ -568,3 +568,13 @@ run 004 was overwritten before its overflow was read.
      - n/a
      - n/a
      - same survivors for 2.2 (24 of 30) and 2.3 (25 of 30), OPEN; 2.1's class passed with the added bench after mutant 7 was set aside by rule, own bench 25 of 30 (83.3%), so its row stays
+   * - 055
+     - ``aa4813e``
+     - rate bench of the status crossing, ``hclk`` 20 to 40 ns
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - no changing capture at 20 to 34 ns; 3 of 280 offsets at 35 ns to 22 of 320 at 40 ns, the same on 2.4; the bad case at 40 ns fails as it should
