@@ -256,7 +256,8 @@ slave directly and must be released synchronously to ``hclk``, within the
 (period at most 30 ns): at a longer period a core reset can let the
 status snapshot reload while ``hclk`` captures it (specification section
 16.4). On 1.0 to 2.1, whose status snapshot a core reset clears,
-erratum 3 holds at any rate.
+erratum 3 makes the status registers unreliable after a core reset at
+any rate.
 
 Whichever reset is released last, the core ends with the register
 values, because the fabric side sends a full configuration snapshot
