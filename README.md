@@ -168,10 +168,11 @@ runs `make test`. With release 2.5, CI moved its lock, design, bench,
 coverage and mutation runs, its flow through placement and its reset and
 snapshot-hold benches from 2.4 to 2.5, and added the check of 2.4's
 stage inputs, the lock check of 2.4's configuration, the cases on 2.4
-and the requeue bench. Its 35 steps passed in 24.0 minutes on commit
-`abd8ff7` from a clean clone with an empty `HOME`, on a machine shared
-with the clean-checkout rebuild of all eight releases (2.4's 32 steps
-took 22.3 minutes on `7708237`). The steps are the following:
+and the requeue bench, and the rate bench of the status crossing
+followed. Its 37 steps passed in 13.7 minutes on commit `9e01647` from a
+clean clone with an empty `HOME`, on an otherwise idle machine (35 steps
+took 24.0 minutes on `abd8ff7` on a machine shared with the
+clean-checkout rebuild of all eight releases). The steps are the following:
 
 - the unit benches and their fault cases
 - the checks that every input of a 1.0, 2.0, 2.1, 2.2, 2.3 and 2.4 stage equals its design or release commit's, each with its bad case, and the lock check of the 1.0, 1.1, 2.0, 2.1, 2.2, 2.3 and 2.4 configurations
