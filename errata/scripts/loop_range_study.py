@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
 # loop_range_study.py
-# Frame loss over offset, drift, amplitude and noise
+# Frame loss over offset, drift, amplitude and noise, and after
+# transmissions of the opposite offset
 # ----------------------------------------------------------------------
 import argparse
 import csv
@@ -45,6 +46,11 @@ PAIR_SPACING   = 2100
 PAIR_SPREAD    = 32
 PAIR_ORDERS    = ["-40 then +40 kHz", "+40 then -40 kHz"]
 
+# A transmission that starts no frame, then frame B of the opposite
+# offset from its last chip plus a gap drawn up to BURST_GAP samples
+BURST_KINDS = ["preamble alone", "wrong first delimiter symbol", "wrong second delimiter symbol"]
+BURST_GAP   = 1600
+
 AMPLITUDE_RANGE = (50.0, 127.0)
 DRIFT_RANGE     = (-500.0, 500.0)
 NOISE_RANGE     = (0.0, 6.0)
@@ -68,6 +74,19 @@ def ppdu_symbols(psdu):
     return symbols
 
 
+def burst_symbols(kind, rng):
+    """Symbols of a transmission that starts no frame: eight preamble
+    symbols, then a wrong delimiter symbol and the symbols that follow it."""
+    symbols = [0] * 8
+    if kind == 1:
+        wrong = [symbol for symbol in range(16) if symbol not in (0, model.SFD_FIRST)]
+        symbols += [int(rng.choice(wrong))] + rng.integers(0, 16, 3).tolist()
+    elif kind == 2:
+        wrong = [symbol for symbol in range(16) if symbol != model.SFD_SECOND]
+        symbols += [model.SFD_FIRST, int(rng.choice(wrong))] + rng.integers(0, 16, 2).tolist()
+    return symbols
+
+
 def chip_period(drift_ppm):
     return 2 * (1 + drift_ppm * 1e-6)
 
@@ -77,7 +96,8 @@ def frame_end(frame):
 
 
 def baseband(frame, count):
-    chips = np.array([2 * chip - 1 for symbol in ppdu_symbols(frame["psdu"])
+    symbols = frame["symbols"] if "symbols" in frame else ppdu_symbols(frame["psdu"])
+    chips = np.array([2 * chip - 1 for symbol in symbols
                       for chip in cases.CHIP_TABLE[symbol]], dtype=float)
     n = np.arange(count, dtype=float)
     x = (n - frame["first"]) / chip_period(frame["drift"])
@@ -163,6 +183,21 @@ def pair_trial(task):
                    dict(judge(second, late), scenario=PAIR_ORDERS[order], trial=trial, frame="B")]
 
 
+def burst_trial(task):
+    kind, order, trial = task
+    rng = np.random.default_rng(np.random.SeedSequence([SEED_KEY, 3, kind, order, trial]))
+    lead = PAIR_OFFSET_HZ if order else -PAIR_OFFSET_HZ
+    burst = draw_frame(rng, 0, lead)
+    burst["symbols"] = burst_symbols(kind, rng)
+    start = burst["first"] + 32 * len(burst["symbols"]) * chip_period(burst["drift"]) + rng.uniform(0, BURST_GAP)
+    frame = draw_frame(rng, PAIR_BYTES, -lead, first=start)
+    count = (math.ceil(frame_end(frame) / model.HALF) + TAIL_HALVES) * model.HALF
+    sigma = np.where(np.arange(count) < start, burst["noise"], frame["noise"])
+    beats = receive(quantize(baseband(burst, count) + baseband(frame, count), sigma, rng))
+    return (kind, order), [dict(judge(frame, beats), scenario=f"{BURST_KINDS[kind]}, {PAIR_ORDERS[order]}",
+                                trial=trial, frame="B")]
+
+
 # ----------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------
@@ -184,13 +219,14 @@ def ppm(drift):
     return f"{drift:+d}" if drift else "0"
 
 
-def report(args, singles, pairs, seconds):
+def report(args, singles, pairs, bursts, seconds):
     title = f"Loop range of the model in {MODEL_DIR}"
     arguments = " ".join(sys.argv[1:]) or "(defaults)"
     text = [title, "=" * len(title), "",
             f"Arguments ``{arguments}``: frames of {FRAME_BYTES} bytes, {args.trials} in each of "
-            f"{len(singles)} cells, and {args.pair_trials} pairs of {PAIR_BYTES}-byte frames each way, "
-            f"in {seconds:.0f} s on {args.workers} workers.", ""]
+            f"{len(singles)} cells, {args.pair_trials} pairs of {PAIR_BYTES}-byte frames each way and "
+            f"{args.bursts} such frames each way after each of {len(BURST_KINDS)} transmissions that start "
+            f"no frame, in {seconds:.0f} s on {args.workers} workers.", ""]
 
     # lost per drift and amplitude
     lost = defaultdict(int)
@@ -223,6 +259,17 @@ def report(args, singles, pairs, seconds):
              f"amplitude, drift and sigma drawn for each frame", "",
              rst_table(["Order", "Pairs", "A lost", "B lost", "A symbol errors", "B symbol errors"], rows), ""]
 
+    # transmissions that start no frame
+    if args.bursts:
+        rows = [[BURST_KINDS[kind], PAIR_ORDERS[order], len(bursts[kind, order]),
+                 sum(row["lost"] for row in bursts[kind, order]),
+                 sum(row["symbol_errors"] for row in bursts[kind, order])]
+                for kind in range(len(BURST_KINDS)) for order in range(len(PAIR_ORDERS))]
+        text += [f"Frame B after a transmission of the opposite offset that starts no frame on its "
+                 f"channel, B 0 to {BURST_GAP} samples after its last chip, amplitude, drift and sigma "
+                 f"drawn for each", "",
+                 rst_table(["Transmission", "Order", "Trials", "B lost", "B symbol errors"], rows), ""]
+
     # worst cells
     cells = sorted(((sum(row["lost"] for row in rows), sum(row["symbol_errors"] for row in rows), cell)
                     for cell, rows in singles.items()), key=lambda item: (-item[0], -item[1], item[2]))
@@ -244,6 +291,8 @@ def main():
     parser.add_argument("--model-dir", default=MODEL_DIR, help="folder of bintan_model.py and gen_cases.py")
     parser.add_argument("--trials", type=int, default=4, help="frames a cell")
     parser.add_argument("--pair-trials", type=int, default=200, help="frame pairs each way")
+    parser.add_argument("--bursts", type=int, default=0,
+                        help="trials each way of each transmission that starts no frame")
     parser.add_argument("--workers", type=int, default=8)
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "loop-range"))
     parser.add_argument("--fail-on-loss", action="store_true", help="exit 1 when a frame is lost")
@@ -255,10 +304,15 @@ def main():
              for d in range(len(DRIFTS_PPM)) for s in range(len(NOISES))]
     singles = defaultdict(list)
     pairs = defaultdict(list)
+    bursts = defaultdict(list)
     with Pool(args.workers) as pool:
         tasks = [(order, trial) for order in range(len(PAIR_ORDERS)) for trial in range(args.pair_trials)]
         for order, rows in pool.imap_unordered(pair_trial, tasks, chunksize=4):
             pairs[order] += rows
+        tasks = [(kind, order, trial) for kind in range(len(BURST_KINDS))
+                 for order in range(len(PAIR_ORDERS)) for trial in range(args.bursts)]
+        for key, rows in pool.imap_unordered(burst_trial, tasks, chunksize=4):
+            bursts[key] += rows
         tasks = [(cell, trial) for cell in cells for trial in range(args.trials)]
         for cell, rows in pool.imap_unordered(frame_trial, tasks, chunksize=2):
             singles[cell] += rows
@@ -268,22 +322,25 @@ def main():
     records = [row for cell in cells for row in sorted(singles[cell], key=lambda row: row["trial"])]
     records += [row for order in sorted(pairs)
                 for row in sorted(pairs[order], key=lambda row: (row["trial"], row["frame"]))]
+    records += [row for key in sorted(bursts) for row in sorted(bursts[key], key=lambda row: row["trial"])]
     with open(os.path.join(args.out, "loop_range.csv"), "w", newline="") as handle:
         writer = csv.DictWriter(handle, fieldnames=FIELDS)
         writer.writeheader()
         writer.writerows(records)
     with open(os.path.join(args.out, "loop_range.rst"), "w") as handle:
-        handle.write(report(args, singles, pairs, seconds))
+        handle.write(report(args, singles, pairs, bursts, seconds))
 
     frames = [row for row in records if row["scenario"] == "single"]
     lost = sum(row["lost"] for row in frames)
     errors = sum(row["symbol_errors"] for row in frames)
     lead = sum(row["lost"] for row in records if row["frame"] == "A")
-    follow = sum(row["lost"] for row in records if row["frame"] == "B")
+    follow = sum(row["lost"] for order in pairs for row in pairs[order] if row["frame"] == "B")
+    after = sum(row["lost"] for rows in bursts.values() for row in rows)
     print(f"{len(frames)} frames, {lost} lost, {errors} symbol errors; "
           f"{sum(len(rows) for rows in pairs.values()) // 2} pairs, {lead} A and {follow} B lost; "
-          f"{seconds:.0f} s, {os.path.relpath(args.out)}")
-    return 1 if args.fail_on_loss and lost + lead + follow else 0
+          f"{sum(len(rows) for rows in bursts.values())} frames after a transmission that starts no frame, "
+          f"{after} lost; {seconds:.0f} s, {os.path.relpath(args.out)}")
+    return 1 if args.fail_on_loss and lost + lead + follow + after else 0
 
 
 if __name__ == "__main__":
