@@ -708,3 +708,10 @@ include mbist/bench.mk
 include errata/errata.mk
 include errata/signoff.mk
 include errata/bench.mk
+
+# ----------------------------------------------------------------------
+# Release 2.6
+# ----------------------------------------------------------------------
+include freq/freq.mk
+include freq/signoff.mk
+include freq/bench.mk
