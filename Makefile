@@ -528,15 +528,15 @@ signoff-1.0: all pictures $(SOURCES)
 	$(MAKE) own-checks
 
 # Every release with its own configuration, in chains that share no
-# layout: 1.0 then its ECO 1.1, 2.0, 2.1 then its ECO 2.2, 2.3, 2.4 and
-# 2.5.
+# layout: 1.0 then its ECO 1.1, 2.0, 2.1 then its ECO 2.2, 2.3, 2.4, 2.5
+# and 2.6.
 # The chains run side by side in a sub-make of SIGNOFF_CHAINS jobs. Each
 # chain runs one make after the other, with one job and THREADS threads
 # a stage whatever the number of chains, and logs to build/signoff/chains.
 # Each release copies its sources from the one before, so every copy is
-# written first, in order. The frozen tables of 2.3, 2.4 and 2.5 start
-# from the final layouts of 2.2, 2.3 and 2.4, so those sign-offs wait for
-# the layouts. A
+# written first, in order. The frozen tables of 2.3 to 2.6 start from
+# the final layouts of 2.2 to 2.5, so those sign-offs wait for the
+# layouts. A
 # chain that fails stops only the chains that wait for it.
 #
 # Two chains by default, for memory and cores. On 2.3's layout of 49,000
@@ -552,17 +552,17 @@ CHAIN_RUN      := scripts/run_stage.sh $(CHAIN_LOGS)
 CHAIN_FLAGS     = -j1 --no-keep-going THREADS=$(THREADS)
 
 .PHONY: signoff-1.0 signoff-sources signoff-chains signoff-chain-1.0 signoff-chain-2.0 signoff-chain-2.1 \
-        signoff-chain-2.3 signoff-chain-2.4 signoff-chain-2.5 signoff-layout-2.1 signoff-layout-2.3 \
-        signoff-layout-2.4 signoff-layout-2.5
+        signoff-chain-2.3 signoff-chain-2.4 signoff-chain-2.5 signoff-chain-2.6 signoff-layout-2.1 \
+        signoff-layout-2.3 signoff-layout-2.4 signoff-layout-2.5 signoff-layout-2.6
 
 signoff:
 	$(MAKE) -j1 signoff-sources
 	$(MAKE) -j $(SIGNOFF_CHAINS) --keep-going signoff-chains
 
-signoff-sources: eco-src gated-src gated-eco-src spares-src mbist-src errata-src
+signoff-sources: eco-src gated-src gated-eco-src spares-src mbist-src errata-src freq-src
 
 signoff-chains: signoff-chain-2.1 signoff-chain-1.0 signoff-chain-2.3 signoff-chain-2.4 signoff-chain-2.5 \
-                signoff-chain-2.0
+                signoff-chain-2.6 signoff-chain-2.0
 
 signoff-chain-1.0:
 	$(CHAIN_RUN) chain_1.0 $(MAKE) $(CHAIN_FLAGS) signoff-1.0
@@ -596,12 +596,19 @@ signoff-layout-2.5:
 signoff-chain-2.5: signoff-layout-2.5 signoff-layout-2.4
 	$(CHAIN_RUN) chain_2.5 $(MAKE) $(CHAIN_FLAGS) errata-signoff
 
+signoff-layout-2.6:
+	$(CHAIN_RUN) chain_2.6_layout $(MAKE) $(CHAIN_FLAGS) freq-all
+
+signoff-chain-2.6: signoff-layout-2.6 signoff-layout-2.5
+	$(CHAIN_RUN) chain_2.6 $(MAKE) $(CHAIN_FLAGS) freq-signoff
+
 # The release run holds the release bars, with nothing open, and ends
 # with the hand-off package of the same layout; release 1.0 was made by
 # release-1.0, 1.1 by release-1.1, 2.0 by release-2.0, 2.1 by
 # release-2.1, 2.2 by release-2.2, 2.3 by release-2.3, 2.4 by
-# release-2.4, and make release now releases 2.5
-.PHONY: release release-1.0 release-1.1 release-2.0 release-2.1 release-2.2 release-2.3 release-2.4
+# release-2.4, 2.5 by release-2.5, and make release now releases 2.6
+.PHONY: release release-1.0 release-1.1 release-2.0 release-2.1 release-2.2 release-2.3 release-2.4 \
+        release-2.5
 release-1.0: all pictures $(SOURCES)
 	signoff run signoff/$(DESIGN).toml --release --out $(SIGNOFF_OUT)
 	$(MAKE) own-checks
@@ -619,7 +626,9 @@ release-2.3: spares-release
 
 release-2.4: mbist-release
 
-release: errata-release
+release-2.5: errata-release
+
+release: freq-release
 
 # ----------------------------------------------------------------------
 # Hand-off
@@ -652,6 +661,7 @@ handoff: $(SIGNOFF_OUT)/report.json check-abstract check-sdc $(BUILD)/7_eco.gds 
 	$(MAKE) spares-handoff
 	$(MAKE) mbist-handoff
 	$(MAKE) errata-handoff
+	$(MAKE) freq-handoff
 
 # After the final layout the abstract and timing views are copied here
 # and committed with it; sign-off holds them equal to the build

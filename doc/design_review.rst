@@ -580,9 +580,11 @@ The findings are listed in the following table.
        112 LSB at +40 kHz, confirmed at position 49, one sample early,
        which 2.4's rule receives on the second confirmation.
      - medium
-     - Only the visit that ends a frame, from PHR_HI or PSDU, saves
-       frequency zero, and the decision unit flags it to the scheduler
-       (specification sections 4.1 and 19.3).
+     - In 2.5 only the visit that ends a frame, from PHR_HI or PSDU,
+       saves frequency zero, and the decision unit flags it to the
+       scheduler (specification section 19.3). 2.6 keeps the frequency
+       after such a fallback only while the preamble goes on (DR-F1 and
+       DR-F2).
      - The loop range study's frame pairs of opposite offset (run 049);
        case ``offset_flip``.
    * - DR-E4
@@ -599,3 +601,36 @@ The findings are listed in the following table.
      - Case ``scan_entry`` in ``+test=collisions,scan_entry``: 1,000
        shift cycles from function, then both resets and traffic; it
        fails on 2.4's RTL (``make errata-on-2.4``).
+   * - DR-F1
+     - The end of a frame is not the only way a channel returns to
+       SEARCH with a frequency that another sender's offset set. A
+       preamble that is confirmed and followed by no delimiter, or by a
+       wrong one, returns it from SFD1 or SFD2 with the frequency that
+       the preamble pulled the loop to, and the next sender's frame
+       starts up to 80 kHz off. On 2.5 a preamble at -40 kHz left
+       -38.3 kHz, and a frame at +40 kHz after it gave no beat.
+     - high
+     - A visit that ends in SEARCH saves frequency zero unless a
+       decision in it returned the channel from SFD1 or SFD2 or it keeps
+       a candidate for the next visit (specification sections 4.1 and
+       20.2).
+     - Cases ``lost_preamble`` in ``+test=config_latch,latch_window,lost_preamble``
+       and ``lost_delimiter`` in ``+test=collisions,scan_entry,lost_delimiter``,
+       which fail on 2.5's RTL (``make freq-on-2.5``); the loop range
+       study's 1,200 frames after a transmission of the opposite offset
+       that starts no frame (``make freq-loop-range``, run 056).
+   * - DR-F2
+     - Saving zero at every visit that ends in SEARCH brings back
+       DR-E3's loss, and keeping the frequency while a candidate holds
+       lets a sender whose preamble peaks follow the first one's without
+       a visit's gap start from the first one's frequency.
+     - medium
+     - The frequency is kept through the visit of the fallback and while
+       the preamble's peaks keep a candidate, so the first visit of one
+       symbol without a preamble peak saves zero (specification section
+       4.1).
+     - The loop range study draws the gap from the transmission's last
+       chip to the frame from 0 to 1,600 samples: none of 1,200 frames
+       lost, where zero at every visit in SEARCH lost the first frame of
+       one pair and one frame after a transmission (run 056). A gap of
+       less than a visit was not swept on its own.

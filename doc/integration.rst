@@ -23,12 +23,14 @@ in 2.0's outline and pins (section 11). Release 2.2 is an ECO of 2.1
 that fixes errata 3 and 4 (section 12), and release 2.3 is the function
 of 2.2 laid out afresh in the same outline on a base with spare cells
 (section 13). Release 2.4 adds a self-test of the SRAMs to 2.3
-(section 14), and release 2.5 is 2.4 with errata 5 to 9 fixed, laid out
-afresh in the same outline (section 15). Sections 1 to 7 describe the
-views of 1.0 where they name ``views/`` and ``make handoff``. Section 8
-gives what changed for 1.1, section 9 the errata of 1.0, of which errata
-3 and 4 hold up to 2.1, sections 10 to 14 what differs in 2.0 to 2.4,
-and section 15 errata 5 to 9 and what differs in 2.5.
+(section 14), release 2.5 is 2.4 with errata 5 to 9 fixed, laid out
+afresh in the same outline (section 15), and release 2.6 is 2.5 with
+erratum 10 fixed, laid out afresh in the same outline (section 16).
+Sections 1 to 7 describe the views of 1.0 where they name ``views/`` and
+``make handoff``. Section 8 gives what changed for 1.1, section 9 the
+errata of 1.0, of which errata 3 and 4 hold up to 2.1, sections 10 to 14
+what differs in 2.0 to 2.4, section 15 errata 5 to 9 and what differs in
+2.5, and section 16 erratum 10 and what differs in 2.6.
 
 1. Hand-off Views
 =================
@@ -1076,4 +1078,92 @@ Function         2.4's with errata 5 to 9 fixed; ``ID`` 0x42530104, its low
 Registers        unchanged map; ``TL_LIMIT`` counts a tie as half a vote
 Scan chains      stitched afresh
 Timing models    written as 2.4's, from 2.5's sign-off extraction
+===============  ==============================================================
+
+16. Release 2.6
+===============
+
+Release 2.6 is release 2.5 with erratum 10 fixed, synthesized and laid
+out afresh for the same spin. It is a drop-in for 2.0 to 2.5: the same
+ports, clocks, modes, resets, port budgets, scan protocol, spare plan
+and register map, the same die, pins, pin order, macro places and
+supply straps. ``ID`` reads 0x42530105. ``make freq-handoff`` builds its
+views into ``build/handoff_freq/`` with the same manifest, and the
+abstract and Liberty views are committed in ``freq/views/``.
+
+16.1 Drop-in for 2.0 to 2.5
+---------------------------
+
+2.6's abstract has the outline of 2.0 to 2.5, 1,620.48 x 1,160.46 um,
+and every pin with their name, direction, use, layer and shapes, which
+``make freq-check-abstract`` holds against the committed abstracts of
+2.5, 2.4, 2.3, 2.2, 2.1 and 2.0. The pin table of section 10.1 holds for
+2.6. The layout is new, so the chip's antenna check must read 2.6's
+abstract, and the chip takes 2.6's base layers as well as its metal.
+The self-test sequence of section 14.2 and the mode rules of section
+14.3 hold unchanged.
+
+16.2 Erratum 10
+---------------
+
+**Erratum 10: a frame after a preamble of the opposite offset that
+started no frame.** A channel that confirms a preamble and then returns
+to SEARCH without a frame, because no delimiter follows or a wrong one
+does, keeps the frequency that the preamble pulled its loop to. A
+frame from another sender 80 kHz away on the same channel can then be
+lost. On 2.5's RTL, a preamble at -40 kHz that started no frame left the
+channel at -38.3 kHz, and a frame at +40 kHz and +500 ppm that started
+about 1,590 samples after its last chip gave no beat (cases ``lost_preamble`` and
+``lost_delimiter``). The loop range study lost 5 of 1,200 frames that
+followed such a transmission on 2.5's model (run 056). Erratum 10 holds
+in every release from 1.0 to 2.5; in 1.0 to 2.4 it is part of erratum 8,
+since those releases keep the frequency after a frame too. No firmware
+workaround is known that loses no frame: the channel gives no beat for a
+preamble that starts no frame, so firmware cannot tell when to clear and
+set the enable, and doing so at intervals drops any frame then in
+progress.
+
+The errata status of each release is given in the following table.
+
+=========  =======  =======  =======  =======  =======  =======  =======  =======
+Release    1 and 2  3 and 4  5 and 6  7        8        9        10
+=========  =======  =======  =======  =======  =======  =======  =======  =======
+1.0        open     open     open     open     open     none     open
+1.1 to     fixed    open     open     open     open     none     open
+2.1
+2.2 to     fixed    fixed    open     open     open     open     open
+2.4
+2.5        fixed    fixed    fixed    fixed    fixed    fixed    open
+2.6        fixed    fixed    fixed    fixed    fixed    fixed    fixed
+=========  =======  =======  =======  =======  =======  =======  =======  =======
+
+Firmware tells 2.6 by the low byte of ``ID``, 0x05.
+
+16.3 Scan
+---------
+
+The scan protocol is that of section 6. The chains are stitched afresh
+by location, with the self-test's flops on them and the spare flops on
+none. The chains are given in the following table, generated from 2.6's
+stitch.
+
+.. include:: bintan_freq_scan.inc
+
+16.4 What differs from 2.5
+--------------------------
+
+What the chip owner meets differently in 2.6 is given in the following
+table.
+
+===============  ==============================================================
+Item             2.6 against 2.5
+===============  ==============================================================
+Outline, pins    unchanged; antenna figures of the pins follow 2.6's routing
+Placement        new, with 2.5's regions, reset tree and spare islands
+Clock            new tree, built as 2.5's
+Function         2.5's with erratum 10 fixed; ``ID`` 0x42530105, its low half
+                 on 2.3's tie cells
+Registers        unchanged map
+Scan chains      stitched afresh
+Timing models    written as 2.5's, from 2.6's sign-off extraction
 ===============  ==============================================================

@@ -7,7 +7,7 @@
 Release Notes, bintan
 =====================
 
-1. Release 2.5
+2. Release 2.5
 ==============
 
 Release 2.5 of ``bintan`` is release 2.4 with errata 5 to 9 fixed
@@ -31,7 +31,7 @@ PASS at the release bars, with record 17 of 17, the own checks passing
 and a package of 25 files, so release 2.5 is signed off. The kit's extra
 DRC rules were clean on 2.5's layout.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes against 2.4 are given in the following list.
@@ -63,7 +63,7 @@ The changes against 2.4 are given in the following list.
 * **Builds.** Every file of 2.4 and earlier is unchanged, and CI holds
   2.4's 181 stage inputs to its release commit ``bc95cba``.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The main sign-off figures of 2.5 (run 051) beside 2.4's (run 046) are
@@ -100,19 +100,19 @@ either sign and noise of sigma 0 to 6, and no frame of 400 pairs of
 opposite offset, where 2.4's model lost 6 frames and 2 second frames
 (run 049).
 
-1.3 Errata
+2.3 Errata
 ----------
 
 2.5 fixes errata 5 to 9, which hold in 1.0 to 2.4 (5 to 8) and in the
 RTL of 2.2 to 2.4 (9), and shares 2.4's status for errata 1 to 4.
 
-1.4 Open and Weak Items
+2.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 2.5. The items of 2.2
-(section 4.4) on the density rules, the static drop and glitch power,
+(section 5.4) on the density rules, the static drop and glitch power,
 and 2.4's items on the bench's time and its rules without a port test
-(section 2.4), hold for 2.5 as well.
+(section 3.4), hold for 2.5 as well.
 
 * **Global route.** One gcell edge exceeds the derated capacity by one
   track, with free tracks, 7 um east of sample buffer 2 just south of the
@@ -142,7 +142,7 @@ and 2.4's items on the bench's time and its rules without a port test
 * **Spare-plan check after a metal edit, and metal-only ECOs.** 2.3's
   items hold for 2.5.
 
-2. Release 2.4
+3. Release 2.4
 ==============
 
 Release 2.4 of ``bintan`` is release 2.3 with a built-in self-test of
@@ -171,7 +171,7 @@ with 2.4's final DEF byte-identical to the signed-off one: 1.0, 1.1,
 2.0, 2.1 and 2.4 ended in SIGNOFF PASS and 2.2 and 2.3 in SIGNOFF OPEN
 on their tool rows, each record 17 of 17.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes against 2.3 are given in the following list.
@@ -211,7 +211,7 @@ The changes against 2.3 are given in the following list.
   2.3's 155 stage inputs to its release commit ``7b0fa35``. ``make
   signoff`` runs the releases in chains side by side.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The main sign-off figures of 2.4 (run 046) beside 2.3's (run 041) are
@@ -257,17 +257,17 @@ bench copy on the RTL and both netlists, and the fault table, each with
 its bad case where it has one. The equivalence proof of the placed
 netlist ended EQUIVALENT in CI.
 
-2.3 Errata
+3.3 Errata
 ----------
 
 2.4 shares 2.3's errata status: errata 1 and 2 of 1.0 do not apply, and
 errata 3 and 4 of 1.0 to 2.1 are fixed.
 
-2.4 Open and Weak Items
+3.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 2.4. The items of 2.2
-(section 4.4) on the density rules, the static drop and glitch power
+(section 5.4) on the density rules, the static drop and glitch power
 hold for 2.4 as well.
 
 * **Clock skew.** The tree's skew rose from 0.300 to 0.688 ns and its
@@ -305,7 +305,7 @@ hold for 2.4 as well.
 * **Spare-plan check after a metal edit, and metal-only ECOs.** 2.3's
   items hold for 2.4.
 
-3. Release 2.3
+4. Release 2.3
 ==============
 
 Release 2.3 of ``bintan`` is release 2.2's function on a base that takes
@@ -321,7 +321,7 @@ included, and ``ID`` reads 0x42530102. The whole sign-off of
 ``signoff/bintan_spares.toml`` (run 041, on commit ``1004e16``) ended
 in SIGNOFF OPEN: every check passed at both corners in ``func`` and
 ``shift``, and the mutation check's 'all' class stays open on a tool row
-like 2.2's (section 4.4). Release 2.3 is therefore not signed off. The
+like 2.2's (section 5.4). Release 2.3 is therefore not signed off. The
 release commit is ``7b0fa35``. The release run 042 gave SIGNOFF FAIL at
 the release bars on the mutation row alone, with record 17 of 17, the own
 checks passing and a package of 25 files, and the kit's extra DRC rules
@@ -330,7 +330,7 @@ clean checkout of the release commit: 1.0, 1.1 and 2.0 ended in SIGNOFF
 PASS, and 2.1, 2.2 and 2.3 in SIGNOFF OPEN on their tool rows, each
 record 17 of 17, with six hand-off packages.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes against 2.2 are given in the following list.
@@ -356,7 +356,7 @@ The changes against 2.2 are given in the following list.
   clock-to-output arc of ``ahb_hrdata[1]`` read 12.5 ps later than flat
   timing on 2.3's layout (``spares/flow/views.tcl``).
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The sign-off figures of 2.3 (run 041) beside 2.2's (run 037) are given
@@ -397,17 +397,17 @@ the snapshot-hold bench on the RTL and both netlists, each with its bad
 case where it has one. The equivalence proof of the placed netlist ended
 EQUIVALENT.
 
-3.3 Errata
+4.3 Errata
 ----------
 
 2.3 shares 2.2's errata status: errata 1 and 2 of 1.0 do not apply, and
 errata 3 and 4 of 1.0 to 2.1 are fixed.
 
-3.4 Open and Weak Items
+4.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 2.3. The items of 2.2
-(section 4.4) on the density rules, the static drop and glitch power
+(section 5.4) on the density rules, the static drop and glitch power
 hold for 2.3 as well.
 
 * **Mutation check, tool row.** The class 'all' stops at 25 of 30
@@ -436,7 +436,7 @@ hold for 2.3 as well.
 * **No metal-only ECO has been made yet**, so the frozen check of design
   review DR-P1 has not run on one.
 
-4. Release 2.2
+5. Release 2.2
 ==============
 
 Release 2.2 of ``bintan`` is release 2.1 with errata 3 and 4 fixed, for
@@ -457,7 +457,7 @@ stages of ``gated_eco/flow/``. Its whole sign-off (run 037, on the
 design of the release commit) ended in SIGNOFF OPEN: every check passed
 at both corners in ``func`` and ``shift``, the ECO's goals and the
 ``frozen`` check included, and the mutation check's 'all' class stays
-open on the same tool row as 2.1's (section 5.4). Release 2.2 is
+open on the same tool row as 2.1's (section 6.4). Release 2.2 is
 therefore not signed off. The release run 038 on the release commit
 gave the same figures and SIGNOFF FAIL, because the release bars admit
 no open item. Run 039 rebuilt all five releases from a clean checkout
@@ -467,7 +467,7 @@ on their tool rows, each record 17 of 17, with five hand-off packages.
 The final DEFs of 2.2 and 2.1 were byte-identical to those of the
 working build.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes against 2.1 and their reasons are the following.
@@ -521,7 +521,7 @@ The changes against 2.1 and their reasons are the following.
   2.0. 2.1's flow to placement, early sign-off and equivalence proof
   stay in CI, since 2.2 is an ECO of 2.1's layout.
 
-4.2 Figures
+5.2 Figures
 -----------
 
 Every sign-off figure of 2.2 beside 2.1's is given in run 037's record;
@@ -564,7 +564,7 @@ The cells that the ECO added are shown in the following figure.
 
    Cells added by the ECO of release 2.2
 
-4.3 Errata
+5.3 Errata
 ----------
 
 Errata 3 and 4 of the integration notes (sections 9.3 and 9.4), which
@@ -573,11 +573,11 @@ apply. Firmware that reads ``ID`` 0x42530102 may drop their
 workarounds. The handshake slip of DR-S4 was never released as an
 erratum: it lies in ``13d2b40`` alone, which this release replaces.
 
-4.4 Open and Weak Items
+5.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 2.2. The items of 2.1
-(section 5.4) on its three global-route edges in the die margin, the
+(section 6.4) on its three global-route edges in the die margin, the
 congestion map's count of Metal5 under supply shapes, the density rules,
 the static drop and the missing glitch power hold for 2.2 as well, since
 the ECO keeps 2.1's layout.
@@ -637,7 +637,7 @@ the ECO keeps 2.1's layout.
        (erratum 3); not run on 1.0 and 1.1
      - run 038
 
-5. Release 2.1
+6. Release 2.1
 ==============
 
 Release 2.1 of ``bintan`` is release 2.0 with clock gating by register
@@ -672,7 +672,7 @@ checkout of 2.2's release commit, it ended in SIGNOFF OPEN as in run
 bars, and it caught at most 25 of 30 (run 035), so 2.1's pending row
 stays.
 
-5.1 Changes
+6.1 Changes
 -----------
 
 The changes against 2.0 and their reasons are the following.
@@ -713,7 +713,7 @@ The changes against 2.0 and their reasons are the following.
   added bench of 2.1's configuration; the release's design files do not
   change.
 
-5.2 Figures
+6.2 Figures
 -----------
 
 The main sign-off figures of 2.1 beside those of 2.0 are given in the
@@ -770,7 +770,7 @@ following figure.
 
    Routed layout of release 2.1
 
-5.3 Errata
+6.3 Errata
 ----------
 
 2.1 shares 1.1's and 2.0's errata status: errata 1 and 2 of 1.0 do not
@@ -783,12 +783,12 @@ configuration snapshot is in flight leaves the core on its reset
 configuration until the registers are written again (section 9.4, run
 031). Both are fixed in 2.2.
 
-5.4 Open and Weak Items
+6.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 2.1. The items of 2.0
-(section 6.4) and those of 1.1 that concern its function and bench
-(section 7.4) hold for 2.1 as well.
+(section 7.4) and those of 1.1 that concern its function and bench
+(section 8.4) hold for 2.1 as well.
 
 .. list-table::
    :header-rows: 1
@@ -848,7 +848,7 @@ The following items are open or weak in release 2.1. The items of 2.0
        031)
      - specification section 15.9, run 030
 
-6. Release 2.0
+7. Release 2.0
 ==============
 
 Release 2.0 of ``bintan`` is the function of release 1.1 in a compact
@@ -869,7 +869,7 @@ checkout. Run 022 ended in SIGNOFF PASS at both corners in ``func`` and
 1.0's with the die-area goal at 1,900,000 um2. The die of 1,880,502 um2
 is that of the first outline tried.
 
-6.1 Changes
+7.1 Changes
 -----------
 
 The changes against 1.1 and their reasons are the following.
@@ -899,7 +899,7 @@ The changes against 1.1 and their reasons are the following.
   lock check for 1.0 and 1.1 (DR-C5). 1.0's and 1.1's other checks left
   CI with this release.
 
-6.2 Figures
+7.2 Figures
 -----------
 
 The main sign-off figures of 2.0 beside those of 1.1 are given in the
@@ -951,18 +951,18 @@ keep its outline and pins.
 
    Routed layout of release 2.0
 
-6.3 Errata
+7.3 Errata
 ----------
 
 2.0 shares 1.1's errata status: errata 1 and 2 of 1.0 do not apply,
 and errata 3 and 4, found after 2.0's release, do (integration notes,
 sections 9.3, 9.4 and 10.3; runs 030 and 031).
 
-6.4 Open and Weak Items
+7.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 2.0. The items of 1.1
-that concern its function, bench and mutants (section 7.4) hold for 2.0
+that concern its function, bench and mutants (section 8.4) hold for 2.0
 as well.
 
 .. list-table::
@@ -993,7 +993,7 @@ as well.
      - 0.192% on the block; the chip's share of the 3% adds
      - run 022
 
-7. Release 1.1
+8. Release 1.1
 ==============
 
 Release 1.1 of ``bintan`` fixes the frequency loop of 1.0, which lost
@@ -1015,7 +1015,7 @@ kept. The RTL of 1.0 stays frozen at commit ``f0f1e3b``, and 1.1's
 change stands as patches in ``eco/`` (specification section 13). The
 block is flat, so its sign-off timing is flat timing.
 
-7.1 Changes
+8.1 Changes
 -----------
 
 The changes and their reasons are the following.
@@ -1045,7 +1045,7 @@ The RTL, model and bench changes stand as patches in ``eco/`` on the
 frozen 1.0 sources, and ``make eco-all`` lays them out on the 1.0
 database (run 018).
 
-7.2 Figures
+8.2 Figures
 -----------
 
 The sign-off figures of 1.1 beside those of 1.0 are given in the
@@ -1123,7 +1123,7 @@ which kept their places, in the following figure.
 
    Cells added by the ECO of release 1.1
 
-7.3 Errata of 1.0
+8.3 Errata of 1.0
 -----------------
 
 Two errata of 1.0 are published in the integration notes, section 9.
@@ -1142,7 +1142,7 @@ that they hold the last snapshot (integration notes, section 9.3; run
 in flight leaves the core on its reset configuration (section 9.4; run
 031).
 
-7.4 Open and Weak Items
+8.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 1.1.
@@ -1191,7 +1191,7 @@ The following items are open or weak in release 1.1.
        cells
      - run 001
 
-8. Release 1.0
+9. Release 1.0
 ==============
 
 Release 1.0 of ``bintan`` is the 32-channel O-QPSK DSSS despreader and
@@ -1205,7 +1205,7 @@ nothing pending. The reproduction of both from a clean checkout of the
 release commit, by ``make signoff`` and ``make handoff``, is recorded in
 run 016.
 
-8.1 Contents
+9.1 Contents
 ------------
 
 The release holds the RTL, the reference model and the testbench, the
@@ -1230,7 +1230,7 @@ Manifest                 SHA-256, make target and commit of every file
 Integration notes        ``doc/integration.rst``
 =======================  ===================================================
 
-8.2 Figures
+9.2 Figures
 -----------
 
 The main figures of the release are given in the following table, from
@@ -1255,7 +1255,7 @@ Global-route overflow       none                        none
 Clock insertion, slow       recorded                    2.56 ns
 ==========================  ==========================  ========================
 
-8.3 Changes since the Last Sign-off
+9.3 Changes since the Last Sign-off
 -----------------------------------
 
 The changes against run 009 are the following.
@@ -1274,7 +1274,7 @@ The changes against run 009 are the following.
   with its pins open to the chip, Liberty and SPEF at the sign-off
   corners' capacitance, timing reports and the package with its manifest.
 
-8.4 Open and Weak Items
+9.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in this release, each with its

@@ -208,19 +208,30 @@ For ``P >= 2^14``, ``N`` lies within 13.3% of ``1.875 * 2^14 * E / P``.
 
 When the visit ends with the channel in a tracking state (section 5.2),
 the saved frequency is ``f = sat_24(f + ((N * 2^FREQ_GAIN) >>> 8))``,
-with ``N`` from section 3.6. When the visit ends a frame, with the
-decision of a PHR high nibble that gives ``L = 0`` or of the last PSDU
-symbol, ``f`` is saved as zero. Otherwise ``f`` is saved unchanged. The
-phase saved is ``phi_64``. A frequency correction therefore takes effect
-at the first sample of the channel's next visit, whatever the traffic of
-the other channels.
+with ``N`` from section 3.6. When the visit ends in SEARCH, ``f`` is
+saved as zero, with two exceptions, in which it is saved unchanged:
+
+* a decision in the visit returned the channel to SEARCH from SFD1 or
+  SFD2 (section 5.3), and the visit ends no frame;
+* the channel holds a candidate at the visit's end that it keeps for the
+  next visit (a preamble peak at position -3 or later, section 5.2).
+
+A visit that ends a frame, with the decision of a PHR high nibble that
+gives ``L = 0`` or of the last PSDU symbol, saves zero. The phase saved
+is ``phi_64``. A frequency correction therefore takes effect at the
+first sample of the channel's next visit, whatever the traffic of the
+other channels.
 
 Each frame's offset is its own sender's, so every frame starts from zero
 offset and the pull-in range below holds for each. A frame that follows
-one of the opposite offset at 40 kHz would otherwise start 80 kHz off.
-An acquisition that falls back to SEARCH before its frame starts keeps
-its frequency, so that a second confirmation in the same preamble starts
-from the first one's estimate.
+a transmission of the opposite offset at 40 kHz would otherwise start
+80 kHz off, whether that transmission was a frame or a preamble that no
+frame followed. An acquisition that falls back to SEARCH before its frame
+starts keeps its frequency for the rest of that visit and for as long as
+the preamble's peaks keep a candidate, so that a second confirmation in
+the same preamble starts from the first one's estimate. The first visit
+that ends in SEARCH with no candidate, one symbol without a preamble peak,
+saves zero, so the next sender's frame starts at rest.
 
 The update takes steps 0 to 3 of the save job (factor, product, scaled
 correction, sum), and the carrier word is written in step 4, two steps
@@ -267,10 +278,11 @@ The loops must receive every frame without a symbol error for carrier
 offsets up to 40 kHz and sample clock drift up to 500 ppm of either
 sign, at amplitudes from 50 LSB to full scale (127 LSB) and noise up to
 a sigma of 6 LSB on each component. The bench fails a frame lost inside
-these bounds. The loop range study (``make errata-loop-range``) measures
+these bounds. The loop range study (``make freq-loop-range``) measures
 the model over the whole range, drift included, with frames of 127
-bytes, and over pairs of short frames of opposite offset on one channel,
-and fails on any frame lost.
+bytes, over pairs of short frames of opposite offset on one channel, and
+over short frames that follow a transmission of the opposite offset that
+starts no frame, and fails on any frame lost.
 
 Version 1.0 counted the products with ``|Im(D_i)| > |Re(D_i)|``, had no
 ``P``, and saved ``f = sat_24(f + ((E * 2^FREQ_GAIN) >>> 8))`` with a
@@ -2526,3 +2538,44 @@ the SHA-256 that it had at 2.4's release commit ``bc95cba``
 (``errata/inputs_2.4.sha256``), and fails on any difference, missing
 file or new input. ``make check-inputs-2.4-bad`` sees it fail on a
 changed 2.4 settings file. Both run in CI with those of 1.0 to 2.3.
+
+20. Release 2.6: Frequency After a Lost Acquisition
+===================================================
+
+20.1 Derivative
+---------------
+
+Release 2.6 is 2.5's function, ports, registers, clocks, modes, resets,
+spare plan and limits, power goal included, with one rule changed. It is
+synthesized and laid out afresh in 2.5's outline, pins and pin order
+with 2.5's stage scripts and settings, which are 2.4's. ``ID`` reads
+0x42530105, its low half on 2.3's tie cells. The rule that changes is
+the following, and releases 1.0 to 2.5 keep the earlier one, whose
+outcome the integration notes give as an erratum.
+
+=====================================  =====================================
+Rule                                   Where it is given
+=====================================  =====================================
+A visit that ends in SEARCH saves      section 4.1
+frequency zero, unless it returned
+the channel from SFD1 or SFD2 or
+keeps a candidate
+=====================================  =====================================
+
+20.2 Loops
+----------
+
+The decision unit keeps a flag per pipe beside the flag of a frame's
+end. A decision that returns the channel to SEARCH from SFD1 or SFD2
+sets it, and a visit's load clears both. At the visit's end the unit
+hands the scheduler one flag with the state: the frame's end, or the
+channel in SEARCH with neither that flag nor a candidate that it keeps.
+The save job's sum step then writes frequency zero, as it did for the
+frame's end alone in 2.5. The change adds two flops and about ten cells.
+
+A rule that saved zero at every visit that ends in SEARCH would also
+reset an acquisition that falls back in the preamble before its second
+confirmation (finding DR-E3 of the design review). The frequency is
+therefore kept through the visit of the fallback and while the
+preamble's peaks keep a candidate, and the first visit without one
+saves zero.

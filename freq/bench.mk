@@ -6,7 +6,7 @@ FRQ_BENCH_CHECKS := freq-faults freq-faults-bad freq-bench-rtl freq-bench-synth 
                     freq-enable-rule-bad freq-on-2.5 freq-requeue freq-loop-range freq-loop-range-bad \
                     freq-hclk-rate freq-hclk-rate-bad
 FRQ_BENCH_CI     := freq-faults freq-faults-bad freq-bench-rtl freq-enable-rule-bad freq-on-2.5 \
-                    freq-requeue freq-hclk-rate freq-hclk-rate-bad
+                    freq-requeue
 
 FRQ_CASES := $(FRQ_SRC)/tests/cases/smoke.hex
 

@@ -29,11 +29,11 @@ signoff_lock() {
     ! grep '^SIGNOFF' "$out.log" | tail -n 1 | grep -Eq 'SIGNOFF (FAIL|ERROR)'
 }
 
-# Release 2.5 reads its copy of release 2.4's sources with its own
+# Release 2.6 reads its copy of release 2.5's sources with its own
 # patch: the copy first, then the checks
-signoff_ci_errata() {
-    $make errata-src || return $?
-    signoff_ci signoff/bintan_errata.toml build/signoff-ci-errata
+signoff_ci_freq() {
+    $make freq-src || return $?
+    signoff_ci signoff/bintan_freq.toml build/signoff-ci-freq
 }
 
 steps=(
@@ -51,6 +51,8 @@ steps=(
     "changed 2.3 input caught|$make check-inputs-2.3-bad"
     "inputs of 2.4 unchanged|$make check-inputs-2.4"
     "changed 2.4 input caught|$make check-inputs-2.4-bad"
+    "inputs of 2.5 unchanged|$make check-inputs-2.5"
+    "changed 2.5 input caught|$make check-inputs-2.5-bad"
     "1.0 sign-off lock|signoff_lock signoff/bintan.toml build/signoff-ci-lock"
     "1.1 sign-off lock|signoff_lock signoff/bintan_eco.toml build/signoff-ci-eco-lock"
     "2.0 sign-off lock|signoff_lock signoff/bintan_compact.toml build/signoff-ci-compact-lock"
@@ -58,22 +60,23 @@ steps=(
     "2.2 sign-off lock|signoff_lock signoff/bintan_gated_eco.toml build/signoff-ci-gated-eco-lock"
     "2.3 sign-off lock|signoff_lock signoff/bintan_spares.toml build/signoff-ci-spares-lock"
     "2.4 sign-off lock|signoff_lock signoff/bintan_mbist.toml build/signoff-ci-mbist-lock"
-    "2.5 sign-off lock design bench coverage mutants|signoff_ci_errata"
-    "2.5 flow to placement and spare plan|$make errata-ci-flow"
-    "2.5 four-state reset and gates|$make errata-reset-state-synth"
-    "unknown gate enable caught|$make errata-reset-state-bad"
+    "2.5 sign-off lock|signoff_lock signoff/bintan_errata.toml build/signoff-ci-errata-lock"
+    "2.6 sign-off lock design bench coverage mutants|signoff_ci_freq"
+    "2.6 flow to placement and spare plan|$make freq-ci-flow"
+    "2.6 four-state reset and gates|$make freq-reset-state-synth"
+    "unknown gate enable caught|$make freq-reset-state-bad"
     "four-state reset fault caught|$make reset-state-bad"
-    "snapshots held through one reset|$make errata-snapshot-hold"
+    "snapshots held through one reset|$make freq-snapshot-hold"
     "short reset caught without settle chain|$make gated-eco-snapshot-assert-bad"
     "short resets held with settle chain|$make gated-eco-snapshot-short"
     "slip caught without settle chain|$make gated-eco-slip-bad"
-    "status crossing held at the slowest hclk|$make errata-hclk-rate"
-    "status crossing caught at a too slow hclk|$make errata-hclk-rate-bad"
+    "status crossing held at the slowest hclk|$make freq-hclk-rate"
+    "status crossing caught at a too slow hclk|$make freq-hclk-rate-bad"
     "bad floorplan caught|$make check-floorplan-bad"
-    "bad constraints caught|$make errata-check-ci-bad"
-    "equivalence of placed netlist|$make errata-equiv"
-    "early sign-off|$make errata-early"
-    "2.5 fault table, bench, enable rule, cases on 2.4|$make errata-bench-ci"
+    "bad constraints caught|$make freq-check-ci-bad"
+    "equivalence of placed netlist|$make freq-equiv"
+    "early sign-off|$make freq-early"
+    "2.6 fault table, bench, enable rule, cases on 2.5|$make freq-bench-ci"
 )
 
 
