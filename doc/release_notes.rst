@@ -7,6 +7,120 @@
 Release Notes, bintan
 =====================
 
+1. Release 2.6
+==============
+
+Release 2.6 of ``bintan`` is release 2.5 with erratum 10 fixed
+(specification section 20, integration notes section 16): a visit that
+ends in SEARCH saves frequency zero unless a decision in it returned the
+channel from SFD1 or SFD2 or it keeps a candidate, so a frame no longer
+starts from the frequency that an earlier sender's preamble left when
+that preamble started no frame. It is a drop-in for 2.0 to 2.5: the
+ports, clocks, modes, resets, register map, die, pins, pin order, macro
+places, supply straps, spare plan and every limit of 2.5 stay, the power
+goal included, and ``ID`` reads 0x42530105. 2.6 is a fresh layout by
+2.5's stage scripts, settings and ECO edits, unchanged. The whole
+sign-off of ``signoff/bintan_freq.toml`` (run 058) ended in SIGNOFF
+PASS: every check passed at both corners in ``func`` and ``shift``, the
+power goal included, and the mutation check reached 26 of 30 and 17 of
+20 by 2.6's own bench, which is what binds at a release. No row of 2.6
+is pending.
+
+1.1 Changes
+-----------
+
+The changes against 2.5 are given in the following list.
+
+* **Frequency loop.** The decision unit keeps a flag per pipe that a
+  decision returning the channel from SFD1 or SFD2 sets, and hands the
+  scheduler one flag at the visit's end: the frame's end, or SEARCH with
+  neither that flag nor a kept candidate. The save job writes frequency
+  zero on it. The frequency of an acquisition that falls back in the
+  preamble is kept through that visit and while the preamble's peaks
+  keep a candidate, so a second confirmation in the same preamble still
+  starts from the first one's estimate.
+* **Bench.** 2.6's copy of the locked bench changes only the expected
+  ``ID`` and the folder of its cases, and two cases, ``lost_preamble``
+  and ``lost_delimiter``, are appended to existing runs (specification
+  section 20.4). Both fail on 2.5's RTL. The loop range study gained
+  1,200 frames that follow a transmission of the opposite offset that
+  starts no frame.
+* **Builds.** Every file of 2.5 and earlier is unchanged, and CI holds
+  2.5's 193 stage inputs to its release commit ``8286471``.
+
+1.2 Figures
+-----------
+
+The main sign-off figures of 2.6 (run 058) beside 2.5's (run 051) are
+given in the following table. Every figure is in run 058's record.
+
+============================  ===================  ===================
+Figure                        2.5 (run 051)        2.6 (run 058)
+============================  ===================  ===================
+Verdict                       SIGNOFF PASS         SIGNOFF PASS
+Power, workload run           23.78 mW             23.67 mW
+Setup slack, slow             +0.570 ns            +0.568 ns
+Hold slack, worst             +0.088 ns            +0.078 ns
+Clock skew, insertion         0.709, 2.575 ns      0.712, 2.668 ns
+Cells, synthesized            41,478               41,489
+Cell area, final              885,522 um2          887,042 um2
+Placed utilization            76.82%               76.90%
+Wire length                   3,028,758 um         3,011,684 um
+Static drop                   2.00 mV              1.72 mV
+Timing exceptions             14                   14
+Mutants, 'all' and 'control'  26 of 30, 17 of 20   26 of 30, 17 of 20
+Coverage, lines and branches  99.3%, 99.0%         99.3%, 99.0%
+Global route, derated         1 edge, one track    none reported by the
+                              over, free tracks    router; own map 7
+                                                   gcells over (run 057)
+Detailed route                0 violations         0 violations
+============================  ===================  ===================
+
+The worst setup path of 2.6 runs from the sample stream's channel input
+to the writer's clock gate (+0.568 ns), followed by sample buffer 2's
+reads into the capture registers (+0.720 ns). The core reset's recovery
+has +3.06 ns. The loop range study lost no frame of 1,800 frames of 127
+bytes, 400 pairs of opposite offset and 1,200 frames after a
+transmission of the opposite offset that started no frame, where 2.5's
+model lost 5 of the last (run 056).
+
+1.3 Errata
+----------
+
+2.6 fixes erratum 10, which holds in 1.0 to 2.5, and shares 2.5's status
+for errata 1 to 9.
+
+1.4 Open and Weak Items
+-----------------------
+
+The following items are open or weak in release 2.6. 2.5's items on the
+clock skew, the revival by the stream alone, the mutation survivors, the
+spare-plan check after a metal edit and metal-only ECOs (section 2.4),
+and 2.2's and 2.4's items that 2.5 shares, hold for 2.6 as well.
+
+* **Global route.** The router wrote no overflow report after its
+  incremental route, but its log reports an overflow of 417 before a
+  reroute and gives no figure after it. The project's congestion map
+  counts 7 gcells over capacity by one or two tracks, on Metal3 and
+  Metal5, with free tracks on the other layers (run 057), where it
+  counted 3 for 2.5's layout. The target of no overflow is not shown
+  met. Detailed routing ends with no violation.
+* **Not a metal-only change.** The change would fit the spare cells, but
+  no script maps logic onto them, so 2.6 is a fresh layout and the chip
+  takes its base layers as well.
+* **ECO stage.** The scripted ECO resized 230 cells and inserted 190
+  buffers to reach its setup margin of 0.7 ns, against 9 cells in 2.5;
+  the worst slack was +0.637 ns before it.
+* **Loop study.** The study runs the model with four frames a cell, and
+  draws the gap between a transmission that starts no frame and the next
+  frame uniformly from 0 to 1,600 samples; gaps below one visit were not
+  swept on their own. The random draws lose no frame after a preamble
+  alone even on 2.5's model, so that form is held by the bench case
+  ``lost_preamble``.
+* **Bench time.** The twelve runs took 140 s in the sign-off, against
+  93 s for 2.5, above the 40 s that keeps gate simulation and mutants
+  quick.
+
 2. Release 2.5
 ==============
 
@@ -105,6 +219,9 @@ opposite offset, where 2.4's model lost 6 frames and 2 second frames
 
 2.5 fixes errata 5 to 9, which hold in 1.0 to 2.4 (5 to 8) and in the
 RTL of 2.2 to 2.4 (9), and shares 2.4's status for errata 1 to 4.
+Erratum 10, a frame lost after a preamble of the opposite offset that
+started no frame, holds in 2.5 and is fixed in 2.6 (integration notes,
+section 16.2).
 
 2.4 Open and Weak Items
 -----------------------

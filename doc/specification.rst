@@ -2579,3 +2579,77 @@ confirmation (finding DR-E3 of the design review). The frequency is
 therefore kept through the visit of the fallback and while the
 preamble's peaks keep a candidate, and the first visit without one
 saves zero.
+
+20.3 Layout
+-----------
+
+The change adds two flops and about ten cells in the decision unit and
+the scheduler, which the spare islands could hold. It is laid out
+afresh nonetheless, because the project has no script that maps a
+change of logic onto the spare cells of a routed database, and a run of
+2.5's scripted stages takes about three minutes and repeats 2.5's
+closure. The chip therefore takes 2.6's base layers as well as its
+metal. No ECO or metal change was written for it.
+
+2.6 runs 2.5's layout stages, which are 2.4's, unchanged on its own
+netlist: the island stage, the register file's and the sequencer's
+regions, the pin-channel density during global placement, the planned
+core reset tree, the clock tree with both SRAM clock pins on one leaf,
+and the scripted ECO with its setup margin of 0.7 ns. The die, rows,
+macro places and orientations, pins and pin order are 2.5's, which
+``make freq-check-floorplan`` and ``make freq-check-dropin`` hold
+against 2.5's final layout (``freq/outline_2.5.json``) and the outlines
+of 2.0 to 2.4.
+
+20.4 Figures for verification
+-----------------------------
+
+2.6 is judged by its copy of the locked bench and by 2.2's snapshot-hold
+bench as an added bench, run with 2.6's ``ID``, on the RTL, the
+synthesized netlist and the final netlist. The copy reads its cases from
+``build/bintan_freq/src/tests/cases``. Against 2.5's copy it changes
+only the expected ``ID`` and the two lines that name the folder of the
+cases. Two cases are added, appended to existing runs because the
+sign-off bench has twelve runs at most. They are given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Case
+     - Run
+     - What it holds
+   * - ``lost_preamble``
+     - ``+test=config_latch,latch_window,lost_preamble``
+     - Channels 9 and 20 enabled, zeros on the others. On channel 9 a
+       preamble of 8 symbols at -40 kHz and 66.6 LSB that no delimiter
+       follows, then a frame at +40 kHz, +500 ppm and 120 LSB with its
+       first chip at sample 2300.32; the frame alone on channel 20.
+   * - ``lost_delimiter``
+     - ``+test=collisions,scan_entry,lost_delimiter``
+     - As ``lost_preamble``, with the delimiter symbols 7 and 3 and the
+       nibbles 6 and 0 after channel 9's preamble.
+
+Each fails on 2.5's RTL, at channel 9's first beat of the frame (``make
+freq-on-2.5``). The loop range study (``make freq-loop-range``) runs
+2.6's model over 2.5's 1,800 frames and 400 pairs and over 1,200 frames
+that follow a transmission of the opposite offset that starts no frame,
+a preamble alone or with a wrong first or second delimiter symbol, 0 to
+1,600 samples after its last chip, and fails on any frame lost. On
+2.5's model it must lose some (``make freq-loop-range-bad``).
+
+20.5 Builds of 1.0 to 2.5
+-------------------------
+
+Every input of a stage of 1.0 to 2.5 stays byte-identical. 2.6 has its
+own patch, make includes, design description, input list and outline of
+2.5 (``freq/``), and its own sign-off configuration, frozen table, feed
+points and build folder. ``make check-inputs-2.5`` compares every input
+of a 2.5 stage, 193 files, with the SHA-256 that it had at 2.5's release
+commit ``8286471`` (``freq/inputs_2.5.sha256``), and fails on any
+difference, missing file or new input. 2.5's checks and benches,
+``errata/signoff.mk``, ``errata/bench.mk`` and what they run, are no
+stage's input and are not held. ``make check-inputs-2.5-bad`` sees the
+check fail on a changed 2.5 patch. Both run in CI with those of 1.0 to
+2.4.

@@ -578,3 +578,33 @@ run 004 was overwritten before its overflow was read.
      - n/a
      - n/a
      - no changing capture at 20 to 34 ns; 3 of 280 offsets at 35 ns to 22 of 320 at 40 ns, the same on 2.4; the bad case at 40 ns fails as it should
+   * - 056
+     - ``2c9aad4``
+     - 2.6 model, cases and loop study
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - frame after a preamble that started no frame lost on 2.5 and received on 2.6; study: 2.5's model loses 5 of 1,200 frames after such a transmission, zero at every visit in SEARCH loses 2, 2.6's rule none
+   * - 057
+     - ``2c9aad4``
+     - 2.6 synthesis to GDS by 2.5's stages
+     - +0.70 (flow)
+     - 0
+     - +0.09 (flow)
+     - none reported; own map 7 gcells
+     - 0
+     - 887,042
+     - 2.5's plan kept without trials; router's overflow after the incremental route not shown, own map counts 7 gcells over by 1 or 2 tracks
+   * - 058
+     - ``2c9aad4``
+     - 2.6 whole sign-off with ``--record``, own checks
+     - +0.568
+     - 0
+     - +0.078
+     - as run 057
+     - 0
+     - 887,042
+     - SIGNOFF PASS; own checks pass, the cases on 2.5 and the loop study on 2.5's model fail as they should

@@ -59,6 +59,21 @@ bintan_errata,setup_slack_ns,0.569835
 bintan_errata,synth_cells,41478
 bintan_errata,timed_endpoints,43217
 bintan_errata,wire_length_um,3.02876e+06
+bintan_freq,bench_overruns,0
+bintan_freq,bench_windows_per_us,64
+bintan_freq,cell_area_um2,887042
+bintan_freq,core_area_um2,1.81044e+06
+bintan_freq,die_area_um2,1.8805e+06
+bintan_freq,excepted_endpoints,1218
+bintan_freq,exceptions,14
+bintan_freq,hold_slack_ns,0.077786
+bintan_freq,max_delays_ns,58.333
+bintan_freq,period_ns,8.333
+bintan_freq,power_mw,23.6742
+bintan_freq,setup_slack_ns,0.567808
+bintan_freq,synth_cells,41489
+bintan_freq,timed_endpoints,43229
+bintan_freq,wire_length_um,3.01168e+06
 bintan_gated,bench_overruns,0
 bintan_gated,bench_windows_per_us,64
 bintan_gated,cell_area_um2,814785

@@ -14,51 +14,50 @@ decided symbols of each acquired frame are sent to the MAC buffer. The
 design is one flat IHP SG13G2 block, `bintan`, closed at 120 MHz on the
 core clock and 50 MHz on the fabric clock, with six SRAMs and its
 configuration and status registers on AHB-Lite. Releases 1.0, 1.1,
-2.0, 2.4 and 2.5 are signed off in both modes at the slow and fast
+2.0, 2.4, 2.5 and 2.6 are signed off in both modes at the slow and fast
 corners, and releases 2.1, 2.2 and 2.3 are not, because the mutation
-check stays open on a tool row (section 3). Release 2.5, the latest, is
-release 2.4, with its self-test of the six SRAMs, spare cells and
-metal-programmable `ID`, with five errata fixed: the busy bit after a
-configuration write, a queued visit kept across a disable, the timing
-loop at full scale with drift, the frequency kept from a channel's last
-frame, and the crossings' assertions in scan shift. It is signed off:
-its release run on the release commit `8286471` ended in SIGNOFF PASS at
-the release bars (run 052).
+check stays open on a tool row (section 3). Release 2.6, the latest, is
+release 2.5, with its self-test of the six SRAMs, spare cells and
+metal-programmable `ID`, with one more erratum fixed: a channel whose
+acquisition fell back to SEARCH without a frame kept the frequency that
+the earlier sender's preamble left, so the next sender's frame of the
+opposite offset could be lost. Its whole sign-off ended in SIGNOFF PASS
+(run 058).
 
-<img src="doc/bintan_errata_layout.png" alt="Routed layout of bintan, release 2.5" width="400">
+<img src="doc/bintan_freq_layout.png" alt="Routed layout of bintan, release 2.6" width="400">
 
-The figures below come from release 2.5's commits `ed5137e` to `6933ce7` (runs 049 to 051) and release 1.0's design commit `ad978a9` (run 014).
+The figures below come from release 2.6's commit `2c9aad4` (runs 056 to 058) and release 1.0's design commit `ad978a9` (run 014).
 
 ## 1. Targets and Results
 
 The targets of the specification and the results of release 1.0, the
-first signed-off release, and of release 2.5, the latest, are given in
+first signed-off release, and of release 2.6, the latest, are given in
 the following table. Every figure names the run that made it. The table
 of runs is `runs/README.rst`, and the sign-off's own figures are in
 `runs/signoff.csv`.
 
-| Item | Target | 1.0 (run 014) | 2.5 (runs 049 to 051) |
+| Item | Target | 1.0 (run 014) | 2.6 (runs 056 to 058) |
 |---|---|---|---|
-| Core clock `clk` | 120 MHz at slow, 1.08 V, 125 C, 5% OCV, 250 ps | setup slack +0.816 ns (run 014) | setup slack +0.570 ns, from the self-test sequencer to a collar's record gate; register-file reads +0.605 ns, core reset recovery +2.81 ns (run 051) |
-| Hold, both corners | 50 ps uncertainty | +0.072 ns worst, fast (run 014) | +0.088 ns worst, fast (run 051) |
-| Fabric clock `hclk` | 50 MHz, asynchronous, 600 ps | met, crossings bounded and listed (run 014) | met, insertion 1.099 ns, 303 crossings listed (run 051) |
-| Scan shift | 20 MHz, eight chains, clock gating | chains of 780 and 781 flops flushed (run 014) | chains of 872 and 873 flops flushed, self-test flops on them, spare flops on none (run 051) |
-| Port budgets | streams 3.3 / 4.2 ns, AHB 9 ns | met, port skew 148 ps (run 014) | met, port skew 484 ps (run 051) |
-| Clock tree | recorded | skew 0.226 ns, insertion 2.558 ns (run 014) | skew 0.709 ns, insertion 2.575 ns, both SRAM clock pins on one leaf (run 051) |
-| Frequency loop | every frame from amplitude 50 to 127, 40 kHz, sigma 6 | 9.0% of frames lost at full scale (run 013) | none lost of 1,800 frames of 127 bytes from amplitude 50 to 127, 40 kHz and 500 ppm of either sign, sigma 0 to 6, nor of 400 pairs of opposite offset, where 2.4's model lost 6 and 2; and the full-scale frame at -500 ppm, of which 2.4 lost 6 symbols, received whole (run 049) |
-| Throughput | 64 windows/us, no overrun | 64.00 windows/us, 0 overruns (run 014) | 64.00 windows/us, 0 overruns (run 051) |
-| Decision latency | at most 12 cycles without contention | 11 cycles, `make latency` on the RTL (run 014) | 11 cycles (run 051) |
-| Outline | 1.0: fixed die 1,792.32 x 1,285.20 um, 56% starting utilization. From 2.0: at most 1,900,000 um2, 1.4:1, 70% within one point | 56.01% starting, 59.0% placed (run 014) | 2.0's die of 1,620.48 x 1,160.46 um and pins, 76.8% placed (runs 050, 051) |
-| Cells | planned 42,000 for four lanes (size check allows 1.5 times, 63,000) | 42,431 synthesized (run 014) | 41,478 synthesized; 51,190 placed with 1,200 spare cells (run 051) |
-| SRAMs | 4 x 512x32, 2 x 256x64 | 505,241 um2 of macros (run 014) | unchanged, 2.0's places; self-test of all six, 21,509 cycles a run (run 051) |
-| Static IR drop | 3% per rail | 0.138%, 1.66 mV (run 014) | 0.167%, 2.00 mV (run 051) |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met (run 014) | met (run 051) |
-| Global routing | no overflow at the adjusted capacity | no overflow (run 014) | 1 gcell edge one track over, with free tracks, beside sample buffer 2 south of the upper pin channel; detailed route clean (run 050) |
-| DRC, LVS, antennas | clean | clean (run 014), kit's extra rules clean (run 018) | clean (run 051), kit's extra rules clean (run 052) |
-| Coverage | 90% lines and branches | 99.9% lines, 99.3% branches (run 014) | 99.3% lines, 99.0% branches (run 051) |
-| Mutants | 85% of 30, 70% of 20 in control | 90%, 90% (run 014) | 86.7%, 85% by the own bench (run 051) |
-| Power | recorded, and from 2.1 at most 40.0 mW on the workload run | 47.1 mW on the workload run (run 014) | 23.78 mW on the workload run (run 051) |
-| Register file | placed area and longest read-port net | 151,417 um2, 738 um (run 014) | 150,906 um2, 628 um, in its region (run 050) |
+| Core clock `clk` | 120 MHz at slow, 1.08 V, 125 C, 5% OCV, 250 ps | setup slack +0.816 ns (run 014) | setup slack +0.568 ns, from the sample stream's channel input to the writer's clock gate; sample buffer reads +0.720 ns, core reset recovery +3.06 ns (run 058) |
+| Hold, both corners | 50 ps uncertainty | +0.072 ns worst, fast (run 014) | +0.078 ns worst, fast (run 058) |
+| Fabric clock `hclk` | 50 MHz, asynchronous, 600 ps | met, crossings bounded and listed (run 014) | met, insertion 1.115 ns, 303 crossings listed (run 058) |
+| Scan shift | 20 MHz, eight chains, clock gating | chains of 780 and 781 flops flushed (run 014) | chains of 872 and 873 flops flushed, self-test flops on them, spare flops on none (run 058) |
+| Port budgets | streams 3.3 / 4.2 ns, AHB 9 ns | met, port skew 148 ps (run 014) | met, port skew 439 ps (run 058) |
+| Clock tree | recorded | skew 0.226 ns, insertion 2.558 ns (run 014) | skew 0.712 ns, insertion 2.668 ns, both SRAM clock pins on one leaf (run 058) |
+| Frequency loop | every frame from amplitude 50 to 127, 40 kHz, sigma 6 | 9.0% of frames lost at full scale (run 013) | none lost of 1,800 frames of 127 bytes from amplitude 50 to 127, 40 kHz and 500 ppm of either sign, sigma 0 to 6, nor of 400 pairs of opposite offset, nor of 1,200 frames after a transmission of the opposite offset that started no frame, of which 2.5's model lost 5; the frames of the cases `lost_preamble` and `lost_delimiter`, which 2.5 loses, received (runs 056, 058) |
+| Throughput | 64 windows/us, no overrun | 64.00 windows/us, 0 overruns (run 014) | 64.00 windows/us, 0 overruns (run 058) |
+| Decision latency | at most 12 cycles without contention | 11 cycles, `make latency` on the RTL (run 014) | 11 cycles (run 058) |
+| Outline | 1.0: fixed die 1,792.32 x 1,285.20 um, 56% starting utilization. From 2.0: at most 1,900,000 um2, 1.4:1, 70% within one point | 56.01% starting, 59.0% placed (run 014) | 2.0's die of 1,620.48 x 1,160.46 um and pins, 76.9% placed (runs 057, 058) |
+| Cells | planned 42,000 for four lanes (size check allows 1.5 times, 63,000) | 42,431 synthesized (run 014) | 41,489 synthesized; 51,315 placed with 1,200 spare cells (run 058) |
+| SRAMs | 4 x 512x32, 2 x 256x64 | 505,241 um2 of macros (run 014) | unchanged, 2.0's places; self-test of all six, its fault table met (run 058) |
+| Static IR drop | 3% per rail | 0.138%, 1.66 mV (run 014) | 0.143%, 1.72 mV (run 058) |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met (run 014) | met (run 058) |
+| Global routing | no overflow at the adjusted capacity | no overflow (run 014) | not shown met: the router reported no overflow after its incremental route, whose log gives no final figure, and the project's map counts 7 gcells one or two tracks over, with free tracks; detailed route clean (run 057) |
+| DRC, LVS, antennas | clean | clean (run 014), kit's extra rules clean (run 018) | clean (run 058); kit's extra rules not run on 2.6 |
+| Coverage | 90% lines and branches | 99.9% lines, 99.3% branches (run 014) | 99.3% lines, 99.0% branches (run 058) |
+| Mutants | 85% of 30, 70% of 20 in control | 90%, 90% (run 014) | 86.7%, 85% by the own bench (run 058) |
+| Power | recorded, and from 2.1 at most 40.0 mW on the workload run | 47.1 mW on the workload run (run 014) | 23.67 mW on the workload run (run 058) |
+| Register file | placed area and longest read-port net | 151,417 um2, 738 um (run 014) | 151,080 um2, 661 um, in its region (run 057) |
 
 ## 2. Releases
 
@@ -77,9 +76,13 @@ figures, errata and open items are given in the
 | 2.3 | `7b0fa35`, design `1004e16` | `signoff/bintan_spares.toml` | not signed off, SIGNOFF OPEN on a tool row, SIGNOFF FAIL at the release bars | 040 to 044 |
 | 2.4 | `bc95cba`, design `713c993` | `signoff/bintan_mbist.toml` | signed off, SIGNOFF PASS, also at the release bars | 045 to 048 |
 | 2.5 | `8286471`, design `54138f7` | `signoff/bintan_errata.toml` | signed off, SIGNOFF PASS, also at the release bars | 049 to 052 |
+| 2.6 | design `2c9aad4` | `signoff/bintan_freq.toml` | signed off, SIGNOFF PASS | 056 to 058 |
 
 `make signoff` runs the releases in chains side by side, two at a time
-by default. From a clean checkout of 2.5's release commit, in three
+by default, 2.6's chain waiting for 2.5's layout. It has not run from a
+clean checkout since 2.6 was added; 2.5's layout was rebuilt on this
+machine for 2.6's frozen table and gave run 050's cell count and area
+(run 057). From a clean checkout of 2.5's release commit, in three
 chains, 1.0, 1.1, 2.0, 2.4 and 2.5 ended in SIGNOFF PASS and 2.1 to 2.3
 in SIGNOFF OPEN on their tool rows, with 2.5's DEF byte-identical (run
 053); 2.4's own snapshot-hold check failed there on a make macro that
@@ -94,9 +97,13 @@ that the incremental route's report lists, which hold the 42 edges that
 the router's summary counts.
 
 Release 2.5 is a fresh layout of 2.4's fixes by 2.4's stages, since its
-39 new flops exceed what the spare islands near the scheduler hold. No
-ECO or metal-change script was written for it, so none stands outside
-the build (specification section 19.4).
+39 new flops exceed what the spare islands near the scheduler hold.
+Release 2.6 is a fresh layout of 2.5's sources with its patch by 2.5's
+stages: its two flops and about ten cells would fit the spare islands,
+but the project has no script that maps logic onto spare cells, so the
+chip takes 2.6's base layers too. No ECO or metal-change script was
+written for either, so none stands outside the build (specification
+sections 19.4 and 20.3).
 
 Release 2.2 was first released at commit `13d2b40` (runs 033 to 035).
 It was replaced by `ce0ecb0` after the project's formal model found a
@@ -108,12 +115,14 @@ A release with an open row in `signoff/pending` is not signed off. Only
 SIGNOFF PASS from the `signoff` command counts as signed off, and
 SIGNOFF OPEN does not. Every row of `signoff/pending` is given with its
 figure, bar and reason in the following table. No other row is pending,
-and 1.0, 1.1, 2.0, 2.4 and 2.5 have none. Releases 2.3, 2.4 and 2.5
-also miss the target of no global-route overflow at the adjusted
+and 1.0, 1.1, 2.0, 2.4, 2.5 and 2.6 have none. Releases 2.3, 2.4 and
+2.5 also miss the target of no global-route overflow at the adjusted
 capacity (42, 2 and 1 edges, one track each, with free tracks and a
-clean detailed route);
-these and the weak items of each release are listed in the release
-notes.
+clean detailed route), and for 2.6 it is not shown met: the router
+reported no overflow, but its log gives no final figure after a
+reroute, and the project's congestion map counts 7 gcells one or two
+tracks over (run 057). These and the weak items of each release are
+listed in the release notes.
 
 | Item | Figure | Bar | Reason |
 |---|---|---|---|
@@ -145,13 +154,16 @@ table.
 | `make errata-all` | release 2.5: its sources with the errata patch and their cases, 2.3's synthesis script and 2.4's stages in 2.0's outline, GDS and feed points |
 | `make errata-on-2.4` | each case that 2.5 adds or tightens, run on 2.4's RTL, where it must fail on its fault; `make errata-requeue` and `make errata-requeue-on-2.4` hold pipe 1's loads and toggle four channels, which must pass on 2.5 and fail on 2.4 |
 | `make errata-loop-range` | the loop range study of 2.5's model over the loops' bounds, drift included, and over frame pairs of opposite offset, which fails on any frame lost, and `make errata-loop-range-bad`, which passes only if 2.4's model loses frames |
+| `make freq-all` | release 2.6: its sources with the patch of 2.6 and their cases, 2.3's synthesis script and 2.5's stages in 2.0's outline, GDS and feed points |
+| `make freq-on-2.5` | the cases that 2.6 adds, `lost_preamble` and `lost_delimiter`, run by 2.6's bench on 2.5's RTL, where they must fail at channel 9's frame |
+| `make freq-loop-range` | the loop range study of 2.6's model, with 1,200 frames after a transmission of the opposite offset that starts no frame (`--bursts 200`), which fails on any frame lost, and `make freq-loop-range-bad`, which passes only if 2.5's model loses frames |
 | `make spares-check-plan` | the spare-plan check of 2.3's placed layout (`-final` for the final one), and `make spares-check-plan-bad`, which passes only if the check fails with island `spare_3_2` removed (`make mbist-check-plan` and its cases for 2.4) |
 | `make signoff` | every release from a clean checkout, each with its whole sign-off run and the project's own checks; releases that share no layout run side by side, two at a time unless `SIGNOFF_CHAINS` says otherwise, with a log of each in `build/signoff/chains/` |
-| `make release` | release 2.5 with the release bars, its own checks and hand-off package (`make release-2.4` to `make release-1.0` for the earlier releases) |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, plain SDC, DEF, timing reports, sign-off report and manifest of each release, in `build/handoff/` (1.0), `build/handoff_eco/` (1.1), `build/handoff_compact/` (2.0), `build/handoff_gated/` (2.1), `build/handoff_gated_eco/` (2.2), `build/handoff_spares/` (2.3), `build/handoff_mbist/` (2.4) and `build/handoff_errata/` (2.5) |
-| `make check-inputs-1.0` | every input of a 1.0 stage against 1.0's design commit (`make check-inputs-2.0` to `-2.4` for the inputs of 2.0 to 2.4) |
+| `make release` | release 2.6 with the release bars, its own checks and hand-off package (`make release-2.5` to `make release-1.0` for the earlier releases) |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, plain SDC, DEF, timing reports, sign-off report and manifest of each release, in `build/handoff/` (1.0), `build/handoff_eco/` (1.1), `build/handoff_compact/` (2.0), `build/handoff_gated/` (2.1), `build/handoff_gated_eco/` (2.2), `build/handoff_spares/` (2.3), `build/handoff_mbist/` (2.4), `build/handoff_errata/` (2.5) and `build/handoff_freq/` (2.6) |
+| `make check-inputs-1.0` | every input of a 1.0 stage against 1.0's design commit (`make check-inputs-2.0` to `-2.5` for the inputs of 2.0 to 2.5) |
 | `make gated-eco-snapshot-hold` | the snapshot-hold bench on 2.2's RTL (`-netlist` for the ECO's netlist), and `make gated-eco-on-2.1`, `-1.1` and `-1.0` on the earlier releases, where four cases fail (errata 3 and 4, listed misses) |
-| `make errata-hclk-rate` | the rate bench: core resets of the minimum width stepped over two `hclk` periods after a status request's first sample, on 2.5's reset synchronizer and status crossing, where no capture may take a changing snapshot at 20 and 30 ns; `make errata-hclk-rate-bad` passes only if some do at 40 ns, and `make errata-hclk-rate-sweep` gives the figures from 20 to 40 ns |
+| `make errata-hclk-rate` | the rate bench: core resets of the minimum width stepped over two `hclk` periods after a status request's first sample, on 2.5's reset synchronizer and status crossing, where no capture may take a changing snapshot at 20 and 30 ns; `make errata-hclk-rate-bad` passes only if some do at 40 ns, and `make errata-hclk-rate-sweep` gives the figures from 20 to 40 ns; `make freq-hclk-rate` and `-bad` run it on 2.6's copy |
 | `make gated-eco-slip-bad` | the `slip` case on a copy of 2.2's RTL without the settle chain, which passes only if the case fails there |
 | `make gated-eco-handshake-proof` | the proof of the status crossing's `snapshot_held` under the Interface timing, and its counterexample without the settle chain (about 22 minutes) |
 | `make spares-mutant-proofs`, `make gated-eco-mutant-proofs`, `make gated-mutant-proofs` | the project's own proofs that the surviving mutants of 2.3, 2.2 and 2.1 change no output |
@@ -164,25 +176,21 @@ table.
 ## 5. Continuous Integration
 
 `.ci/run` installs the packages it needs, checks the machine's tools and
-runs `make test`. With release 2.5, CI moved its lock, design, bench,
-coverage and mutation runs, its flow through placement and its reset and
-snapshot-hold benches from 2.4 to 2.5, and added the check of 2.4's
-stage inputs, the lock check of 2.4's configuration, the cases on 2.4
-and the requeue bench, and the rate bench of the status crossing
-followed. Its 37 steps passed in 13.7 minutes on commit `9e01647` from a
-clean clone with an empty `HOME`, on an otherwise idle machine (35 steps
-took 24.0 minutes on `abd8ff7` on a machine shared with the
-clean-checkout rebuild of all eight releases). The steps are the following:
+runs `make test`. With release 2.6, CI moved its lock, design, bench,
+coverage and mutation runs, its flow through placement, its reset,
+snapshot-hold and rate benches and its bench steps from 2.5 to 2.6, and
+added the check of 2.5's stage inputs, the lock check of 2.5's
+configuration and the new cases on 2.5. The steps are the following:
 
 - the unit benches and their fault cases
-- the checks that every input of a 1.0, 2.0, 2.1, 2.2, 2.3 and 2.4 stage equals its design or release commit's, each with its bad case, and the lock check of the 1.0, 1.1, 2.0, 2.1, 2.2, 2.3 and 2.4 configurations
-- 2.5's lock, design, bench with the snapshot-hold bench, coverage and mutants
-- 2.5's flow to placement with its constraint, floorplan, drop-in, scan and spare-plan checks, the moved-pin and removed-island cases, the equivalence proof of its placed netlist and the early sign-off of its placed database
-- four-state reset of 2.5's RTL and synthesized netlist with a watch on every gate and a read of every self-test register after each reset, and the unknown gate enable, missing fail-bit reset and bad reset cases
-- the snapshot-hold bench on 2.5's RTL, the 1 ns core resets, which the RTL assertion must catch without the settle chain and which 2.2's RTL must hold, and the `slip` case, which must fail without the chain
-- the rate bench, which must hold the status crossing at an `hclk` period of 20 and 30 ns and catch it at 40 ns
+- the checks that every input of a 1.0, 2.0, 2.1, 2.2, 2.3, 2.4 and 2.5 stage equals its design or release commit's, each with its bad case, and the lock check of the 1.0, 1.1, 2.0, 2.1, 2.2, 2.3, 2.4 and 2.5 configurations
+- 2.6's lock, design, bench with the snapshot-hold bench, coverage and mutants
+- 2.6's flow to placement with its constraint, floorplan, drop-in, scan and spare-plan checks, the moved-pin and removed-island cases, the equivalence proof of its placed netlist and the early sign-off of its placed database
+- four-state reset of 2.6's RTL and synthesized netlist with a watch on every gate and a read of every self-test register after each reset, and the unknown gate enable, missing fail-bit reset and bad reset cases
+- the snapshot-hold bench on 2.6's RTL, the 1 ns core resets, which the RTL assertion must catch without the settle chain and which 2.2's RTL must hold, and the `slip` case, which must fail without the chain
+- the rate bench on 2.6's copy, which must hold the status crossing at an `hclk` period of 20 and 30 ns and catch it at 40 ns
 - the bad floorplan and bad constraint cases
-- 2.5's fault-table simulation and its wrong-entry case, the twelve runs of its bench copy on the RTL in the simulator, the enable-rule case, the new cases on 2.4's RTL, which must fail there, and the requeue bench on 2.5 and on 2.4
+- 2.6's fault-table simulation and its wrong-entry case, the twelve runs of its bench copy on the RTL in the simulator, the enable-rule case, the new cases on 2.5's RTL, which must fail there, and the requeue bench on 2.6
 
 2.2's ECO stages need 2.1's routed database, so they run in
 `make signoff` and not in CI.
@@ -208,6 +216,7 @@ The folders of the repository are listed in the following table.
 | `gated_eco/` | release 2.2: snapshot patch, the ECO's stage scripts, edit finder, frozen table writer, make includes, snapshot-hold bench, committed views, 2.1's outline and stage inputs |
 | `spares/` | release 2.3: `ID` patch, settings, island and placement stages, view script, spare-plan check, make includes, committed views, 2.2's outline and stage inputs |
 | `mbist/` | release 2.4: self-test patch, settings, stage wrapper, placement, tree and ECO stages, make includes, fault-table, reset and power benches, design description, committed views, 2.3's outline and stage inputs |
-| `errata/` | release 2.5: errata patch, make includes, design description, requeue bench, loop range study, committed views, 2.4's outline and stage inputs |
+| `errata/` | release 2.5: errata patch, make includes, design description, requeue and rate benches, loop range study, committed views, 2.4's outline and stage inputs |
+| `freq/` | release 2.6: patch of the frequency rule with its cases, make includes, design description, committed views, 2.5's outline and stage inputs |
 | `doc/` | specification, interface, microarchitecture, integration notes, design review, release notes and their pictures |
 | `runs/` | the table of runs and a record of each run that decided something |
