@@ -31,14 +31,15 @@ Global route
 ============
 
 The first global route ended its congestion iterations without
-overflow, and the incremental route after the repairs wrote no
-congestion report, which the stage writes only when overflow remains.
-Its log holds one line that reports no result::
-
-    [INFO GRT-0752] Incremental routing of 0 nets left an overflow of 417. Rerouting them with the nets around the congestion, in up to 3 passes.
-
-No later line of the stage gives an overflow, so the router's own figure
-for the stored route is not shown. The project's congestion map
+overflow and wrote no congestion report, which the router writes only
+when overflow remains; 2.5's rebuild wrote one with one edge. The
+incremental route after the repairs wrote no report either, but one
+line of its log names an overflow of 417 left by the incremental
+routing of 0 nets, before a reroute of up to three passes, and no later
+line gives a figure (the line is quoted in the tool notes,
+``tools/README.rst``, section 4). A probe that loaded the stage's
+database and ran an empty incremental route printed nothing. The
+router's own figure for the stored route is therefore not shown. The project's congestion map
 (``make build/bintan_freq/pictures/congestion.png``), which counts the
 guides against the derated capacity by its own rule, counts 7 gcells
 over capacity, each by one or two tracks on Metal3 or Metal5, with free
