@@ -249,6 +249,9 @@ state_done             out  2           pulse: all windows and tracking reads do
 state_out              out  128         sync word 4 per pipe, positions
                                         rebased by -64 for the next visit
 state_tracking         out  2           with ``state_done``: tracking state
+state_freq_clear       out  2           with ``state_done``: save frequency zero
+                                        (specification section 4.1); 2.5 has
+                                        ``state_ended``, a frame's end alone
 tracking_busy          out  2           to window_dispatch
 tracking_position      out  14
 track_read_slot        out  3           tracking read port (registered)
@@ -354,6 +357,7 @@ visit_stale             out  2       level per pipe while its visit is searched
 state_done              in   2       from decision_unit
 state_out               in   128
 state_tracking          in   2
+state_freq_clear        in   2       ``state_ended`` in 2.5
 save_request            out  1       to decision_unit
 save_slot               out  3
 save_word               out  3
