@@ -181,7 +181,7 @@ coverage and mutation runs, its flow through placement, its reset,
 snapshot-hold and rate benches and its bench steps from 2.5 to 2.6, and
 added the check of 2.5's stage inputs, the lock check of 2.5's
 configuration and the new cases on 2.5. Its 40 steps passed in 19.5
-minutes on commit `ef2f754` from a clean clone with an empty `HOME`, on a
+minutes on commit `2a93596` from a clean clone with an empty `HOME`, on a
 machine shared with a DRC run of the kit's extra rules. The steps are
 the following:
 
