@@ -26,6 +26,11 @@ power goal included, and the mutation check reached 26 of 30 and 17 of
 20 by 2.6's own bench, which is what binds at a release. No row of 2.6
 is pending.
 
+The release commit is ``d16a225``. The release run 059 gave SIGNOFF
+PASS at the release bars, with record 17 of 17, the own checks passing
+and a package of 25 files, so release 2.6 is signed off. The kit's extra
+DRC rules were clean on 2.6's layout.
+
 1.1 Changes
 -----------
 

@@ -608,3 +608,13 @@ run 004 was overwritten before its overflow was read.
      - 0
      - 887,042
      - SIGNOFF PASS; own checks pass, the cases on 2.5 and the loop study on 2.5's model fail as they should
+   * - 059
+     - ``d16a225``
+     - 2.6 release run, own checks, hand-off; extra DRC rules
+     - +0.568
+     - 0
+     - +0.078
+     - as run 057
+     - 0
+     - 887,042
+     - SIGNOFF PASS at the release bars, record 17 of 17; package of 25 files; kit's extra DRC rules clean (2,514 s)

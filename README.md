@@ -21,12 +21,13 @@ release 2.5, with its self-test of the six SRAMs, spare cells and
 metal-programmable `ID`, with one more erratum fixed: a channel whose
 acquisition fell back to SEARCH without a frame kept the frequency that
 the earlier sender's preamble left, so the next sender's frame of the
-opposite offset could be lost. Its whole sign-off ended in SIGNOFF PASS
-(run 058).
+opposite offset could be lost. It is signed off: its release run on the
+release commit `d16a225` ended in SIGNOFF PASS at the release bars (run
+059).
 
 <img src="doc/bintan_freq_layout.png" alt="Routed layout of bintan, release 2.6" width="400">
 
-The figures below come from release 2.6's commit `2c9aad4` (runs 056 to 058) and release 1.0's design commit `ad978a9` (run 014).
+The figures below come from release 2.6's commit `2c9aad4` (runs 056 to 058, and 059 for the kit's extra DRC rules) and release 1.0's design commit `ad978a9` (run 014).
 
 ## 1. Targets and Results
 
@@ -53,7 +54,7 @@ of runs is `runs/README.rst`, and the sign-off's own figures are in
 | Static IR drop | 3% per rail | 0.138%, 1.66 mV (run 014) | 0.143%, 1.72 mV (run 058) |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met (run 014) | met (run 058) |
 | Global routing | no overflow at the adjusted capacity | no overflow (run 014) | not shown met: the router reported no overflow after its incremental route, whose log gives no final figure, and the project's map counts 7 gcells one or two tracks over, with free tracks; detailed route clean (run 057) |
-| DRC, LVS, antennas | clean | clean (run 014), kit's extra rules clean (run 018) | clean (run 058); kit's extra rules not run on 2.6 |
+| DRC, LVS, antennas | clean | clean (run 014), kit's extra rules clean (run 018) | clean (run 058), kit's extra rules clean (run 059) |
 | Coverage | 90% lines and branches | 99.9% lines, 99.3% branches (run 014) | 99.3% lines, 99.0% branches (run 058) |
 | Mutants | 85% of 30, 70% of 20 in control | 90%, 90% (run 014) | 86.7%, 85% by the own bench (run 058) |
 | Power | recorded, and from 2.1 at most 40.0 mW on the workload run | 47.1 mW on the workload run (run 014) | 23.67 mW on the workload run (run 058) |
@@ -76,7 +77,7 @@ figures, errata and open items are given in the
 | 2.3 | `7b0fa35`, design `1004e16` | `signoff/bintan_spares.toml` | not signed off, SIGNOFF OPEN on a tool row, SIGNOFF FAIL at the release bars | 040 to 044 |
 | 2.4 | `bc95cba`, design `713c993` | `signoff/bintan_mbist.toml` | signed off, SIGNOFF PASS, also at the release bars | 045 to 048 |
 | 2.5 | `8286471`, design `54138f7` | `signoff/bintan_errata.toml` | signed off, SIGNOFF PASS, also at the release bars | 049 to 052 |
-| 2.6 | design `2c9aad4` | `signoff/bintan_freq.toml` | signed off, SIGNOFF PASS | 056 to 058 |
+| 2.6 | `d16a225`, design `2c9aad4` | `signoff/bintan_freq.toml` | signed off, SIGNOFF PASS, also at the release bars | 056 to 059 |
 
 `make signoff` runs the releases in chains side by side, two at a time
 by default, 2.6's chain waiting for 2.5's layout. It has not run from a
