@@ -618,3 +618,13 @@ run 004 was overwritten before its overflow was read.
      - 0
      - 887,042
      - SIGNOFF PASS at the release bars, record 17 of 17; package of 25 files; kit's extra DRC rules clean (2,514 s)
+   * - 060
+     - ``d16a225``
+     - clean checkout, 2.5's and 2.6's layouts and 2.6's chain of ``make signoff``
+     - +0.568
+     - 0
+     - +0.078
+     - as run 057
+     - 0
+     - 887,042
+     - SIGNOFF PASS, record 17 of 17, own checks pass; DEFs byte-identical, tree equal to its commit; other chains not run

@@ -80,10 +80,11 @@ figures, errata and open items are given in the
 | 2.6 | `d16a225`, design `2c9aad4` | `signoff/bintan_freq.toml` | signed off, SIGNOFF PASS, also at the release bars | 056 to 059 |
 
 `make signoff` runs the releases in chains side by side, two at a time
-by default, 2.6's chain waiting for 2.5's layout. It has not run from a
-clean checkout since 2.6 was added; 2.5's layout was rebuilt on this
-machine for 2.6's frozen table and gave run 050's cell count and area
-(run 057). From a clean checkout of 2.5's release commit, in three
+by default, 2.6's chain waiting for 2.5's layout. From a clean checkout
+of 2.6's release commit, its chain alone rebuilt 2.5's and 2.6's layouts
+with byte-identical DEFs and ended in SIGNOFF PASS with every own check
+passing, in 57 minutes (run 060); the other chains were not run from
+that commit. From a clean checkout of 2.5's release commit, in three
 chains, 1.0, 1.1, 2.0, 2.4 and 2.5 ended in SIGNOFF PASS and 2.1 to 2.3
 in SIGNOFF OPEN on their tool rows, with 2.5's DEF byte-identical (run
 053); 2.4's own snapshot-hold check failed there on a make macro that
