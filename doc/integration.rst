@@ -1113,8 +1113,8 @@ does, keeps the frequency that the preamble pulled its loop to. A
 frame from another sender 80 kHz away on the same channel can then be
 lost. On 2.5's RTL, a preamble at -40 kHz that started no frame left the
 channel at -38.3 kHz, and a frame at +40 kHz and +500 ppm that started
-about 1,590 samples after its last chip gave no beat (cases ``lost_preamble`` and
-``lost_delimiter``). The loop range study lost 5 of 1,200 frames that
+about 1,590 samples after its last chip gave no beat (cases
+``lost_preamble`` and ``lost_delimiter``). The loop range study lost 5 of 1,200 frames that
 followed such a transmission on 2.5's model (run 056). Erratum 10 holds
 in every release from 1.0 to 2.5; in 1.0 to 2.4 it is part of erratum 8,
 since those releases keep the frequency after a frame too. No firmware

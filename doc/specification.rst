@@ -208,17 +208,17 @@ For ``P >= 2^14``, ``N`` lies within 13.3% of ``1.875 * 2^14 * E / P``.
 
 When the visit ends with the channel in a tracking state (section 5.2),
 the saved frequency is ``f = sat_24(f + ((N * 2^FREQ_GAIN) >>> 8))``,
-with ``N`` from section 3.6. When the visit ends in SEARCH, ``f`` is
-saved as zero, with two exceptions, in which it is saved unchanged:
+with ``N`` from section 3.6. A visit that ends a frame, with the
+decision of a PHR high nibble that gives ``L = 0`` or of the last PSDU
+symbol, saves ``f`` as zero. Any other visit that ends in SEARCH saves
+``f`` as zero too, with two exceptions, in which it is saved unchanged:
 
 * a decision in the visit returned the channel to SEARCH from SFD1 or
-  SFD2 (section 5.3), and the visit ends no frame;
+  SFD2 (section 5.3);
 * the channel holds a candidate at the visit's end that it keeps for the
   next visit (a preamble peak at position -3 or later, section 5.2).
 
-A visit that ends a frame, with the decision of a PHR high nibble that
-gives ``L = 0`` or of the last PSDU symbol, saves zero. The phase saved
-is ``phi_64``. A frequency correction therefore takes effect at the
+The phase saved is ``phi_64``. A frequency correction therefore takes effect at the
 first sample of the channel's next visit, whatever the traffic of the
 other channels.
 
