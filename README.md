@@ -182,10 +182,10 @@ runs `make test`. With release 2.6, CI moved its lock, design, bench,
 coverage and mutation runs, its flow through placement, its reset,
 snapshot-hold and rate benches and its bench steps from 2.5 to 2.6, and
 added the check of 2.5's stage inputs, the lock check of 2.5's
-configuration and the new cases on 2.5. Its 40 steps passed in 19.5
-minutes on commit `2a93596` from a clean clone with an empty `HOME`, on a
-machine shared with a DRC run of the kit's extra rules. The steps are
-the following:
+configuration and the new cases on 2.5. Its 40 steps passed in 19.8
+minutes on commit `82de350` from a clean clone with an empty `HOME`, on
+an otherwise idle machine, and in 19.5 minutes on `2a93596` beside a DRC
+run of the kit's extra rules. The steps are the following:
 
 - the unit benches and their fault cases
 - the checks that every input of a 1.0, 2.0, 2.1, 2.2, 2.3, 2.4 and 2.5 stage equals its design or release commit's, each with its bad case, and the lock check of the 1.0, 1.1, 2.0, 2.1, 2.2, 2.3, 2.4 and 2.5 configurations
