@@ -2,7 +2,7 @@
 # ----------------------------------------------------------------------
 # loop_range_study.py
 # Frame loss over offset, drift, amplitude and noise, and after
-# transmissions of the opposite offset
+# transmissions that start no frame, after any gap and short ones
 # ----------------------------------------------------------------------
 import argparse
 import csv
@@ -51,6 +51,20 @@ PAIR_ORDERS    = ["-40 then +40 kHz", "+40 then -40 kHz"]
 BURST_KINDS = ["preamble alone", "wrong first delimiter symbol", "wrong second delimiter symbol"]
 BURST_GAP   = 1600
 
+# The same transmissions, and a preamble with the delimiter symbols 7 and
+# 3, then frame B from the end of the last pulse plus a short gap: under
+# one visit at opposite offsets, near one or two symbols at one offset,
+# and up to five symbols at opposite offsets or one
+GAP_KINDS      = ["preamble alone", "delimiter symbols 7 and 3", "wrong first delimiter symbol",
+                  "wrong second delimiter symbol"]
+GAP_SCENARIOS  = ["opposite offsets, 0 to 64 samples", "one offset, 60.5 to 63.5 or 124.5 to 127.5 samples",
+                  "either, 0 to 320 samples"]
+GAP_AMPLITUDE  = (66.0, 127.0)
+GAP_SYMBOLS    = (62.0, 126.0)
+GAP_SPREAD     = 1.5
+GAP_VISIT      = 64
+GAP_WIDE       = 320
+
 AMPLITUDE_RANGE = (50.0, 127.0)
 DRIFT_RANGE     = (-500.0, 500.0)
 NOISE_RANGE     = (0.0, 6.0)
@@ -61,7 +75,7 @@ SEED_KEY        = 4001
 WORST_CELLS     = 10
 
 FIELDS = ["scenario", "trial", "frame", "amplitude", "offset_khz", "drift_ppm", "noise",
-          "first_sample", "lost", "symbol_errors", "symbols_sent", "symbols_received"]
+          "first_sample", "lost", "symbol_errors", "symbols_sent", "symbols_received", "gap_samples"]
 
 
 # ----------------------------------------------------------------------
@@ -85,6 +99,15 @@ def burst_symbols(kind, rng):
         wrong = [symbol for symbol in range(16) if symbol != model.SFD_SECOND]
         symbols += [model.SFD_FIRST, int(rng.choice(wrong))] + rng.integers(0, 16, 2).tolist()
     return symbols
+
+
+def gap_symbols(kind, rng):
+    """Symbols of a transmission of the short-gap scenarios."""
+    if kind == 0:
+        return [0] * 8
+    if kind == 1:
+        return [0] * 8 + [model.SFD_FIRST, 3] + rng.integers(0, 16, 2).tolist()
+    return burst_symbols(kind - 1, rng)
 
 
 def chip_period(drift_ppm):
@@ -198,6 +221,33 @@ def burst_trial(task):
                                 trial=trial, frame="B")]
 
 
+def gap_trial(task):
+    scenario, kind, trial = task
+    rng = np.random.default_rng(np.random.SeedSequence([SEED_KEY, 4, scenario, kind, trial]))
+    opposite = scenario == 0 or (scenario == 2 and rng.random() < 0.5)
+    if opposite:
+        lead = PAIR_OFFSET_HZ if rng.random() < 0.5 else -PAIR_OFFSET_HZ
+        offsets = (lead, -lead)
+    else:
+        offset = rng.uniform(-PAIR_OFFSET_HZ, PAIR_OFFSET_HZ)
+        offsets = (offset, offset)
+    if scenario == 0:
+        gap = rng.uniform(0, GAP_VISIT)
+    elif scenario == 1:
+        gap = GAP_SYMBOLS[int(rng.integers(0, 2))] + rng.uniform(-GAP_SPREAD, GAP_SPREAD)
+    else:
+        gap = rng.uniform(0, GAP_WIDE)
+    burst = draw_frame(rng, 0, offsets[0], amplitude=rng.uniform(*GAP_AMPLITUDE))
+    burst["symbols"] = gap_symbols(kind, rng)
+    start = burst["first"] + (32 * len(burst["symbols"]) + 1) * chip_period(burst["drift"]) + gap
+    frame = draw_frame(rng, PAIR_BYTES, offsets[1], first=start)
+    count = (math.ceil(frame_end(frame) / model.HALF) + TAIL_HALVES) * model.HALF
+    sigma = np.where(np.arange(count) < start, burst["noise"], frame["noise"])
+    beats = receive(quantize(baseband(burst, count) + baseband(frame, count), sigma, rng))
+    return (scenario, kind), [dict(judge(frame, beats), scenario=f"{GAP_SCENARIOS[scenario]}, {GAP_KINDS[kind]}",
+                                   trial=trial, frame="B", gap_samples=round(gap, 2))]
+
+
 # ----------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------
@@ -219,14 +269,15 @@ def ppm(drift):
     return f"{drift:+d}" if drift else "0"
 
 
-def report(args, singles, pairs, bursts, seconds):
+def report(args, singles, pairs, bursts, gaps, seconds):
     title = f"Loop range of the model in {MODEL_DIR}"
     arguments = " ".join(sys.argv[1:]) or "(defaults)"
     text = [title, "=" * len(title), "",
             f"Arguments ``{arguments}``: frames of {FRAME_BYTES} bytes, {args.trials} in each of "
             f"{len(singles)} cells, {args.pair_trials} pairs of {PAIR_BYTES}-byte frames each way and "
             f"{args.bursts} such frames each way after each of {len(BURST_KINDS)} transmissions that start "
-            f"no frame, in {seconds:.0f} s on {args.workers} workers.", ""]
+            f"no frame, and {args.gaps} after each of {len(GAP_KINDS)} in each of {len(GAP_SCENARIOS)} "
+            f"short-gap scenarios, in {seconds:.0f} s on {args.workers} workers.", ""]
 
     # lost per drift and amplitude
     lost = defaultdict(int)
@@ -270,6 +321,23 @@ def report(args, singles, pairs, bursts, seconds):
                  f"drawn for each", "",
                  rst_table(["Transmission", "Order", "Trials", "B lost", "B symbol errors"], rows), ""]
 
+    # short gaps
+    if args.gaps:
+        rows = []
+        for scenario in range(len(GAP_SCENARIOS)):
+            for kind in range(len(GAP_KINDS)):
+                trials = gaps[scenario, kind]
+                lost = sorted(row["gap_samples"] for row in trials if row["lost"])
+                rows.append([GAP_SCENARIOS[scenario], GAP_KINDS[kind], len(trials), len(lost),
+                             sum(row["symbol_errors"] for row in trials),
+                             ", ".join(f"{gap:.1f}" for gap in lost[:6]) + (" ..." if len(lost) > 6 else "")
+                             or "-"])
+        text += ["Frame B after a transmission that starts no frame on its channel, B's first chip the "
+                 "gap after the end of the last pulse, the transmission's amplitude 66 to 127 LSB, "
+                 "amplitude, drift and sigma drawn for each", "",
+                 rst_table(["Gap", "Transmission", "Trials", "B lost", "B symbol errors", "Gaps of lost frames"],
+                           rows), ""]
+
     # worst cells
     cells = sorted(((sum(row["lost"] for row in rows), sum(row["symbol_errors"] for row in rows), cell)
                     for cell, rows in singles.items()), key=lambda item: (-item[0], -item[1], item[2]))
@@ -293,6 +361,8 @@ def main():
     parser.add_argument("--pair-trials", type=int, default=200, help="frame pairs each way")
     parser.add_argument("--bursts", type=int, default=0,
                         help="trials each way of each transmission that starts no frame")
+    parser.add_argument("--gaps", type=int, default=0,
+                        help="trials of each transmission in each short-gap scenario")
     parser.add_argument("--workers", type=int, default=8)
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "loop-range"))
     parser.add_argument("--fail-on-loss", action="store_true", help="exit 1 when a frame is lost")
@@ -305,6 +375,7 @@ def main():
     singles = defaultdict(list)
     pairs = defaultdict(list)
     bursts = defaultdict(list)
+    gaps = defaultdict(list)
     with Pool(args.workers) as pool:
         tasks = [(order, trial) for order in range(len(PAIR_ORDERS)) for trial in range(args.pair_trials)]
         for order, rows in pool.imap_unordered(pair_trial, tasks, chunksize=4):
@@ -313,6 +384,10 @@ def main():
                  for order in range(len(PAIR_ORDERS)) for trial in range(args.bursts)]
         for key, rows in pool.imap_unordered(burst_trial, tasks, chunksize=4):
             bursts[key] += rows
+        tasks = [(scenario, kind, trial) for scenario in range(len(GAP_SCENARIOS))
+                 for kind in range(len(GAP_KINDS)) for trial in range(args.gaps)]
+        for key, rows in pool.imap_unordered(gap_trial, tasks, chunksize=4):
+            gaps[key] += rows
         tasks = [(cell, trial) for cell in cells for trial in range(args.trials)]
         for cell, rows in pool.imap_unordered(frame_trial, tasks, chunksize=2):
             singles[cell] += rows
@@ -323,12 +398,13 @@ def main():
     records += [row for order in sorted(pairs)
                 for row in sorted(pairs[order], key=lambda row: (row["trial"], row["frame"]))]
     records += [row for key in sorted(bursts) for row in sorted(bursts[key], key=lambda row: row["trial"])]
+    records += [row for key in sorted(gaps) for row in sorted(gaps[key], key=lambda row: row["trial"])]
     with open(os.path.join(args.out, "loop_range.csv"), "w", newline="") as handle:
         writer = csv.DictWriter(handle, fieldnames=FIELDS)
         writer.writeheader()
         writer.writerows(records)
     with open(os.path.join(args.out, "loop_range.rst"), "w") as handle:
-        handle.write(report(args, singles, pairs, bursts, seconds))
+        handle.write(report(args, singles, pairs, bursts, gaps, seconds))
 
     frames = [row for row in records if row["scenario"] == "single"]
     lost = sum(row["lost"] for row in frames)
@@ -336,11 +412,13 @@ def main():
     lead = sum(row["lost"] for row in records if row["frame"] == "A")
     follow = sum(row["lost"] for order in pairs for row in pairs[order] if row["frame"] == "B")
     after = sum(row["lost"] for rows in bursts.values() for row in rows)
+    short = sum(row["lost"] for rows in gaps.values() for row in rows)
     print(f"{len(frames)} frames, {lost} lost, {errors} symbol errors; "
           f"{sum(len(rows) for rows in pairs.values()) // 2} pairs, {lead} A and {follow} B lost; "
           f"{sum(len(rows) for rows in bursts.values())} frames after a transmission that starts no frame, "
-          f"{after} lost; {seconds:.0f} s, {os.path.relpath(args.out)}")
-    return 1 if args.fail_on_loss and lost + lead + follow + after else 0
+          f"{after} lost; {sum(len(rows) for rows in gaps.values())} after a short gap, {short} lost; "
+          f"{seconds:.0f} s, {os.path.relpath(args.out)}")
+    return 1 if args.fail_on_loss and lost + lead + follow + after + short else 0
 
 
 if __name__ == "__main__":
