@@ -356,7 +356,7 @@ $(GAP_BUILD)/pictures/congestion.png: $(GAP_BUILD)/5_1_route_global.odb scripts/
 # ----------------------------------------------------------------------
 # Integration tables
 # ----------------------------------------------------------------------
-# Generated includes of the integration notes' 2.6 section, from 2.6's
+# Generated includes of the integration notes' 2.7 section, from 2.7's
 # final layout; the commit they name is the one checked out
 .PHONY: gap-doc-tables
 gap-doc-tables: doc/$(GAP_DESIGN)_scan.inc
