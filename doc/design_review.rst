@@ -613,7 +613,7 @@ The findings are listed in the following table.
      - A visit that ends in SEARCH saves frequency zero unless a
        decision in it returned the channel from SFD1 or SFD2 or it keeps
        a candidate for the next visit (specification sections 4.1 and
-       20.2).
+       20.2). 2.7 narrows both exceptions (DR-G1).
      - Cases ``lost_preamble`` in ``+test=config_latch,latch_window,lost_preamble``
        and ``lost_delimiter`` in ``+test=collisions,scan_entry,lost_delimiter``,
        which fail on 2.5's RTL (``make freq-on-2.5``); the loop range
@@ -628,9 +628,54 @@ The findings are listed in the following table.
      - The frequency is kept through the visit of the fallback and while
        the preamble's peaks keep a candidate, so the first visit of one
        symbol without a preamble peak saves zero (specification section
-       4.1).
+       20.2). 2.7 keeps it only for a confirmation on the fallen
+       acquisition's symbol grid (DR-G1).
      - The loop range study draws the gap from the transmission's last
        chip to the frame from 0 to 1,600 samples: none of 1,200 frames
        lost, where zero at every visit in SEARCH lost the first frame of
        one pair and one frame after a transmission (run 056). A gap of
        less than a visit was not swept on its own.
+   * - DR-G1
+     - 2.6 keeps the frequency of an acquisition that fell back for as
+       long as a candidate holds, so a preamble whose first peak comes
+       less than a visit after another sender's preamble ended is
+       confirmed from that preamble's frequency, and at opposite
+       offsets of 40 kHz the loop cannot pull in. On 2.6 a frame
+       38.5 samples after a -40 kHz preamble gave no beat.
+     - high
+     - A fallback on a quiet window, whose peak is below ``TH_PRE / 8``,
+       saves frequency zero. After any other fallback the frequency is
+       kept with the acquisition's symbol grid, and a preamble confirmed
+       more than one sample off that grid saves frequency zero at the
+       end of its visit (specification sections 4.1 and 21.2).
+     - Case ``gap_frequency`` in
+       ``+test=core_reset,mbist_core_reset,gap_frequency``, which fails
+       on 2.6's RTL (``make gap-on-2.6``); the loop range study's frames
+       at gaps under one visit and up to five symbols (``make
+       gap-loop-range``, run 061).
+   * - DR-G2
+     - A quiet window after a preamble decides symbol 0 with peak 0,
+       which SFD1 counts as a preamble symbol, so a preamble that
+       follows on the same grid about one or two symbols later continues
+       the earlier acquisition, and the count reaches ``PRE_MAX`` before
+       its delimiter. On 2.6 a frame 61 samples after a 0 Hz preamble
+       gave no beat.
+     - high
+     - In SFD1 a decision of symbol 0 counts only with a peak of
+       ``TH_PRE / 8`` or more, and a quiet one returns the channel to
+       SEARCH (specification section 5.3).
+     - Case ``gap_count`` in
+       ``+test=fabric_reset,mbist_fabric_reset,gap_count``, which fails
+       on 2.6's RTL (``make gap-on-2.6``); the study's frames near one
+       or two symbols after a preamble at one offset (run 061).
+   * - DR-G3
+     - A preamble that follows another sender's on its symbol grid
+       within one sample, with no quiet window between them, cannot be
+       told from one longer preamble, so its frame is acquired as the
+       earlier preamble's continuation and can be lost at opposite
+       offsets.
+     - medium
+     - None in the design; the limit is stated in specification section
+       21.2 and integration notes section 17.2.
+     - The study's wide draw of 36,000 frames at short gaps on 2.7's
+       model (run 061).

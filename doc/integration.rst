@@ -1167,3 +1167,99 @@ Registers        unchanged map
 Scan chains      stitched afresh
 Timing models    written as 2.5's, from 2.6's sign-off extraction
 ===============  ==============================================================
+
+17. Release 2.7
+===============
+
+Release 2.7 is release 2.6 with erratum 11 fixed, synthesized and laid
+out afresh for the same spin. It is a drop-in for 2.0 to 2.6: the same
+ports, clocks, modes, resets, port budgets, scan protocol, spare plan
+and register map, the same die, pins, pin order, macro places and
+supply straps. ``ID`` reads 0x42530106. ``make gap-handoff`` builds its
+views into ``build/handoff_gap/`` with the same manifest, and the
+abstract and Liberty views are committed in ``gap/views/``.
+
+17.1 Drop-in for 2.0 to 2.6
+---------------------------
+
+2.7's abstract has the outline of 2.0 to 2.6, 1,620.48 x 1,160.46 um,
+and every pin with their name, direction, use, layer and shapes, which
+``make gap-check-abstract`` holds against the committed abstracts of
+2.6, 2.5, 2.4, 2.3, 2.2, 2.1 and 2.0. The pin table of section 10.1
+holds for 2.7. The layout is new, so the chip's antenna check must read
+2.7's abstract, and the chip takes 2.7's base layers as well as its
+metal. The self-test sequence of section 14.2 and the mode rules of
+section 14.3 hold unchanged.
+
+17.2 Erratum 11
+---------------
+
+**Erratum 11: a frame shortly after a transmission that started no
+frame.** Two faults remain in 2.6 for a frame whose preamble starts
+shortly after another sender's preamble that started no frame. Where
+the frame's first preamble peak comes less than a visit after the
+fallback, the channel confirms it from the frequency that the earlier
+preamble pulled the loop to, and at opposite offsets of 40 kHz the loop
+cannot pull in. Where the frame starts about one or two symbols after
+the earlier preamble, on its symbol grid, the silence between them
+decides symbol 0 and counts as preamble, and the preamble count reaches
+``PRE_MAX`` before the frame's delimiter. On 2.6's RTL the cases
+``gap_frequency`` and ``gap_count`` give no beat for channel 9's frame.
+In the loop range study 2.6's model lost 56 of 2,400 frames that
+followed such a transmission at short gaps, 48 of them in the count
+case (run 061). Erratum 11 holds in every release from 1.0 to 2.6; in
+1.0 to 2.5 its first fault is part of erratum 10.
+Raising ``PRE_MAX`` to 15 or above does not help, since it is 15 at
+reset and four bits wide. No firmware workaround is known that loses no
+frame, for the reason that erratum 10 gives.
+
+The errata status of each release is given in the following table.
+
+=========  =======  =======  =======  =======  =======  =======  =======  =======
+Release    1 and 2  3 and 4  5 and 6  7        8        9        10       11
+=========  =======  =======  =======  =======  =======  =======  =======  =======
+1.0        open     open     open     open     open     none     open     open
+1.1 to     fixed    open     open     open     open     none     open     open
+2.1
+2.2 to     fixed    fixed    open     open     open     open     open     open
+2.4
+2.5        fixed    fixed    fixed    fixed    fixed    fixed    open     open
+2.6        fixed    fixed    fixed    fixed    fixed    fixed    fixed    open
+2.7        fixed    fixed    fixed    fixed    fixed    fixed    fixed    fixed
+=========  =======  =======  =======  =======  =======  =======  =======  =======
+
+Firmware tells 2.7 by the low byte of ``ID``, 0x06.
+
+A frame whose first chip comes within about one sample after the end of
+another sender's preamble, on that preamble's symbol grid, can still be
+lost in 2.7, since the two preambles cannot be told from one
+(specification section 21.2).
+
+17.3 Scan
+---------
+
+The scan protocol is that of section 6. The chains are stitched afresh
+by location, with the self-test's flops on them and the spare flops on
+none. The chains are given in the following table, generated from 2.7's
+stitch.
+
+.. include:: bintan_gap_scan.inc
+
+17.4 What differs from 2.6
+--------------------------
+
+What the chip owner meets differently in 2.7 is given in the following
+table.
+
+===============  ==============================================================
+Item             2.7 against 2.6
+===============  ==============================================================
+Outline, pins    unchanged; antenna figures of the pins follow 2.7's routing
+Placement        new, with 2.6's regions, reset tree and spare islands
+Clock            new tree, built as 2.6's
+Function         2.6's with erratum 11 fixed; ``ID`` 0x42530106, its low half
+                 on 2.3's tie cells
+Registers        unchanged map
+Scan chains      stitched afresh
+Timing models    written as 2.6's, from 2.7's sign-off extraction
+===============  ==============================================================

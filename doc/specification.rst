@@ -208,15 +208,36 @@ For ``P >= 2^14``, ``N`` lies within 13.3% of ``1.875 * 2^14 * E / P``.
 
 When the visit ends with the channel in a tracking state (section 5.2),
 the saved frequency is ``f = sat_24(f + ((N * 2^FREQ_GAIN) >>> 8))``,
-with ``N`` from section 3.6. A visit that ends a frame, with the
-decision of a PHR high nibble that gives ``L = 0`` or of the last PSDU
-symbol, saves ``f`` as zero. Any other visit that ends in SEARCH saves
-``f`` as zero too, with two exceptions, in which it is saved unchanged:
+with ``N`` from section 3.6, unless a preamble confirmed in the visit
+lies off a kept grid (below), when ``f`` is saved as zero. A visit that
+ends a frame, with the decision of a PHR high nibble that gives
+``L = 0`` or of the last PSDU symbol, saves ``f`` as zero. Any other
+visit that ends in SEARCH saves ``f`` as zero too, with two exceptions,
+in which it is saved unchanged:
 
 * a decision in the visit returned the channel to SEARCH from SFD1 or
-  SFD2 (section 5.3);
+  SFD2 (section 5.3) on a window that is not quiet;
 * the channel holds a candidate at the visit's end that it keeps for the
-  next visit (a preamble peak at position -3 or later, section 5.2).
+  next visit (a preamble peak at position -3 or later, section 5.2), and
+  no decision in the visit returned it to SEARCH on a quiet window.
+
+A window is quiet when its peak ``S_s*`` is below ``TH_PRE / 8``,
+rounded down (12 at the default ``TH_PRE``). Noise alone of sigma 6
+gives peaks of at most about 4, since a soft chip is zero while
+``Im(D_i)`` lies between -32 and 31 (section 3.3), so a quiet window is
+one that holds no transmission.
+
+A decision that returns the channel to SEARCH from SFD1 or SFD2 on a
+window that is not quiet keeps, with the frequency, the acquisition's
+symbol grid ``g``: the decision's position modulo 64, which the
+rebasing of positions leaves unchanged. It is saved in bits 48:43 of
+sync word 4, with bit 42 set while it is kept, and it is dropped
+whenever the frequency is saved as zero and at the next confirmation. A
+preamble confirmed at position ``i`` while a grid is kept lies on the
+grid when ``(i - g) mod 64`` is 0, 1 or 63, and its acquisition
+continues from the kept frequency. A preamble confirmed off the grid is
+another transmission's: its visit saves ``f`` as zero, so that the
+loop starts from rest at the channel's next visit.
 
 The phase saved is ``phi_64``. A frequency correction therefore takes effect at the
 first sample of the channel's next visit, whatever the traffic of the
@@ -227,11 +248,16 @@ offset and the pull-in range below holds for each. A frame that follows
 a transmission of the opposite offset at 40 kHz would otherwise start
 80 kHz off, whether that transmission was a frame or a preamble that no
 frame followed. An acquisition that falls back to SEARCH before its frame
-starts keeps its frequency for the rest of that visit and for as long as
-the preamble's peaks keep a candidate, so that a second confirmation in
-the same preamble starts from the first one's estimate. The first visit
-that ends in SEARCH with no candidate, one symbol without a preamble peak,
-saves zero, so the next sender's frame starts at rest.
+starts keeps its frequency only for a second confirmation of the same
+preamble, which lies on the first one's symbol grid within one sample,
+since a sender's symbols move by at most 0.032 samples a symbol at
+500 ppm. A quiet window ends the transmission and a preamble confirmed
+off the grid is another sender's, so the next sender's frame starts at
+rest whatever the gap after the earlier transmission. A preamble that
+another sender's preamble follows with no quiet window between them and
+within one sample of its grid cannot be told from one longer preamble,
+and the second sender's frame is then acquired as its continuation
+(section 21.2).
 
 The update takes steps 0 to 3 of the save job (factor, product, scaled
 correction, sum), and the carrier word is written in step 4, two steps
@@ -278,11 +304,14 @@ The loops must receive every frame without a symbol error for carrier
 offsets up to 40 kHz and sample clock drift up to 500 ppm of either
 sign, at amplitudes from 50 LSB to full scale (127 LSB) and noise up to
 a sigma of 6 LSB on each component. The bench fails a frame lost inside
-these bounds. The loop range study (``make freq-loop-range``) measures
+these bounds. The loop range study (``make gap-loop-range``) measures
 the model over the whole range, drift included, with frames of 127
 bytes, over pairs of short frames of opposite offset on one channel, and
-over short frames that follow a transmission of the opposite offset that
-starts no frame, and fails on any frame lost.
+over short frames that follow a transmission that starts no frame: at
+the opposite offset 0 to 1,600 samples after it, at the opposite offset
+less than a visit after it, at one offset about one or two symbols
+after it, and at either up to five symbols after it. It fails on any
+frame lost.
 
 Version 1.0 counted the products with ``|Im(D_i)| > |Re(D_i)|``, had no
 ``P``, and saved ``f = sat_24(f + ((E * 2^FREQ_GAIN) >>> 8))`` with a
@@ -371,8 +400,8 @@ PSDU          next decision is a PSDU symbol
 ============  ===========================================================
 
 SFD1 to PSDU are the tracking states. The defaults of a channel whose
-context is not valid are all zero: SEARCH, no candidate, NCO phase and
-frequency zero, last samples zero and history chips zero.
+context is not valid are all zero: SEARCH, no candidate, no kept grid,
+NCO phase and frequency zero, last samples zero and history chips zero.
 
 5.2 Search
 ----------
@@ -398,10 +427,12 @@ peak ``S_s*`` give:
 ===========  ===============================================  ============
 State        Rule                                             Output
 ===========  ===============================================  ============
-SFD1         ``s* = 0``: the count rises by one, and the      none
-             channel goes to SEARCH once it is ``PRE_MAX``
-             or more (``PRE_MAX`` 0 acts as 1). ``s* = 7``
-             and peak ``>= TH_SFD``: SFD2. Otherwise SEARCH.
+SFD1         ``s* = 0`` and peak ``>= TH_PRE / 8``: the       none
+             count rises by one, and the channel goes to
+             SEARCH once it is ``PRE_MAX`` or more
+             (``PRE_MAX`` 0 acts as 1). ``s* = 7`` and peak
+             ``>= TH_SFD``: SFD2. Otherwise SEARCH, a
+             quiet window (section 4.1) included.
 SFD2         ``s* = 10`` and peak ``>= TH_SFD``: PHR_LO.      none
              Otherwise SEARCH.
 PHR_LO       keep ``s*`` as the low nibble, go to PHR_HI      symbol
@@ -2653,3 +2684,136 @@ difference, missing file or new input. 2.5's checks and benches,
 stage's input and are not held. ``make check-inputs-2.5-bad`` sees the
 check fail on a changed 2.5 patch. Both run in CI with those of 1.0 to
 2.4.
+
+21. Release 2.7: Frames at Any Gap
+==================================
+
+21.1 Derivative
+---------------
+
+Release 2.7 is 2.6's function, ports, registers, clocks, modes, resets,
+spare plan and limits, power goal included, with the rules of the
+following table changed. It is synthesized and laid out afresh in 2.6's
+outline, pins and pin order with 2.6's stage scripts and settings, which
+are 2.4's. ``ID`` reads 0x42530106, its low half on 2.3's tie cells.
+Releases 1.0 to 2.6 keep the earlier rules, whose outcome the
+integration notes give as an erratum.
+
+=====================================  =====================================
+Rule                                   Where it is given
+=====================================  =====================================
+In SFD1 a decision of symbol 0 on a    section 5.3
+quiet window returns the channel to
+SEARCH and does not count as a
+preamble symbol
+A fallback on a quiet window saves     section 4.1
+frequency zero; after any other
+fallback the frequency is kept with
+the acquisition's symbol grid, and a
+preamble confirmed off that grid
+saves frequency zero
+=====================================  =====================================
+
+21.2 Loops
+----------
+
+The decision unit compares each decided peak with ``TH_PRE / 8`` (bits
+9:3 of ``TH_PRE``). In SFD1 a quiet decision of symbol 0 takes the
+branch of any other symbol. A decision that returns the channel to
+SEARCH from SFD1 or SFD2 sets 2.6's fallback flag, sets a second flag
+when its window is quiet, and otherwise loads the grid register of its
+pipe with its position and marks it valid. A confirmation clears the
+valid bit, and sets a third flag when the bit was set and the
+confirmation's position differs from the grid by more than one modulo
+64. The grid and its bit travel with the decision state in sync word 4
+(bits 48:42), and are saved only when the visit keeps its frequency.
+The flag that the scheduler receives is the frame's end; in SEARCH, the
+quiet flag, or neither the fallback flag nor a kept candidate; in a
+tracking state, the third flag. The scheduler's sum step writes zero on
+it, as in 2.6. The change adds nine flops a pipe.
+
+The rules cover every way in which one transmission's acquisition can
+hand the next one its frequency or its preamble count: a transmission
+that ends is followed by a quiet window at its grid unless the next
+preamble begins within about one sample of that grid, and a preamble
+that begins elsewhere is confirmed off the grid. What the rules cannot
+separate is a preamble that follows another one on its grid with no
+quiet window between them; the receiver then sees one preamble whose
+carrier steps, and at opposite offsets of 40 kHz the step of 80 kHz
+lies outside the pull-in range. A frame whose first chip comes within
+about one sample after the end of another sender's preamble can
+therefore be lost. A fallback whose second confirmation is off the grid
+also starts the loop one visit later than a first acquisition would.
+
+21.3 Layout
+-----------
+
+2.7 runs 2.6's layout stages, which are 2.4's, unchanged on its own
+netlist, as 2.6 ran 2.5's: the change adds eighteen flops and about 170
+cells in the decision unit, and the project has no script that maps a
+change of logic onto the spare cells of a routed database. The chip
+therefore takes 2.7's base layers as well as its metal. No ECO or metal
+change was written for it. The die, rows, macro places and
+orientations, pins and pin order are 2.6's, which ``make
+gap-check-floorplan`` and ``make gap-check-dropin`` hold against 2.6's
+final layout (``gap/outline_2.6.json``) and the outlines of 2.0 to 2.5.
+
+21.4 Figures for verification
+-----------------------------
+
+2.7 is judged by its copy of the locked bench and by 2.2's snapshot-hold
+bench as an added bench, run with 2.7's ``ID``, on the RTL, the
+synthesized netlist and the final netlist. The copy reads its cases from
+``build/bintan_gap/src/tests/cases``. Against 2.6's copy it changes only
+the expected ``ID`` and the two lines that name the folder of the cases.
+Two cases are added, appended to existing runs because the sign-off
+bench has twelve runs at most. They are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Case
+     - Run
+     - What it holds
+   * - ``gap_frequency``
+     - ``+test=core_reset,mbist_core_reset,gap_frequency``
+     - Channels 9, 10 and 20 enabled, zeros on the others. On channel 9
+       a preamble of 8 symbols at -40 kHz and 114 LSB with its first
+       chip at sample 200.86 and no delimiter, on channel 10 the same
+       preamble at +40 kHz, and on channels 9, 10 and 20 a frame at
+       +40 kHz, +500 ppm and 112.6 LSB with its first chip at sample
+       753.36, 38.5 samples after the preamble's last pulse ends.
+   * - ``gap_count``
+     - ``+test=fabric_reset,mbist_fabric_reset,gap_count``
+     - Channels 9 and 20 enabled, zeros on the others. On channel 9 a
+       preamble of 8 symbols at 0 Hz and 66.6 LSB with its first chip at
+       sample 200.14 and no delimiter, and on channels 9 and 20 a frame
+       at 0 Hz and 120 LSB with its first chip at sample 775.14, 61
+       samples after the preamble's last pulse ends.
+
+Each fails on 2.6's RTL, at channel 9's first beat of the frame (``make
+gap-on-2.6``). The loop range study (``make gap-loop-range``) runs 2.7's
+model over 2.6's 1,800 frames, 400 pairs and 1,200 frames after a
+transmission that starts no frame, and over 2,400 frames that
+follow a preamble alone, a preamble with the delimiter symbols 7 and 3,
+or a preamble with a wrong first or second delimiter symbol, 200 of each
+in each of three scenarios of section 4.1's short gaps, and fails on any
+frame lost. On 2.6's model it must lose some (``make
+gap-loop-range-bad``).
+
+21.5 Builds of 1.0 to 2.6
+-------------------------
+
+Every input of a stage of 1.0 to 2.6 stays byte-identical. 2.7 has its
+own patch, make includes, design description, input list and outline of
+2.6 (``gap/``), and its own sign-off configuration, frozen table, feed
+points and build folder. ``make check-inputs-2.6`` compares every input
+of a 2.6 stage, 205 files, with the SHA-256 that it had at 2.6's release
+commit ``d16a225`` (``gap/inputs_2.6.sha256``), and fails on any
+difference, missing file or new input. 2.6's checks and benches,
+``freq/signoff.mk``, ``freq/bench.mk`` and what they run, are no stage's
+input and are not held; the loop range study, which 2.6's bench runs,
+gained the short-gap scenarios behind an option that 2.6's targets do
+not set. ``make check-inputs-2.6-bad`` sees the check fail on a changed
+2.6 patch. Both run in CI with those of 1.0 to 2.5.

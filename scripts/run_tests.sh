@@ -29,11 +29,11 @@ signoff_lock() {
     ! grep '^SIGNOFF' "$out.log" | tail -n 1 | grep -Eq 'SIGNOFF (FAIL|ERROR)'
 }
 
-# Release 2.6 reads its copy of release 2.5's sources with its own
+# Release 2.7 reads its copy of release 2.6's sources with its own
 # patch: the copy first, then the checks
-signoff_ci_freq() {
-    $make freq-src || return $?
-    signoff_ci signoff/bintan_freq.toml build/signoff-ci-freq
+signoff_ci_gap() {
+    $make gap-src || return $?
+    signoff_ci signoff/bintan_gap.toml build/signoff-ci-gap
 }
 
 steps=(
@@ -53,6 +53,8 @@ steps=(
     "changed 2.4 input caught|$make check-inputs-2.4-bad"
     "inputs of 2.5 unchanged|$make check-inputs-2.5"
     "changed 2.5 input caught|$make check-inputs-2.5-bad"
+    "inputs of 2.6 unchanged|$make check-inputs-2.6"
+    "changed 2.6 input caught|$make check-inputs-2.6-bad"
     "1.0 sign-off lock|signoff_lock signoff/bintan.toml build/signoff-ci-lock"
     "1.1 sign-off lock|signoff_lock signoff/bintan_eco.toml build/signoff-ci-eco-lock"
     "2.0 sign-off lock|signoff_lock signoff/bintan_compact.toml build/signoff-ci-compact-lock"
@@ -61,22 +63,23 @@ steps=(
     "2.3 sign-off lock|signoff_lock signoff/bintan_spares.toml build/signoff-ci-spares-lock"
     "2.4 sign-off lock|signoff_lock signoff/bintan_mbist.toml build/signoff-ci-mbist-lock"
     "2.5 sign-off lock|signoff_lock signoff/bintan_errata.toml build/signoff-ci-errata-lock"
-    "2.6 sign-off lock design bench coverage mutants|signoff_ci_freq"
-    "2.6 flow to placement and spare plan|$make freq-ci-flow"
-    "2.6 four-state reset and gates|$make freq-reset-state-synth"
-    "unknown gate enable caught|$make freq-reset-state-bad"
+    "2.6 sign-off lock|signoff_lock signoff/bintan_freq.toml build/signoff-ci-freq-lock"
+    "2.7 sign-off lock design bench coverage mutants|signoff_ci_gap"
+    "2.7 flow to placement and spare plan|$make gap-ci-flow"
+    "2.7 four-state reset and gates|$make gap-reset-state-synth"
+    "unknown gate enable caught|$make gap-reset-state-bad"
     "four-state reset fault caught|$make reset-state-bad"
-    "snapshots held through one reset|$make freq-snapshot-hold"
+    "snapshots held through one reset|$make gap-snapshot-hold"
     "short reset caught without settle chain|$make gated-eco-snapshot-assert-bad"
     "short resets held with settle chain|$make gated-eco-snapshot-short"
     "slip caught without settle chain|$make gated-eco-slip-bad"
-    "status crossing held at the slowest hclk|$make freq-hclk-rate"
-    "status crossing caught at a too slow hclk|$make freq-hclk-rate-bad"
+    "status crossing held at the slowest hclk|$make gap-hclk-rate"
+    "status crossing caught at a too slow hclk|$make gap-hclk-rate-bad"
     "bad floorplan caught|$make check-floorplan-bad"
-    "bad constraints caught|$make freq-check-ci-bad"
-    "equivalence of placed netlist|$make freq-equiv"
-    "early sign-off|$make freq-early"
-    "2.6 fault table, bench, enable rule, cases on 2.5|$make freq-bench-ci"
+    "bad constraints caught|$make gap-check-ci-bad"
+    "equivalence of placed netlist|$make gap-equiv"
+    "early sign-off|$make gap-early"
+    "2.7 fault table, bench, enable rule, cases on 2.6|$make gap-bench-ci"
 )
 
 
