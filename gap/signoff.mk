@@ -266,6 +266,7 @@ gap-check-abstract: $(GAP_VIEWS)/$(DESIGN)_slow.lib
 	    --settings $(GAP_FLOW)/settings.tcl --lef-macros $(MACRO_LEFS)
 	python3 scripts/compare_abstract.py $(GAP_VIEWS)/$(DESIGN).lef --reference $(GAP_RELEASED_LEF)
 	python3 scripts/compare_abstract.py $(GAP_VIEWS)/$(DESIGN).lef --reference $(FRQ_RELEASED_LEF)
+	python3 scripts/compare_abstract.py $(GAP_VIEWS)/$(DESIGN).lef --reference mbist/views/$(DESIGN).lef
 	python3 scripts/compare_abstract.py $(GAP_VIEWS)/$(DESIGN).lef --reference $(MBS_RELEASED_LEF)
 	python3 scripts/compare_abstract.py $(GAP_VIEWS)/$(DESIGN).lef --reference $(SPR_RELEASED_LEF)
 	python3 scripts/compare_abstract.py $(GAP_VIEWS)/$(DESIGN).lef --reference gated/views/$(DESIGN).lef
