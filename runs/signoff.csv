@@ -74,6 +74,21 @@ bintan_freq,setup_slack_ns,0.567808
 bintan_freq,synth_cells,41489
 bintan_freq,timed_endpoints,43229
 bintan_freq,wire_length_um,3.01168e+06
+bintan_gap,bench_overruns,0
+bintan_gap,bench_windows_per_us,64
+bintan_gap,cell_area_um2,887808
+bintan_gap,core_area_um2,1.81044e+06
+bintan_gap,die_area_um2,1.8805e+06
+bintan_gap,excepted_endpoints,1218
+bintan_gap,exceptions,14
+bintan_gap,hold_slack_ns,0.064145
+bintan_gap,max_delays_ns,58.333
+bintan_gap,period_ns,8.333
+bintan_gap,power_mw,23.802
+bintan_gap,setup_slack_ns,0.72652
+bintan_gap,synth_cells,41742
+bintan_gap,timed_endpoints,43365
+bintan_gap,wire_length_um,3.01057e+06
 bintan_gated,bench_overruns,0
 bintan_gated,bench_windows_per_us,64
 bintan_gated,cell_area_um2,814785
