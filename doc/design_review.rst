@@ -669,13 +669,15 @@ The findings are listed in the following table.
        on 2.6's RTL (``make gap-on-2.6``); the study's frames near one
        or two symbols after a preamble at one offset (run 061).
    * - DR-G3
-     - A preamble that follows another sender's on its symbol grid
-       within one sample, with no quiet window between them, cannot be
-       told from one longer preamble, so its frame is acquired as the
-       earlier preamble's continuation and can be lost at opposite
-       offsets.
+     - A preamble that starts before any decision window of the earlier
+       acquisition lies wholly in the silence after another sender's
+       preamble is seen by that acquisition's decisions, which carry it
+       on or fall back with the earlier frequency and grid; within a
+       sample of that grid the two cannot be told from one longer
+       preamble. Its frame can then be lost at opposite offsets.
      - medium
      - None in the design; the limit is stated in specification section
        21.2 and integration notes section 17.2.
-     - The study's wide draw of 36,000 frames at short gaps on 2.7's
-       model (run 061).
+     - Model probes outside the repository: 14 of 72,000 frames at
+       short gaps lost on 2.7's model, each of this kind; the loop range
+       study's wider draw lost none of 36,000 (run 061).

@@ -1230,10 +1230,11 @@ Release    1 and 2  3 and 4  5 and 6  7        8        9        10       11
 
 Firmware tells 2.7 by the low byte of ``ID``, 0x06.
 
-A frame whose first chip comes within about one sample after the end of
-another sender's preamble, on that preamble's symbol grid, can still be
-lost in 2.7, since the two preambles cannot be told from one
-(specification section 21.2).
+A frame whose preamble starts so soon after another sender's preamble
+that no decision window of the earlier acquisition lies wholly in the
+silence between them can still be lost in 2.7, rarely: model probes
+lost 14 of 72,000 frames drawn at short gaps (specification section
+21.2).
 
 17.3 Scan
 ---------

@@ -7,7 +7,131 @@
 Release Notes, bintan
 =====================
 
-1. Release 2.6
+1. Release 2.7
+==============
+
+Release 2.7 of ``bintan`` is release 2.6 with erratum 11 fixed
+(specification section 21, integration notes section 17): a decision
+window whose peak is below ``TH_PRE / 8`` is quiet, a quiet decision of
+symbol 0 in SFD1 returns the channel to SEARCH instead of counting as
+preamble, a fallback on a quiet window saves frequency zero, and the
+frequency kept after any other fallback serves only a second
+confirmation on the same symbol grid, so a frame that starts shortly
+after another sender's preamble starts at rest and with its own
+preamble count. It is a drop-in for 2.0 to 2.6: the ports, clocks,
+modes, resets, register map, die, pins, pin order, macro places, supply
+straps, spare plan and every limit of 2.6 stay, the power goal
+included, and ``ID`` reads 0x42530106. 2.7 is a fresh layout by 2.6's
+stage scripts, settings and ECO edits, unchanged. The whole sign-off of
+``signoff/bintan_gap.toml`` (run 063) ended in SIGNOFF PASS: every
+check passed at both corners in ``func`` and ``shift``, the power goal
+included, and the mutation check reached 26 of 30 and 16 of 20 by
+2.7's own bench, which is what binds at a release. No row of 2.7 is
+pending.
+
+1.1 Changes
+-----------
+
+The changes against 2.6 are given in the following list.
+
+* **Decisions.** In SFD1 a decision of symbol 0 counts as a preamble
+  symbol only with a peak of ``TH_PRE / 8`` or more; a quiet one takes
+  the branch of any other symbol and returns the channel to SEARCH.
+* **Frequency loop.** A fallback from SFD1 or SFD2 on a quiet window
+  saves frequency zero. After any other fallback the decision unit keeps
+  the decision's position modulo 64 as the acquisition's grid, in bits
+  48:42 of sync word 4 with its valid bit, for as long as the frequency
+  is kept; a preamble confirmed more than one sample off it saves
+  frequency zero at the end of its visit. The decision unit gains nine
+  flops a pipe, and the scheduler's sum step is unchanged.
+* **Bench.** 2.7's copy of the locked bench changes only the expected
+  ``ID`` and the folder of its cases, and two cases, ``gap_frequency``
+  and ``gap_count``, are appended to existing runs (specification
+  section 21.4). Both fail on 2.6's RTL. The loop range study gained
+  2,400 frames at short gaps after a transmission that starts no frame.
+* **Builds.** Every stage input of 2.6 and earlier is unchanged, which
+  CI holds for 2.6's 205 inputs against its release commit
+  ``d16a225``. The loop range study, which is no stage's input, gained
+  an option that 2.6's targets do not set.
+
+1.2 Figures
+-----------
+
+The main sign-off figures of 2.7 (run 063) beside 2.6's (run 058) are
+given in the following table. Every figure is in run 063's record.
+
+============================  ===================  ===================
+Figure                        2.6 (run 058)        2.7 (run 063)
+============================  ===================  ===================
+Verdict                       SIGNOFF PASS         SIGNOFF PASS
+Power, workload run           23.67 mW             23.80 mW
+Setup slack, slow             +0.568 ns            +0.727 ns
+Hold slack, worst             +0.078 ns            +0.064 ns
+Clock skew, insertion         0.712, 2.668 ns      0.626, 2.029 ns
+Cells, synthesized            41,489               41,742
+Cell area, final              887,042 um2          887,808 um2
+Placed utilization            76.90%               76.95%
+Wire length                   3,011,684 um         3,010,573 um
+Static drop                   1.72 mV              1.44 mV
+Timing exceptions             14                   14
+Mutants, 'all' and 'control'  26 of 30, 17 of 20   26 of 30, 16 of 20
+Coverage, lines and branches  99.3%, 99.0%         99.3%, 99.0%
+Global route, derated         none by the router,  3 edges one track
+                              own map 7 gcells     over, free tracks
+                              over                 (run 062)
+Detailed route                0 violations         0 violations
+============================  ===================  ===================
+
+The worst setup path of 2.7 runs from the sample stream's channel input
+to the writer's clock gate (+0.727 ns), followed by correlator lane 0's
+sums (+0.747 ns). The core reset's recovery has +3.06 ns. The loop range
+study lost no frame of 1,800 frames of 127 bytes, 400 pairs of opposite
+offset, 1,200 frames after a transmission of the opposite offset that
+started no frame and 2,400 frames at short gaps after such a
+transmission, where 2.6's model lost 56 of the last (run 061).
+
+1.3 Errata
+----------
+
+2.7 fixes erratum 11, which holds in 1.0 to 2.6, and shares 2.6's status
+for errata 1 to 10.
+
+1.4 Open and Weak Items
+-----------------------
+
+The following items are open or weak in release 2.7. The items of 2.5
+and earlier that 2.6 shares (section 2.4) hold for 2.7 as well, and so
+does 2.6's item on the study, which runs the model with four frames a
+cell; gaps below one visit are now swept.
+
+* **Preambles that follow at once.** A preamble that starts before
+  any decision window of the earlier acquisition lies wholly in the
+  silence after another sender's preamble is seen by that acquisition's
+  decisions, so its frame can be lost at opposite offsets. Probes of
+  2.7's model lost 10 of 54,000 and 4 of 18,000 frames drawn at short
+  gaps, each within three samples of the earlier preamble's end or after
+  a preamble of three symbols whose acquisition took the frame's first
+  two; the study's 36,000 lost none (run 061).
+* **Global route.** The router reports three gcell edges one track over
+  capacity on the west die edge, at the pin channel between sample
+  buffers 2 and 3, after its iterations and after its incremental route
+  (run 062). The target of no overflow is not met. Detailed routing
+  ends with no violation.
+* **Not a metal-only change.** The change is eighteen flops and about
+  170 cells, and no script maps logic onto the spare cells, so 2.7 is a
+  fresh layout and the chip takes its base layers as well.
+* **Mutation survivors.** 'control' stops at 16 of 20 (80%) against 17
+  of 20 for 2.6, with a survivor that 2.6's draw had set aside: mutant
+  112 holds ``history_ready`` of pipe 1 at the history count alone. By
+  reasoning the count reaches four in the cycle that the fourth pending
+  flag clears, and no fifth history word comes before the next visit's
+  start, so it changes no output; it was not proved. The other
+  survivors are 2.6's or mutants of specification section 12.2.
+* **Bench time.** The twelve runs took 200 s in the sign-off, on a
+  machine loaded by two other runs, against 140 s for 2.6, above the
+  40 s that keeps gate simulation and mutants quick.
+
+2. Release 2.6
 ==============
 
 Release 2.6 of ``bintan`` is release 2.5 with erratum 10 fixed
@@ -31,7 +155,7 @@ PASS at the release bars, with record 17 of 17, the own checks passing
 and a package of 25 files, so release 2.6 is signed off. The kit's extra
 DRC rules were clean on 2.6's layout.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes against 2.5 are given in the following list.
@@ -53,7 +177,7 @@ The changes against 2.5 are given in the following list.
 * **Builds.** Every file of 2.5 and earlier is unchanged, and CI holds
   2.5's 193 stage inputs to its release commit ``8286471``.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The main sign-off figures of 2.6 (run 058) beside 2.5's (run 051) are
@@ -89,18 +213,18 @@ bytes, 400 pairs of opposite offset and 1,200 frames after a
 transmission of the opposite offset that started no frame, where 2.5's
 model lost 5 of the last (run 056).
 
-1.3 Errata
+2.3 Errata
 ----------
 
 2.6 fixes erratum 10, which holds in 1.0 to 2.5, and shares 2.5's status
 for errata 1 to 9.
 
-1.4 Open and Weak Items
+2.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 2.6. 2.5's items on the
 clock skew, the revival by the stream alone, the mutation survivors, the
-spare-plan check after a metal edit and metal-only ECOs (section 2.4),
+spare-plan check after a metal edit and metal-only ECOs (section 3.4),
 and 2.2's and 2.4's items that 2.5 shares, hold for 2.6 as well.
 
 * **Global route.** The router wrote no overflow report after its
@@ -126,7 +250,7 @@ and 2.2's and 2.4's items that 2.5 shares, hold for 2.6 as well.
   93 s for 2.5, above the 40 s that keeps gate simulation and mutants
   quick.
 
-2. Release 2.5
+3. Release 2.5
 ==============
 
 Release 2.5 of ``bintan`` is release 2.4 with errata 5 to 9 fixed
@@ -150,7 +274,7 @@ PASS at the release bars, with record 17 of 17, the own checks passing
 and a package of 25 files, so release 2.5 is signed off. The kit's extra
 DRC rules were clean on 2.5's layout.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes against 2.4 are given in the following list.
@@ -182,7 +306,7 @@ The changes against 2.4 are given in the following list.
 * **Builds.** Every file of 2.4 and earlier is unchanged, and CI holds
   2.4's 181 stage inputs to its release commit ``bc95cba``.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The main sign-off figures of 2.5 (run 051) beside 2.4's (run 046) are
@@ -219,7 +343,7 @@ either sign and noise of sigma 0 to 6, and no frame of 400 pairs of
 opposite offset, where 2.4's model lost 6 frames and 2 second frames
 (run 049).
 
-2.3 Errata
+3.3 Errata
 ----------
 
 2.5 fixes errata 5 to 9, which hold in 1.0 to 2.4 (5 to 8) and in the
@@ -228,13 +352,13 @@ Erratum 10, a frame lost after a preamble of the opposite offset that
 started no frame, holds in 2.5 and is fixed in 2.6 (integration notes,
 section 16.2).
 
-2.4 Open and Weak Items
+3.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 2.5. The items of 2.2
-(section 5.4) on the density rules, the static drop and glitch power,
+(section 6.4) on the density rules, the static drop and glitch power,
 and 2.4's items on the bench's time and its rules without a port test
-(section 3.4), hold for 2.5 as well.
+(section 4.4), hold for 2.5 as well.
 
 * **Global route.** One gcell edge exceeds the derated capacity by one
   track, with free tracks, 7 um east of sample buffer 2 just south of the
@@ -264,7 +388,7 @@ and 2.4's items on the bench's time and its rules without a port test
 * **Spare-plan check after a metal edit, and metal-only ECOs.** 2.3's
   items hold for 2.5.
 
-3. Release 2.4
+4. Release 2.4
 ==============
 
 Release 2.4 of ``bintan`` is release 2.3 with a built-in self-test of
@@ -293,7 +417,7 @@ with 2.4's final DEF byte-identical to the signed-off one: 1.0, 1.1,
 2.0, 2.1 and 2.4 ended in SIGNOFF PASS and 2.2 and 2.3 in SIGNOFF OPEN
 on their tool rows, each record 17 of 17.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes against 2.3 are given in the following list.
@@ -333,7 +457,7 @@ The changes against 2.3 are given in the following list.
   2.3's 155 stage inputs to its release commit ``7b0fa35``. ``make
   signoff`` runs the releases in chains side by side.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The main sign-off figures of 2.4 (run 046) beside 2.3's (run 041) are
@@ -379,17 +503,17 @@ bench copy on the RTL and both netlists, and the fault table, each with
 its bad case where it has one. The equivalence proof of the placed
 netlist ended EQUIVALENT in CI.
 
-3.3 Errata
+4.3 Errata
 ----------
 
 2.4 shares 2.3's errata status: errata 1 and 2 of 1.0 do not apply, and
 errata 3 and 4 of 1.0 to 2.1 are fixed.
 
-3.4 Open and Weak Items
+4.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 2.4. The items of 2.2
-(section 5.4) on the density rules, the static drop and glitch power
+(section 6.4) on the density rules, the static drop and glitch power
 hold for 2.4 as well.
 
 * **Clock skew.** The tree's skew rose from 0.300 to 0.688 ns and its
@@ -427,7 +551,7 @@ hold for 2.4 as well.
 * **Spare-plan check after a metal edit, and metal-only ECOs.** 2.3's
   items hold for 2.4.
 
-4. Release 2.3
+5. Release 2.3
 ==============
 
 Release 2.3 of ``bintan`` is release 2.2's function on a base that takes
@@ -443,7 +567,7 @@ included, and ``ID`` reads 0x42530102. The whole sign-off of
 ``signoff/bintan_spares.toml`` (run 041, on commit ``1004e16``) ended
 in SIGNOFF OPEN: every check passed at both corners in ``func`` and
 ``shift``, and the mutation check's 'all' class stays open on a tool row
-like 2.2's (section 5.4). Release 2.3 is therefore not signed off. The
+like 2.2's (section 6.4). Release 2.3 is therefore not signed off. The
 release commit is ``7b0fa35``. The release run 042 gave SIGNOFF FAIL at
 the release bars on the mutation row alone, with record 17 of 17, the own
 checks passing and a package of 25 files, and the kit's extra DRC rules
@@ -452,7 +576,7 @@ clean checkout of the release commit: 1.0, 1.1 and 2.0 ended in SIGNOFF
 PASS, and 2.1, 2.2 and 2.3 in SIGNOFF OPEN on their tool rows, each
 record 17 of 17, with six hand-off packages.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes against 2.2 are given in the following list.
@@ -478,7 +602,7 @@ The changes against 2.2 are given in the following list.
   clock-to-output arc of ``ahb_hrdata[1]`` read 12.5 ps later than flat
   timing on 2.3's layout (``spares/flow/views.tcl``).
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The sign-off figures of 2.3 (run 041) beside 2.2's (run 037) are given
@@ -519,17 +643,17 @@ the snapshot-hold bench on the RTL and both netlists, each with its bad
 case where it has one. The equivalence proof of the placed netlist ended
 EQUIVALENT.
 
-4.3 Errata
+5.3 Errata
 ----------
 
 2.3 shares 2.2's errata status: errata 1 and 2 of 1.0 do not apply, and
 errata 3 and 4 of 1.0 to 2.1 are fixed.
 
-4.4 Open and Weak Items
+5.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 2.3. The items of 2.2
-(section 5.4) on the density rules, the static drop and glitch power
+(section 6.4) on the density rules, the static drop and glitch power
 hold for 2.3 as well.
 
 * **Mutation check, tool row.** The class 'all' stops at 25 of 30
@@ -558,7 +682,7 @@ hold for 2.3 as well.
 * **No metal-only ECO has been made yet**, so the frozen check of design
   review DR-P1 has not run on one.
 
-5. Release 2.2
+6. Release 2.2
 ==============
 
 Release 2.2 of ``bintan`` is release 2.1 with errata 3 and 4 fixed, for
@@ -579,7 +703,7 @@ stages of ``gated_eco/flow/``. Its whole sign-off (run 037, on the
 design of the release commit) ended in SIGNOFF OPEN: every check passed
 at both corners in ``func`` and ``shift``, the ECO's goals and the
 ``frozen`` check included, and the mutation check's 'all' class stays
-open on the same tool row as 2.1's (section 6.4). Release 2.2 is
+open on the same tool row as 2.1's (section 7.4). Release 2.2 is
 therefore not signed off. The release run 038 on the release commit
 gave the same figures and SIGNOFF FAIL, because the release bars admit
 no open item. Run 039 rebuilt all five releases from a clean checkout
@@ -589,7 +713,7 @@ on their tool rows, each record 17 of 17, with five hand-off packages.
 The final DEFs of 2.2 and 2.1 were byte-identical to those of the
 working build.
 
-5.1 Changes
+6.1 Changes
 -----------
 
 The changes against 2.1 and their reasons are the following.
@@ -643,7 +767,7 @@ The changes against 2.1 and their reasons are the following.
   2.0. 2.1's flow to placement, early sign-off and equivalence proof
   stay in CI, since 2.2 is an ECO of 2.1's layout.
 
-5.2 Figures
+6.2 Figures
 -----------
 
 Every sign-off figure of 2.2 beside 2.1's is given in run 037's record;
@@ -686,7 +810,7 @@ The cells that the ECO added are shown in the following figure.
 
    Cells added by the ECO of release 2.2
 
-5.3 Errata
+6.3 Errata
 ----------
 
 Errata 3 and 4 of the integration notes (sections 9.3 and 9.4), which
@@ -695,11 +819,11 @@ apply. Firmware that reads ``ID`` 0x42530102 may drop their
 workarounds. The handshake slip of DR-S4 was never released as an
 erratum: it lies in ``13d2b40`` alone, which this release replaces.
 
-5.4 Open and Weak Items
+6.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 2.2. The items of 2.1
-(section 6.4) on its three global-route edges in the die margin, the
+(section 7.4) on its three global-route edges in the die margin, the
 congestion map's count of Metal5 under supply shapes, the density rules,
 the static drop and the missing glitch power hold for 2.2 as well, since
 the ECO keeps 2.1's layout.
@@ -759,7 +883,7 @@ the ECO keeps 2.1's layout.
        (erratum 3); not run on 1.0 and 1.1
      - run 038
 
-6. Release 2.1
+7. Release 2.1
 ==============
 
 Release 2.1 of ``bintan`` is release 2.0 with clock gating by register
@@ -794,7 +918,7 @@ checkout of 2.2's release commit, it ended in SIGNOFF OPEN as in run
 bars, and it caught at most 25 of 30 (run 035), so 2.1's pending row
 stays.
 
-6.1 Changes
+7.1 Changes
 -----------
 
 The changes against 2.0 and their reasons are the following.
@@ -835,7 +959,7 @@ The changes against 2.0 and their reasons are the following.
   added bench of 2.1's configuration; the release's design files do not
   change.
 
-6.2 Figures
+7.2 Figures
 -----------
 
 The main sign-off figures of 2.1 beside those of 2.0 are given in the
@@ -892,7 +1016,7 @@ following figure.
 
    Routed layout of release 2.1
 
-6.3 Errata
+7.3 Errata
 ----------
 
 2.1 shares 1.1's and 2.0's errata status: errata 1 and 2 of 1.0 do not
@@ -905,12 +1029,12 @@ configuration snapshot is in flight leaves the core on its reset
 configuration until the registers are written again (section 9.4, run
 031). Both are fixed in 2.2.
 
-6.4 Open and Weak Items
+7.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 2.1. The items of 2.0
-(section 7.4) and those of 1.1 that concern its function and bench
-(section 8.4) hold for 2.1 as well.
+(section 8.4) and those of 1.1 that concern its function and bench
+(section 9.4) hold for 2.1 as well.
 
 .. list-table::
    :header-rows: 1
@@ -970,7 +1094,7 @@ The following items are open or weak in release 2.1. The items of 2.0
        031)
      - specification section 15.9, run 030
 
-7. Release 2.0
+8. Release 2.0
 ==============
 
 Release 2.0 of ``bintan`` is the function of release 1.1 in a compact
@@ -991,7 +1115,7 @@ checkout. Run 022 ended in SIGNOFF PASS at both corners in ``func`` and
 1.0's with the die-area goal at 1,900,000 um2. The die of 1,880,502 um2
 is that of the first outline tried.
 
-7.1 Changes
+8.1 Changes
 -----------
 
 The changes against 1.1 and their reasons are the following.
@@ -1021,7 +1145,7 @@ The changes against 1.1 and their reasons are the following.
   lock check for 1.0 and 1.1 (DR-C5). 1.0's and 1.1's other checks left
   CI with this release.
 
-7.2 Figures
+8.2 Figures
 -----------
 
 The main sign-off figures of 2.0 beside those of 1.1 are given in the
@@ -1073,18 +1197,18 @@ keep its outline and pins.
 
    Routed layout of release 2.0
 
-7.3 Errata
+8.3 Errata
 ----------
 
 2.0 shares 1.1's errata status: errata 1 and 2 of 1.0 do not apply,
 and errata 3 and 4, found after 2.0's release, do (integration notes,
 sections 9.3, 9.4 and 10.3; runs 030 and 031).
 
-7.4 Open and Weak Items
+8.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 2.0. The items of 1.1
-that concern its function, bench and mutants (section 8.4) hold for 2.0
+that concern its function, bench and mutants (section 9.4) hold for 2.0
 as well.
 
 .. list-table::
@@ -1115,7 +1239,7 @@ as well.
      - 0.192% on the block; the chip's share of the 3% adds
      - run 022
 
-8. Release 1.1
+9. Release 1.1
 ==============
 
 Release 1.1 of ``bintan`` fixes the frequency loop of 1.0, which lost
@@ -1137,7 +1261,7 @@ kept. The RTL of 1.0 stays frozen at commit ``f0f1e3b``, and 1.1's
 change stands as patches in ``eco/`` (specification section 13). The
 block is flat, so its sign-off timing is flat timing.
 
-8.1 Changes
+9.1 Changes
 -----------
 
 The changes and their reasons are the following.
@@ -1167,7 +1291,7 @@ The RTL, model and bench changes stand as patches in ``eco/`` on the
 frozen 1.0 sources, and ``make eco-all`` lays them out on the 1.0
 database (run 018).
 
-8.2 Figures
+9.2 Figures
 -----------
 
 The sign-off figures of 1.1 beside those of 1.0 are given in the
@@ -1245,7 +1369,7 @@ which kept their places, in the following figure.
 
    Cells added by the ECO of release 1.1
 
-8.3 Errata of 1.0
+9.3 Errata of 1.0
 -----------------
 
 Two errata of 1.0 are published in the integration notes, section 9.
@@ -1264,7 +1388,7 @@ that they hold the last snapshot (integration notes, section 9.3; run
 in flight leaves the core on its reset configuration (section 9.4; run
 031).
 
-8.4 Open and Weak Items
+9.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 1.1.
@@ -1313,8 +1437,8 @@ The following items are open or weak in release 1.1.
        cells
      - run 001
 
-9. Release 1.0
-==============
+10. Release 1.0
+===============
 
 Release 1.0 of ``bintan`` is the 32-channel O-QPSK DSSS despreader and
 correlator pool as one flat IHP SG13G2 block of 1,792.32 x 1,285.20 um,
@@ -1327,8 +1451,8 @@ nothing pending. The reproduction of both from a clean checkout of the
 release commit, by ``make signoff`` and ``make handoff``, is recorded in
 run 016.
 
-9.1 Contents
-------------
+10.1 Contents
+-------------
 
 The release holds the RTL, the reference model and the testbench, the
 constraints of both modes, the synthesis and layout scripts, the
@@ -1352,8 +1476,8 @@ Manifest                 SHA-256, make target and commit of every file
 Integration notes        ``doc/integration.rst``
 =======================  ===================================================
 
-9.2 Figures
------------
+10.2 Figures
+------------
 
 The main figures of the release are given in the following table, from
 run 014, repeated within the recorded bounds by run 015.
@@ -1377,8 +1501,8 @@ Global-route overflow       none                        none
 Clock insertion, slow       recorded                    2.56 ns
 ==========================  ==========================  ========================
 
-9.3 Changes since the Last Sign-off
------------------------------------
+10.3 Changes since the Last Sign-off
+------------------------------------
 
 The changes against run 009 are the following.
 
@@ -1396,8 +1520,8 @@ The changes against run 009 are the following.
   with its pins open to the chip, Liberty and SPEF at the sign-off
   corners' capacitance, timing reports and the package with its manifest.
 
-9.4 Open and Weak Items
------------------------
+10.4 Open and Weak Items
+------------------------
 
 The following items are open or weak in this release, each with its
 figure and run.

@@ -253,11 +253,11 @@ preamble, which lies on the first one's symbol grid within one sample,
 since a sender's symbols move by at most 0.032 samples a symbol at
 500 ppm. A quiet window ends the transmission and a preamble confirmed
 off the grid is another sender's, so the next sender's frame starts at
-rest whatever the gap after the earlier transmission. A preamble that
-another sender's preamble follows with no quiet window between them and
-within one sample of its grid cannot be told from one longer preamble,
-and the second sender's frame is then acquired as its continuation
-(section 21.2).
+rest whatever the gap after the earlier transmission. Where no decision
+window of the earlier acquisition lies wholly in the silence between
+the two transmissions, its decisions can take the next sender's first
+preamble symbols, and that sender's frame can then be lost (section
+21.2).
 
 The update takes steps 0 to 3 of the save job (factor, product, scaled
 correction, sum), and the carrier word is written in step 4, two steps
@@ -2732,18 +2732,23 @@ quiet flag, or neither the fallback flag nor a kept candidate; in a
 tracking state, the third flag. The scheduler's sum step writes zero on
 it, as in 2.6. The change adds nine flops a pipe.
 
-The rules cover every way in which one transmission's acquisition can
-hand the next one its frequency or its preamble count: a transmission
-that ends is followed by a quiet window at its grid unless the next
-preamble begins within about one sample of that grid, and a preamble
-that begins elsewhere is confirmed off the grid. What the rules cannot
-separate is a preamble that follows another one on its grid with no
-quiet window between them; the receiver then sees one preamble whose
-carrier steps, and at opposite offsets of 40 kHz the step of 80 kHz
-lies outside the pull-in range. A frame whose first chip comes within
-about one sample after the end of another sender's preamble can
-therefore be lost. A fallback whose second confirmation is off the grid
-also starts the loop one visit later than a first acquisition would.
+The rules cover the ways in which one transmission's acquisition hands
+the next one its frequency or its preamble count: a decision window of
+the earlier acquisition that lies wholly in the silence after it is
+quiet and ends it at rest, and a preamble confirmed elsewhere than on
+its grid starts from rest. What the rules cannot separate is a preamble
+that starts before any of the earlier acquisition's decision windows
+lies wholly in that silence. Those decisions then see the new preamble
+with peaks that are not quiet, and either carry the earlier acquisition
+on into it with the earlier frequency, or fall back and keep that
+frequency with the earlier grid. Where the new preamble lies within a
+sample of that grid, the two cannot be told from one longer preamble
+whose carrier steps; otherwise its confirmation lies off the grid and
+starts its loop from rest, one visit later than a first acquisition
+would. At opposite offsets of 40 kHz the frame can be lost either way,
+since a step of 80 kHz lies outside the pull-in range. Model probes
+lost 14 of 72,000 frames drawn at short gaps, each of this kind, and
+the loop range study's 36,000 none (run 061).
 
 21.3 Layout
 -----------

@@ -92,11 +92,12 @@ second confirmation, which lies within a sample of the first, from
 another sender's, and the quiet limit sits between the peaks of noise
 alone, at most 4 at a sigma of 6, and those of a decaying lock.
 
-2.7's ten losses are frames whose first chip lies on the earlier
-transmission's grid within about a sample of its end: nine of them 0.9
-to 2.8 samples before the earlier preamble's last pulse ends, where the
-two transmissions overlap, and one 1.0 sample after a noise-free
-preamble. A further probe of 18,000 frames after preambles of 2, 3 and
+2.7's ten losses are frames whose preamble starts within three samples
+of the earlier preamble's end: nine of them on its grid, 0.9 to 2.8
+samples before its last pulse ends, where the two transmissions
+overlap, and one 1.0 sample after a noise-free preamble, whose
+acquisition's decisions carried on into the frame's preamble at weak
+peaks of symbol 0. A further probe of 18,000 frames after preambles of 2, 3 and
 8 symbols at gaps of 0 to 64 samples at opposite offsets, with and
 without noise, lost four on 2.7's model: three 0.5 to 1.0 samples after
 a noise-free preamble, and one 52.6 samples after a preamble of three

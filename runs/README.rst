@@ -628,3 +628,43 @@ run 004 was overwritten before its overflow was read.
      - 0
      - 887,042
      - SIGNOFF PASS, record 17 of 17, own checks pass; DEFs byte-identical, tree equal to its commit; other chains not run
+   * - 061
+     - ``e4507fc``
+     - 2.7 model, cases and loop study; cases on 2.6's RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - both faults reproduced on 2.6's model; 2.6 loses 56 of 2,400 frames at short gaps, 2.7 none, nor 36,000 in a wider draw; probes lose 14 of 72,000 at the stated limit; both cases fail on 2.6's RTL and pass on 2.7's
+   * - 062
+     - ``e4507fc``
+     - 2.7 synthesis to GDS by 2.6's stages
+     - +0.79 (flow)
+     - 0
+     - +0.09 (flow)
+     - 3 edges, one track each
+     - 0
+     - 887,808
+     - 2.6's plan kept without trials; ECO stage changed nothing; 4 and 8 threads give byte-identical DEFs
+   * - 063
+     - ``5eadc2b``
+     - 2.7 whole sign-off with ``--record``, own checks
+     - +0.727
+     - 0
+     - +0.064
+     - as run 062
+     - 0
+     - 887,808
+     - SIGNOFF PASS; own checks pass, the cases on 2.6 and the loop study on 2.6's model fail as they should
+   * - 064
+     - ``c4db799``
+     - mutation check of 2.1, 2.2 and 2.3 tried again
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - open on all three rows, with their survivors; 2.1 24 of 30 by its own bench, 25 with the added one
