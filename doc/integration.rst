@@ -1097,7 +1097,7 @@ abstract and Liberty views are committed in ``freq/views/``.
 2.6's abstract has the outline of 2.0 to 2.5, 1,620.48 x 1,160.46 um,
 and every pin with their name, direction, use, layer and shapes, which
 ``make freq-check-abstract`` holds against the committed abstracts of
-2.5, 2.4, 2.3, 2.2, 2.1 and 2.0. The pin table of section 10.1 holds for
+2.5, 2.3, 2.2, 2.1 and 2.0. The pin table of section 10.1 holds for
 2.6. The layout is new, so the chip's antenna check must read 2.6's
 abstract, and the chip takes 2.6's base layers as well as its metal.
 The self-test sequence of section 14.2 and the mode rules of section
