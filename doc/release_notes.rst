@@ -29,6 +29,12 @@ included, and the mutation check reached 26 of 30 and 16 of 20 by
 2.7's own bench, which is what binds at a release. No row of 2.7 is
 pending.
 
+The release commit is ``86665c6``. The release run 065 gave SIGNOFF
+PASS at the release bars, with record 17 of 17, the own checks passing
+and a package of 25 files, so release 2.7 is signed off. The kit's extra
+DRC rules were clean on 2.7's layout, and a clean checkout of the
+release commit rebuilt its DEFs byte-identical (run 066).
+
 1.1 Changes
 -----------
 

@@ -253,11 +253,12 @@ preamble, which lies on the first one's symbol grid within one sample,
 since a sender's symbols move by at most 0.032 samples a symbol at
 500 ppm. A quiet window ends the transmission and a preamble confirmed
 off the grid is another sender's, so the next sender's frame starts at
-rest whatever the gap after the earlier transmission. Where no decision
-window of the earlier acquisition lies wholly in the silence between
-the two transmissions, its decisions can take the next sender's first
-preamble symbols, and that sender's frame can then be lost (section
-21.2).
+rest, at any gap, once a decision window of the earlier acquisition has
+fallen wholly in the silence between them or its preamble has been
+confirmed off the grid. Where no decision window of the earlier
+acquisition lies wholly in that silence, its decisions can take the
+next sender's first preamble symbols, and that sender's frame can then
+be lost (section 21.2).
 
 The update takes steps 0 to 3 of the save job (factor, product, scaled
 correction, sum), and the carrier word is written in step 4, two steps

@@ -668,3 +668,23 @@ run 004 was overwritten before its overflow was read.
      - n/a
      - n/a
      - open on all three rows, with their survivors; 2.1 24 of 30 by its own bench, 25 with the added one
+   * - 065
+     - ``86665c6``
+     - 2.7 release run, own checks, hand-off; extra DRC rules
+     - +0.727
+     - 0
+     - +0.064
+     - as run 062
+     - 0
+     - 887,808
+     - SIGNOFF PASS at the release bars, record 17 of 17; package of 25 files; kit's extra DRC rules clean (2,524 s)
+   * - 066
+     - ``86665c6``
+     - clean checkout, 2.7's layout (``make gap-all``)
+     - +0.79 (flow)
+     - 0
+     - +0.09 (flow)
+     - as run 062
+     - 0
+     - 887,808
+     - DEFs and netlists byte-identical to run 062's, GDS but for its dates; tree equal to its commit; sign-off not run

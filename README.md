@@ -21,12 +21,13 @@ latest, is release 2.6, with its self-test of the six SRAMs, spare
 cells and metal-programmable `ID`, with one more erratum fixed: a frame
 that started within a visit or two after another sender's preamble
 that started no frame could be lost, to the frequency or to the
-preamble count that the preamble left. Its whole sign-off ended in SIGNOFF
-PASS at both corners in `func` and `shift` (run 063).
+preamble count that the preamble left. It is signed off: its release
+run on the release commit `86665c6` ended in SIGNOFF PASS at the release
+bars (run 065).
 
 <img src="doc/bintan_gap_layout.png" alt="Routed layout of bintan, release 2.7" width="400">
 
-The figures below come from release 2.7's design commit `5eadc2b` (runs 061 to 063) and release 1.0's design commit `ad978a9` (run 014).
+The figures below come from release 2.7's design commit `5eadc2b` (runs 061 to 063, and 065 for the kit's extra DRC rules) and release 1.0's design commit `ad978a9` (run 014).
 
 ## 1. Targets and Results
 
@@ -53,7 +54,7 @@ of runs is `runs/README.rst`, and the sign-off's own figures are in
 | Static IR drop | 3% per rail | 0.138%, 1.66 mV (run 014) | 0.120%, 1.44 mV (run 063) |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met (run 014) | met (run 063) |
 | Global routing | no overflow at the adjusted capacity | no overflow (run 014) | not met: the router reports three gcell edges one track over on the west die edge, and the project's map counts 4 gcells over; detailed route clean (run 062) |
-| DRC, LVS, antennas | clean | clean (run 014), kit's extra rules clean (run 018) | clean (run 063); kit's extra rules not run on 2.7 |
+| DRC, LVS, antennas | clean | clean (run 014), kit's extra rules clean (run 018) | clean (run 063), kit's extra rules clean (run 065) |
 | Coverage | 90% lines and branches | 99.9% lines, 99.3% branches (run 014) | 99.3% lines, 99.0% branches (run 063) |
 | Mutants | 85% of 30, 70% of 20 in control | 90%, 90% (run 014) | 86.7%, 80% by the own bench (run 063) |
 | Power | recorded, and from 2.1 at most 40.0 mW on the workload run | 47.1 mW on the workload run (run 014) | 23.80 mW on the workload run (run 063) |
@@ -77,11 +78,14 @@ figures, errata and open items are given in the
 | 2.4 | `bc95cba`, design `713c993` | `signoff/bintan_mbist.toml` | signed off, SIGNOFF PASS, also at the release bars | 045 to 048 |
 | 2.5 | `8286471`, design `54138f7` | `signoff/bintan_errata.toml` | signed off, SIGNOFF PASS, also at the release bars | 049 to 052 |
 | 2.6 | `d16a225`, design `2c9aad4` | `signoff/bintan_freq.toml` | signed off, SIGNOFF PASS, also at the release bars | 056 to 059 |
-| 2.7 | design `5eadc2b` | `signoff/bintan_gap.toml` | SIGNOFF PASS; the release run on its release commit follows this commit | 061 to 063 |
+| 2.7 | `86665c6`, design `5eadc2b` | `signoff/bintan_gap.toml` | signed off, SIGNOFF PASS, also at the release bars | 061 to 066 |
 
 `make signoff` runs the releases in chains side by side, two at a time
 by default, 2.6's chain waiting for 2.5's layout and 2.7's for 2.6's.
-2.7's chain was not run from a clean checkout. From a clean checkout
+From a clean checkout of 2.7's release commit, `make gap-all` rebuilt
+2.7's layout with byte-identical DEFs in 3 min 20 s (run 066); its
+sign-off and the other chains were not run from that commit. From a
+clean checkout
 of 2.6's release commit, its chain alone rebuilt 2.5's and 2.6's layouts
 with byte-identical DEFs and ended in SIGNOFF PASS with every own check
 passing, in 57 minutes (run 060); the other chains were not run from
@@ -195,7 +199,9 @@ minutes on commit `c4db799` from a clean clone with an empty `HOME`, on
 a machine loaded by 2.7's whole sign-off and two runs of the mutation
 check at the same time; its mutation step alone took 29 minutes. With
 2.6's 40 steps it took 19.8 minutes on an otherwise idle machine. The
-steps are the following:
+later commits change documents, run records and the abstract check's
+list of references, which CI does not run. The steps are the
+following:
 
 - the unit benches and their fault cases
 - the checks that every input of a 1.0, 2.0, 2.1, 2.2, 2.3, 2.4, 2.5 and 2.6 stage equals its design or release commit's, each with its bad case, and the lock check of the 1.0, 1.1, 2.0, 2.1, 2.2, 2.3, 2.4, 2.5 and 2.6 configurations
