@@ -194,14 +194,11 @@ runs `make test`. With release 2.7, CI moved its lock, design, bench,
 coverage and mutation runs, its flow through placement, its reset,
 snapshot-hold and rate benches and its bench steps from 2.6 to 2.7, and
 added the check of 2.6's stage inputs, the lock check of 2.6's
-configuration and the new cases on 2.6. Its 43 steps passed in 33.9
-minutes on commit `c4db799` from a clean clone with an empty `HOME`, on
-a machine loaded by 2.7's whole sign-off and two runs of the mutation
-check at the same time; its mutation step alone took 29 minutes. With
-2.6's 40 steps it took 19.8 minutes on an otherwise idle machine. The
-later commits change documents, run records and the abstract check's
-list of references, which CI does not run. The steps are the
-following:
+configuration and the new cases on 2.6. Its 43 steps passed in 17.6
+minutes on commit `7d5ba8b` from a clean clone with an empty `HOME`, on
+an otherwise idle machine, and in 33.9 minutes on `c4db799` on a
+machine loaded by 2.7's whole sign-off and two runs of the mutation
+check. The steps are the following:
 
 - the unit benches and their fault cases
 - the checks that every input of a 1.0, 2.0, 2.1, 2.2, 2.3, 2.4, 2.5 and 2.6 stage equals its design or release commit's, each with its bad case, and the lock check of the 1.0, 1.1, 2.0, 2.1, 2.2, 2.3, 2.4, 2.5 and 2.6 configurations
