@@ -2,7 +2,8 @@
 # ----------------------------------------------------------------------
 # loop_range_study.py
 # Frame loss over offset, drift, amplitude and noise, and after
-# transmissions that start no frame, after any gap and short ones
+# transmissions that start no frame, after any gap, short ones and
+# gaps under two samples
 # ----------------------------------------------------------------------
 import argparse
 import csv
@@ -65,6 +66,18 @@ GAP_SPREAD     = 1.5
 GAP_VISIT      = 64
 GAP_WIDE       = 320
 
+# The edge scenarios: frame B at the opposite offset from the end of the
+# last pulse of eight or three preamble symbols, or of a preamble with a
+# wrong delimiter, plus a gap under two samples, the next sender's
+# preamble lying about one chip after the earlier acquisition's grid.
+# Half of the trials are without noise, where the patterns of the two
+# transmissions repeat from symbol to symbol, and with frame B at either
+# end of the drift range.
+EDGE_KINDS     = ["preamble alone", "three preamble symbols", "delimiter symbols 7 and 3",
+                  "wrong first delimiter symbol", "wrong second delimiter symbol"]
+EDGE_GAP       = (0.0, 2.0)
+EDGE_FIRST     = (200.0, 202.0)
+
 AMPLITUDE_RANGE = (50.0, 127.0)
 DRIFT_RANGE     = (-500.0, 500.0)
 NOISE_RANGE     = (0.0, 6.0)
@@ -108,6 +121,13 @@ def gap_symbols(kind, rng):
     if kind == 1:
         return [0] * 8 + [model.SFD_FIRST, 3] + rng.integers(0, 16, 2).tolist()
     return burst_symbols(kind - 1, rng)
+
+
+def edge_symbols(kind, rng):
+    """Symbols of a transmission of the edge scenarios."""
+    if kind == 1:
+        return [0] * 3
+    return gap_symbols(0 if kind == 0 else kind - 1, rng)
 
 
 def chip_period(drift_ppm):
@@ -248,6 +268,34 @@ def gap_trial(task):
                                    trial=trial, frame="B", gap_samples=round(gap, 2))]
 
 
+def edge_trial(task):
+    kind, order, trial = task
+    rng = np.random.default_rng(np.random.SeedSequence([SEED_KEY, 5, kind, order, trial]))
+    lead = PAIR_OFFSET_HZ if order else -PAIR_OFFSET_HZ
+    quiet = rng.random() < 0.5
+    burst = draw_frame(rng, 0, lead, amplitude=rng.uniform(*GAP_AMPLITUDE), first=rng.uniform(*EDGE_FIRST),
+                       noise=0.0 if quiet else None)
+    burst["symbols"] = edge_symbols(kind, rng)
+    gap = rng.uniform(*EDGE_GAP)
+    start = burst["first"] + (32 * len(burst["symbols"]) + 1) * chip_period(burst["drift"]) + gap
+    frame = draw_frame(rng, PAIR_BYTES, -lead, first=start, noise=0.0 if quiet else None,
+                       drift=float(rng.choice(DRIFT_RANGE)) if quiet else None)
+    count = (math.ceil(frame_end(frame) / model.HALF) + TAIL_HALVES) * model.HALF
+    sigma = np.where(np.arange(count) < start, burst["noise"], frame["noise"])
+    beats = receive(quantize(baseband(burst, count) + baseband(frame, count), sigma, rng))
+    return (kind, order), [dict(judge(frame, beats), scenario=f"edge, {EDGE_KINDS[kind]}, {PAIR_ORDERS[order]}",
+                                trial=trial, frame="B", gap_samples=round(gap, 2))]
+
+
+def alone_trial(trial):
+    """A frame alone, its amplitude, offset, drift and sigma drawn over the whole range."""
+    rng = np.random.default_rng(np.random.SeedSequence([SEED_KEY, 6, trial]))
+    frame = draw_frame(rng, PAIR_BYTES, rng.uniform(-PAIR_OFFSET_HZ, PAIR_OFFSET_HZ))
+    count = (math.ceil(frame_end(frame) / model.HALF) + TAIL_HALVES) * model.HALF
+    beats = receive(quantize(baseband(frame, count), frame["noise"], rng))
+    return trial, [dict(judge(frame, beats), scenario="alone", trial=trial, frame="-")]
+
+
 # ----------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------
@@ -269,7 +317,7 @@ def ppm(drift):
     return f"{drift:+d}" if drift else "0"
 
 
-def report(args, singles, pairs, bursts, gaps, seconds):
+def report(args, singles, pairs, bursts, gaps, edges, alone, seconds):
     title = f"Loop range of the model in {MODEL_DIR}"
     arguments = " ".join(sys.argv[1:]) or "(defaults)"
     text = [title, "=" * len(title), "",
@@ -277,7 +325,9 @@ def report(args, singles, pairs, bursts, gaps, seconds):
             f"{len(singles)} cells, {args.pair_trials} pairs of {PAIR_BYTES}-byte frames each way and "
             f"{args.bursts} such frames each way after each of {len(BURST_KINDS)} transmissions that start "
             f"no frame, and {args.gaps} after each of {len(GAP_KINDS)} in each of {len(GAP_SCENARIOS)} "
-            f"short-gap scenarios, in {seconds:.0f} s on {args.workers} workers.", ""]
+            f"short-gap scenarios, {args.edges} each way after each of {len(EDGE_KINDS)} in the edge "
+            f"scenarios and {args.alone} frames alone drawn over the whole range, "
+            f"in {seconds:.0f} s on {args.workers} workers.", ""]
 
     # lost per drift and amplitude
     lost = defaultdict(int)
@@ -338,6 +388,36 @@ def report(args, singles, pairs, bursts, gaps, seconds):
                  rst_table(["Gap", "Transmission", "Trials", "B lost", "B symbol errors", "Gaps of lost frames"],
                            rows), ""]
 
+    # gaps under two samples
+    if args.edges:
+        rows = []
+        for kind in range(len(EDGE_KINDS)):
+            for order in range(len(PAIR_ORDERS)):
+                trials = edges[kind, order]
+                lost = sorted(row["gap_samples"] for row in trials if row["lost"])
+                rows.append([EDGE_KINDS[kind], PAIR_ORDERS[order], len(trials), len(lost),
+                             sum(row["symbol_errors"] for row in trials),
+                             ", ".join(f"{gap:.2f}" for gap in lost[:6]) + (" ..." if len(lost) > 6 else "")
+                             or "-"])
+        text += [f"Frame B of the opposite offset after a transmission that starts no frame, B's first chip "
+                 f"{EDGE_GAP[0]:g} to {EDGE_GAP[1]:g} samples after the end of the last pulse, the transmission's "
+                 f"first chip {EDGE_FIRST[0]:g} to {EDGE_FIRST[1]:g} samples from the reset and its amplitude "
+                 f"{GAP_AMPLITUDE[0]:g} to {GAP_AMPLITUDE[1]:g} LSB, amplitude and drift drawn for each, and sigma 0 "
+                 f"and B's drift at an end of the range in half of the trials", "",
+                 rst_table(["Transmission", "Order", "Trials", "B lost", "B symbol errors", "Gaps of lost frames"],
+                           rows), ""]
+
+    # frames alone over the whole range
+    if args.alone:
+        lost = [row for row in alone.values() for row in row if row["lost"]]
+        text += [f"Frames alone of {PAIR_BYTES} bytes, amplitude {AMPLITUDE_RANGE[0]:g} to {AMPLITUDE_RANGE[1]:g} LSB, "
+                 f"offset within {PAIR_OFFSET_HZ / 1e3:g} kHz, drift within {DRIFT_RANGE[1]:g} ppm and sigma "
+                 f"{NOISE_RANGE[0]:g} to {NOISE_RANGE[1]:g} drawn for each: {len(lost)} of {args.alone} lost", ""]
+        if lost:
+            rows = [[row["trial"], row["amplitude"], f"{row['offset_khz']:+.1f}", row["drift_ppm"], row["noise"],
+                     row["symbol_errors"]] for row in sorted(lost, key=lambda row: row["trial"])[:WORST_CELLS]]
+            text += [rst_table(["Trial", "Amplitude", "Offset kHz", "Drift ppm", "Sigma", "Symbol errors"], rows), ""]
+
     # worst cells
     cells = sorted(((sum(row["lost"] for row in rows), sum(row["symbol_errors"] for row in rows), cell)
                     for cell, rows in singles.items()), key=lambda item: (-item[0], -item[1], item[2]))
@@ -363,6 +443,10 @@ def main():
                         help="trials each way of each transmission that starts no frame")
     parser.add_argument("--gaps", type=int, default=0,
                         help="trials of each transmission in each short-gap scenario")
+    parser.add_argument("--edges", type=int, default=0,
+                        help="trials each way of each transmission in the edge scenarios, gaps under two samples")
+    parser.add_argument("--alone", type=int, default=0,
+                        help="frames alone drawn over the whole range")
     parser.add_argument("--workers", type=int, default=8)
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "loop-range"))
     parser.add_argument("--fail-on-loss", action="store_true", help="exit 1 when a frame is lost")
@@ -376,6 +460,8 @@ def main():
     pairs = defaultdict(list)
     bursts = defaultdict(list)
     gaps = defaultdict(list)
+    edges = defaultdict(list)
+    alone = defaultdict(list)
     with Pool(args.workers) as pool:
         tasks = [(order, trial) for order in range(len(PAIR_ORDERS)) for trial in range(args.pair_trials)]
         for order, rows in pool.imap_unordered(pair_trial, tasks, chunksize=4):
@@ -388,6 +474,12 @@ def main():
                  for kind in range(len(GAP_KINDS)) for trial in range(args.gaps)]
         for key, rows in pool.imap_unordered(gap_trial, tasks, chunksize=4):
             gaps[key] += rows
+        tasks = [(kind, order, trial) for kind in range(len(EDGE_KINDS))
+                 for order in range(len(PAIR_ORDERS)) for trial in range(args.edges)]
+        for key, rows in pool.imap_unordered(edge_trial, tasks, chunksize=4):
+            edges[key] += rows
+        for key, rows in pool.imap_unordered(alone_trial, range(args.alone), chunksize=4):
+            alone[key] += rows
         tasks = [(cell, trial) for cell in cells for trial in range(args.trials)]
         for cell, rows in pool.imap_unordered(frame_trial, tasks, chunksize=2):
             singles[cell] += rows
@@ -399,12 +491,14 @@ def main():
                 for row in sorted(pairs[order], key=lambda row: (row["trial"], row["frame"]))]
     records += [row for key in sorted(bursts) for row in sorted(bursts[key], key=lambda row: row["trial"])]
     records += [row for key in sorted(gaps) for row in sorted(gaps[key], key=lambda row: row["trial"])]
+    records += [row for key in sorted(edges) for row in sorted(edges[key], key=lambda row: row["trial"])]
+    records += [row for key in sorted(alone) for row in alone[key]]
     with open(os.path.join(args.out, "loop_range.csv"), "w", newline="") as handle:
         writer = csv.DictWriter(handle, fieldnames=FIELDS)
         writer.writeheader()
         writer.writerows(records)
     with open(os.path.join(args.out, "loop_range.rst"), "w") as handle:
-        handle.write(report(args, singles, pairs, bursts, gaps, seconds))
+        handle.write(report(args, singles, pairs, bursts, gaps, edges, alone, seconds))
 
     frames = [row for row in records if row["scenario"] == "single"]
     lost = sum(row["lost"] for row in frames)
@@ -413,12 +507,15 @@ def main():
     follow = sum(row["lost"] for order in pairs for row in pairs[order] if row["frame"] == "B")
     after = sum(row["lost"] for rows in bursts.values() for row in rows)
     short = sum(row["lost"] for rows in gaps.values() for row in rows)
+    edge = sum(row["lost"] for rows in edges.values() for row in rows)
+    single = sum(row["lost"] for rows in alone.values() for row in rows)
     print(f"{len(frames)} frames, {lost} lost, {errors} symbol errors; "
           f"{sum(len(rows) for rows in pairs.values()) // 2} pairs, {lead} A and {follow} B lost; "
           f"{sum(len(rows) for rows in bursts.values())} frames after a transmission that starts no frame, "
           f"{after} lost; {sum(len(rows) for rows in gaps.values())} after a short gap, {short} lost; "
-          f"{seconds:.0f} s, {os.path.relpath(args.out)}")
-    return 1 if args.fail_on_loss and lost + lead + follow + after + short else 0
+          f"{sum(len(rows) for rows in edges.values())} after a gap under two samples, {edge} lost; "
+          f"{len(alone)} alone, {single} lost; {seconds:.0f} s, {os.path.relpath(args.out)}")
+    return 1 if args.fail_on_loss and lost + lead + follow + after + short + edge + single else 0
 
 
 if __name__ == "__main__":
