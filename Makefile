@@ -553,17 +553,17 @@ CHAIN_FLAGS     = -j1 --no-keep-going THREADS=$(THREADS)
 
 .PHONY: signoff-1.0 signoff-sources signoff-chains signoff-chain-1.0 signoff-chain-2.0 signoff-chain-2.1 \
         signoff-chain-2.3 signoff-chain-2.4 signoff-chain-2.5 signoff-chain-2.6 signoff-chain-2.7 \
-        signoff-layout-2.1 signoff-layout-2.3 signoff-layout-2.4 signoff-layout-2.5 signoff-layout-2.6 \
-        signoff-layout-2.7
+        signoff-chain-2.8 signoff-layout-2.1 signoff-layout-2.3 signoff-layout-2.4 signoff-layout-2.5 \
+        signoff-layout-2.6 signoff-layout-2.7 signoff-layout-2.8
 
 signoff:
 	$(MAKE) -j1 signoff-sources
 	$(MAKE) -j $(SIGNOFF_CHAINS) --keep-going signoff-chains
 
-signoff-sources: eco-src gated-src gated-eco-src spares-src mbist-src errata-src freq-src gap-src
+signoff-sources: eco-src gated-src gated-eco-src spares-src mbist-src errata-src freq-src gap-src edge-src
 
 signoff-chains: signoff-chain-2.1 signoff-chain-1.0 signoff-chain-2.3 signoff-chain-2.4 signoff-chain-2.5 \
-                signoff-chain-2.6 signoff-chain-2.7 signoff-chain-2.0
+                signoff-chain-2.6 signoff-chain-2.7 signoff-chain-2.8 signoff-chain-2.0
 
 signoff-chain-1.0:
 	$(CHAIN_RUN) chain_1.0 $(MAKE) $(CHAIN_FLAGS) signoff-1.0
@@ -609,14 +609,20 @@ signoff-layout-2.7:
 signoff-chain-2.7: signoff-layout-2.7 signoff-layout-2.6
 	$(CHAIN_RUN) chain_2.7 $(MAKE) $(CHAIN_FLAGS) gap-signoff
 
+signoff-layout-2.8:
+	$(CHAIN_RUN) chain_2.8_layout $(MAKE) $(CHAIN_FLAGS) edge-all
+
+signoff-chain-2.8: signoff-layout-2.8 signoff-layout-2.7
+	$(CHAIN_RUN) chain_2.8 $(MAKE) $(CHAIN_FLAGS) edge-signoff
+
 # The release run holds the release bars, with nothing open, and ends
 # with the hand-off package of the same layout; release 1.0 was made by
 # release-1.0, 1.1 by release-1.1, 2.0 by release-2.0, 2.1 by
 # release-2.1, 2.2 by release-2.2, 2.3 by release-2.3, 2.4 by
-# release-2.4, 2.5 by release-2.5, 2.6 by release-2.6, and make release
-# now releases 2.7
+# release-2.4, 2.5 by release-2.5, 2.6 by release-2.6, 2.7 by
+# release-2.7, and make release now releases 2.8
 .PHONY: release release-1.0 release-1.1 release-2.0 release-2.1 release-2.2 release-2.3 release-2.4 \
-        release-2.5 release-2.6
+        release-2.5 release-2.6 release-2.7
 release-1.0: all pictures $(SOURCES)
 	signoff run signoff/$(DESIGN).toml --release --out $(SIGNOFF_OUT)
 	$(MAKE) own-checks
@@ -638,7 +644,9 @@ release-2.5: errata-release
 
 release-2.6: freq-release
 
-release: gap-release
+release-2.7: gap-release
+
+release: edge-release
 
 # ----------------------------------------------------------------------
 # Hand-off
@@ -673,6 +681,7 @@ handoff: $(SIGNOFF_OUT)/report.json check-abstract check-sdc $(BUILD)/7_eco.gds 
 	$(MAKE) errata-handoff
 	$(MAKE) freq-handoff
 	$(MAKE) gap-handoff
+	$(MAKE) edge-handoff
 
 # After the final layout the abstract and timing views are copied here
 # and committed with it; sign-off holds them equal to the build
@@ -743,3 +752,10 @@ include freq/bench.mk
 include gap/gap.mk
 include gap/signoff.mk
 include gap/bench.mk
+
+# ----------------------------------------------------------------------
+# Release 2.8
+# ----------------------------------------------------------------------
+include edge/edge.mk
+include edge/signoff.mk
+include edge/bench.mk
