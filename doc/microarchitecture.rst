@@ -300,8 +300,12 @@ Bits       Field
 [25]       tracking read pending (decision at 63, read as ``b = -1``)
 [29:26]    decided symbol of the pending read
 [30]       in frame (PHR_HI or PSDU)
-[40:31]    peak of the decided window, for the pending read
-[63:41]    zero
+[40:31]    peak of the last decision or confirmation: the level ``V`` of the
+           faded rule (from 2.8) and the peak of the pending read
+[41]       half vote of the timing integrator (from 2.5)
+[42]       symbol grid kept (from 2.7)
+[48:43]    symbol grid ``g``, kept with the frequency after a fallback (from 2.7)
+[63:49]    zero
 =========  ======================================================================
 
 
