@@ -676,8 +676,58 @@ The findings are listed in the following table.
        sample of that grid the two cannot be told from one longer
        preamble. Its frame can then be lost at opposite offsets.
      - medium
-     - None in the design; the limit is stated in specification section
-       21.2 and integration notes section 17.2.
+     - 2.8 ends the earlier acquisition at its first decision whose peak
+       falls below half of the one before it (DR-H1).
      - Model probes outside the repository: 14 of 72,000 frames at
        short gaps lost on 2.7's model, each of this kind; the loop range
-       study's wider draw lost none of 36,000 (run 061).
+       study's wider draw lost none of 36,000 (run 061). 2.8's coverage
+       is DR-H1's.
+   * - DR-H1
+     - A preamble of another sender whose first chip comes less than
+       about two samples after the end of the earlier preamble's last
+       pulse lies one chip after the earlier acquisition's grid, and
+       that acquisition's decisions take it as symbol 0 with peaks of
+       36 to 60 against 238, which are not quiet. At opposite offsets of
+       40 kHz the frame is lost: on 2.7 the frames of eight preamble
+       symbols followed at once, and of three followed a quarter sample
+       later, gave no beat.
+     - high
+     - Each channel keeps a level, the peak of its confirmation window
+       and then of each decision. In SFD1 a decision of symbol 0 below
+       half the level is faded: it does not count and returns the
+       channel to SEARCH with the frequency and grid kept, and the next
+       preamble, confirmed off that grid, starts at rest (specification
+       sections 4.1, 5.3 and 22.2).
+     - Case ``edge_preamble`` in
+       ``+test=overrun,requeued_visit,edge_preamble``, which fails on
+       2.7's RTL (``make edge-on-2.7``); the loop range study's 10,000
+       frames 0 to 2 samples after eight or three preamble symbols or a
+       preamble with a delimiter, half without noise and with frame B at
+       an end of the drift range (``make edge-loop-range``, run 067).
+   * - DR-H2
+     - A threshold relative to the acquisition's own peaks ends a frame
+       alone whose peaks fall between two decisions, as they do while
+       the loop pulls in at one sample from the best timing, and an
+       absolute threshold of ``TH_PRE / 2`` ends frames alone at high
+       amplitude.
+     - medium
+     - The faded window is not quiet, so the fallback keeps the
+       frequency with the grid, and the same sender's preamble is
+       confirmed again on the grid within one sample and goes on from
+       the kept frequency (specification section 4.1); the threshold is
+       relative, at half the level.
+     - The loop range study's 1,800 frames of 127 bytes over the range's
+       grid and 3,000 frames alone drawn over the whole range, none lost;
+       a copy of 2.7's model with the absolute threshold lost 2 of the
+       3,000 (run 067).
+   * - DR-H3
+     - An acquisition confirmed on the symbols that follow a wrong
+       delimiter, on a grid that is neither sender's, can carry on into
+       the next sender's preamble at peaks that fall by less than a
+       quarter from one decision to the next.
+     - medium
+     - The threshold is half the level, not a quarter (specification
+       section 5.3).
+     - Model probes outside the repository: with a quarter, the edge
+       draw of the study lost 4 of 40,000 frames, all after a wrong
+       delimiter; with half, none of 100,000 (run 067).

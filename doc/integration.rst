@@ -1228,13 +1228,8 @@ Release    1 and 2  3 and 4  5 and 6  7        8        9        10       11
 2.7        fixed    fixed    fixed    fixed    fixed    fixed    fixed    fixed
 =========  =======  =======  =======  =======  =======  =======  =======  =======
 
-Firmware tells 2.7 by the low byte of ``ID``, 0x06.
-
-A frame whose preamble starts so soon after another sender's preamble
-that no decision window of the earlier acquisition lies wholly in the
-silence between them can still be lost in 2.7, rarely: model probes
-lost 14 of 72,000 frames drawn at short gaps (specification section
-21.2).
+Firmware tells 2.7 by the low byte of ``ID``, 0x06. Erratum 12
+(section 18.2) holds in 2.7.
 
 17.3 Scan
 ---------
@@ -1263,4 +1258,94 @@ Function         2.6's with erratum 11 fixed; ``ID`` 0x42530106, its low half
 Registers        unchanged map
 Scan chains      stitched afresh
 Timing models    written as 2.6's, from 2.7's sign-off extraction
+===============  ==============================================================
+
+18. Release 2.8
+===============
+
+Release 2.8 is release 2.7 with erratum 12 fixed, synthesized and laid
+out afresh for the same spin. It is a drop-in for 2.0 to 2.7: the same
+ports, clocks, modes, resets, port budgets, scan protocol, spare plan
+and register map, the same die, pins, pin order, macro places and
+supply straps. ``ID`` reads 0x42530107. ``make edge-handoff`` builds its
+views into ``build/handoff_edge/`` with the same manifest, and the
+abstract and Liberty views are committed in ``edge/views/``.
+
+18.1 Drop-in for 2.0 to 2.7
+---------------------------
+
+2.8's abstract has the outline of 2.0 to 2.7, 1,620.48 x 1,160.46 um,
+and every pin with their name, direction, use, layer and shapes, which
+``make edge-check-abstract`` holds against the committed abstracts of
+2.7, 2.6, 2.5, 2.4, 2.3, 2.2, 2.1 and 2.0. The pin table of section
+10.1 holds for 2.8. The layout is new, so the chip's antenna check must
+read 2.8's abstract, and the chip takes 2.8's base layers as well as its
+metal. The self-test sequence of section 14.2 and the mode rules of
+section 14.3 hold unchanged.
+
+18.2 Erratum 12
+---------------
+
+**Erratum 12: a frame that starts at the end of another sender's
+preamble.** Where a frame's first chip comes less than about two
+samples after the last pulse of another sender's preamble that started
+no frame ends, no decision window of the earlier acquisition lies in
+the silence between them, and its decisions take the frame's first
+preamble symbols, one chip off its grid, as symbol 0 with low peaks.
+The acquisition then goes on into the frame's preamble with the earlier
+sender's frequency, or falls back too late for the loop to pull in
+before the delimiter, and at opposite offsets of 40 kHz the frame is
+lost. On 2.7's RTL the case ``edge_preamble`` gives no beat for the
+frames of channels 9 and 12. In the loop range study 2.7's model lost
+9 of 10,000 frames at the opposite offset 0 to 2 samples after
+such a transmission (run 067). Erratum 12 holds in every release from
+1.0 to 2.7; in 1.0 to 2.6 it is part of errata 10 and 11. No firmware
+workaround is known that loses no frame, for the reason that erratum 10
+gives.
+
+The errata status of each release is given in the following table.
+
+=========  =======  =======  =======  =======  =======  =======  =======  =======  =======
+Release    1 and 2  3 and 4  5 and 6  7        8        9        10       11       12
+=========  =======  =======  =======  =======  =======  =======  =======  =======  =======
+1.0        open     open     open     open     open     none     open     open     open
+1.1 to     fixed    open     open     open     open     none     open     open     open
+2.1
+2.2 to     fixed    fixed    open     open     open     open     open     open     open
+2.4
+2.5        fixed    fixed    fixed    fixed    fixed    fixed    open     open     open
+2.6        fixed    fixed    fixed    fixed    fixed    fixed    fixed    open     open
+2.7        fixed    fixed    fixed    fixed    fixed    fixed    fixed    fixed    open
+2.8        fixed    fixed    fixed    fixed    fixed    fixed    fixed    fixed    fixed
+=========  =======  =======  =======  =======  =======  =======  =======  =======  =======
+
+Firmware tells 2.8 by the low byte of ``ID``, 0x07.
+
+18.3 Scan
+---------
+
+The scan protocol is that of section 6. The chains are stitched afresh
+by location, with the self-test's flops on them and the spare flops on
+none. The chains are given in the following table, generated from 2.8's
+stitch.
+
+.. include:: bintan_edge_scan.inc
+
+18.4 What differs from 2.7
+--------------------------
+
+What the chip owner meets differently in 2.8 is given in the following
+table.
+
+===============  ==============================================================
+Item             2.8 against 2.7
+===============  ==============================================================
+Outline, pins    unchanged; antenna figures of the pins follow 2.8's routing
+Placement        new, with 2.7's regions, reset tree and spare islands
+Clock            new tree, built as 2.7's
+Function         2.7's with erratum 12 fixed; ``ID`` 0x42530107, its low half
+                 on 2.3's tie cells
+Registers        unchanged map
+Scan chains      stitched afresh
+Timing models    written as 2.7's, from 2.8's sign-off extraction
 ===============  ==============================================================

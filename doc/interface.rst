@@ -106,7 +106,7 @@ writes. Addresses not listed read as zero and ignore writes.
 ==========  ============  ====  ===========  ==================================
 Offset      Name          Type  Reset        Fields
 ==========  ============  ====  ===========  ==================================
-0x000       ID            RO    0x42530106   block identity and version
+0x000       ID            RO    0x42530107   block identity and version
 0x004       CH_ENABLE     RW    0x00000000   [31:0] channel enables
 0x008       TH_PRE        RW    0x00000060   [9:0] preamble threshold, unsigned
 0x00C       TH_SFD        RW    0x00000080   [9:0] delimiter threshold, unsigned
@@ -141,7 +141,7 @@ a quiet decision ends an acquisition before its frame.
 
 The low byte of ``ID`` gives the release: 0x00 for 1.0, 0x01 for 1.1,
 2.0 and 2.1, 0x02 for 2.2 and 2.3, 0x03 for 2.4, 0x04 for 2.5, 0x05
-for 2.6 and 0x06 for 2.7.
+for 2.6, 0x06 for 2.7 and 0x07 for 2.8.
 ``FREQ_GAIN`` sets the gain of the frequency loop (specification section
 4.1), and its meaning changed in 1.1, as the following table shows.
 Firmware reads ``ID`` to tell which meaning and which erratum apply.
@@ -162,6 +162,7 @@ Release  ``ID``      ``FREQ_GAIN``                                    Reset
 2.5      0x42530104  as 1.1                                           13
 2.6      0x42530105  as 1.1                                           13
 2.7      0x42530106  as 1.1                                           13
+2.8      0x42530107  as 1.1                                           13
 =======  ==========  ===============================================  =====
 
 ``TL_LIMIT`` sets how many votes of the timing loop move the symbol

@@ -255,10 +255,21 @@ since a sender's symbols move by at most 0.032 samples a symbol at
 off the grid is another sender's, so the next sender's frame starts at
 rest, at any gap, once a decision window of the earlier acquisition has
 fallen wholly in the silence between them or its preamble has been
-confirmed off the grid. Where no decision window of the earlier
-acquisition lies wholly in that silence, its decisions can take the
-next sender's first preamble symbols, and that sender's frame can then
-be lost (section 21.2).
+confirmed off the grid.
+
+Where the next sender's preamble starts less than a symbol after the end
+of the earlier one, no decision window lies wholly in the silence
+between them. The earlier pulse ends a chip period after its last chip
+starts, so the next preamble lies at least a chip, two samples, after
+the earlier acquisition's grid, and a decision on that grid sees it with
+a peak far below the earlier sender's own (36 against 238 in the case
+``edge_preamble``, section 22.4). In SFD1 such a decision is faded
+(section 5.3): it does not count as a preamble symbol and returns the
+channel to SEARCH on a window that is not quiet, so the frequency is
+kept with the earlier grid, the next preamble is confirmed off it, and
+its visit saves ``f`` as zero. A fallback that a fading peak of a
+sender's own preamble causes is confirmed again on its grid within one
+sample and continues from the kept frequency.
 
 The update takes steps 0 to 3 of the save job (factor, product, scaled
 correction, sum), and the carrier word is written in step 4, two steps
@@ -305,14 +316,15 @@ The loops must receive every frame without a symbol error for carrier
 offsets up to 40 kHz and sample clock drift up to 500 ppm of either
 sign, at amplitudes from 50 LSB to full scale (127 LSB) and noise up to
 a sigma of 6 LSB on each component. The bench fails a frame lost inside
-these bounds. The loop range study (``make gap-loop-range``) measures
+these bounds. The loop range study (``make edge-loop-range``) measures
 the model over the whole range, drift included, with frames of 127
-bytes, over pairs of short frames of opposite offset on one channel, and
-over short frames that follow a transmission that starts no frame: at
-the opposite offset 0 to 1,600 samples after it, at the opposite offset
-less than a visit after it, at one offset about one or two symbols
-after it, and at either up to five symbols after it. It fails on any
-frame lost.
+bytes, with short frames alone drawn over the whole range, over pairs
+of short frames of opposite offset on one channel, and over short
+frames that follow a transmission that starts no frame: at the opposite
+offset 0 to 1,600 samples after it, at the opposite offset less than a
+visit after it, at one offset about one or two symbols after it, at
+either up to five symbols after it, and at the opposite offset less
+than two samples after it. It fails on any frame lost.
 
 Version 1.0 counted the products with ``|Im(D_i)| > |Re(D_i)|``, had no
 ``P``, and saved ``f = sat_24(f + ((E * 2^FREQ_GAIN) >>> 8))`` with a
@@ -412,7 +424,8 @@ preamble peak:
 
 * with a candidate at ``a`` and ``62 <= i - a <= 66``, the preamble is
   confirmed: the state becomes SFD1, the next boundary is ``i + 64``,
-  ``T`` and the preamble count clear and the candidate is dropped
+  ``T`` and the preamble count clear, the candidate is dropped and the
+  level ``V`` (section 5.3) takes the window's peak ``S_s*``
 * with no candidate, or ``i - a > 66``, ``i`` becomes the candidate
 * otherwise nothing changes
 
@@ -428,12 +441,12 @@ peak ``S_s*`` give:
 ===========  ===============================================  ============
 State        Rule                                             Output
 ===========  ===============================================  ============
-SFD1         ``s* = 0`` and peak ``>= TH_PRE / 8``: the       none
-             count rises by one, and the channel goes to
-             SEARCH once it is ``PRE_MAX`` or more
-             (``PRE_MAX`` 0 acts as 1). ``s* = 7`` and peak
-             ``>= TH_SFD``: SFD2. Otherwise SEARCH, a
-             quiet window (section 4.1) included.
+SFD1         ``s* = 0`` and peak ``>= TH_PRE / 8`` and        none
+             ``>= V >>> 1``: the count rises by one, and the
+             channel goes to SEARCH once it is ``PRE_MAX``
+             or more (``PRE_MAX`` 0 acts as 1). ``s* = 7``
+             and peak ``>= TH_SFD``: SFD2. Otherwise SEARCH,
+             a quiet or faded window included.
 SFD2         ``s* = 10`` and peak ``>= TH_SFD``: PHR_LO.      none
              Otherwise SEARCH.
 PHR_LO       keep ``s*`` as the low nibble, go to PHR_HI      symbol
@@ -442,6 +455,14 @@ PHR_HI       length ``L = {s*[2:0], low nibble}``; with       symbol
              to send
 PSDU         count down; after the last, SEARCH               symbol
 ===========  ===============================================  ============
+
+The level ``V`` is the peak of the confirmation window and then of each
+decision, so each decision is compared with the one before it, the
+first with the confirmation. A window whose peak is below ``V >>> 1``,
+half the level rounded down, is faded: in SFD1 it holds another
+sender's preamble one chip or more off the acquisition's grid, not the
+acquisition's own (section 4.1). ``V`` is saved in bits 40:31 of sync
+word 4.
 
 After a decision that leaves the channel in a tracking state, a tracking
 read is made for position ``b`` (section 4.2). A channel that returns to
@@ -2733,23 +2754,11 @@ quiet flag, or neither the fallback flag nor a kept candidate; in a
 tracking state, the third flag. The scheduler's sum step writes zero on
 it, as in 2.6. The change adds nine flops a pipe.
 
-The rules cover the ways in which one transmission's acquisition hands
-the next one its frequency or its preamble count: a decision window of
-the earlier acquisition that lies wholly in the silence after it is
-quiet and ends it at rest, and a preamble confirmed elsewhere than on
-its grid starts from rest. What the rules cannot separate is a preamble
-that starts before any of the earlier acquisition's decision windows
-lies wholly in that silence. Those decisions then see the new preamble
-with peaks that are not quiet, and either carry the earlier acquisition
-on into it with the earlier frequency, or fall back and keep that
-frequency with the earlier grid. Where the new preamble lies within a
-sample of that grid, the two cannot be told from one longer preamble
-whose carrier steps; otherwise its confirmation lies off the grid and
-starts its loop from rest, one visit later than a first acquisition
-would. At opposite offsets of 40 kHz the frame can be lost either way,
-since a step of 80 kHz lies outside the pull-in range. Model probes
-lost 14 of 72,000 frames drawn at short gaps, each of this kind, and
-the loop range study's 36,000 none (run 061).
+A decision window of the earlier acquisition that lies wholly in the
+silence after it is quiet and ends it at rest, and a preamble confirmed
+elsewhere than on its grid starts from rest. 2.7 has no rule for a
+preamble that starts before any of the earlier acquisition's decision
+windows lies wholly in that silence, which 2.8 adds (section 22).
 
 21.3 Layout
 -----------
@@ -2823,3 +2832,116 @@ input and are not held; the loop range study, which 2.6's bench runs,
 gained the short-gap scenarios behind an option that 2.6's targets do
 not set. ``make check-inputs-2.6-bad`` sees the check fail on a changed
 2.6 patch. Both run in CI with those of 1.0 to 2.5.
+
+22. Release 2.8: Frames at the End of a Preamble
+================================================
+
+22.1 Derivative
+---------------
+
+Release 2.8 is 2.7's function, ports, registers, clocks, modes, resets,
+spare plan and limits, power goal included, with the rule of the
+following table changed. It is synthesized and laid out afresh in 2.7's
+outline, pins and pin order with 2.7's stage scripts and settings, which
+are 2.4's. ``ID`` reads 0x42530107, its low half on 2.3's tie cells.
+Releases 1.0 to 2.7 keep the earlier rule, whose outcome the integration
+notes give as an erratum.
+
+=====================================  =====================================
+Rule                                   Where it is given
+=====================================  =====================================
+In SFD1 a decision of symbol 0 whose   sections 4.1, 5.2 and 5.3
+peak is below half the level, the
+peak of the confirmation window or of
+the decision before it, returns the
+channel to SEARCH and does not count
+as a preamble symbol
+=====================================  =====================================
+
+22.2 Loops
+----------
+
+The decision unit's peak register, which held the peak of the last
+decision for the tracking read, now also takes the peak of the
+confirmation window, so it holds the level ``V`` of section 5.3 and
+travels with the decision state in bits 40:31 of sync word 4 as before.
+Each decision compares its peak with ``V >>> 1``, and in SFD1 a faded
+decision of symbol 0 takes the branch of any other symbol. Its window
+is not quiet, so 2.7's rules keep the frequency with the grid, and the
+next sender's preamble, which lies a chip or more after that grid, is
+confirmed off it and starts its loop at rest. The change adds no flop,
+and the decision unit 32 cells (run 068).
+
+The threshold is relative to the acquisition's own peaks, not absolute:
+a copy of 2.7's model with its quiet limit raised to ``TH_PRE / 2`` lost
+2 of the loop range study's 3,000 frames alone, at 116 and 126 LSB and
+31 and 35 kHz, which 2.7 and 2.8 receive (run 067).
+
+22.3 Layout
+-----------
+
+2.8 runs 2.7's layout stages, which are 2.4's, unchanged on its own
+netlist, as 2.7 ran 2.6's, since the project has no script that maps a
+change of logic onto the spare cells of a routed database. The chip
+therefore takes 2.8's base layers as well as its metal. No ECO or metal
+change was written for it. The die, rows, macro places and
+orientations, pins and pin order are 2.7's, which ``make
+edge-check-floorplan`` and ``make edge-check-dropin`` hold against 2.7's
+final layout (``edge/outline_2.7.json``) and the outlines of 2.0 to 2.6.
+
+22.4 Figures for verification
+-----------------------------
+
+2.8 is judged by its copy of the locked bench and by 2.2's snapshot-hold
+bench as an added bench, run with 2.8's ``ID``, on the RTL, the
+synthesized netlist and the final netlist. The copy reads its cases from
+``build/bintan_edge/src/tests/cases``. Against 2.7's copy it changes only
+the expected ``ID`` and the two lines that name the folder of the cases.
+One case is added, appended to an existing run because the sign-off
+bench has twelve runs at most. It is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Case
+     - Run
+     - What it holds
+   * - ``edge_preamble``
+     - ``+test=overrun,requeued_visit,edge_preamble``
+     - Channels 9, 10, 12, 13, 20 and 21 enabled, zeros on the others.
+       On channel 9 a preamble of 8 symbols at -40 kHz, 1.0 rad and
+       90 LSB with its first chip at sample 200.5 and no delimiter, and
+       on channel 10 the same preamble at +40 kHz; on channels 9, 10 and
+       20 a frame at +40 kHz, +500 ppm, 3.0 rad and 60 LSB with its
+       first chip at sample 714.5, where the preamble's last pulse ends.
+       On channels 12 and 13 a preamble of 3 symbols at -40 and +40 kHz,
+       3.0 rad and 70 LSB from sample 200.5, and on channels 12, 13 and
+       21 the same frame at 5.0 rad from sample 394.75, a quarter sample
+       after that preamble's last pulse ends.
+
+The case fails on 2.7's RTL, at channel 12's first beat of the frame
+(``make edge-on-2.7``). The loop range study (``make edge-loop-range``)
+runs 2.8's model over 2.7's draws and over 10,000 frames at the opposite
+offset that follow, 0 to 2 samples after its last pulse ends, eight or
+three preamble symbols, a preamble with the delimiter symbols 7 and 3,
+or a preamble with a wrong first or second delimiter symbol, 1,000 of
+each each way, and over 3,000 frames alone drawn over the whole range,
+and fails on any frame lost. On 2.7's model it must lose some (``make
+edge-loop-range-bad``).
+
+22.5 Builds of 1.0 to 2.7
+-------------------------
+
+Every input of a stage of 1.0 to 2.7 stays byte-identical. 2.8 has its
+own patch, make includes, design description, input list and outline of
+2.7 (``edge/``), and its own sign-off configuration, frozen table, feed
+points and build folder. ``make check-inputs-2.7`` compares every input
+of a 2.7 stage, 217 files, with the SHA-256 that it had at 2.7's release
+commit ``86665c6`` (``edge/inputs_2.7.sha256``), and fails on any
+difference, missing file or new input. 2.7's checks and benches,
+``gap/signoff.mk``, ``gap/bench.mk`` and what they run, are no stage's
+input and are not held; the loop range study, which 2.7's bench runs,
+gained the edge and frames-alone draws behind options that 2.7's targets
+do not set. ``make check-inputs-2.7-bad`` sees the check fail on a
+changed 2.7 patch. Both run in CI with those of 1.0 to 2.6.

@@ -688,3 +688,23 @@ run 004 was overwritten before its overflow was read.
      - 0
      - 887,808
      - DEFs and netlists byte-identical to run 062's, GDS but for its dates; tree equal to its commit; sign-off not run
+   * - 067
+     - ``67de78f``
+     - 2.8 model, case and loop study; case on 2.7's RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - fault reproduced on 2.7's model; 2.7 loses 9 of 10,000 frames 0 to 2 samples after a transmission, 2.8 none of the study's draws; rule chosen among six by model draws; the case fails on 2.7's RTL and passes on 2.8's
+   * - 068
+     - ``67de78f``
+     - 2.8 synthesis to GDS by 2.7's stages
+     - +0.76 (flow)
+     - 0
+     - +0.08 (flow)
+     - 1 edge, one track, after the incremental route
+     - 0
+     - 903,083
+     - 2.7's plan kept without trials; ECO stage repaired setup from +0.33 ns, 703 cells; 2.6 and 2.7 rebuilt first on the new machine

@@ -29,11 +29,11 @@ signoff_lock() {
     ! grep '^SIGNOFF' "$out.log" | tail -n 1 | grep -Eq 'SIGNOFF (FAIL|ERROR)'
 }
 
-# Release 2.7 reads its copy of release 2.6's sources with its own
+# Release 2.8 reads its copy of release 2.7's sources with its own
 # patch: the copy first, then the checks
-signoff_ci_gap() {
-    $make gap-src || return $?
-    signoff_ci signoff/bintan_gap.toml build/signoff-ci-gap
+signoff_ci_edge() {
+    $make edge-src || return $?
+    signoff_ci signoff/bintan_edge.toml build/signoff-ci-edge
 }
 
 steps=(
@@ -55,6 +55,8 @@ steps=(
     "changed 2.5 input caught|$make check-inputs-2.5-bad"
     "inputs of 2.6 unchanged|$make check-inputs-2.6"
     "changed 2.6 input caught|$make check-inputs-2.6-bad"
+    "inputs of 2.7 unchanged|$make check-inputs-2.7"
+    "changed 2.7 input caught|$make check-inputs-2.7-bad"
     "1.0 sign-off lock|signoff_lock signoff/bintan.toml build/signoff-ci-lock"
     "1.1 sign-off lock|signoff_lock signoff/bintan_eco.toml build/signoff-ci-eco-lock"
     "2.0 sign-off lock|signoff_lock signoff/bintan_compact.toml build/signoff-ci-compact-lock"
@@ -64,22 +66,23 @@ steps=(
     "2.4 sign-off lock|signoff_lock signoff/bintan_mbist.toml build/signoff-ci-mbist-lock"
     "2.5 sign-off lock|signoff_lock signoff/bintan_errata.toml build/signoff-ci-errata-lock"
     "2.6 sign-off lock|signoff_lock signoff/bintan_freq.toml build/signoff-ci-freq-lock"
-    "2.7 sign-off lock design bench coverage mutants|signoff_ci_gap"
-    "2.7 flow to placement and spare plan|$make gap-ci-flow"
-    "2.7 four-state reset and gates|$make gap-reset-state-synth"
-    "unknown gate enable caught|$make gap-reset-state-bad"
+    "2.7 sign-off lock|signoff_lock signoff/bintan_gap.toml build/signoff-ci-gap-lock"
+    "2.8 sign-off lock design bench coverage mutants|signoff_ci_edge"
+    "2.8 flow to placement and spare plan|$make edge-ci-flow"
+    "2.8 four-state reset and gates|$make edge-reset-state-synth"
+    "unknown gate enable caught|$make edge-reset-state-bad"
     "four-state reset fault caught|$make reset-state-bad"
-    "snapshots held through one reset|$make gap-snapshot-hold"
+    "snapshots held through one reset|$make edge-snapshot-hold"
     "short reset caught without settle chain|$make gated-eco-snapshot-assert-bad"
     "short resets held with settle chain|$make gated-eco-snapshot-short"
     "slip caught without settle chain|$make gated-eco-slip-bad"
-    "status crossing held at the slowest hclk|$make gap-hclk-rate"
-    "status crossing caught at a too slow hclk|$make gap-hclk-rate-bad"
+    "status crossing held at the slowest hclk|$make edge-hclk-rate"
+    "status crossing caught at a too slow hclk|$make edge-hclk-rate-bad"
     "bad floorplan caught|$make check-floorplan-bad"
-    "bad constraints caught|$make gap-check-ci-bad"
-    "equivalence of placed netlist|$make gap-equiv"
-    "early sign-off|$make gap-early"
-    "2.7 fault table, bench, enable rule, cases on 2.6|$make gap-bench-ci"
+    "bad constraints caught|$make edge-check-ci-bad"
+    "equivalence of placed netlist|$make edge-equiv"
+    "early sign-off|$make edge-early"
+    "2.8 fault table, bench, enable rule, cases on 2.7|$make edge-bench-ci"
 )
 
 
