@@ -2909,16 +2909,20 @@ bench has twelve runs at most. It is given in the following table.
      - What it holds
    * - ``edge_preamble``
      - ``+test=overrun,requeued_visit,edge_preamble``
-     - Channels 9, 10, 12, 13, 20 and 21 enabled, zeros on the others.
-       On channel 9 a preamble of 8 symbols at -40 kHz, 1.0 rad and
-       90 LSB with its first chip at sample 200.5 and no delimiter, and
-       on channel 10 the same preamble at +40 kHz; on channels 9, 10 and
-       20 a frame at +40 kHz, +500 ppm, 3.0 rad and 60 LSB with its
-       first chip at sample 714.5, where the preamble's last pulse ends.
-       On channels 12 and 13 a preamble of 3 symbols at -40 and +40 kHz,
-       3.0 rad and 70 LSB from sample 200.5, and on channels 12, 13 and
-       21 the same frame at 5.0 rad from sample 394.75, a quarter sample
-       after that preamble's last pulse ends.
+     - Channels 9, 10, 12, 13, 14, 16, 20 and 21 enabled, zeros on the
+       others. On channels 9 and 14 a preamble of 8 symbols at -40 kHz,
+       1.0 rad and 90 LSB with its first chip at sample 200.5 and no
+       delimiter, and on channel 10 the same preamble at +40 kHz; on
+       channels 9, 10, 14 and 20 a frame at +40 kHz, +500 ppm, 3.0 rad
+       and 60 LSB with its first chip at sample 714.5, where the
+       preamble's last pulse ends. On channels 12 and 13 a preamble of
+       3 symbols at -40 and +40 kHz, 3.0 rad and 70 LSB from sample
+       200.5, and on channels 12, 13 and 21 the same frame at 5.0 rad
+       from sample 394.75, a quarter sample after that preamble's last
+       pulse ends. On channel 16 the input of ``gap_frequency``'s
+       channel 9, whose frame needs the frequency cleared by its
+       confirmation off the kept grid, on pipe 0 where
+       ``gap_frequency`` tests pipe 1.
 
 The case fails on 2.7's RTL, at channel 12's first beat of the frame
 (``make edge-on-2.7``). The loop range study (``make edge-loop-range``)

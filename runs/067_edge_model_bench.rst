@@ -142,7 +142,8 @@ folder of its cases. The case ``edge_preamble``, stream 24, was written
 by the patched generator and appended to ``+test=overrun,requeued_visit``,
 since the sign-off bench has twelve runs at most. It holds the issue's
 two inputs, the first on channels 9, 10 and 20 and the second on
-channels 12, 13 and 21.
+channels 12, 13 and 21. After run 069 it gained channels 14 and 16 of
+pipe 0 (section below).
 
 ``make edge-on-2.7`` runs it by 2.8's bench on 2.7's RTL, where it
 fails at channel 12's first beat of the frame, the second input's frame
@@ -160,6 +161,31 @@ machine). The existing cases are unchanged but for the ``ID`` read in
 symbol 9 at peak 32, and its preamble is confirmed again one symbol
 earlier, at sample 400 against 464, within one sample of the first
 grid; its six beats are now expected.
+
+Case for the survivor of run 069
+================================
+
+The mutation check of run 069 left mutant 112 of 'control' alive:
+pipe 0's ``confirm`` held at 0 as the condition of the update of its
+``off_grid`` flag, so that a preamble of an even channel confirmed off
+the kept grid would not clear the frequency. The cases on the grid rule,
+``gap_frequency`` and the first form of ``edge_preamble``, put the
+channels that need the clear on pipe 1 (channel 9), and channel 12's
+frame at the end of three preamble symbols, on pipe 0, is received from
+the kept -21.7 kHz too. ``edge_preamble`` therefore gained channel 14,
+which takes channel 9's input on pipe 0, and channel 16, which takes
+``gap_frequency``'s channel 9 input on pipe 0. A copy of 2.8's model
+that never sets the flag still received channel 14's frame, whose loop
+pulled in from the kept -50 kHz before the delimiter, and lost channel
+16's. A copy of 2.8's RTL with the flag's update held off in pipe 0
+alone, standing in for the mutant, passed the first form of the case
+and ``gap_frequency`` and failed the new form at channel 16's first beat
+of the frame::
+
+    ERROR 2086434.7 ns edge_preamble: channel 16 beat 228 missing: symbol 6 metric 238 (half 22, position 50)
+
+2.8's RTL passes the new form, and 2.7's RTL still fails it at channel
+12's first beat. The release run 072 runs the mutation check on it.
 
 Not run
 =======
