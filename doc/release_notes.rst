@@ -7,7 +7,141 @@
 Release Notes, bintan
 =====================
 
-1. Release 2.7
+1. Release 2.8
+==============
+
+Release 2.8 of ``bintan`` is release 2.7 with erratum 12 fixed
+(specification section 22, integration notes section 18): in SFD1 a
+decision of symbol 0 whose peak is below half the level, the peak of
+the acquisition's confirmation window or of its decision before, is
+faded and returns the channel to SEARCH instead of counting as
+preamble, so a frame whose first chip comes at the end of another
+sender's preamble is acquired on its own and starts at rest. It is a
+drop-in for 2.0 to 2.7: the ports, clocks, modes, resets, register map,
+die, pins, pin order, macro places, supply straps, spare plan and every
+limit of 2.7 stay, the power goal included, and ``ID`` reads
+0x42530107. 2.8 is a fresh layout by 2.7's stage scripts, settings and
+ECO edits, unchanged. The whole sign-off of ``signoff/bintan_edge.toml``
+(run 069) ended in SIGNOFF PASS: every check passed at both corners in
+``func`` and ``shift``, the power goal included, and the mutation check
+reached 26 of 30 and 16 of 20 by 2.8's own bench, which is what binds at
+a release. No row of 2.8 is pending.
+
+The release run on the release commit follows the commit that brings
+these notes.
+
+1.1 Changes
+-----------
+
+The changes against 2.7 are given in the following list.
+
+* **Decisions.** The decision unit's peak register, which held the peak
+  of the last decision for the tracking read, also takes the peak of
+  the confirmation window, and in SFD1 a decision of symbol 0 below half
+  of it takes the branch of any other symbol. The window is not quiet,
+  so 2.7's rule keeps the frequency with the grid, and the next sender's
+  preamble, one chip or more off that grid, is confirmed off it and
+  saves frequency zero. No flop is added; the decision unit has 32 cells
+  more.
+* **Bench.** 2.8's copy of the locked bench changes only the expected
+  ``ID`` and the folder of its cases, and the case ``edge_preamble`` is
+  appended to an existing run (specification section 22.4). It fails on
+  2.7's RTL. The ``offsets`` case now expects channel 1's frame, at
+  10 kHz and -2,113 ppm outside the loops' bounds, which 2.7 lost and
+  2.8 receives. The loop range study gained 10,000 frames 0 to 2 samples
+  after a transmission that starts no frame and 3,000 frames alone drawn
+  over the whole range.
+* **Builds.** Every stage input of 2.7 and earlier is unchanged, which
+  CI holds for 2.7's 217 inputs against its release commit
+  ``86665c6``. The loop range study, which is no stage's input, gained
+  options that 2.7's targets do not set.
+
+1.2 Figures
+-----------
+
+The main sign-off figures of 2.8 (run 069) beside 2.7's (run 063) are
+given in the following table. Every figure is in run 069's record.
+
+============================  ===================  ===================
+Figure                        2.7 (run 063)        2.8 (run 069)
+============================  ===================  ===================
+Verdict                       SIGNOFF PASS         SIGNOFF PASS
+Power, workload run           23.80 mW             23.91 mW
+Setup slack, slow             +0.727 ns            +0.677 ns
+Hold slack, worst             +0.064 ns            +0.064 ns
+Clock skew, insertion         0.626, 2.029 ns      0.887, 2.731 ns
+Cells, synthesized            41,742               41,605
+Cell area, final              887,808 um2          903,083 um2
+Placed utilization            76.95%               77.79%
+Wire length                   3,010,573 um         3,081,295 um
+Static drop                   1.44 mV              1.86 mV
+Timing exceptions             14                   14
+Mutants, 'all' and 'control'  26 of 30, 16 of 20   26 of 30, 16 of 20
+Coverage, lines and branches  99.3%, 99.0%         99.3%, 99.0%
+Global route, derated         3 edges one track    1 edge one track
+                              over, free tracks    over, free tracks
+                              (run 062)            (run 068)
+Detailed route                0 violations         0 violations
+============================  ===================  ===================
+
+The worst setup path of 2.8 runs from the self-test controller's
+element register to the record clock gate of collar 1 (+0.677 ns); the
+core reset's recovery has +3.87 ns. The loop range study lost no frame of 1,800 frames of 127
+bytes, 400 pairs of opposite offset, 1,200 frames after a transmission
+of the opposite offset that started no frame, 2,400 frames at short
+gaps after such a transmission, 10,000 frames 0 to 2 samples after one
+and 3,000 frames alone, where 2.7's model lost 9 of the 10,000 (run
+067).
+
+1.3 Errata
+----------
+
+2.8 fixes erratum 12, which holds in 1.0 to 2.7, and shares 2.7's status
+for errata 1 to 11.
+
+1.4 Open and Weak Items
+-----------------------
+
+The following items are open or weak in release 2.8. The items of 2.6
+and earlier that 2.7 shares (section 2.4) hold for 2.8 as well, and so
+does 2.7's item on the bench's time: the twelve runs took 125 s in run
+069, above the 40 s that keeps gate simulation and mutants quick.
+
+* **Global route.** The router's incremental route after the repairs of
+  the global-route stage leaves one gcell edge one track over capacity,
+  with free tracks, among despreader pipe 0's wires at (468, 367) um,
+  and the project's congestion map counts 10 gcells over by one or two
+  tracks on Metal5 (run 068). The first route ends without overflow. The
+  target of no overflow is not met. Detailed routing ends with no
+  violation.
+* **Not a metal-only change.** The change is a comparator and a load
+  enable, about thirty cells, and no script maps logic onto the spare
+  cells, so 2.8 is a fresh layout and the chip takes its base layers as
+  well.
+* **ECO stage.** The scripted ECO added or resized 703 cells to reach
+  its setup margin of 0.7 ns from +0.33 ns after routing, where 2.7's
+  layout needed none; the worst paths before it were the sample
+  writer's, which the change does not touch.
+* **The rule's margin.** The faded threshold is set by model draws, not
+  derived: a quarter or three eighths of the level lost frames after a
+  wrong delimiter, and saving frequency zero on a faded fallback lost
+  frames alone (run 067). At half, the study and its wider draw lost
+  none, but a sender's own peaks can fall by more than half between two
+  decisions, and such a fallback then costs a second confirmation.
+* **Clock tree.** The tree's skew rose from 0.626 to 0.887 ns and its
+  insertion from 2.029 to 2.731 ns, and the port skew of ``clk`` in
+  ``func`` is 0.484 ns against the limit of 0.5 ns (run 069); the rise
+  has not been traced.
+* **Mutation survivors.** 'control' stops at 16 of 20 (80%), as for 2.7.
+  Survivor 112 of run 069, pipe 0's confirmation off the kept grid that
+  no case exercised, is caught on a copy of the RTL by the channels that
+  ``edge_preamble`` gained after it (run 067); the mutation check's own
+  verdict on it is that of the release run.
+* **Study and RTL.** The study runs the model, not the RTL; the RTL runs
+  the case ``edge_preamble`` and the twelve bench runs. Transmissions
+  that overlap the next one are not drawn.
+
+2. Release 2.7
 ==============
 
 Release 2.7 of ``bintan`` is release 2.6 with erratum 11 fixed
@@ -35,7 +169,7 @@ and a package of 25 files, so release 2.7 is signed off. The kit's extra
 DRC rules were clean on 2.7's layout, and a clean checkout of the
 release commit rebuilt its DEFs byte-identical (run 066).
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes against 2.6 are given in the following list.
@@ -60,7 +194,7 @@ The changes against 2.6 are given in the following list.
   ``d16a225``. The loop range study, which is no stage's input, gained
   an option that 2.6's targets do not set.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The main sign-off figures of 2.7 (run 063) beside 2.6's (run 058) are
@@ -96,17 +230,17 @@ offset, 1,200 frames after a transmission of the opposite offset that
 started no frame and 2,400 frames at short gaps after such a
 transmission, where 2.6's model lost 56 of the last (run 061).
 
-1.3 Errata
+2.3 Errata
 ----------
 
 2.7 fixes erratum 11, which holds in 1.0 to 2.6, and shares 2.6's status
 for errata 1 to 10.
 
-1.4 Open and Weak Items
+2.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 2.7. The items of 2.5
-and earlier that 2.6 shares (section 2.4) hold for 2.7 as well, and so
+and earlier that 2.6 shares (section 3.4) hold for 2.7 as well, and so
 does 2.6's item on the study, which runs the model with four frames a
 cell; gaps below one visit are now swept.
 
@@ -117,7 +251,8 @@ cell; gaps below one visit are now swept.
   2.7's model lost 10 of 54,000 and 4 of 18,000 frames drawn at short
   gaps, each within three samples of the earlier preamble's end or after
   a preamble of three symbols whose acquisition took the frame's first
-  two; the study's 36,000 lost none (run 061).
+  two; the study's 36,000 lost none (run 061). This is erratum 12 of the
+  integration notes, which 2.8 fixes (section 1).
 * **Global route.** The router reports three gcell edges one track over
   capacity on the west die edge, at the pin channel between sample
   buffers 2 and 3, after its iterations and after its incremental route
@@ -137,7 +272,7 @@ cell; gaps below one visit are now swept.
   machine loaded by two other runs, against 140 s for 2.6, above the
   40 s that keeps gate simulation and mutants quick.
 
-2. Release 2.6
+3. Release 2.6
 ==============
 
 Release 2.6 of ``bintan`` is release 2.5 with erratum 10 fixed
@@ -161,7 +296,7 @@ PASS at the release bars, with record 17 of 17, the own checks passing
 and a package of 25 files, so release 2.6 is signed off. The kit's extra
 DRC rules were clean on 2.6's layout.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes against 2.5 are given in the following list.
@@ -183,7 +318,7 @@ The changes against 2.5 are given in the following list.
 * **Builds.** Every file of 2.5 and earlier is unchanged, and CI holds
   2.5's 193 stage inputs to its release commit ``8286471``.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The main sign-off figures of 2.6 (run 058) beside 2.5's (run 051) are
@@ -219,18 +354,18 @@ bytes, 400 pairs of opposite offset and 1,200 frames after a
 transmission of the opposite offset that started no frame, where 2.5's
 model lost 5 of the last (run 056).
 
-2.3 Errata
+3.3 Errata
 ----------
 
 2.6 fixes erratum 10, which holds in 1.0 to 2.5, and shares 2.5's status
 for errata 1 to 9.
 
-2.4 Open and Weak Items
+3.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 2.6. 2.5's items on the
 clock skew, the revival by the stream alone, the mutation survivors, the
-spare-plan check after a metal edit and metal-only ECOs (section 3.4),
+spare-plan check after a metal edit and metal-only ECOs (section 4.4),
 and 2.2's and 2.4's items that 2.5 shares, hold for 2.6 as well.
 
 * **Global route.** The router wrote no overflow report after its
@@ -256,7 +391,7 @@ and 2.2's and 2.4's items that 2.5 shares, hold for 2.6 as well.
   93 s for 2.5, above the 40 s that keeps gate simulation and mutants
   quick.
 
-3. Release 2.5
+4. Release 2.5
 ==============
 
 Release 2.5 of ``bintan`` is release 2.4 with errata 5 to 9 fixed
@@ -280,7 +415,7 @@ PASS at the release bars, with record 17 of 17, the own checks passing
 and a package of 25 files, so release 2.5 is signed off. The kit's extra
 DRC rules were clean on 2.5's layout.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes against 2.4 are given in the following list.
@@ -312,7 +447,7 @@ The changes against 2.4 are given in the following list.
 * **Builds.** Every file of 2.4 and earlier is unchanged, and CI holds
   2.4's 181 stage inputs to its release commit ``bc95cba``.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The main sign-off figures of 2.5 (run 051) beside 2.4's (run 046) are
@@ -349,7 +484,7 @@ either sign and noise of sigma 0 to 6, and no frame of 400 pairs of
 opposite offset, where 2.4's model lost 6 frames and 2 second frames
 (run 049).
 
-3.3 Errata
+4.3 Errata
 ----------
 
 2.5 fixes errata 5 to 9, which hold in 1.0 to 2.4 (5 to 8) and in the
@@ -358,13 +493,13 @@ Erratum 10, a frame lost after a preamble of the opposite offset that
 started no frame, holds in 2.5 and is fixed in 2.6 (integration notes,
 section 16.2).
 
-3.4 Open and Weak Items
+4.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 2.5. The items of 2.2
-(section 6.4) on the density rules, the static drop and glitch power,
+(section 7.4) on the density rules, the static drop and glitch power,
 and 2.4's items on the bench's time and its rules without a port test
-(section 4.4), hold for 2.5 as well.
+(section 5.4), hold for 2.5 as well.
 
 * **Global route.** One gcell edge exceeds the derated capacity by one
   track, with free tracks, 7 um east of sample buffer 2 just south of the
@@ -394,7 +529,7 @@ and 2.4's items on the bench's time and its rules without a port test
 * **Spare-plan check after a metal edit, and metal-only ECOs.** 2.3's
   items hold for 2.5.
 
-4. Release 2.4
+5. Release 2.4
 ==============
 
 Release 2.4 of ``bintan`` is release 2.3 with a built-in self-test of
@@ -423,7 +558,7 @@ with 2.4's final DEF byte-identical to the signed-off one: 1.0, 1.1,
 2.0, 2.1 and 2.4 ended in SIGNOFF PASS and 2.2 and 2.3 in SIGNOFF OPEN
 on their tool rows, each record 17 of 17.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The changes against 2.3 are given in the following list.
@@ -463,7 +598,7 @@ The changes against 2.3 are given in the following list.
   2.3's 155 stage inputs to its release commit ``7b0fa35``. ``make
   signoff`` runs the releases in chains side by side.
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The main sign-off figures of 2.4 (run 046) beside 2.3's (run 041) are
@@ -509,17 +644,17 @@ bench copy on the RTL and both netlists, and the fault table, each with
 its bad case where it has one. The equivalence proof of the placed
 netlist ended EQUIVALENT in CI.
 
-4.3 Errata
+5.3 Errata
 ----------
 
 2.4 shares 2.3's errata status: errata 1 and 2 of 1.0 do not apply, and
 errata 3 and 4 of 1.0 to 2.1 are fixed.
 
-4.4 Open and Weak Items
+5.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 2.4. The items of 2.2
-(section 6.4) on the density rules, the static drop and glitch power
+(section 7.4) on the density rules, the static drop and glitch power
 hold for 2.4 as well.
 
 * **Clock skew.** The tree's skew rose from 0.300 to 0.688 ns and its
@@ -557,7 +692,7 @@ hold for 2.4 as well.
 * **Spare-plan check after a metal edit, and metal-only ECOs.** 2.3's
   items hold for 2.4.
 
-5. Release 2.3
+6. Release 2.3
 ==============
 
 Release 2.3 of ``bintan`` is release 2.2's function on a base that takes
@@ -573,7 +708,7 @@ included, and ``ID`` reads 0x42530102. The whole sign-off of
 ``signoff/bintan_spares.toml`` (run 041, on commit ``1004e16``) ended
 in SIGNOFF OPEN: every check passed at both corners in ``func`` and
 ``shift``, and the mutation check's 'all' class stays open on a tool row
-like 2.2's (section 6.4). Release 2.3 is therefore not signed off. The
+like 2.2's (section 7.4). Release 2.3 is therefore not signed off. The
 release commit is ``7b0fa35``. The release run 042 gave SIGNOFF FAIL at
 the release bars on the mutation row alone, with record 17 of 17, the own
 checks passing and a package of 25 files, and the kit's extra DRC rules
@@ -582,7 +717,7 @@ clean checkout of the release commit: 1.0, 1.1 and 2.0 ended in SIGNOFF
 PASS, and 2.1, 2.2 and 2.3 in SIGNOFF OPEN on their tool rows, each
 record 17 of 17, with six hand-off packages.
 
-5.1 Changes
+6.1 Changes
 -----------
 
 The changes against 2.2 are given in the following list.
@@ -608,7 +743,7 @@ The changes against 2.2 are given in the following list.
   clock-to-output arc of ``ahb_hrdata[1]`` read 12.5 ps later than flat
   timing on 2.3's layout (``spares/flow/views.tcl``).
 
-5.2 Figures
+6.2 Figures
 -----------
 
 The sign-off figures of 2.3 (run 041) beside 2.2's (run 037) are given
@@ -649,17 +784,17 @@ the snapshot-hold bench on the RTL and both netlists, each with its bad
 case where it has one. The equivalence proof of the placed netlist ended
 EQUIVALENT.
 
-5.3 Errata
+6.3 Errata
 ----------
 
 2.3 shares 2.2's errata status: errata 1 and 2 of 1.0 do not apply, and
 errata 3 and 4 of 1.0 to 2.1 are fixed.
 
-5.4 Open and Weak Items
+6.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 2.3. The items of 2.2
-(section 6.4) on the density rules, the static drop and glitch power
+(section 7.4) on the density rules, the static drop and glitch power
 hold for 2.3 as well.
 
 * **Mutation check, tool row.** The class 'all' stops at 25 of 30
@@ -688,7 +823,7 @@ hold for 2.3 as well.
 * **No metal-only ECO has been made yet**, so the frozen check of design
   review DR-P1 has not run on one.
 
-6. Release 2.2
+7. Release 2.2
 ==============
 
 Release 2.2 of ``bintan`` is release 2.1 with errata 3 and 4 fixed, for
@@ -709,7 +844,7 @@ stages of ``gated_eco/flow/``. Its whole sign-off (run 037, on the
 design of the release commit) ended in SIGNOFF OPEN: every check passed
 at both corners in ``func`` and ``shift``, the ECO's goals and the
 ``frozen`` check included, and the mutation check's 'all' class stays
-open on the same tool row as 2.1's (section 7.4). Release 2.2 is
+open on the same tool row as 2.1's (section 8.4). Release 2.2 is
 therefore not signed off. The release run 038 on the release commit
 gave the same figures and SIGNOFF FAIL, because the release bars admit
 no open item. Run 039 rebuilt all five releases from a clean checkout
@@ -719,7 +854,7 @@ on their tool rows, each record 17 of 17, with five hand-off packages.
 The final DEFs of 2.2 and 2.1 were byte-identical to those of the
 working build.
 
-6.1 Changes
+7.1 Changes
 -----------
 
 The changes against 2.1 and their reasons are the following.
@@ -773,7 +908,7 @@ The changes against 2.1 and their reasons are the following.
   2.0. 2.1's flow to placement, early sign-off and equivalence proof
   stay in CI, since 2.2 is an ECO of 2.1's layout.
 
-6.2 Figures
+7.2 Figures
 -----------
 
 Every sign-off figure of 2.2 beside 2.1's is given in run 037's record;
@@ -816,7 +951,7 @@ The cells that the ECO added are shown in the following figure.
 
    Cells added by the ECO of release 2.2
 
-6.3 Errata
+7.3 Errata
 ----------
 
 Errata 3 and 4 of the integration notes (sections 9.3 and 9.4), which
@@ -825,11 +960,11 @@ apply. Firmware that reads ``ID`` 0x42530102 may drop their
 workarounds. The handshake slip of DR-S4 was never released as an
 erratum: it lies in ``13d2b40`` alone, which this release replaces.
 
-6.4 Open and Weak Items
+7.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 2.2. The items of 2.1
-(section 7.4) on its three global-route edges in the die margin, the
+(section 8.4) on its three global-route edges in the die margin, the
 congestion map's count of Metal5 under supply shapes, the density rules,
 the static drop and the missing glitch power hold for 2.2 as well, since
 the ECO keeps 2.1's layout.
@@ -889,7 +1024,7 @@ the ECO keeps 2.1's layout.
        (erratum 3); not run on 1.0 and 1.1
      - run 038
 
-7. Release 2.1
+8. Release 2.1
 ==============
 
 Release 2.1 of ``bintan`` is release 2.0 with clock gating by register
@@ -924,7 +1059,7 @@ checkout of 2.2's release commit, it ended in SIGNOFF OPEN as in run
 bars, and it caught at most 25 of 30 (run 035), so 2.1's pending row
 stays.
 
-7.1 Changes
+8.1 Changes
 -----------
 
 The changes against 2.0 and their reasons are the following.
@@ -965,7 +1100,7 @@ The changes against 2.0 and their reasons are the following.
   added bench of 2.1's configuration; the release's design files do not
   change.
 
-7.2 Figures
+8.2 Figures
 -----------
 
 The main sign-off figures of 2.1 beside those of 2.0 are given in the
@@ -1022,7 +1157,7 @@ following figure.
 
    Routed layout of release 2.1
 
-7.3 Errata
+8.3 Errata
 ----------
 
 2.1 shares 1.1's and 2.0's errata status: errata 1 and 2 of 1.0 do not
@@ -1035,12 +1170,12 @@ configuration snapshot is in flight leaves the core on its reset
 configuration until the registers are written again (section 9.4, run
 031). Both are fixed in 2.2.
 
-7.4 Open and Weak Items
+8.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 2.1. The items of 2.0
-(section 8.4) and those of 1.1 that concern its function and bench
-(section 9.4) hold for 2.1 as well.
+(section 9.4) and those of 1.1 that concern its function and bench
+(section 10.4) hold for 2.1 as well.
 
 .. list-table::
    :header-rows: 1
@@ -1100,7 +1235,7 @@ The following items are open or weak in release 2.1. The items of 2.0
        031)
      - specification section 15.9, run 030
 
-8. Release 2.0
+9. Release 2.0
 ==============
 
 Release 2.0 of ``bintan`` is the function of release 1.1 in a compact
@@ -1121,7 +1256,7 @@ checkout. Run 022 ended in SIGNOFF PASS at both corners in ``func`` and
 1.0's with the die-area goal at 1,900,000 um2. The die of 1,880,502 um2
 is that of the first outline tried.
 
-8.1 Changes
+9.1 Changes
 -----------
 
 The changes against 1.1 and their reasons are the following.
@@ -1151,7 +1286,7 @@ The changes against 1.1 and their reasons are the following.
   lock check for 1.0 and 1.1 (DR-C5). 1.0's and 1.1's other checks left
   CI with this release.
 
-8.2 Figures
+9.2 Figures
 -----------
 
 The main sign-off figures of 2.0 beside those of 1.1 are given in the
@@ -1203,18 +1338,18 @@ keep its outline and pins.
 
    Routed layout of release 2.0
 
-8.3 Errata
+9.3 Errata
 ----------
 
 2.0 shares 1.1's errata status: errata 1 and 2 of 1.0 do not apply,
 and errata 3 and 4, found after 2.0's release, do (integration notes,
 sections 9.3, 9.4 and 10.3; runs 030 and 031).
 
-8.4 Open and Weak Items
+9.4 Open and Weak Items
 -----------------------
 
 The following items are open or weak in release 2.0. The items of 1.1
-that concern its function, bench and mutants (section 9.4) hold for 2.0
+that concern its function, bench and mutants (section 10.4) hold for 2.0
 as well.
 
 .. list-table::
@@ -1245,8 +1380,8 @@ as well.
      - 0.192% on the block; the chip's share of the 3% adds
      - run 022
 
-9. Release 1.1
-==============
+10. Release 1.1
+===============
 
 Release 1.1 of ``bintan`` fixes the frequency loop of 1.0, which lost
 frames at high amplitude inside the specified range and settled 33 to
@@ -1267,8 +1402,8 @@ kept. The RTL of 1.0 stays frozen at commit ``f0f1e3b``, and 1.1's
 change stands as patches in ``eco/`` (specification section 13). The
 block is flat, so its sign-off timing is flat timing.
 
-9.1 Changes
------------
+10.1 Changes
+------------
 
 The changes and their reasons are the following.
 
@@ -1297,8 +1432,8 @@ The RTL, model and bench changes stand as patches in ``eco/`` on the
 frozen 1.0 sources, and ``make eco-all`` lays them out on the 1.0
 database (run 018).
 
-9.2 Figures
------------
+10.2 Figures
+------------
 
 The sign-off figures of 1.1 beside those of 1.0 are given in the
 following table (runs 014 and 018).
@@ -1375,8 +1510,8 @@ which kept their places, in the following figure.
 
    Cells added by the ECO of release 1.1
 
-9.3 Errata of 1.0
------------------
+10.3 Errata of 1.0
+------------------
 
 Two errata of 1.0 are published in the integration notes, section 9.
 Erratum 1: with ``FREQ_GAIN`` set to 11, 1.0 loses no frame from
@@ -1394,8 +1529,8 @@ that they hold the last snapshot (integration notes, section 9.3; run
 in flight leaves the core on its reset configuration (section 9.4; run
 031).
 
-9.4 Open and Weak Items
------------------------
+10.4 Open and Weak Items
+------------------------
 
 The following items are open or weak in release 1.1.
 
@@ -1443,7 +1578,7 @@ The following items are open or weak in release 1.1.
        cells
      - run 001
 
-10. Release 1.0
+11. Release 1.0
 ===============
 
 Release 1.0 of ``bintan`` is the 32-channel O-QPSK DSSS despreader and
@@ -1457,7 +1592,7 @@ nothing pending. The reproduction of both from a clean checkout of the
 release commit, by ``make signoff`` and ``make handoff``, is recorded in
 run 016.
 
-10.1 Contents
+11.1 Contents
 -------------
 
 The release holds the RTL, the reference model and the testbench, the
@@ -1482,7 +1617,7 @@ Manifest                 SHA-256, make target and commit of every file
 Integration notes        ``doc/integration.rst``
 =======================  ===================================================
 
-10.2 Figures
+11.2 Figures
 ------------
 
 The main figures of the release are given in the following table, from
@@ -1507,7 +1642,7 @@ Global-route overflow       none                        none
 Clock insertion, slow       recorded                    2.56 ns
 ==========================  ==========================  ========================
 
-10.3 Changes since the Last Sign-off
+11.3 Changes since the Last Sign-off
 ------------------------------------
 
 The changes against run 009 are the following.
@@ -1526,7 +1661,7 @@ The changes against run 009 are the following.
   with its pins open to the chip, Liberty and SPEF at the sign-off
   corners' capacitance, timing reports and the package with its manifest.
 
-10.4 Open and Weak Items
+11.4 Open and Weak Items
 ------------------------
 
 The following items are open or weak in this release, each with its

@@ -708,3 +708,33 @@ run 004 was overwritten before its overflow was read.
      - 0
      - 903,083
      - 2.7's plan kept without trials; ECO stage repaired setup from +0.33 ns, 703 cells; 2.6 and 2.7 rebuilt first on the new machine
+   * - 069
+     - ``64d2d07``
+     - 2.8 whole sign-off with ``--record``, own checks
+     - +0.677
+     - 0
+     - +0.064
+     - as run 068
+     - 0
+     - 903,083
+     - SIGNOFF PASS; own checks pass, the case on 2.7 and the loop study on 2.7's model fail as they should; mutant 112 of 'control' survives, a case for it added after the run
+   * - 070
+     - ``ccf7753``
+     - clean checkout, 2.8's layout at 4 threads (``make edge-all``)
+     - +0.76 (flow)
+     - 0
+     - +0.08 (flow)
+     - as run 068
+     - 0
+     - 903,083
+     - DEFs and netlist byte-identical to run 068's at 8 threads; tree equal to its commit; sign-off not run
+   * - 071
+     - ``42d8fee``
+     - mutation check of 2.1, 2.2 and 2.3 tried again
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2.1 passes with the added bench (26 of 30), its own bench 25 of 30; 2.2 and 2.3 open with their rows' survivors; the rows stay

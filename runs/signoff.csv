@@ -44,6 +44,21 @@ bintan_eco,setup_slack_ns,0.819455
 bintan_eco,synth_cells,44773
 bintan_eco,timed_endpoints,39605
 bintan_eco,wire_length_um,2.72377e+06
+bintan_edge,bench_overruns,0
+bintan_edge,bench_windows_per_us,64
+bintan_edge,cell_area_um2,903083
+bintan_edge,core_area_um2,1.81044e+06
+bintan_edge,die_area_um2,1.8805e+06
+bintan_edge,excepted_endpoints,1218
+bintan_edge,exceptions,14
+bintan_edge,hold_slack_ns,0.064477
+bintan_edge,max_delays_ns,58.333
+bintan_edge,period_ns,8.333
+bintan_edge,power_mw,23.9082
+bintan_edge,setup_slack_ns,0.677197
+bintan_edge,synth_cells,41605
+bintan_edge,timed_endpoints,43365
+bintan_edge,wire_length_um,3.0813e+06
 bintan_errata,bench_overruns,0
 bintan_errata,bench_windows_per_us,64
 bintan_errata,cell_area_um2,885522

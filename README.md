@@ -16,49 +16,50 @@ core clock and 50 MHz on the fabric clock, with six SRAMs and its
 configuration and status registers on AHB-Lite. Releases 1.0, 1.1,
 2.0, 2.4, 2.5, 2.6 and 2.7 are signed off in both modes at the slow and
 fast corners, and releases 2.1, 2.2 and 2.3 are not, because the
-mutation check stays open on a tool row (section 3). Release 2.7, the
-latest, is release 2.6, with its self-test of the six SRAMs, spare
+mutation check stays open on a tool row (section 3). Release 2.8, the
+latest, is release 2.7, with its self-test of the six SRAMs, spare
 cells and metal-programmable `ID`, with one more erratum fixed: a frame
-that started within a visit or two after another sender's preamble
-that started no frame could be lost, to the frequency or to the
-preamble count that the preamble left. It is signed off: its release
-run on the release commit `86665c6` ended in SIGNOFF PASS at the release
-bars (run 065).
+whose first chip came within about two samples of the end of another
+sender's preamble that started no frame could be lost, its first
+preamble symbols taken by the earlier acquisition. Its whole sign-off
+ended in SIGNOFF PASS at both corners in `func` and `shift` (run 069).
+The release run on its release commit follows the commit that brings
+this text.
 
-<img src="doc/bintan_gap_layout.png" alt="Routed layout of bintan, release 2.7" width="400">
+<img src="doc/bintan_edge_layout.png" alt="Routed layout of bintan, release 2.8" width="400">
 
-The figures below come from release 2.7's design commit `5eadc2b` (runs 061 to 063, and 065 for the kit's extra DRC rules) and release 1.0's design commit `ad978a9` (run 014).
+The figures below come from release 2.8's design commit `64d2d07` (runs 067 to 069) and release 1.0's design commit `ad978a9` (run 014).
 
 ## 1. Targets and Results
 
 The targets of the specification and the results of release 1.0, the
-first signed-off release, and of release 2.7, the latest, are given in
+first signed-off release, and of release 2.8, the latest, are given in
 the following table. Every figure names the run that made it. The table
 of runs is `runs/README.rst`, and the sign-off's own figures are in
 `runs/signoff.csv`.
 
-| Item | Target | 1.0 (run 014) | 2.7 (runs 061 to 063) |
+| Item | Target | 1.0 (run 014) | 2.8 (runs 067 to 069) |
 |---|---|---|---|
-| Core clock `clk` | 120 MHz at slow, 1.08 V, 125 C, 5% OCV, 250 ps | setup slack +0.816 ns (run 014) | setup slack +0.727 ns, from the sample stream's channel input to the writer's clock gate; correlator lane 0's sums +0.747 ns, core reset recovery +3.06 ns (run 063) |
-| Hold, both corners | 50 ps uncertainty | +0.072 ns worst, fast (run 014) | +0.064 ns worst, fast (run 063) |
-| Fabric clock `hclk` | 50 MHz, asynchronous, 600 ps | met, crossings bounded and listed (run 014) | met, insertion 1.269 ns, 303 crossings listed (run 063) |
-| Scan shift | 20 MHz, eight chains, clock gating | chains of 780 and 781 flops flushed (run 014) | chains of 874 and 875 flops flushed, self-test flops on them, spare flops on none (run 063) |
-| Port budgets | streams 3.3 / 4.2 ns, AHB 9 ns | met, port skew 148 ps (run 014) | met, port skew 403 ps (run 063) |
-| Clock tree | recorded | skew 0.226 ns, insertion 2.558 ns (run 014) | skew 0.626 ns, insertion 2.029 ns, both SRAM clock pins on one leaf (run 063) |
-| Frequency loop | every frame from amplitude 50 to 127, 40 kHz, sigma 6 | 9.0% of frames lost at full scale (run 013) | none lost of 1,800 frames of 127 bytes from amplitude 50 to 127, 40 kHz and 500 ppm of either sign, sigma 0 to 6, nor of 400 pairs of opposite offset, nor of 1,200 frames 0 to 1,600 samples after a transmission of the opposite offset that started no frame, nor of 2,400 frames after such a transmission 0 to 64 samples later at opposite offsets, near one or two symbols later at one offset and 0 to 320 samples later at either, of which 2.6's model lost 56, nor of 36,000 in a wider draw of the last; the frames of the cases `gap_frequency` and `gap_count`, which 2.6 loses, received. Model probes lost 14 of 72,000 frames whose preamble starts before a decision window lies wholly in the silence after another's, a limit that the specification states (runs 061, 063) |
-| Throughput | 64 windows/us, no overrun | 64.00 windows/us, 0 overruns (run 014) | 64.00 windows/us, 0 overruns (run 063) |
-| Decision latency | at most 12 cycles without contention | 11 cycles, `make latency` on the RTL (run 014) | 11 cycles (run 063) |
-| Outline | 1.0: fixed die 1,792.32 x 1,285.20 um, 56% starting utilization. From 2.0: at most 1,900,000 um2, 1.4:1, 70% within one point | 56.01% starting, 59.0% placed (run 014) | 2.0's die of 1,620.48 x 1,160.46 um and pins, 76.95% placed (runs 062, 063) |
-| Cells | planned 42,000 for four lanes (size check allows 1.5 times, 63,000) | 42,431 synthesized (run 014) | 41,742 synthesized; 51,240 placed with 1,200 spare cells (run 063) |
-| SRAMs | 4 x 512x32, 2 x 256x64 | 505,241 um2 of macros (run 014) | unchanged, 2.0's places; self-test of all six, its fault table met (run 063) |
-| Static IR drop | 3% per rail | 0.138%, 1.66 mV (run 014) | 0.120%, 1.44 mV (run 063) |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met (run 014) | met (run 063) |
-| Global routing | no overflow at the adjusted capacity | no overflow (run 014) | not met: the router reports three gcell edges one track over on the west die edge, and the project's map counts 4 gcells over; detailed route clean (run 062) |
-| DRC, LVS, antennas | clean | clean (run 014), kit's extra rules clean (run 018) | clean (run 063), kit's extra rules clean (run 065) |
-| Coverage | 90% lines and branches | 99.9% lines, 99.3% branches (run 014) | 99.3% lines, 99.0% branches (run 063) |
-| Mutants | 85% of 30, 70% of 20 in control | 90%, 90% (run 014) | 86.7%, 80% by the own bench (run 063) |
-| Power | recorded, and from 2.1 at most 40.0 mW on the workload run | 47.1 mW on the workload run (run 014) | 23.80 mW on the workload run (run 063) |
-| Register file | placed area and longest read-port net | 151,417 um2, 738 um (run 014) | 151,013 um2, 537 um, in its region (run 062) |
+| Core clock `clk` | 120 MHz at slow, 1.08 V, 125 C, 5% OCV, 250 ps | setup slack +0.816 ns (run 014) | setup slack +0.677 ns, from the self-test controller's element register to collar 1's record clock gate; outputs +0.933 ns, core reset recovery +3.87 ns (run 069) |
+| Hold, both corners | 50 ps uncertainty | +0.072 ns worst, fast (run 014) | +0.064 ns worst, fast (run 069) |
+| Fabric clock `hclk` | 50 MHz, asynchronous, 600 ps | met, crossings bounded and listed (run 014) | met, insertion 1.094 ns, 303 crossings listed (run 069) |
+| Scan shift | 20 MHz, eight chains, clock gating | chains of 780 and 781 flops flushed (run 014) | chains of 874 and 875 flops flushed, self-test flops on them, spare flops on none (run 069) |
+| Port budgets | streams 3.3 / 4.2 ns, AHB 9 ns | met, port skew 148 ps (run 014) | met, port skew of `clk` 484 ps in `func` against 500 ps, 591 ps in `shift` against 1,500 ps (run 069) |
+| Clock tree | recorded | skew 0.226 ns, insertion 2.558 ns (run 014) | skew 0.887 ns, insertion 2.731 ns (run 069) |
+| Frequency loop | every frame from amplitude 50 to 127, 40 kHz, sigma 6 | 9.0% of frames lost at full scale (run 013) | none lost of 1,800 frames of 127 bytes from amplitude 50 to 127, 40 kHz and 500 ppm of either sign, sigma 0 to 6, nor of 3,000 short frames alone drawn over the whole range, 400 pairs of opposite offset, 1,200 frames 0 to 1,600 samples after a transmission of the opposite offset that started no frame, 2,400 frames at short gaps after such a transmission, nor of 10,000 frames at the opposite offset 0 to 2 samples after one, of which 2.7's model lost 9; the frames of the case `edge_preamble`, which 2.7 loses, received (runs 067, 069) |
+| Throughput | 64 windows/us, no overrun | 64.00 windows/us, 0 overruns (run 014) | 64.00 windows/us, 0 overruns (run 069) |
+| Decision latency | at most 12 cycles without contention | 11 cycles, `make latency` on the RTL (run 014) | 11 cycles (run 069) |
+| Outline | 1.0: fixed die 1,792.32 x 1,285.20 um, 56% starting utilization. From 2.0: at most 1,900,000 um2, 1.4:1, 70% within one point | 56.01% starting, 59.0% placed (run 014) | 2.0's die of 1,620.48 x 1,160.46 um and pins, 77.79% placed (runs 068, 069) |
+| Cells | planned 42,000 for four lanes (size check allows 1.5 times, 63,000) | 42,431 synthesized (run 014) | 41,605 synthesized; 52,467 placed with 1,200 spare cells (run 069) |
+| SRAMs | 4 x 512x32, 2 x 256x64 | 505,241 um2 of macros (run 014) | unchanged, 2.0's places; self-test of all six, its fault table met (run 069) |
+| Static IR drop | 3% per rail | 0.138%, 1.66 mV (run 014) | 0.155%, 1.86 mV (run 069) |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met (run 014) | met (run 069) |
+| Global routing | no overflow at the adjusted capacity | no overflow (run 014) | not met: after the repairs the router's incremental route leaves one gcell edge one track over, with free tracks, and the project's map counts 10 gcells over by one or two tracks on Metal5; the first route ends without overflow, and detailed route is clean (run 068) |
+| DRC, LVS, antennas | clean | clean (run 014), kit's extra rules clean (run 018) | clean (run 069); kit's extra rules not run on 2.8 |
+| Coverage | 90% lines and branches | 99.9% lines, 99.3% branches (run 014) | 99.3% lines, 99.0% branches (run 069) |
+| Mutants | 85% of 30, 70% of 20 in control | 90%, 90% (run 014) | 86.7%, 80% by the own bench (run 069) |
+| Power | recorded, and from 2.1 at most 40.0 mW on the workload run | 47.1 mW on the workload run (run 014) | 23.91 mW on the workload run (run 069) |
+| Register file | placed area and longest read-port net | 151,417 um2, 738 um (run 014) | 150,820 um2, 697 um, in its region (run 068) |
 
 ## 2. Releases
 
@@ -79,13 +80,20 @@ figures, errata and open items are given in the
 | 2.5 | `8286471`, design `54138f7` | `signoff/bintan_errata.toml` | signed off, SIGNOFF PASS, also at the release bars | 049 to 052 |
 | 2.6 | `d16a225`, design `2c9aad4` | `signoff/bintan_freq.toml` | signed off, SIGNOFF PASS, also at the release bars | 056 to 059 |
 | 2.7 | `86665c6`, design `5eadc2b` | `signoff/bintan_gap.toml` | signed off, SIGNOFF PASS, also at the release bars | 061 to 066 |
+| 2.8 | design `64d2d07` | `signoff/bintan_edge.toml` | SIGNOFF PASS; the release run on its release commit follows | 067 to 071 |
 
 `make signoff` runs the releases in chains side by side, two at a time
-by default, 2.6's chain waiting for 2.5's layout and 2.7's for 2.6's.
-From a clean checkout of 2.7's release commit, `make gap-all` rebuilt
-2.7's layout with byte-identical DEFs in 3 min 20 s (run 066); its
-sign-off and the other chains were not run from that commit. From a
-clean checkout
+by default, 2.6's chain waiting for 2.5's layout, 2.7's for 2.6's and
+2.8's for 2.7's. From a clean checkout of `ccf7753`, whose stage inputs
+of 2.8 are those of its release commit, `make edge-all` rebuilt 2.8's
+layout at the Makefile's 4 threads with DEFs and netlist byte-identical
+to run 068's at 8 threads, in 3 min 33 s (run 070); its sign-off and
+the other chains were not run from that commit. On the new machine of
+runs 067 to 072, `make freq-all gap-all` rebuilt 2.6's and 2.7's
+layouts from the committed files, 2.7's with the figures of run 062;
+their sign-offs were not run again. From a clean checkout of 2.7's
+release commit, `make gap-all` rebuilt 2.7's layout with byte-identical
+DEFs in 3 min 20 s (run 066). From a clean checkout
 of 2.6's release commit, its chain alone rebuilt 2.5's and 2.6's layouts
 with byte-identical DEFs and ended in SIGNOFF PASS with every own check
 passing, in 57 minutes (run 060); the other chains were not run from
@@ -111,9 +119,11 @@ but the project has no script that maps logic onto spare cells, so the
 chip takes 2.6's base layers too. Release 2.7 is a fresh layout of
 2.6's sources with its patch by 2.6's stages, for the same reason: its
 eighteen flops and about 170 cells would fit the islands, and the chip
-takes 2.7's base layers too. No ECO or metal-change script was written
-for any of the three, so none stands outside the build (specification
-sections 19.4, 20.3 and 21.3).
+takes 2.7's base layers too. Release 2.8 is a fresh layout of 2.7's
+sources with its patch by 2.7's stages, for the same reason: it adds no
+flop and about thirty cells. No ECO or metal-change script was written
+for any of the four, so none stands outside the build (specification
+sections 19.4, 20.3, 21.3 and 22.3).
 
 Release 2.2 was first released at commit `13d2b40` (runs 033 to 035).
 It was replaced by `ce0ecb0` after the project's formal model found a
@@ -125,21 +135,24 @@ A release with an open row in `signoff/pending` is not signed off. Only
 SIGNOFF PASS from the `signoff` command counts as signed off, and
 SIGNOFF OPEN does not. Every row of `signoff/pending` is given with its
 figure, bar and reason in the following table. No other row is pending,
-and 1.0, 1.1, 2.0, 2.4, 2.5, 2.6 and 2.7 have none. The three rows were
-tried again with `signoff` 1.6d in run 064, and the check stayed open
-on each with the survivors that their reasons name. Releases 2.3, 2.4, 2.5 and 2.7 also miss the target of no
-global-route overflow at the adjusted capacity (42, 2, 1 and 3 edges,
-one track each, with free tracks and a clean detailed route), and for
+and 1.0, 1.1, 2.0, 2.4, 2.5, 2.6, 2.7 and 2.8 have none. The three rows
+were tried again with `signoff` 1.6d in run 071: 2.2's and 2.3's stayed
+open with the survivors that their reasons name, and 2.1's passed on
+the added bench, as in runs 035 and 048, while 2.1's own bench stayed
+at 25 of 30, so its row stays for the release bars. Releases 2.3, 2.4,
+2.5, 2.7 and 2.8 also miss the target of no global-route overflow at
+the adjusted capacity (42, 2, 1, 3 and 1 edges, one track each, with
+free tracks and a clean detailed route), and for
 2.6 it is not shown met: the router reported no overflow, but its log
 gives no final figure after a reroute, and the project's congestion map
 counts 7 gcells one or two tracks over (run 057). These and the weak
 items of each release are listed in the release notes.
 
-| Item | Figure | Bar | Reason |
+| Item | Figure | Bar | 2.8 (runs 067 to 069) |
 |---|---|---|---|
-| `bintan_spares:mutants:all` | 25 of 30 caught (83.3%), by the locked bench alone and with the added snapshot-hold bench (runs 040 to 042, 044, 053, 054 and 064, `signoff` 1.6d); survivors 6, 17, 20, 28 and 31, all changing no output | 26 of 30 (85%) | tool: the mutation check's own proof of unchanged outputs stops after 20 s of CPU, which patience does not extend, and leaves undecided five mutants of the 2.3 RTL that change no output of the block, 2.2's draw in units that 2.3 leaves byte-identical to 2.2's (17 and 31 drop the reset of registers that are written before they are read, 20 lets the unreachable mode code 7 match PHR_LO, 28 is 1.0's masked mutant of specification section 12.2, and 6 captures the status snapshot on every hclk cycle of a request, which the settle chain of the status request keeps from changing the status registers), so the class stops at 25 of 30 against 26 whatever the bench; the project's own proofs stand in: on those units make gated-eco-mutant-proofs proved 6, 7 and 31, 6 under the Interface document's reset widths with the clocks at 120 and 50 MHz, 17 with scan_en low, and 20 and 28 only under stated assumptions on the neighbouring units (run 037), and make spares-mutant-proofs gave the same on 2.3's copy (run 043) |
-| `bintan_gated_eco:mutants:all` | 24 of 30 caught (80.0%), by the locked bench alone and with the added snapshot-hold bench (runs 037 to 039, 053, 054 and 064, `signoff` 1.6d); survivors 6, 7, 17, 20, 28 and 31, all changing no output; own proofs in runs 036 and 037 | 26 of 30 (85%) | tool: the mutation check's own proof of unchanged outputs stops after 20 s of CPU, which patience does not extend, and leaves undecided six mutants of the 2.2 RTL that change no output of the block, 2.1's draw (7, 17 and 31 drop the reset of registers that are written before they are read, 20 lets the unreachable mode code 7 match PHR_LO, 28 is 1.0's masked mutant of specification section 12.2, and 6 captures the status snapshot on every hclk cycle of a request, which changed the status registers only after the handshake slip that the settle chain of the status request now prevents), so the class cannot reach 26 of 30 whatever the bench; the project's own proofs stand in (make gated-eco-mutant-proofs: 6, 7 and 31 proved, 6 under the Interface document's reset widths with the clocks at 120 and 50 MHz, 17 proved with scan_en low, 20 and 28 only under stated assumptions on the neighbouring units; run 037) |
-| `bintan_gated:mutants:all` | 24 of 30 caught (80.0%) by the locked bench in runs 026 to 029 and 25 of 30 (83.3%) with the added status-hold bench; in run 035 (`signoff` 1.6d) the check decided mutant 7, giving 25 of 30 by the locked bench, which binds at a release, and 26 of 30 with the added bench; in run 039 it left mutant 7 undecided again, 25 of 30 with the added bench; in run 048 it decided it again, giving SIGNOFF PASS with the added bench while 2.1's own bench stays at 25 of 30 (83.3%); in run 053 it left it undecided again, 25 of 30 with the added bench, SIGNOFF OPEN; in run 054 it set it aside by rule and redrew it, 26 of 30 with the added bench and 25 of 30 (83.3%) by 2.1's own bench; in run 064 it left it undecided again, 25 of 30 with the added bench and 24 of 30 (80.0%) by 2.1's own bench | 26 of 30 (85%) | tool: the mutation check's own proof of unchanged outputs stops after 20 s of CPU, which patience does not extend, and leaves undecided five mutants of the 2.1 RTL that change no output of the block (7, 17 and 31 drop the reset of registers that are written before they are read, 20 lets the unreachable mode code 7 match PHR_LO, 28 is 1.0's masked mutant of specification section 12.2), so the class cannot reach 26 of 30 whatever the bench; the project's own proofs stand in (make gated-mutant-proofs: 7 and 31 proved, 17 proved with scan_en low, 20 and 28 only under stated assumptions on the neighbouring units); the sixth survivor of the locked bench, 6, does change the status registers when the core reset is asserted alone during a status capture, and the added bench status_hold_tb catches it, which the check counts except at a release (25 of 30) |
+| `bintan_spares:mutants:all` | 25 of 30 caught (83.3%), by the locked bench alone and with the added snapshot-hold bench (runs 040 to 042, 044, 053, 054, 064 and 071, `signoff` 1.6d); survivors 6, 17, 20, 28 and 31, all changing no output | 26 of 30 (85%) | tool: the mutation check's own proof of unchanged outputs stops after 20 s of CPU, which patience does not extend, and leaves undecided five mutants of the 2.3 RTL that change no output of the block, 2.2's draw in units that 2.3 leaves byte-identical to 2.2's (17 and 31 drop the reset of registers that are written before they are read, 20 lets the unreachable mode code 7 match PHR_LO, 28 is 1.0's masked mutant of specification section 12.2, and 6 captures the status snapshot on every hclk cycle of a request, which the settle chain of the status request keeps from changing the status registers), so the class stops at 25 of 30 against 26 whatever the bench; the project's own proofs stand in: on those units make gated-eco-mutant-proofs proved 6, 7 and 31, 6 under the Interface document's reset widths with the clocks at 120 and 50 MHz, 17 with scan_en low, and 20 and 28 only under stated assumptions on the neighbouring units (run 037), and make spares-mutant-proofs gave the same on 2.3's copy (run 043) |
+| `bintan_gated_eco:mutants:all` | 24 of 30 caught (80.0%), by the locked bench alone and with the added snapshot-hold bench (runs 037 to 039, 053, 054, 064 and 071, `signoff` 1.6d); survivors 6, 7, 17, 20, 28 and 31, all changing no output; own proofs in runs 036 and 037 | 26 of 30 (85%) | tool: the mutation check's own proof of unchanged outputs stops after 20 s of CPU, which patience does not extend, and leaves undecided six mutants of the 2.2 RTL that change no output of the block, 2.1's draw (7, 17 and 31 drop the reset of registers that are written before they are read, 20 lets the unreachable mode code 7 match PHR_LO, 28 is 1.0's masked mutant of specification section 12.2, and 6 captures the status snapshot on every hclk cycle of a request, which changed the status registers only after the handshake slip that the settle chain of the status request now prevents), so the class cannot reach 26 of 30 whatever the bench; the project's own proofs stand in (make gated-eco-mutant-proofs: 6, 7 and 31 proved, 6 under the Interface document's reset widths with the clocks at 120 and 50 MHz, 17 proved with scan_en low, 20 and 28 only under stated assumptions on the neighbouring units; run 037) |
+| `bintan_gated:mutants:all` | 24 of 30 caught (80.0%) by the locked bench in runs 026 to 029 and 25 of 30 (83.3%) with the added status-hold bench; in run 035 (`signoff` 1.6d) the check decided mutant 7, giving 25 of 30 by the locked bench, which binds at a release, and 26 of 30 with the added bench; in run 039 it left mutant 7 undecided again, 25 of 30 with the added bench; in run 048 it decided it again, giving SIGNOFF PASS with the added bench while 2.1's own bench stays at 25 of 30 (83.3%); in run 053 it left it undecided again, 25 of 30 with the added bench, SIGNOFF OPEN; in run 054 it set it aside by rule and redrew it, 26 of 30 with the added bench and 25 of 30 (83.3%) by 2.1's own bench; in run 064 it left it undecided again, 25 of 30 with the added bench and 24 of 30 (80.0%) by 2.1's own bench; in run 071 it proved it equivalent, 26 of 30 with the added bench (PASS) and 25 of 30 (83.3%) by 2.1's own bench | 26 of 30 (85%) | tool: the mutation check's own proof of unchanged outputs stops after 20 s of CPU, which patience does not extend, and leaves undecided five mutants of the 2.1 RTL that change no output of the block (7, 17 and 31 drop the reset of registers that are written before they are read, 20 lets the unreachable mode code 7 match PHR_LO, 28 is 1.0's masked mutant of specification section 12.2), so the class cannot reach 26 of 30 whatever the bench; the project's own proofs stand in (make gated-mutant-proofs: 7 and 31 proved, 17 proved with scan_en low, 20 and 28 only under stated assumptions on the neighbouring units); the sixth survivor of the locked bench, 6, does change the status registers when the core reset is asserted alone during a status capture, and the added bench status_hold_tb catches it, which the check counts except at a release (25 of 30) |
 
 ## 4. Building and Testing
 
@@ -171,13 +184,16 @@ table.
 | `make gap-all` | release 2.7: its sources with the patch of 2.7 and their cases, 2.3's synthesis script and 2.6's stages in 2.0's outline, GDS and feed points |
 | `make gap-on-2.6` | the cases that 2.7 adds, `gap_frequency` and `gap_count`, run by 2.7's bench on 2.6's RTL, where they must fail at channel 9's frame |
 | `make gap-loop-range` | the loop range study of 2.7's model, adding 2,400 frames after a transmission that starts no frame at gaps under one visit, near one or two symbols and up to five symbols (`--gaps 200`), which fails on any frame lost, and `make gap-loop-range-bad`, which passes only if 2.6's model loses frames |
+| `make edge-all` | release 2.8: its sources with the patch of 2.8 and their cases, 2.3's synthesis script and 2.7's stages in 2.0's outline, GDS and feed points |
+| `make edge-on-2.7` | the case that 2.8 adds, `edge_preamble`, run by 2.8's bench on 2.7's RTL, where it must fail at channel 12's frame |
+| `make edge-loop-range` | the loop range study of 2.8's model, adding 10,000 frames at the opposite offset 0 to 2 samples after a transmission that starts no frame (`--edges 1000`) and 3,000 frames alone drawn over the whole range (`--alone 3000`), which fails on any frame lost, and `make edge-loop-range-bad`, which passes only if 2.7's model loses frames |
 | `make spares-check-plan` | the spare-plan check of 2.3's placed layout (`-final` for the final one), and `make spares-check-plan-bad`, which passes only if the check fails with island `spare_3_2` removed (`make mbist-check-plan` and its cases for 2.4) |
 | `make signoff` | every release from a clean checkout, each with its whole sign-off run and the project's own checks; releases that share no layout run side by side, two at a time unless `SIGNOFF_CHAINS` says otherwise, with a log of each in `build/signoff/chains/` |
-| `make release` | release 2.7 with the release bars, its own checks and hand-off package (`make release-2.6` to `make release-1.0` for the earlier releases) |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, plain SDC, DEF, timing reports, sign-off report and manifest of each release, in `build/handoff/` (1.0), `build/handoff_eco/` (1.1), `build/handoff_compact/` (2.0), `build/handoff_gated/` (2.1), `build/handoff_gated_eco/` (2.2), `build/handoff_spares/` (2.3), `build/handoff_mbist/` (2.4), `build/handoff_errata/` (2.5), `build/handoff_freq/` (2.6) and `build/handoff_gap/` (2.7) |
-| `make check-inputs-1.0` | every input of a 1.0 stage against 1.0's design commit (`make check-inputs-2.0` to `-2.6` for the inputs of 2.0 to 2.6) |
+| `make release` | release 2.8 with the release bars, its own checks and hand-off package (`make release-2.7` to `make release-1.0` for the earlier releases) |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, plain SDC, DEF, timing reports, sign-off report and manifest of each release, in `build/handoff/` (1.0), `build/handoff_eco/` (1.1), `build/handoff_compact/` (2.0), `build/handoff_gated/` (2.1), `build/handoff_gated_eco/` (2.2), `build/handoff_spares/` (2.3), `build/handoff_mbist/` (2.4), `build/handoff_errata/` (2.5), `build/handoff_freq/` (2.6), `build/handoff_gap/` (2.7) and `build/handoff_edge/` (2.8) |
+| `make check-inputs-1.0` | every input of a 1.0 stage against 1.0's design commit (`make check-inputs-2.0` to `-2.7` for the inputs of 2.0 to 2.7) |
 | `make gated-eco-snapshot-hold` | the snapshot-hold bench on 2.2's RTL (`-netlist` for the ECO's netlist), and `make gated-eco-on-2.1`, `-1.1` and `-1.0` on the earlier releases, where four cases fail (errata 3 and 4, listed misses) |
-| `make errata-hclk-rate` | the rate bench: core resets of the minimum width stepped over two `hclk` periods after a status request's first sample, on 2.5's reset synchronizer and status crossing, where no capture may take a changing snapshot at 20 and 30 ns; `make errata-hclk-rate-bad` passes only if some do at 40 ns, and `make errata-hclk-rate-sweep` gives the figures from 20 to 40 ns; `make freq-hclk-rate` and `make gap-hclk-rate`, with `-bad`, run it on 2.6's and 2.7's copies |
+| `make errata-hclk-rate` | the rate bench: core resets of the minimum width stepped over two `hclk` periods after a status request's first sample, on 2.5's reset synchronizer and status crossing, where no capture may take a changing snapshot at 20 and 30 ns; `make errata-hclk-rate-bad` passes only if some do at 40 ns, and `make errata-hclk-rate-sweep` gives the figures from 20 to 40 ns; `make freq-hclk-rate`, `make gap-hclk-rate` and `make edge-hclk-rate`, with `-bad`, run it on 2.6's, 2.7's and 2.8's copies |
 | `make gated-eco-slip-bad` | the `slip` case on a copy of 2.2's RTL without the settle chain, which passes only if the case fails there |
 | `make gated-eco-handshake-proof` | the proof of the status crossing's `snapshot_held` under the Interface timing, and its counterexample without the settle chain (about 22 minutes) |
 | `make spares-mutant-proofs`, `make gated-eco-mutant-proofs`, `make gated-mutant-proofs` | the project's own proofs that the surviving mutants of 2.3, 2.2 and 2.1 change no output |
@@ -190,25 +206,24 @@ table.
 ## 5. Continuous Integration
 
 `.ci/run` installs the packages it needs, checks the machine's tools and
-runs `make test`. With release 2.7, CI moved its lock, design, bench,
+runs `make test`. With release 2.8, CI moved its lock, design, bench,
 coverage and mutation runs, its flow through placement, its reset,
-snapshot-hold and rate benches and its bench steps from 2.6 to 2.7, and
-added the check of 2.6's stage inputs, the lock check of 2.6's
-configuration and the new cases on 2.6. Its 43 steps passed in 17.6
-minutes on commit `7d5ba8b` from a clean clone with an empty `HOME`, on
-an otherwise idle machine, and in 33.9 minutes on `c4db799` on a
-machine loaded by 2.7's whole sign-off and two runs of the mutation
-check. The steps are the following:
+snapshot-hold and rate benches and its bench steps from 2.7 to 2.8, and
+added the check of 2.7's stage inputs, the lock check of 2.7's
+configuration and the new case on 2.7. It has 46 steps; its run on a
+clean clone of the release commit is recorded with the release run.
+With 2.7's steps, its 43 steps passed in 17.6 minutes on commit
+`7d5ba8b` from a clean clone with an empty `HOME`. The steps are the following:
 
 - the unit benches and their fault cases
-- the checks that every input of a 1.0, 2.0, 2.1, 2.2, 2.3, 2.4, 2.5 and 2.6 stage equals its design or release commit's, each with its bad case, and the lock check of the 1.0, 1.1, 2.0, 2.1, 2.2, 2.3, 2.4, 2.5 and 2.6 configurations
-- 2.7's lock, design, bench with the snapshot-hold bench, coverage and mutants
-- 2.7's flow to placement with its constraint, floorplan, drop-in, scan and spare-plan checks, the moved-pin and removed-island cases, the equivalence proof of its placed netlist and the early sign-off of its placed database
-- four-state reset of 2.7's RTL and synthesized netlist with a watch on every gate and a read of every self-test register after each reset, and the unknown gate enable, missing fail-bit reset and bad reset cases
-- the snapshot-hold bench on 2.7's RTL, the 1 ns core resets, which the RTL assertion must catch without the settle chain and which 2.2's RTL must hold, and the `slip` case, which must fail without the chain
-- the rate bench on 2.7's copy, which must hold the status crossing at an `hclk` period of 20 and 30 ns and catch it at 40 ns
+- the checks that every input of a 1.0, 2.0, 2.1, 2.2, 2.3, 2.4, 2.5, 2.6 and 2.7 stage equals its design or release commit's, each with its bad case, and the lock check of the 1.0, 1.1, 2.0, 2.1, 2.2, 2.3, 2.4, 2.5, 2.6 and 2.7 configurations
+- 2.8's lock, design, bench with the snapshot-hold bench, coverage and mutants
+- 2.8's flow to placement with its constraint, floorplan, drop-in, scan and spare-plan checks, the moved-pin and removed-island cases, the equivalence proof of its placed netlist and the early sign-off of its placed database
+- four-state reset of 2.8's RTL and synthesized netlist with a watch on every gate and a read of every self-test register after each reset, and the unknown gate enable, missing fail-bit reset and bad reset cases
+- the snapshot-hold bench on 2.8's RTL, the 1 ns core resets, which the RTL assertion must catch without the settle chain and which 2.2's RTL must hold, and the `slip` case, which must fail without the chain
+- the rate bench on 2.8's copy, which must hold the status crossing at an `hclk` period of 20 and 30 ns and catch it at 40 ns
 - the bad floorplan and bad constraint cases
-- 2.7's fault-table simulation and its wrong-entry case, the twelve runs of its bench copy on the RTL in the simulator, the enable-rule case, the new cases on 2.6's RTL, which must fail there, and the requeue bench on 2.7
+- 2.8's fault-table simulation and its wrong-entry case, the twelve runs of its bench copy on the RTL in the simulator, the enable-rule case, the new case on 2.7's RTL, which must fail there, and the requeue bench on 2.8
 
 2.2's ECO stages need 2.1's routed database, so they run in
 `make signoff` and not in CI.
@@ -237,5 +252,6 @@ The folders of the repository are listed in the following table.
 | `errata/` | release 2.5: errata patch, make includes, design description, requeue and rate benches, loop range study, committed views, 2.4's outline and stage inputs |
 | `freq/` | release 2.6: patch of the frequency rule with its cases, make includes, design description, committed views, 2.5's outline and stage inputs |
 | `gap/` | release 2.7: patch of the quiet window and the kept grid with its cases, make includes, design description, committed views, 2.6's outline and stage inputs |
+| `edge/` | release 2.8: patch of the faded decision with its case, make includes, design description, committed views, 2.7's outline and stage inputs |
 | `doc/` | specification, interface, microarchitecture, integration notes, design review, release notes and their pictures |
 | `runs/` | the table of runs and a record of each run that decided something |
