@@ -11,7 +11,7 @@ EDG_SIM_DIR     := $(EDG_BUILD)/sim
 EDG_VIEW_LIBS   := $(foreach corner,$(CORNERS),$(EDG_VIEWS)/$(DESIGN)_$(corner).lib)
 EDG_VIEW_SPEFS  := $(foreach corner,$(CORNERS),$(EDG_VIEWS)/$(DESIGN)_$(corner).spef)
 EDG_HANDOFF_SDC := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(EDG_VIEWS)/$(DESIGN)_$(mode)_$(corner).sdc))
-EDG_HANDOFF_DIR := build/handoff_gap
+EDG_HANDOFF_DIR := build/handoff_edge
 
 .PHONY: edge-all edge-views edge-views-commit edge-parasitics edge-signoff edge-release \
         edge-own-checks edge-handoff edge-timing edge-check-floorplan edge-check-floorplan-bad \
