@@ -1296,7 +1296,7 @@ The acquisition then goes on into the frame's preamble with the earlier
 sender's frequency, or falls back too late for the loop to pull in
 before the delimiter, and at opposite offsets of 40 kHz the frame is
 lost. On 2.7's RTL the case ``edge_preamble`` gives no beat for the
-frames of channels 9 and 12. In the loop range study 2.7's model lost
+frames of channels 9, 12 and 14. In the loop range study 2.7's model lost
 9 of 10,000 frames at the opposite offset 0 to 2 samples after
 such a transmission (run 067). Erratum 12 holds in every release from
 1.0 to 2.7; in 1.0 to 2.6 it is part of errata 10 and 11. No firmware

@@ -146,8 +146,8 @@ channels 12, 13 and 21. After run 069 it gained channels 14 and 16 of
 pipe 0 (section below).
 
 ``make edge-on-2.7`` runs it by 2.8's bench on 2.7's RTL, where it
-fails at channel 12's first beat of the frame, the second input's frame
-coming first::
+fails: the log names the missing first beats of channels 9 and 12, and
+the target requires and prints channel 12's::
 
     edge_preamble failed on 2.7's RTL: ERROR 2086434.7 ns edge_preamble: channel 12 beat 178 missing: symbol 6 metric 238 (half 17, position 11)
 
@@ -184,8 +184,9 @@ of the frame::
 
     ERROR 2086434.7 ns edge_preamble: channel 16 beat 228 missing: symbol 6 metric 238 (half 22, position 50)
 
-2.8's RTL passes the new form, and 2.7's RTL still fails it at channel
-12's first beat. The release run 072 runs the mutation check on it.
+2.8's RTL passes the new form. 2.7's RTL still fails it: its log names
+the missing first beats of the frames of channels 9, 12 and 14, and
+``make edge-on-2.7`` requires and prints channel 12's. The release run 072 runs the mutation check on it.
 
 Not run
 =======

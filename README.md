@@ -210,10 +210,10 @@ runs `make test`. With release 2.8, CI moved its lock, design, bench,
 coverage and mutation runs, its flow through placement, its reset,
 snapshot-hold and rate benches and its bench steps from 2.7 to 2.8, and
 added the check of 2.7's stage inputs, the lock check of 2.7's
-configuration and the new case on 2.7. It has 46 steps; its run on a
-clean clone of the release commit is recorded with the release run.
-With 2.7's steps, its 43 steps passed in 17.6 minutes on commit
-`7d5ba8b` from a clean clone with an empty `HOME`. The steps are the following:
+configuration and the new case on 2.7. Its 46 steps passed in 15.8
+minutes on the release commit `ae01ef1` from a clean clone with an
+empty `HOME`, on a machine that also ran 2.8's release run and the
+kit's extra DRC rules. The steps are the following:
 
 - the unit benches and their fault cases
 - the checks that every input of a 1.0, 2.0, 2.1, 2.2, 2.3, 2.4, 2.5, 2.6 and 2.7 stage equals its design or release commit's, each with its bad case, and the lock check of the 1.0, 1.1, 2.0, 2.1, 2.2, 2.3, 2.4, 2.5, 2.6 and 2.7 configurations
