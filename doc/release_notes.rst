@@ -27,8 +27,11 @@ ECO edits, unchanged. The whole sign-off of ``signoff/bintan_edge.toml``
 reached 26 of 30 and 16 of 20 by 2.8's own bench, which is what binds at
 a release. No row of 2.8 is pending.
 
-The release run on the release commit follows the commit that brings
-these notes.
+The release commit is ``ae01ef1``. The release run 072 gave SIGNOFF
+PASS at the release bars, with record 17 of 17, 'control' at 17 of 20,
+the own checks passing and a package of 25 files, so release 2.8 is
+signed off. The kit's extra DRC rules were clean on 2.8's layout, and a
+clean checkout rebuilt its DEFs byte-identical at 4 threads (run 070).
 
 1.1 Changes
 -----------
@@ -132,11 +135,11 @@ does 2.7's item on the bench's time: the twelve runs took 125 s in run
   insertion from 2.029 to 2.731 ns, and the port skew of ``clk`` in
   ``func`` is 0.484 ns against the limit of 0.5 ns (run 069); the rise
   has not been traced.
-* **Mutation survivors.** 'control' stops at 16 of 20 (80%), as for 2.7.
-  Survivor 112 of run 069, pipe 0's confirmation off the kept grid that
-  no case exercised, is caught on a copy of the RTL by the channels that
-  ``edge_preamble`` gained after it (run 067); the mutation check's own
-  verdict on it is that of the release run.
+* **Mutation survivors.** In run 069 'control' stopped at 16 of 20
+  (80%), with survivor 112, pipe 0's confirmation off the kept grid,
+  which no case exercised. ``edge_preamble`` gained channels 14 and 16
+  for it, and the release run caught it (17 of 20, run 072). The other
+  survivors are 2.7's or mutants of specification section 12.2.
 * **Study and RTL.** The study runs the model, not the RTL; the RTL runs
   the case ``edge_preamble`` and the twelve bench runs. Transmissions
   that overlap the next one are not drawn.

@@ -738,3 +738,13 @@ run 004 was overwritten before its overflow was read.
      - n/a
      - n/a
      - 2.1 passes with the added bench (26 of 30), its own bench 25 of 30; 2.2 and 2.3 open with their rows' survivors; the rows stay
+   * - 072
+     - ``ae01ef1``
+     - 2.8 release run, own checks, hand-off; extra DRC rules; CI
+     - +0.677
+     - 0
+     - +0.064
+     - as run 068
+     - 0
+     - 903,083
+     - SIGNOFF PASS at the release bars, record 17 of 17, mutants 26 of 30 and 17 of 20; package of 25 files written again at ``61a28cf``; kit's extra DRC rules clean (1,657 s); CI's 46 steps passed in 15.8 min

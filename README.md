@@ -14,21 +14,20 @@ decided symbols of each acquired frame are sent to the MAC buffer. The
 design is one flat IHP SG13G2 block, `bintan`, closed at 120 MHz on the
 core clock and 50 MHz on the fabric clock, with six SRAMs and its
 configuration and status registers on AHB-Lite. Releases 1.0, 1.1,
-2.0, 2.4, 2.5, 2.6 and 2.7 are signed off in both modes at the slow and
+2.0, 2.4, 2.5, 2.6, 2.7 and 2.8 are signed off in both modes at the slow and
 fast corners, and releases 2.1, 2.2 and 2.3 are not, because the
 mutation check stays open on a tool row (section 3). Release 2.8, the
 latest, is release 2.7, with its self-test of the six SRAMs, spare
 cells and metal-programmable `ID`, with one more erratum fixed: a frame
 whose first chip came within about two samples of the end of another
 sender's preamble that started no frame could be lost, its first
-preamble symbols taken by the earlier acquisition. Its whole sign-off
-ended in SIGNOFF PASS at both corners in `func` and `shift` (run 069).
-The release run on its release commit follows the commit that brings
-this text.
+preamble symbols taken by the earlier acquisition. It is signed off:
+its release run on the release commit `ae01ef1` ended in SIGNOFF PASS
+at the release bars (run 072).
 
 <img src="doc/bintan_edge_layout.png" alt="Routed layout of bintan, release 2.8" width="400">
 
-The figures below come from release 2.8's design commit `64d2d07` (runs 067 to 069) and release 1.0's design commit `ad978a9` (run 014).
+The figures below come from release 2.8's design commit `64d2d07` (runs 067 to 069, and 072 for the kit's extra DRC rules and the release run's mutation check) and release 1.0's design commit `ad978a9` (run 014).
 
 ## 1. Targets and Results
 
@@ -55,9 +54,9 @@ of runs is `runs/README.rst`, and the sign-off's own figures are in
 | Static IR drop | 3% per rail | 0.138%, 1.66 mV (run 014) | 0.155%, 1.86 mV (run 069) |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met (run 014) | met (run 069) |
 | Global routing | no overflow at the adjusted capacity | no overflow (run 014) | not met: after the repairs the router's incremental route leaves one gcell edge one track over, with free tracks, and the project's map counts 10 gcells over by one or two tracks on Metal5; the first route ends without overflow, and detailed route is clean (run 068) |
-| DRC, LVS, antennas | clean | clean (run 014), kit's extra rules clean (run 018) | clean (run 069); kit's extra rules not run on 2.8 |
+| DRC, LVS, antennas | clean | clean (run 014), kit's extra rules clean (run 018) | clean (run 069), kit's extra rules clean (run 072) |
 | Coverage | 90% lines and branches | 99.9% lines, 99.3% branches (run 014) | 99.3% lines, 99.0% branches (run 069) |
-| Mutants | 85% of 30, 70% of 20 in control | 90%, 90% (run 014) | 86.7%, 80% by the own bench (run 069) |
+| Mutants | 85% of 30, 70% of 20 in control | 90%, 90% (run 014) | 86.7%, 80% by the own bench (run 069); 86.7%, 85% in the release run, with a case added for the survivor (run 072) |
 | Power | recorded, and from 2.1 at most 40.0 mW on the workload run | 47.1 mW on the workload run (run 014) | 23.91 mW on the workload run (run 069) |
 | Register file | placed area and longest read-port net | 151,417 um2, 738 um (run 014) | 150,820 um2, 697 um, in its region (run 068) |
 
@@ -80,7 +79,7 @@ figures, errata and open items are given in the
 | 2.5 | `8286471`, design `54138f7` | `signoff/bintan_errata.toml` | signed off, SIGNOFF PASS, also at the release bars | 049 to 052 |
 | 2.6 | `d16a225`, design `2c9aad4` | `signoff/bintan_freq.toml` | signed off, SIGNOFF PASS, also at the release bars | 056 to 059 |
 | 2.7 | `86665c6`, design `5eadc2b` | `signoff/bintan_gap.toml` | signed off, SIGNOFF PASS, also at the release bars | 061 to 066 |
-| 2.8 | design `64d2d07` | `signoff/bintan_edge.toml` | SIGNOFF PASS; the release run on its release commit follows | 067 to 071 |
+| 2.8 | `ae01ef1`, design `64d2d07` | `signoff/bintan_edge.toml` | signed off, SIGNOFF PASS, also at the release bars | 067 to 072 |
 
 `make signoff` runs the releases in chains side by side, two at a time
 by default, 2.6's chain waiting for 2.5's layout, 2.7's for 2.6's and
