@@ -18,7 +18,7 @@ Fault reproduced
 
 The fault was reproduced on 2.7's model (``make gap-src``) before any
 change, by a trace harness outside the repository that builds the
-issue's two inputs with the loop range study's transmitter and logs the
+fault's two inputs with the loop range study's transmitter and logs the
 model's confirmations and decisions with the frequency saved after each
 visit:
 
@@ -46,7 +46,8 @@ the frequency kept; the preamble is confirmed at 842 and at 522, two
 samples off the grid, the visit saves ``f`` as zero, and the loop pulls
 in before the delimiter.
 
-A probe of the issue's own draw outside the repository (the earlier
+A probe of the draw that first measured the fault, outside the
+repository (the earlier
 sender's first chip 200 to 202 samples from the reset, its amplitude
 66 to 127 LSB, the frame's 50 to 127 LSB at +500 ppm, random phases and
 6 random bytes, no noise) lost on 2.7's model 100 of 4,000 frames at
@@ -140,7 +141,7 @@ The bench copy of 2.8 (``build/bintan_edge/src/tb/bintan_tb.sv``)
 changes only 2.7's expected ``ID`` and the two lines that name the
 folder of its cases. The case ``edge_preamble``, stream 24, was written
 by the patched generator and appended to ``+test=overrun,requeued_visit``,
-since the sign-off bench has twelve runs at most. It holds the issue's
+since the sign-off bench has twelve runs at most. It holds the fault's
 two inputs, the first on channels 9, 10 and 20 and the second on
 channels 12, 13 and 21. After run 069 it gained channels 14 and 16 of
 pipe 0 (section below).
